@@ -101,6 +101,17 @@ class _Round:
     discarded: bool = False
 
 
+def _edit_kind(kind: str, edit: Edit) -> str:
+    """Kind recorded for one edit of a change of the given kind."""
+    # A setup change that carries a hold delay on its short path holds a
+    # swap and an insert, and each is written with the kind of its part.
+    if edit.op == "insert" and kind in ("vt_swap", "resize"):
+        return "delay"
+    if edit.op == "swap" and kind in ("buffer", "delay", "load_split"):
+        return "resize"
+    return kind
+
+
 class ChangeList:
     """Steps of a run, written as changes.tcl in the order executed."""
 
@@ -199,20 +210,20 @@ class ChangeList:
                 self.revert(change.id, change.reverts, change.edits, kind or "")
             return
         for edit in change.edits:
-            self.edit(change.id, edit, kind or change.kind)
+            self.edit(change.id, edit, _edit_kind(kind or change.kind, edit))
 
     def revert(self, change_id: int, target: int, edits: Sequence[Edit], kind: str) -> None:
         """A revert of change target, its edits written with the target's kind."""
         self._line("eco::revert", str(int(change_id)), str(int(target)))
         for edit in edits:
-            self.edit(change_id, edit, kind)
+            self.edit(change_id, edit, _edit_kind(kind, edit))
 
     def drop(self, change_id: int, target: int, cause: str,
              edits: Sequence[Edit], kind: str) -> None:
         """A drop of change target after routing, with its edits."""
         self._line("eco::drop", str(int(change_id)), str(int(target)), tcl_word(cause))
         for edit in edits:
-            self.edit(change_id, edit, kind)
+            self.edit(change_id, edit, _edit_kind(kind, edit))
 
     # ------------------------------------------------------------------
     # Layout steps

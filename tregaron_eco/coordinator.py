@@ -1471,9 +1471,11 @@ class Coordinator:
         kind = change.kind
         if change.kind == "revert" and change.reverts is not None:
             kind = self.changes[change.reverts].kind
-        if kind == "vt_swap":
-            return nets
         for edit in change.edits:
+            # Flavors share pin shapes, so a Vt swap changes no wiring. A
+            # setup swap may still carry a hold delay, whose nets do change.
+            if edit.op == "swap" and kind == "vt_swap":
+                continue
             if edit.op == "insert":
                 nets |= {edit.net, self.design.net_name(edit.from_net)}
             elif edit.op == "remove":

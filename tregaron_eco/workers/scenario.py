@@ -376,6 +376,25 @@ proc tregaron::divider {source_name} {
 # SPEF index
 # ------------------------------------------------------------------
 
+
+# Object kinds of OpenSTA's "not found" warnings and the command that finds each
+FINDERS = {"pin": "get_pins", "port": "get_ports", "instance": "get_cells", "net": "get_nets",
+           "clock": "get_clocks", "cell": "get_lib_cells"}
+
+
+def _unmatched_message(path, warning):
+    """FILE line N: get_X matches nothing, from an OpenSTA warning."""
+    name = os.path.basename(path)
+    match = re.search(r"(pin|port|instance|net|clock|cell) '([^']*)' not found", warning)
+    if not match:
+        return f"{name}: {warning}"
+    finder, pattern = FINDERS[match.group(1)], match.group(2)
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if pattern in line.split("#", 1)[0]:
+                return f"{name} line {number}: {finder} matches nothing"
+    return f"{name}: {finder} matches nothing ({pattern})"
+
 class SpefIndex:
     """Byte ranges of every net of a SPEF file, so that single nets can be read again."""
 
@@ -1003,7 +1022,7 @@ class Worker:
             unmatched = [line for line in self.tcl.log_since(mark)
                          if "[WARNING STA" in line and ("not found" in line or "matches nothing" in line)]
             if unmatched:
-                raise WorkerError("bad_input", f"mode {mode}: {os.path.basename(path)}: {unmatched[0]}",
+                raise WorkerError("bad_input", f"mode {mode}: {_unmatched_message(path, unmatched[0])}",
                                   {"warnings": unmatched})
         self.tcl.run("foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }")
         self.tcl.run("set ::sta_recovery_removal_checks_enabled 1")
