@@ -329,7 +329,7 @@ module fft_core #(
       twiddle_ce[memory]    = twiddle_read_q[1] || (twiddle_write && twiddle_bus_q[RAM_W +: 2] == 2'(memory));
       twiddle_we[memory]    = !twiddle_read_q[1] && twiddle_write;
       twiddle_addr[memory]  = twiddle_read_q[1] ? twiddle_entry_q[1] : twiddle_bus_q[BUS_W-1 -: WORD_W];
-      twiddle_wdata[memory] = twiddle_bus_q[RAM_W-1:0];
+      twiddle_wdata[memory] = twiddle_write ? twiddle_bus_q[RAM_W-1:0] : twiddle_wdata_q[memory];
     end
   end
 
