@@ -377,7 +377,8 @@ Twiddle words cross on a qualified bus. An accepted twiddle write loads
 ``u_host.twiddle_bus_q`` with {entry, stripe, data} (42 bits full, 27
 reduced) and toggles ``twiddle_request_q``. host_ready is 0 from the next
 cycle until the acknowledge returns, so the bus holds its value for the whole
-transfer. The core synchronizes the toggle in two flops, writes the data into
+transfer. The core synchronizes the toggle in two flops, loads the word into
+its SRAM write-data registers only on that qualified write, writes it into
 twiddle SRAM ``stripe`` at word ``entry`` while ``core_busy_q`` is 0, and
 toggles ``twiddle_acknowledge_q``, which returns through two flops in the
 sample domain. A twiddle write accepted just as the core leaves idle is
