@@ -110,3 +110,48 @@ stopped, and 1,450 ps was stopped in its tree stage to free the machine.
 The candidates at 1,600 and 1,750 ps were still routing when this record
 was written. A period well under 1,450 ps is the next to try, watched for
 the 80% RVT floor, which a stronger repair at a tighter period will press.
+
+## 8. Tighter periods: where the stock repair stops
+
+The next candidates went under 1,450 ps. The floorplan repair, which
+sizes and swaps flavors on wire-free timing, now ended short of the
+period, and its figure places the block's limit near 1,290 ps (log
+lines, ps):
+
+| Period (ps) | Floorplan repair, final WNS | Cells resized (of them Vt swaps) | Tree repair, last WNS read |
+|---|---|---|---|
+| 1,150 | -281.5 | 6,206 (4,843) | stopped in placement |
+| 1,250 | -182.2 | 6,186 (4,823) | -182.4 at move 920 |
+| 1,300 | -132.2 | 6,126 (4,763) | -153.9 at move 600 |
+| 1,350 | -61.7 | 6,076 (4,713) | -51.9 at move 870 |
+
+At 1,450 and 1,600 ps the tree's repair had ended 25 to 30 ps short, and
+the global-route repair then closed setup (section 7), so these four were
+expected to end after routing at roughly 0 to 3% (1,350 ps), 6 to 8%
+(1,300 ps) and over 10% (1,250 ps) of the period negative. The 1,150 ps
+candidate was stopped after its floorplan, the other three in their tree
+repair, because of the two faults below.
+
+## 9. Two faults found by sign-off on the reduced start
+
+Sign-off's logic and layout groups, run on the reduced start for the
+first time, failed two checks that bear on every start:
+
+    FAIL  crossings  qualified/u_host.twiddle_bus_q: u_core.twiddle_wdata_q[0] takes
+          u_host.twiddle_bus_q with no select, enable or clock gate that follows from
+          a listed synchroniser out of clk_sample ... and 18 more
+    FAIL  grid       pins: 4 supply pins are on no net of their kind: u_clock_mux_buffer/VDD,
+          u_clock_mux_buffer/VSS, u_out_clock_buffer/VDD, u_out_clock_buffer/VSS
+
+The core loaded the twiddle bus into its SRAM write-data registers on
+every cycle and qualified only the write strobe. The registers now load
+only on a qualified write. On the reduced netlist after synthesis the
+crossings check then passed (12 of 12 items), and the testbench passed at
+both sizes. The two kit buffers were marked dont-touch after synthesis,
+and global_connect skips such an instance (ODB-0383), so their supplies
+were never joined. The post-synthesis hook now connects them first.
+
+Both fixes change the sources of every start. The reduced start is being
+built again, and the full-size candidates started again at 1,260, 1,285
+and 1,310 ps, placed by the figures of section 8 to end between 5% and
+10% of the period negative.
