@@ -3,75 +3,78 @@
 This run took the reduced FFT engine (N = 64, 10-bit data, 12-bit
 twiddles, 12 fakeram7_64x21) through the stock flow at a core period of
 1,600 ps, with `make fft-reduced-start` (tests/cases/fft/flow/run_flow.sh
-reduced 1600) on three cores beside four full-size flows. It measured the
-time that CI spends on the flow and gave the first routed database that
-sign-off and the judge were run on. The flow's inputs are those of commit
-3ba89b0, and sign-off and the judge read the mode SDCs of commit d81e682.
+reduced 1600) on two cores beside four full-size flows. The flow's inputs
+are those of commit 5b412d9. It replaces the first reduced start (commits
+3ba89b0 and d81e682), whose sources changed in two places after sign-off's
+logic and layout groups were first run (runs/fft-flow-attempts.md,
+section 9). This is a new start with a new baseline.
 
 ## Figures
 
 The judge (tests/judge/judge.py measure tests/cases/fft/judge-reduced.toml)
 timed sign-off's netlist and extraction of this start in each scenario.
-Setup is met everywhere, and two endpoints miss hold at the fast corner.
+Setup and hold are met everywhere. The first reduced start had missed hold
+at FF by 1.3 ps on two endpoints; this one meets it by 0.3 ps.
 
-| Scenario | WNS (ps) | TNS (ps) | Hold failures | Worst hold (ps) | Electrical |
-|---|---|---|---|---|---|
-| func/SS | 0 | 0 | 0 | 0 | 0 |
-| func/TT | 0 | 0 | 0 | 0 | 0 |
-| func/FF | 0 | 0 | 2 | -1.338 | 0 |
-| bringup/SS | 0 | 0 | 0 | 0 | 0 |
-| bringup/TT | 0 | 0 | 0 | 0 | 0 |
-| bringup/FF | 0 | 0 | 2 | -1.338 | 0 |
+| Scenario | WNS (ps) | TNS (ps) | Hold failures | Electrical |
+|---|---|---|---|---|
+| func/SS | 0 | 0 | 0 | 0 |
+| func/TT | 0 | 0 | 0 | 0 |
+| func/FF | 0 | 0 | 0 | 0 |
+| bringup/SS | 0 | 0 | 0 | 0 |
+| bringup/TT | 0 | 0 | 0 | 0 |
+| bringup/FF | 0 | 0 | 0 | 0 |
 
 The block figures below come from the same measurement, at the FF corner.
 
 | Figure | Value |
 |---|---|
-| Cells | 19,753 (19,741 standard cells, 12 SRAMs) |
-| Standard-cell area | 2,321.8 um2 |
-| Cells and SRAMs over the core (90.72 x 55.08 um), taps left out | 61% |
-| Standard-cell leakage | 6,275 nW |
-| RVT | 18,715 cells (94.8%), 1,958 nW |
-| LVT | 691 cells, 650 nW |
-| SLVT | 335 cells, 3,668 nW (58% of the leakage) |
-| Pointer-bus clock spread | at most 1.43 ps against a budget of 50 ps |
+| Cells | 19,921 (19,909 standard cells, 12 SRAMs) |
+| Standard-cell area | 2,333.4 um2 |
+| Standard-cell leakage | 7,078 nW |
+| RVT | 18,871 cells (94.8%), 1,949 nW (27.5%) |
+| LVT | 695 cells (3.5%), 623 nW (8.8%) |
+| SLVT | 343 cells (1.7%), 4,506 nW (63.7%) |
+| Pointer-bus clock spread | at most 2.82 ps at launch and 1.43 ps at capture, against 50 ps |
 
 Sign-off's timing group (`signoff run signoff/fft-reduced.toml --only
-timing`) agreed:
+timing`) passed every item but one, and that one failed only because the
+pending list still held the first start's hold miss:
 
-    FAIL  slack        46 of 48 items passed
-        fail hold/func/FF: -0.001338 ns (at least 0), u_core.twiddle_we_q[2]$_DFF_PN0_/QN to
-        u_core.u_twiddle_ram2.g_macro.u_macro/we_in; 2 of 2034 endpoints miss
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          23 of 23 items passed
-    figures: period_ns=1.6 setup_slack_ns=0.061442 hold_slack_ns=-0.001338
+    FAIL  slack        48 of 49 items passed
+        fail pending/*: nothing fails under the pending row fft-reduced:slack: remove the row
+    figures: period_ns=1.6 setup_slack_ns=0.074733 hold_slack_ns=0.000312
 
-The first sign-off run failed its crossing check, because the
-configuration registers were false paths and sign-off wants every
-crossing bounded, and its SDC check, because the catch-all clock and port
-entries of the limits came first. The mode SDCs and the limits were mended
-(doc/fft.rst, section 6), and the run above followed.
+The row was removed. The logic group passed (size, structure, equiv,
+crossings 12 of 12, rtl), and the layout group passed placement, grid,
+routing and macros. The kit has no antenna rules (N/A). Power and IR drop
+could not run, because designs/fft-reduced.json gives no bench workload
+for them; they are listed in the README's known issues.
+
+Because this start meets timing at its own period, the tool's CI run times
+it at a core period of 1,450 ps (the mode SDC copies in sdc-eco, written by
+`make fft-reduced-start`), where it misses setup, and sign-off and the judge
+time the start and the result at that period too.
 
 ## Run time
 
-The step logs give the time below, on three cores of a loaded machine.
-Detailed routing took most of it.
+The step logs give the time below (tests/cases/fft/flow/flow_figures.py),
+on two cores of a heavily loaded machine. Detailed routing took most of it.
 
 | Stage | Elapsed (s) | Peak memory (GB) |
 |---|---|---|
-| Synthesis | 92 | 0.32 |
-| Floorplan | 143 | 0.75 |
-| Placement | 317 | 0.96 |
-| Clock tree, with repair | 309 | 1.09 |
-| Global route, with repair | 905 | 1.37 |
-| Detailed route | 2,975 | 5.83 |
-| Fill and final report | 163 | 1.39 |
-| All | 4,905 | 5.83 |
+| Synthesis | 74 | 0.32 |
+| Floorplan | 112 | 0.75 |
+| Placement | 282 | 0.96 |
+| Clock tree, with repair | 280 | 1.09 |
+| Global route, with repair | 1,074 | 1.37 |
+| Detailed route | 3,913 | 5.53 |
+| Fill and final report | 161 | 1.39 |
+| All | 5,898 | 5.53 |
 
 This is well over the ten minutes that the plan gave the reduced flow in
-CI, and CI takes longer than its twenty-minute aim. The reduced size was
-fixed before it was measured, because the full-size sweep was already
-running on the same sources (known issues in the README).
+CI, and CI takes longer than its twenty-minute aim (known issues in the
+README).
 
 ## Placement
 
@@ -79,5 +82,5 @@ running on the same sources (known issues in the README).
 
 ## Not checked
 
-Sign-off's layout and logic groups were not run on this start, and its
-function group is not run on the FFT engine at all.
+Sign-off's function group (bench, coverage, mutants, gate simulation) and
+its decks (DRC, LVS) were not run on this start.
