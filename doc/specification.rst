@@ -205,6 +205,10 @@ Key                               Type     Default           Meaning
 ``layout.route_layers``           list     ["M2", "M7"]      lowest and highest routing layer
 ``layout.max_displacement_um``    float    2.0               how far legalization may move a new or
                                                              resized cell
+``layout.route_margin``           integer  3                 GCells kept round the changed nets in an
+                                                             ECO route (section 12)
+``layout.route_iterations``       integer  12                detailed-router iterations of an ECO
+                                                             route
 ``run.threads``                   integer  2                 threads of each worker
 ``run.scenario_memory_gb``        float    4.0               memory limit of each scenario worker
 ``run.layout_memory_gb``          float    16.0              memory limit of the layout worker
@@ -543,7 +547,8 @@ listed below.
 Command           Arguments                               Result
 ================  ======================================  =======================================
 load              database, lef, rcx_rules,               counts of instances, nets and rows;
-                  route_layers, threads                   database units per um; unrouted nets
+                  route_layers, route_margin,             database units per um; unrouted nets
+                  route_iterations, threads
 netlist           none                                    instances (name, master, class, pin to
                                                           net), nets (driver, loads), ports
 masters           none                                    each master's LEF class, size in sites,
@@ -562,7 +567,11 @@ remove_fill       boxes                                   free cells removed fro
 legalize          instances, max_displacement             final place of each listed instance;
                                                           those that found none
 release           nets                                    wiring of the nets removed
-route             attempt, nets                           routed nets, DRC markers, opens, time
+route             attempt, nets                           routed and released nets, markers and
+                                                          opens of the check, the router's own
+                                                          markers, seconds of each step, and the
+                                                          window (boxes, share of the core, held,
+                                                          removed and flattened nets and cells)
 check_routes      nets                                    for each net its markers (rule, layer,
                                                           box), open flag and blocking nets
 fill              masters                                 fillers placed
@@ -871,10 +880,17 @@ vertical routing layer within ``route_layers`` (M2 and M3 in ASAP7), and it is
 valid only if every such GCell stays within ``congestion_limit``.
 
 Routing changes only the nets whose pins were added, removed or moved in the
-round. The layout worker holds every other net, clock nets always, as fixed
-special wiring in a scratch session, routes the changed nets there, and
-splices their wiring back into the database. After each route the router's
-DRC and an open check run on the changed nets. A failing net is routed again
+round. The layout worker routes them in a scratch session that keeps only a
+window, the GCells within ``route_margin`` of their pins and wiring. Every
+net with wiring within one more GCell is held there as fixed special wiring,
+clock nets always, nearby cells become fixed shapes, every other signal net
+and cell is removed, and fences along the window's edge keep the router
+inside it. The new wiring is spliced back into the database, and the changed
+nets are then checked for DRC against every nearby net of the database and
+for opens. A net that had to leave its window fails its route. Where the
+router finds no access point on an untouched net's pin (DRT-1231), that net
+is routed again with the changed nets, once, and counts as released. A
+failing net is routed again
 with the nets that block it released, never a clock net, and each released
 net counts as moved. A change whose net still fails is moved to another
 qualifying site or dropped. A round whose routes still fail after
@@ -945,7 +961,8 @@ if its object is missing or its check fails.
 Procedure            Arguments                                        Action
 ===================  ===============================================  ==========================
 eco::begin           version, -netlist, -wiring, -lef,                checks that the database is
-                     -route_layers, -threads                          the start; keeps settings
+                     -route_layers, -threads, -route_margin,          the start; keeps settings
+                     -route_iterations
 eco::round           number, kind (``wiring`` or ``wire_free``)       opens a round
 eco::vt_swap         id, instance, master                             swap edit
 eco::resize          id, instance, master                             swap edit

@@ -116,10 +116,15 @@ class ChangeList:
     """Steps of a run, written as changes.tcl in the order executed."""
 
     def __init__(self, netlist: str, wiring: str, lef: Sequence[str],
-                 route_layers: Sequence[str], threads: int, version: int = 1) -> None:
+                 route_layers: Sequence[str], threads: int, version: int = 1,
+                 route_margin: int | None = None, route_iterations: int | None = None) -> None:
         self._begin = (f"eco::begin {version} -netlist {tcl_word(netlist)} "
                        f"-wiring {tcl_word(wiring)} -lef {tcl_list(str(path) for path in lef)} "
                        f"-route_layers {tcl_list(route_layers)} -threads {int(threads)}")
+        if route_margin is not None:
+            self._begin += f" -route_margin {int(route_margin)}"
+        if route_iterations is not None:
+            self._begin += f" -route_iterations {int(route_iterations)}"
         self._rounds: list[_Round] = []
         self._finish: str | None = None
 

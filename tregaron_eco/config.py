@@ -116,6 +116,8 @@ class LayoutConfig:
     congestion_limit:    float = 0.90
     route_layers:        list[str] = field(default_factory=lambda: ["M2", "M7"])
     max_displacement_um: float = 2.0
+    route_margin:        int = 3
+    route_iterations:    int = 12
 
 
 @dataclass
@@ -322,6 +324,8 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
         "congestion_limit":    (FLOAT, 0.90),
         "route_layers":        (STRINGS, ["M2", "M7"]),
         "max_displacement_um": (FLOAT, 2.0),
+        "route_margin":        (INTEGER, 3),
+        "route_iterations":    (INTEGER, 12),
     },
     "run": {
         "threads":            (INTEGER, 2),
@@ -340,7 +344,7 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
 FRACTIONS = ("budget.hold_share_area", "budget.hold_share_leakage",
              "acceptance.guard_quantile")
 AT_LEAST_ONE = ("rounds.route_attempts", "rounds.batch", "run.threads",
-                "acceptance.guard_samples")
+                "acceptance.guard_samples", "layout.route_iterations")
 TOLERANCE_LIMIT = 0.5
 
 
@@ -623,7 +627,8 @@ def parse_config(data: Mapping[str, Any], base: Path,
         rounds=RoundsConfig(**_table(data, "rounds")),
         acceptance=AcceptanceConfig(**{key: (value if key == "guard_samples" else float(value))
                                        for key, value in _table(data, "acceptance").items()}),
-        layout=LayoutConfig(**{key: (value if key == "route_layers" else float(value))
+        layout=LayoutConfig(**{key: (value if key in ("route_layers", "route_margin", "route_iterations")
+                                     else float(value))
                                for key, value in _table(data, "layout").items()}),
         run=RunConfig(**{key: (value if key == "threads" else float(value))
                          for key, value in _table(data, "run").items()}),

@@ -750,6 +750,8 @@ class Coordinator:
         layout_args = {"database": str(self.config.database), "lef": [str(path) for path in self.config.lef],
                        "rcx_rules": str(self.config.rcx_rules),
                        "route_layers": list(self.config.layout.route_layers),
+                       "route_margin": self.config.layout.route_margin,
+                       "route_iterations": self.config.layout.route_iterations,
                        "threads": self.config.run.threads}
         workers = dict(self.pool.scenario)
         workers["layout"] = self.pool.layout
@@ -942,7 +944,9 @@ class Coordinator:
         if scenario_digests != {digests["netlist"]}:
             raise StepFailure("digest", 0, "the workers' netlist digests differ at the start")
         self.changelist = ChangeList(digests["netlist"], digests["wiring"], [str(path) for path in self.config.lef],
-                                     self.config.layout.route_layers, self.config.run.threads)
+                                     self.config.layout.route_layers, self.config.run.threads,
+                                     route_margin=self.config.layout.route_margin,
+                                     route_iterations=self.config.layout.route_iterations)
         with self.step("maps"):
             self._read_maps()
         self.databases.append(Database(0, self.config.database, self.config.netlist,
@@ -1551,7 +1555,14 @@ class Coordinator:
             self.routes += 1
             ordered = sorted(nets)
             self.changelist.route(attempt, ordered)
-            self.pool.call_layout("route", {"attempt": attempt, "nets": ordered}, number)
+            routed = self.pool.call_layout("route", {"attempt": attempt, "nets": ordered}, number)
+            # The layout worker routes again, with the nets it names, when an
+            # untouched net's pin has no access point (DRT-1231).
+            extra = sorted(set(routed.get("released") or []) - set(ordered))
+            if extra:
+                released |= set(extra)
+                nets |= set(extra)
+                ordered = sorted(nets)
             check = self.pool.call_layout("check_routes", {"nets": ordered}, number).get("nets", {})
             markers = sum(len(item.get("markers") or []) for item in check.values())
             opens = sum(1 for item in check.values() if item.get("open"))
@@ -1852,6 +1863,8 @@ class Coordinator:
         layout_args = {"database": str(target.odb), "lef": [str(path) for path in self.config.lef],
                        "rcx_rules": str(self.config.rcx_rules),
                        "route_layers": list(self.config.layout.route_layers),
+                       "route_margin": self.config.layout.route_margin,
+                       "route_iterations": self.config.layout.route_iterations,
                        "threads": self.config.run.threads}
         self.pool.call_layout("load", layout_args, self.round_number)
         self._read_layout()

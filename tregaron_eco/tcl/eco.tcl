@@ -4,7 +4,7 @@
 
 namespace eval eco {
     variable version 1
-    variable settings [dict create lef {} route_layers {M2 M7} threads 1 route_iterations {}]
+    variable settings [dict create lef {} route_layers {M2 M7} threads 1 route_iterations {} route_margin 3]
     variable library [file normalize [info script]]
     variable round 0
     variable round_kind ""
@@ -443,6 +443,11 @@ proc eco::release_nets {nets} {
 
 proc eco::fill_cells {masters} {
     set before [llength [[eco::block] getInsts]]
+
+    # The placer keeps the cells it read at its last call, so after a round
+    # without legalization it would fill over earlier fill and under resized
+    # cells. A placement check reads the database again.
+    catch {check_placement}
     filler_placement $masters
     expr {[llength [[eco::block] getInsts]] - $before}
 }
@@ -524,32 +529,458 @@ proc eco::wire_patches {wire} {
     return $patches
 }
 
-# Turns the wiring of every net outside keep into special wiring, so that
-# the router takes it as fixed, and drops those nets' guides.
-proc eco::hold_nets {keep} {
-    set routed [dict create]
-    foreach name $keep { dict set routed $name 1 }
-    set held 0
-    foreach net [[eco::block] getNets] {
-        if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        foreach shape [eco::net_shapes $net] {
-            if {[lindex $shape 0] eq "layer"} {
-                lassign $shape - layer x0 y0 x1 y1
-                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-            } else {
-                lassign $shape - via x y
-                odb::dbSBox_create $swire $via $x $y STRIPE
+# Turns the net's wiring into special wiring, so that the router takes
+# it as fixed, and drops the net's guides.
+proc eco::hold_net {net shapes} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "layer"} {
+            lassign $shape - layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+        } else {
+            lassign $shape - via x y
+            odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+    $net clearGuides
+}
+
+# ------------------------------------------------------------------
+# Routing window
+# ------------------------------------------------------------------
+
+# Cell edges of the GCell grid in x and y, each list ending at the die's
+# upper edge. Without a stored grid, cells of 15 pitches of the lowest
+# routing layer are used.
+proc eco::gcell_edges {} {
+    variable settings
+    set block [eco::block]
+    set die [$block getDieArea]
+    set grid [$block getGCellGrid]
+    set xs {}
+    set ys {}
+    if {$grid ne "NULL"} {
+        set xs [lsort -integer -unique [$grid getGridX]]
+        set ys [lsort -integer -unique [$grid getGridY]]
+    }
+    if {[llength $xs] < 2 || [llength $ys] < 2} {
+        set layer [[[ord::get_db] getTech] findLayer [lindex [dict get $settings route_layers] 0]]
+        set step [expr {15 * [$layer getPitch]}]
+        set xs {}
+        set ys {}
+        for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} { lappend xs $x }
+        for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} { lappend ys $y }
+    }
+    if {[lindex $xs end] < [$die xMax]} { lappend xs [$die xMax] }
+    if {[lindex $ys end] < [$die yMax]} { lappend ys [$die yMax] }
+    return [list $xs $ys]
+}
+
+# First and last cell that the span from low to high touches.
+proc eco::cell_span {edges low high} {
+    set last [expr {[llength $edges] - 2}]
+    set first [lsearch -sorted -integer -bisect $edges $low]
+    set end [lsearch -sorted -integer -bisect $edges $high]
+    list [expr {max(0, min($first, $last))}] [expr {max(0, min($end, $last))}]
+}
+
+proc eco::box_touches {cells xs ys x0 y0 x1 y1} {
+    lassign [eco::cell_span $xs $x0 $x1] i0 i1
+    lassign [eco::cell_span $ys $y0 $y1] j0 j1
+    for {set i $i0} {$i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+            if {[dict exists $cells $i,$j]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Bounding boxes of the net's pins, in DBU.
+proc eco::pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        if {[eco::is_supply [$iterm getMTerm]]} continue
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# Boxes of the net's wire shapes, vias as points, in DBU.
+proc eco::wire_boxes {net} {
+    lmap shape [eco::net_shapes $net] {
+        expr {[lindex $shape 0] eq "layer" ? [lrange $shape 2 5]
+              : [list {*}[lrange $shape 2 3] {*}[lrange $shape 2 3]]}
+    }
+}
+
+proc eco::bounding_box {boxes} {
+    lassign [lindex $boxes 0] xlo ylo xhi yhi
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set xlo [expr {min($xlo, $x0)}]
+        set ylo [expr {min($ylo, $y0)}]
+        set xhi [expr {max($xhi, $x1)}]
+        set yhi [expr {max($yhi, $y1)}]
+    }
+    list $xlo $ylo $xhi $yhi
+}
+
+# GCells within margin cells of the nets' pins and wiring. A net without
+# wiring, or with a pin that its wiring does not reach, takes its whole
+# bounding box instead.
+proc eco::window_cells {nets margin xs ys} {
+    set cells [dict create]
+    foreach name $nets {
+        set net [eco::find_net $name]
+        set pins [eco::pin_boxes $net]
+        set wires [eco::wire_boxes $net]
+        set corridor [eco::mark_cells [dict create] $wires $margin $xs $ys]
+        set boxes [concat $pins $wires]
+        if {$boxes eq {}} continue
+        foreach pin $pins {
+            if {![eco::box_touches $corridor $xs $ys {*}$pin]} {
+                set wires {}
+                break
             }
         }
-        odb::dbWire_destroy $wire
-        $net setSpecial
-        $net clearGuides
-        incr held
+        if {$wires eq {}} {
+            set boxes [list [eco::bounding_box $boxes]]
+        }
+        set cells [eco::mark_cells $cells $boxes $margin $xs $ys]
     }
-    return $held
+    return $cells
+}
+
+proc eco::mark_cells {cells boxes margin xs ys} {
+    set columns [expr {[llength $xs] - 1}]
+    set rows [expr {[llength $ys] - 1}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lassign [eco::cell_span $xs $x0 $x1] i0 i1
+        lassign [eco::cell_span $ys $y0 $y1] j0 j1
+        for {set i [expr {max(0, $i0 - $margin)}]} {$i <= min($columns - 1, $i1 + $margin)} {incr i} {
+            for {set j [expr {max(0, $j0 - $margin)}]} {$j <= min($rows - 1, $j1 + $margin)} {incr j} {
+                dict set cells $i,$j 1
+            }
+        }
+    }
+    return $cells
+}
+
+proc eco::grow_cells {cells xs ys} {
+    set columns [expr {[llength $xs] - 1}]
+    set rows [expr {[llength $ys] - 1}]
+    set grown $cells
+    foreach key [dict keys $cells] {
+        lassign [split $key ,] i j
+        for {set u [expr {max(0, $i - 1)}]} {$u <= min($columns - 1, $i + 1)} {incr u} {
+            for {set v [expr {max(0, $j - 1)}]} {$v <= min($rows - 1, $j + 1)} {incr v} {
+                dict set grown $u,$v 1
+            }
+        }
+    }
+    return $grown
+}
+
+# Rectangles in DBU over the cells. Runs of cells along each row are
+# merged first, then equal runs of adjacent rows.
+proc eco::cell_rects {cells xs ys} {
+    set columns [expr {[llength $xs] - 1}]
+    set rows [expr {[llength $ys] - 1}]
+    set open [dict create]
+    set rects {}
+    for {set j 0} {$j <= $rows} {incr j} {
+        set runs {}
+        if {$j < $rows} {
+            set start -1
+            for {set i 0} {$i <= $columns} {incr i} {
+                set flagged [expr {$i < $columns && [dict exists $cells $i,$j]}]
+                if {$flagged && $start < 0} { set start $i }
+                if {!$flagged && $start >= 0} {
+                    lappend runs [list $start [expr {$i - 1}]]
+                    set start -1
+                }
+            }
+        }
+        set next [dict create]
+        foreach run $runs {
+            dict set next $run [expr {[dict exists $open $run] ? [dict get $open $run] : $j}]
+        }
+        dict for {run first} $open {
+            if {[dict exists $next $run]} continue
+            lassign $run i0 i1
+            lappend rects [list [lindex $xs $i0] [lindex $ys $first] [lindex $xs [expr {$i1 + 1}]] [lindex $ys $j]]
+        }
+        set open $next
+    }
+    return $rects
+}
+
+proc eco::routing_layers {} {
+    variable settings
+    set tech [[ord::get_db] getTech]
+    lassign [dict get $settings route_layers] bottom top
+    set low [[$tech findLayer $bottom] getRoutingLevel]
+    set high [[$tech findLayer $top] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+            lappend layers $layer
+        }
+    }
+    return $layers
+}
+
+# Nets that the routing inside the window can meet, every signal net with
+# wiring within one GCell of it, each with its shapes there. The nets
+# being routed are left out.
+proc eco::near_nets {nets cells xs ys} {
+    set ring [eco::grow_cells $cells $xs $ys]
+    set routed [dict create]
+    foreach name $nets { dict set routed $name 1 }
+    set near [dict create]
+    foreach net [[eco::block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} continue
+        set shapes [eco::net_shapes $net]
+        if {$shapes eq {}} continue
+        set boxes [lmap shape $shapes {
+            expr {[lindex $shape 0] eq "layer" ? [lrange $shape 2 5]
+                  : [list {*}[lrange $shape 2 3] {*}[lrange $shape 2 3]]}
+        }]
+        if {![eco::box_touches $ring $xs $ys {*}[eco::bounding_box $boxes]]} continue
+        set kept {}
+        foreach shape $shapes box $boxes {
+            if {[eco::box_touches $ring $xs $ys {*}$box]} { lappend kept $shape }
+        }
+        if {$kept ne {}} { dict set near [$net getName] [list $net $kept] }
+    }
+    return $near
+}
+
+# Destroys every signal net outside near and the nets being routed.
+# Supply nets stay as they are. Returns the count.
+proc eco::remove_far_nets {nets near} {
+    set routed [dict create]
+    foreach name $nets { dict set routed $name 1 }
+    set removed 0
+    foreach net [[eco::block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $routed [$net getName]] || [dict exists $near [$net getName]]} continue
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    return $removed
+}
+
+# Destroys the instances outside the ring that have no signal net left.
+proc eco::remove_far_insts {cells xs ys} {
+    set ring [eco::grow_cells $cells $xs $ys]
+    foreach inst [[eco::block] getInsts] {
+        if {[eco::connected $inst]} continue
+        set box [$inst getBBox]
+        if {[eco::box_touches $ring $xs $ys [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+        odb::dbInst_destroy $inst
+    }
+}
+
+proc eco::connected {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![eco::is_supply [$iterm getMTerm]] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+# Shape of a master box placed on the instance, for the four orientations
+# of a row.
+proc eco::placed_box {inst box} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    switch -- [$inst getOrient] {
+        R0   { list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] }
+        MX   { list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}] }
+        MY   { list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}] }
+        R180 { list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}] }
+    }
+}
+
+proc eco::special_wire {net} {
+    set swires [$net getSWires]
+    if {$swires ne {}} { return [lindex $swires 0] }
+    odb::dbSWire_create $net ROUTED
+}
+
+# Replaces a standard cell by fixed shapes: its signal pins become
+# special wiring of their nets, or of the spare net when unconnected, and
+# its metal and cut obstructions become routing obstructions. Pin access
+# otherwise works on every cell that shares a master and orientation with
+# a cell being routed, which costs minutes on a block.
+proc eco::flatten_inst {inst spare} {
+    set block [eco::block]
+    foreach iterm [$inst getITerms] {
+        if {[eco::is_supply [$iterm getMTerm]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { set net $spare }
+        set swire [eco::special_wire $net]
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            odb::dbSBox_create $swire $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+        }
+        $iterm disconnect
+    }
+    foreach box [[$inst getMaster] getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+        odb::dbObstruction_create $block $layer {*}[eco::placed_box $inst $box]
+    }
+    odb::dbInst_destroy $inst
+}
+
+# Thin routing obstructions along the window's edge, just outside it, so
+# that no wire leaves the window. A fence costs the router far less than
+# an obstruction over the whole rest of the die, and nothing is left
+# beyond it to route or check.
+proc eco::fence_rects {cells xs ys width} {
+    set columns [expr {[llength $xs] - 1}]
+    set rows [expr {[llength $ys] - 1}]
+    set rects {}
+    foreach key [dict keys $cells] {
+        lassign [split $key ,] i j
+        set x0 [lindex $xs $i]; set x1 [lindex $xs [expr {$i + 1}]]
+        set y0 [lindex $ys $j]; set y1 [lindex $ys [expr {$j + 1}]]
+        if {$i > 0 && ![dict exists $cells [expr {$i - 1}],$j]} {
+            lappend rects [list [expr {$x0 - $width}] $y0 $x0 $y1]
+        }
+        if {$i < $columns - 1 && ![dict exists $cells [expr {$i + 1}],$j]} {
+            lappend rects [list $x1 $y0 [expr {$x1 + $width}] $y1]
+        }
+        if {$j > 0 && ![dict exists $cells $i,[expr {$j - 1}]]} {
+            lappend rects [list $x0 [expr {$y0 - $width}] $x1 $y0]
+        }
+        if {$j < $rows - 1 && ![dict exists $cells $i,[expr {$j + 1}]]} {
+            lappend rects [list $x0 $y1 $x1 [expr {$y1 + $width}]]
+        }
+    }
+    eco::merge_rects $rects
+}
+
+# Joins rectangles that continue one another along a line.
+proc eco::merge_rects {rects} {
+    foreach axis {0 1} {
+        set groups [dict create]
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            set key [expr {$axis == 0 ? "$y0 $y1" : "$x0 $x1"}]
+            dict lappend groups $key $rect
+        }
+        set rects {}
+        dict for {key group} $groups {
+            set group [lsort -integer -index $axis $group]
+            set current [lindex $group 0]
+            foreach rect [lrange $group 1 end] {
+                if {[lindex $rect $axis] <= [lindex $current [expr {$axis + 2}]]} {
+                    lset current [expr {$axis + 2}] [expr {max([lindex $current [expr {$axis + 2}]], [lindex $rect [expr {$axis + 2}]])}]
+                } else {
+                    lappend rects $current
+                    set current $rect
+                }
+            }
+            lappend rects $current
+        }
+    }
+    return $rects
+}
+
+proc eco::share_of_core {rects} {
+    set core [[eco::block] getCoreArea]
+    set area 0.0
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set width [expr {min($x1, [$core xMax]) - max($x0, [$core xMin])}]
+        set height [expr {min($y1, [$core yMax]) - max($y0, [$core yMin])}]
+        if {$width > 0 && $height > 0} { set area [expr {$area + double($width) * $height}] }
+    }
+    expr {$area / (double([$core dx]) * [$core dy])}
+}
+
+# Prepares a scratch session so that the router works on the nets only
+# inside their window, the GCells within margin of each net's pins and
+# wiring. Nets with wiring within one GCell of the window are held as
+# special wiring, and every other signal net is destroyed. Within that
+# ring the standard cells without a pin on the nets become fixed shapes,
+# and beyond it they go. Fences keep the router inside the window. Writes
+# the window's rectangles and the counts to path.
+proc eco::prepare_window {nets margin path} {
+    set block [eco::block]
+    lassign [eco::gcell_edges] xs ys
+    set cells [eco::window_cells $nets $margin $xs $ys]
+    set window [eco::cell_rects $cells $xs $ys]
+
+    # Held nets keep only their shapes near the window, because nothing
+    # beyond the fences is routed.
+    set near [eco::near_nets $nets $cells $xs $ys]
+    dict for {name entry} $near {
+        eco::hold_net {*}$entry
+    }
+    set removed [eco::remove_far_nets $nets $near]
+
+    # cells
+    set spare [odb::dbNet_create $block "eco_scratch_pins_[pid]"]
+    $spare setSpecial
+    set ring [eco::grow_cells $cells $xs $ys]
+    set flattened 0
+    set instances 0
+    foreach inst [$block getInsts] {
+        set routed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                set routed 1
+                break
+            }
+        }
+        if {$routed} continue
+        set box [$inst getBBox]
+        set master [$inst getMaster]
+        if {![eco::box_touches $ring $xs $ys [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            odb::dbInst_destroy $inst
+            incr instances
+        } elseif {[string match CORE* [$master getType]] && ![eco::is_physical $master]
+                  && [$inst getOrient] in {R0 MX MY R180}} {
+            eco::flatten_inst $inst $spare
+            incr flattened
+        }
+    }
+
+    # fences
+    set layers [eco::routing_layers]
+    set width [expr {2 * [[lindex $layers 0] getPitch]}]
+    set fences 0
+    foreach rect [eco::fence_rects $cells $xs $ys $width] {
+        foreach layer $layers {
+            odb::dbObstruction_create $block $layer {*}$rect
+            incr fences
+        }
+    }
+
+    set stream [open $path w]
+    puts $stream [list window $window]
+    puts $stream [list share [format %.4f [eco::share_of_core $window]]]
+    puts $stream [list held [dict size $near]]
+    puts $stream [list removed $removed]
+    puts $stream [list flattened $flattened]
+    puts $stream [list instances $instances]
+    puts $stream [list fences $fences]
+    close $stream
 }
 
 # Writes the wiring of the nets as encoder steps, one line each.
@@ -720,54 +1151,171 @@ proc eco::open_path {encoder step rule ids} {
     }
 }
 
-# The nets are routed in a scratch session read from DEF, in which every
-# other net is held as special wiring. The router there can move nothing
-# else, and the new wiring is copied back. The scratch session is needed
-# because the detailed router crashes on held nets in a session read from
-# a database.
-proc eco::route_nets {nets} {
-    variable settings
-    variable library
-    variable last_markers
+proc eco::scratch_folder {} {
     set folder [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
                     "eco_route_[pid]_[clock microseconds]"]
     file mkdir $folder
-    write_def [file join $folder in.def]
+    return $folder
+}
+
+proc eco::run_script {folder name lines} {
+    set stream [open [file join $folder $name.tcl] w]
+    foreach line $lines { puts $stream $line }
+    close $stream
+    set code [catch {exec openroad -no_init -no_splash -exit [file join $folder $name.tcl] \
+                         > [file join $folder $name.log] 2>@1}]
+    set stream [open [file join $folder $name.log] r]
+    set log [read $stream]
+    close $stream
+    list $code $log
+}
+
+proc eco::read_dict {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    set result [dict create]
+    foreach line [split [string trim $text] "\n"] { dict set result {*}$line }
+    return $result
+}
+
+proc eco::scratch_header {} {
+    variable settings
+    variable library
+    set lines [list [list source $library]]
+    lappend lines [list dict set eco::settings route_layers [dict get $settings route_layers]]
+    return $lines
+}
+
+# Routes the nets in a scratch session read from DEF and cut down to
+# their window (eco::prepare_window), then copies the new wiring back. The
+# scratch session is needed because the detailed router crashes on held
+# nets in a session read from a database. The routed wiring is then
+# checked in a copy of this database (eco::check_window). Returns the
+# window's rectangles and counts, the nets released on the way and the
+# seconds of each step.
+proc eco::route_nets {nets} {
+    variable settings
+    variable last_markers
     set lef [dict get $settings lef]
     if {$lef eq {}} { eco::fail "route: no LEF files given" }
+    set folder [eco::scratch_folder]
+    set started [clock milliseconds]
+    write_def [file join $folder in.def]
+    set seconds [dict create def [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+    # The router can stop on a pin of an untouched net for which it finds
+    # no access point. Routing that net again together with the nets
+    # clears it, so the route runs once more with those nets released.
+    set released {}
+    set started [clock milliseconds]
+    while 1 {
+        lassign [eco::run_script $folder route [eco::route_script $folder $nets]] code log
+        if {!$code} break
+        set extra {}
+        foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            if {[catch {eco::find_load $pin} term]} continue
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getName] ni $nets && [$net getName] ni $extra} { lappend extra [$net getName] }
+        }
+        if {$released ne {} || $extra eq {}} {
+            eco::fail "route: scratch session failed, see [file join $folder route.log]"
+        }
+        set released [lsort $extra]
+        set nets [concat $nets $released]
+    }
+    dict set seconds scratch [expr {([clock milliseconds] - $started) / 1000.0}]
+
+    set started [clock milliseconds]
+    eco::load_wires [file join $folder wires.txt]
+    dict set seconds load [expr {([clock milliseconds] - $started) / 1000.0}]
+    set result [eco::read_dict [file join $folder window.txt]]
+    set stream [open [file join $folder markers.txt] r]
+    set router [read $stream]
+    close $stream
+    dict set result router_markers [llength $router]
+
+    # The check of this database sees every conflict between nets. The
+    # router's own markers add those with the fences and other shapes of
+    # the scratch session alone, so that a net that had to leave its
+    # window is reported.
+    set started [clock milliseconds]
+    set last_markers [eco::check_window $folder $nets]
+    foreach marker $router {
+        lassign $marker rule layer box sources
+        set names [lmap name $sources {expr {[[eco::block] findNet $name] eq "NULL" ? [continue] : $name}}]
+        if {[llength $names] == 0} continue
+        set others 0
+        foreach name $names { if {$name ni $nets} { set others 1 } }
+        if {!$others} { lappend last_markers [list $rule $layer $box $names] }
+    }
+    dict set seconds check [expr {([clock milliseconds] - $started) / 1000.0}]
+    if {![info exists ::env(TREGARON_KEEP_SCRATCH)]} { file delete -force $folder }
+    dict set result released $released
+    dict set result seconds $seconds
+    return $result
+}
+
+proc eco::route_script {folder nets} {
+    variable settings
     lassign [dict get $settings route_layers] bottom top
-    set options [list -verbose 0]
+    set options [list -verbose 1]
     if {[dict get $settings route_iterations] ne {}} {
         lappend options -droute_end_iter [dict get $settings route_iterations]
     }
-    set script [open [file join $folder route.tcl] w]
-    puts $script [list source $library]
-    foreach path $lef { puts $script [list read_lef $path] }
-    puts $script [list read_def [file join $folder in.def]]
-    puts $script [list set_thread_count [dict get $settings threads]]
-    puts $script [list eco::hold_nets $nets]
-    puts $script [list eco::release_nets $nets]
-    puts $script [list set_routing_layers -signal $bottom-$top]
-    puts $script "global_route"
-    puts $script [concat detailed_route $options]
-    puts $script [list eco::dump_wires $nets [file join $folder wires.txt]]
-    puts $script [list eco::write_markers [file join $folder markers.txt]]
-    close $script
-    if {[catch {exec openroad -no_init -no_splash -exit [file join $folder route.tcl] \
-                    > [file join $folder route.log] 2>@1}]} {
-        eco::fail "route: scratch session failed, see [file join $folder route.log]"
-    }
-    eco::load_wires [file join $folder wires.txt]
-    set stream [open [file join $folder markers.txt] r]
-    set last_markers [read $stream]
-    close $stream
-    if {![info exists ::env(TREGARON_KEEP_SCRATCH)]} { file delete -force $folder }
+    set lines [eco::scratch_header]
+    foreach path [dict get $settings lef] { lappend lines [list read_lef $path] }
+    lappend lines [list read_def [file join $folder in.def]]
+    lappend lines [list set_thread_count [dict get $settings threads]]
+    lappend lines [list eco::prepare_window $nets [dict get $settings route_margin] [file join $folder window.txt]]
+    lappend lines [list eco::release_nets $nets]
+    lappend lines [list set_routing_layers -signal $bottom-$top]
+    # A net that cannot be routed inside its window is left to the
+    # detailed router, whose markers and opens then report it.
+    lappend lines "global_route -allow_congestion"
+    lappend lines [concat detailed_route $options]
+    lappend lines [list eco::dump_wires $nets [file join $folder wires.txt]]
+    lappend lines [list eco::write_markers [file join $folder markers.txt]]
+    return $lines
 }
 
-proc eco::markers {} {
+# Checks the routed nets in a copy of this database, limited to the
+# GCells of their new wiring and the nets with wiring within one GCell of
+# them, so that a conflict with any net of the block is seen and not only
+# with those of the scratch session. Returns the markers as eco::markers
+# does.
+proc eco::check_window {folder nets} {
+    variable settings
+    write_db [file join $folder live.odb]
+    set lines [eco::scratch_header]
+    lappend lines [list read_db [file join $folder live.odb]]
+    lappend lines [list set_thread_count [dict get $settings threads]]
+    lappend lines "set box \[eco::prepare_check [list $nets]\]"
+    lappend lines "drt::check_drc -box \$box -marker_name eco_check -output_file [list [file join $folder check.rpt]]"
+    lappend lines [list eco::write_markers [file join $folder check.txt] eco_check]
+    lassign [eco::run_script $folder check $lines] code log
+    if {$code} { eco::fail "route: check of the routed nets failed, see [file join $folder check.log]" }
+    set stream [open [file join $folder check.txt] r]
+    set markers [read $stream]
+    close $stream
+    return $markers
+}
+
+# Cuts a copy of the database down to the routed nets and the nets near
+# them, and returns the box to check.
+proc eco::prepare_check {nets} {
+    lassign [eco::gcell_edges] xs ys
+    set cells [eco::window_cells $nets 0 $xs $ys]
+    eco::remove_far_nets $nets [eco::near_nets $nets $cells $xs $ys]
+    eco::remove_far_insts $cells $xs $ys
+    eco::bounding_box [eco::cell_rects [eco::grow_cells $cells $xs $ys] $xs $ys]
+}
+
+proc eco::markers {{name ""}} {
     set block [eco::block]
     set lines {}
     foreach category [$block getMarkerCategories] {
+        if {$name ne "" && [$category getName] ne $name} continue
         foreach rule [$category getMarkerCategories] {
             foreach marker [$rule getMarkers] {
                 set box [$marker getBBox]
@@ -789,9 +1337,9 @@ proc eco::markers {} {
     return $lines
 }
 
-proc eco::write_markers {path} {
+proc eco::write_markers {path {name ""}} {
     set stream [open $path w]
-    puts $stream [eco::markers]
+    puts $stream [eco::markers $name]
     close $stream
 }
 
@@ -966,6 +1514,7 @@ proc eco::begin {version args} {
     dict set settings route_layers [eco::option args -route_layers {M2 M7}]
     dict set settings threads [eco::option args -threads 1]
     dict set settings route_iterations [eco::option args -route_iterations {}]
+    dict set settings route_margin [eco::option args -route_margin [dict get $settings route_margin]]
     if {$args ne {}} { eco::fail "begin: unknown arguments $args" }
     eco::read_libraries [dict get $settings lef]
     set_thread_count [dict get $settings threads]

@@ -133,19 +133,21 @@ class Worker:
         return result
 
     def stop(self):
-        """SIGTERM to the process, then SIGKILL after the grace time."""
+        """SIGTERM to the worker's process group, then SIGKILL after the grace time."""
         if self.process is None:
             return
+        # The worker leads its own session, and the group also holds any
+        # scratch OpenROAD session that it started for a route.
         if self.process.poll() is None:
             try:
-                os.kill(self.process.pid, signal.SIGTERM)
+                os.killpg(self.process.pid, signal.SIGTERM)
             except ProcessLookupError:
                 pass
             try:
                 self.process.wait(STOP_GRACE_S)
             except subprocess.TimeoutExpired:
                 try:
-                    os.kill(self.process.pid, signal.SIGKILL)
+                    os.killpg(self.process.pid, signal.SIGKILL)
                 except ProcessLookupError:
                     pass
                 self.process.wait()

@@ -185,6 +185,27 @@ proc tregaron::clock_nets {} {
     join $lines "\n"
 }
 
+proc tregaron::route {nets} {
+    set lines {}
+    dict for {key value} [eco::route_nets $nets] {
+        switch -- $key {
+            window {
+                foreach rect $value { lappend lines [join [concat window $rect] "\t"] }
+            }
+            released {
+                foreach name $value { lappend lines [join [list released $name] "\t"] }
+            }
+            seconds {
+                dict for {step time} $value { lappend lines [join [list seconds $step $time] "\t"] }
+            }
+            default {
+                lappend lines [join [list $key $value] "\t"]
+            }
+        }
+    }
+    join $lines "\n"
+}
+
 proc tregaron::check_routes {nets} {
     set lines {}
     foreach entry [eco::check_route_lines $nets] {
@@ -300,11 +321,14 @@ class Worker:
         route_layers = string_list(args, "route_layers", required=False, default=["M2", "M7"])
         threads = argument(args, "threads", "integer", default=1, required=False)
         iterations = argument(args, "route_iterations", "integer", default=None, required=False)
+        margin = argument(args, "route_margin", "integer", default=None, required=False)
         for path in [database, rcx_rules, *lef]:
             if not os.path.isfile(path) or not os.access(path, os.R_OK):
                 raise WorkerError("bad_input", f"{path}: cannot read")
         if len(route_layers) != 2:
             raise WorkerError("bad_request", "route_layers must name the lowest and highest layer")
+        if margin is not None and margin < 0:
+            raise WorkerError("bad_request", "route_margin must not be negative")
 
         self.tcl.checked(f"read_db {tcl_word(database)}", "bad_input", f"{database}: cannot read")
         self.tcl.checked(f"eco::read_libraries {{{tcl_list(lef)}}}", "bad_input", "lef: cannot read")
@@ -316,6 +340,8 @@ class Worker:
                      f"dict set eco::settings threads {int(threads)}; "
                      f"dict set eco::settings lef {{{tcl_list(lef)}}}; "
                      f"dict set eco::settings route_iterations {{{'' if iterations is None else int(iterations)}}}")
+        if margin is not None:
+            self.tcl.run(f"dict set eco::settings route_margin {int(margin)}")
         self.rcx_rules = rcx_rules
         self.units = int(self.tcl.run("[eco::block] getDbUnitsPerMicron"))
         self.loaded = True
@@ -672,13 +698,29 @@ class Worker:
         attempt = argument(args, "attempt", "integer")
         nets = string_list(args, "nets")
         started = time.monotonic()
-        self.tcl.run(f"eco::route_nets {{{tcl_list(nets)}}}")
+        window, released, steps, counts = [], [], {}, {}
+        for line in self.tcl.run(f"tregaron::route {{{tcl_list(nets)}}}").splitlines():
+            fields = line.split("\t")
+            if fields[0] == "window":
+                window.append([self.um(value) for value in fields[1:5]])
+            elif fields[0] == "released":
+                released.append(fields[1])
+            elif fields[0] == "seconds":
+                steps[fields[1]] = float(fields[2])
+            else:
+                counts[fields[0]] = float(fields[1]) if fields[0] == "share" else int(fields[1])
         self.routes += 1
         self.changed |= set(nets)
+        self.released |= set(released)
         seconds = time.monotonic() - started
-        checks = self._check(nets)
-        return {"attempt": attempt, "routed": nets, "markers": sum(len(check["markers"]) for check in checks.values()),
+        checks = self._check(nets + released)
+        return {"attempt": attempt, "routed": nets, "released": released,
+                "markers": sum(len(check["markers"]) for check in checks.values()),
                 "opens": sum(check["open"] for check in checks.values()), "seconds": seconds,
+                "window": {"share": counts["share"], "boxes": window, "held": counts["held"],
+                           "removed": counts["removed"], "flattened": counts["flattened"],
+                           "removed_instances": counts["instances"], "fences": counts["fences"]},
+                "router_markers": counts["router_markers"], "steps": steps,
                 "moved": self._moved(), "routes": self.routes}
 
     def check_routes(self, args):
