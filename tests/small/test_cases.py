@@ -578,3 +578,86 @@ def test_bad_input(name, bad_input_start):
     assert re.fullmatch(message, lines[0]), f"message {lines[0]!r} does not match {message!r}"
     assert before == after, "the run wrote its inputs"
     assert not output.exists(), f"the run wrote {output}"
+
+
+# ------------------------------------------------------------------
+# Repair on the net into a synchronizer's first stage
+# ------------------------------------------------------------------
+
+def database_records(database, instances, nets, folder):
+    """Master, place and status of instances, and the raw wire stream of nets, from a database."""
+    folder.mkdir(parents=True, exist_ok=True)
+    script = folder / f"records_{Path(database).stem}.tcl"
+    script.write_text(f"""read_db {database}
+set block [ord::get_db_block]
+foreach name {{{" ".join(instances)}}} {{
+  set inst [$block findInst $name]
+  if {{$inst eq "NULL"}} {{ puts "INST $name missing"; continue }}
+  lassign [$inst getLocation] x y
+  puts "INST $name [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
+}}
+foreach name {{{" ".join(nets)}}} {{
+  set net [$block findNet $name]
+  if {{$net eq "NULL"}} {{ puts "NET $name missing"; continue }}
+  set wire [$net getWire]
+  if {{$wire eq "NULL"}} {{ puts "NET $name unrouted"; continue }}
+  set stream {{}}
+  for {{set index 0}} {{$index < [$wire length]}} {{incr index}} {{
+    lappend stream [$wire getOpcode $index]:[$wire getData $index]
+  }}
+  puts "NET $name [join $stream ,]"
+}}
+""")
+    finished = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], cwd=folder,
+                              capture_output=True, text=True, timeout=JUDGE_TIMEOUT_S)
+    records = {}
+    for line in finished.stdout.splitlines():
+        words = line.split(" ", 2)
+        if len(words) == 3 and words[0] in ("INST", "NET"):
+            records[(words[0], words[1])] = words[2]
+    expected = {("INST", name) for name in instances} | {("NET", name) for name in nets}
+    assert set(records) == expected, f"records of {database} incomplete:\n{finished.stdout[-3000:]}"
+    return records
+
+
+def test_first_stage_input(case):
+    first = case.expected.get("first_stage")
+    if not first:
+        pytest.skip("the case repairs no net into a first stage")
+    start = netlist_instances(case.build() / "6_final.v")
+    case.run()
+    final = netlist_instances(case.output / "final.v")
+
+    # The first stage keeps its master and every other connection
+    name, pin = first["instance"], first["pin"]
+    assert name in final, f"{name} is missing from final.v"
+    master, pins = start[name]
+    assert final[name][0] == master, f"{name}: {master} became {final[name][0]}"
+    others = {key: net for key, net in final[name][1].items() if key != pin}
+    assert others == {key: net for key, net in pins.items() if key != pin}, (
+        f"{name}: connections {pins} became {final[name][1]}")
+
+    # New buffers or delay cells alone between the driver and the data input
+    driver, driver_pin = first["driver"].rsplit("/", 1)
+    assert driver in final and driver_pin in final[driver][1], f"{first['driver']} is missing from final.v"
+    source = final[driver][1][driver_pin]
+    outputs = {net: instance for instance, (_, connections) in final.items()
+               for key, net in connections.items() if key == "Y"}
+    net = final[name][1][pin]
+    inserted = []
+    while net != source:
+        instance = outputs.get(net)
+        assert instance is not None and instance not in start and matches(final[instance][0], first["inserted"]), (
+            f"{name}/{pin} is on {net}, not reached from {first['driver']} through new "
+            f"{first['inserted']} cells (chain so far {inserted})")
+        assert instance not in inserted, f"loop through {inserted}"
+        inserted.append(instance)
+        net = final[instance][1]["A"]
+    assert inserted, f"{name}/{pin} is still driven by {first['driver']} with no cell inserted on the net"
+
+    # Place of the stages and wiring of the nets between them
+    folder = case.work / "judge" / "first_stage"
+    before = database_records(case.build() / "6_final.odb", first["placed"], first["nets"], folder)
+    after = database_records(case.output / "final.odb", first["placed"], first["nets"], folder)
+    changed = sorted(key[1] for key in before if before[key] != after[key])
+    assert not changed, f"moved, changed or rewired: {changed}"

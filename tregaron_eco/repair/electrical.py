@@ -12,8 +12,10 @@ from tregaron_eco.repair import plain, spanning_tree
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import setup as setup_repair
 
-RESIZE_TRIES = 3
+RESIZE_TRIES     = 3
 LOADS_PER_BUFFER = 4
+WIRE_CUT_UM      = 20.0
+WIRE_CUT_SHARES  = (0.15, 0.5)
 
 
 # ------------------------------------------------------------------
@@ -50,8 +52,9 @@ def _buffer_for(run, loads: int) -> str | None:
 
 
 def split_candidate(run, net: str, groups: Sequence[Sequence[str]], kind: str,
-                    targets: Sequence[int]) -> Candidate | None:
-    """Each group of loads of a net moved behind a new buffer placed near its centre."""
+                    targets: Sequence[int], places: Sequence[tuple[float, float]] | None = None,
+                    masters: Sequence[str] | None = None) -> Candidate | None:
+    """Each group of loads of a net moved behind a new buffer, placed near its centre unless given."""
     design = run.design
     source = design.nets.get(net)
     if source is None or source.driver is None:
@@ -68,10 +71,10 @@ def split_candidate(run, net: str, groups: Sequence[Sequence[str]], kind: str,
     moved = set()
     inputs = {}
     for index, group in enumerate(groups):
-        master = _buffer_for(run, len(group))
+        master = masters[index] if masters else _buffer_for(run, len(group))
         if master is None:
             return None
-        centre = _centroid(points, group)
+        centre = places[index] if places else _centroid(points, group)
         found = hold_repair.site_for(run, centre, master, taken)
         if found is None or found[0] is None:
             run.last_block = ("no_site", group[0], None)
@@ -107,6 +110,35 @@ def split_candidate(run, net: str, groups: Sequence[Sequence[str]], kind: str,
     candidate.nets = sorted(geometry)
     run.set_geometry(candidate, geometry)
     return candidate
+
+
+def wire_cut_candidates(run, net: str, kind: str, targets: Sequence[int]) -> list[Candidate]:
+    """Every load of a long net moved behind one buffer, placed along the wire from the driver."""
+    design = run.design
+    source = design.nets.get(net)
+    if source is None or source.driver is None or not source.loads:
+        return []
+    driver_point = design.position(source.driver)
+    points = {pin: design.position(pin) for pin in source.loads}
+    if driver_point is None or any(point is None for point in points.values()):
+        return []
+    loads = sorted(points)
+    centre = _centroid(points, loads)
+    length = abs(centre[0] - driver_point[0]) + abs(centre[1] - driver_point[1])
+    if length < WIRE_CUT_UM:
+        return []
+
+    # A buffer near the driver takes the long wire off a weak driver, and
+    # one halfway along splits the wire's own delay in two.
+    master = _buffer_for(run, max(len(loads), 2 * LOADS_PER_BUFFER))
+    found = []
+    for share in WIRE_CUT_SHARES:
+        place = (driver_point[0] + share * (centre[0] - driver_point[0]),
+                 driver_point[1] + share * (centre[1] - driver_point[1]))
+        candidate = split_candidate(run, net, [loads], kind, targets, [place], [master])
+        if candidate is not None:
+            found.append(candidate)
+    return found
 
 
 # ------------------------------------------------------------------
@@ -185,6 +217,7 @@ def _options(run, net: str, violations) -> list:
             candidate = split_candidate(run, net, away, "load_split", targets)
             if candidate is not None:
                 found.append(candidate)
+    found += wire_cut_candidates(run, net, "buffer", targets)
     return found
 
 

@@ -178,6 +178,10 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
         buffered = _off_path_buffer(run, stage, load, targets)
         if buffered is not None:
             candidates.append(buffered)
+        net = run.design.net_name(stage.get("net") or "")
+        if net in run.design.nets and run.protection.net_free(net):
+            from tregaron_eco.repair import electrical
+            candidates += electrical.wire_cut_candidates(run, net, "buffer", targets)
     return candidates
 
 
