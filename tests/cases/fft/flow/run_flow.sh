@@ -48,11 +48,22 @@ stage_inputs() {
 }
 digest=$rtl_digest
 
+# Repair effort of the full size
+# At periods the stock repair cannot close, its tree and global-route
+# steps worked on every failing endpoint for three hours and more each.
+# The full size repairs the worst tenth of them. The setting came after
+# the reduced start was built, so it is passed here, for the full size
+# alone, and enters the stamps of the stages it changes.
+effort=()
+[[ $size == full ]] && effort=(TNS_END_PERCENT=10)
+
 start=$(date +%s)
 stale=0
 run_stage() {
   local stage=$1; shift
-  digest=$( (echo "$digest $stage"; cat $(stage_inputs "$stage")) | sha256sum | cut -d' ' -f1)
+  local settings=""
+  [[ $stage == cts || $stage == route ]] && settings=${effort[*]:-}
+  digest=$( (echo "$digest $stage${settings:+ $settings}"; cat $(stage_inputs "$stage")) | sha256sum | cut -d' ' -f1)
   if [[ $stale == 0 && -f $work/stamp.$stage && $(cat "$work/stamp.$stage") == "$digest" ]]; then
     echo "run_flow: $stage unchanged, kept"
     return
@@ -71,8 +82,8 @@ run_stage() {
 run_stage synth     ASAP7_USE_VT=RVT do-yosys-canonicalize do-yosys do-1_synth
 run_stage floorplan ASAP7_USE_VT="RVT LVT SLVT" do-floorplan
 run_stage place     ASAP7_USE_VT="RVT LVT SLVT" do-place
-run_stage cts       ASAP7_USE_VT="RVT LVT SLVT" do-cts
-run_stage route     ASAP7_USE_VT="RVT LVT SLVT" do-route
+run_stage cts       ASAP7_USE_VT="RVT LVT SLVT" "${effort[@]}" do-cts
+run_stage route     ASAP7_USE_VT="RVT LVT SLVT" "${effort[@]}" do-route
 run_stage finish    ASAP7_USE_VT="RVT LVT SLVT" do-finish
 
 echo "run_flow: fft $size ${period:+period $period ps }took $(( $(date +%s) - start )) s"

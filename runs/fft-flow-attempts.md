@@ -155,3 +155,33 @@ Both fixes change the sources of every start. The reduced start is being
 built again, and the full-size candidates started again at 1,260, 1,285
 and 1,310 ps, placed by the figures of section 8 to end between 5% and
 10% of the period negative.
+
+## 10. Candidates on the changed sources, and the repair's run time
+
+Synthesis of the changed sources gave multipliers about 45 ps slower: the
+floorplan repair ended at -216, -192 and -168 ps at 1,260, 1,285 and 1,310
+ps (a limit near 1,478 ps, against about 1,432 before). Reading that as the
+final figure less about 55 ps, the 1,260 and 1,285 ps candidates were
+stopped after placement and 1,335 and 1,360 ps started in their place. The
+tree's repair then did better than that reading: at the moves below it had
+passed the floorplan figure, so 1,335 and 1,360 ps were expected to end
+under 5% and were stopped, and 1,260 and 1,285 ps resumed from their
+placement.
+
+| Period (ps) | Floorplan repair, final WNS | Tree repair, last WNS read |
+|---|---|---|
+| 1,260 | -216.4 | -204.6 at move 1,000 |
+| 1,285 | -191.5 | -173.0 at move 1,060 |
+| 1,310 | -167.8 | -123.9 at move 4,120 (unchanged since move 2,050) |
+| 1,335 | -143.0 | -99.6 at move 1,670 |
+| 1,360 | -119.6 | -78.9 at move 1,670 |
+
+The tree stage at 1,310 ps had run for three hours, the last two without
+moving WNS, since the stock repair works on every failing endpoint
+(TNS_END_PERCENT = 100). A candidate would have taken most of a day, and a
+session's end stops every run, so no candidate could finish. The full size
+now repairs the worst tenth of its failing endpoints in the tree and
+global-route steps (TNS_END_PERCENT = 10, passed by run_flow.sh and part of
+those stages' stamps; the reduced start, built before, is unchanged). The
+three candidates at 1,260, 1,285 and 1,310 ps were started again from their
+placement with that setting.
