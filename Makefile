@@ -16,13 +16,18 @@ REDUCED  := -GPASSES=3 -GDATA_W=10 -GTW_W=12 -GRAM_DEPTH=64 -GRAM_W=21
 REDUCED_PERIOD := 1600
 REDUCED_BUILD  := build/fft-reduced-p$(REDUCED_PERIOD)
 
-.PHONY: test lint unit bench constraints faults fft-reduced-start fft-start fft-bench-full
+# The reduced start meets timing at its own period, so the tool's CI run
+# times it at a tighter core period, which the mode SDC copies in sdc-eco
+# hold, to give the repairs work
+ECO_REDUCED_PERIOD := 1450
+
+.PHONY: test lint unit bench constraints faults eco-reduced small fft-reduced-start fft-start fft-bench-full fft-eco
 
 # ==================================================================
 # CI
 # ==================================================================
 
-test: lint unit bench fft-reduced-start constraints faults
+test: lint unit bench fft-reduced-start constraints faults eco-reduced
 
 lint:
 	verilator --lint-only -Wall --top-module fft_engine $(FFT)/rtl/lint.vlt $(SIM_LIBS) $(FFT_RTL)
@@ -30,7 +35,7 @@ lint:
 	$(PYTHON) -m compileall -q tregaron_eco tests
 
 unit:
-	$(PYTHON) -m pytest -q tests/unit tests/judge tests/faults tests/tool
+	$(PYTHON) -m pytest -q tests/unit tests/judge tests/faults tests/tool tests/eco
 
 bench:
 	$(FFT)/tb/run.sh reduced
@@ -38,8 +43,10 @@ bench:
 fft-reduced-start:
 	$(FFT)/flow/run_flow.sh reduced $(REDUCED_PERIOD)
 	mkdir -p $(REDUCED_BUILD)/sdc
+	mkdir -p $(REDUCED_BUILD)/sdc-eco
 	for mode in func bringup; do \
 	  sed "s/^set core_period .*/set core_period    $(REDUCED_PERIOD)/" $(FFT)/sdc/$$mode.sdc > $(REDUCED_BUILD)/sdc/$$mode.sdc; \
+	  sed "s/^set core_period .*/set core_period    $(ECO_REDUCED_PERIOD)/" $(FFT)/sdc/$$mode.sdc > $(REDUCED_BUILD)/sdc-eco/$$mode.sdc; \
 	done
 
 constraints: fft-reduced-start
@@ -47,6 +54,13 @@ constraints: fft-reduced-start
 
 faults: fft-reduced-start
 	$(PYTHON) tests/faults/run.py --netlist $(REDUCED_BUILD)/results/asap7/fft_reduced/base/1_2_yosys.v
+
+# Small cases, each built, run through the tool and judged; outside CI
+small:
+	$(PYTHON) -m pytest -q tests/small
+
+eco-reduced: fft-reduced-start
+	$(PYTHON) tests/eco/run_block.py $(FFT)/eco-check-reduced.toml
 
 # ==================================================================
 # Full size, outside CI
@@ -57,3 +71,6 @@ fft-start:
 
 fft-bench-full:
 	$(FFT)/tb/run.sh full
+
+fft-eco: fft-start
+	$(PYTHON) tests/eco/run_block.py $(FFT)/eco-check-full.toml

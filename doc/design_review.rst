@@ -28,9 +28,9 @@ planned means that the covering test or run is not built yet.
      - Two wiring rounds are followed by a wire-free round of Vt swaps with
        equal pins and their reverts. The output is the newest database whose
        own extraction creates or worsens nothing, else the previous good one.
-     - tests/unit/test_rounds.py, small case tests/cases/fallback/ (wiring
-       round forced to fail), full-size run record
-     - planned
+     - small case tests/cases/fallback/ (wiring round forced to fail, run
+       falls back to the start, covered), full-size run record (planned)
+     - partly
    * - Change list cannot replay a run of several rounds
      - Round 2 places a buffer beside one from round 1 while round 1's wiring
        is held. Applying every change and then routing once wires both
@@ -39,9 +39,11 @@ planned means that the covering test or run is not built yet.
      - changes.tcl holds a block for each round with its edits, legalization,
        held-net route and fill, and replay compares digests at the end of
        every round.
-     - CI replay of the reduced FFT run, netlist and wiring digests against
-       final.odb
-     - planned
+     - CI replay of the tool's run on the reduced FFT start, netlist and
+       wiring digests against final.odb (make eco-reduced); that run has the
+       wire-free round alone for now, so a replay of wiring rounds is
+       planned
+     - partly
    * - Small losses add up under a per-change tolerance
      - Ten hold buffers on side branches of the unfixable worst path each take
        0.4 ps from it, each inside a 0.5 ps allowance, and WNS ends 4 ps worse,
@@ -73,8 +75,9 @@ planned means that the covering test or run is not built yet.
      - Synthesis maps to RVT alone, and the stock repair steps after it get
        all three flavours. The start records cell count and FF leakage by
        flavour, and RVT must hold at least 80% of the standard cells.
-     - start record of each block
-     - planned
+     - start record of each block: reduced start 94.8% RVT
+       (runs/fft-reduced-start.md), full-size start planned
+     - partly
    * - Hold delay sized at the fast corner alone
      - The SRAM view is typical only, so its clock-to-output is the same at
        every corner while the clock tree scales. With the SRAM clocked 150 ps
@@ -85,7 +88,7 @@ planned means that the covering test or run is not built yet.
        delay at that corner, and the fix is sized to the largest. The SDC
        derates SRAM instances by 10%.
      - small case tests/cases/hold_sram/
-     - planned
+     - covered
    * - Synchronizer rule misses reset synchronizers and cells between stages
      - A reset synchronizer's first stage has its data input tied high, so no
        stage takes data from another domain, and its last stage, which
@@ -99,9 +102,9 @@ planned means that the covering test or run is not built yet.
        transparent. Their registers and everything between stages are
        protected, and an unlisted structural match is protected and
        reported.
-     - small case tests/cases/sync_chains/ (reset synchronizer, inverted FIFO
-       chain)
-     - planned
+     - small case tests/cases/synchronizers/ (reset synchronizer, inverted
+       data chain, unlisted chain found and reported)
+     - covered
    * - Routes unchecked, and a failed route taken for bad input
      - A hold buffer on sites freed from fill in an SRAM channel lies under
        held M2 and M3 wiring without pin access, and the router leaves an
@@ -112,8 +115,11 @@ planned means that the covering test or run is not built yet.
        retry with blocking neighbours released (never clock nets, each counted
        as moved), then a move or drop of the change. Plain fill only. Input
        checks cover user inputs alone.
-     - small case tests/cases/route_blocked/
-     - planned
+     - small case tests/cases/held_wiring/ (fixes in a narrow SRAM channel
+       under held wiring, routed clean or left with a layout reason); moving
+       a change whose route fails is not written, so such a change is
+       dropped
+     - partly
    * - No hold margin made for a setup fix
      - Endpoint F fails setup by 6 ps at SS and a short path through gate G
        has +2 ps of hold at FF. An LVT swap of G gains 8.7 ps at SS and costs
@@ -123,8 +129,8 @@ planned means that the covering test or run is not built yet.
      - A setup candidate that fails only on hold is tried again with a hold
        delay on the short path's own segment, as one candidate charged for
        both.
-     - small case tests/cases/setup_hold_pair/
-     - planned
+     - small case tests/cases/hold_margin/
+     - covered
    * - Gray pointer window taken from the receiving clock
      - With a 1 ns core clock and a 2 ns sample clock the read pointer steps
        0000, 0001, 0011. Bit 0 takes 1.8 ns and bit 1, launched 1 ns later,
@@ -143,8 +149,9 @@ planned means that the covering test or run is not built yet.
      - medium
      - Cells of a physical LEF class (CORE WELLTAP, CORE SPACER, ENDCAP) are
        exempt.
-     - tests/unit/test_input_checks.py, run on the reduced FFT start in CI
-     - planned
+     - tests/tool/test_inputs.py (tap cell by LEF class), and the input
+       check of the tool's CI run on the reduced FFT start
+     - covered
    * - Planted faults do not fit in CI
      - A flow-settings fault caught only by rerunning the reduced flow and the
        judge costs about 14 minutes and an SDC fault about 7, against 3 for
@@ -215,8 +222,9 @@ planned means that the covering test or run is not built yet.
        but the net into the first stage may take buffers and delay cells
        within the crossing's max- and min-delay limits. The first-stage flop
        is never swapped or resized.
-     - small case tests/cases/sync_input/
-     - planned
+     - small case tests/cases/sync_input/ (a buffer on the net into the
+       first stage clears its slew and max-delay, the chain unchanged)
+     - covered
    * - Change list cannot reproduce a round with a change dropped after
        routing
      - A change fails its route check, neighbours are released for its retry,
@@ -227,5 +235,6 @@ planned means that the covering test or run is not built yet.
      - changes.tcl records every edit, legalization, route attempt, net
        release, drop and revert in the order executed, dropped changes
        included.
-     - small case tests/cases/route_drop/, CI replay digest comparison
-     - planned
+     - tests/unit/test_changelist.py (order with a drop, a release and three
+       route attempts, covered); a replay of a run with a drop (planned)
+     - partly

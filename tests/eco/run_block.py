@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# run_block.py  Runs tregaron-eco on a block and judges the result
+# ------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+JUDGE = ROOT / "tests" / "judge" / "judge.py"
+
+STEPS = ("check", "run", "replay", "signoff_start", "signoff_result",
+         "judge_start", "judge_result", "judge_compare")
+
+
+class BlockError(Exception):
+    """A block description that cannot be used."""
+
+
+# ------------------------------------------------------------------
+# Description
+# ------------------------------------------------------------------
+
+def load(path):
+    with open(path, "rb") as stream:
+        data = tomllib.load(stream)
+    for key in ("tool", "start", "output", "signoff", "judge", "expected", "limits"):
+        if key not in data:
+            raise BlockError(f"{path}: no [{key}] or {key} key")
+    for key in ("start", "result", "checks"):
+        if key not in data["signoff"]:
+            raise BlockError(f"{path}: [signoff] needs {key}")
+    if "config" not in data["judge"]:
+        raise BlockError(f"{path}: [judge] needs config")
+    unknown = set(data["expected"]) - {"tool_status", "judge_fails", "reason"}
+    if unknown:
+        raise BlockError(f"{path}: unknown keys in [expected]: {', '.join(sorted(unknown))}")
+    return data
+
+
+def verdict(statuses, failed_bars, expected):
+    """Unexpected outcomes of a run, given the expected tool status and listed judge misses."""
+    problems = []
+    for step in STEPS:
+        if step not in statuses:
+            problems.append(f"{step}: did not run")
+    tool_status = statuses.get("run")
+    if tool_status is not None and tool_status != expected.get("tool_status", 0):
+        problems.append(f"run: exit status {tool_status}, expected {expected.get('tool_status', 0)}")
+    for step in STEPS:
+        if step in ("run", "judge_compare") or step not in statuses:
+            continue
+        if statuses[step] != 0:
+            problems.append(f"{step}: exit status {statuses[step]}")
+    listed = set(expected.get("judge_fails", []))
+    if statuses.get("judge_compare") not in (None, 0, 1):
+        problems.append(f"judge_compare: exit status {statuses['judge_compare']}")
+    for bar in sorted(set(failed_bars) - listed):
+        problems.append(f"judge: bar {bar} failed and is not listed")
+    for bar in sorted(listed - set(failed_bars)):
+        problems.append(f"judge: bar {bar} is listed as failing but passed; remove it from the list")
+    return problems
+
+
+# ------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------
+
+def run_step(name, command, log_folder, timeout, env=None):
+    started = time.monotonic()
+    log = log_folder / f"{name}.log"
+    with open(log, "w") as stream:
+        stream.write("$ " + " ".join(str(word) for word in command) + "\n")
+        stream.flush()
+        try:
+            status = subprocess.run([str(word) for word in command], cwd=ROOT, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=timeout, env=env).returncode
+        except subprocess.TimeoutExpired:
+            stream.write(f"\nrun_block: time-out after {timeout} s\n")
+            status = -1
+    seconds = time.monotonic() - started
+    print(f"run_block: {name:<15} exit {status:3d}  {seconds:8.1f} s  ({log})", flush=True)
+    return status, seconds
+
+
+def failed_bars(log):
+    lines = [line for line in log.read_text().splitlines() if line.startswith("JUDGE ")]
+    if not lines:
+        return None
+    last = lines[-1]
+    if last == "JUDGE PASS":
+        return []
+    if not last.startswith("JUDGE FAIL: "):
+        return None
+    return [bar.strip() for bar in last[len("JUDGE FAIL: "):].split(",")]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Runs tregaron-eco on a routed block, replays its change "
+                                                 "list, signs off and judges the start and the result.")
+    parser.add_argument("block", help="block description (TOML)")
+    parser.add_argument("--tool", default="tregaron-eco", help="tool command (default: tregaron-eco)")
+    options = parser.parse_args(argv)
+    try:
+        block = load(options.block)
+    except (OSError, tomllib.TOMLDecodeError, BlockError) as error:
+        print(f"run_block: error: {error}", file=sys.stderr)
+        return 2
+
+    limits = block["limits"]
+    output = ROOT / block["output"]
+    logs = output.parent / (output.name + "-check")
+    logs.mkdir(parents=True, exist_ok=True)
+    signoff = block["signoff"]
+    signoff_start = ROOT / "build" / "signoff" / f"{output.name}-start"
+    signoff_result = ROOT / "build" / "signoff" / f"{output.name}-result"
+    judge_start = logs / "judge-start.json"
+    judge_result = logs / "judge-result.json"
+    statuses, seconds = {}, {}
+
+    def step(name, command, timeout):
+        statuses[name], seconds[name] = run_step(name, command, logs, timeout)
+        return statuses[name]
+
+    # Tool
+    if step("check", [options.tool, "check", block["tool"]], limits["check_s"]) == 0:
+        step("run", [options.tool, "run", block["tool"]], limits["run_s"])
+    if (output / "changes.tcl").is_file():
+        step("replay", [options.tool, "replay", output / "changes.tcl", block["start"], logs / "replay.odb"],
+             limits["replay_s"])
+
+    # Sign-off and the judge on the start and the result
+    step("signoff_start", ["signoff", "run", signoff["start"], "--only", "timing", "--out", signoff_start],
+         limits["signoff_s"])
+    if (output / "final.odb").is_file():
+        step("signoff_result", ["signoff", "run", signoff["result"], "--only", signoff["checks"],
+                                "--out", signoff_result], limits["signoff_s"])
+    judge = [sys.executable, JUDGE, "measure", block["judge"]["config"]]
+    if statuses.get("signoff_start") == 0:
+        step("judge_start", judge + ["--signoff-out", signoff_start, "--out", judge_start], limits["judge_s"])
+    if statuses.get("signoff_result") == 0:
+        step("judge_result", judge + ["--signoff-out", signoff_result, "--out", judge_result], limits["judge_s"])
+    bars = []
+    if statuses.get("judge_start") == 0 and statuses.get("judge_result") == 0:
+        step("judge_compare", [sys.executable, JUDGE, "compare", judge_start, judge_result,
+                               "--report", logs / "judgement.md"], limits["judge_s"])
+        bars = failed_bars(logs / "judge_compare.log")
+        if bars is None:
+            statuses["judge_compare"] = 2
+            bars = []
+
+    # Verdict
+    problems = verdict(statuses, bars, block["expected"])
+    summary = {"block": options.block, "statuses": statuses, "seconds": {k: round(v, 1) for k, v in seconds.items()},
+               "failed_bars": bars, "expected": block["expected"], "problems": problems}
+    (logs / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
+    for problem in problems:
+        print(f"run_block: {problem}")
+    print("RUN_BLOCK " + ("PASS" if not problems else "FAIL"))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -14,24 +14,22 @@ mode timed at a corner) plus a layout worker.
 
 ## Status
 
-Nothing is released. The bars of the specification have not yet been
-measured on any block, because the full-size start of the FFT engine is not
-frozen (below). The parts and their state follow.
+Nothing is released. The bars of the specification have not been measured
+on a full-size start, because the full-size FFT engine's start is not
+frozen yet (below). The parts and their state follow.
 
 | Part | State |
 |---|---|
 | Specification and review table | written (doc/specification.rst, doc/design_review.rst) |
 | FFT engine | RTL, model, testbench (11 runs, both sizes), constraints and flow written (doc/fft.rst) |
-| FFT engine, reduced start | built, signed off for timing and judged (runs/fft-reduced-start.md) |
-| FFT engine, full-size start | not frozen: no period tried yet gives the required slow-corner WNS (runs/fft-flow-attempts.md) |
+| FFT engine, reduced start | rebuilt on commit 5b412d9; meets setup and hold in every scenario; sign-off's timing, logic and layout groups pass but power and IR drop (runs/fft-reduced-start.md) |
+| FFT engine, full-size start | not frozen: candidates at 1,260, 1,285 and 1,310 ps were in their clock-tree stage at the last commit (runs/fft-flow-attempts.md, sections 7 to 9) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
-| Tool, pure logic | written, with 408 unit tests written apart from the code |
-| Tool, workers | written and tested on a small routed block (tests/workers) |
-| Tool, coordinator and repairs | runs end to end on the reduced FFT start in its own measure, not yet judged (runs/tool-reduced-trials.md); tests with stand-in workers (tests/tool) |
+| Tool, pure logic | written, with 427 unit tests written apart from the code |
+| Tool, workers | written, 60 tests on a small routed block (tests/workers), windowed ECO route |
+| Tool, coordinator and repairs | 47 tests with stand-in workers (tests/tool); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit e193f6e) |
+| Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced` in CI: 198 Vt swaps cleared func/SS WNS -75.3 ps and TNS -1,395 ps at a core period of 1,450 ps, leakage +1.29%, JUDGE PASS (runs/tool-reduced-ci.md) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
-
-The figures in runs/fft-reduced-start.md come from commit 3ba89b0 (flow)
-and d81e682 (mode SDCs).
 
 ## Commands
 
@@ -48,18 +46,27 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
     make test
 
-It lints the RTL and Python, runs the unit tests, the judge's tests and the
-settings tests, runs the reduced FFT engine's testbench, takes the reduced
-FFT engine through the stock flow, checks the constraints (and that the check
-fails on a bad copy), and plants the drawn faults, each of which a check must
-catch. `.ci/run` installs what it uses into build/venv and uses the OpenROAD,
-Yosys, Verilator and OpenSTA that the machine has.
+It lints the RTL and Python, runs the unit tests, the judge's tests, the
+settings tests and the tool's tests with stand-in workers, runs the reduced
+FFT engine's testbench, takes the reduced FFT engine through the stock
+flow, checks the constraints (and that the check fails on a bad copy),
+plants the drawn faults, each of which a check must catch, and runs
+`make eco-reduced`. That target (tests/eco/run_block.py with
+tests/cases/fft/eco-check-reduced.toml) checks the inputs, runs the tool on
+the reduced start, replays its change list and compares the digests, signs
+off the start and the result (the result with frozen placement, logic and
+clock tree), times both with the judge and compares them, and fails on any
+outcome that the block's description does not expect. `.ci/run` installs
+what it uses into build/venv and uses the OpenROAD, Yosys, Verilator,
+OpenSTA and sign-off that the machine has.
 
 Outside CI:
 
     make fft-start          the FFT engine at full size through the stock flow
+    make fft-eco            the tool on the frozen full-size start, signed off and judged
+    make small              the small cases, each built, run and judged
     make fft-bench-full     the FFT engine's testbench at full size
-    python3 -m pytest tests/workers tests/tool
+    python3 -m pytest tests/workers
 
 build/ is a link to a folder under /var/cache on the development machine and
 an ordinary folder elsewhere. Each flow stage keeps a stamp of the content of
@@ -71,46 +78,80 @@ unchanged.
 The FFT engine (doc/fft.rst) is a radix-4 FFT of 1,024 complex samples with
 12 fakeram7_256x32 SRAMs, a sample clock, a core clock behind a bring-up clock
 mux, and a forwarded output clock. Its reduced configuration (N = 64, narrower
-data, 12 fakeram7_64x21, a core period of 1,600 ps) runs in CI. Sources, SDC,
-flow settings and period are frozen before the tool is tuned on the block.
+data, 12 fakeram7_64x21, a core period of 1,600 ps) runs in CI. It meets
+timing at that period, so the tool's CI run times it at 1,450 ps. Sources,
+SDC, flow settings and period are frozen before the tool is tuned on the
+block.
 
 ## Known issues
 
 Each item is open, with its reason.
 
-- The full-size FFT engine's start is not frozen. With all three flavors open
-  to it, the stock repair closes setup within a few picoseconds at the global
-  route at every period tried (1,450 to 2,050 ps), so none gives the
-  slow-corner WNS of 5% to 10% of the period negative that the start needs.
-  Tighter periods are next, watched for the 80% RVT floor. The committed
-  SDCs hold a placeholder core period of 700 ps until then.
-- The full-size FFT engine has 33,576 cells after synthesis, under the plan's
-  estimate of about 45,000. Twelve 18 x 18 multipliers make 62% of it, and the
-  design is neither padded nor cut (doc/fft.rst, section 11). After the stock
-  repair steps a candidate held about 41,000 cells.
-- The reduced start is nearly clean (two hold endpoints at -1.3 ps), so the
-  tool's CI run on it will exercise little repair.
-- CI runs longer than its twenty-minute aim. The reduced flow alone took 82
-  minutes on three loaded cores (runs/fft-reduced-start.md), most of it in
-  detailed routing. The reduced size was fixed before its flow time was
-  measured, because the full-size sweep was already running on the same
-  sources, and a smaller reduced configuration would change them.
-- The tool's wiring round is not yet shown on the FFT engine: on the
-  reduced start its ECO route of about 170 nets took about 85 minutes and
-  the fill after it failed (runs/tool-reduced-trials.md). At full size the
-  route would pass its time limit. Changes whose route fails are dropped,
-  never moved, and long-wire buffering is not written.
-- CI does not yet run the tool, replay its change list or judge its
-  result. The small cases (tests/small) have 5 failing tests.
-- signoff's function group (bench, coverage, mutants, gate simulation) is not
-  run on the FFT engine; its own testbench runs in CI. The layout and logic
-  groups have not been run on any FFT start yet.
+- The full-size FFT engine's start is not frozen. With all three flavors
+  the stock repair closed setup at every period from 1,450 to 2,050 ps.
+  Under that, the floorplan repair places the block's limit near 1,480 ps
+  (after the last RTL change, which made synthesis's multipliers about
+  45 ps slower), and the tree's repair recovers more, so candidates at
+  1,260, 1,285 and 1,310 ps are running; their stages resume from build/.
+  The committed SDCs hold a placeholder core period of 700 ps, and
+  designs/fft.json and signoff/fft.limits.toml a placeholder of 2.05 ns,
+  until the period is chosen. runs/fft-start.md is not written, and
+  neither sign-off nor the judge has been run on a full-size start.
+- No full-size tool run has been made on a frozen start. Two trials ran
+  on an earlier routed candidate (1,750 ps, sources before the last RTL
+  change, not a start). With its own SDCs it found nothing to repair, in
+  6.5 minutes. With its mode SDCs at 1,600 ps, the first wiring round built
+  1,955 setup candidates and accepted none before the round's repair time
+  of 30 minutes ran out, because the setup queue tries every candidate in
+  every scenario (about 6 s a trial on a loaded machine) before it accepts
+  any. The queue must try only the best-ranked candidates by a cheaper
+  estimate and accept batches as it goes before a full-size run can repair
+  setup. That trial was stopped in its second round.
+- The full-size FFT engine has about 33,600 cells after synthesis, under
+  the plan's estimate of about 45,000. Twelve 18 x 18 multipliers make 62%
+  of it, and the design is neither padded nor cut (doc/fft.rst, section
+  11). After the stock repair steps a candidate held about 41,000 cells.
+- The reduced start meets timing at its own period, so the tool's CI run
+  times it at a tighter core period of 1,450 ps, with the start signed off
+  at that period too (signoff/eco-fft-reduced-start.toml, whose slack
+  failure is on the pending list for that reason).
+- CI runs far longer than its twenty-minute aim. The reduced flow took 98
+  minutes on two cores of a loaded machine, 65 of them in detailed routing
+  (runs/fft-reduced-start.md), and the tool's run, sign-off and the judge
+  add to it. The reduced size was fixed before its flow time was measured.
+- The ECO route of a 175-net round on the reduced FFT takes about 10.5
+  minutes at four threads (about 15 to 17 estimated at full size), of which
+  the detailed router's passes round held wiring take most. drt::check_drc,
+  which checks the routed nets against the database, is stricter than the
+  router (178 markers on the untouched reduced start), so a round can need
+  a second route. A net that cannot be routed inside its window runs the
+  router's full iteration count.
+- A change whose route fails is dropped, never moved to another site.
+- For the same reason, the tool's CI run on the reduced start runs the
+  wire-free round alone (rounds.wiring = 0 in tests/cases/fft/eco-reduced.toml):
+  with a wiring round, the first round's repair there ran for over 27
+  minutes before it was stopped. CI therefore does not yet exercise a
+  wiring round, its route or its replay; the small cases do (make small).
+- Sign-off's power and IR-drop checks do not run on the FFT engine,
+  because designs/*.json give them no bench workload. Its function group
+  and DRC and LVS decks were not run on any start.
 - The flow SDC sets the configuration registers false on both sides, while
   the mode SDCs bound their setup side for sign-off (doc/fft.rst, section 6).
   The flow SDC also times the forwarded outputs of the bring-up clock against
-  the core period, tighter than that mode needs. Both are kept because the
-  flow's inputs are fixed for the running sweep.
+  the core period, tighter than that mode needs.
 - The judge reads leakage from Liberty and does not apply sign-off's mended
   view of the ASAP7 clock-gate cell; the FFT engine has no clock gates.
 - The settings tests have no documented figure for the macro halos and the
   flow's hold margin, so a planted fault there would not be caught.
+- The small cases repeat their flow settings (config.mk and place_fixed.tcl
+  in three cases); a shared fragment would serve, at the cost of rebuilding
+  every case.
+- The electrical repair's reason for a violation left lists the driver
+  under no room even where the driver has no stronger size.
+- Worker logs are written when a run ends, so a running tool cannot be
+  followed from them.
+- The tool's FF leakage differs from the judge's by about 10% on the
+  reduced start (6,392 against 7,078 nW). The judge takes each cell's
+  cell_leakage_power, while the tool weighs the state-dependent groups by
+  the pin duties that OpenSTA propagates. The 10% bar is judged by the
+  judge's figure.
