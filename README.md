@@ -119,7 +119,7 @@ Each item is open, with its reason.
   minutes on two cores of a loaded machine, 65 of them in detailed routing
   (runs/fft-reduced-start.md), and the tool's run, sign-off and the judge
   add to it. On a clean clone of commit de95b46 with the reduced stages
-  already built, `.ci/run` took 1,274 s, 19 minutes of it in make
+  already built, `.ci/run` took 1,274 s, 17 minutes of it in make
   eco-reduced. The reduced size was fixed before its flow time was measured.
 - The ECO route of a 175-net round on the reduced FFT takes about 10.5
   minutes at four threads (about 15 to 17 estimated at full size), of which
