@@ -42,7 +42,8 @@ stage_inputs() {
   case $1 in
     synth)           echo "$sdc $case_dir/flow/config.mk $case_dir/flow/post_synth.tcl" ;;
     floorplan|place) echo "$case_dir/flow/place_macros.tcl" ;;
-    cts)             echo "$case_dir/flow/post_cts.tcl" ;;
+    cts)             echo "$case_dir/flow/post_cts.tcl ${bound_hook[*]:-}" ;;
+    route)           echo "${bound_hook[*]:-}" ;;
     *)               echo "" ;;
   esac
 }
@@ -50,12 +51,20 @@ digest=$rtl_digest
 
 # Repair effort of the full size
 # At periods the stock repair cannot close, its tree and global-route
-# steps worked on every failing endpoint for three hours and more each.
-# The full size repairs the worst tenth of them. The setting came after
-# the reduced start was built, so it is passed here, for the full size
-# alone, and enters the stamps of the stages it changes.
+# steps worked on every failing endpoint for three hours and more each,
+# and on the worst tenth of them the tree step still ran over two hours.
+# The full size repairs the worst tenth, with at most 500 moves in each
+# call of the repair (bound_repair.tcl). The settings came after the
+# reduced start was built, so they are passed here, for the full size
+# alone, and enter the stamps of the stages they change.
 effort=()
-[[ $size == full ]] && effort=(TNS_END_PERCENT=10)
+bound_hook=()
+if [[ $size == full ]]; then
+  bound_hook=("$case_dir/flow/bound_repair.tcl")
+  export FFT_REPAIR_ITERATIONS=500
+  effort=(TNS_END_PERCENT=10 FFT_REPAIR_ITERATIONS=500
+          "PRE_CTS_TCL=${bound_hook[0]}" "PRE_GLOBAL_ROUTE_TCL=${bound_hook[0]}")
+fi
 
 start=$(date +%s)
 stale=0

@@ -185,3 +185,28 @@ global-route steps (TNS_END_PERCENT = 10, passed by run_flow.sh and part of
 those stages' stamps; the reduced start, built before, is unchanged). The
 three candidates at 1,260, 1,285 and 1,310 ps were started again from their
 placement with that setting.
+
+## 11. A bound on the stock repair's moves
+
+With the worst tenth of the endpoints, the tree stage's repair still moved
+about ten cells a minute on a loaded machine and showed no sign of ending:
+the three candidates stopped at the end of the previous session had read
+the figures below, and in this session, started again from placement, they
+read -222.8, -196.0 and -172.9 ps at 1,285, 1,310 and 1,335 ps after about
+340 moves and 35 minutes.
+
+| Period (ps) | Tree repair at 10%, last WNS read (previous session) |
+|---|---|
+| 1,260 | -218.1 at move 740 |
+| 1,285 | -192.4 at move 750 |
+| 1,310 | -155.5 at move 920 |
+
+Each stage of a candidate therefore had no bound in time, and a session
+ends every run. The full size now limits each call of the flow's repair
+helper to 500 moves (tests/cases/fft/flow/bound_repair.tcl, sourced as the
+tree and global-route stages' PRE hook by run_flow.sh for the full size
+alone, with FFT_REPAIR_ITERATIONS=500; the hook and the setting are part of
+those stages' stamps, and the reduced stamps are unchanged, checked by
+recomputing them). Fewer moves leave a worse WNS at a given period, so the
+candidates moved up to 1,310, 1,335 and 1,360 ps, each started from its
+placement on five cores.
