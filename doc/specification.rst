@@ -344,6 +344,7 @@ targets       list        ids of the violations it repairs
 nets          list        nets whose driver, loads or wiring it changes
 estimated     list        nets whose parasitics it estimates (section 9)
 gain          object      predicted TNS recovered in each scenario, ps
+                          (section 11.2)
 cost          object      ``{area, leakage}``
 score         float       rank in the setup queue (section 11.2)
 sites         list        ``{row, site, width}`` it occupies
@@ -815,11 +816,35 @@ scenario, including max-delay and recovery paths. They go into one global
 queue ranked by score, the predicted TNS recovered over all failing endpoints
 and all scenarios divided by the cost, where the cost is the candidate's
 leakage over the leakage allowance plus its area over the area allowance (at
-least 10⁻⁶). The gain comes from a trial of the candidate alone in every
-scenario. Ties go to the larger WNS gain, then to the lower id. A cell shared
-by many failing endpoints therefore comes first, and WNS is a limit that must
-not worsen rather than the order of work. The candidate kinds are listed
-below.
+least 10⁻⁶). Ties go to the lower id. A cell shared by many failing
+endpoints therefore comes first, and WNS is a limit that must not worsen
+rather than the order of work.
+
+The predicted gain needs no trial. For each candidate the saving on its own
+path stage is read from each corner's Liberty at the stage's input slew and
+output load, as timed at the start of the repair: a swap or resize with the
+new master, a buffer with the driver's own master at the load it keeps (the
+share of the net's loads left on the driver, or 0.3 of the load when a long
+wire is cut). The gain in a scenario is the sum, over the failing endpoints
+whose paths pass through the cell, of the smaller of that saving and the
+endpoint's negative slack. A candidate with no saving is dropped. The change
+of input capacitance seen by the stage before, and any other effect, is left
+to the trial.
+
+Candidates are then tried in batches in queue order (section 8). Besides
+sharing no instance, net, site or GCell, the candidates of one setup batch
+share no failing endpoint, so that each one's measured gain is the TNS
+recovered at its own failing endpoints in the batch's trial. A batch, or a
+part of it after splitting, is accepted only if it passes the acceptance
+rule and every candidate in it has a measured gain of at least 0.1 ps. After
+each batch the gains of the candidates left are computed again from the
+slacks as they now stand, so a candidate whose endpoints are fixed drops out.
+A time limit therefore cuts the candidates with the lowest score. When no
+candidate is left and the draw accepted any, candidates are drawn again from
+the failing paths as they then stand, up to four draws in a round, so that a
+cell swapped in one draw can go a flavour further in the next. A candidate
+rejected in a round is not tried again in that round. The
+candidate kinds are listed below.
 
 ============  ==================================================================
 Kind          Rule

@@ -6,7 +6,9 @@ from __future__ import annotations
 
 import argparse
 import os
+import signal
 import sys
+import threading
 import traceback
 
 from tregaron_eco.config import InputError, load_config
@@ -61,8 +63,15 @@ def _command(arguments: argparse.Namespace, argv: list[str]) -> int:
     return coordinator.Coordinator(config, command_line, openroad=_openroad()).run()
 
 
+def _terminate(number, frame) -> None:
+    # A stop by signal unwinds like an interrupt, so the workers are stopped too.
+    raise KeyboardInterrupt
+
+
 def main(argv: list[str] | None = None) -> int:
     argv = list(sys.argv[1:] if argv is None else argv)
+    if threading.current_thread() is threading.main_thread():
+        signal.signal(signal.SIGTERM, _terminate)
     try:
         arguments = _parser().parse_args(argv)
         status = _command(arguments, argv)

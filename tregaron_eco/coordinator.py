@@ -39,6 +39,9 @@ from tregaron_eco.workers import client
 
 ECO_LIBRARY = Path(__file__).resolve().parent / "tcl" / "eco.tcl"
 
+# Least TNS (ps) a setup candidate must recover at its own failing endpoints
+MIN_GAIN_PS = 0.1
+
 
 class StepFailure(Exception):
     """A failed step of the tool's own: exit status 1, outputs from the last good database."""
@@ -615,6 +618,9 @@ class Coordinator:
         self.cell_leakage: dict[str, float] = {}
         self.leakage_factor: dict[int | None, float] = {}
         self.delay_cache: dict[tuple[str, str], float] = {}
+        self.arc_cache: dict[tuple, float | None] = {}
+        self.setup_refused: dict[int | None, set[tuple]] = {}
+        self.setup_stages: dict[str, tuple[dict[str, Any], dict[str, Any] | None, str]] = {}
 
     # ------------------------------------------------------------------
     # Small accessors for the repair engines
@@ -1178,6 +1184,19 @@ class Coordinator:
             wns += wns_gain(before, after)
         return gains, wns
 
+    def own_gain(self, candidate: Candidate, outcome: Outcome) -> float:
+        """TNS recovered (ps) at the candidate's own failing targets in an open trial."""
+        total = 0.0
+        for violation_id in candidate.targets:
+            violation = self.table.by_id(violation_id)
+            before = self.state.get(violation.scenario, {}).get(violation.pin, {}).get("max")
+            values = outcome.values.get(violation.scenario)
+            after = values.endpoints.get(violation.pin, {}).get("max") if values else None
+            if before is None or after is None or before >= 0.0:
+                continue
+            total += min(0.0, after) - before
+        return total
+
     def commit_open(self, candidates: Sequence[Candidate], outcome: Outcome, repair: str) -> list[Change]:
         """Commits the open trial of the candidates and records their changes."""
         old_masters = {}
@@ -1243,9 +1262,12 @@ class Coordinator:
                   f"{[edit.to_json() for edit in change.edits]}")
         return change
 
-    def accept_batch(self, candidates: Sequence[Candidate], repair: str) -> tuple[list[Candidate],
-                                                                                 list[tuple[Candidate, list]]]:
-        """Tries candidates together, splitting failed groups, and commits the passing ones."""
+    def accept_batch(self, candidates: Sequence[Candidate], repair: str,
+                     require_gain: bool = False) -> tuple[list[Candidate], list[tuple[Candidate, list]]]:
+        """Tries candidates together, splitting failed groups, and commits the passing ones.
+
+        With require_gain, a group fails as well unless every candidate in it
+        recovers at least MIN_GAIN_PS of setup TNS at its own targets."""
         outcomes: dict[int, Outcome] = {}
 
         def trial(group: Sequence[Candidate]) -> list[Failure]:
@@ -1253,7 +1275,15 @@ class Coordinator:
             outcomes[id(group)] = outcome
             if outcome.error:
                 return [Failure("", "", "max", None, 0.0, outcome.error)]
-            return outcome.failures
+            if outcome.failures or not require_gain:
+                return outcome.failures
+            gains = [self.own_gain(candidate, outcome) for candidate in group]
+            if min(gains) < MIN_GAIN_PS:
+                self.pool.scenarios("undo", None, self.round_number)
+                return [Failure("", "", "max", None, min(gains), "no_gain")]
+            self._log(f"round {self.round_number}: {repair} batch of {len(group)} recovers "
+                      f"{sum(gains):.1f} ps of TNS at its targets")
+            return []
 
         def commit(group: Sequence[Candidate]) -> None:
             self.commit_open(group, outcomes[id(group)], repair)

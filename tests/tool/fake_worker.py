@@ -360,8 +360,19 @@ class Scenario:
     def net_rc(self, args):
         return {"nets": {net: {"capacitance": 1.0, "resistance": 0.05, "source": "spef"} for net in args["nets"]}}
 
+    def logic_delay(self, master):
+        """A logic cell's delay: faster in a faster flavour and at a larger drive."""
+        if master not in self.design.masters or self.design.physical(master):
+            return None
+        flavour = master.rsplit("_", 1)[-1]
+        speed = {"R": 1.0, "L": 0.8, "SL": 0.65}.get(flavour, 1.0)
+        drive = 0.8 if "x2_" in master or "x4_" in master else 1.0
+        return {"SS": 20.0, "TT": 14.0, "FF": 8.0}.get(self.corner, 20.0) * speed * drive
+
     def cell_delay(self, args):
         delay = self.world["delay"].get(args["master"], {}).get(self.corner)
+        if delay is None:
+            delay = self.logic_delay(args["master"])
         if delay is None:
             raise WorkerError("not_found", f"no Liberty cell {args['master']} at this corner")
         return {edge: {"delay": delay, "slew": 10.0} for edge in ("rise", "fall")}
@@ -401,6 +412,7 @@ class Scenario:
                 self.design.undo(entry)
             raise
         self.open_trial = undo
+        self.record("trial", edits=args["edits"])
         cone = sorted(self.cone(args["edits"]))
         electrical = {pin: checks for pin, checks in self.electrical_values().items()}
         return {"set_a": self.slacks_of(cone), "set_b": {}, "electrical": electrical, "area": area,
@@ -412,13 +424,22 @@ class Scenario:
         for entry in reversed(self.open_trial):
             self.design.undo(entry)
         self.open_trial = None
+        self.record("undo")
         return {"digest": digest(self.design.netlist_lines())}
 
     def commit(self, args):
         if self.open_trial is None:
             raise WorkerError("state", "no trial is open")
         self.open_trial = None
+        self.record("commit")
         return {"digest": digest(self.design.netlist_lines())}
+
+    def record(self, command, **fields):
+        """Append a trial, undo or commit to the world's trial log, when it names one."""
+        path = self.world.get("trial_log")
+        if path:
+            with open(path, "a") as stream:
+                stream.write(json.dumps({"scenario": self.scenario, "cmd": command, **fields}) + "\n")
 
     def apply(self, args):
         for edit in args["edits"]:

@@ -7,13 +7,15 @@ from __future__ import annotations
 from typing import Any, Iterable
 
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
-from tregaron_eco.ranking import SetupQueue
+from tregaron_eco.ranking import SetupQueue, independent
 from tregaron_eco.reasons import Reason, make_reason
 from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, with_flavour)
 from tregaron_eco.repair import hold as hold_repair
 
 PATHS_PER_ENDPOINT = 1
 COMBINED_SIZES     = 4
+WIRE_CUT_SHARE     = 0.3
+DRAWS              = 4
 
 
 # ------------------------------------------------------------------
@@ -133,6 +135,7 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
     stages: dict[str, tuple[dict[str, Any], str | None]] = {}
     paths_seen: dict[tuple[str, str], dict[str, Any]] = {}
     by_pin = run.table.by_pin(MAX_KINDS)
+    run.setup_stages = {}
     for pin, scenarios in sorted(endpoints.items()):
         targets = [violation.id for violation in by_pin.get(pin, [])]
         # The corners of one mode time the same logic path, so each mode's
@@ -152,9 +155,12 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
                     if not editable(run, instance):
                         continue
                     by_instance.setdefault(instance, []).extend(targets)
-                    following = path["stages"][path["stages"].index(stage) + 1:] if stage in path["stages"] else []
+                    position = path["stages"].index(stage) if stage in path["stages"] else None
+                    following = path["stages"][position + 1:] if position is not None else []
                     load = next((item["pin"] for item in following if item.get("load") is None), None)
+                    before = path["stages"][position - 1] if position else None
                     stages.setdefault(instance, (stage, load))
+                    run.setup_stages.setdefault(instance, (stage, before, scenario))
     run.setup_paths = paths_seen
 
     candidates = []
@@ -254,89 +260,228 @@ def _budget_reason(run, candidate: Candidate, code: str, cost: Cost) -> Reason:
     return make_reason(code, candidate=candidate.id, cost=amount, left=budget.left("setup"))
 
 
-def _still_useful(run, candidate: Candidate) -> bool:
+def _pin_of(name: str) -> str:
+    return name.rsplit("/", 1)[-1]
+
+
+def _arc_delay(run, scenario: str, master: str, source: str, target: str, edge: str,
+               slew: float, load: float) -> float | None:
+    """A cell arc's delay (ps) from the scenario's Liberty, None if it has none."""
+    key = (scenario, master, source, target, edge, round(slew, 1), round(load, 2))
+    cache = run.arc_cache
+    if key not in cache:
+        try:
+            reply = run.pool.scenario[scenario].call("cell_delay", {
+                "master": master, "from": source, "to": target, "slew": slew, "load": load})
+            value = reply.get(edge, {}).get("delay")
+            cache[key] = None if value is None else float(value)
+        except Exception:
+            cache[key] = None
+    return cache[key]
+
+
+def _source_net(candidate: Candidate) -> str | None:
+    return next((edit.from_net for edit in candidate.edits if edit.op == "insert" and edit.from_net), None)
+
+
+def _load_share(run, candidate: Candidate) -> float:
+    """The share of its driver's load that a buffer candidate leaves on the driver."""
+    net = run.design.nets.get(_source_net(candidate) or "")
+    loads = len(net.loads) if net else 0
+    taken = sum(len(edit.loads) for edit in candidate.edits if edit.op == "insert")
+    if not loads:
+        return 1.0
+    if taken >= loads:
+        # A long wire cut: the driver keeps the wire up to the buffer.
+        return WIRE_CUT_SHARE
+    return max(0.0, 1.0 - taken / loads)
+
+
+def stage_gain(run, candidate: Candidate, scenario: str) -> float:
+    """Estimated delay saved (ps) on the candidate's own path stage at the scenario's corner.
+
+    A swap is timed with the new master at the stage's input slew and
+    output load; a buffer with the driver's own master at the load it keeps.
+    The effect on the stages before it is left to the trial."""
+    instance = candidate.edits[0].instance if candidate.edits[0].op == "swap" else None
+    if instance is None:
+        instance = _driver_instance(run, candidate)
+    found = run.setup_stages.get(run.design.instance_name(instance)) if instance else None
+    if found is None:
+        return 0.0
+    stage, before, _ = found
+    if before is None or before.get("instance") != stage.get("instance") or stage.get("load") is None:
+        return 0.0
+    old = stage.get("master")
+    slew = float(before.get("slew") or 0.0)
+    load = float(stage["load"])
+    source, target, edge = _pin_of(before["pin"]), _pin_of(stage["pin"]), stage["edge"]
+    if not old:
+        return 0.0
+    now = _arc_delay(run, scenario, old, source, target, edge, slew, load)
+    if now is None:
+        return 0.0
+    if candidate.edits[0].op == "swap":
+        then = _arc_delay(run, scenario, candidate.edits[0].master, source, target, edge, slew, load)
+    else:
+        then = _arc_delay(run, scenario, old, source, target, edge, slew, load * _load_share(run, candidate))
+    return 0.0 if then is None else max(0.0, now - then)
+
+
+def _driver_instance(run, candidate: Candidate) -> str | None:
+    net = run.design.nets.get(_source_net(candidate) or "")
+    if net is None or not net.driver:
+        return None
+    return run.design.split_pin(net.driver)[0]
+
+
+def estimate(run, candidate: Candidate, corner_gain: dict[str, float]) -> dict[str, float]:
+    """Predicted TNS recovered in each scenario: the stage's saving, capped at each failing target's slack."""
+    gains: dict[str, float] = {}
+    for violation_id in candidate.targets:
+        violation = run.table.by_id(violation_id)
+        value = run.state.get(violation.scenario, {}).get(violation.pin, {}).get("max")
+        if value is None or value >= 0.0:
+            continue
+        saved = corner_gain.get(run.corner_of(violation.scenario), 0.0)
+        gains[violation.scenario] = gains.get(violation.scenario, 0.0) + min(-value, saved)
+    return gains
+
+
+def _corner_gains(run, candidate: Candidate) -> dict[str, float]:
+    found = {}
+    for scenario in run.scenario_names:
+        corner = run.corner_of(scenario)
+        if corner not in found:
+            found[corner] = stage_gain(run, candidate, scenario)
+    return found
+
+
+def _failing_targets(run, candidate: Candidate) -> set[str]:
+    pins = set()
     for violation_id in candidate.targets:
         violation = run.table.by_id(violation_id)
         value = run.state.get(violation.scenario, {}).get(violation.pin, {}).get("max")
         if value is not None and value < 0.0:
-            return True
-    return False
+            pins.add(violation.pin)
+    return pins
+
+
+def _batch(run, ordered: list[Candidate]) -> tuple[list[Candidate], list[Candidate]]:
+    """The next batch in rank order, and the candidates the ledger refused.
+
+    Candidates in a batch share no instance, net, site or GCell, and no
+    failing endpoint, so that each one's gain is measured at its own
+    endpoints in the batch's trial."""
+    ledger = run.ledger
+    batch: list[Candidate] = []
+    refused: list[Candidate] = []
+    pending = Cost()
+    endpoints: set[str] = set()
+    for candidate in ordered:
+        if len(batch) >= run.config.rounds.batch:
+            break
+        pins = _failing_targets(run, candidate)
+        if pins & endpoints or not all(independent(candidate, taken) for taken in batch):
+            continue
+        code = ledger.check("setup", pending + candidate.cost)
+        if code is not None:
+            ledger.refuse("setup", code)
+            _note(run, candidate, _budget_reason(run, candidate, code, candidate.cost))
+            refused.append(candidate)
+            continue
+        pending = pending + candidate.cost
+        endpoints |= pins
+        batch.append(candidate)
+    return batch, refused
 
 
 def repair(run) -> None:
     # Reasons are given again by the round that leaves a violation last
     for violation in run.table.violations(MAX_KINDS):
         run.table.set_reason(violation.id, None)
-    endpoints = failing_endpoints(run)
-    if not endpoints:
-        return
+    # A cell swapped in one draw can go a flavour further in the next, and
+    # paths change as cells speed up, so candidates are drawn again while
+    # the last draw accepted any.
+    for _ in range(DRAWS):
+        endpoints = failing_endpoints(run)
+        if not endpoints or run.time_left() <= 0:
+            return
+        run.queue_left.pop("setup", None)
+        if not _draw(run, endpoints):
+            return
+
+
+def _signature(candidate: Candidate) -> tuple:
+    """The candidate's edits, without the names of new cells, to know it again in a later draw."""
+    return tuple((edit.op, edit.instance if edit.op != "insert" else "", edit.master or "",
+                  edit.from_net or "", tuple(edit.loads)) for edit in candidate.edits)
+
+
+def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
+    """One draw of candidates from the failing paths, tried until none is left; the number accepted."""
     candidates = build(run, endpoints)
     ledger = run.ledger
     area_allowance = max(ledger.area.limit, 1e-9)
     leakage_allowance = max(ledger.leakage.limit, 1e-9)
-    queue = SetupQueue(area_allowance, leakage_allowance)
 
-    # Gains from a trial of each candidate alone, cells shared by many
-    # failing endpoints first so that a time limit cuts the least useful
-    candidates.sort(key=lambda candidate: (-len(candidate.targets), candidate.id))
+    # Each candidate's saving on its own stage, from Liberty, once; its
+    # cost from the masters. Neither needs a trial.
+    savings: dict[int, dict[str, float]] = {}
+    pool: list[Candidate] = []
+    refused_before = run.setup_refused.setdefault(run.round_number, set())
     for candidate in candidates:
         if run.time_left() <= 0:
-            run.queue_left["setup"] = len(candidates)
             break
-        estimate = Cost(_area_change(run, candidate), run.leakage_change([candidate]))
-        code = ledger.check("setup", estimate)
-        if code is not None:
-            ledger.refuse("setup", code)
-            _note(run, candidate, _budget_reason(run, candidate, code, estimate))
-            continue
-        outcome = run.try_candidates([candidate])
-        if outcome.error:
+        if _signature(candidate) in refused_before:
             candidate.status = "rejected"
             continue
-        if outcome.failures:
-            if all(failure.check == "min" for failure in outcome.failures):
-                joined = combined(run, candidate, outcome.failures)
-                if joined is not None:
-                    candidate, outcome = joined
-                else:
-                    _note(run, candidate, _worsen(outcome.failures[0]))
-                    continue
-            else:
-                _note(run, candidate, _worsen(outcome.failures[0]))
-                continue
-        gains, wns = run.gain(outcome)
-        candidate.gain = gains
-        candidate.cost = Cost(max(outcome.cost.area, 0.0), max(outcome.cost.leakage, 0.0))
-        if sum(gains.values()) <= 1e-6:
+        candidate.cost = Cost(_area_change(run, candidate), run.leakage_change([candidate]))
+        savings[candidate.id] = _corner_gains(run, candidate)
+        if max(savings[candidate.id].values(), default=0.0) <= 0.0:
             candidate.status = "rejected"
             continue
-        queue.add(candidate, wns)
+        pool.append(candidate)
 
-    # Batches in rank order
-    while len(queue) and run.time_left() > 0:
-        batch = []
-        pending = Cost()
-        for candidate in queue.take_batch(run.config.rounds.batch):
-            if not _still_useful(run, candidate):
+    # Batches in the order of the estimate, scored again from the slacks
+    # that the committed batches leave
+    count = 0
+    while pool and run.time_left() > 0:
+        queue = SetupQueue(area_allowance, leakage_allowance)
+        for candidate in pool:
+            candidate.gain = estimate(run, candidate, savings[candidate.id])
+            if sum(candidate.gain.values()) > 1e-6:
+                queue.add(candidate)
+            else:
                 candidate.status = "rejected"
-                continue
-            code = ledger.check("setup", pending + candidate.cost)
-            if code is not None:
-                ledger.refuse("setup", code)
-                _note(run, candidate, _budget_reason(run, candidate, code, candidate.cost))
-                continue
-            pending = pending + candidate.cost
-            batch.append(candidate)
+        pool = queue.ordered()
+        if not pool:
+            break
+        batch, refused = _batch(run, pool)
+        taken = {candidate.id for candidate in batch + refused}
+        pool = [candidate for candidate in pool if candidate.id not in taken]
         if not batch:
+            if not refused:
+                break
             continue
-        accepted, rejected = run.accept_batch(batch, "setup")
+        accepted, rejected = run.accept_batch(batch, "setup", require_gain=True)
+        count += len(accepted)
         for candidate, failures in rejected:
             real = [failure for failure in failures if failure.scenario]
+            if real and all(failure.check == "min" for failure in real):
+                joined = combined(run, candidate, real)
+                if joined is not None:
+                    count += len(run.accept_batch([joined[0]], "setup", require_gain=True)[0])
+                    continue
+            refused_before.add(_signature(candidate))
             if real:
                 _note(run, candidate, _worsen(real[0]))
             else:
                 candidate.status = "rejected"
-    if len(queue):
+    if pool:
+        queue = SetupQueue(area_allowance, leakage_allowance)
+        for candidate in pool:
+            queue.add(candidate)
         best = queue.peek()
         reason = make_reason("time_limit", round=run.round_number, candidates=len(queue))
         for candidate in queue.ordered():
@@ -344,6 +489,7 @@ def repair(run) -> None:
                 if run.table.by_id(violation_id).reason is None:
                     run.table.set_reason(violation_id, reason)
         run.queue_left["setup"] = {"candidates": len(queue), "best_score": best.score if best else 0.0}
+    return count
 
 
 # ------------------------------------------------------------------

@@ -574,6 +574,25 @@ class LibertyCells:
         self.where = None
         self.cache = {}
         self.powers = {}
+        self.texts = {}
+        self.templates = {}
+
+    def _text(self, path):
+        """A Liberty file's text and its table templates, read once."""
+        if path not in self.texts:
+            text = _read_text(path)
+            templates = {}
+            header = text[:text.find("cell", text.find("lu_table_template")) if "lu_table_template" in text else 0]
+            for name, body in _groups(header, "lu_table_template"):
+                variables = {}
+                for number in (1, 2):
+                    match = re.search(r"variable_%d\s*:\s*(\w+)" % number, body)
+                    if match:
+                        variables[number] = match.group(1)
+                templates[name] = variables
+            self.texts[path] = text
+            self.templates[path] = templates
+        return self.texts[path], self.templates[path]
 
     def _index(self):
         self.where = {}
@@ -597,16 +616,7 @@ class LibertyCells:
             self._index()
         if master not in self.where:
             raise WorkerError("not_found", f"no Liberty cell {master} at this corner")
-        text = _read_text(self.where[master])
-        templates = {}
-        header = text[:text.find("cell", text.find("lu_table_template")) if "lu_table_template" in text else 0]
-        for name, body in _groups(header, "lu_table_template"):
-            variables = {}
-            for number in (1, 2):
-                match = re.search(r"variable_%d\s*:\s*(\w+)" % number, body)
-                if match:
-                    variables[number] = match.group(1)
-            templates[name] = variables
+        text, templates = self._text(self.where[master])
         start = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(master), text)
         cell = text[start.end():_group_end(text, start.start()) - 1]
         pins = [body for name, body in _groups(cell, "pin") if name == target]

@@ -1,0 +1,259 @@
+# ------------------------------------------------------------------
+# test_setup_queue.py  Setup queue ranking, batches, draws and ledger
+# ------------------------------------------------------------------
+
+import json
+
+import pytest
+
+SWAP_L = {"u1": "NAND2x1_ASAP7_75t_L", "u2": "INVx1_ASAP7_75t_L", "u3": "BUFx2_ASAP7_75t_L"}
+SWAP_SL = {"u1": "NAND2x1_ASAP7_75t_SL", "u2": "INVx1_ASAP7_75t_SL"}
+SPEED = {"R": 1.0, "L": 0.8, "SL": 0.65}
+
+
+# ------------------------------------------------------------------
+# World and log helpers
+# ------------------------------------------------------------------
+
+def _queue_world(setup):
+    """Setup alone: no hold violation, a cone for u3, and larger drives that save nothing."""
+    world = setup.world
+    world["endpoints"]["r3/D"]["func/FF"]["min"] = 5.0
+    world["cones"]["u3"] = ["r3/D"]
+    world["trial_log"] = str(setup.folder / "trials.jsonl")
+
+    # Equal delays make every resize a candidate without saving, so only Vt swaps are queued.
+    for flavour, speed in SPEED.items():
+        for master in (f"INVx2_ASAP7_75t_{flavour}", f"NAND2x2_ASAP7_75t_{flavour}"):
+            world["delay"][master] = {"SS": 20.0 * speed, "FF": 8.0 * speed}
+        bufx2 = world["delay"].get(f"BUFx2_ASAP7_75t_{flavour}", {"SS": 16.0 * speed, "FF": 6.4 * speed})
+        world["delay"][f"BUFx4_ASAP7_75t_{flavour}"] = dict(bufx2)
+
+
+def _single_round(setup):
+    setup.extra += "\n[rounds]\nwiring = 1\nwire_free = false\n"
+
+
+def _effect(setup, instance, master, pin, delta, scenario="func/SS", side="max"):
+    entry = setup.world["swap_effects"].setdefault(instance, {}).setdefault(master, {})
+    entry.setdefault(scenario, {}).setdefault(pin, {})[side] = delta
+
+
+def _trials(setup, scenario="func/SS"):
+    """Each trial of one scenario worker as (set of (instance, master), closed by commit)."""
+    path = setup.folder / "trials.jsonl"
+    entries = [json.loads(line) for line in path.read_text().splitlines()] if path.exists() else []
+    entries = [entry for entry in entries if entry["scenario"] == scenario]
+    found = []
+    for entry in entries:
+        if entry["cmd"] == "trial":
+            edits = frozenset((edit["instance"], edit["master"]) for edit in entry["edits"])
+            found.append([edits, None])
+        elif found and found[-1][1] is None:
+            found[-1][1] = entry["cmd"] == "commit"
+    return [(edits, committed) for edits, committed in found]
+
+
+def _swaps(report, status="kept"):
+    return [(change["edits"][0]["instance"], change["edits"][0]["master"], change["round"])
+            for change in report["changes"] if change["kind"] == "vt_swap" and change["status"] == status]
+
+
+def _violation(report, pin, kind="setup", scenario="func/SS"):
+    return next(violation for violation in report["violations"]
+                if violation["pin"] == pin and violation["kind"] == kind and violation["scenario"] == scenario)
+
+
+# ------------------------------------------------------------------
+# Ranking and gain
+# ------------------------------------------------------------------
+
+def test_gain_is_capped_at_the_endpoint_slack(setup):
+    # Uncapped, u2 saves 4 ps for 280 pW and leads. Capped at r2/D's 0.5 ps it falls behind u3,
+    # which saves 2.2 ps of r3/D's 10 ps for 350 pW.
+    _queue_world(setup)
+    _single_round(setup)
+    setup.extra += "batch = 1\n"
+    setup.world["endpoints"]["r2/D"]["func/SS"]["max"] = -0.5
+    setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
+    _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
+    setup.coordinator().run()
+
+    trials = _trials(setup)
+    assert trials, "no setup trial was made"
+    assert trials[0][0] == {("u3", SWAP_L["u3"])}
+
+
+def test_candidate_without_saving_is_never_tried(setup):
+    # INVx1 is as fast in LVT as in RVT here, so the swap of u2 is dropped though its trial would help.
+    _queue_world(setup)
+    setup.world["delay"]["INVx1_ASAP7_75t_R"] = {"SS": 20.0, "FF": 8.0}
+    setup.world["delay"]["INVx1_ASAP7_75t_L"] = {"SS": 20.0, "FF": 8.0}
+    _effect(setup, "u1", SWAP_L["u1"], "r2/D", 25.0)
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert not any(("u2", SWAP_L["u2"]) in edits for edits, _ in _trials(setup))
+    assert ("u1", SWAP_L["u1"], 1) in _swaps(report)
+    assert _violation(report, "r2/D")["status"] == "fixed"
+
+
+def test_fixed_endpoint_drops_the_candidates_left(setup):
+    # u2 alone clears r2/D, so u1, queued behind it on the same endpoint, must drop out untried.
+    _queue_world(setup)
+    _effect(setup, "u2", SWAP_L["u2"], "r2/D", 25.0)
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert [swap[:2] for swap in _swaps(report)] == [("u2", SWAP_L["u2"])]
+    assert not any(instance == "u1" for edits, _ in _trials(setup) for instance, _ in edits)
+
+
+# ------------------------------------------------------------------
+# Batches
+# ------------------------------------------------------------------
+
+def test_disjoint_candidates_share_one_batch(setup):
+    _queue_world(setup)
+    setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
+    _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
+    setup.coordinator().run()
+    report = setup.report()
+
+    kept = {swap[:2] for swap in _swaps(report)}
+    assert {("u2", SWAP_L["u2"]), ("u3", SWAP_L["u3"])} <= kept
+    assert _violation(report, "r2/D")["status"] == "fixed"
+    assert _violation(report, "r3/D")["status"] == "fixed"
+    both = {("u2", SWAP_L["u2"]), ("u3", SWAP_L["u3"])}
+    assert any(both <= edits and committed for edits, committed in _trials(setup))
+
+
+def test_candidates_of_one_endpoint_never_share_a_batch(setup):
+    _queue_world(setup)
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert {swap[:2] for swap in _swaps(report)} == {("u1", SWAP_L["u1"]), ("u2", SWAP_L["u2"])}
+    for edits, _ in _trials(setup):
+        assert not {instance for instance, _ in edits} >= {"u1", "u2"}
+
+
+def test_candidate_that_recovers_nothing_is_rejected(setup):
+    # u2's swap changes no slack. Tried with u3, it must not ride on u3's gain.
+    _queue_world(setup)
+    del setup.world["swap_effects"]["u2"]
+    _effect(setup, "u1", SWAP_L["u1"], "r2/D", 25.0)
+    setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
+    _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
+    setup.coordinator().run()
+    report = setup.report()
+
+    kept = {swap[:2] for swap in _swaps(report)}
+    assert ("u2", SWAP_L["u2"]) not in kept
+    assert {("u1", SWAP_L["u1"]), ("u3", SWAP_L["u3"])} <= kept
+    assert _violation(report, "r2/D")["status"] == "fixed"
+    assert _violation(report, "r3/D")["status"] == "fixed"
+    assert not any(("u2", SWAP_L["u2"]) in edits and committed for edits, committed in _trials(setup))
+    assert f"u2 {SWAP_L['u2']}" not in (setup.folder / "out" / "changes.tcl").read_text()
+
+
+@pytest.mark.parametrize("recovered,kept", [(0.05, False), (0.2, True)])
+def test_measured_gain_threshold(setup, recovered, kept):
+    _queue_world(setup)
+    _single_round(setup)
+    _effect(setup, "u2", SWAP_L["u2"], "r2/D", recovered)
+    setup.world["swap_effects"]["u2"][SWAP_L["u2"]].pop("func/FF")
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert (("u2", SWAP_L["u2"]) in {swap[:2] for swap in _swaps(report)}) is kept
+
+
+def test_candidate_that_breaks_another_endpoint_is_rejected(setup):
+    # u3 recovers r3/D but takes r1/D, which met at the start, to -10 ps.
+    _queue_world(setup)
+    _single_round(setup)
+    setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
+    setup.world["cones"]["u3"] = ["r3/D", "r1/D"]
+    _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
+    _effect(setup, "u3", SWAP_L["u3"], "r1/D", -70.0)
+    setup.coordinator().run()
+    report = setup.report()
+
+    kept = {swap[:2] for swap in _swaps(report)}
+    assert ("u3", SWAP_L["u3"]) not in kept
+    assert {("u1", SWAP_L["u1"]), ("u2", SWAP_L["u2"])} <= kept
+    assert _violation(report, "r2/D")["status"] == "fixed"
+
+    # Rest of its batch committed without it
+    trials = _trials(setup)
+    assert not any(("u3", SWAP_L["u3"]) in edits and committed for edits, committed in trials)
+    assert any(("u2", SWAP_L["u2"]) in edits and committed for edits, committed in trials)
+    assert [edits for edits, _ in trials].count(frozenset({("u3", SWAP_L["u3"])})) == 1
+
+    left = _violation(report, "r3/D")
+    assert left["status"] == "left"
+    assert left["reason"]["code"] == "would_worsen"
+    assert "r1/D" in json.dumps(left["reason"]["figures"])
+    assert not any(violation["pin"] == "r1/D" for violation in report["violations"])
+
+
+# ------------------------------------------------------------------
+# Draws within a round
+# ------------------------------------------------------------------
+
+def _two_draw_world(setup):
+    # u1 to LVT leaves r2/D at -8 ps, and only SLVT clears it. u2 recovers nothing. The SLVT swap
+    # costs 5740 pW, so the leakage allowance is raised to 20% to let it in.
+    _queue_world(setup)
+    _single_round(setup)
+    setup.extra += "\n[budget]\nleakage_pct = 20.0\n"
+    del setup.world["swap_effects"]["u2"]
+    _effect(setup, "u1", SWAP_L["u1"], "r2/D", 12.0)
+    _effect(setup, "u1", SWAP_SL["u1"], "r2/D", 25.0)
+
+
+def test_cell_goes_a_flavour_further_in_a_later_draw(setup):
+    _two_draw_world(setup)
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert [swap for swap in _swaps(report) if swap[0] == "u1"] == [("u1", SWAP_L["u1"], 1),
+                                                                   ("u1", SWAP_SL["u1"], 1)]
+    assert _violation(report, "r2/D")["status"] == "fixed"
+    text = (setup.folder / "out" / "changes.tcl").read_text()
+    assert text.index(f"u1 {SWAP_L['u1']}") < text.index(f"u1 {SWAP_SL['u1']}")
+
+
+def test_rejected_candidate_is_not_tried_again_in_its_round(setup):
+    _two_draw_world(setup)
+    setup.coordinator().run()
+
+    trials = _trials(setup)
+    alone = [index for index, (edits, committed) in enumerate(trials)
+             if edits == {("u2", SWAP_L["u2"])} and not committed]
+    assert alone, "the swap of u2 was never tried alone"
+    later = trials[alone[0] + 1:]
+    assert not any(("u2", SWAP_L["u2"]) in edits for edits, _ in later)
+    assert any(("u1", SWAP_SL["u1"]) in edits for edits, _ in later)
+
+
+# ------------------------------------------------------------------
+# Ledger
+# ------------------------------------------------------------------
+
+def test_swap_over_the_leakage_allowance_is_refused_untried(setup):
+    # 1% of 50340 pW leaves setup 453 pW after the hold reserve: u2 (280) fits, u1 (490) after it does not.
+    _queue_world(setup)
+    _single_round(setup)
+    setup.extra += "\n[budget]\nleakage_pct = 1.0\n"
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert [swap[:2] for swap in _swaps(report)] == [("u2", SWAP_L["u2"])]
+    assert not any(instance == "u1" for edits, _ in _trials(setup) for instance, _ in edits)
+    assert report["ledger"]["leakage"]["refused"]["setup"] >= 1
+    assert report["ledger"]["leakage"]["spent"]["setup"] == pytest.approx(280.0)
+    left = _violation(report, "r2/D")
+    assert left["status"] == "left"
+    assert left["reason"]["code"] == "leakage_budget"
