@@ -21,6 +21,7 @@ EDITS = [
     {"op": "swap", "instance": "place216", "master": "BUFx4_ASAP7_75t_R"},
 ]
 FILL_BOXES = [[SITE[0], SITE[1], SITE[0] + 2.0, SITE[1] + 0.27], [3.942, 10.26, 4.05, 10.53]]
+FAR_BUFFER = "place187"
 
 
 def openroad(script, folder, timeout=900):
@@ -273,3 +274,43 @@ puts "AGAIN [catch {{eco::route_nets {{_032_}}}} message] $message"
     assert released[1] == released[2] and released[3:] == ["markers", "0", "opens", "0"], released
     again = next(line for line in out.splitlines() if line.startswith("AGAIN"))
     assert again.startswith("AGAIN 1 eco: route: scratch session failed"), again
+
+
+def test_dont_touch_cell_outside_the_window(block, tmp_path):
+    # A flow marks cells such as RTL clock buffers dont-touch, and odb
+    # refuses to destroy the nets of such a cell. The check of the routed
+    # nets cuts its copy of the database down, so it must clear the marks
+    # there, while the live database keeps them. The buffer here sits in
+    # the corner of the block opposite the edits.
+    marked = tmp_path / "marked.odb"
+    openroad(f"""
+read_db {block.database}
+set inst [[ord::get_db_block] findInst {FAR_BUFFER}]
+$inst setDoNotTouch 1
+[[$inst findITerm Y] getNet] setDoNotTouch 1
+write_db {marked}
+""", tmp_path)
+
+    worker = start("layout", "layout", tmp_path, memory_gb=8.0)
+    try:
+        worker.call("load", dict(block.layout_load(), database=str(marked)))
+        worker.call("remove_fill", {"boxes": FILL_BOXES})
+        worker.call("apply", {"edits": EDITS})
+        worker.call("legalize", {"instances": ["eco_r1_1_0"], "max_displacement": 2.0})
+        route = worker.call("route", {"attempt": 1, "nets": NETS})
+        checks = worker.call("check_routes", {"nets": NETS})["nets"]
+        routed = worker.call("write", {"database": str(tmp_path / "routed.odb")})["database"]
+    finally:
+        worker.stop()
+    assert (route["markers"], route["opens"]) == (0, 0), checks
+    assert not any(check["open"] or check["markers"] for check in checks.values())
+    assert set(route["steps"]) == {"def", "scratch", "load", "check"}
+
+    # marks kept in the live database
+    out = openroad(f"""
+read_db {routed}
+set inst [[ord::get_db_block] findInst {FAR_BUFFER}]
+puts "MARKS [$inst isDoNotTouch] [[[$inst findITerm Y] getNet] isDoNotTouch]"
+""", tmp_path)
+    marks = next(line for line in out.splitlines() if line.startswith("MARKS"))
+    assert marks == "MARKS 1 1", marks

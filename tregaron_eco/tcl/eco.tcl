@@ -779,6 +779,15 @@ proc eco::remove_far_nets {nets near} {
     return $removed
 }
 
+proc eco::release_dont_touch {} {
+    foreach inst [[eco::block] getInsts] {
+        if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+    }
+    foreach net [[eco::block] getNets] {
+        if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+    }
+}
+
 # Destroys the instances outside the ring that have no signal net left.
 proc eco::remove_far_insts {cells xs ys} {
     set ring [eco::grow_cells $cells $xs $ys]
@@ -1304,6 +1313,9 @@ proc eco::check_window {folder nets} {
 # Cuts a copy of the database down to the routed nets and the nets near
 # them, and returns the box to check.
 proc eco::prepare_check {nets} {
+    # The copy keeps the block's dont-touch marks, which would stop the
+    # destruction of the far nets (ODB-0370).
+    eco::release_dont_touch
     lassign [eco::gcell_edges] xs ys
     set cells [eco::window_cells $nets 0 $xs $ys]
     eco::remove_far_nets $nets [eco::near_nets $nets $cells $xs $ys]
