@@ -836,7 +836,11 @@ sharing no instance, net, site or GCell, the candidates of one setup batch
 share no failing endpoint, so that each one's measured gain is the TNS
 recovered at its own failing endpoints in the batch's trial. A batch, or a
 part of it after splitting, is accepted only if it passes the acceptance
-rule and every candidate in it has a measured gain of at least 0.1 ps. After
+rule, every candidate in it has a measured gain of at least 0.1 ps, and the
+failing endpoints that are no member's own lose at most 0.5 ps of TNS for
+each member. The acceptance rule alone compares with the start, so without
+the last condition a candidate could take back slack that an earlier one
+had recovered at another endpoint. After
 each batch the gains of the candidates left are computed again from the
 slacks as they now stand, so a candidate whose endpoints are fixed drops out.
 A time limit therefore cuts the candidates with the lowest score. When no

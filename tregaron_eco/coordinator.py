@@ -39,8 +39,10 @@ from tregaron_eco.workers import client
 
 ECO_LIBRARY = Path(__file__).resolve().parent / "tcl" / "eco.tcl"
 
-# Least TNS (ps) a setup candidate must recover at its own failing endpoints
-MIN_GAIN_PS = 0.1
+# Least TNS (ps) a setup candidate must recover at its own failing endpoints,
+# and most it may cost the other failing endpoints
+MIN_GAIN_PS   = 0.1
+COLLATERAL_PS = 0.5
 
 
 class StepFailure(Exception):
@@ -841,6 +843,10 @@ class Coordinator:
         (self.config.output / "work").mkdir(exist_ok=True)
         (self.config.output / "logs").mkdir(exist_ok=True)
 
+    def log(self, text: str) -> None:
+        """A line in the coordinator's log."""
+        self._log(text)
+
     def _log(self, text: str) -> None:
         if self.log_folder is None:
             return
@@ -1267,7 +1273,9 @@ class Coordinator:
         """Tries candidates together, splitting failed groups, and commits the passing ones.
 
         With require_gain, a group fails as well unless every candidate in it
-        recovers at least MIN_GAIN_PS of setup TNS at its own targets."""
+        recovers at least MIN_GAIN_PS of setup TNS at its own targets, and the
+        failing endpoints that are no member's target lose at most
+        COLLATERAL_PS a member."""
         outcomes: dict[int, Outcome] = {}
 
         def trial(group: Sequence[Candidate]) -> list[Failure]:
@@ -1278,11 +1286,13 @@ class Coordinator:
             if outcome.failures or not require_gain:
                 return outcome.failures
             gains = [self.own_gain(candidate, outcome) for candidate in group]
-            if min(gains) < MIN_GAIN_PS:
+            total = sum(self.gain(outcome)[0].values())
+            collateral = total - sum(gains)
+            if min(gains) < MIN_GAIN_PS or collateral < -COLLATERAL_PS * len(group):
                 self.pool.scenarios("undo", None, self.round_number)
-                return [Failure("", "", "max", None, min(gains), "no_gain")]
+                return [Failure("", "", "max", None, min(min(gains), collateral), "no_gain")]
             self._log(f"round {self.round_number}: {repair} batch of {len(group)} recovers "
-                      f"{sum(gains):.1f} ps of TNS at its targets")
+                      f"{sum(gains):.1f} ps of TNS at its targets and {collateral:.1f} ps elsewhere")
             return []
 
         def commit(group: Sequence[Candidate]) -> None:

@@ -403,12 +403,15 @@ def repair(run) -> None:
     # A cell swapped in one draw can go a flavour further in the next, and
     # paths change as cells speed up, so candidates are drawn again while
     # the last draw accepted any.
-    for _ in range(DRAWS):
+    for number in range(1, DRAWS + 1):
         endpoints = failing_endpoints(run)
         if not endpoints or run.time_left() <= 0:
             return
         run.queue_left.pop("setup", None)
-        if not _draw(run, endpoints):
+        accepted = _draw(run, endpoints)
+        run.log(f"round {run.round_number}: setup draw {number} over {len(endpoints)} failing endpoints "
+                f"accepted {accepted}")
+        if not accepted:
             return
 
 
