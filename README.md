@@ -26,9 +26,9 @@ frozen yet (below). The parts and their state follow.
 | FFT engine, full-size start | not frozen: candidates at 1,260, 1,285 and 1,310 ps were in their clock-tree stage at the last commit (runs/fft-flow-attempts.md, sections 7 to 9) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with 427 unit tests written apart from the code |
-| Tool, workers | written, 60 tests on a small routed block (tests/workers), windowed ECO route |
-| Tool, coordinator and repairs | 47 tests with stand-in workers (tests/tool); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit e193f6e) |
-| Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced` in CI: 198 Vt swaps cleared func/SS WNS -75.3 ps and TNS -1,395 ps at a core period of 1,450 ps, leakage +1.29%, JUDGE PASS (runs/tool-reduced-ci.md) |
+| Tool, workers | written, 61 tests on a small routed block (tests/workers), windowed ECO route |
+| Tool, coordinator and repairs | 59 tests with stand-in workers (tests/tool); the small cases below |
+| Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced` in CI: at a core period of 1,450 ps, 130 Vt swaps took func/SS WNS from -75.3 to -1.0 ps and TNS from -1,395 to -1.0 ps, leakage +1.00%, JUDGE PASS; one endpoint is left 1.0 ps short and is on sign-off's pending list (runs/tool-reduced-ci.md, commit 28ce024) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
 
 ## Commands
@@ -97,16 +97,29 @@ Each item is open, with its reason.
   designs/fft.json and signoff/fft.limits.toml a placeholder of 2.05 ns,
   until the period is chosen. runs/fft-start.md is not written, and
   neither sign-off nor the judge has been run on a full-size start.
-- No full-size tool run has been made on a frozen start. Two trials ran
-  on an earlier routed candidate (1,750 ps, sources before the last RTL
-  change, not a start). With its own SDCs it found nothing to repair, in
-  6.5 minutes. With its mode SDCs at 1,600 ps, the first wiring round built
-  1,955 setup candidates and accepted none before the round's repair time
-  of 30 minutes ran out, because the setup queue tries every candidate in
-  every scenario (about 6 s a trial on a loaded machine) before it accepts
-  any. The queue must try only the best-ranked candidates by a cheaper
-  estimate and accept batches as it goes before a full-size run can repair
-  setup. That trial was stopped in its second round.
+- No full-size tool run has been made on a frozen start. On an earlier
+  routed candidate (1,750 ps, sources before the last RTL change, not a
+  start) with its mode SDCs at 1,600 ps, the first setup queue accepted
+  nothing in a 30-minute round, because it tried every candidate alone
+  before accepting any. The queue now ranks candidates by a Liberty
+  estimate and accepts batches as it goes; its wire-free round took that
+  candidate's func/SS WNS from -101.3 to -38.0 ps and TNS from -7,277 to
+  -50 ps with 318 Vt swaps in 18 minutes (runs/tool-full-trials.md, run c,
+  commit 90bcee8), by the tool's own timing. A wiring round has not been
+  run at full size.
+- On the reduced start in CI, the wire-free round leaves one endpoint of
+  func/SS 1.0 ps short (reason path_exhausted), where the earlier queue,
+  which tried every candidate alone, cleared it. Sign-off's result run
+  lists its slack as pending (signoff/pending). The reason names only the
+  path's cells that had no candidate; cells whose candidates were rejected
+  earlier in the round are not listed.
+- A setup batch holds at most one candidate for each failing endpoint, so
+  that each member's gain can be measured at its own endpoints. Where the
+  failing endpoints share their cones, as in the FFT engine's multipliers,
+  most batches hold one to three candidates, and the round is a sequence of
+  trials of about one to four seconds each at full size. The estimate that
+  ranks them reads only the cell's own stage and leaves the slower stage
+  before it (a larger input capacitance) to the trial.
 - The full-size FFT engine has about 33,600 cells after synthesis, under
   the plan's estimate of about 45,000. Twelve 18 x 18 multipliers make 62%
   of it, and the design is neither padded nor cut (doc/fft.rst, section

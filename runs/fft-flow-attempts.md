@@ -210,3 +210,23 @@ those stages' stamps, and the reduced stamps are unchanged, checked by
 recomputing them). Fewer moves leave a worse WNS at a given period, so the
 candidates moved up to 1,310, 1,335 and 1,360 ps, each started from its
 placement on five cores.
+
+With the bound, the tree stage took 29 to 32 minutes. Its last figures
+follow, the setup repair's and then the hold repair's, from the stage log.
+
+| Period (ps) | Tree stage, setup WNS (ps) | Tree stage, hold WNS (ps) and buffers added |
+|---|---|---|
+| 1,310 | -181.3 | -430.4 at u_output.out_re[10], 679 |
+| 1,335 | -156.5 | -381.5 at out_im[15], 1,543 |
+| 1,360 | -132.8 | -433.3 at u_output.out_re[11], 670 |
+
+The hold misses sit on the output registers, whose clock is the core
+clock divided by two. With the slow and the fast corner in one session,
+the divided clock takes the slow corner's latency up to its divider at
+the fast corner too, so the stock repair works on hold misses that a
+timer with one corner loaded does not see. The buffers it adds stay in the
+start. The global-route stage's repair then read -206.1 ps at 1,310 ps
+after 420 moves, about 60 ps short of the band once routing's usual gain
+of 20 to 45 ps is allowed, so that candidate was stopped. A candidate at
+1,400 ps was started from synthesis on three cores as the band's other
+side.

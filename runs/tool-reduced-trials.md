@@ -20,3 +20,24 @@ a10a58c mended; the wiring run has not been repeated. The route time is
 the open fault: the layout worker sat in the router's pin-access set-up
 for most of the 85 minutes, and at full size a route would pass the
 configured limit of 5,400 s.
+
+## Runs with the ranked setup queue
+
+Three later runs on the same reduced start, with the mode SDCs at 1,450 ps,
+decided the changes of commits 90bcee8 to 28ce024. Their figures are the
+tool's own.
+
+| Run | Code | Result | Time |
+|---|---|---|---|
+| One wiring round, 10 minutes of repair | commit 90bcee8 | 45 changes accepted before the repair time ran out (665 candidates left, wiring-round trials of resizes and buffers take several seconds each on a loaded machine); the route's check then failed on ODB-0370, exit 1 with the start as output | 18.8 min |
+| Wire-free round, as in CI | commit 90bcee8 | 130 Vt swaps; 41 of the 42 failing endpoints fixed, func/SS WNS -75.3 to -1.0 ps, FF leakage +0.6% | 7.7 min |
+| Same, with the bound on what a batch may cost other endpoints | commit 28ce024 | the same 130 swaps and the same endpoint left | 8.3 min |
+
+ODB-0370 came from the check of routed nets, which destroys far nets in a
+copy of the database: the flow marks the two RTL clock buffers dont-touch,
+and odb refuses to disconnect them. Commit 2796f1e clears the marks in the
+copy. The endpoint left has the reason path_exhausted: the tool finds no
+faster flavour with equal pin shapes, and no stronger size, for any cell
+on its worst path. The first ranked queue's result is 1 ps short where the
+earlier queue, which tried every candidate alone, cleared every endpoint
+with 198 swaps (runs/tool-reduced-ci.md).
