@@ -11,42 +11,42 @@ cells = 45000
 # ==================================================================
 
 [timing]
-max_delay_ns = 4.03                 # qualified bus and FIFO words: 2 x 2.05 - 0.07
+max_delay_ns = 2.6                  # qualified bus and FIFO words: 2 x 1.335 - 0.07
 
 [[timing.clock]]
 name           = "clk_sample"
-period_ns      = 5.125
+period_ns      = 3.3375
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name           = "core_from_sample"
-period_ns      = 5.125
+period_ns      = 3.3375
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name           = "out_div_core"
-period_ns      = 4.1
+period_ns      = 2.67
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name           = "out_clk_core"
-period_ns      = 4.1
+period_ns      = 2.67
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name           = "out_div_sample"
-period_ns      = 10.25
+period_ns      = 6.675
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name           = "out_clk_sample"
-period_ns      = 10.25
+period_ns      = 6.675
 uncertainty_ns = [0.01, 0.02]
 
 # Core clock and every clock not named above
 [[timing.clock]]
 name           = "*"
-period_ns      = 2.05
+period_ns      = 1.335
 uncertainty_ns = [0.01, 0.02]
 
 # Forwarded outputs: receiver setup 20% and hold 5% of out_clk's period

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Times in ps, capacitances in fF.
-set core_period    700
+set core_period    1335
 set sample_period  [expr {2.5 * $core_period}]
 set short_period   [expr {min($core_period, $sample_period)}]
 
