@@ -76,7 +76,10 @@ planned means that the covering test or run is not built yet.
        all three flavours. The start records cell count and FF leakage by
        flavour, and RVT must hold at least 80% of the standard cells.
      - start record of each block: reduced start 94.8% RVT
-       (runs/fft-reduced-start.md), full-size start planned
+       (runs/fft-reduced-start.md); full-size start 72.8% RVT, with 21.1%
+       SLVT carrying 93% of the leakage, because the stock repair leaves the
+       WNS in its band only at periods where it swaps that much
+       (runs/fft-start.md)
      - partly
    * - Hold delay sized at the fast corner alone
      - The SRAM view is typical only, so its clock-to-output is the same at

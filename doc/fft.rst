@@ -170,7 +170,8 @@ have no reset and are defined only while out_valid is 1.
 The core period P is chosen by the flow's period sweep. Candidate periods are
 run side by side through the stock flow, and the period at which the routed
 start's slow-corner WNS lies between 5% and 10% of the period negative is
-frozen and recorded in the run record. Every SDC holds it as
+frozen and recorded in the run record. At full size P is 1,335 ps, and the
+reduced configuration runs at 1,600 ps. Every SDC holds it as
 ``core_period`` and derives the other figures from it. The sample period is
 2.5 P.
 

@@ -14,20 +14,19 @@ mode timed at a corner) plus a layout worker.
 
 ## Status
 
-Nothing is released. The bars of the specification have not been measured
-on a full-size start, because the full-size FFT engine's start is not
-frozen yet (below). The parts and their state follow.
+Nothing is released. The full-size FFT engine's start is frozen
+(runs/fft-start.md). The parts and their state follow.
 
 | Part | State |
 |---|---|
 | Specification and review table | written (doc/specification.rst, doc/design_review.rst) |
 | FFT engine | RTL, model, testbench (11 runs, both sizes), constraints and flow written (doc/fft.rst) |
 | FFT engine, reduced start | rebuilt on commit 5b412d9; meets setup and hold in every scenario; sign-off's timing, logic and layout groups pass but power and IR drop (runs/fft-reduced-start.md) |
-| FFT engine, full-size start | not frozen: candidates at 1,260, 1,285 and 1,310 ps were in their clock-tree stage at the last commit (runs/fft-flow-attempts.md, sections 7 to 9) |
+| FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with 427 unit tests written apart from the code |
 | Tool, workers | written, 61 tests on a small routed block (tests/workers), windowed ECO route |
-| Tool, coordinator and repairs | 59 tests with stand-in workers (tests/tool); the small cases below |
+| Tool, coordinator and repairs | 59 tests with stand-in workers (tests/tool); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit 28ce024) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced` in CI: at a core period of 1,450 ps, 130 Vt swaps took func/SS WNS from -75.3 to -1.0 ps and TNS from -1,395 to -1.0 ps, leakage +1.00%, JUDGE PASS; one endpoint is left 1.0 ps short and is on sign-off's pending list (runs/tool-reduced-ci.md, commit 28ce024) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
 
@@ -77,7 +76,8 @@ unchanged.
 
 The FFT engine (doc/fft.rst) is a radix-4 FFT of 1,024 complex samples with
 12 fakeram7_256x32 SRAMs, a sample clock, a core clock behind a bring-up clock
-mux, and a forwarded output clock. Its reduced configuration (N = 64, narrower
+mux, and a forwarded output clock. Its full-size start runs at a core
+period of 1,335 ps. Its reduced configuration (N = 64, narrower
 data, 12 fakeram7_64x21, a core period of 1,600 ps) runs in CI. It meets
 timing at that period, so the tool's CI run times it at 1,450 ps. Sources,
 SDC, flow settings and period are frozen before the tool is tuned on the
@@ -87,16 +87,19 @@ block.
 
 Each item is open, with its reason.
 
-- The full-size FFT engine's start is not frozen. With all three flavors
-  the stock repair closed setup at every period from 1,450 to 2,050 ps.
-  Under that, the floorplan repair places the block's limit near 1,480 ps
-  (after the last RTL change, which made synthesis's multipliers about
-  45 ps slower), and the tree's repair recovers more, so candidates at
-  1,260, 1,285 and 1,310 ps are running; their stages resume from build/.
-  The committed SDCs hold a placeholder core period of 700 ps, and
-  designs/fft.json and signoff/fft.limits.toml a placeholder of 2.05 ns,
-  until the period is chosen. runs/fft-start.md is not written, and
-  neither sign-off nor the judge has been run on a full-size start.
+- The full-size start is 72.8% RVT by count, under the plan's floor of
+  80%; SLVT holds 21.1% of the cells and 93% of the FF leakage. With all
+  three flavors the stock repair leaves the slow-corner WNS between 5% and
+  10% of the period negative only at periods where it swaps that many
+  cells, and keeps 80% RVT only where it closes setup. The start keeps the
+  requirements' figures (a WNS in the band, mostly RVT) and records the
+  arithmetic (runs/fft-start.md). Its stock repair was bounded to 500 moves
+  a call in the tree and global-route stages, because unbounded it ran
+  for hours without end (runs/fft-flow-attempts.md, section 11).
+- The stock flow, with the slow and fast corner in one session, repaired
+  hold misses of up to -430 ps at the output registers that a timer with
+  one corner loaded does not see, and about 1,900 buffers for them stay in
+  the full-size start.
 - No full-size tool run has been made on a frozen start. On an earlier
   routed candidate (1,750 ps, sources before the last RTL change, not a
   start) with its mode SDCs at 1,600 ps, the first setup queue accepted
