@@ -28,6 +28,7 @@ Nothing is released. The full-size FFT engine's start is frozen
 | Tool, workers | written, 61 tests on a small routed block (tests/workers), windowed ECO route |
 | Tool, coordinator and repairs | 59 tests with stand-in workers (tests/tool); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit 28ce024) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced` in CI: at a core period of 1,450 ps, 130 Vt swaps took func/SS WNS from -75.3 to -1.0 ps and TNS from -1,395 to -1.0 ps, leakage +1.00%, JUDGE PASS; one endpoint is left 1.0 ps short and is on sign-off's pending list (runs/tool-reduced-ci.md, commit 28ce024) |
+| Tool on the full-size start | run once by `make fft-eco` with the wire-free round alone: 85 Vt swaps took func/SS WNS from -115.9 to -101.9 ps and TNS from -2,223 to -1,275 ps (a 42.6% cut, short of the 85% bar), leakage +0.31%, area unchanged, hold and electrical met; replayed, signed off (frozen, placement and routing pass) and judged, JUDGE FAIL on TNS (runs/tool-full-start.md, commit ebe1e0c) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
 
 ## Commands
@@ -100,16 +101,16 @@ Each item is open, with its reason.
   hold misses of up to -430 ps at the output registers that a timer with
   one corner loaded does not see, and about 1,900 buffers for them stay in
   the full-size start.
-- No full-size tool run has been made on a frozen start. On an earlier
-  routed candidate (1,750 ps, sources before the last RTL change, not a
-  start) with its mode SDCs at 1,600 ps, the first setup queue accepted
-  nothing in a 30-minute round, because it tried every candidate alone
-  before accepting any. The queue now ranks candidates by a Liberty
-  estimate and accepts batches as it goes; its wire-free round took that
-  candidate's func/SS WNS from -101.3 to -38.0 ps and TNS from -7,277 to
-  -50 ps with 318 Vt swaps in 18 minutes (runs/tool-full-trials.md, run c,
-  commit 90bcee8), by the tool's own timing. A wiring round has not been
-  run at full size.
+- On the full-size start, the tool's wire-free round cuts func/SS TNS by
+  42.6%, short of the 85% bar, and leaves WNS at -101.9 ps
+  (runs/tool-full-start.md). The 33 endpoints left have no faster flavour
+  on their worst paths, because the stock repair had already made 21% of
+  the start SLVT on those multiplier paths. The recorded run had no wiring
+  round, so resizing, buffering and the ECO route are unmeasured at full
+  size, and its result's slack is on sign-off's pending list
+  (eco-fft:slack); make fft-eco expects the tool's status 1 and the judge's
+  TNS failure (tests/cases/fft/eco-check-full.toml). The ranked queue was
+  decided on an earlier candidate (runs/tool-full-trials.md).
 - On the reduced start in CI, the wire-free round leaves one endpoint of
   func/SS 1.0 ps short (reason path_exhausted), where the earlier queue,
   which tried every candidate alone, cleared it. Sign-off's result run
