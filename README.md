@@ -135,9 +135,10 @@ Each item is open, with its reason.
 - CI runs far longer than its twenty-minute aim. The reduced flow took 98
   minutes on two cores of a loaded machine, 65 of them in detailed routing
   (runs/fft-reduced-start.md), and the tool's run, sign-off and the judge
-  add to it. On a clean clone of commit de95b46 with the reduced stages
-  already built, `.ci/run` took 1,274 s, 17 minutes of it in make
-  eco-reduced. The reduced size was fixed before its flow time was measured.
+  add to it. On a clean clone of commit ebe1e0c with the reduced stages
+  already built and an empty HOME, `.ci/run` took 1,423 s on a machine
+  busy with a full-size tool run, 20 minutes of it in make eco-reduced.
+  The reduced size was fixed before its flow time was measured.
 - The ECO route of a 175-net round on the reduced FFT takes about 10.5
   minutes at four threads (about 15 to 17 estimated at full size), of which
   the detailed router's passes round held wiring take most. drt::check_drc,
