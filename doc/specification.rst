@@ -840,14 +840,15 @@ rule, every candidate in it has a measured gain of at least 0.1 ps, and the
 failing endpoints that are no member's own lose at most 0.5 ps of TNS for
 each member. The acceptance rule alone compares with the start, so without
 the last condition a candidate could take back slack that an earlier one
-had recovered at another endpoint. After
-each batch the gains of the candidates left are computed again from the
-slacks as they now stand, so a candidate whose endpoints are fixed drops out.
-A time limit therefore cuts the candidates with the lowest score. When no
-candidate is left and the draw accepted any, candidates are drawn again from
-the failing paths as they then stand, up to four draws in a round, so that a
-cell swapped in one draw can go a flavour further in the next. A candidate
-rejected in a round is not tried again in that round. The
+had recovered at another endpoint.
+
+After each batch the gains of the candidates left are computed again from
+the slacks as they now stand, so a candidate whose endpoints are fixed drops
+out. A time limit therefore cuts the candidates with the lowest score. When
+no candidate is left and the draw accepted any, candidates are drawn again
+from the failing paths as they then stand, up to four draws in a round, so
+that a cell swapped in one draw can go a flavour further in the next. A
+candidate rejected in a round is not tried again in that round. The
 candidate kinds are listed below.
 
 ============  ==================================================================
