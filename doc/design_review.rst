@@ -64,7 +64,9 @@ planned means that the covering test or run is not built yet.
        leakage and area. WNS is a limit that may not worsen, not the order of
        work.
      - tests/unit/test_ranking.py (a shared cell beats a deep path, covered),
-       ledger by kind in the full-size run record (planned)
+       tests/tool/test_setup_queue.py (covered); ledger by kind in the
+       full-size run record (runs/tool-full-start.md), where the TNS cut was
+       42.6% of the 85% bar
      - partly
    * - RVT listed first does not give a mostly RVT start
      - The first flavour named sets only flops, clock buffers, ties and fill.
@@ -176,8 +178,10 @@ planned means that the covering test or run is not built yet.
      - Workers live for the whole run and read only new SPEF. Two wiring
        rounds. Memory is restated at about 32 GB, with a limit for each
        worker in the run configuration.
-     - full-size run record (run time and peak memory)
-     - planned
+     - full-size run record (runs/tool-full-start.md: workers loaded once,
+       1.5 to 1.7 GB a scenario worker and 0.7 GB the layout worker in a
+       wire-free run)
+     - partly
    * - Banks are no frame ping-pong, and CI ran another bank schedule
      - Each pass reads one single-port bank and writes the other, so both are
        busy for 1,280 cycles a frame, and a frame takes at least 3,328 core
@@ -213,8 +217,9 @@ planned means that the covering test or run is not built yet.
        fails a spread over its budget.
      - constraints check tests/constraints/check_sdc.py (covered), the
        judge's pointer-spread check, run on the reduced FFT start (at most
-       1.43 ps against 50 ps) and planned on the full-size start
-     - partly
+       1.43 ps against 50 ps) and on the full-size start (at most 5.86 ps
+       against 50 ps, runs/fft-start.md)
+     - covered
    * - Protected synchronizer input blocks required repairs
      - A long net from a launch register into a first stage breaks the slew
        limit or its crossing's max-delay limit. With that net protected,
