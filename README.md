@@ -111,6 +111,9 @@ Each item is open, with its reason.
   (eco-fft:slack); make fft-eco expects the tool's status 1 and the judge's
   TNS failure (tests/cases/fft/eco-check-full.toml). The ranked queue was
   decided on an earlier candidate (runs/tool-full-trials.md).
+- A round draws setup candidates at most four times. On the full-size
+  start the fourth draw still accepted 13 swaps, so the limit may cut some
+  gain there (runs/tool-full-start.md).
 - On the reduced start in CI, the wire-free round leaves one endpoint of
   func/SS 1.0 ps short (reason path_exhausted), where the earlier queue,
   which tried every candidate alone, cleared it. Sign-off's result run
