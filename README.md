@@ -28,7 +28,7 @@ Nothing is released. The full-size FFT engine's start is frozen
 | Tool, workers | written, 61 tests on a small routed block (tests/workers), windowed ECO route |
 | Tool, coordinator and repairs | 59 tests with stand-in workers (tests/tool); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit 28ce024) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced` in CI: at a core period of 1,450 ps, 130 Vt swaps took func/SS WNS from -75.3 to -1.0 ps and TNS from -1,395 to -1.0 ps, leakage +1.00%, JUDGE PASS; one endpoint is left 1.0 ps short and is on sign-off's pending list (runs/tool-reduced-ci.md, commit 28ce024) |
-| Tool on the full-size start | run once by `make fft-eco` with the wire-free round alone: 85 Vt swaps took func/SS WNS from -115.9 to -101.9 ps and TNS from -2,223 to -1,275 ps (a 42.6% cut, short of the 85% bar), leakage +0.31%, area unchanged, hold and electrical met; replayed, signed off (frozen, placement and routing pass) and judged, JUDGE FAIL on TNS (runs/tool-full-start.md, commit ebe1e0c) |
+| Tool on the full-size start | run by `make fft-eco` with the wire-free round alone: 85 Vt swaps took func/SS WNS from -115.9 to -101.9 ps and TNS from -2,223 to -1,275 ps (a 42.6% cut, short of the 85% bar), leakage +0.31%; replayed, signed off (frozen, placement and routing pass) and judged, JUDGE FAIL on TNS (commit ebe1e0c). With one wiring round (tests/cases/fft/eco-full-w1.toml, commit 42ed233): 27 + 80 Vt swaps, 3 resizes, 2 buffers, 2 route attempts, no net moved; WNS -100.1 ps, TNS -1,179 ps (47.0%), signed off and judged the same way (runs/tool-full-start.md) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
 
 ## Commands
@@ -105,9 +105,10 @@ Each item is open, with its reason.
   42.6%, short of the 85% bar, and leaves WNS at -101.9 ps
   (runs/tool-full-start.md). The 33 endpoints left have no faster flavour
   on their worst paths, because the stock repair had already made 21% of
-  the start SLVT on those multiplier paths. The recorded run had no wiring
-  round, so resizing, buffering and the ECO route are unmeasured at full
-  size, and its result's slack is on sign-off's pending list
+  the start SLVT on those multiplier paths. A run with one wiring round
+  reached a 47.0% cut: its 20 minutes of setup repair kept only 32 changes,
+  at about five seconds a trial. The make target's run has no wiring
+  round, and its result's slack is on sign-off's pending list
   (eco-fft:slack); make fft-eco expects the tool's status 1 and the judge's
   TNS failure (tests/cases/fft/eco-check-full.toml). The ranked queue was
   decided on an earlier candidate (runs/tool-full-trials.md).

@@ -81,3 +81,51 @@ No wiring round ran in this recorded run, so resizing, buffering, hold
 repair with new cells, the ECO route and its replay were not exercised at
 full size. Sign-off's function group, DRC and LVS decks, power and IR drop
 were not run on the result.
+
+## A run with one wiring round
+
+The run configuration tests/cases/fft/eco-full-w1.toml (commit 42ed233)
+adds one wiring round, with 20 minutes of repair a round, ahead of the
+wire-free round. Its first run ended with status 1 after 49 minutes,
+because a comment in that configuration file was edited while it ran and
+the tool's check of its input digests caught the change; the file was
+committed unchanged and the run repeated on a quiet machine, with the same
+figures. The repeated run's figures follow, the tool's own and, below,
+sign-off's and the judge's.
+
+| Figure | Value |
+|---|---|
+| func/SS WNS, TNS (tool) | -115.9 to -100.1 ps, -2,222.8 to -1,178.6 ps (a 47.0% cut) |
+| Round 1, wiring | 449 candidates, 27 Vt swaps, 3 resizes and 2 buffers kept; 2 route attempts, 1 net released, no net moved, no marker; good after its extraction; 2,181 s |
+| Round 2, wire-free | 483 candidates in four draws, 80 Vt swaps; good; 564 s |
+| Estimate error after round 1's extraction | 1,254 endpoint samples a corner; quantile 1.06 ps at SS (largest 21.0 ps), 0.80 ps at TT, 0.04 ps at FF |
+| Violations left | 30, each path_exhausted |
+| Ledger | area +0.364 um2 of 130.0; leakage +147.0 nW of 7,313.0 |
+| Run time | 2,960 s: load 96, setup 1,802, route 812, extract 89, write 22 |
+| Peak memory | 1.53 to 1.65 GB a scenario worker, 0.89 GB the layout worker |
+
+The round's setup repair used its whole 20 minutes: at full size a trial
+of a batch with estimated wiring took about five seconds, and most
+batches held one candidate, because the failing endpoints share the
+multipliers' cones.
+
+Sign-off of the result (`signoff run signoff/eco-fft-w1.toml --only
+timing,frozen,placement,routing --out build/signoff/fft-full-w1-result`)
+read setup slack -100.13 ps over 30 endpoints, equal to the tool's own,
+with slack open under the pending row eco-fft-w1:slack, and passed frozen
+(ports, logic, placement, clock tree, pins, outline), placement, routing,
+electrical, parasitics, corners, clocks, constrained, exceptions and sdc,
+in 393 s. The judge compared the result with the start's measurement of
+the wire-free run above.
+
+| Bar | Before | After | Limit | Result |
+|---|---|---|---|---|
+| func/SS TNS | -2,222.84 ps | -1,178.63 ps (cut by 47.0%) | at least -333.43 ps | fail |
+| func/SS WNS | -115.89 ps | -100.13 ps | not worse | pass |
+| Hold and electrical, every scenario | 0 | 0 | 0 | pass |
+| Standard-cell area | 4,333.643 um2 | 4,334.007 um2 (+0.01%) | at most 103% | pass |
+| Leakage at FF | 74,313.6 nW | 74,498.1 nW (+0.25%) | at most 110% | pass |
+
+The two new buffers sit on free sites and every start cell kept its place
+(sign-off's frozen placement check), so the placement picture is the
+start's.
