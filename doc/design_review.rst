@@ -40,10 +40,11 @@ planned means that the covering test or run is not built yet.
        held-net route and fill, and replay compares digests at the end of
        every round.
      - CI replay of the tool's run on the reduced FFT start, netlist and
-       wiring digests against final.odb (make eco-reduced); that run has the
-       wire-free round alone for now, so a replay of wiring rounds is
-       planned
-     - partly
+       wiring digests against final.odb (make eco-reduced, wire-free round
+       alone); replay of the full-size run with a wiring round and a
+       wire-free round, two route attempts and a net release, equal digests
+       (runs/tool-full-start.md)
+     - covered
    * - Small losses add up under a per-change tolerance
      - Ten hold buffers on side branches of the unfixable worst path each take
        0.4 ps from it, each inside a 0.5 ps allowance, and WNS ends 4 ps worse,

@@ -129,3 +129,9 @@ the wire-free run above.
 The two new buffers sit on free sites and every start cell kept its place
 (sign-off's frozen placement check), so the placement picture is the
 start's.
+
+`tregaron-eco replay` of this run's changes.tcl on the start database
+(both rounds, with round 1's legalization, two route attempts, the net
+release and fill) ended with status 0 in 832 s, so the netlist and wiring
+digests of every round's end equal those recorded, and the last equal
+final.odb's.
