@@ -153,9 +153,11 @@ Each item is open, with its reason.
 - A change whose route fails is dropped, never moved to another site.
 - For the same reason, the tool's CI run on the reduced start runs the
   wire-free round alone (rounds.wiring = 0 in tests/cases/fft/eco-reduced.toml):
-  with a wiring round, the first round's repair there ran for over 27
-  minutes before it was stopped. CI therefore does not yet exercise a
-  wiring round, its route or its replay; the small cases do (make small).
+  with a wiring round, its setup repair there kept 45 changes in 10
+  minutes on a loaded machine (runs/tool-reduced-trials.md). CI therefore
+  does not exercise a wiring round, its route or its replay; the small
+  cases do (make small), and so did the full-size run with one wiring
+  round, whose replay matched (runs/tool-full-start.md).
 - Sign-off's power and IR-drop checks do not run on the FFT engine,
   because designs/*.json give them no bench workload. Its function group
   and DRC and LVS decks were not run on any start.
