@@ -151,7 +151,7 @@ Each item is open, with its reason.
   a second route. A net that cannot be routed inside its window runs the
   router's full iteration count.
 - A change whose route fails is dropped, never moved to another site.
-- For the same reason, the tool's CI run on the reduced start runs the
+- The tool's CI run on the reduced start runs the
   wire-free round alone (rounds.wiring = 0 in tests/cases/fft/eco-reduced.toml):
   with a wiring round, its setup repair there kept 45 changes in 10
   minutes on a loaded machine (runs/tool-reduced-trials.md). CI therefore
