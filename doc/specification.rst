@@ -613,7 +613,7 @@ remove_fill       boxes                                   free cells removed fro
 legalize          instances, max_displacement             final place of each listed instance;
                                                           those that found none
 release           nets                                    wiring of the nets removed
-route             attempt, nets                           routed and released nets, markers and
+route             attempt, nets, restored (optional)      routed and released nets, markers and
                                                           opens of the check, the router's own
                                                           markers, seconds of each step, the
                                                           window (boxes, share of the core, held,
@@ -1233,9 +1233,24 @@ route, and it is checked with the nets of that attempt (the change list
 records this as ``eco::restore``). Such a net gets its wiring back only
 where its pins and their shapes are those noted, or were never changed,
 because kept wiring on pins that the net no longer has is open and shorts
-the net that has them now. Any other such net is routed again. A round
-whose routes
-still fail after ``route_attempts`` routes is not good. Its database is
+the net that has them now. Any other such net is routed again. The deck
+check of an attempt (section 12.1) takes the tiles of the restored nets with
+those of the routed and released ones, and where every failing net was
+restored and none is routed again, the restored nets get a deck check and a
+route check of their own.
+
+Nets that still fail after the last attempt are settled without routing, in
+at most ``route_attempts`` steps. Each step drops every kept change of the
+round on a failing net or on a net that blocks one, and with them every kept
+change of the round that shares a net with a dropped one, so that each net
+they leave has the pins of its kept wiring again. Those of the routed and
+released nets that no kept change touches any more get their kept wiring
+back, and the round's nets are checked again, after a deck check of the
+failing, blocking and restored nets. A step that drops nothing and gives no
+wiring back ends the settling. The change list records each step as
+``eco::restore`` and ``eco::check_routes`` with the next attempt number, so
+that replay repeats it. A round whose routes
+still fail after this is not good. Its database is
 written but not extracted, since a net left open has no parasitics for the
 timer to read, and the run falls back from it (section 7). Fill after
 routing uses ``cells.fill`` alone, because decap cells placed after routing

@@ -1780,12 +1780,17 @@ class Coordinator:
         released: set[str] = set()
         restored: set[str] = set()
         markers = 0
+        routes_done = 0
         while nets:
             attempt += 1
+            routes_done += 1
             self.routes += 1
             ordered = sorted(nets)
             self.changelist.route(attempt, ordered)
-            routed = self.pool.call_layout("route", {"attempt": attempt, "nets": ordered}, number)
+            # The deck check takes the tiles of the restored nets too, since
+            # the new wiring may now run beside their kept wiring
+            routed = self.pool.call_layout("route", {"attempt": attempt, "nets": ordered,
+                                                     "restored": sorted(restored)}, number)
             if routed.get("deck"):
                 deck = routed["deck"]
                 record.setdefault("deck_checks", []).append(
@@ -1856,13 +1861,19 @@ class Coordinator:
                 nets |= blockers
         if restored and not nets and clean:
             # Every change on the failing nets was undone, so nothing is
-            # routed again, and the restored wiring is checked alone.
-            check, markers, failing = self._check_routes(number, attempt + 1, sorted(restored))
+            # routed again, and the restored wiring is checked alone, with
+            # the deck too.
+            attempt += 1
+            self._deck_only(number, sorted(restored))
+            check, markers, failing = self._check_routes(number, attempt, sorted(restored))
             if failing:
                 clean = False
-                self.route_failures = {net: (len(check[net].get("markers") or []), attempt + 1)
+                self.route_failures = {net: (len(check[net].get("markers") or []), attempt)
                                        for net in failing}
-        record["route_attempts"] = attempt
+        record["route_attempts"] = routes_done
+        if not clean:
+            clean, attempt, markers = self._settle_routes(number, record, attempt, nets, restored,
+                                                          released, check, failing)
         record["released"] = len(released)
         record["markers"] = markers if not clean else 0
         if not clean:
@@ -1882,6 +1893,81 @@ class Coordinator:
         record["moved"] = len(moved.get("nets") or [])
         record["moved_clock"] = len(clocks)
         return clean and not clocks
+
+    def _deck_only(self, number: int, nets: Sequence[str]) -> None:
+        """A deck check of nets whose wiring changed without a route, where the deck check is on."""
+        if self.config.layout.deck_check and nets:
+            deck = self.pool.call_layout("check_deck", {"nets": list(nets)}, number)
+            self._log(f"round {number}: deck check of {len(nets)} nets without a route: "
+                      f"{deck.get('markers')} markers in {deck.get('seconds')} s")
+
+    def _settle_routes(self, number: int, record: dict[str, Any], attempt: int, nets: set[str],
+                       restored: set[str], released: set[str], check: dict[str, Any],
+                       failing: list[str]) -> tuple[bool, int, int]:
+        """After the last route attempt, nets that still fail are settled without routing.
+
+        Each step drops every kept change of the round on a failing net or
+        on a net that blocks one, and every kept change of the round that
+        shares a net with one dropped, so that each net they leave has the
+        pins of its kept wiring again. Those nets, which no kept change
+        touches any more, get their kept wiring back, and the nets are
+        checked again, with the deck too. A step that drops nothing and
+        gives nothing back ends the settling, and the round stays not good.
+        Returns whether the routes are clean, the last attempt number and
+        the markers left."""
+        markers = sum(len(check[net].get("markers") or []) for net in failing)
+        steps = 0
+        while failing and steps < self.config.rounds.route_attempts:
+            steps += 1
+            involved = set(failing)
+            for net in failing:
+                involved |= {self.design.net_name(other) for other in check[net].get("blocking") or []}
+            touched = set(involved)
+            dropped: list[int] = []
+            while True:
+                owners = [self.changes[cid] for cid in self.round_changes[number]
+                          if self.changes[cid].status == "kept" and self.changes[cid].kind != "revert"
+                          and self.change_nets(self.changes[cid]) & touched]
+                if not owners:
+                    break
+                # A drop also undoes the later changes on the same cells, of
+                # any round, whose nets count too
+                before = {cid for cid, change in self.changes.items() if change.status == "kept"}
+                self._drop(owners, number, record)
+                now = sorted(cid for cid in before if self.changes[cid].status != "kept")
+                for cid in now:
+                    touched |= self.change_nets(self.changes[cid])
+                dropped += now
+            for net in failing:
+                self.route_failures[net] = (len(check[net].get("markers") or []), attempt)
+            kept_nets: set[str] = set()
+            for change in self.changes.values():
+                if change.status == "kept" and change.kind != "revert":
+                    kept_nets |= self.change_nets(change)
+            candidates = sorted(net for net in touched
+                                if net in self.design.nets and net not in kept_nets and net not in restored
+                                and (net in nets or net in released))
+            back = []
+            if candidates:
+                back = self.pool.call_layout("restore", {"nets": candidates}, number).get("restored") or []
+            if not dropped and not back:
+                break
+            attempt += 1
+            if back:
+                self.changelist.restore(attempt, back)
+                restored |= set(back)
+            nets -= set(back)
+            nets &= set(self.design.nets)
+            self._log(f"round {number}: settling after the last route, {len(dropped)} changes dropped and "
+                      f"wiring given back to {len(back)} nets before check {attempt}: " + ", ".join(back[:20]))
+            self._deck_only(number, sorted((involved | set(back)) & set(self.design.nets)))
+            check, markers, failing = self._check_routes(number, attempt, sorted(nets | restored))
+            if failing:
+                self._log(f"round {number} check {attempt}: failing nets " + ", ".join(
+                    f"{net} ({len(check[net].get('markers') or [])} markers"
+                    f"{', open' if check[net].get('open') else ''})" for net in failing[:20]))
+        record["settled"] = steps
+        return not failing, attempt, markers
 
     def _drop(self, owners: Sequence[Change], number: int, record: dict[str, Any]) -> None:
         edits = []

@@ -622,7 +622,7 @@ class Layout:
     def handlers(self):
         return {name: getattr(self, name) for name in
                 ("load", "netlist", "masters", "sites", "congestion", "gcell_nets", "apply", "remove_fill",
-                 "legalize", "release", "route", "restore", "check_routes", "fill", "moved_nets", "extract",
+                 "legalize", "release", "route", "restore", "check_routes", "check_deck", "fill", "moved_nets", "extract",
                  "digest",
                  "write")}
 
@@ -758,6 +758,11 @@ class Layout:
                                                    "source": "deck"})
                     result[net]["blocking"] += self.world.get("deck_blocking", {}).get(net, [])
         return {"nets": result}
+
+    def check_deck(self, args):
+        self.record("check_deck", args)
+        note(self.world, role="layout", cmd="check_deck", nets=sorted(args["nets"]))
+        return {"markers": 0, "tiles": len(args["nets"]), "start_tiles": 0, "seconds": 0.0, "found": []}
 
     def fill(self, args):
         self.record("fill", args)

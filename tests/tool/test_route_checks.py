@@ -204,6 +204,9 @@ def _sent_steps(setup):
     steps = []
     for step in _layout_steps(setup):
         command, args = step["cmd"], step["args"]
+        if command == "check_deck":
+            # Replay has no deck check, so the change list does not hold one
+            continue
         if command == "apply":
             steps.append(("apply", [edit["instance"] for edit in args["edits"]]))
         elif command in ("route", "check_routes", "release", "restore"):

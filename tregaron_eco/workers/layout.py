@@ -810,6 +810,9 @@ class Worker:
         self.require_loaded()
         attempt = argument(args, "attempt", "integer")
         nets = string_list(args, "nets")
+        # Nets given back their kept wiring before this attempt, whose tiles
+        # the deck check takes too
+        restored = string_list(args, "restored", required=False, default=[])
         started = time.monotonic()
         window, released, steps, counts = [], [], {}, {}
         for line in self.tcl.run(f"tregaron::route {{{tcl_list(nets)}}}").splitlines():
@@ -828,7 +831,7 @@ class Worker:
         deck = None
         self.deck_markers = []
         if self.deck is not None:
-            self.deck_markers, deck = self._deck_check(nets + released)
+            self.deck_markers, deck = self._deck_check(sorted(set(nets + released + restored)))
             steps["deck"] = deck["seconds"]
         seconds = time.monotonic() - started
         checks = self._check(nets + released)
