@@ -162,9 +162,10 @@ new to both.
        tests/small/test_replay.py (held_wiring with run_drop.toml: two
        changes dropped after real route checks, the round good). Not
        complete: moving a change whose route fails is not built, for the
-       reason in the README's known issues, and a strict xfail in
-       test_route_checks.py shows that a dropped change's violation is
-       never given route_failed. A run whose routes still fail ends with
+       reason in the README's known issues. A dropped change's violation
+       is left with route_failed, its net, markers and route attempts
+       (test_route_checks.py, a strict xfail before the reason was
+       built). A run whose routes still fail ends with
        status 1 and lists the failed step, and such a round is neither
        mended nor repaired forward (tests/tool/test_route_checks.py and
        tests/tool/test_forward_limits.py, the latter written apart from

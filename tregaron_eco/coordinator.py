@@ -1922,6 +1922,8 @@ class Coordinator:
             involved = set(failing)
             for net in failing:
                 involved |= {self.design.net_name(other) for other in check[net].get("blocking") or []}
+            for net in failing:
+                self.route_failures[net] = (len(check[net].get("markers") or []), attempt)
             touched = set(involved)
             dropped: list[int] = []
             while True:
@@ -1938,8 +1940,6 @@ class Coordinator:
                 for cid in now:
                     touched |= self.change_nets(self.changes[cid])
                 dropped += now
-            for net in failing:
-                self.route_failures[net] = (len(check[net].get("markers") or []), attempt)
             kept_nets: set[str] = set()
             for change in self.changes.values():
                 if change.status == "kept" and change.kind != "revert":
@@ -1974,6 +1974,12 @@ class Coordinator:
         for cid in self._closure([change.id for change in owners]):
             drop = self.revert(self.changes[cid], "route")
             edits += drop.edits
+            failed = sorted(set(self.route_failures) & self.change_nets(self.changes[cid]))
+            if failed:
+                markers, attempts = self.route_failures[failed[0]]
+                reason = make_reason("route_failed", net=failed[0], markers=markers, attempts=attempts)
+                for violation_id in self.changes[cid].targets:
+                    self.table.set_reason(violation_id, reason)
         if edits:
             reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
             self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)

@@ -141,9 +141,6 @@ def test_route_that_still_fails_ends_with_status_1(setup):
     assert setup.coordinator().run() == 1
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "a violation whose change was dropped after routing in the last wiring round is left with "
-    "round_limit, and the reason route_failed, with its net, markers and route attempts, is never given"))
 def test_violation_of_a_dropped_change_is_left_as_route_failed(setup):
     # One wiring round: the hold delay on n3 is dropped after its second failed check, and no
     # later wiring round can place it again.

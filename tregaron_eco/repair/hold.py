@@ -255,7 +255,8 @@ def _blocked_reason(run, blocks: list[tuple[str, str, Any]], setup: dict[str, An
 
 def repair(run) -> None:
     for violation in run.table.violations(MIN_KINDS):
-        if violation.reason is None or violation.reason.code != "fallback":
+        # A drop after routing keeps its reason unless this round gives another
+        if violation.reason is None or violation.reason.code not in ("fallback", "route_failed"):
             run.table.set_reason(violation.id, None)
     steps = ladder(run)
     if not steps:

@@ -237,9 +237,6 @@ Each item is open, with its reason.
   small case has yet shown a failed route that a move would mend: a run of
   held_wiring (make small's configuration, tool code of commit 6a14a2c)
   routed its 56 delay cells clean in one attempt.
-- A violation whose change was dropped after routing in the last wiring
-  round is left with the reason round_limit instead of route_failed, which
-  the tool never gives (tests/tool/test_route_checks.py, a strict xfail).
 - The tool's full-size result of commit f73aebb failed sign-off's grid
   check, because the fill after its ECO route left the new fillers'
   supply pins on no net, and added 34 DRC markers that the start lacks
