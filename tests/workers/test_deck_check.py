@@ -18,6 +18,8 @@ TECHNOLOGY = PLATFORM / "KLayout" / "asap7.lyt"
 PYTHON = os.environ.get("PYTHON_EXE", "python3")
 ROOT = Path(__file__).resolve().parents[2]
 NET = "_063_"
+NEIGHBOUR = "net216"
+FAR_NET = "_001_"
 NETS = ["_032_", "_063_", "eco_r1_1_0_n", "net215"]
 EDITS = [
     {"op": "insert", "instance": "eco_r1_1_0", "master": "BUFx2_ASAP7_75t_R", "net": "eco_r1_1_0_n",
@@ -34,10 +36,11 @@ def deck_args(block, folder):
                                            "folder": str(folder), "start": str(block.database), "cores": 2})
 
 
-def planted(block, folder):
-    """A copy of the start whose net NET gains a second V1 via 20 nm corner
-    to corner from one of its own, as special wiring of the net."""
-    target = folder / "planted.odb"
+def planted(block, folder, owner=NET, offset=38):
+    """A copy of the start with a second V1 via placed diagonally from the
+    first of NET's own, offset in both axes (38 nm leaves 20 nm between the
+    cuts), as special wiring of owner."""
+    target = folder / f"planted_{owner}_{offset}.odb"
     openroad(f"""
 read_db {block.database}
 source {ECO_TCL}
@@ -56,9 +59,9 @@ while {{[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE}} {{
 }}
 if {{$via eq ""}} {{ error "net {NET} has no VIA12" }}
 lassign $point x y
-set swire [odb::dbSWire_create $net ROUTED]
-odb::dbSBox_create $swire $via [expr {{$x + 38}}] [expr {{$y + 38}}] STRIPE
-puts "PLANTED [expr {{$x + 38}}] [expr {{$y + 38}}]"
+set swire [odb::dbSWire_create [eco::find_net {owner}] ROUTED]
+odb::dbSBox_create $swire $via [expr {{$x + {offset}}}] [expr {{$y + {offset}}}] STRIPE
+puts "PLANTED [expr {{$x + {offset}}}] [expr {{$y + {offset}}}]"
 write_db {target}
 """, folder)
     return target
@@ -119,6 +122,56 @@ def test_route_runs_the_deck_check(checks):
     route = checks["route"]
     assert "deck" in route["steps"] and route["deck"]["tiles"] > 0
     assert route["deck"]["markers"] == 0, route
+
+
+@pytest.fixture(scope="module")
+def restored(block, checks, tmp_path_factory):
+    """NET released and given its start wiring back beside a V1 via of
+    NEIGHBOUR placed after the start, then FAR_NET routed twice, without and
+    with NET named as restored."""
+    folder = tmp_path_factory.mktemp("restored")
+
+    # 36 nm leaves 18 nm in each axis between the cuts, 25 nm corner to
+    # corner. The LEF's 18 nm passes it, so the deck alone sees it.
+    bad = planted(block, folder, owner=NEIGHBOUR, offset=36)
+    result = {}
+    worker = start("layout-restored", "layout", folder, memory_gb=8.0)
+    try:
+        worker.call("load", dict(deck_args(block, checks["folder"]), database=str(bad)))
+        worker.call("release", {"nets": [NET]})
+        result["restore"] = worker.call("restore", {"nets": [NET]})
+        result["alone"] = worker.call("check_deck", {"nets": [NET]})
+        for key, extra in (("without", {}), ("with", {"restored": [NET]})):
+            route = worker.call("route", {"attempt": 1, "nets": [FAR_NET], **extra})
+            route["checked"] = worker.call("check_routes", {"nets": [NET]})["nets"][NET]
+            result[key] = route
+    finally:
+        worker.stop()
+    return result
+
+
+def test_restored_net_joins_the_deck_check_of_a_route(restored):
+    route = restored["with"]
+    assert route["routed"] == [FAR_NET] and route["deck"]["markers"] > 0, route["deck"]
+    markers = route["checked"]["markers"]
+    assert {marker.get("source") for marker in markers} == {"deck"}, markers
+    assert "V1.S.4" in {marker["rule"] for marker in markers}, markers
+    assert NEIGHBOUR in route["checked"]["blocking"]
+
+
+def test_route_without_restored_does_not_see_the_marker(restored):
+    # FAR_NET lies about 6 um from NET, well past the halo, so the tiles of
+    # the second route differ by NET's alone.
+    route = restored["without"]
+    assert route["deck"]["tiles"] > 0 and route["deck"]["markers"] == 0, route["deck"]
+    assert route["checked"]["markers"] == [] and not route["checked"]["open"], route["checked"]
+    assert restored["with"]["deck"]["tiles"] > route["deck"]["tiles"]
+
+
+def test_deck_check_of_the_restored_net_alone_finds_the_via(restored):
+    assert restored["restore"]["restored"] == [NET]
+    found = restored["alone"]["found"]
+    assert any(marker["rule"] == "V1.S.4" and set(marker["nets"]) == {NET, NEIGHBOUR} for marker in found), found
 
 
 def test_load_fails_when_klayout_cannot_run(block, tmp_path):
