@@ -418,9 +418,16 @@ new to both.
      - The tiles of restored nets join the deck check of the attempt, and a
        round that restores nets and routes none runs the deck check on
        them.
-     - tests/workers/test_deck_check.py, a net given its kept wiring back
-       beside a via placed after the start, with the V1 marker found
-     - open
+     - tests/workers/test_deck_check.py, written apart from the code: a V1
+       via of net216 placed 25 nm corner to corner from a via of _063_,
+       which the LEF allows, after _063_ was given its kept wiring back. A
+       route of a far net reports the V1.S.4 marker on _063_ when the
+       request names it as restored, and not otherwise, and check_deck of
+       _063_ alone finds it. Each test failed once with the restored list
+       left out of the route's deck check. The coordinator's side (the
+       restored list sent with the route, and check_deck before the check
+       of a round that only restores) is covered in tests/tool
+     - covered
    * - A Vt swap of a load drops its net's estimate
      - OpenROAD on the CI start (func mode, SS Liberty), net _0402_ from
        _4014_/Y (AND2x2) to _4015_/A (INVx1), given the pi model of a 20 um
