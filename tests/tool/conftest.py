@@ -156,7 +156,7 @@ lef      = ["inputs/tech.lef", "inputs/cells.lef"]
 output   = "out"
 rcx_rules = "inputs/rcx.rules"
 wire_rc   = "inputs/setRC.tcl"
-
+{deck}
 [[mode]]
 name = "func"
 sdc  = ["inputs/func.sdc"]
@@ -183,6 +183,8 @@ class Setup:
         self.folder = folder
         self.world = base_world()
         self.extra = ""
+        # None leaves the deck check to the kit's deck; True or False sets it, with a stand-in deck
+        self.deck = None
         self.wire_rc = "set_wire_rc -signal -resistance 3.2e-02 -capacitance 1.7e-01\n"
 
     def write(self):
@@ -199,7 +201,13 @@ class Setup:
             (inputs / "start.v").write_text(verilog(self.world))
         (self.folder / "world.json").write_text(json.dumps(self.world))
         config = self.folder / "config.toml"
-        config.write_text(CONFIG.format(extra=self.extra))
+        deck = ""
+        if self.deck is not None:
+            for name in ("deck.lydrc", "tech.lyt"):
+                (inputs / name).write_text(f"fake {name}\n")
+            deck = 'drc_deck     = "inputs/deck.lydrc"\nklayout_tech = "inputs/tech.lyt"\n'
+            deck += f"\n[layout]\ndeck_check = {'true' if self.deck else 'false'}\n"
+        config.write_text(CONFIG.format(extra=self.extra, deck=deck))
         FAKE.chmod(FAKE.stat().st_mode | stat.S_IXUSR | stat.S_IXGRP | stat.S_IXOTH)
         return config
 

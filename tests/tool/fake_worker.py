@@ -744,7 +744,17 @@ class Layout:
             if failing:
                 self.round_attempts[(number, net)] = self.round_attempts.get((number, net), 0) + 1
                 bad = bad or self.round_attempts[(number, net)] <= failing
+            # Failures at chosen checks of the net, counted over the run, as a list of check numbers
+            # or as each failing check's number with the nets that block it
+            chosen = self.world.get("route_fail_checks", {}).get(net, [])
+            extra = []
+            if isinstance(chosen, dict):
+                extra = chosen.get(str(self.attempts[net]), [])
+                bad = bad or str(self.attempts[net]) in chosen
+            else:
+                bad = bad or self.attempts[net] in chosen
             blocking = self.world.get("route_blocking", {}).get(net, []) if bad else []
+            blocking = blocking + [other for other in extra if other not in blocking]
             # Wiring given back on pins that the net no longer has is open, and shorts the net that
             # now holds those pins
             moved = net in self.restored and self.restored[net] != self.terminals().get(net, [])

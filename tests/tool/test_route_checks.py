@@ -208,7 +208,12 @@ def _sent_steps(setup):
             # Replay has no deck check, so the change list does not hold one
             continue
         if command == "apply":
-            steps.append(("apply", [edit["instance"] for edit in args["edits"]]))
+            instances = [edit["instance"] for edit in args["edits"]]
+            # Replay applies the edits between two layout steps at once
+            if steps and steps[-1][0] == "apply":
+                steps[-1] = ("apply", steps[-1][1] + instances)
+            else:
+                steps.append(("apply", instances))
         elif command in ("route", "check_routes", "release", "restore"):
             steps.append((command, sorted(args["nets"])))
         elif command == "legalize":
@@ -459,3 +464,171 @@ def test_drop_takes_the_later_changes_on_its_cell_along(setup, monkeypatch):
     swaps = [change for change in report["changes"] if change["kind"] == "pin_swap"]
     assert [change["status"] for change in swaps] == ["dropped", "dropped"]
     assert _final_pins(setup, "u9") == {"A": "na", "B": "nb", "CI": "nc", "CON": "n9"}
+
+
+# ------------------------------------------------------------------
+# Settling after the last attempt
+# ------------------------------------------------------------------
+
+def _resized_driver(setup, monkeypatch):
+    """u3, the driver of n3, resized in round 1 before the hold delay on n3, so both change n3."""
+    from tregaron_eco.model import Candidate, Edit
+    from tregaron_eco.repair import setup as setup_repair
+
+    repair = setup_repair.repair
+
+    def with_resize(coordinator):
+        if coordinator.round_number == 1:
+            candidate = Candidate(id=coordinator.ids.next(), kind="resize",
+                                  edits=[Edit.swap("u3", "BUFx4_ASAP7_75t_R")])
+            accepted, _ = coordinator.accept_batch([candidate], "setup")
+            assert accepted == [candidate]
+        repair(coordinator)
+
+    monkeypatch.setattr(setup_repair, "repair", with_resize)
+
+
+def _round_steps(setup, round_number=1):
+    """The layout log's steps of one wiring round, up to its fill."""
+    steps = _layout_steps(setup)
+    fills = [index for index, step in enumerate(steps) if step["cmd"] == "fill"]
+    start = fills[round_number - 2] + 1 if round_number > 1 else 0
+    return steps[start:fills[round_number - 1]]
+
+
+def _commands(steps):
+    return [(step["cmd"], sorted(step["args"]["nets"]) if "nets" in step["args"] else None) for step in steps]
+
+
+def test_net_that_fails_after_the_last_attempt_is_settled_without_routing(setup):
+    # The hold delay's net n3 fails its first check, blocked by q2, which is released and fails
+    # its own first check in the second attempt. q2 gets its kept wiring back before the last
+    # attempt, whose route of n3 fails again. The settle step drops the delay, gives n3 its kept
+    # wiring back and checks again, so the round is good without a fourth route.
+    _logged(setup)
+    setup.deck = True
+    setup.world["route_fail_checks"] = {"n3": [1, 3], "q2": [1]}
+    setup.world["route_blocking"] = {"n3": ["q2"]}
+    assert setup.coordinator().run() == 0
+    report = setup.report()
+
+    first = _rounds(report)[1]
+    assert (first["route_attempts"], first["settled"], first["released"], first["dropped"], first["result"]) \
+        == (3, 1, 1, 1, "good")
+    delays = [change for change in report["changes"] if change["kind"] == "delay" and change["round"] == 1]
+    assert [change["status"] for change in delays] == ["dropped"]
+
+    steps = _commands(_round_steps(setup))
+    last = max(index for index, (command, _) in enumerate(steps) if command == "route")
+    assert steps[last:last + 2] == [("route", ["eco_r1_9_0_n", "n3"]), ("check_routes", ["eco_r1_9_0_n", "n3", "q2"])]
+    assert [command for command, _ in steps[last + 2:]] == ["apply", "restore", "check_deck", "check_routes"]
+    assert steps[last + 3:] == [("restore", ["n3"]), ("check_deck", ["n3", "q2"]), ("check_routes", ["n3", "q2"])]
+    assert sum(1 for command, _ in steps if command == "route") == 3
+
+    lines = _lines(setup)
+    assert _attempt_lines(lines, 4) == ["eco::restore 4 {n3}", "eco::check_routes 4 {n3 q2} {markers 0 opens 0}"]
+    drop = next(change for change in report["changes"] if change["kind"] == "revert" and change["cause"] == "route")
+    assert drop["reverts"] == delays[0]["id"]
+    assert lines.index(f"eco::remove {drop['id']} {drop['edits'][0]['instance']}") < lines.index("eco::restore 4 {n3}")
+    assert _recorded_steps(lines) == _sent_steps(setup)
+
+
+def test_settle_step_that_drops_and_gives_back_nothing_leaves_the_round_not_good(setup):
+    # n3 fails its first two checks, its delay is dropped and its kept wiring given back, and it
+    # still fails the check of that wiring. Nothing on n3 is left to drop or give back, so the
+    # settling ends with no further check, and the run falls back from round 1.
+    _logged(setup)
+    setup.deck = True
+    setup.world["route_fail"] = {"n3": 3}
+    assert setup.coordinator().run() == 1
+    report = setup.report()
+
+    first = _rounds(report)[1]
+    assert (first["route_attempts"], first["dropped"], first["result"]) == (2, 1, "not good")
+    assert report["output"]["fallback"] is True and 1 in report["output"]["discarded"]
+
+    steps = _commands(_round_steps(setup))
+    assert steps[-3:] == [("restore", ["n3"]), ("check_deck", ["n3"]), ("check_routes", ["n3"])]
+    assert sum(1 for command, _ in steps if command == "check_routes") == 3
+    tail = (setup.folder / "out" / "changes.tcl").read_text().partition("eco::finish")[2].splitlines()
+    assert "# eco::check_routes 3 {n3} {markers 1 opens 0}" in tail
+    assert not any(re.match(r"# eco::(restore|check_routes|route) 4 ", line) for line in tail)
+
+
+def test_settle_step_drops_the_changes_that_share_a_net_with_a_dropped_one(setup, monkeypatch):
+    # Round 1 resizes u3, the driver of n3 (nets q1 and n3), and puts a hold delay on n3. q1
+    # fails its first check, blocked by q2, which is released and fails its own first check, and
+    # q1 fails again in the last attempt. The settle step drops the resize, which alone is on q1,
+    # and with it the delay, which shares n3 with it, so both nets get their kept wiring back.
+    _logged(setup)
+    setup.deck = False
+    _resized_driver(setup, monkeypatch)
+    setup.world["route_fail_checks"] = {"q1": [1, 3], "q2": [1]}
+    setup.world["route_blocking"] = {"q1": ["q2"]}
+    assert setup.coordinator().run() == 0
+    report = setup.report()
+
+    first = _rounds(report)[1]
+    assert (first["route_attempts"], first["settled"], first["dropped"], first["result"]) == (3, 1, 2, "good")
+    changes = [change for change in report["changes"] if change["round"] == 1 and change["kind"] in ("resize", "delay")]
+    assert sorted((change["kind"], change["status"]) for change in changes) == [("delay", "dropped"),
+                                                                              ("resize", "dropped")]
+
+    steps = _commands(_round_steps(setup))
+    last = max(index for index, (command, _) in enumerate(steps) if command == "route")
+    assert [command for command, _ in steps[last + 2:]] == ["apply", "apply", "restore", "check_routes"]
+    assert steps[last + 4:] == [("restore", ["n3", "q1"]), ("check_routes", ["n3", "q1", "q2"])]
+    assert _attempt_lines(_lines(setup), 4)[0] == "eco::restore 4 {n3 q1}"
+    assert _recorded_steps(_lines(setup)) == _sent_steps(setup)
+    state = json.loads((setup.folder / "out" / "final.odb").read_text())["state"]["instances"]
+    assert not any(name.startswith("eco_r1_") for name in state)
+
+
+def test_restored_nets_go_to_the_next_route_for_its_deck_check(setup):
+    # q2 is released for n3, fails its own check and gets its kept wiring back before the last
+    # attempt, whose route request names it among the restored nets.
+    _logged(setup)
+    setup.deck = True
+    setup.world["route_fail"] = {"n3": 1, "q2": 1}
+    setup.world["route_blocking"] = {"n3": ["q2"]}
+    assert setup.coordinator().run() == 0
+
+    routes = [step["args"] for step in _round_steps(setup) if step["cmd"] == "route"]
+    assert [(args["attempt"], args.get("restored")) for args in routes] == [(1, []), (2, []), (3, ["q2"])]
+    assert "q2" not in routes[2]["nets"]
+
+
+@pytest.mark.parametrize("deck", [True, False])
+def test_restored_nets_that_no_route_follows_get_a_deck_check(setup, deck):
+    # n3 fails its first two checks, its delay is dropped and it gets its kept wiring back, and no
+    # net is routed again. With the deck check on, that wiring is checked with the deck before its
+    # route check, and with it off, by the route check alone.
+    _logged(setup)
+    setup.deck = deck
+    setup.world["route_fail"] = {"n3": 2}
+    assert setup.coordinator().run() == 0
+    assert _rounds(setup.report())[1]["result"] == "good"
+
+    steps = _commands(_round_steps(setup))
+    expected = [("restore", ["n3"])] + ([("check_deck", ["n3"])] if deck else []) + [("check_routes", ["n3"])]
+    assert steps[-len(expected):] == expected
+    assert sum(1 for command, _ in _commands(_layout_steps(setup)) if command == "check_deck") == (1 if deck else 0)
+
+
+def test_settle_step_checks_the_failing_blocking_and_restored_nets_with_the_deck(setup, monkeypatch):
+    # After the last attempt q2, given its kept wiring back before it, fails alone, and n3 fails
+    # blocked by n2, which no change touches. The settle step drops the resize and the delay on n3
+    # and gives n3 and q1 their kept wiring back. Its deck check takes q2 as failing, n2 as
+    # blocking and q1 as restored, with n3, which is both.
+    _logged(setup)
+    setup.deck = True
+    _resized_driver(setup, monkeypatch)
+    setup.world["route_fail_checks"] = {"n3": {"1": ["q2"], "3": ["n2"]}, "q2": [1, 2]}
+    assert setup.coordinator().run() == 0
+    first = _rounds(setup.report())[1]
+    assert (first["route_attempts"], first["settled"], first["dropped"], first["result"]) == (3, 1, 2, "good")
+
+    steps = _commands(_round_steps(setup))
+    assert [nets for command, nets in steps if command == "restore"] == [["q2"], ["n3", "q1"]]
+    assert [nets for command, nets in steps if command == "check_deck"] == [["n2", "n3", "q1", "q2"]]
+    assert steps[-2:] == [("check_deck", ["n2", "n3", "q1", "q2"]), ("check_routes", ["n3", "q1", "q2"])]
