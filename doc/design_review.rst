@@ -393,15 +393,29 @@ new to both.
        (runs/deck-check-full.md), and a full-size wiring round holds about
        400 changes.
      - high
-     - Each release is recorded with the changes whose failing nets caused
-       it. A released net that still fails in the attempt before the last
-       gets its kept wiring back, and every change that caused its release
-       is dropped with it, so the last attempt never meets an obstacle on
-       which a kept change has already failed.
-     - tests/tool/test_route_checks.py, the sequence above with stand-in
-       workers: the round is good, the delay dropped and its violation
-       left as route_failed
-     - open
+     - Nets that still fail after the last attempt are settled without
+       routing (specification, section 12): each step drops the round's
+       kept changes on the failing nets and on the nets that block them,
+       with every kept change of the round that shares a net with one
+       dropped, gives those nets their kept wiring back where no kept
+       change touches them, and checks again with the deck. Here n3 fails
+       attempt 3 beside the restored q2, the delay is dropped, n3 gets its
+       kept wiring back, and the check of attempt 4 is clean. This replaces
+       the first fix of recording each release with the changes that
+       caused it, which would still have left the last attempt's own new
+       obstacles, as in attempt 8 of the full-size record, where a net
+       given back its wiring failed beside a route of that attempt.
+     - tests/tool/test_route_checks.py, written apart from the code: the
+       sequence above with stand-in workers (the round good after three
+       routes and one settle step, the delay dropped, eco::restore 4 and
+       eco::check_routes 4 in the change list, every layout step replayed
+       in order), a step with nothing to drop or give back that leaves the
+       round not good, a resize dropped with the delay that shares its
+       net, and the deck check's nets; each failed once on the code before
+       the fix or with one rule taken out. The dropped delay's violation
+       is left as route_failed (test_violation_of_a_dropped_change_is_left_as_route_failed).
+       Not yet run at full size
+     - partly
    * - Restored wiring is not checked with the deck
      - Round 1 keeps a pin swap on net N and a change on net M, whose new
        V1 via lands beside the track of N's start wiring. Round 2 reverts

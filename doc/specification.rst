@@ -1243,11 +1243,14 @@ Nets that still fail after the last attempt are settled without routing, in
 at most ``route_attempts`` steps. Each step drops every kept change of the
 round on a failing net or on a net that blocks one, and with them every kept
 change of the round that shares a net with a dropped one, so that each net
-they leave has the pins of its kept wiring again. Those of the routed and
-released nets that no kept change touches any more get their kept wiring
-back, and the round's nets are checked again, after a deck check of the
-failing, blocking and restored nets. A step that drops nothing and gives no
-wiring back ends the settling. The change list records each step as
+they leave has the pins of its kept wiring again. Of the failing and
+blocking nets and the nets of the dropped changes, those that were routed
+or released and that no kept change touches any more get their kept wiring
+back. The round's nets are then checked again, after a deck check of the
+failing and blocking nets and of the nets given back in that step (nets
+restored before the last attempt were in its deck check). A step that drops
+nothing and gives no wiring back ends the settling, and is counted in the
+round's ``settled`` figure without a line in the change list. The change list records each step as
 ``eco::restore`` and ``eco::check_routes`` with the next attempt number, so
 that replay repeats it. A round whose routes
 still fail after this is not good. Its database is
