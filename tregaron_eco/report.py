@@ -219,7 +219,8 @@ def _round_lines(report: dict[str, Any]) -> list[str]:
                 f"reverted {_number(item.get('reverted'))}, "
                 f"dropped {_number(item.get('dropped'))}, "
                 f"routes {_number(item.get('route_attempts'))}, "
-                f"released {_number(item.get('released'))}, "
+                + (f"settle steps {_number(item.get('settled'))}, " if item.get("settled") else "")
+                + f"released {_number(item.get('released'))}, "
                 f"moved {_number(item.get('moved'))} "
                 f"(clock {_number(item.get('moved_clock'))}), "
                 f"markers {_number(item.get('markers'))}, "
