@@ -202,6 +202,8 @@ Key                               Type     Default           Meaning
 ``setup.buffer_removal``          boolean  false             draw ``buffer_removal`` candidates, whose
                                                              removed start cells sign-off's frozen
                                                              placement must except (section 11.4.4)
+``setup.near_paths``              boolean  true              credit a candidate at an endpoint only where
+                                                             it lies on every near path (section 11.2)
 ``acceptance.tolerance_ps``       float    0.5               run tolerance, at most 0.5
 ``acceptance.guard_band_ps``      float    5.0               guard band of the first round
 ``acceptance.coupling_guard_ps``  float    1.0               coupling guard of the first round
@@ -972,7 +974,10 @@ picosecond of each other through different cells, where a change on one
 path alone recovers nothing. A
 change on a better path cannot raise the endpoint's worst slack alone, so
 its trial would recover nothing. Such a candidate gains at that endpoint
-once the worse paths have been repaired up to its own.
+once the worse paths have been repaired up to its own. With
+``setup.near_paths`` off this test is not made, so candidates on parallel
+near paths keep their gain and can be drawn into one batch, whose trial
+then recovers what none of them recovers alone.
 
 After each batch the gains of the candidates left are computed again from
 the slacks as they now stand, so a candidate whose endpoints are fixed drops

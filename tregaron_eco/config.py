@@ -102,6 +102,7 @@ class RoundsConfig:
 class SetupConfig:
     """The [setup] table."""
     buffer_removal: bool = False
+    near_paths:     bool = True
 
 
 @dataclass
@@ -330,6 +331,7 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
     },
     "setup": {
         "buffer_removal": (BOOLEAN, False),
+        "near_paths":     (BOOLEAN, True),
     },
     "acceptance": {
         "tolerance_ps":      (FLOAT, 0.5),

@@ -496,11 +496,14 @@ def estimate(run, candidate: Candidate, corner_gain: dict[str, float]) -> dict[s
 
     A candidate that misses a path near the endpoint's worst slack cannot
     raise that slack alone, so it gains nothing there until the paths it
-    misses have been repaired."""
+    misses have been repaired. With setup.near_paths off that test is not
+    made, so such a candidate can still be drawn into a batch with those on
+    the other near paths."""
+    near = run.config.setup.near_paths
     gains: dict[str, float] = {}
     for scenario, pin in _target_endpoints(run, candidate):
         value = run.state.get(scenario, {}).get(pin, {}).get("max")
-        if value is None or value >= 0.0 or _reaches(run, candidate, pin, scenario) is False:
+        if value is None or value >= 0.0 or (near and _reaches(run, candidate, pin, scenario) is False):
             continue
         saved = corner_gain.get(run.corner_of(scenario), 0.0)
         gains[scenario] = gains.get(scenario, 0.0) + min(-value, saved)
