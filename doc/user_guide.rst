@@ -339,6 +339,8 @@ Key                               Type     Default           Unit  Accepted     
 ``rounds.batch``                  integer  32                      1 or more              most setup candidates tried together
 ``setup.buffer_removal``          boolean  ``false``                                      draw buffer_removal candidates, which fail
                                                                                           sign-off's frozen placement
+``setup.near_paths``              boolean  ``true``                                       credit a candidate at an endpoint only where
+                                                                                          it lies on every path near its worst slack
 ``acceptance.tolerance_ps``       float    0.5               ps    0 to 0.5               loss allowed at a failing endpoint over the
                                                                                           whole run
 ``acceptance.guard_band_ps``      float    5.0               ps    0 or more              guard band of estimated slack in the first

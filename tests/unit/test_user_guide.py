@@ -62,6 +62,7 @@ KEYS = {
     "rounds.route_attempts":          ("",   "1 or more",             "routes in a round before the round fails"),
     "rounds.batch":                   ("",   "1 or more",             "most setup candidates tried together"),
     "setup.buffer_removal":           ("",   "",                      "draw buffer_removal candidates, which fail sign-off's frozen placement"),
+    "setup.near_paths":               ("",   "",                      "credit a candidate at an endpoint only where it lies on every path near its worst slack"),
     "acceptance.tolerance_ps":        ("ps", "0 to 0.5",              "loss allowed at a failing endpoint over the whole run"),
     "acceptance.guard_band_ps":       ("ps", "0 or more",             "guard band of estimated slack in the first round"),
     "acceptance.coupling_guard_ps":   ("ps", "0 or more",             "coupling guard of untouched neighbours in the first round"),
