@@ -1880,6 +1880,8 @@ class Coordinator:
             self._record_failure(StepFailure("route", number, f"{markers} markers or opens left on the changed "
                                                               f"nets after {attempt} route attempts"))
 
+        self._predict_after_drops(number)
+
         fill = self._fill_masters()
         if fill:
             self.changelist.fill(fill)
@@ -1893,6 +1895,32 @@ class Coordinator:
         record["moved"] = len(moved.get("nets") or [])
         record["moved_clock"] = len(clocks)
         return clean and not clocks
+
+    def _predict_after_drops(self, number: int) -> None:
+        """Predicted slacks read again where changes were dropped after routing.
+
+        The predictions were read at the end of repair, before the drops, so
+        a dropped hold delay would otherwise count its whole delay as
+        estimate error at every endpoint it served, and inflate the next
+        round's guard band. The scenario workers already time the round
+        with the drops undone."""
+        drops = [cid for cid in self.round_changes.get(number, [])
+                 if self.changes[cid].kind == "revert" and self.changes[cid].cause == "route"]
+        if not drops or not self.predicted:
+            return
+        pins = sorted({key.split("\t")[0] for _, key in self.predicted})
+        values = self.pin_slacks(pins)
+        moved = 0
+        for (name, key), old in list(self.predicted.items()):
+            pin, side = key.split("\t")
+            value = values.get(name, {}).get(pin, {}).get(side)
+            if value is None:
+                continue
+            if abs(value - old) > 1e-6:
+                moved += 1
+            self.predicted[(name, key)] = value
+            self.state.setdefault(name, {}).setdefault(pin, {})[side] = value
+        self._log(f"round {number}: predicted slacks read again after {len(drops)} drops, {moved} moved")
 
     def _deck_only(self, number: int, nets: Sequence[str]) -> None:
         """A deck check of nets whose wiring changed without a route, where the deck check is on."""
