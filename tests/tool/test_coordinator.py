@@ -312,6 +312,37 @@ def test_route_failure_drops_the_change(setup):
     assert "eco::check_routes 1 " in text and "eco::check_routes 3 " in text
 
 
+def test_dropped_delay_adds_no_estimate_error(setup):
+    # Round 1's hold delay on n3 (12 ps at FF, 30 ps at SS) is dropped after its route fails, while
+    # the Vt swaps on the r2/D path are kept and miss their prediction by 2 ps at FF and 3 ps at SS.
+    # Every error is taken as a sample, so round 2's guard band is round 1's largest error.
+    setup.world["route_fail"] = {"n3": 2}
+    setup.world["kept_wiring"] = []
+    setup.world["extraction"] = {"1": {"func/FF": {"r2/D": {"max": -2.0}},
+                                       "func/SS": {"r2/D": {"max": -3.0}}}}
+    setup.extra = "\n[acceptance]\nguard_samples = 1\n"
+    assert setup.coordinator().run() == 0
+    report = setup.report()
+    rounds = {item["number"]: item for item in report["rounds"]}
+    assert [rounds[number]["kind"] for number in (1, 2)] == ["wiring", "wiring"]
+    assert rounds[1]["dropped"] == 1
+    assert _kinds(report, "kept") == {"vt_swap": 2, "delay": 1, "revert": 1}
+    dropped = next(change for change in report["changes"] if change["status"] == "dropped")
+    assert dropped["kind"] == "delay" and dropped["round"] == 1
+
+    # The dropped delay's endpoint is predicted without it
+    for corner, kept_error in (("FF", 2.0), ("SS", 3.0)):
+        error = rounds[1]["estimate_error"][corner]
+        samples = {(item["pin"], item["side"]): item for item in error["worst"]}
+        assert {pin for pin, _ in samples} == {"r2/D", "r3/D"}
+        for side in ("max", "min"):
+            assert samples[("r3/D", side)]["error"] == pytest.approx(0.0, abs=0.5), (corner, side)
+        assert samples[("r2/D", "max")]["error"] == pytest.approx(-kept_error)
+        assert error["largest"] == pytest.approx(kept_error)
+        assert error["quantile"] == pytest.approx(kept_error)
+        assert rounds[2]["guard_bands"][corner]["guard_band_ps"] == pytest.approx(kept_error)
+
+
 def test_moved_clock_net_makes_round_not_good(setup):
     setup.world["moved_clock"] = {"1": ["clk"]}
     setup.coordinator().run()
