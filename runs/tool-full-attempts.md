@@ -505,3 +505,31 @@ failed, net5692, had been given back its wiring although the round's
 other routes had taken space beside it, which the design review's row on
 a restored released neighbour describes (doc/design_review.rst); that row
 is still open.
+
+## 10 Wire-free round with the near-path credit off, commit d63bec8
+
+Attempt 7's record left open whether the near-path credit of commit
+6edfc86 cost TNS in the wire-free round (section 8.1). The key
+`setup.near_paths` was added (default on, the specification's rule), and
+the wire-free round alone was run on the full-size start with it off, so
+that candidates on parallel near paths keep their gain and can share a
+batch. The configuration was eco-full.toml with `rounds.wiring = 0` and
+`setup.near_paths = false`, run by `tregaron-eco run` alone (no replay,
+sign-off or judge), beside the release build's flow. The comparison is
+attempt 8's wire-free round, which ran on the start after its fall-back
+with the credit on (section 9).
+
+| Figure | Credit on (attempt 8, wire-free round) | Credit off |
+|---|---|---|
+| Candidates | 3,257 | 1,665 |
+| Vt swaps accepted | 304 | 202 |
+| Draws | 20 | 11 |
+| Repair time (s) | 570 | 711 |
+| func/SS TNS, tool's figure (ps) | -851.8 (61.7%) | -1,018.4 (54.2%) |
+
+With the credit off the first draw took 214 s instead of about 37 s,
+because trials of candidates that recover nothing alone filled its
+batches, and the draws after it had fewer candidates left to offer. The
+credit therefore does not explain the smaller wire-free gain of attempt 7,
+whose cause stays the database that its wiring round left. The default
+stays on, and make fft-eco keeps it.
