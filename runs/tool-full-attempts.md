@@ -527,9 +527,9 @@ with the credit on (section 9).
 | Repair time (s) | 570 | 711 |
 | func/SS TNS, tool's figure (ps) | -851.8 (61.7%) | -1,018.4 (54.2%) |
 
-With the credit off the first draw took 214 s instead of about 37 s,
-because trials of candidates that recover nothing alone filled its
-batches, and the draws after it had fewer candidates left to offer. The
-credit therefore does not explain the smaller wire-free gain of attempt 7,
+With the credit off the first draw took 214 s instead of about 37 s, and
+most of its trials were single candidates that recovered nothing. Why the
+later draws drew fewer candidates was not traced. The credit does not
+explain the smaller wire-free gain of attempt 7,
 whose cause stays the database that its wiring round left. The default
 stays on, and make fft-eco keeps it.
