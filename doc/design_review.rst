@@ -487,12 +487,17 @@ new to both.
        picoseconds, and that round can place almost no hold delay. The
        deck check makes drops more frequent.
      - medium
-     - After the last route attempt, the endpoints in the set A of a dropped
-       change are timed again with the drop applied, which the scenario
-       workers already hold, and that value replaces P.
-     - tests/tool/test_coordinator.py, a round with one delay dropped after
-       routing, whose measured guard band comes from the kept changes alone
-     - open
+     - After the route step, where the round dropped changes, every
+       predicted endpoint of the round is timed again in the scenario
+       workers, which already hold the drops, and that value replaces P.
+     - tests/tool/test_coordinator.py
+       (test_dropped_delay_adds_no_estimate_error, written apart from the
+       code): a hold delay of 12 ps at FF and 30 ps at SS dropped after
+       routing beside two kept Vt swaps that miss by 2 and 3 ps; the
+       delay's endpoint adds no error, and round 2's guard bands are 2 and
+       3 ps. With the new reading left out it failed, and the guard bands
+       were 12 and 30 ps
+     - covered
    * - Reverts that open a round count as coupling
      - The coupling guard is measured over set B endpoints outside every set
        A of the round, with P taken before the round, and so before the
