@@ -804,9 +804,11 @@ that pin, so set A also holds every endpoint launched or captured by a cell
 whose clock pin is on that net: the fanout cone of the cell's outputs and the
 cell's own input pins that are endpoints. Set B is the fanout cone of every
 untouched net with wiring in a GCell that the candidates' estimated wiring
-crosses, less set A. In set A, the predicted value of an endpoint in
-the fanout cone of an estimated net is reduced by the guard band of the
-scenario's corner before the rule is applied. In set B, the current value of an endpoint that
+crosses, less set A. In set A, where any candidate of the trial
+estimates a net, the predicted value of every endpoint is reduced by the
+guard band of the scenario's corner before the rule is applied, so that an
+endpoint of a Vt swap in the same batch, which lies behind no estimated
+net, still gets a margin for the coupling of the new wiring. In set B, the current value of an endpoint that
 met its limit at the start is reduced by the coupling guard, while one that
 failed at the start is checked after extraction only. Electrical pins of
 estimated nets are checked with slew raised by the guard band and
