@@ -1143,6 +1143,28 @@ class Coordinator:
                 geometry[net] = (points, item.driver)
         return geometry
 
+    def _estimate_swapped_loads(self, candidates: Sequence[Candidate]) -> None:
+        """Gives a swap on a net estimated earlier in the round that net's estimate.
+
+        The worker sets the estimate again after replacing the cell, and it
+        must carry the new master's pin capacitance. The trial then gets
+        the guard band too, since the net is timed on an estimate."""
+        if not self.estimated_nets:
+            return
+        for candidate in candidates:
+            if self.geometry.get(candidate.id):
+                continue
+            nets = set()
+            for edit in candidate.edits:
+                if edit.op != "swap":
+                    continue
+                item = self.design.instances.get(self.design.instance_name(edit.instance))
+                if item is not None:
+                    nets |= {net for net in item.pins.values() if net in self.estimated_nets}
+            geometry = self.net_geometry(sorted(nets))
+            if geometry:
+                self.set_geometry(candidate, geometry)
+
     def _estimated_pins(self, candidates: Sequence[Candidate]) -> set[str]:
         pins: set[str] = set()
         for candidate in candidates:
@@ -1153,6 +1175,7 @@ class Coordinator:
     def try_candidates(self, candidates: Sequence[Candidate], keep: bool = False) -> Outcome:
         """Tries candidates together in every scenario; the trial stays open only if kept and passed."""
         edits = [edit.to_json() for candidate in candidates for edit in candidate.edits]
+        self._estimate_swapped_loads(candidates)
         parasitics = self._parasitics(candidates)
         neighbours = self._neighbours(candidates)
         args = {name: {"edits": edits, "parasitics": parasitics[self.corner_of(name)],
