@@ -559,8 +559,14 @@ class Scenario:
         self.record("trial", edits=args["edits"], parasitics=args.get("parasitics", {}))
         cone = sorted(self.cone(args["edits"]))
         electrical = {pin: checks for pin, checks in self.electrical_values().items()}
-        # Endpoints that the world puts near every trial's new wiring
-        nearby = [pin for pin in self.world.get("neighbour_endpoints", []) if pin not in cone]
+        # Endpoints that the world puts near every trial's new wiring, and the fanout of the
+        # untouched nets that the coordinator names as the new wiring's neighbours
+        nearby = set(self.world.get("neighbour_endpoints", []))
+        nets = self.design.nets()
+        for net in args.get("neighbours", []):
+            for load in nets.get(net, {}).get("loads", []):
+                nearby |= self.endpoints_of_load(load)
+        nearby = sorted(pin for pin in nearby if pin not in cone)
         return {"set_a": self.slacks_of(cone), "set_b": self.slacks_of(nearby), "electrical": electrical,
                 "area": area, "leakage": leakage, "nets": []}
 
@@ -673,7 +679,10 @@ class Layout:
                 "gcells": [[i, 0, layer, usage, 10.0] for i in range(3) for layer in ("M2", "M3")]}
 
     def gcell_nets(self, args):
-        return {"nets": []}
+        # Nets with wiring in a GCell, as the world lists them by [i, j, layer, net]
+        asked = {tuple(gcell) for gcell in args["gcells"]}
+        listed = self.world.get("gcell_nets", [])
+        return {"nets": sorted({entry[3] for entry in listed if tuple(entry[:3]) in asked})}
 
     def record(self, command, args):
         """Append a layout step and its arguments to the world's layout log, when it names one."""
