@@ -529,8 +529,15 @@ new to both.
      - low
      - Section 8 takes the coordinator's rule, so every set A endpoint of a
        batch that estimates a net is reduced by the guard band.
-     - tests/unit/test_acceptance.py, that batch, with E rejected
-     - open
+     - tests/tool/test_trial_guards.py, written apart from the code, with
+       stand-in workers: the Vt swap and a hold delay whose estimated
+       wiring crosses a GCell of E's input net, tried together; E fails at
+       0.8 − 5.0 ps in set A, the swap alone passes, and bisection rejects
+       the delay, whose trial then holds E in set B at 0.8 − 1.0 ps. It
+       failed with the coordinator's set A guard taken out or limited to
+       the estimated nets' own loads. The rule lives in the coordinator, so
+       the test is there rather than in tests/unit/test_acceptance.py
+     - covered
    * - A clone adds front-end markers that the deck check leaves out
      - The deck check leaves out V0 and the front-end rules because only the
        cells draw those layers, but a cell that the round adds brings its
