@@ -510,11 +510,16 @@ new to both.
        (runs/tool-ci.md). The wire-free round uses no guard, so the default
        of two wiring rounds is not affected.
      - low
-     - The cones of the nets that a round's reverts change count as set A of
-       that round in the measurement.
+     - P of the coupling guard is taken after the reverts that open the
+       round, from the scenario workers, which time the reverted nets on
+       their estimates. An endpoint behind a reverted delay then counts
+       only the error of that estimate and the coupling, not the delay.
+       This replaces the first fix of counting the reverts' cones as set A,
+       which would have needed the cones of nets that no trial reads.
      - tests/tool/test_coordinator.py, three wiring rounds with a revert
-       that opens round 2, whose coupling errors leave out its cone
-     - open
+       that opens round 2, whose coupling errors hold no error of the
+       reverted delay's size. Not yet written
+     - partly
    * - An endpoint in set A without an estimate loses its coupling guard
      - Set B is taken less set A, and in set A only endpoints behind an
        estimated net get the guard band. In a batch of a Vt swap, whose cone

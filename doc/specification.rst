@@ -863,8 +863,9 @@ The guard band of a corner for the next round is the nearest-rank quantile
 n errors sorted from the smallest, it is the one of rank ⌈q · n⌉. When n is
 below ``guard_samples`` the previous value is kept. The coupling guard is
 measured the same way over the endpoints of the round's set B that lie in no
-set A of the round, with P the slack before the round, because the round's
-own edits move the others. The capacitance guard is measured over the
+set A of the round, with P the slack before the round's repairs (after the
+reverts that open it, whose estimated timing P then holds), because the
+round's own edits move the others. The capacitance guard is measured over the
 changed nets, with the estimated and extracted wire capacitance. Round 1
 uses the configured values at every corner, and the wire-free round uses
 zero, because its timing is exact.

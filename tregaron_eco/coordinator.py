@@ -1659,6 +1659,10 @@ class Coordinator:
             record["reverted"] += 1
         if offenders:
             self.refresh_state()
+            # The coupling guard's P is taken after the reverts, or an
+            # endpoint behind a reverted delay would count the whole delay
+            self.round_start_state = {name: {pin: dict(sides) for pin, sides in pins.items()}
+                                      for name, pins in self.state.items()}
         self._repairs()
 
         changed = [cid for cid in self.round_changes[number] if self.changes[cid].edits]
