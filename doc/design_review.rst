@@ -470,11 +470,16 @@ new to both.
        0.5 ps of their values with the estimate, 9.9 ps and 17.8 ps from
        those on pins alone. All three failed on the worker before commit
        366589e, which sets the estimates again, with the driver at 56.5 to
-       56.7 ps on pins alone against 66.4 ps. Not complete: the coordinator
-       still gives a vt_swap candidate no estimate, so its trial gets no
-       guard band and the estimate set again keeps the old master's pin
-       capacitance
-     - partly
+       56.7 ps on pins alone against 66.4 ps. The coordinator's side is
+       covered in tests/tool/test_swap_estimate.py, written apart from the
+       code: a swap of the only load of a net that an accepted resize
+       estimated sends that net's pi model with the new master's pin
+       capacitance, its set A gets the guard band (4 ps of hold rejected
+       at a 5 ps band in the wiring round, kept in the wire-free round),
+       and the wire-free round sends no estimate. They failed with the
+       coordinator's estimate of swapped loads taken out, with the swap's
+       master ignored, and with the estimate given but not marked
+     - covered
    * - A change dropped after routing counts as estimate error
      - P of the guard band is the slack predicted at the end of repair,
        before the route step drops changes, and it is not predicted again
