@@ -516,10 +516,17 @@ new to both.
        only the error of that estimate and the coupling, not the delay.
        This replaces the first fix of counting the reverts' cones as set A,
        which would have needed the cones of nets that no trial reads.
-     - tests/tool/test_coordinator.py, three wiring rounds with a revert
-       that opens round 2, whose coupling errors hold no error of the
-       reverted delay's size. Not yet written
-     - partly
+     - tests/tool/test_coordinator.py
+       (test_reverted_delay_adds_no_coupling_error, written apart from the
+       code, with stand-in workers): three wiring rounds. Round 1's hold
+       delay on an endpoint (12 ps at FF, 30 ps at SS) is reverted at the
+       opening of round 2, and round 2's hold delay elsewhere has the
+       endpoint in its set B and in no set A. Round 2's coupling errors and
+       round 3's coupling guards are 0 ps. With the second reading of P
+       left out they were 40 ps at SS (the delay and 10 ps that its
+       extracted wiring cost) and 12 ps at FF. The stand-in workers time a
+       reverted net exactly, so the error of its estimate is not tested
+     - covered
    * - An endpoint in set A without an estimate loses its coupling guard
      - Set B is taken less set A, and in set A only endpoints behind an
        estimated net get the guard band. In a batch of a Vt swap, whose cone

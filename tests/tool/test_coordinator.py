@@ -343,6 +343,66 @@ def test_dropped_delay_adds_no_estimate_error(setup):
         assert rounds[2]["guard_bands"][corner]["guard_band_ps"] == pytest.approx(kept_error)
 
 
+def test_reverted_delay_adds_no_coupling_error(setup):
+    # Round 1 places an HB1xp67 hold delay on r3/D (12 ps at FF, 30 ps at SS), whose extracted
+    # wiring takes r3/D's setup at SS below zero, so round 2 opens by reverting it. The
+    # extraction also leaves r3/D 20 ps of hold at FF without the delay, and gives r2/D the
+    # setup room at SS for the hold delay that round 1 could not place. Round 2's delay on
+    # r2/D has new wiring in every GCell that n3 and n_in cross, so r3/D and r1/D are in its
+    # set B and in no set A of the round. Three samples set a guard, which round 1's set A
+    # (r3/D's two sides at each corner) does not reach and round 2's set B (four) does.
+    world = setup.world
+    world["endpoints"]["r2/D"] = {"func/SS": {"max": 10.0, "min": 30.0}, "func/FF": {"max": 50.0, "min": -3.0}}
+    world["endpoints"]["r3/D"] = {"func/SS": {"max": 35.0, "min": 40.0}, "func/FF": {"max": 80.0, "min": -8.0}}
+    world["inserted_extraction"] = {"n3": {"rounds": [1], "func/SS": {"r3/D": {"max": -10.0}}}}
+    world["extraction"] = {number: {"func/FF": {"r3/D": {"min": 20.0}}, "func/SS": {"r2/D": {"max": 30.0}}}
+                           for number in ("1", "2", "3")}
+    world["gcell_nets"] = [[column, 0, layer, net] for column in range(3) for layer in ("M2", "M3")
+                           for net in ("n3", "n_in")]
+    setup.extra = ("\n[rounds]\nwiring = 3\n\n[acceptance]\nguard_samples = 3\n"
+                   '\n[layout]\nroute_layers = ["M2", "M3"]\n')
+
+    # Sets of each round at its extraction
+    coordinator = setup.coordinator()
+    measure = coordinator._measure_guards
+    sets = {}
+
+    def recorded(number, record, slacks):
+        sets[number] = (set(coordinator.round_set_a), set(coordinator.round_set_b))
+        measure(number, record, slacks)
+
+    coordinator._measure_guards = recorded
+    assert coordinator.run() == 0
+    report = setup.report()
+    rounds = {item["number"]: item for item in report["rounds"]}
+    assert [rounds[number]["kind"] for number in (1, 2, 3)] == ["wiring"] * 3
+
+    # Round 1's delay reverted at the opening of round 2
+    assert rounds[1]["result"] == "not good" and rounds[2]["reverted"] == 1
+    changes = _changes(report)
+    revert = next(change for change in changes.values() if change["kind"] == "revert")
+    reverted = changes[revert["reverts"]]
+    assert (revert["round"], revert["cause"]) == (2, "worsened")
+    assert (reverted["kind"], reverted["round"]) == ("delay", 1)
+    assert reverted["edits"][0]["master"] == "HB1xp67_ASAP7_75t_R" and reverted["edits"][0]["loads"] == ["r3/D"]
+    placed = [change for change in changes.values() if change["round"] == 2 and change["kind"] == "delay"]
+    assert [(change["status"], change["edits"][0]["loads"]) for change in placed] == [("kept", ["r2/D"])]
+    assert rounds[2]["result"] == "good"
+
+    # r3/D in set B of round 2 alone
+    set_a, set_b = sets[2]
+    for name in ("func/SS", "func/FF"):
+        assert (name, "r3/D") in set_b and (name, "r3/D") not in set_a
+        assert (name, "r1/D") in set_b and (name, "r1/D") not in set_a
+
+    # No error of the delay's size in round 2's coupling error or round 3's coupling guard
+    for corner in ("SS", "FF"):
+        error = rounds[2]["coupling_error"][corner]
+        assert error["count"] == 4, corner
+        assert error["largest"] == pytest.approx(0.0, abs=0.5), corner
+        assert rounds[3]["guard_bands"][corner]["coupling_guard_ps"] == pytest.approx(0.0, abs=0.5), corner
+
+
 def test_moved_clock_net_makes_round_not_good(setup):
     setup.world["moved_clock"] = {"1": ["clk"]}
     setup.coordinator().run()
