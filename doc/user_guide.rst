@@ -457,8 +457,14 @@ runs its rounds, as set by ``[rounds]``.
    for the nets it changes. It then legalizes the new and resized cells with
    every other cell locked, routes the changed nets with all other wiring
    held, checks and fills, extracts every corner and compares every endpoint
-   and pin with the start. A round whose own extraction shows nothing created
-   or worsened is good. The next wiring round reverts the changes that caused
+   and pin with the start. A net that fails its route check is routed again
+   with its blocking neighbours released, and before the last of
+   ``rounds.route_attempts`` routes the changes on it are dropped. Nets that
+   still fail after the last route get back the wiring they had before the
+   run, with the round's changes on them and their neighbours dropped, and
+   are checked again without a route. A round whose routes still fail is not
+   good. A round whose own extraction shows nothing created or worsened is
+   good. The next wiring round reverts the changes that caused
    a failure before it repairs.
 2. The wire-free round (``rounds.wire_free``, on unless set) comes last. It
    makes Vt swaps between masters with equal pin shapes, and reverts of
@@ -783,7 +789,8 @@ Procedure                                            Records
 ``eco::revert``, ``eco::drop``                       that the edits below undo an earlier change
 ``eco::remove_fill``, ``eco::legalize``,             the layout steps of a wiring round
 ``eco::release``, ``eco::route``,
-``eco::check_routes``, ``eco::fill``
+``eco::restore``, ``eco::check_routes``,
+``eco::fill``
 ``eco::finish``                                      the digests of the result
 ===================================================  =========================================
 
