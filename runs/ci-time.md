@@ -121,3 +121,23 @@ its route (runs/tool-ci.md), and the deck check of new wiring ran in it.
 | Sign-off and judge of the start, beside the tool | 39 + 13 |
 | Sign-off and judge of the result, and comparison | 42 + 15 + 0.2 |
 | Whole run | 909 |
+
+## Sixth run, beside the full-size release run
+
+`.ci/run` ran on a fresh clone of main at commit 718c841, with an empty
+build folder, HOME set to an empty folder and NUM_CORES=3, under nice,
+while the machine ran the full-size tool run and the whole sign-off of the
+full-size start (runs/release-1.0.md). It ended with exit status 0 in
+1,076 s (17.9 minutes), within the aim of about 25 minutes and over
+twenty. The tool's route settling and the new tests of the route checks,
+guard bands and estimates ran in it.
+
+| Step | Time (s) |
+|---|---|
+| Flow, all stages (detailed route 412) | 787 |
+| tregaron-eco check | 26 |
+| tregaron-eco run | 152 |
+| tregaron-eco replay | 28 |
+| Sign-off and judge of the start, beside the tool | 50 + 17 |
+| Sign-off and judge of the result, and comparison | 40 + 15 + 0.2 |
+| Whole run | 1,076 |
