@@ -1228,9 +1228,12 @@ inside it. The new wiring is spliced back into the database, and the changed
 nets are then checked for DRC against every nearby net of the database and
 for opens. A net that had to leave its window fails its route. Where the
 router finds no access point on an untouched net's pin (DRT-1231), that net
-is routed again with the changed nets, once, and counts as released. A
+is routed again with the changed nets, once, and counts as released, unless
+it is a supply net. The router would take a supply net's pins as terminals
+of new signal wiring, so the layout worker refuses to release or route one.
+A
 failing net is routed again
-with the nets that block it released, never a clock net, and each released
+with the nets that block it released, never a clock or supply net, and each released
 net counts as moved. A change whose net still fails is moved to another
 qualifying site or dropped. The layout worker keeps the wiring that each
 net had before this run first routed or released it, and every edit notes

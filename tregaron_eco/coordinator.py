@@ -1879,7 +1879,8 @@ class Coordinator:
             for net in failing:
                 for other in check[net].get("blocking") or []:
                     name = self.design.net_name(other)
-                    if self.protection.net_reason(name) is None and name not in nets and name not in restored:
+                    if (self.protection.net_reason(name) is None and not self._supply(name)
+                            and name not in nets and name not in restored):
                         blockers.add(name)
             if blockers:
                 self.changelist.release(attempt + 1, sorted(blockers))
@@ -1922,6 +1923,11 @@ class Coordinator:
         record["moved"] = len(moved.get("nets") or [])
         record["moved_clock"] = len(clocks)
         return clean and not clocks
+
+    def _supply(self, name: str) -> bool:
+        """A supply net, whose special wiring the router must never take up."""
+        net = self.design.nets.get(name)
+        return net is not None and (net.special or net.sig_type.upper() in ("POWER", "GROUND"))
 
     def _predict_after_drops(self, number: int) -> None:
         """Predicted slacks read again where changes were dropped after routing.

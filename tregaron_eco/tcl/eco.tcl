@@ -574,8 +574,20 @@ proc eco::legalize_cells {instances max_displacement} {
 }
 
 proc eco::release_nets {nets} {
+    eco::refuse_supply release $nets
     eco::keep_wires $nets
     eco::destroy_wires $nets
+}
+
+# The router takes a supply net's pins as terminals to connect with
+# signal wiring, so a supply net is never released or routed.
+proc eco::refuse_supply {step nets} {
+    foreach name $nets {
+        set net [[eco::block] findNet $name]
+        if {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
+            eco::fail "$step: $name is a supply net"
+        }
+    }
 }
 
 # The scratch route session keeps nothing, since its wiring is thrown away
@@ -1431,6 +1443,7 @@ proc eco::route_nets {nets} {
     variable last_markers
     set lef [dict get $settings lef]
     if {$lef eq {}} { eco::fail "route: no LEF files given" }
+    eco::refuse_supply route $nets
     set folder [eco::scratch_folder]
     set started [clock milliseconds]
     write_def [file join $folder in.def]
@@ -1448,7 +1461,8 @@ proc eco::route_nets {nets} {
         foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
             if {[catch {eco::find_load $pin} term]} continue
             set net [$term getNet]
-            if {$net ne "NULL" && [$net getName] ni $nets && [$net getName] ni $extra} { lappend extra [$net getName] }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getName] ni $nets && [$net getName] ni $extra} { lappend extra [$net getName] }
         }
         if {$released ne {} || $extra eq {}} {
             eco::fail "route: scratch session failed, see [file join $folder route.log]"
