@@ -533,3 +533,45 @@ later draws drew fewer candidates was not traced. The credit does not
 explain the smaller wire-free gain of attempt 7,
 whose cause stays the database that its wiring round left. The default
 stays on, and make fft-eco keeps it.
+
+## 11 Release run, first make fft-eco, commit 85f8530: VSS released
+
+The release run (runs/release-1.0.md) ran `make fft-eco` with the route
+settling of commit 3102065, the deck check of restored nets, the reason
+route_failed and the predictions read again after drops. Its wiring round
+accepted 202 changes and failed like attempt 8: the same net, net5692,
+was given back its wiring before the third route and then kept one
+marker, the settle step found nothing to drop or give back, and the run
+fell back to the start. The wire-free round alone gave the same figures as
+attempt 8 (func/SS TNS -851.82 ps, a 61.7% cut, WNS -97.77 ps, 24 setup
+failures), and replay, sign-off (timing, frozen, placement, routing) and
+the judge ran as listed.
+
+| Step | Exit | Time (s) |
+|---|---|---|
+| tregaron-eco check | 0 | 57 |
+| tregaron-eco run | 1 (failed route step, TNS bar missed) | 4,918 |
+| tregaron-eco replay | 0 | 39 |
+| signoff, result | 0 (slack open, pending) | 253 |
+| judge compare | 1 (tns func/SS, as listed) | 0.4 |
+
+The target took 88.8 minutes, and its largest process held 30.2 GB: the
+route check's scratch session of the second and third routes
+(check.tcl), sampled every 30 s.
+
+### 11.1 Cause
+
+The change list shows VSS among the nets released before the second
+route (`eco::release 2 {VSS _07818_ ...}`) and routed in the second and
+third, and the round's database gives VSS a signal dbWire, which the start
+does not have (OpenROAD, `[$net getWire]` on both). A route check marker
+named VSS as a blocking net, and the rule that never releases a clock net
+did not keep a supply net out. The router then took every VSS pin as a
+terminal, the route check's window grew to the whole die (30.2 GB, and
+routes of 700 to 1,100 s against about 600 s), and the marker left on
+net5692 after its restore was one the settle step could not remove,
+since no kept change touches VSS. Attempt 8's change list holds the same
+release (`eco::release 2 {VSS ...}`), which explains its failure and its
+deck checks of 43,000 tiles after the first route against 4,153 before.
+The results of attempts 4, 5 and 7 have no VSS wire. Commit 16dd794
+never releases or routes a supply net, and the layout worker refuses one.
