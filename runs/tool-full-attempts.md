@@ -568,9 +568,11 @@ does not have (OpenROAD, `[$net getWire]` on both). A route check marker
 named VSS as a blocking net, and the rule that never releases a clock net
 did not keep a supply net out. The router then took every VSS pin as a
 terminal, the route check's window grew to the whole die (30.2 GB, and
-routes of 700 to 1,100 s against about 600 s), and the marker left on
-net5692 after its restore was one the settle step could not remove,
-since no kept change touches VSS. Attempt 8's change list holds the same
+routes of 700 to 1,100 s against about 600 s). The settle step found no
+kept change on net5692 or its blockers, which fits a blocker such as VSS
+that no change touches, but the third check's markers were not kept, and a
+check of net5692 alone in the round's database finds none, so the marker's
+other party is not known. Attempt 8's change list holds the same
 release (`eco::release 2 {VSS ...}`), which explains its failure and its
 deck checks of 43,000 tiles after the first route against 4,153 before.
 The results of attempts 4, 5 and 7 have no VSS wire. Commit 16dd794
