@@ -624,6 +624,9 @@ route             attempt, nets, restored (optional)      routed and released ne
 restore           nets                                    nets given back the wiring kept for them
                                                           before their first route or release,
                                                           those with the pins it was made for
+recheck           nets                                    the route check run again on the nets'
+                                                          wiring as it stands, whose markers
+                                                          replace those of the last route
 check_routes      nets                                    for each net its markers (rule, layer,
                                                           box, and source ``deck`` for those of
                                                           the deck check), open flag and
@@ -1259,7 +1262,10 @@ blocking nets and the nets of the dropped changes, those that were routed
 or released and that no kept change touches any more get their kept wiring
 back. The round's nets are then checked again, after a deck check of the
 failing and blocking nets and of the nets given back in that step (nets
-restored before the last attempt were in its deck check). A step that drops
+restored before the last attempt were in its deck check). The route check
+itself runs again on the wiring as it stands (``eco::recheck``), since the
+markers of the last route describe wiring that the restore replaced; a
+round that restores nets and routes none does the same. A step that drops
 nothing and gives no wiring back ends the settling, and is counted in the
 round's ``settled`` figure without a line in the change list. The change list records each step as
 ``eco::restore`` and ``eco::check_routes`` with the next attempt number, so
@@ -1422,6 +1428,9 @@ eco::route           attempt, nets                                    held-net E
 eco::restore         attempt, nets                                    gives the nets the wiring
                                                                       kept before their first
                                                                       route or release
+eco::recheck         attempt, nets                                    checks the nets' wiring
+                                                                      again where it changed
+                                                                      without a route
 eco::check_routes    attempt, nets, expected                          runs the route checks and
                                                                       compares the markers and
                                                                       opens with expected; a

@@ -789,8 +789,8 @@ Procedure                                            Records
 ``eco::revert``, ``eco::drop``                       that the edits below undo an earlier change
 ``eco::remove_fill``, ``eco::legalize``,             the layout steps of a wiring round
 ``eco::release``, ``eco::route``,
-``eco::restore``, ``eco::check_routes``,
-``eco::fill``
+``eco::restore``, ``eco::recheck``,
+``eco::check_routes``, ``eco::fill``
 ``eco::finish``                                      the digests of the result
 ===================================================  =========================================
 

@@ -267,6 +267,10 @@ class ChangeList:
         """The wiring kept for nets whose changes were all undone, given back before an attempt."""
         self._line("eco::restore", str(int(attempt)), tcl_list(nets))
 
+    def recheck(self, attempt: int, nets: Sequence[str]) -> None:
+        """A route check of wiring that changed without a route."""
+        self._line("eco::recheck", str(int(attempt)), tcl_list(nets))
+
     def route(self, attempt: int, nets: Sequence[str]) -> None:
         """One held-net ECO route attempt."""
         self._line("eco::route", str(int(attempt)), tcl_list(nets))

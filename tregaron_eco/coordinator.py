@@ -1893,6 +1893,7 @@ class Coordinator:
             # the deck too.
             attempt += 1
             self._deck_only(number, sorted(restored))
+            self._recheck(number, attempt, sorted(restored))
             check, markers, failing = self._check_routes(number, attempt, sorted(restored))
             if failing:
                 clean = False
@@ -1954,6 +1955,15 @@ class Coordinator:
             self.predicted[(name, key)] = value
             self.state.setdefault(name, {}).setdefault(pin, {})[side] = value
         self._log(f"round {number}: predicted slacks read again after {len(drops)} drops, {moved} moved")
+
+    def _recheck(self, number: int, attempt: int, nets: Sequence[str]) -> None:
+        """The route check run again on wiring that changed without a route.
+
+        The layout worker's check otherwise reads the markers of the last
+        route, which the wiring given back since then has replaced."""
+        self.changelist.recheck(attempt, nets)
+        reply = self.pool.call_layout("recheck", {"nets": list(nets)}, number)
+        self._log(f"round {number}: route check of {len(nets)} nets without a route in {reply.get('seconds')} s")
 
     def _deck_only(self, number: int, nets: Sequence[str]) -> None:
         """A deck check of nets whose wiring changed without a route, where the deck check is on."""
@@ -2022,6 +2032,7 @@ class Coordinator:
             self._log(f"round {number}: settling after the last route, {len(dropped)} changes dropped and "
                       f"wiring given back to {len(back)} nets before check {attempt}: " + ", ".join(back[:20]))
             self._deck_only(number, sorted((involved | set(back)) & set(self.design.nets)))
+            self._recheck(number, attempt, sorted(nets | restored))
             check, markers, failing = self._check_routes(number, attempt, sorted(nets | restored))
             if failing:
                 self._log(f"round {number} check {attempt}: failing nets " + ", ".join(

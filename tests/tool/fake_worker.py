@@ -628,7 +628,7 @@ class Layout:
     def handlers(self):
         return {name: getattr(self, name) for name in
                 ("load", "netlist", "masters", "sites", "congestion", "gcell_nets", "apply", "remove_fill",
-                 "legalize", "release", "route", "restore", "check_routes", "check_deck", "fill", "moved_nets", "extract",
+                 "legalize", "release", "route", "restore", "check_routes", "check_deck", "recheck", "fill", "moved_nets", "extract",
                  "digest",
                  "write")}
 
@@ -777,6 +777,11 @@ class Layout:
                                                    "source": "deck"})
                     result[net]["blocking"] += self.world.get("deck_blocking", {}).get(net, [])
         return {"nets": result}
+
+    def recheck(self, args):
+        self.record("recheck", args)
+        note(self.world, role="layout", cmd="recheck", nets=sorted(args["nets"]))
+        return {"nets": list(args["nets"]), "seconds": 0.0}
 
     def check_deck(self, args):
         self.record("check_deck", args)

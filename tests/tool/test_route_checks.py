@@ -163,7 +163,7 @@ def test_violation_of_a_dropped_change_is_left_as_route_failed(setup):
 
 LAYOUT_PROCEDURES = {"eco::remove_fill": "remove_fill", "eco::legalize": "legalize", "eco::route": "route",
                      "eco::check_routes": "check_routes", "eco::release": "release", "eco::fill": "fill",
-                     "eco::restore": "restore"}
+                     "eco::restore": "restore", "eco::recheck": "recheck"}
 # Word of each edit procedure that names its instance
 EDIT_INSTANCE = {"eco::vt_swap": 2, "eco::resize": 2, "eco::insert": 4, "eco::remove": 2, "eco::move": 2,
                  "eco::swap_pins": 2, "eco::clone": 3}
@@ -191,7 +191,7 @@ def _recorded_steps(lines):
                 steps.append(("apply", pending))
                 pending = []
             command = LAYOUT_PROCEDURES[words[0]]
-            argument = {"route": 2, "check_routes": 2, "release": 2, "restore": 2, "legalize": 1,
+            argument = {"route": 2, "check_routes": 2, "release": 2, "restore": 2, "recheck": 2, "legalize": 1,
                         "fill": 1}.get(command)
             steps.append((command, words[argument] if argument else None))
     return steps
@@ -211,7 +211,7 @@ def _sent_steps(setup):
                 steps[-1] = ("apply", steps[-1][1] + instances)
             else:
                 steps.append(("apply", instances))
-        elif command in ("route", "check_routes", "release", "restore"):
+        elif command in ("route", "check_routes", "release", "restore", "recheck"):
             steps.append((command, sorted(args["nets"])))
         elif command == "legalize":
             steps.append((command, sorted(args["instances"])))
@@ -261,7 +261,7 @@ def _attempt_lines(lines, attempt, round_number=1):
     body = lines[lines.index(f"eco::round {round_number} wiring"):]
     body = body[:next(index for index, line in enumerate(body) if line.startswith("eco::end_round "))]
     return [line for line in body
-            if re.match(rf"eco::(release|restore|route|check_routes) {attempt} ", line)]
+            if re.match(rf"eco::(release|restore|recheck|route|check_routes) {attempt} ", line)]
 
 
 def test_net_whose_change_was_dropped_gets_its_kept_wiring_back(setup):
@@ -286,7 +286,8 @@ def test_net_whose_change_was_dropped_gets_its_kept_wiring_back(setup):
     assert sum(1 for command, _ in first_round if command == "route") == 2
 
     lines = _lines(setup)
-    assert _attempt_lines(lines, 3) == ["eco::restore 3 {n3}", "eco::check_routes 3 {n3} {markers 0 opens 0}"]
+    assert _attempt_lines(lines, 3) == ["eco::restore 3 {n3}", "eco::recheck 3 {n3}",
+                                        "eco::check_routes 3 {n3} {markers 0 opens 0}"]
     drop = next(change for change in report["changes"] if change["kind"] == "revert" and change["cause"] == "route")
     assert lines.index(f"eco::remove {drop['id']} {drop['edits'][0]['instance']}") < lines.index("eco::restore 3 {n3}")
     assert _recorded_steps(lines) == steps
@@ -518,12 +519,14 @@ def test_net_that_fails_after_the_last_attempt_is_settled_without_routing(setup)
     steps = _commands(_round_steps(setup))
     last = max(index for index, (command, _) in enumerate(steps) if command == "route")
     assert steps[last:last + 2] == [("route", ["eco_r1_9_0_n", "n3"]), ("check_routes", ["eco_r1_9_0_n", "n3", "q2"])]
-    assert [command for command, _ in steps[last + 2:]] == ["apply", "restore", "check_deck", "check_routes"]
-    assert steps[last + 3:] == [("restore", ["n3"]), ("check_deck", ["n3", "q2"]), ("check_routes", ["n3", "q2"])]
+    assert [command for command, _ in steps[last + 2:]] == ["apply", "restore", "check_deck", "recheck", "check_routes"]
+    assert steps[last + 3:] == [("restore", ["n3"]), ("check_deck", ["n3", "q2"]), ("recheck", ["n3", "q2"]),
+                                ("check_routes", ["n3", "q2"])]
     assert sum(1 for command, _ in steps if command == "route") == 3
 
     lines = _lines(setup)
-    assert _attempt_lines(lines, 4) == ["eco::restore 4 {n3}", "eco::check_routes 4 {n3 q2} {markers 0 opens 0}"]
+    assert _attempt_lines(lines, 4) == ["eco::restore 4 {n3}", "eco::recheck 4 {n3 q2}",
+                                        "eco::check_routes 4 {n3 q2} {markers 0 opens 0}"]
     drop = next(change for change in report["changes"] if change["kind"] == "revert" and change["cause"] == "route")
     assert drop["reverts"] == delays[0]["id"]
     assert lines.index(f"eco::remove {drop['id']} {drop['edits'][0]['instance']}") < lines.index("eco::restore 4 {n3}")
@@ -545,7 +548,7 @@ def test_settle_step_that_drops_and_gives_back_nothing_leaves_the_round_not_good
     assert report["output"]["fallback"] is True and 1 in report["output"]["discarded"]
 
     steps = _commands(_round_steps(setup))
-    assert steps[-3:] == [("restore", ["n3"]), ("check_deck", ["n3"]), ("check_routes", ["n3"])]
+    assert steps[-4:] == [("restore", ["n3"]), ("check_deck", ["n3"]), ("recheck", ["n3"]), ("check_routes", ["n3"])]
     assert sum(1 for command, _ in steps if command == "check_routes") == 3
     tail = (setup.folder / "out" / "changes.tcl").read_text().partition("eco::finish")[2].splitlines()
     assert "# eco::check_routes 3 {n3} {markers 1 opens 0}" in tail
@@ -573,8 +576,9 @@ def test_settle_step_drops_the_changes_that_share_a_net_with_a_dropped_one(setup
 
     steps = _commands(_round_steps(setup))
     last = max(index for index, (command, _) in enumerate(steps) if command == "route")
-    assert [command for command, _ in steps[last + 2:]] == ["apply", "apply", "restore", "check_routes"]
-    assert steps[last + 4:] == [("restore", ["n3", "q1"]), ("check_routes", ["n3", "q1", "q2"])]
+    assert [command for command, _ in steps[last + 2:]] == ["apply", "apply", "restore", "recheck", "check_routes"]
+    assert steps[last + 4:] == [("restore", ["n3", "q1"]), ("recheck", ["n3", "q1", "q2"]),
+                                ("check_routes", ["n3", "q1", "q2"])]
     assert _attempt_lines(_lines(setup), 4)[0] == "eco::restore 4 {n3 q1}"
     assert _recorded_steps(_lines(setup)) == _sent_steps(setup)
     state = json.loads((setup.folder / "out" / "final.odb").read_text())["state"]["instances"]
@@ -607,7 +611,8 @@ def test_restored_nets_that_no_route_follows_get_a_deck_check(setup, deck):
     assert _rounds(setup.report())[1]["result"] == "good"
 
     steps = _commands(_round_steps(setup))
-    expected = [("restore", ["n3"])] + ([("check_deck", ["n3"])] if deck else []) + [("check_routes", ["n3"])]
+    expected = [("restore", ["n3"])] + ([("check_deck", ["n3"])] if deck else []) + [("recheck", ["n3"]),
+                                                                                     ("check_routes", ["n3"])]
     assert steps[-len(expected):] == expected
     assert sum(1 for command, _ in _commands(_layout_steps(setup)) if command == "check_deck") == (1 if deck else 0)
 
@@ -628,4 +633,5 @@ def test_settle_step_checks_the_failing_blocking_and_restored_nets_with_the_deck
     steps = _commands(_round_steps(setup))
     assert [nets for command, nets in steps if command == "restore"] == [["q2"], ["n3", "q1"]]
     assert [nets for command, nets in steps if command == "check_deck"] == [["n2", "n3", "q1", "q2"]]
-    assert steps[-2:] == [("check_deck", ["n2", "n3", "q1", "q2"]), ("check_routes", ["n3", "q1", "q2"])]
+    assert steps[-3:] == [("check_deck", ["n2", "n3", "q1", "q2"]), ("recheck", ["n3", "q1", "q2"]),
+                          ("check_routes", ["n3", "q1", "q2"])]

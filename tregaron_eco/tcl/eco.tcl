@@ -1548,6 +1548,15 @@ proc eco::check_window {folder nets} {
     return $markers
 }
 
+# The check of wiring that changed without a route, such as wiring given
+# back, whose markers then replace those of the last route.
+proc eco::recheck_nets {nets} {
+    variable last_markers
+    set folder [eco::scratch_folder]
+    set last_markers [eco::check_window $folder $nets]
+    if {![info exists ::env(TREGARON_KEEP_SCRATCH)]} { file delete -force $folder }
+}
+
 # Cuts a copy of the database down to the routed nets and the nets near
 # them, and returns the box to check.
 proc eco::prepare_check {nets} {
@@ -1818,6 +1827,8 @@ proc eco::legalize {instances max_displacement {expected_failed {}}} {
 
 proc eco::release {attempt nets} { eco::release_nets $nets }
 proc eco::route {attempt nets} { eco::route_nets $nets }
+
+proc eco::recheck {attempt nets} { eco::recheck_nets $nets }
 
 proc eco::restore {attempt nets} {
     set restored [eco::restore_wires $nets]

@@ -302,7 +302,7 @@ class Worker:
         return {"load": self.load, "netlist": self.netlist, "masters": self.masters, "sites": self.sites,
                 "congestion": self.congestion, "gcell_nets": self.gcell_nets, "steiner": self.steiner,
                 "apply": self.apply,
-                "remove_fill": self.remove_fill, "legalize": self.legalize, "release": self.release,
+                "remove_fill": self.remove_fill, "legalize": self.legalize, "release": self.release, "recheck": self.recheck,
                 "route": self.route, "restore": self.restore, "check_routes": self.check_routes,
                 "check_deck": self.check_deck,
                 "fill": self.fill,
@@ -852,6 +852,13 @@ class Worker:
         # The deck's markers on a restored net were found on wiring it no longer has
         self.deck_markers = [marker for marker in self.deck_markers if not set(marker["nets"]) & set(restored)]
         return {"restored": restored}
+
+    def recheck(self, args):
+        self.require_loaded()
+        nets = string_list(args, "nets")
+        started = time.monotonic()
+        self.tcl.run(f"eco::recheck_nets {{{tcl_list(nets)}}}")
+        return {"nets": nets, "seconds": round(time.monotonic() - started, 1)}
 
     def check_routes(self, args):
         self.require_loaded()
