@@ -164,6 +164,10 @@ testbench that sign-off's function, power and IR-drop checks run, and
 signoff/fft.toml the path of the streamed GDS that its decks read. Their
 digests are now `9577f1cfba46ca4b29ffdc53e5fa73d7555930768d226611603857decc62187a`
 and `44f9c9f47c34ce7b2217654efe23be3bfbb3facd23a79a2161c849e5e74b1405`
-(runs/signoff-full.md, section 8). Every other file keeps its digest above,
-and `signoff lock` reports that none of its four locked files is missing
-or changed.
+(runs/signoff-full.md, section 8). run_flow.sh changed too, for the CI
+size, CI's parallel make and stage stamps counted from the case folder,
+none of which changes a command of the full-size flow; the release run's
+rebuild gave a netlist, DEF and SPEF equal to those of this start
+(runs/release-1.0.md, section 2). Every other file keeps its digest
+above, and `signoff lock` reports that none of its four locked files is
+missing or changed.
