@@ -652,6 +652,9 @@ class Layout:
                       "pins": item["pins"]} for name, item in self.design.instances.items()]
         nets = [{"name": name, "type": entry["sig_type"], "special": False, "driver": entry["driver"],
                  "loads": sorted(entry["loads"])} for name, entry in self.design.nets().items()]
+        # Supply nets of the world, without pins, since no stand-in master has supply pins
+        nets += [{"name": item["name"], "type": item["type"], "special": item["special"], "driver": None,
+                  "loads": []} for item in self.world.get("supply_nets", [])]
         ports = [{"name": name, "direction": port["direction"], "net": port["net"]}
                  for name, port in self.design.ports.items()]
         return {"instances": instances, "nets": nets, "ports": ports}
@@ -710,7 +713,14 @@ class Layout:
 
     def release(self, args):
         self.record("release", args)
+        self.refuse_supply("release", args["nets"])
         return {"released": args["nets"]}
+
+    def refuse_supply(self, step, nets):
+        """The real worker's error for a supply net in a release or route request."""
+        for item in self.world.get("supply_nets", []):
+            if item["name"] in nets:
+                raise WorkerError("bad_request", f"eco: {step}: {item['name']} is a supply net")
 
     def terminals(self):
         """Each net's pins, for which its wiring at load was made."""
@@ -719,6 +729,7 @@ class Layout:
 
     def route(self, args):
         self.record("route", args)
+        self.refuse_supply("route", args["nets"])
         note(self.world, role="layout", cmd="route", attempt=args.get("attempt"), nets=sorted(args["nets"]))
         self.round_routes += 1
         for net in args["nets"]:

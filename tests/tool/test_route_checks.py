@@ -66,6 +66,31 @@ def test_blocking_neighbours_are_released_but_never_a_clock_net(setup):
                                                       if line.startswith("eco::route 2 "))
 
 
+@pytest.mark.parametrize("supply, sig_type, special", [("VSS", "GROUND", False), ("VDD", "POWER", False),
+                                                       ("shield", "SIGNAL", True)])
+def test_blocking_supply_net_is_never_released(setup, supply, sig_type, special):
+    # n3 fails its first route check, blocked by a supply net and by q2. The second route takes
+    # q2 along, released, and never names the supply net, which the layout worker would refuse.
+    _logged(setup)
+    setup.world["supply_nets"] = [{"name": supply, "type": sig_type, "special": special}]
+    setup.world["route_fail"] = {"n3": 1}
+    setup.world["route_blocking"] = {"n3": [supply, "q2"]}
+    assert setup.coordinator().run() == 0
+    first = _rounds(setup.report())[1]
+    assert (first["route_attempts"], first["released"], first["dropped"], first["result"]) == (2, 1, 0, "good")
+
+    steps = _layout_steps(setup)
+    releases = [step["args"]["nets"] for step in steps if step["cmd"] == "release"]
+    routes = [step["args"]["nets"] for step in steps if step["cmd"] == "route"]
+    assert releases == [["q2"]] and "q2" in routes[1]
+    assert not any(supply in nets for nets in routes + releases)
+
+    lines = _lines(setup)
+    assert "eco::release 2 {q2}" in lines
+    named = [_words(line)[2] for line in lines if line.startswith(("eco::release ", "eco::route "))]
+    assert len(named) == 3 and not any(supply in nets for nets in named)
+
+
 def test_deck_marker_fails_its_net_like_a_router_marker(setup):
     # n3's new wiring adds a deck marker beside q2 in the first attempt. The net is routed again
     # with q2 released, and the change list gives the deck's marker apart from the router's,
