@@ -1532,20 +1532,63 @@ proc eco::route_script {folder nets} {
 # with those of the scratch session. Returns the markers as eco::markers
 # does.
 proc eco::check_window {folder nets} {
-    variable settings
+    variable start_copy
     write_db [file join $folder live.odb]
+    set markers [eco::check_database $folder check [file join $folder live.odb] $nets]
+    if {$markers eq {} || ![info exists start_copy]} { return $markers }
+
+    # The check is stricter than the router, and the untouched start has
+    # markers of its own. Checked in a window of the same nets, a marker
+    # that the start has with the same rule, layer and box is not new.
+    set before [eco::check_database $folder start_check $start_copy $nets 1]
+    set seen [dict create]
+    foreach marker $before { dict set seen [lrange $marker 0 2] 1 }
+    set new {}
+    foreach marker $markers { if {![dict exists $seen [lrange $marker 0 2]]} { lappend new $marker } }
+    return $new
+}
+
+proc eco::check_database {folder stem database nets {existing 0}} {
+    variable settings
     set lines [eco::scratch_header]
-    lappend lines [list read_db [file join $folder live.odb]]
+    lappend lines [list read_db $database]
     lappend lines [list set_thread_count [dict get $settings threads]]
-    lappend lines "set box \[eco::prepare_check [list $nets]\]"
-    lappend lines "drt::check_drc -box \$box -marker_name eco_check -output_file [list [file join $folder check.rpt]]"
-    lappend lines [list eco::write_markers [file join $folder check.txt] eco_check]
-    lassign [eco::run_script $folder check $lines] code log
-    if {$code} { eco::fail "route: check of the routed nets failed, see [file join $folder check.log]" }
-    set stream [open [file join $folder check.txt] r]
+    if {$existing} {
+        # Nets that the round made are not in the start
+        lappend lines "set box \[eco::prepare_check \[eco::existing_nets [list $nets]\]\]"
+    } else {
+        lappend lines "set box \[eco::prepare_check [list $nets]\]"
+    }
+    lappend lines "drt::check_drc -box \$box -marker_name eco_check -output_file [list [file join $folder $stem.rpt]]"
+    lappend lines [list eco::write_markers [file join $folder $stem.txt] eco_check]
+    lassign [eco::run_script $folder $stem $lines] code log
+    if {$code} { eco::fail "route: check of the routed nets failed, see [file join $folder $stem.log]" }
+    set stream [open [file join $folder $stem.txt] r]
     set markers [read $stream]
     close $stream
     return $markers
+}
+
+proc eco::existing_nets {nets} {
+    set found {}
+    foreach name $nets { if {[[eco::block] findNet $name] ne "NULL"} { lappend found $name } }
+    return $found
+}
+
+# A copy of the start database, for the route checks' comparison, written
+# before any edit by the layout worker's load and by replay's eco::begin.
+proc eco::keep_start {} {
+    variable start_copy
+    set start_copy [eco::temp_path eco_start].odb
+    write_db $start_copy
+}
+
+proc eco::drop_start {} {
+    variable start_copy
+    if {[info exists start_copy]} {
+        file delete -force $start_copy
+        unset start_copy
+    }
 }
 
 # The check of wiring that changed without a route, such as wiring given
@@ -1778,6 +1821,7 @@ proc eco::begin {version args} {
     eco::read_libraries [dict get $settings lef]
     set_thread_count [dict get $settings threads]
     eco::check_digests "start" $netlist $wiring
+    eco::keep_start
 }
 
 proc eco::round {number kind} {
@@ -1858,4 +1902,5 @@ proc eco::finish {args} {
     set netlist [eco::option args -netlist ""]
     set wiring [eco::option args -wiring ""]
     eco::check_digests "finish" $netlist $wiring
+    eco::drop_start
 }

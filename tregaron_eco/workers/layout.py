@@ -2,6 +2,7 @@
 # layout.py  Layout worker: placement, routing, fill and extraction
 # ------------------------------------------------------------------
 
+import atexit
 import hashlib
 import json
 import os
@@ -224,6 +225,13 @@ proc tregaron::check_routes {nets} {
 """
 
 
+def _remove_file(path):
+    try:
+        os.remove(path)
+    except OSError:
+        pass
+
+
 def steiner_tree(builder, tcl, logger, points, loads, units):
     """Length, edges and path length to each load of a net's rectilinear Steiner tree."""
     if len(points) < 2:
@@ -351,6 +359,8 @@ class Worker:
             self.tcl.run(f"dict set eco::settings route_margin {int(margin)}")
         self.rcx_rules = rcx_rules
         self.units = int(self.tcl.run("[eco::block] getDbUnitsPerMicron"))
+        self.tcl.run("eco::keep_start")
+        atexit.register(_remove_file, self.tcl.run("set eco::start_copy"))
         self.loaded = True
         self._take_snapshot()
         if args.get("deck") is not None:
