@@ -577,3 +577,34 @@ release (`eco::release 2 {VSS ...}`), which explains its failure and its
 deck checks of 43,000 tiles after the first route against 4,153 before.
 The results of attempts 4, 5 and 7 have no VSS wire. Commit 16dd794
 never releases or routes a supply net, and the layout worker refuses one.
+
+## 12 Release run, second make fft-eco, commit f2aec1c: a start marker
+
+With supply nets never released (commit 16dd794) and the route check run
+again after a restore (f2aec1c), the same wiring round of 202 changes
+routed in 694, 446 and 521 s, its deck checks took 103, 107 and 176 s
+(against 128, 447 and 483 s with VSS released), and the target's largest
+process held 16.3 GB (the route check), against 30.2 GB. The round still
+failed on net5692, given back its wiring before the third route, with one
+marker, and the settle step found nothing to drop or give back, so the run
+fell back to the start and gave the figures of section 11 again (func/SS
+TNS -851.82 ps, 61.7%). The target took 67.7 minutes.
+
+### 12.1 Cause
+
+The third route's nets (315, from the change list) checked in one window
+on the round's database give this marker on net5692:
+
+    {Corner Spacing} M2 {65831 67824 65839 67842} {_14331_ net5692}
+
+Both nets' wiring there is the start's (equal net digests in the start and
+the round's database), and the same check of the same nets on the start
+database gives the same marker among 75. A check of net5692 and _14331_
+alone, on either database, gives none, so whether the start's marker is
+found depends on the window. The route check counted every marker that it
+found, so a net given back its start wiring beside such a marker can never
+pass, and no kept change touches _14331_. Commit 14fcbd6 checks the same
+nets on a copy of the start database where the check finds markers, and
+counts only those that the start lacks by rule, layer and box; on the
+start against itself it took the 75 markers to none (143 s for both
+checks).
