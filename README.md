@@ -133,9 +133,10 @@ Each item is open, with its reason.
   wiring round's trials timed changed nets without their loads' pins, so
   its gains were partly its own error (a 95% error of 33 to 40 ps at SS,
   8 ps since). A wiring round recovers 40 to 50% of the TNS after
-  extraction, and the wire-free round then runs out of Vt swaps, with
-  fewer candidates since the near-path credit of commit 6edfc86 (2,090
-  against 2,893). Every endpoint left has stock buffers on its worst path,
+  extraction, and the wire-free round then runs out of Vt swaps. With the
+  near-path credit of commit 6edfc86 turned off (`setup.near_paths`) the
+  wire-free round alone cut 54.2% against 61.7% with it on, so the credit
+  is not what the later attempts lost (section 10). Every endpoint left has stock buffers on its worst path,
   and removing them cost more in the estimate's error than it gained.
   Each multiplier endpoint has many paths within a fraction of a
   picosecond through different cells. make fft-eco expects the tool's
@@ -150,8 +151,9 @@ Each item is open, with its reason.
   every path read near the endpoint's worst slack; on the reduced start
   that closed setup with 126 swaps in 19 trials instead of 143 in 20. At
   full size the wire-free round then drew about 2,000 candidates instead
-  of 2,893 (attempts 5 and 7), and whether that costs TNS is not settled
-  (runs/tool-full-attempts.md, section 8.1). Endpoints whose near
+  of 2,893 (attempts 5 and 7); a wire-free round with the credit off cut
+  less, 54.2% against 61.7% (runs/tool-full-attempts.md, section 10).
+  Endpoints whose near
   paths share no cell are left to later draws, and no candidate yet
   combines changes on parallel paths.
 - Until commit bb3c122 the trials' estimates left the loads' pin
@@ -249,36 +251,44 @@ Each item is open, with its reason.
   (runs/signoff-full.md, section 7.3). `make fft-signoff-full` fails on
   them.
 - The deck check of new wiring (specification, section 12.1) has run in
-  two tool runs on the full-size start. In the first, two dropped pin
-  swaps on one full adder undone in the wrong order left an open
-  (runs/tool-full-attempts.md, section 7), mended by commits 3a57182 and
-  f8bab4c. In the second its last check found no new marker, but the
-  router left one marker on a net given back its wiring and the round fell
-  back (section 9), so no full-size result yet has both a kept wiring
-  round and the check. It took 128 to 483 s a check there, and the run's
-  largest process held 30.2 GB against 17 to 18 GB without it. On the
-  round database of an earlier run it found the same counts by rule as
-  the 34 markers above (runs/deck-check-full.md).
-  It checks the routed and released nets only: fill placed after the
-  route, legalized cells and nets whose wiring was restored are not
-  checked, and replay runs no deck check. The SRAMs give their LEF pins
-  and no obstruction, as in sign-off's windows. Markers are matched by
-  rule and box, as tests/signoff/drc_whole.py matches them, so a start
-  marker whose box the new wiring changes counts as new, and a marker that
-  only the removal of old wiring makes, touching no new shape, is not seen.
-  Its design review left faults open (doc/design_review.rst), among them
-  restored wiring, which the check never sees, and a released neighbour
-  whose restore can send a whole round to the fall-back.
+  four tool runs on the full-size start, and none of them has yet kept its
+  wiring round. In the first, two dropped pin swaps on one full adder
+  undone in the wrong order left an open (runs/tool-full-attempts.md,
+  section 7), mended by commits 3a57182 and f8bab4c. In attempt 8 and the
+  release run's first try, VSS was released as a blocking net and the
+  router gave it signal wiring (sections 9 and 11), and in the release
+  run's second try a net given back its start wiring failed on a
+  corner-spacing marker that the start itself has (section 12). Commits
+  16dd794 and 14fcbd6 fix both: supply nets are never released or routed,
+  and the route check counts only markers that a check of the same nets on
+  the start lacks. Without VSS its checks took 103 to 176 s and the run's
+  largest process held 16.3 GB. On the round database of an earlier run it
+  found the same counts by rule as the 34 markers above
+  (runs/deck-check-full.md). It checks the routed, released and restored
+  nets: fill placed after the route and legalized cells are not checked,
+  and replay runs no deck check. The SRAMs give their LEF pins and no
+  obstruction, as in sign-off's windows. Markers are matched by rule and
+  box, as tests/signoff/drc_whole.py matches them, so a start marker whose
+  box the new wiring changes counts as new, and a marker that only the
+  removal of old wiring makes, touching no new shape, is not seen.
+- Nets that still fail after the last route attempt are settled without
+  routing (specification, section 12), but no full-size run has yet
+  needed a settle step that dropped a change: in the release run's second
+  try the step found nothing to drop, since the failing marker was the
+  start's. The route check's comparison with the start (commit 14fcbd6)
+  has run on the full-size start alone (75 markers to none), not yet in a
+  tool run at full size.
 - The design review of the deck check, the loads' pin capacitance in the
   estimate and the coupling guard over set B (specification, sections 8,
-  9 and 12.1) found seven faults. Six are open rows of
-  doc/design_review.rst, among them, of high severity, a released neighbour
-  that fails its own route and gets its kept wiring back, which returns
-  the obstacle of a change that is then not dropped. The seventh, a Vt
-  swap of a load that deleted the estimated pi model of its net in the
-  timer, is fixed in the scenario worker only. The coordinator still gives
-  a vt_swap candidate no estimate of its nets, so its trial gets no guard
-  band.
+  9 and 12.1) found seven faults. Five are now covered by tests written
+  apart from the code (restored wiring in the deck check, a Vt swap of a
+  load that kept its net's estimate on both sides, a drop after routing
+  counted as estimate error, a revert counted as coupling, and the guard
+  band on every set A endpoint of a trial that estimates a net). The
+  released neighbour given back its wiring is fixed by settling and
+  covered with stand-in workers only, and a clone beside an AO332x1 or
+  OA332x1, which adds front-end markers that the deck check leaves out, is
+  still open (doc/design_review.rst).
 - A change dropped after a failed route, like one reverted after
   extraction, takes along every kept change made after it on the same
   cells, including those that would commute with it, such as a Vt swap
