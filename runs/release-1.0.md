@@ -79,3 +79,47 @@ TNS -851.82 ps (a 61.7% cut), the figures of attempt 8. The cause was a
 supply net released as a blocker and given signal wiring by the router
 (runs/tool-full-attempts.md, section 11). The target took 88.8 minutes,
 with a peak of 30.2 GB in the route check.
+
+## 5 Second make fft-eco, commit f2aec1c
+
+With supply nets never released, the wiring round routed faster and the
+target's largest process held 16.3 GB, but a net given back its start
+wiring failed on a marker that the start has, and the run fell back to the
+start again (runs/tool-full-attempts.md, section 12). The target took
+67.7 minutes; replay, sign-off of the result (timing, frozen, placement,
+routing) and the judge ran. Its result is the release result judged below.
+The judge's figures follow (judge.py measure in a fresh process, every
+scenario met but func/SS).
+
+| Figure | Start | Result | Bar | Verdict |
+|---|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -97.77 | not worse in any scenario | met |
+| func/SS TNS (ps) | -2,222.84 | -851.82 (a 61.7% cut) | at least an 85% cut (-333.43) | missed |
+| func/SS setup failures | 47 | 24 | | |
+| Hold failures, every scenario | 0 | 0 | 0 | met |
+| Slew, capacitance, fanout, every scenario | 0 | 0 | 0 | met |
+| Standard-cell area (um2) | 4,333.643 | 4,333.643 | at most 103% | met |
+| Leakage at FF (nW) | 74,313.6 | 74,997.2 (+0.92%) | at most 110% | met |
+| Cells moved, logic changed | | 0, none | none | met |
+
+The result holds 304 Vt swaps of the wire-free round and no new wiring.
+The 24 endpoints left have the reason buffer_removal_off.
+
+## 6 Sign-off of the result
+
+The groups ran on the result at three jobs, beside the third tool run of
+section 7.
+
+| Group | Start | Result |
+|---|---|---|
+| function (design, bench, coverage, mutants, gatesim) | pass | pass |
+| logic (size, equiv, rtl, structure, crossings; frozen on the result) | pass (frozen N/A) | pass |
+| timing | open (slack) | open (slack, -97.77 ps) |
+| layout (placement, macros, grid, routing, power, ir; antenna N/A) | pass | pass |
+| decks (drc on sign-off's sample, lvs) | pass | pass |
+
+The result's power at TT on the bench's workload is 34.257 mW against the
+start's 34.252 mW (leakage 1.6271 against 1.6262 mW), and the worst drop
+is 0.441% (3.09 mV) on both, within the specification's 5%. Sign-off gives
+a utilization of 62.9% on both; the start's record gives 45.5% of the
+core outside the SRAMs.
