@@ -120,6 +120,8 @@ section 7.
 
 The result's power at TT on the bench's workload is 34.257 mW against the
 start's 34.252 mW (leakage 1.6271 against 1.6262 mW), and the worst drop
-is 0.441% (3.09 mV) on both, within the specification's 5%. Sign-off gives
-a utilization of 62.9% on both; the start's record gives 45.5% of the
-core outside the SRAMs.
+is 0.441% (3.09 mV) on both, within the specification's 5%. In the usual
+terms, cells, taps and SRAMs over the core area (sign-off's
+utilisation_pct), the utilization is 62.9% on both, against the
+requirements' figure of about 65%; the start's record gives 45.5%, the
+standard cells' share of the core outside the SRAMs.
