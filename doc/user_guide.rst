@@ -764,7 +764,7 @@ replay loads. The outline of a change list follows.
 
 .. code-block:: tcl
 
-   # Change list written by tregaron-eco 0.1.0, replayed by tregaron-eco replay
+   # Change list written by tregaron-eco 1.0, replayed by tregaron-eco replay
    eco::begin 1 -netlist DIGEST -wiring DIGEST -lef {...} -route_layers {M2 M7} -threads 2 -route_margin 3 -route_iterations 12
    eco::round 1 wiring
    ...edits, fill removal, legalization, routes and route checks, fill...

@@ -18,10 +18,38 @@ The tool is written in Python 3.11 with a Tcl library. A run is one
 coordinator process and one `openroad -python` worker for each scenario (a
 mode timed at a corner) plus a layout worker.
 
+## Release 1.0
+
+Release 1.0 is the commit whose README holds this section. Its release
+run (runs/release-1.0.md) rebuilt the full-size FFT engine's start from a
+clean clone with an empty build folder (commit fd4a560; netlist, DEF and
+SPEF equal to those of the frozen start), ran `make fft-eco` on it with
+the tool of commit f2aec1c, and put start and result through every
+sign-off group in fresh processes. The judge's figures of that result
+follow.
+
+| Bar (every mode and corner) | Result | Verdict |
+|---|---|---|
+| Setup TNS cut by at least 85% | func/SS -2,222.8 to -851.8 ps, a 61.7% cut | missed |
+| WNS worse in no scenario | func/SS -115.9 to -97.8 ps, the others met at start and end | met |
+| Hold zero | 0 failures in every scenario | met |
+| Slew, capacitance and fanout zero | 0 in every scenario | met |
+| Standard-cell area at most +3% | +0.00% | met |
+| Standard-cell leakage at FF at most +10% | +0.92% | met |
+| Legal placement, logic unchanged, no new DRC marker | sign-off's placement, frozen, equiv and lvs pass; DRC as in section 6 of the run record | met |
+
+The TNS bar is missed. The run's wiring round failed its routes and the
+run fell back to the start, as the specification sets, so the result holds
+the wire-free round's 304 Vt swaps alone. The cause was a marker of the
+untouched start that the route check counted against a net given back its
+start wiring (runs/tool-full-attempts.md, section 12), which commit
+14fcbd6 mends. The best full-size cut of any run is still the 79.2% of
+commit f73aebb, whose result added DRC markers (Status, below).
+
 ## Status
 
-Nothing is released. The full-size FFT engine's start is frozen
-(runs/fft-start.md). The parts and their state follow.
+The full-size FFT engine's start is frozen (runs/fft-start.md). The parts
+and their state follow.
 
 | Part | State |
 |---|---|

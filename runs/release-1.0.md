@@ -125,3 +125,7 @@ terms, cells, taps and SRAMs over the core area (sign-off's
 utilisation_pct), the utilization is 62.9% on both, against the
 requirements' figure of about 65%; the start's record gives 45.5%, the
 standard cells' share of the core outside the SRAMs.
+
+The tools of the runs above report version 0.1.0. The version is set to
+1.0 on the commit that records this run, with no change to the code that
+made its figures.
