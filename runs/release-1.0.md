@@ -126,6 +126,7 @@ utilisation_pct), the utilization is 62.9% on both, against the
 requirements' figure of about 65%; the start's record gives 45.5%, the
 standard cells' share of the core outside the SRAMs.
 
-The tools of the runs above report version 0.1.0. The version is set to
-1.0 on the commit that records this run, with no change to the code that
-made its figures.
+The tools of the runs above report version 0.1.0. The version number is
+set to 1.0 on the commit that records this run; the release figures come
+from the tool of commit f2aec1c, and the tool of 1.0 holds the later fix
+of commit 14fcbd6, whose full-size run is section 7.
