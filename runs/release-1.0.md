@@ -102,8 +102,20 @@ scenario met but func/SS).
 | Leakage at FF (nW) | 74,313.6 | 74,997.2 (+0.92%) | at most 110% | met |
 | Cells moved, logic changed | | 0, none | none | met |
 
-The result holds 304 Vt swaps of the wire-free round and no new wiring.
-The 24 endpoints left have the reason buffer_removal_off.
+The result holds 304 Vt swaps of the wire-free round, on 280 cells, and
+no new wiring. The 24 endpoints left have the reason buffer_removal_off.
+The report's round lines read:
+
+    round 1 wiring: candidates 2479, accepted 202, reverted 0, dropped 8, routes 3, settle steps 1,
+        released 7, moved 0 (clock 0), markers 1, not good, 2917 s, deck checks 103.1 s (6 markers),
+        106.9 s (5 markers), 176.0 s (0 markers)
+    round 2 wire_free: candidates 3257, accepted 304, reverted 0, dropped 0, routes 0, released 0,
+        moved 0 (clock 0), markers 0, good, 600 s
+
+The picture shows the placement with the swapped cells in red
+(tests/analysis/change_map.py on the result and its change list).
+
+![Cells changed by the release result](pictures/fft-release-1.0-changes.png)
 
 ## 6 Sign-off of the result
 
