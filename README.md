@@ -25,7 +25,9 @@ run (runs/release-1.0.md) rebuilt the full-size FFT engine's start from a
 clean clone with an empty build folder (commit fd4a560; netlist, DEF and
 SPEF equal to those of the frozen start), ran `make fft-eco` on it with
 the tool of commit f2aec1c, and put start and result through every
-sign-off group in fresh processes. The judge's figures of that result
+sign-off group in fresh processes (function, logic, timing, layout with
+power and IR drop, DRC and LVS); every group passes on both but the slack
+that the tool leaves. The judge's figures of that result
 follow.
 
 | Bar (every mode and corner) | Result | Verdict |
@@ -36,7 +38,7 @@ follow.
 | Slew, capacitance and fanout zero | 0 in every scenario | met |
 | Standard-cell area at most +3% | +0.00% | met |
 | Standard-cell leakage at FF at most +10% | +0.92% | met |
-| Legal placement, logic unchanged, no new DRC marker | sign-off's placement, frozen, equiv and lvs pass; DRC as in section 6 of the run record | met |
+| Legal placement, logic unchanged, no new DRC marker | sign-off's placement, frozen, equiv and lvs pass; the flow's DRC deck on every window finds 32,962 markers on both and none that the start lacks | met |
 
 The TNS bar is missed. The run's wiring round failed its routes and the
 run fell back to the start, as the specification sets, so the result holds

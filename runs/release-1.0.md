@@ -129,6 +129,17 @@ section 7.
 | timing | open (slack) | open (slack, -97.77 ps) |
 | layout (placement, macros, grid, routing, power, ir; antenna N/A) | pass | pass |
 | decks (drc on sign-off's sample, lvs) | pass | pass |
+| DRC deck on every window | 32,962 markers | 32,962, none that the start lacks |
+| Sign-off's DRC sample compared | 9,460 markers | 9,460, none new |
+
+run_groups.py ended with RUN_GROUPS PASS after 45.9 minutes, with a peak
+of 7.2 GB:
+
+    PASS  eco-fft                      drc_whole      1213.1 s
+            drc_whole: 32962 markers in 16 rules over 169 windows of .../build/gds/eco-fft.gds
+            drc_whole: 0 markers that the start lacks
+    PASS  eco-fft                      new_markers       0.0 s
+            start 9460, result 9460, new 0
 
 The result's power at TT on the bench's workload is 34.257 mW against the
 start's 34.252 mW (leakage 1.6271 against 1.6262 mW), and the worst drop
