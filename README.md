@@ -280,8 +280,10 @@ Each item is open, with its reason.
   check off, still adds 12 markers (6 M4.S.5, 4 V1.S.4, 1 M4.S.3, 1
   M1.S.6) in rules that sign-off does not judge because stock blocks break
   them, while the requirements allow no new violation
-  (runs/signoff-full.md, section 7.3). `make fft-signoff-full` fails on
-  them.
+  (runs/signoff-full.md, section 7.3), and `make fft-signoff-full` fails
+  on them. The release result, which kept no wiring round, adds none
+  (runs/release-1.0.md, section 6), so no result with new wiring has yet
+  passed the whole-die comparison.
 - The deck check of new wiring (specification, section 12.1) has run in
   four tool runs on the full-size start, and none of them has yet kept its
   wiring round. In the first, two dropped pin swaps on one full adder
