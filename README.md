@@ -59,7 +59,7 @@ and their state follow.
 | FFT engine | RTL, model, testbench (11 runs, three sizes), constraints and flow written (doc/fft.rst) |
 | FFT engine, CI start | frozen at a core period of 540 ps on commit 5fc5312: func/SS WNS -34.3 ps (6.4%) and TNS -173 ps over 11 endpoints on full-adder and read-out queue paths, and 9 hold failures at the forwarded outputs in every scenario; 5,140 standard cells, 70.3% RVT; its flow took 946 s on three cores (runs/fft-ci-start.md) |
 | FFT engine, reduced start | rebuilt on commit 5b412d9; meets setup and hold in every scenario; replaced in CI by the CI start and built outside CI; every sign-off group passes (function, logic, timing, layout with power and IR drop, DRC and LVS), but for the setup slack that the tool's period of 1,450 ps leaves to the tool (runs/fft-reduced-start.md, runs/signoff-full.md) |
-| FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md) |
+| FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md); rebuilt again by the release run from a clean clone of commit fd4a560 in 41 minutes, with the same netlist, DEF and SPEF, and every group passing but slack (runs/release-1.0.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
 | Tool, workers | written, 90 tests on a small routed block (tests/workers), all passing at commit 14fcbd6 in 462 s, windowed ECO route |
