@@ -608,3 +608,30 @@ nets on a copy of the start database where the check finds markers, and
 counts only those that the start lacks by rule, layer and box; on the
 start against itself it took the 75 markers to none (143 s for both
 checks).
+
+## 13 Commit 14fcbd6: the wiring round kept with the deck check
+
+With the route check counting only markers that the start lacks, the
+same configuration (`make fft-eco`, one wiring round, deck check on) ran
+in a clean clone on the release run's start, beside the sign-off of the
+release result and a CI run, which slowed its trials: the wiring round
+accepted 172 changes in its 1,200 s against 202 in section 12. Seven nets
+failed the first route (against eleven), five pin swaps were dropped, two
+nets were released, seven nets were given back their wiring before the
+third route, and the third route's check was clean, so the round was good
+and kept. Its deck checks took 111, 98 and 126 s over about 3,000 tiles.
+
+    round 1 func/SS: setup TNS of the endpoints read, -1197.7 ps estimated, -1243.9 ps extracted
+    round 1 wiring: candidates 2479, accepted 172, reverted 0, dropped 5, routes 3, released 2, moved
+        0 (clock 0), markers 0, good, 2883 s
+    round 2 wire_free: candidates 2065, accepted 281, reverted 0, dropped 0, routes 0, released 0,
+        moved 0 (clock 0), markers 0, good, 552 s
+
+The round's estimate error at SS was 3.1 ps at the 95% quantile (3,038
+samples) and 20.4 ps at most. The tool's own figures were func/SS WNS
+-93.2 ps and TNS -622.7 ps, a 72.0% cut, with area +0.01% and leakage
++0.85%; the result holds 100 pin swaps, 24 resizes and 324 Vt swaps, on
+414 cells. The 18 endpoints left have the reason buffer_removal_off. The
+run took 3,578 s.
+
+![Cells changed by the run of commit 14fcbd6](pictures/fft-full-attempt-14fcbd6-changes.png)
