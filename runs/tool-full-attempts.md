@@ -635,3 +635,14 @@ samples) and 20.4 ps at most. The tool's own figures were func/SS WNS
 run took 3,578 s.
 
 ![Cells changed by the run of commit 14fcbd6](pictures/fft-full-attempt-14fcbd6-changes.png)
+
+The flow's DRC deck on every window of the result's GDS
+(tests/signoff/stream_gds.py, then tests/signoff/drc_whole.py against the
+release run's start markers) finds no marker that the start lacks:
+
+    drc_whole: 32939 markers in 16 rules over 169 windows of build/gds/eco-fft-14fcbd6.gds
+    drc_whole: 0 markers that the start lacks
+
+This is the first full-size result with new wiring that adds no DRC
+marker. The other sign-off groups (function, logic, layout with power and
+IR drop, decks) were not run on it.
