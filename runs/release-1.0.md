@@ -153,3 +153,13 @@ The tools of the runs above report version 0.1.0. The version number is
 set to 1.0 on the commit that records this run; the release figures come
 from the tool of commit f2aec1c, and the tool of 1.0 holds the later fix
 of commit 14fcbd6, whose full-size run is section 7.
+
+## 7 Third make fft-eco, commit 14fcbd6
+
+With the route check comparing its markers with the start's, a third
+clean clone ran `make fft-eco` on the same start, beside the sign-off of
+section 6 and a CI run. Its wiring round was kept with the deck check on,
+and the flow's DRC deck on every window of its result finds no marker that
+the start lacks (runs/tool-full-attempts.md, section 13). The whole
+sign-off of section 6 was not run on this result for lack of time in the
+session, so the release result stays that of section 5.
