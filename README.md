@@ -290,8 +290,9 @@ Each item is open, with its reason.
   (runs/release-1.0.md, section 6), so no result with new wiring has yet
   passed the whole-die comparison.
 - The deck check of new wiring (specification, section 12.1) has run in
-  four tool runs on the full-size start, and none of them has yet kept its
-  wiring round. In the first, two dropped pin swaps on one full adder
+  five tool runs on the full-size start, and only the last, of commit
+  14fcbd6, kept its wiring round (runs/tool-full-attempts.md, section 13).
+  In the first, two dropped pin swaps on one full adder
   undone in the wrong order left an open (runs/tool-full-attempts.md,
   section 7), mended by commits 3a57182 and f8bab4c. In attempt 8 and the
   release run's first try, VSS was released as a blocking net and the
@@ -314,9 +315,10 @@ Each item is open, with its reason.
   routing (specification, section 12), but no full-size run has yet
   needed a settle step that dropped a change: in the release run's second
   try the step found nothing to drop, since the failing marker was the
-  start's. The route check's comparison with the start (commit 14fcbd6)
-  has run on the full-size start alone (75 markers to none), not yet in a
-  tool run at full size.
+  start's. With the route check's comparison with the start (commit
+  14fcbd6) the next full-size run routed clean in three attempts and
+  needed no settle step, so settling has still not been seen to mend a
+  full-size round.
 - The design review of the deck check, the loads' pin capacitance in the
   estimate and the coupling guard over set B (specification, sections 8,
   9 and 12.1) found seven faults. Five are now covered by tests written
