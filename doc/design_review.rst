@@ -414,7 +414,12 @@ new to both.
        net, and the deck check's nets; each failed once on the code before
        the fix or with one rule taken out. The dropped delay's violation
        is left as route_failed (test_violation_of_a_dropped_change_is_left_as_route_failed).
-       Not yet run at full size
+       At full size the failing restored net of attempt 8 and of the
+       release run failed on a marker of the start itself, which no drop
+       can remove; with the route check compared with the start, the next
+       run routed clean without a settle step (runs/tool-full-attempts.md,
+       sections 12 and 13), so no full-size run has yet shown a settle step
+       that mends a round
      - partly
    * - Restored wiring is not checked with the deck
      - Round 1 keeps a pin swap on net N and a change on net M, whose new
