@@ -47,8 +47,9 @@ untouched start that the route check counted against a net given back its
 start wiring (runs/tool-full-attempts.md, section 12), which commit
 14fcbd6 mends. With that commit, which the tool of release 1.0 holds,
 `make fft-eco` kept its wiring round with the deck check on and cut
-func/SS TNS by 72.0% in the tool's figure, and the flow's DRC deck on every
-window of its result finds no marker that the start lacks; the rest of the
+func/SS TNS by 72.0% (judge: -622.6 ps, every other bar met, replayed with
+equal digests), and the flow's DRC deck on every window of its result
+finds no marker that the start lacks; the rest of the
 sign-off groups were not run on that result (runs/release-1.0.md, section
 7). The best full-size cut of any run is still the 79.2% of commit f73aebb,
 whose result added DRC markers (Status, below).

@@ -160,6 +160,11 @@ With the route check comparing its markers with the start's, a third
 clean clone ran `make fft-eco` on the same start, beside the sign-off of
 section 6 and a CI run. Its wiring round was kept with the deck check on,
 and the flow's DRC deck on every window of its result finds no marker that
-the start lacks (runs/tool-full-attempts.md, section 13). The whole
+the start lacks (runs/tool-full-attempts.md, section 13). The judge read
+func/SS TNS -622.56 ps (a 72.0% cut) and WNS -93.23 ps, with hold and the
+electrical limits met in every scenario, area +0.01% and leakage +0.86%;
+replay repeated its routes with equal digests, and sign-off's timing,
+frozen, placement and routing checks passed but slack. The target took
+84.6 minutes with a peak of 15.3 GB. The whole
 sign-off of section 6 was not run on this result for lack of time in the
 session, so the release result stays that of section 5.

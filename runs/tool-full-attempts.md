@@ -646,3 +646,26 @@ release run's start markers) finds no marker that the start lacks:
 This is the first full-size result with new wiring that adds no DRC
 marker. The other sign-off groups (function, logic, layout with power and
 IR drop, decks) were not run on it.
+
+Replay repeated the three routes with equal digests, and sign-off of the
+result (timing, frozen, placement, routing) and the judge ran as listed.
+
+| Step | Exit | Time (s) |
+|---|---|---|
+| tregaron-eco check | 0 | 76 |
+| tregaron-eco run | 1 (TNS bar missed) | 3,578 |
+| tregaron-eco replay (routes repeated, digests equal) | 0 | 1,191 |
+| signoff, result (timing, frozen, placement, routing) | 0 (slack open, pending) | 191 |
+| judge compare | 1 (tns func/SS, as listed) | 0.3 |
+
+The target took 84.6 minutes, and its largest process held 15.3 GB. The
+judge's figures follow.
+
+| Figure | Start | Result | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -93.23 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -622.56 (a 72.0% cut) | at least -333.43 (85%) |
+| func/SS setup failures | 47 | 18 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,334.211 (+0.01%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,949.4 (+0.86%) | at most 110% |
