@@ -237,7 +237,11 @@ new to both.
        (3,224 s for the tool, 80 minutes for the target, 18.0 GB in its
        largest process, runs/tool-full-attempts.md, section 6), and time
        and memory at full size with the default two wiring rounds need a
-       full-size run of that configuration, which has not been made
+       full-size run of that configuration, which has not been made. With
+       supply nets never released, make fft-eco with one wiring round and
+       the deck check took 67.7 and 84.6 minutes with 16.3 and 15.3 GB in
+       its largest process, the route check (runs/tool-full-attempts.md,
+       sections 12 and 13)
      - partly
    * - Banks are no frame ping-pong, and CI ran another bank schedule
      - Each pass reads one single-port bank and writes the other, so both are
