@@ -3,23 +3,25 @@
 The release run rebuilt the full-size start from a clean clone with an
 empty build folder, ran the tool's full-size target on it, and put start
 and result through every sign-off group. It began at the start of a
-session, on a machine of 15 cores and 48 GB that ran nothing else of
-weight but the CI run of runs/ci-time.md (sixth run) and, beside the
-flow, one tool run on the earlier build of the same start
-(runs/tool-full-attempts.md, section 10).
+session, on a machine of 15 cores and 48 GB. Beside it ran three CI runs
+(runs/ci-time.md), the worker tests, one tool run on the earlier build of
+the same start during the flow (runs/tool-full-attempts.md, section 10),
+and the later tool runs below, so the times are those of a shared
+machine.
 
 ## 1 Checkouts
 
-Two clean clones were used, each with an empty build folder of its own.
+Three clean clones were used, each with an empty build folder of its own.
 
 | Clone | Commit | Steps |
 |---|---|---|
 | First | fd4a560, then 85f8530 (git pull) | `make fft-start`, the sign-off of the start, the first `make fft-eco` |
-| Second | 16dd794, restarted at f2aec1c | the second `make fft-eco`, on the first clone's start (its build/fft-full linked) |
+| Second | 16dd794, restarted at f2aec1c | the second `make fft-eco`, on the first clone's start (its build/fft-full linked), and the sign-off of its result |
+| Third | 14fcbd6 | the third `make fft-eco` on the same start, and the DRC deck on every window of its result (section 7) |
 
 The first `make fft-eco` fell back to the start, for a fault that commit
 16dd794 fixes (section 4), so the tool ran again in the second clone. Its
-first try at 16dd794 was stopped in its repair step, 17 minutes in, when
+first try at 16dd794 was stopped in its repair step, about 18 minutes in, when
 commit f2aec1c mended the route check of restored wiring, and it was run
 again from the beginning at f2aec1c. The flow's inputs are the same at all
 these commits, so the second clone's `make fft-eco` found every stage of
