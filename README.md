@@ -255,9 +255,10 @@ Each item is open, with its reason.
   with an empty HOME on a busy machine, 671 s (11.2 minutes) when commit
   8926d80 landed on an otherwise idle machine, and 909 s (15.2 minutes)
   from a clean clone of commit 4fe7da5 beside a full-size run, with the
-  wiring round kept and its route replayed, and 1,076 s (17.9 minutes)
-  from a clean clone of commit 718c841 beside the full-size release run
-  (runs/ci-time.md). On the busy machine the CI size's stock
+  wiring round kept and its route replayed, 1,076 s (17.9 minutes)
+  from a clean clone of commit 718c841 beside the full-size release run,
+  and 831 s (13.9 minutes) from a clean clone of commit 6ae12bf, version
+  1.0 (runs/ci-time.md). On the busy machine the CI size's stock
   flow took 910 s, over the ten minutes that the plan gives it, and no
   smaller set of the engine shortens it much (runs/fft-ci-start.md).
 - The ECO route of a 175-net round on the reduced FFT takes about 10.5

@@ -141,3 +141,10 @@ guard bands and estimates ran in it.
 | Sign-off and judge of the start, beside the tool | 50 + 17 |
 | Sign-off and judge of the result, and comparison | 40 + 15 + 0.2 |
 | Whole run | 1,076 |
+
+## Seventh run, version 1.0
+
+`.ci/run` ran in the same way on a fresh clone of commit 6ae12bf (version
+1.0, the route check compared with the start) beside the end of the last
+full-size tool run of the release record, and ended with exit status 0 in
+831 s (13.9 minutes); the tool's CI run took 99 s and its replay 20 s.
