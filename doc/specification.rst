@@ -1231,8 +1231,8 @@ inside it. The new wiring is spliced back into the database, and the changed
 nets are then checked for DRC against every nearby net of the database and
 for opens. The check is stricter than the router and finds markers in the
 untouched start (75 in a window of 315 nets of the full-size FFT engine), so
-where it finds any, the same nets are checked in the same way on a copy of
-the start database written at load, and a marker that the start has with
+where it finds any, the same nets are checked in the same way on the start
+database, read again from its file, and a marker that the start has with
 the same rule, layer and box is not counted. A net that had to leave its window fails its route. Where the
 router finds no access point on an untouched net's pin (DRT-1231), that net
 is routed again with the changed nets, once, and counts as released, unless

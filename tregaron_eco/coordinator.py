@@ -2520,6 +2520,7 @@ set tregaron_code [catch {{
 if {{$tregaron_code}} {{ puts stderr "tregaron-replay: start: $tregaron_message"; exit 2 }}
 source {library}
 set eco::replay 1
+set eco::start_database {start}
 set tregaron_code [catch {{ source {changes} }} tregaron_message]
 if {{$tregaron_code}} {{
     puts stderr "tregaron-replay: changes: $tregaron_message"

@@ -11,6 +11,9 @@ namespace eval eco {
     variable replay 1
     variable note_pins 1
     variable last_markers {}
+    # The start database's file, which the route checks read again to
+    # compare markers. The layout worker and replay set it when they load.
+    variable start_database
     variable physical_types {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT
                              ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
 }
@@ -584,10 +587,12 @@ proc eco::release_nets {nets} {
 proc eco::refuse_supply {step nets} {
     foreach name $nets {
         set net [[eco::block] findNet $name]
-        if {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
-            eco::fail "$step: $name is a supply net"
-        }
+        if {$net ne "NULL" && [eco::is_supply_net $net]} { eco::fail "$step: $name is a supply net" }
     }
+}
+
+proc eco::is_supply_net {net} {
+    expr {[$net isSpecial] || [$net getSigType] in {POWER GROUND}}
 }
 
 # The scratch route session keeps nothing, since its wiring is thrown away
@@ -1461,7 +1466,7 @@ proc eco::route_nets {nets} {
         foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
             if {[catch {eco::find_load $pin} term]} continue
             set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {$net eq "NULL" || [eco::is_supply_net $net]} continue
             if {[$net getName] ni $nets && [$net getName] ni $extra} { lappend extra [$net getName] }
         }
         if {$released ne {} || $extra eq {}} {
@@ -1532,15 +1537,15 @@ proc eco::route_script {folder nets} {
 # with those of the scratch session. Returns the markers as eco::markers
 # does.
 proc eco::check_window {folder nets} {
-    variable start_copy
+    variable start_database
     write_db [file join $folder live.odb]
     set markers [eco::check_database $folder check [file join $folder live.odb] $nets]
-    if {$markers eq {} || ![info exists start_copy]} { return $markers }
+    if {$markers eq {} || ![info exists start_database]} { return $markers }
 
     # The check is stricter than the router, and the untouched start has
     # markers of its own. Checked in a window of the same nets, a marker
     # that the start has with the same rule, layer and box is not new.
-    set before [eco::check_database $folder start_check $start_copy $nets 1]
+    set before [eco::check_database $folder start_check $start_database $nets 1]
     set seen [dict create]
     foreach marker $before { dict set seen [lrange $marker 0 2] 1 }
     set new {}
@@ -1573,22 +1578,6 @@ proc eco::existing_nets {nets} {
     set found {}
     foreach name $nets { if {[[eco::block] findNet $name] ne "NULL"} { lappend found $name } }
     return $found
-}
-
-# A copy of the start database, for the route checks' comparison, written
-# before any edit by the layout worker's load and by replay's eco::begin.
-proc eco::keep_start {} {
-    variable start_copy
-    set start_copy [eco::temp_path eco_start].odb
-    write_db $start_copy
-}
-
-proc eco::drop_start {} {
-    variable start_copy
-    if {[info exists start_copy]} {
-        file delete -force $start_copy
-        unset start_copy
-    }
 }
 
 # The check of wiring that changed without a route, such as wiring given
@@ -1821,7 +1810,6 @@ proc eco::begin {version args} {
     eco::read_libraries [dict get $settings lef]
     set_thread_count [dict get $settings threads]
     eco::check_digests "start" $netlist $wiring
-    eco::keep_start
 }
 
 proc eco::round {number kind} {
@@ -1902,5 +1890,4 @@ proc eco::finish {args} {
     set netlist [eco::option args -netlist ""]
     set wiring [eco::option args -wiring ""]
     eco::check_digests "finish" $netlist $wiring
-    eco::drop_start
 }

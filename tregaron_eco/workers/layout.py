@@ -2,7 +2,6 @@
 # layout.py  Layout worker: placement, routing, fill and extraction
 # ------------------------------------------------------------------
 
-import atexit
 import hashlib
 import json
 import os
@@ -225,13 +224,6 @@ proc tregaron::check_routes {nets} {
 """
 
 
-def _remove_file(path):
-    try:
-        os.remove(path)
-    except OSError:
-        pass
-
-
 def steiner_tree(builder, tcl, logger, points, loads, units):
     """Length, edges and path length to each load of a net's rectilinear Steiner tree."""
     if len(points) < 2:
@@ -310,8 +302,8 @@ class Worker:
         return {"load": self.load, "netlist": self.netlist, "masters": self.masters, "sites": self.sites,
                 "congestion": self.congestion, "gcell_nets": self.gcell_nets, "steiner": self.steiner,
                 "apply": self.apply,
-                "remove_fill": self.remove_fill, "legalize": self.legalize, "release": self.release, "recheck": self.recheck,
-                "route": self.route, "restore": self.restore, "check_routes": self.check_routes,
+                "remove_fill": self.remove_fill, "legalize": self.legalize, "release": self.release,
+                "recheck": self.recheck, "route": self.route, "restore": self.restore, "check_routes": self.check_routes,
                 "check_deck": self.check_deck,
                 "fill": self.fill,
                 "moved_nets": self.moved_nets, "extract": self.extract, "digest": self.digest, "write": self.write}
@@ -359,8 +351,7 @@ class Worker:
             self.tcl.run(f"dict set eco::settings route_margin {int(margin)}")
         self.rcx_rules = rcx_rules
         self.units = int(self.tcl.run("[eco::block] getDbUnitsPerMicron"))
-        self.tcl.run("eco::keep_start")
-        atexit.register(_remove_file, self.tcl.run("set eco::start_copy"))
+        self.tcl.run(f"set eco::start_database {tcl_word(database)}")
         self.loaded = True
         self._take_snapshot()
         if args.get("deck") is not None:
