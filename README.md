@@ -313,6 +313,15 @@ Each item is open, with its reason.
   box, as tests/signoff/drc_whole.py matches them, so a start marker whose
   box the new wiring changes counts as new, and a marker that only the
   removal of old wiring makes, touching no new shape, is not seen.
+- After a round drops changes the tool reads its predicted slacks again,
+  and at full size it reported about 5,300 of them changed after five
+  pin-swap drops (runs/tool-full-attempts.md, section 13), far more than
+  the drops' cones would explain. Whether the values that the trials
+  predict and those read back differ in rounding or in what they time was
+  not examined, and the guard bands of a later round rest on them.
+- Since commit 226f3be the route check reads the start database from its
+  file for its comparison; the full-size run of section 13 used a copy
+  written at load (commit 14fcbd6).
 - Nets that still fail after the last route attempt are settled without
   routing (specification, section 12), but no full-size run has yet
   needed a settle step that dropped a change: in the release run's second

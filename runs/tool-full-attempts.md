@@ -669,3 +669,9 @@ judge's figures follow.
 | Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
 | Standard-cell area (um2) | 4,333.643 | 4,334.211 (+0.01%) | at most 103% |
 | Leakage at FF (nW) | 74,313.6 | 74,949.4 (+0.86%) | at most 110% |
+
+Commit 226f3be then changed how the comparison reaches the start: it reads
+the start database from its own file instead of a copy written at load.
+The markers compared are the same (on the worker block, 4 start markers
+and none counted), and the 90 worker tests and CI's replay pass, but that
+commit has not run at full size.
