@@ -112,9 +112,8 @@ proc tregaron::worst_slacks {names} {
     join $lines "\n"
 }
 
-proc tregaron::electrical_slacks {} {
-    join [list [sta::max_slew_check_slack] [sta::max_capacitance_check_slack] \
-              [sta::max_fanout_check_slack]] "\t"
+proc tregaron::slew_slack {} {
+    sta::max_slew_check_slack
 }
 
 proc tregaron::endpoints {} {
@@ -1980,9 +1979,9 @@ class Worker:
                 continue
         return nets
 
-    def _block_electrical_met(self):
-        values = [_float(text) for text in self.tcl.run("tregaron::electrical_slacks").split("\t")]
-        return all(value is None or value >= 0.0 for value in values)
+    def _block_slew_met(self):
+        value = _float(self.tcl.run("tregaron::slew_slack"))
+        return value is None or value >= 0.0
 
     def start_trial(self, args):
         self.require_loaded()
@@ -2044,12 +2043,13 @@ class Worker:
             electrical.setdefault(pin, {}).update(checks)
         lap = self._lap("electrical", lap)
 
-        # Slew changes reach through the fanout cone, where only pins over
-        # a limit are reported. The worst slew, capacitance and fanout slack
-        # of the whole block clear the cone at once when nothing in the
-        # block is over a limit, and the cone is searched only otherwise.
+        # Capacitance and fanout change only on the trial's own nets, which
+        # are read above. Slew changes reach through the fanout cone, where
+        # only pins over a limit are reported. The block's worst slew slack
+        # clears the cone at once when no pin of the block is over its slew
+        # limit, and the cone is searched only otherwise.
         cone = {}
-        if not self._block_electrical_met():
+        if not self._block_slew_met():
             self.tcl.run("sta::find_delays")
             cone_nets = self._cone(nets, "nets") - set(nets)
             if len(cone_nets) * 5 > self.net_count:
