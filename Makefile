@@ -33,7 +33,7 @@ SIGNOFF_JOBS ?= 3
 
 .PHONY: test lint unit bench constraints faults eco-ci fft-ci-synth fft-ci-start small \
         fft-reduced-start eco-reduced fft-bench-reduced fft-start fft-bench-full fft-eco \
-        reference-reduced reference-full fft-signoff-reduced fft-signoff-full
+        reference-reduced reference-full fft-signoff-reduced fft-signoff-full neighbour-markers
 
 # ==================================================================
 # CI
@@ -135,3 +135,14 @@ fft-signoff-full: fft-start
 	$(PYTHON) $(FFT)/model/generate_vectors.py --size full --output build/fft/vectors/full
 	$(PYTHON) tests/signoff/run_groups.py --start signoff/fft.toml \
 	  --result $(FULL_RESULT) --out build/signoff/groups-full -j $(SIGNOFF_JOBS)
+
+# ==================================================================
+# Kit data
+# ==================================================================
+
+# The front-end markers of the kit's masters and their junctions, which
+# the tool reads; KLayout's own Python runs it, on two cores
+PYTHON_EXE ?= python3
+
+neighbour-markers:
+	$(PYTHON_EXE) tools/neighbour_markers.py --out tregaron_eco/data/neighbour_markers.json --cores 2
