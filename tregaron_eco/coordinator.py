@@ -27,6 +27,7 @@ from tregaron_eco.estimate import (Factors, Guards, NetSample, error_summary, fi
                                    read_pin_capacitance, refit_factors, update_guards)
 from tregaron_eco.ledger import Ledger
 from tregaron_eco.model import MIN_KINDS, Candidate, Change, Cost, Edit, IdSource, Scenario
+from tregaron_eco.neighbours import FrontEnd, FrontEndError
 from tregaron_eco.protect import Protection, build as build_protection
 from tregaron_eco.reasons import make_reason
 from tregaron_eco.report import Report, sha256_file, status_section, summary_entry, tool_section, utc_now
@@ -544,6 +545,8 @@ class Coordinator:
         self.clocks: dict[str, list[dict[str, Any]]] = {}
         self.ledger: Ledger | None = None
         self.sitemap: SiteMap | None = None
+        self.front_end: FrontEnd | None = None
+        self.front_end_refused: dict[tuple[str, str], Any] = {}
         self.congestion: CongestionMap | None = None
         self.changelist: ChangeList | None = None
         self.changes: dict[int, Change] = {}
@@ -769,6 +772,10 @@ class Coordinator:
 
     def _load(self, logs: Path) -> None:
         """Starts and loads every worker and runs the input checks that need them."""
+        try:
+            self.front_end = FrontEnd.load()
+        except FrontEndError as error:
+            raise StepFailure("load", None, str(error)) from None
         self.pool = Pool(self.config, self.scenario_list, logs, self.openroad, self.script, self.environment)
         self.pool.start()
 
@@ -841,6 +848,8 @@ class Coordinator:
             free = [name for name, master in self.design.masters.items() if master.cls.upper() == "CORE SPACER"]
         self.free_masters = list(free)
         self.sitemap = SiteMap.from_json(self.sites_reply, free_masters=self.free_masters)
+        if self.front_end is not None:
+            self.front_end.forget()
         self.congestion = CongestionMap.from_json(congestion_map(self.pool.call_layout("congestion")))
 
     @staticmethod
@@ -1326,7 +1335,7 @@ class Coordinator:
         self.cones[change.id] = cones
         for site in candidate.sites:
             owner = f"change{change.id}_{site.row}_{site.site}"
-            self.sitemap.occupy(owner, site.row, site.site, site.width)
+            self.sitemap.occupy(owner, site.row, site.site, site.width, self._site_cell(candidate, site))
             self.occupied.setdefault(change.id, []).append((site.row, site.site, site.width))
         if candidate.gcells and self.congestion is not None:
             self.congestion.add(candidate.gcells)
@@ -1452,6 +1461,15 @@ class Coordinator:
         self._log(f"round {self.round_number}: {cause} revert {change.id} of {target.id}")
         return change
 
+    def _site_cell(self, candidate: Candidate, site) -> str | None:
+        """The cell of a candidate that takes a run of sites: a new cell placed there, or the one resized."""
+        x, y, _, _ = self.sitemap.box(site.row, site.site, site.width)
+        for edit in candidate.edits:
+            if edit.op in ("insert", "clone") and abs(float(edit.x) - x) < 1e-6 and abs(float(edit.y) - y) < 1e-6:
+                return edit.instance
+        swaps = [edit.instance for edit in candidate.edits if edit.op == "swap"]
+        return swaps[0] if len(swaps) == 1 else None
+
     def _revert_nets(self, edits: Sequence[Edit]) -> set[str]:
         """Nets that a revert connects anew, whose extracted parasitics no longer hold."""
         nets: set[str] = set()
@@ -1487,7 +1505,7 @@ class Coordinator:
         site = self.sitemap.site_of(row, float(edit.x))
         width = master.sites or max(1, round(master.width / self.sitemap.site_width))
         if self.sitemap.is_free(row, site, width):
-            self.sitemap.occupy(f"change{change_id}_{row}_{site}", row, site, width)
+            self.sitemap.occupy(f"change{change_id}_{row}_{site}", row, site, width, edit.instance)
             self.occupied.setdefault(change_id, []).append((row, site, width))
 
     def undo_open(self) -> None:
@@ -1613,6 +1631,7 @@ class Coordinator:
         self.changelist.begin_round(number, kind)
         self.round_changes.setdefault(number, [])
         self.round_candidates[number] = {"candidates": 0, "accepted": 0}
+        self.front_end_refused = {}
         self.predicted = {}
         self.round_set_a = set()
         self.round_set_b = set()
@@ -1620,7 +1639,8 @@ class Coordinator:
         self.round_start_state = {name: {pin: dict(sides) for pin, sides in pins.items()}
                                   for name, pins in self.state.items()}
         record = {"number": number, "kind": kind, "candidates": 0, "accepted": 0, "reverted": 0,
-                  "dropped": 0, "route_attempts": 0, "released": 0, "moved": 0, "moved_clock": 0,
+                  "dropped": 0, "front_end_refused": {}, "route_attempts": 0, "released": 0, "moved": 0,
+                  "moved_clock": 0,
                   "markers": 0, "guard_bands": {corner: self.guards_for_corner(corner).to_json()
                                                 for corner in self._corners()},
                   "estimate_error": {}, "coupling_error": {}, "factors": {}, "result": None, "run_time_s": 0.0}
@@ -1690,6 +1710,12 @@ class Coordinator:
         record["accepted"] = sum(1 for cid in self.round_changes[number] if self.changes[cid].kind != "revert")
         record["dropped"] = sum(1 for cid in self.round_changes[number]
                                 if self.changes[cid].kind == "revert" and self.changes[cid].cause == "route")
+        refused: dict[str, int] = {}
+        for kind, subject in sorted(self.front_end_refused):
+            refused[kind] = refused.get(kind, 0) + 1
+            self._log(f"round {number}: front-end refusal of {kind} {subject}: "
+                      f"{self.front_end_refused[(kind, subject)].to_json()}")
+        record["front_end_refused"] = refused
         record["result"] = "good" if database.good else "not good"
         record["run_time_s"] = round(time.monotonic() - started, 1)
         self.round_records.append(record)

@@ -39,7 +39,7 @@ FIGURES: dict[str, dict[str, str]] = {
 }
 
 ORIGINS          = ("listed", "found")
-EXHAUSTED_STATES = ("fastest", "no_room", "protected", "rejected")
+EXHAUSTED_STATES = ("fastest", "no_room", "protected", "rejected", "front_end")
 
 
 def _typed(value: Any, kind: str) -> bool:

@@ -54,6 +54,8 @@ class SiteMap:
         self._free: list[dict[str, tuple[int, int]]] = [{} for _ in self._rows]
         self._owners: dict[str, list[tuple[int, int, int]]] = {}
         self._cells: dict[str, list[tuple[int, int, int]]] = {}
+        self._placed: list[list[tuple[int, int, str]]] = [[] for _ in self._rows]
+        self._owner_cells: dict[str, str] = {}
 
     @classmethod
     def from_json(cls, data: Mapping[str, Any],
@@ -100,6 +102,12 @@ class SiteMap:
         first = bisect.bisect_left(self._by_y, (row_y, -1))
         return self._by_y[first][1]
 
+    def rows_in(self, ylo: float, yhi: float) -> list[int]:
+        """Indices of the rows whose span of heights overlaps ylo to yhi."""
+        start = bisect.bisect_left(self._by_y, (ylo - self.site_height + EPSILON, -1))
+        return [index for row_y, index in self._by_y[start:]
+                if row_y < yhi - EPSILON and row_y + self.site_height > ylo + EPSILON]
+
     def box(self, row: int, site: int, width: int) -> tuple[float, float, float, float]:
         """Box (xlo, ylo, xhi, yhi) in um of a run of sites."""
         origin = self._rows[row]
@@ -143,6 +151,18 @@ class SiteMap:
             return
         self._take(spans, 1)
         self._cells[name] = spans
+        self._mark(spans, name)
+
+    def _mark(self, spans: Iterable[tuple[int, int, int]], name: str) -> None:
+        for row, first, end in spans:
+            bisect.insort(self._placed[row], (first, end, name))
+
+    def _unmark(self, spans: Iterable[tuple[int, int, int]], name: str) -> None:
+        for row, first, end in spans:
+            placed = self._placed[row]
+            index = bisect.bisect_left(placed, (first, end, name))
+            if index < len(placed) and placed[index] == (first, end, name):
+                del placed[index]
 
     def add_blockage(self, xlo: float, ylo: float, xhi: float, yhi: float,
                      kind: str = "hard") -> None:
@@ -158,6 +178,18 @@ class SiteMap:
         if site + width > self._rows[row].sites:
             return False
         return self._occupied[row][site:site + width].count(0) == width
+
+    def occupant(self, row: int, site: int) -> str | None:
+        """Name of the cell on a site: a placed or new cell first, else a free cell, else None."""
+        placed = self._placed[row]
+        index = bisect.bisect_right(placed, (site, math.inf, ""))
+        for first, end, name in reversed(placed[max(0, index - 4):index]):
+            if first <= site < end:
+                return name
+        for name, (first, end) in self._free[row].items():
+            if first <= site < end:
+                return name
+        return None
 
     def free_cells(self, row: int, site: int, width: int) -> list[str]:
         """Free cells (fillers, decaps) that overlap the run."""
@@ -229,14 +261,16 @@ class SiteMap:
     # Updates
     # ------------------------------------------------------------------
 
-    def occupy(self, owner: str, row: int, site: int, width: int) -> None:
-        """Take a run of free sites for a new or resized cell."""
+    def occupy(self, owner: str, row: int, site: int, width: int, cell: str | None = None) -> None:
+        """Take a run of free sites for a new or resized cell, named cell where given."""
         if not self.is_free(row, site, width):
             raise ValueError(f"{owner}: sites {site} to {site + width - 1} of row {row} "
                              "are not free")
         span = (row, site, site + width)
         self._take([span], 1)
         self._owners.setdefault(owner, []).append(span)
+        self._owner_cells[owner] = cell or owner
+        self._mark([span], cell or owner)
 
         # Fill there is removed before the cell goes in
         for name in self.free_cells(row, site, width):
@@ -244,8 +278,12 @@ class SiteMap:
 
     def release(self, owner: str) -> None:
         """Free every site that occupy gave to owner."""
-        self._take(self._owners.pop(owner, []), -1)
-        self._take(self._cells.pop(owner, []), -1)
+        spans = self._owners.pop(owner, [])
+        self._take(spans, -1)
+        self._unmark(spans, self._owner_cells.pop(owner, owner))
+        spans = self._cells.pop(owner, [])
+        self._take(spans, -1)
+        self._unmark(spans, owner)
 
     def cell(self, name: str) -> tuple[int, int, int] | None:
         """(row, site, width) of a placed cell, None if unknown."""
@@ -277,4 +315,7 @@ class SiteMap:
         else:
             self._take([(row, site + width, site + old)], -1)
         table = self._cells if name in self._cells else self._owners
+        label = name if table is self._cells else self._owner_cells.get(name, name)
+        self._unmark(table[name], label)
         table[name] = [(row, site, site + width)]
+        self._mark(table[name], label)

@@ -6,6 +6,7 @@ from __future__ import annotations
 
 from typing import Sequence
 
+from tregaron_eco import neighbours
 from tregaron_eco.model import ELECTRICAL_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
 from tregaron_eco.repair import plain, spanning_tree, stronger_masters
@@ -194,6 +195,8 @@ def _options(run, net: str, violations) -> list:
             row, site, width = placed
             sites = master.sites or max(1, round(master.width / run.sitemap.site_width))
             if sites > width and not run.sitemap.resize_fits(driver.name, sites):
+                continue
+            if not neighbours.in_place(run, "resize", driver.name, name):
                 continue
             tries += 1
             candidate = Candidate(id=run.ids.next(), kind="resize", edits=[Edit.swap(driver.name, name)],

@@ -7,6 +7,7 @@ from __future__ import annotations
 import re
 from typing import Any, Sequence
 
+from tregaron_eco import neighbours
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
@@ -17,6 +18,7 @@ MAX_CHAIN         = 3
 MARGIN_PS         = 1.0
 TYPICAL_SLEW_PS   = 20.0
 TYPICAL_LOAD_FF   = 1.0
+SITE_TRIES        = 16
 
 
 # ------------------------------------------------------------------
@@ -101,7 +103,8 @@ def ladder(run) -> list[list[str]]:
 # ------------------------------------------------------------------
 
 def site_for(run, point: tuple[float, float], master: str, taken: Sequence[tuple[int, int, int]] = ()):
-    """Nearest free run for a master within the search radius, skipping runs already taken."""
+    """Nearest free run for a master within the search radius, skipping runs already taken
+    and runs where the cell would change front-end markers."""
     item = run.design.masters.get(master)
     if item is None or run.sitemap is None:
         return None
@@ -113,7 +116,28 @@ def site_for(run, point: tuple[float, float], master: str, taken: Sequence[tuple
         run.sitemap.occupy(owner, row, site, size)
         owners.append(owner)
     try:
-        return run.sitemap.find_free_run(point[0], point[1], width, radius), width
+        for attempt in range(SITE_TRIES):
+            found = run.sitemap.find_free_run(point[0], point[1], width, radius)
+            if found is None:
+                return None, width
+            refusal = neighbours.placement_refusal(run, master, found.row, found.site, found.site + width)
+            if refusal is None:
+                return found, width
+            neighbours.keep(run, "site", f"{master} {found.row} {found.site}", refusal)
+            if refusal.side == "own":
+                return None, width
+
+            # A refused junction blocks the end site that makes it, so that
+            # the search can still take a run one site further off
+            owner = f"refused_{attempt}"
+            if refusal.side == "right":
+                run.sitemap.occupy(owner, found.row, found.site, 1)
+            elif refusal.side == "left":
+                run.sitemap.occupy(owner, found.row, found.site + width - 1, 1)
+            else:
+                run.sitemap.occupy(owner, found.row, found.site, width)
+            owners.append(owner)
+        return None, width
     finally:
         for owner in owners:
             run.sitemap.release(owner)

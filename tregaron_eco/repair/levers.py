@@ -10,6 +10,7 @@ import re
 from pathlib import Path
 from typing import Any, Iterable, Mapping, Sequence
 
+from tregaron_eco import neighbours
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MAX_KINDS, Candidate, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
@@ -403,6 +404,8 @@ def clones(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> list[Cand
                      and design.position(load) is not None)
         if len(off) < MIN_OFF_PATH_LOADS or entry["before"] is None:
             continue
+        if not neighbours.new_cell_allowed(run, "clone", instance, item.master):
+            continue
 
         points = {load: design.position(load) for load in off}
         centre = (sum(x for x, _ in points.values()) / len(off), sum(y for _, y in points.values()) / len(off))
@@ -485,7 +488,7 @@ def load_relief(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> list
                 continue
             item = design.instances[owner]
             smaller = weaker_master(run, item.master)
-            if smaller is None:
+            if smaller is None or not neighbours.in_place(run, "downsize", owner, smaller):
                 continue
             old, new = _capacitance(run, item.master, pin), _capacitance(run, smaller, pin)
             if old is None or new is None or old <= new:
@@ -584,7 +587,8 @@ def _strongest_buffer(run, instance: str) -> str | None:
             continue
         master = run.design.masters[name]
         sites = master.sites or max(1, round(master.width / run.sitemap.site_width))
-        if sites <= width or run.sitemap.resize_fits(instance, sites):
+        if (sites <= width or run.sitemap.resize_fits(instance, sites)) and \
+                neighbours.in_place(run, "buffer_removal", instance, name):
             best = name
     return best
 
@@ -622,6 +626,9 @@ def _removal_candidate(run, group: list[dict[str, Any]], stages: list[dict[str, 
     chain = len(group) > 1 and _function(run, first["instance"]).startswith("BUF")
     kept = _strongest_buffer(run, first["instance"]) if chain else None
     if chain and kept is None:
+        return None
+    taken = group[1:] if chain else group
+    if not all(neighbours.in_place(run, "buffer_removal", entry["instance"], None) for entry in taken):
         return None
 
     first_item = design.instances[first["instance"]]
@@ -710,10 +717,11 @@ def flop_master(run, instance: str) -> tuple[str, Site] | None:
         if any(not own.pin_shapes.get(pin) or master.pin_shapes.get(pin) != own.pin_shapes[pin] for pin in held):
             continue
         sites = master.sites or max(1, round(master.width / run.sitemap.site_width))
-        if sites <= width:
-            return name, Site(row, site, 0)
-        if run.sitemap.resize_fits(instance, sites):
-            return name, Site(row, site + width, sites - width)
+        if sites > width and not run.sitemap.resize_fits(instance, sites):
+            continue
+        if not neighbours.in_place(run, "flop_resize", instance, name):
+            continue
+        return name, Site(row, site + width, sites - width) if sites > width else Site(row, site, 0)
     return None
 
 

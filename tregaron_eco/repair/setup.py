@@ -7,6 +7,7 @@ from __future__ import annotations
 import math
 from typing import Any, Iterable
 
+from tregaron_eco import neighbours
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.ranking import SetupQueue, independent
 from tregaron_eco.reasons import Reason, make_reason
@@ -69,6 +70,8 @@ def vt_swap_master(run, instance: str) -> str | None:
     # reach even for a flavour step.
     if not allowed(target, run.config.cells):
         return None
+    if not neighbours.in_place(run, "vt_swap", instance, target):
+        return None
     return target
 
 
@@ -85,10 +88,11 @@ def resize_master(run, instance: str) -> tuple[str, Site] | None:
     for name in stronger_masters(run.design, item.master, run.config.cells):
         master = run.design.masters[name]
         sites = master.sites or max(1, round(master.width / run.sitemap.site_width))
-        if sites <= width:
-            return name, Site(row, site, 0)
-        if run.sitemap.resize_fits(instance, sites):
-            return name, Site(row, site + width, sites - width)
+        if sites > width and not run.sitemap.resize_fits(instance, sites):
+            continue
+        if not neighbours.in_place(run, "resize", instance, name):
+            continue
+        return name, Site(row, site + width, sites - width) if sites > width else Site(row, site, 0)
     return None
 
 
@@ -118,6 +122,21 @@ def cell_states(run, path: dict[str, Any]) -> dict[str, list[str]]:
     found = {key: sorted(set(value)) for key, value in states.items()}
     if rejected:
         found["rejected"] = rejected
+    refused = _refused(run, [instance for instance, _ in path_cells(run, path)])
+    if refused:
+        found["front_end"] = refused
+    return found
+
+
+def _refused(run, cells: list[str]) -> list[dict[str, Any]]:
+    """Levers refused on the cells for front-end markers this round, with the cell whose markers would change."""
+    wanted = set(cells)
+    found = []
+    for (kind, subject), refusal in sorted((getattr(run, "front_end_refused", None) or {}).items()):
+        if subject in wanted:
+            found.append({"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
+                          "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,
+                          "rules": dict(refusal.rules)})
     return found
 
 

@@ -1,0 +1,270 @@
+# ------------------------------------------------------------------
+# neighbours.py  Front-end markers that a placement would change
+# ------------------------------------------------------------------
+
+from __future__ import annotations
+
+import collections
+import json
+from dataclasses import dataclass, field
+from pathlib import Path
+from typing import Any, Mapping
+
+DATA    = Path(__file__).resolve().parent / "data" / "neighbour_markers.json"
+EPSILON = 1e-6
+
+
+class FrontEndError(ValueError):
+    """The generator's file is missing or does not read."""
+
+
+@dataclass(frozen=True)
+class Refusal:
+    """A placement refused: the cell whose markers would change, its master, the new neighbour and the rules."""
+    cell:      str
+    master:    str
+    neighbour: str
+    side:      str
+    rules:     dict[str, int] = field(default_factory=dict)
+
+    def to_json(self) -> dict[str, Any]:
+        return {"cell": self.cell, "master": self.master, "neighbour": self.neighbour, "side": self.side,
+                "rules": dict(self.rules)}
+
+
+NEUTRAL = (frozenset(), frozenset())
+
+
+class FrontEnd:
+    """Masters with front-end markers of their own, and the junctions between masters that change markers.
+
+    A junction is given as the markers it adds to and takes from its two
+    cells beside the reference filler, relative to the right cell's origin.
+    Every pair that the file does not list adds and takes none."""
+
+    def __init__(self, data: Mapping[str, Any]) -> None:
+        try:
+            if "generated" not in data:
+                raise KeyError("generated")
+            self.own = {name: dict(item) for name, item in data["own"].items()}
+            signatures = {digest: tuple(frozenset(collections.Counter(tuple(item) for item in value[part]).items())
+                                        for part in ("added", "taken"))
+                          for digest, value in data["signatures"].items()}
+            self.junctions = {(left, right): signatures[digest] for left, right, _, digest in data["junctions"]}
+            self.fill = list(data["fill"])
+            self.reach = {rule: float(value) / 1000.0 for rule, value in data["reach_nm"].items()}
+            self.overhang = float(data["overhang_um"])
+            for item in self.own.values():
+                for rule, *box in item["boxes"]:
+                    if rule not in self.reach or len(box) != 4:
+                        raise KeyError(rule)
+        except (KeyError, TypeError, ValueError) as error:
+            raise FrontEndError(f"the neighbour markers file does not read: {error}") from None
+        self._windows: tuple[int, dict[int, list[tuple]]] | None = None
+
+    @classmethod
+    def load(cls, path: str | Path = DATA) -> FrontEnd:
+        try:
+            data = json.loads(Path(path).read_text())
+        except (OSError, ValueError) as error:
+            raise FrontEndError(f"cannot read {path}: {error}") from None
+        return cls(data)
+
+    # Masters
+    def own_digest(self, master: str | None) -> str:
+        return self.own.get(master or "", {}).get("digest", "")
+
+    def own_rules(self, master: str) -> dict[str, int]:
+        return dict(self.own.get(master, {}).get("markers", {}))
+
+    def junction(self, left: str | None, right: str | None) -> tuple | None:
+        """Markers (added, taken) of the junction of two masters, a gap (None) standing for any fill master.
+
+        None is returned where the fill masters differ at that junction."""
+        if left is None and right is None:
+            return NEUTRAL
+        if left is None or right is None:
+            found = {self.junction(name, right) if left is None else self.junction(left, name) for name in self.fill}
+            return found.pop() if len(found) == 1 else None
+        return self.junctions.get((left, right), NEUTRAL)
+
+    # Windows
+    def forget(self) -> None:
+        """Drops the windows, which a new site map must build again."""
+        self._windows = None
+
+    def windows(self, run) -> dict[int, list[tuple]]:
+        """Reach of every start cell's own markers, by row: (x0, y0, x1, y1, cell, master, rule).
+
+        Each marker's box grows by its rule's reach and by the furthest that
+        a master's drawn shapes lie past its boundary."""
+        if self._windows is not None and self._windows[0] == id(run.sitemap):
+            return self._windows[1]
+        found: dict[int, list[tuple]] = {}
+        for item in run.design.instances.values():
+            own = self.own.get(item.master)
+            if own is None:
+                continue
+            for rule, x0, y0, x1, y1 in own["boxes"]:
+                box = _placed_box((x0, y0, x1, y1), item)
+                reach = self.reach[rule] + self.overhang
+                window = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+                for row in run.sitemap.rows_in(window[1], window[3]):
+                    found.setdefault(row, []).append((*window, item.name, item.master, rule))
+        self._windows = (id(run.sitemap), found)
+        return found
+
+
+def _placed_box(box, item) -> tuple[float, float, float, float]:
+    """A box in a master's own frame, in um, where the instance puts it."""
+    x0, y0, x1, y1 = box
+    orient = (item.orient or "R0").upper()
+    if orient in ("MX", "FS", "R180", "S"):
+        y0, y1 = item.height - y1, item.height - y0
+    if orient in ("MY", "FN", "R180", "S"):
+        x0, x1 = item.width - x1, item.width - x0
+    return (item.x + x0, item.y + y0, item.x + x1, item.y + y1)
+
+
+# ------------------------------------------------------------------
+# Placement checks
+# ------------------------------------------------------------------
+
+def _master_at(run, row: int, site: int) -> str | None:
+    """Master on a site as the round stands; None for a site that fill takes after routing."""
+    sitemap = run.sitemap
+    if not 0 <= site < sitemap.rows[row].sites:
+        return None
+    name = sitemap.occupant(row, site)
+    item = run.design.instances.get(run.design.instance_name(name)) if name else None
+    if item is None:
+        return None
+    x = sitemap.rows[row].x + (site + 0.5) * sitemap.site_width
+    if not item.x - EPSILON <= x <= item.x + item.width + EPSILON:
+        return None
+    return item.master
+
+
+def _name_at(run, row: int, site: int) -> str:
+    name = run.sitemap.occupant(row, site) if 0 <= site < run.sitemap.rows[row].sites else None
+    return run.design.instance_name(name) if name else ""
+
+
+def _junction(run, front: FrontEnd, row: int, site: int, pair: tuple, before: tuple | None) -> Refusal | None:
+    """A refusal where the junction left of site adds a marker or gives back one that it took away.
+
+    before None had no junction there."""
+    if pair == before:
+        return None
+    new = front.junction(*pair)
+    old = NEUTRAL if before is None else front.junction(*before)
+    if new is None or old is None:
+        fresh = None
+    else:
+        fresh = (new[0] - old[0]) | (old[1] - new[1])
+        if not fresh:
+            return None
+    rules: dict[str, int] = {}
+    for (rule, *_), count in fresh or ():
+        rules[rule] = rules.get(rule, 0) + count
+
+    # The cell on the left is named where it keeps its place or is the one
+    # that shrinks, else the cell on the right
+    left, right = pair
+    if before is None or left == before[0]:
+        return Refusal(_name_at(run, row, site - 1), left or "", right or "", "right", rules)
+    return Refusal(_name_at(run, row, site), right or "", left or "", "left", rules)
+
+
+def _near(run, front: FrontEnd, row: int, first: int, end: int, master: str, changed: str | None) -> Refusal | None:
+    """A refusal where the span lies within reach of a start cell's own markers, other than at an abutment."""
+    sitemap = run.sitemap
+    x0, y0, x1, y1 = sitemap.box(row, first, end - first)
+    for wx0, wy0, wx1, wy1, name, owner, rule in front.windows(run).get(row, []):
+        if name == changed or wx1 <= x0 + EPSILON or x1 <= wx0 + EPSILON or wy1 <= y0 + EPSILON \
+                or y1 <= wy0 + EPSILON:
+            continue
+        placed = sitemap.cell(name)
+        if placed is not None and placed[0] == row and (placed[1] == end or placed[1] + placed[2] == first):
+            continue
+        item = run.design.instances.get(name)
+        side = "near" if item is None or abs(item.y - y0) < EPSILON else "above" if y0 > item.y else "below"
+        return Refusal(name, owner, master, side, {rule: front.own_rules(owner).get(rule, 0)})
+    return None
+
+
+def placement_refusal(run, master: str | None, row: int, first: int, end: int,
+                      instance: str | None = None, old_end: int | None = None) -> Refusal | None:
+    """Why a cell of master may not take sites first to end of a row, or None.
+
+    instance names a cell swapped or resized in place, whose sites ran from
+    first to old_end; master None removes it. A new cell takes free sites."""
+    front = getattr(run, "front_end", None)
+    if front is None or run.sitemap is None:
+        return None
+    old_master = run.design.instances[instance].master if instance else None
+    old_end = end if old_end is None else old_end
+
+    # Markers of its own
+    if master is not None and front.own_digest(master) and front.own_digest(master) != front.own_digest(old_master):
+        return Refusal(instance or "", master, "", "own", front.own_rules(master))
+
+    # Left junction
+    left = _master_at(run, row, first - 1)
+    old_right = old_master if instance else _master_at(run, row, first)
+    refusal = _junction(run, front, row, first, (left, master), (left, old_right))
+    if refusal is not None:
+        return refusal
+
+    # Right junction, and the junction that the gap after a smaller cell makes
+    last = max(end, old_end)
+    right = _master_at(run, row, last)
+    if instance and old_end > end:
+        refusal = _junction(run, front, row, end, (master, None), None) or \
+            _junction(run, front, row, last, (None, right), (old_master, right))
+    else:
+        old_left = old_master if instance and old_end == end else _master_at(run, row, last - 1)
+        refusal = _junction(run, front, row, last, (master, right), (old_left, right))
+    if refusal is not None:
+        return refusal
+
+    return _near(run, front, row, first, last, master or "", instance)
+
+
+def allowed(run, kind: str, subject: str, master: str | None, row: int, first: int, end: int,
+            instance: str | None = None, old_end: int | None = None) -> bool:
+    """placement_refusal as a test, keeping each refusal under its lever and subject for the report."""
+    refusal = placement_refusal(run, master, row, first, end, instance, old_end)
+    if refusal is None:
+        return True
+    keep(run, kind, subject, refusal)
+    return False
+
+
+def keep(run, kind: str, subject: str, refusal: Refusal) -> None:
+    found = getattr(run, "front_end_refused", None)
+    if found is not None:
+        found.setdefault((kind, subject), refusal)
+
+
+def in_place(run, kind: str, instance: str, master: str | None) -> bool:
+    """allowed for a cell that takes another master at its own origin, or is removed (master None)."""
+    placed = run.sitemap.cell(instance) if run.sitemap is not None else None
+    if placed is None or getattr(run, "front_end", None) is None:
+        return True
+    row, site, width = placed
+    sites = width
+    if master is not None:
+        item = run.design.masters.get(master)
+        if item is not None:
+            sites = item.sites or max(1, round(item.width / run.sitemap.site_width))
+    return allowed(run, kind, instance, master, row, site, site + sites, instance, site + width)
+
+
+def new_cell_allowed(run, kind: str, subject: str, master: str) -> bool:
+    """False, keeping the refusal, for a new cell of a master with markers of its own."""
+    front = getattr(run, "front_end", None)
+    if front is None or not front.own_digest(master):
+        return True
+    keep(run, kind, subject, Refusal("", master, "", "own", front.own_rules(master)))
+    return False
