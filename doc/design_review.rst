@@ -578,9 +578,25 @@ new to both.
        in the same row, on the routing and the front-end layers, nor
        across rows on the routing layers.
      - low
-     - The clone, resize and launch-flop sizing levers refuse a master, or a
-       place beside one, whose front-end markers depend on its neighbour, as
-       found once for the kit by running the front-end rules on each master
-       alone and beside a filler.
-     - tests/unit/test_levers.py, no clone of an AO332x1 drawn
+     - Section 12.2 of the specification. tools/neighbour_markers.py runs
+       the deck's rules below M1, V0 included, on every master of the kit
+       between fillers and at each junction of the screen, scans each
+       master that it flags against every master on both sides, and runs
+       every pair of R masters as a check (none missed). Every lever that
+       places, resizes, swaps or removes a cell refuses a master with
+       markers of its own (a clone of an AO332x1), a junction that adds a
+       marker or gives back one taken away (an AO22x1 placed to the left of
+       an AO332x1 moves a box), and sites within reach of a start cell's
+       own markers other than as its abutting neighbour (the rows above and
+       below). A flavour swap keeps the markers of all 78 masters that have
+       them. Built, with no covering test written apart from the code, so
+       the row stays open.
+     - To be written apart from the code, with stand-in workers and the
+       committed file: no clone of an AO332x1 drawn; no resize or downsize
+       to it; a buffer placed on the nearest free run that does not abut an
+       AO332x1's left side with an AO22x1, nor lie within 3 sites of its
+       left edge or in the row above or below over it; a BUFx8 abutting
+       that side allowed; a Vt swap of an AO332x1 and of a DFFHQNx1 to its
+       left allowed; a removal of that DFFHQNx1 refused; each refusal in
+       the round's front_end_refused and under path_exhausted
      - open

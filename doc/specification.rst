@@ -457,8 +457,10 @@ rounds       for each round its number, kind, candidates, accepted, reverted
              sides and the ten changed nets of largest error with their
              predicted and measured values), coupling error by corner
              (count, quantile, largest), fitted factors by corner, result
-             (good or not), run time, and for each deck check (section 12.1)
-             its attempt, seconds, new markers, tiles and start tiles checked
+             (good or not), run time, the levers refused for front-end
+             markers by kind (section 12.2), and for each deck check
+             (section 12.1) its attempt, seconds, new markers, tiles and
+             start tiles checked
 output       round of the output database, fall-back taken or not, discarded
              rounds, output paths and digests
 resources    peak memory of each worker, number of routes, run time by step
@@ -1005,8 +1007,8 @@ Kind          Rule
 ============  ==================================================================
 vt_swap       one flavour step along ``vt_order`` (RVT to LVT, LVT to SLVT),
               only between masters whose pin shapes are equal (same SHA-256
-              from ``masters``), with no routing, and never to a
-              ``dont_use`` master. A path's
+              from ``masters``), with no routing, never to a ``dont_use``
+              master and never where section 12.2 refuses it. A path's
               launch register is a candidate like any other cell, its
               clock-to-output arc estimated at a clock slew of 25 ps
 resize        a stronger master of the same function, only if it fits at the
@@ -1067,7 +1069,8 @@ accepted as in sections 8 and 11.2, with the saving on their own stage
 estimated as each subsection gives it. A candidate that saves area and
 leakage, such as a downsize or a removal, has the least cost of section 11.2
 and ranks by its gain alone. Every lever leaves protected cells and nets
-(section 6) and macros alone.
+(section 6) and macros alone, and none places, resizes or removes a cell
+where section 12.2 refuses it.
 
 The levers, their edits and the nets that each routes are listed below.
 
@@ -1212,7 +1215,7 @@ net. The saving is estimated as for ``resize`` in section 11.2.
 The site map holds the rows and sites, every placed cell, placement
 blockages, macro halos and tap cells. Sites under cells of ``cells.free`` count
 as free. A new or resized cell may use only free sites outside every blockage
-and halo, hard or soft.
+and halo, hard or soft, where section 12.2 allows it.
 
 The congestion map holds, for every GCell of the global router's grid and
 every routing layer, the usage (tracks taken by existing wires, special nets
@@ -1326,8 +1329,10 @@ layer other than M1 to M7 and V1 to V6, and every helper or rule built on
 one, is left out, as are the deck's own run mode (hierarchical, tiled and
 threaded) and blocks behind a switch that the deck sets false. Of the
 kit's deck, 107 rule statements (103 rules) are kept, all those of M1 to
-M7 and V1 to V6. V0 and the front end are drawn by the cells alone, and M8,
-M9 and V7 lie above the routing layers. Each run is flat and on one core.
+M7 and V1 to V6. V0 and the front end are drawn by the cells alone, so
+their markers change only where a cell is placed, resized, swapped or
+removed, which section 12.2 rules. M8, M9 and V7 lie above the routing
+layers. Each run is flat and on one core.
 
 The rules run on the tiles in the round's database, and the markers that
 touch a shape of a routed or released net are kept. The start's markers are
@@ -1343,6 +1348,97 @@ Replay runs no deck check. The change list gives the deck's markers of each
 check apart (``deck`` in the expected counts of ``eco::check_routes``), and
 replay compares the router's markers and the opens alone, since the drops
 that the deck's markers caused are recorded as drops.
+
+12.2  Front-end markers
+-----------------------
+
+The kit's cells draw V0 and every layer below M1, and some of them break the
+deck's rules on those layers in any filled row. An AO332x1 or OA332x1 has 11
+GATE.S.1 markers along its left edge with any cell to its left, and none
+alone. Other masters have markers of their own that no neighbour changes,
+such as the LIG.S.4-5 marker inside every DFFHQNx1. A junction of two
+masters can also change markers. A DFFHQNx1 to the left of an AO332x1 takes
+its 11 markers away, and an AO22x1 there moves the box of one of them. A
+marker is new unless the start has one of the same rule with the same box,
+as in section 12.1, so a moved box is a new marker.
+
+The kit's masters are checked once by ``tools/neighbour_markers.py``, which
+writes ``tregaron_eco/data/neighbour_markers.json``. The tool reads that file
+at load, and a file that does not read fails the load step. The generator
+runs the deck's statements on V0 and the layers below M1 (M1 read where a V0
+rule needs it), flat, on configurations of the cell GDS of the three
+flavours. ACTIVE.LUP.1 is left out, because its reach of 30 um is decided by
+the tap pitch and not by a neighbour. The configurations are given below.
+
+==========================  ====================================================
+Configuration               Cells
+==========================  ====================================================
+own markers                 the master between two FILLER cells, so that a
+                            one-site cell is never alone in its row
+junction                    two masters abutting in one row, between FILLER
+                            cells, against each of them beside FILLER cells
+screen                      each master against the one-site filler of each
+                            flavour, the filler, tap and DECAPx1 of its own
+                            flavour and itself, on both sides and in the rows
+                            above and below, aligned at their origins
+scan                        each master that the screen flags, against every
+                            master on both sides
+pairs                       every pair of R masters, as a check of the screen
+==========================  ====================================================
+
+The screen flags a master whose own markers reach past its boundary by more
+than the drawn shapes of any master overhang theirs, and a master with a
+junction that differs from the same two masters beside FILLER cells. The
+reach of a rule is the sum of the distances that its statement and the
+layers it derives from measure (144 nm for GATE.S.1).
+
+The run of the committed file checked 636 masters in 123,675
+configurations in 2,907 s on two cores. Its results are given below.
+
+=====================================  ==========================================
+Result                                 Masters
+=====================================  ==========================================
+markers of their own                   78 (26 functions in three flavours), all
+                                       of which have the same markers at the
+                                       same boxes in every flavour
+junctions that change markers          the left side of AO332x1 and OA332x1,
+                                       with 52 functions of the kit (41 take
+                                       the 11 markers away, 11 move a box),
+                                       and TAPCELL_WITH_FILLER to the left of
+                                       either tap cell
+rows above and below                   AO332x1 and OA332x1 only, whose marker
+                                       boxes cross the row edge
+pairs that the screen missed           none of 44,944
+fill and decap cells                   no junction that changes markers
+=====================================  ==========================================
+
+Every lever that places a cell (a clone, buffer, delay cell or load split),
+resizes one (a resize, downsize, launch-flop sizing or the buffer kept of a
+chain), swaps its flavour or removes it is refused where one of the
+following holds.
+
+1. The new master has markers of its own, unless the cell it replaces has
+   the same markers at the same boxes. A flavour swap of an AO332x1 is
+   therefore allowed, and a clone of one is not.
+2. A junction at either end of the cell's sites adds a marker that the
+   junction before lacked, or gives back one that it took away. A free site
+   counts as the fill that takes it after routing, and two masters that
+   the file does not list meet like two masters beside FILLER cells. A
+   BUFx8 placed to the left of an AO332x1 is therefore allowed, and the
+   removal of a DFFHQNx1 there is not.
+3. The cell's sites lie within the reach of a start cell's own markers, each
+   box grown by its rule's reach and the largest overhang (22 nm), other
+   than as that cell's abutting neighbour in the same row. This covers the
+   rows above and below, which the generator checks at one offset only.
+
+A new cell whose nearest run of free sites is refused looks for the next
+one, up to 16 runs. A refused junction holds back the end site that makes
+it, and any other refusal the whole run. A refused resize tries the next
+stronger master. A candidate that every master or site refuses is not
+drawn. The round reports the refusals by lever (``front_end_refused``),
+and a failing path's cells that a lever was refused on are listed under
+``path_exhausted`` (section 14). A new cell that legalization moves is
+not checked again.
 
 
 13  Outputs and change list
@@ -1481,8 +1577,8 @@ macro_arc               the slack is lost in a macro's own arc            macro,
 would_worsen            every candidate breaks the rule of section 8      that pin and scenario, its start and
                         elsewhere                                         predicted value
 path_exhausted          every cell of the failing paths is at its         cells by state (fastest, no room,
-                        fastest flavour, has no larger size that fits,    protected, rejected), worst
-                        is protected, or had every candidate rejected     startpoint
+                        fastest flavour, has no larger size that fits,    protected, rejected, front end),
+                        is protected, or had every candidate rejected     worst startpoint
 buffer_removal_off      as path_exhausted, but the worst path holds       cells that a removal would take,
                         start buffers or inverter pairs that a removal    worst startpoint
                         would take, and ``setup.buffer_removal`` is off
@@ -1503,6 +1599,10 @@ listed. A violation whose rejected candidates all worsened a pin other than
 its own, on a path with no cell at its fastest or without room, is given
 would_worsen with the first of them instead. A cell appears there even when it also has a state of its
 own, so that the reason shows what was tried on every cell of the path.
+The state front_end lists each cell of the path on which a lever was
+refused in the round for front-end markers (section 12.2), one entry for
+each lever, with the cell whose markers would change, its master, the new
+neighbour, the side and the rules.
 
 
 15  Input checks

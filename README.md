@@ -124,6 +124,7 @@ Outside CI:
     make fft-bench-reduced    the FFT engine's testbench at the reduced size
     make fft-signoff-reduced  every sign-off group on the reduced start and result
     make fft-signoff-full     every sign-off group on the full-size start and result
+    make neighbour-markers    tregaron_eco/data/neighbour_markers.json from the kit (about 50 minutes)
     python3 -m pytest tests/workers
 
 build/ is a link to a folder under /var/cache on the development machine and
@@ -338,9 +339,17 @@ Each item is open, with its reason.
   counted as estimate error, a revert counted as coupling, and the guard
   band on every set A endpoint of a trial that estimates a net). The
   released neighbour given back its wiring is fixed by settling and
-  covered with stand-in workers only, and a clone beside an AO332x1 or
-  OA332x1, which adds front-end markers that the deck check leaves out, is
-  still open (doc/design_review.rst).
+  covered with stand-in workers only. The front-end markers that the deck
+  check leaves out (a clone of an AO332x1 or OA332x1 adds 11) are now
+  refused at placement (specification, section 12.2), but no test written
+  apart from the code covers the refusal yet, so its review row is open.
+- The front-end refusal rests on tools/neighbour_markers.py, which took
+  2,907 s on two cores for the committed file. It checks the rows above
+  and below at one offset only, so the tool keeps new cells out of the
+  reach of the start's own markers there instead. Every pair of R masters
+  was run, but L and SL pairs rest on the screen. A cell that legalization
+  moves after placement is not checked again, and sign-off has not yet
+  judged a result made with the refusal in place.
 - A change dropped after a failed route, like one reverted after
   extraction, takes along every kept change made after it on the same
   cells, including those that would commute with it, such as a Vt swap
