@@ -98,6 +98,22 @@ def test_pin_slacks_and_electrical(scenario):
     assert values["clkbuf_2_0__f_clk/Y"]["fanout"][0] > values["clkbuf_2_0__f_clk/Y"]["fanout"][1]
 
 
+def test_trial_slacks_read_back_unchanged(scenario):
+    # After a drop the coordinator reads a round's predictions again and
+    # counts every value that differs by over 1e-6 ps as moved, so a trial
+    # and a pin-slack read of the same timer must give equal figures.
+    trial = scenario.call("trial", {"edits": [{"op": "swap_pins", "instance": "_858_", "pins": ["A", "CI"]}]})
+    try:
+        pins = scenario.call("pin_slacks", {"pins": sorted(trial["set_a"])})["pins"]
+    finally:
+        scenario.call("undo")
+    compared = [(pin, side, entry[0], pins[pin][side]) for pin, sides in trial["set_a"].items()
+                for side, entry in sides.items() if entry is not None]
+    assert any(abs(predicted) > 250.0 for _, _, predicted, _ in compared)
+    moved = [item for item in compared if abs(item[3] - item[2]) > 1e-6]
+    assert not moved, f"{len(moved)} of {len(compared)} read back differently, first {moved[:3]}"
+
+
 def test_leakage_and_clock_network(scenario):
     leakage = scenario.call("leakage", {"instances": "all"})
     assert leakage["total"] == pytest.approx(sum(leakage["instances"].values()))

@@ -5,6 +5,7 @@
 import bisect
 import gzip
 import hashlib
+import math
 import os
 import re
 import time
@@ -1282,10 +1283,15 @@ class Worker:
             return result
         for line in self.tcl.run(f"tregaron::worst_slacks {{{tcl_list(names)}}}").splitlines():
             pin, unit, worst_max, worst_min = line.split("\t")
+            # The timer holds its unit scale in single precision (1 ps reads
+            # as 9.99999996e-13 s), which moved every slack over 250 ps by a
+            # few 1e-6 ps against pin_slacks. Liberty time units are powers
+            # of ten, so the scale is rounded to one.
+            scale = 10.0 ** round(math.log10(float(unit) * PS))
             entry = {}
             for side, text in (("max", worst_max), ("min", worst_min)):
                 value = _float(text)
-                entry[side] = None if value is None or abs(value) >= NEVER else [value * float(unit) * PS, ""]
+                entry[side] = None if value is None or abs(value) >= NEVER else [value * scale, ""]
             result[pin] = entry
         return result
 
