@@ -314,11 +314,19 @@ Each item is open, with its reason.
   box the new wiring changes counts as new, and a marker that only the
   removal of old wiring makes, touching no new shape, is not seen.
 - After a round drops changes the tool reads its predicted slacks again,
-  and at full size it reported about 5,300 of them changed after five
-  pin-swap drops (runs/tool-full-attempts.md, section 13), far more than
-  the drops' cones would explain. Whether the values that the trials
-  predict and those read back differ in rounding or in what they time was
-  not examined, and the guard bands of a later round rest on them.
+  and at full size it reported 5,303 of them changed after five pin-swap
+  drops (runs/tool-full-attempts.md, section 13), far more than the drops'
+  cones would explain. The two reads differed in units. A trial scaled the
+  timer's slack by its time unit, which the timer keeps in single precision
+  (1 ps as 9.99999996e-13 s), while the read-back takes the same figure as
+  ps, so every value beyond 250 ps differed by a few 1e-6 ps and counted as
+  moved. The run logged no entries, so the share of the 5,303 that this
+  explains was not counted. Since commit 9a61b73 the trial rounds the unit
+  to a power of ten, and on the worker block a trial's slacks read back
+  unchanged (tests/workers). The error was 4 parts in 10^9 (about 1e-5 ps
+  at the largest slacks of that run), far below the guard bands built on
+  the predictions. No full-size run has read the predictions again since,
+  so how many move after drops at full size is not yet known.
 - Since commit 226f3be the route check reads the start database from its
   file for its comparison; the full-size run of section 13 used a copy
   written at load (commit 14fcbd6).

@@ -634,6 +634,19 @@ samples) and 20.4 ps at most. The tool's own figures were func/SS WNS
 414 cells. The 18 endpoints left have the reason buffer_removal_off. The
 run took 3,578 s.
 
+After the five drops the coordinator read its predicted slacks again:
+
+    round 1: predicted slacks read again after 5 drops, 5303 moved
+
+The count is of entries by scenario, endpoint and side, of which 3,038
+for each corner were compared after extraction. A trial scaled the
+timer's slack by its single-precision time unit (1 ps as
+9.99999996e-13 s) and the read-back did not, so every entry beyond
+250 ps differed by a few 1e-6 ps, over the 1e-6 ps that counts as a
+move. Commit 9a61b73 rounds the unit to a power of ten. The entries were
+not logged, so how much of the 5,303 this explains was not counted, and
+no full-size run has repeated the read since.
+
 ![Cells changed by the run of commit 14fcbd6](pictures/fft-full-attempt-14fcbd6-changes.png)
 
 The flow's DRC deck on every window of the result's GDS
