@@ -464,6 +464,36 @@ def test_off_path_loads_are_downsized_where_their_own_paths_have_margin():
     assert levers.weaker_master(run, full("NAND2x1")) is None
 
 
+def test_loads_of_a_launch_register_are_downsized_from_its_clock_arc():
+    # The timer's path begins at r1/QN with no stage before it. u4 and u5
+    # have both inputs on q1, so each is one candidate that takes
+    # 2 * (1.2 - 0.6) = 1.2 fF off the register's net.
+    instances = {
+        "r1": (full("DFFHQNx1"), 0, 0, {"CLK": "clk", "D": "n_d", "QN": "q1"}),
+        "u3": (full("INVx2"), 30, 0, {"A": "q1", "Y": "n3"}),
+        "r3": (full("DFFHQNx1"), 40, 0, {"CLK": "clk", "D": "n3", "QN": "q3"}),
+        "u4": (full("NAND2x2"), 150, 2, {"A": "q1", "B": "q1", "Y": "n4"}),
+        "u5": (full("NAND2x2"), 160, 2, {"A": "q1", "B": "q1", "Y": "n5"}),
+    }
+    run = StandIn(instances, ports=[{"name": "in_d", "direction": "INPUT", "net": "n_d", "x": 0.0, "y": 0.3},
+              {"name": "clk", "direction": "INPUT", "net": "clk", "x": 0.0, "y": 0.0},
+              {"name": "q3", "direction": "OUTPUT", "net": "q3", "x": 5.0, "y": 0.0}]
+        + [{"name": f"o{index}", "direction": "OUTPUT", "net": f"n{index}", "x": 9.0, "y": 0.5} for index in (4, 5)])
+    late = path("r3/D", stage("r1/QN", "r1", full("DFFHQNx1"), "q1", 60.0, load=6.0),
+                stage("u3/A", "u3", full("INVx2"), "q1", 61.0),
+                stage("u3/Y", "u3", full("INVx2"), "n3", 70.0, load=1.0),
+                stage("r3/D", "r3", full("DFFHQNx1"), "n3", 71.0))
+    found = levers.load_relief(run, drawn(run, late))
+
+    assert [edit.to_json() for candidate in found for edit in candidate.edits] == [
+        {"op": "swap", "instance": "u4", "master": full("NAND2x1")},
+        {"op": "swap", "instance": "u5", "master": full("NAND2x1")}]
+    # The register's CLK to QN arc at 4 ps/fF: 4.8 ps at SS, half at FF
+    for candidate in found:
+        assert levers.stage_gain(run, candidate, "func/SS") == pytest.approx(4.8)
+        assert levers.stage_gain(run, candidate, "func/FF") == pytest.approx(2.4)
+
+
 # ------------------------------------------------------------------
 # Buffer removal
 # ------------------------------------------------------------------

@@ -164,6 +164,18 @@ def _pin_of(name: str) -> str:
     return name.rsplit("/", 1)[-1]
 
 
+def _input_stage(run, stages: Sequence[Mapping[str, Any]], index: int) -> Mapping[str, Any] | None:
+    """The stage at the input of the cell whose output is stages[index], or None.
+
+    A path that a register launches begins at the register's output, so
+    its clock pin stands in for the stage before, as for a Vt swap."""
+    stage = stages[index]
+    if index == 0:
+        return setup_repair._launch_stage(run, run.design.instance_name(stage["instance"]), stage)
+    before = stages[index - 1]
+    return before if before.get("instance") == stage.get("instance") else None
+
+
 def _cells(run, path: Mapping[str, Any]) -> list[dict[str, Any]]:
     """Each cell of a path in order: instance, its input and output stages and the next load pin."""
     stages = path.get("stages", [])
@@ -171,13 +183,10 @@ def _cells(run, path: Mapping[str, Any]) -> list[dict[str, Any]]:
     for index, stage in enumerate(stages):
         if stage.get("clock") or not stage.get("instance") or stage.get("load") is None:
             continue
-        before = stages[index - 1] if index else None
-        if before is not None and before.get("instance") != stage.get("instance"):
-            before = None
         following = stages[index + 1]["pin"] if index + 1 < len(stages) else None
         found.append({"instance": run.design.instance_name(stage["instance"]), "stage": stage,
-                      "before": before, "load": run.design.pin_name(following) if following else None,
-                      "index": index})
+                      "before": _input_stage(run, stages, index),
+                      "load": run.design.pin_name(following) if following else None, "index": index})
     return found
 
 
@@ -477,22 +486,27 @@ def load_relief(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> list
         net = design.net_name(entry["stage"].get("net") or "")
         if not _free_net(run, net) or entry["before"] is None:
             continue
+        on_path = {design.split_pin(load)[0] for load in entry["on_path"]}
+        owned: dict[str, list[str]] = {}
         for load in sorted(design.nets[net].loads):
             owner, pin = design.split_pin(load)
-            if owner is None or load in entry["on_path"] or owner == instance:
-                continue
+            if owner is not None and owner != instance and owner not in on_path:
+                owned.setdefault(owner, []).append(pin)
+        for owner, pins in sorted(owned.items()):
             if not setup_repair.editable(run, owner) or design.is_register(owner):
                 continue
             item = design.instances[owner]
             smaller = weaker_master(run, item.master)
             if smaller is None:
                 continue
-            old, new = _capacitance(run, item.master, pin), _capacitance(run, smaller, pin)
-            if old is None or new is None or old <= new:
+            # A gate with several inputs on the net takes the drop at each
+            old = [_capacitance(run, item.master, pin) for pin in pins]
+            new = [_capacitance(run, smaller, pin) for pin in pins]
+            if None in old or None in new or sum(old) <= sum(new):
                 continue
             outputs = [name for name in design.masters[item.master].signal_pins("OUTPUT") if item.pins.get(name)]
             if outputs and all(_free_net(run, name) for name in item.pins.values()):
-                chosen.append((owner, smaller, old - new, f"{owner}/{outputs[0]}", entry))
+                chosen.append((owner, smaller, sum(old) - sum(new), f"{owner}/{outputs[0]}", entry))
     if not chosen:
         return []
 
@@ -616,9 +630,7 @@ def _removal_candidate(run, group: list[dict[str, Any]], stages: list[dict[str, 
     driver_index = first["index"] - 2
     if driver_index < 0 or stages[driver_index].get("load") is None or not stages[driver_index].get("instance"):
         return None
-    driver = {"stage": stages[driver_index],
-              "before": stages[driver_index - 1] if driver_index
-              and stages[driver_index - 1].get("instance") == stages[driver_index].get("instance") else None}
+    driver = {"stage": stages[driver_index], "before": _input_stage(run, stages, driver_index)}
     chain = len(group) > 1 and _function(run, first["instance"]).startswith("BUF")
     kept = _strongest_buffer(run, first["instance"]) if chain else None
     if chain and kept is None:
