@@ -403,20 +403,27 @@ Each item is open, with its reason.
   downsizing and load relief by a buffer have been kept on the reduced and
   full-size starts (runs/tool-full-attempts.md); buffer removal is off and
   launch-flop sizing finds no candidate there. Each lever has a small case
-  in tests/cases, checked by tests/small/test_levers.py. At commit 8012b41
-  the pin_swap, clone and buffer_removal cases pass (one swap of adder_2,
-  two clones, removal only with the key set), and 11 tests of the downsize
-  and flop_resize cases fail, for the two reasons below.
-- No downsize is kept. The four downsizes on gate_driver's net are tried,
-  but the trial returns no value for their own target, gate_capture/D, so
-  each measures no gain and is rejected. The loads on the launch
-  register's net are not drawn at all, because a path's first stage, the
-  register's output, has no stage before it from which the lever reads the
-  driver's arc.
-- No launch register is sized. The flop_resize candidate of the
-  flop_resize case is drawn but carries no saving estimate, so it is
-  dropped before its trial, and the test of the leaf's clock-load
-  endpoints cannot run.
+  in tests/cases, checked by tests/small/test_levers.py. With the tool of
+  commit dee554b the pin_swap, clone, buffer_removal and downsize cases
+  pass (one swap of adder_2, two clones, removal only with the key set,
+  three downsizes), and 6 tests of the flop_resize case fail, for the
+  reason below.
+- No launch register is sized in the flop_resize case, because the case
+  expects what the acceptance rule refuses (specification, sections 8 and
+  9). The swap of launch_q is drawn and tried, and its trial checks the
+  endpoints of the leaf clock net. The swap's data nets are estimated, so
+  every endpoint of set A is reduced by the round's guard band, 5 ps in
+  the first round. The sibling's hold of 0.40 ps at FF and 0.95 ps at SS
+  is then predicted at -4.60 and -4.05 ps, eight ring registers on the
+  leaf with 3.3 to 4.9 ps of hold at FF fail the same way, and the swap is
+  rejected as would_worsen. A round that keeps no change measures no guard
+  band, so the next wiring round uses 5 ps again. The swap could pass only
+  with a guard band of at most 0.40 ps, so the case's tests are left as
+  written. In a scratch run with the guard band set to 0.3 ps (not
+  committed) the swap was kept, but the kit's deck found an M1.S.2 and a
+  V1.S.4 marker on launch_net after both route attempts. The change was
+  dropped, and the round fell back to the start because func/SS WNS ended
+  0.0012 ps worse than at the start.
 - A setup draw knows a rejected candidate again in a later draw of the
   round by its edits, which hold a clone's new name. A rejected clone is
   therefore tried again in the next draw, and two pin swaps on one cell
