@@ -351,10 +351,12 @@ new to both.
        launched or captured by the flops on that net to the checked set.
      - tests/workers/test_levers.py outside CI
        (test_clock_load_change_checks_the_sibling_registers);
-       tests/small/test_levers.py's flop_resize case, whose clock-load test
-       cannot run because no flop_resize candidate carries a saving (README,
-       known issues). In this kit the sized flop's clock pin has about the
-       capacitance of the smaller one, so the case's sibling keeps its hold.
+       tests/small/test_levers.py's flop_resize case, whose trial checks
+       the leaf's endpoints but rejects the swap, because the first round's
+       guard band of 5 ps exceeds the sibling's hold of 0.40 ps at FF, so
+       the test of the round's samples fails (README, known issues). In
+       this kit the sized flop's clock pin has about the capacitance of the
+       smaller one, so the case's sibling keeps its hold.
      - partly
    * - Bisection keeps members that fail only together
      - A pin swap and a buffer removal on one path each take about 2 ps from
