@@ -281,3 +281,32 @@ def test_trial_reports_a_pin_over_its_fanout_limit(relaxed, netlist, trial):
     reply, worsened = run_trial(relaxed, netlist, args)
     assert worsened.get((pin, "fanout")) == [9.0, 8.0], sorted(worsened)
     assert_reported(reply, worsened)
+
+
+# ------------------------------------------------------------------
+# Pins already over a limit, taken further over
+# ------------------------------------------------------------------
+
+# On the start with func.sdc alone hundreds of pins are over 45 ps. A
+# removal of the start buffer place245 returns its eight loads to the QN
+# net of a_q[7], which goes over the fanout and capacitance limits, and the
+# loads' slews, over already, rise further. A swap of the register
+# slow_q[0] loads the divided clock net, whose driver _857_ is over both
+# limits already, and the reset net, whose loads are over 45 ps.
+FURTHER_TRIALS = {
+    "buffer_removal": ({"edits": [{"op": "remove", "instance": "place245"}]},
+                       {("a_q\\[7\\]$_DFF_PN0_/QN", "fanout"), ("a_q\\[7\\]$_DFF_PN0_/QN", "capacitance")}),
+    "register_swap": ({"edits": [swap("slow_q\\[0\\]$_DFF_PN0_", "DFFASRHQNx1_ASAP7_75t_L")]},
+                      {("_857_/Y", "capacitance"), ("_857_/Y", "slew"), ("a_q\\[0\\]$_DFF_PN0_/RESETN", "slew")}),
+}
+
+
+@pytest.mark.parametrize("trial", sorted(FURTHER_TRIALS))
+def test_trial_reports_pins_taken_further_over(scenario, netlist, trial):
+    args, expected = FURTHER_TRIALS[trial]
+    start_over = {(item["pin"], item["kind"]) for item in scenario.call("violations")["violations"]}
+    assert len({pin for pin, kind in start_over if kind == "slew"}) > 100
+    reply, worsened = run_trial(scenario, netlist, args)
+    assert expected <= set(worsened), sorted(worsened)
+    assert set(worsened) & start_over
+    assert_reported(reply, worsened)
