@@ -973,6 +973,7 @@ class Trial:
         self.area = 0.0
         self.leakage = 0.0
         self.swapped = set()
+        self.rewiring = False
 
 
 class Worker:
@@ -1618,7 +1619,7 @@ class Worker:
             raise WorkerError("bad_request", "an edit must be an object")
         op = edit.get("op")
         if op != "swap":
-            self.cones = {}
+            trial.rewiring = True
         if op == "swap":
             instance = argument(edit, "instance", "string")
             master = argument(edit, "master", "string")
@@ -1748,8 +1749,6 @@ class Worker:
             duties[first], duties[second] = duties.get(second, 0.5), duties.get(first, 0.5)
 
     def _undo_edit(self, entry):
-        if entry[0] != "swap":
-            self.cones = {}
         self.power_stale = True
         if entry[0] == "swap":
             self.touched.add(("I", entry[1]))
@@ -1911,7 +1910,23 @@ class Worker:
             for entry in reversed(trial.undo):
                 self._undo_edit(entry)
             self._restore(trial)
+            self.cones = {}
             raise
+        if trial.rewiring:
+            self._forget_cones(trial.nets)
+
+    def _forget_cones(self, nets):
+        """Drops the cached cones that rewiring on the nets can change.
+
+        Rewiring that keeps the logic (pin swap, buffer insert or removal,
+        clone) leaves the endpoints that each remaining net reaches as they
+        were, so endpoint cones stay. A clone's source net keeps a cone that
+        may now be larger than its own, which only adds endpoints to check.
+        Pin and net cones miss the pins of new cells, and an instance whose
+        loads or inputs moved has other nets, so those are dropped."""
+        nets = set(nets)
+        self.cones = {key: value for key, value in self.cones.items()
+                      if key[0] == "endpoints" or (key[0] == "instance" and not value[0] & nets)}
 
     def _settle_requireds(self, removing):
         """Brings every required time up to date before edits that destroy cells.
@@ -2106,6 +2121,8 @@ class Worker:
         self._settle_requireds(any(entry[0] == "insert" for entry in trial.undo))
         for entry in reversed(trial.undo):
             self._undo_edit(entry)
+        if trial.rewiring:
+            self._forget_cones(trial.nets)
         lap = self._lap("undo", lap)
         self._restore(trial)
         lap = self._lap("restore", lap)
