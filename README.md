@@ -49,9 +49,9 @@ start wiring (runs/tool-full-attempts.md, section 12), which commit
 `make fft-eco` kept its wiring round with the deck check on and cut
 func/SS TNS by 72.0% (judge: -622.6 ps, every other bar met, replayed with
 equal digests), and the flow's DRC deck on every window of its result
-finds no marker that the start lacks; the rest of the
-sign-off groups were not run on that result (runs/release-1.0.md, section
-7). The best full-size cut of any run is still the 79.2% of commit f73aebb,
+finds no marker that the start lacks. In a later session every sign-off
+group ran on that result and passes but slack (runs/release-1.0.md,
+section 8), so it is the best full-size result signed off in full. The best full-size cut of any run is still the 79.2% of commit f73aebb,
 whose result added DRC markers (Status, below).
 
 ## Status

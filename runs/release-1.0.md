@@ -168,5 +168,31 @@ electrical limits met in every scenario, area +0.01% and leakage +0.86%;
 replay repeated its routes with equal digests, and sign-off's timing,
 frozen, placement and routing checks passed but slack. The target took
 84.6 minutes with a peak of 15.3 GB. The whole
-sign-off of section 6 was not run on this result for lack of time in the
-session, so the release result stays that of section 5.
+sign-off of section 6 was not run on this result in that session, so the
+release result stays that of section 5.
+
+## 8 Whole sign-off of the result of commit 14fcbd6
+
+In a later session tests/signoff/run_groups.py ran every group on the
+result of section 7 at two jobs (commit 14fcbd6's clone, the start's
+groups of section 3 copied into its output folder, `--start-done`),
+beside two full-size tool runs. It ended with RUN_GROUPS PASS after
+66 minutes.
+
+| Group | Result of commit 14fcbd6 |
+|---|---|
+| function (design, bench, coverage, mutants, gatesim) | pass |
+| logic (size, equiv, rtl, structure, crossings, frozen) | pass |
+| timing | open (slack, -93.23 ps, 18 of 3,216 endpoints) |
+| layout (placement, macros, grid, routing, power, ir; antenna N/A) | pass, power 34.258 mW |
+| decks (drc on sign-off's sample, lvs) | pass, 9,447 markers in 15 rules that stock blocks break too |
+| DRC deck on every window | 32,939 markers, none that the start lacks |
+
+This is the first full-size result with new wiring that passes every
+sign-off group but slack.
+
+    PASS  eco-fft                      drc_whole      1804.5 s
+            drc_whole: 32939 markers in 16 rules over 169 windows of /work/release3/build/gds/eco-fft.gds
+            drc_whole: 0 markers that the start lacks
+    PASS  eco-fft                      new_markers       0.0 s
+    RUN_GROUPS PASS

@@ -658,7 +658,8 @@ release run's start markers) finds no marker that the start lacks:
 
 This is the first full-size result with new wiring that adds no DRC
 marker. The other sign-off groups (function, logic, layout with power and
-IR drop, decks) were not run on it.
+IR drop, decks) were not run on it in that session; a later session ran
+them, and every group passes but slack (runs/release-1.0.md, section 8).
 
 Replay repeated the three routes with equal digests, and sign-off of the
 result (timing, frozen, placement, routing) and the judge ran as listed.
