@@ -85,3 +85,31 @@ batches of eight or more were not tried in this run, so their time after
 the change is not measured. The largest step is now the block's worst
 electrical slack, read on every trial (0.54 s); the endpoint slack query
 is next. The acceptance rule is unchanged.
+
+## 5 Two later changes
+
+Commit d3ea1e1 reads only the block's worst slew slack after a trial.
+Capacitance and fanout change only on a trial's own nets, whose pins the
+trial reads anyway. On the full-size start, alone on the machine, the
+three block-wide queries took 90 ms (slew), 116 ms (capacitance) and
+54 ms (fanout). Commit 2223016 keeps the endpoint cones across rewiring
+edits, since a pin swap, buffer insert or removal and a clone leave the
+endpoints that each remaining net reaches unchanged; before it, every
+trial of a pin swap or clone emptied the cache.
+
+The first wiring round of each later full-size run gives the sums of the
+slowest worker's steps over the round, in seconds. Both rounds ran beside
+another full-size run, so their wall times are not those of a quiet
+machine.
+
+| Run | Trials | Median (s) | 90th percentile (s) | Cones | Delay update | Slacks | Slew |
+|---|---|---|---|---|---|---|---|
+| commit d3ea1e1 (runs/tool-full-attempts.md, section 14) | 1,219 | 0.44 | 2.01 | 456 | 19 | 273 | 226 |
+| commit 2223016, buffer removal on (section 15) | 1,203 | 0.35 | 1.64 | 183 | 129 | 338 | 208 |
+
+The median trial fell from 0.78 s to 0.44 s with the slew query alone.
+Kept cones took 273 s off the cone searches, but the delay update at the
+start of each trial, which the searches had carried before, grew by
+110 s, so the round's trial time fell by only about 3%, and the round
+still tried about 1,200 batches in its 1,200 s. The delay update and the
+exact slack query are now most of a trial.
