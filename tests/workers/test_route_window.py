@@ -273,7 +273,7 @@ puts "AGAIN [catch {{eco::route_nets {{_032_}}}} message] $message"
     released = next(line for line in out.splitlines() if line.startswith("RELEASED")).split()
     assert released[1] == released[2] and released[3:] == ["markers", "0", "opens", "0"], released
     again = next(line for line in out.splitlines() if line.startswith("AGAIN"))
-    assert again.startswith("AGAIN 1 eco: route: scratch session failed"), again
+    assert again.startswith("AGAIN 1 eco: tool: route: scratch session failed"), again
 
 
 def test_dont_touch_cell_outside_the_window(block, tmp_path):

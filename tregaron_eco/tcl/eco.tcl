@@ -26,6 +26,12 @@ proc eco::fail {message} {
     return -code error "eco: $message"
 }
 
+# A helper session that failed or was killed is the tool's failure, not
+# the request's
+proc eco::tool_fail {message} {
+    return -code error "eco: tool: $message"
+}
+
 proc eco::block {} {
     set block [ord::get_db_block]
     if {$block eq "NULL"} { eco::fail "no design is loaded" }
@@ -1470,7 +1476,7 @@ proc eco::route_nets {nets} {
             if {[$net getName] ni $nets && [$net getName] ni $extra} { lappend extra [$net getName] }
         }
         if {$released ne {} || $extra eq {}} {
-            eco::fail "route: scratch session failed, see [file join $folder route.log]"
+            eco::tool_fail "route: scratch session failed, see [file join $folder route.log]"
         }
         set released [lsort $extra]
         set nets [concat $nets $released]
@@ -1567,7 +1573,7 @@ proc eco::check_database {folder stem database nets {existing 0}} {
     lappend lines "drt::check_drc -box \$box -marker_name eco_check -output_file [list [file join $folder $stem.rpt]]"
     lappend lines [list eco::write_markers [file join $folder $stem.txt] eco_check]
     lassign [eco::run_script $folder $stem $lines] code log
-    if {$code} { eco::fail "route: check of the routed nets failed, see [file join $folder $stem.log]" }
+    if {$code} { eco::tool_fail "route: check of the routed nets failed, see [file join $folder $stem.log]" }
     set stream [open [file join $folder $stem.txt] r]
     set markers [read $stream]
     close $stream

@@ -175,6 +175,8 @@ class Tcl:
         message, detail = self.error(result, mark)
         if re.match(r"(eco|tregaron): no ", message):
             raise WorkerError("not_found", message, detail)
+        if message.startswith("eco: tool: "):
+            raise WorkerError("tool", message, detail)
         if message.startswith("eco: "):
             raise WorkerError("bad_request", message, detail)
         raise WorkerError("tool", message, detail)
