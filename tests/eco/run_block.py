@@ -45,9 +45,13 @@ def load(path):
     return data
 
 
-def verdict(statuses, failed_bars, expected):
+def verdict(statuses, failed_bars, expected, failed_steps=()):
     """Unexpected outcomes of a run, given the expected tool status and listed judge misses."""
     problems = []
+    # Status 1 stands for missed bars and for failed steps alike, and
+    # only missed bars may be listed
+    for failed in failed_steps:
+        problems.append(f"run: step {failed.get('step')} failed in round {failed.get('round')}: {failed.get('detail')}")
     for step in STEPS:
         if step not in statuses:
             problems.append(f"{step}: did not run")
@@ -220,7 +224,13 @@ def main(argv=None):
             bars = []
 
     # Verdict
-    problems = verdict(statuses, bars, block["expected"])
+    failed_steps = []
+    if (output / "report.json").is_file():
+        try:
+            failed_steps = json.loads((output / "report.json").read_text())["status"].get("failed", [])
+        except (OSError, ValueError, KeyError, AttributeError) as error:
+            failed_steps = [{"step": "report", "round": None, "detail": f"report.json unreadable: {error}"}]
+    problems = verdict(statuses, bars, block["expected"], failed_steps)
     summary = {"block": options.block, "statuses": statuses, "seconds": {k: round(v, 1) for k, v in seconds.items()},
                "failed_bars": bars, "expected": block["expected"], "problems": problems}
     (logs / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")

@@ -120,3 +120,10 @@ def test_description_takes_miss_fails(tmp_path):
     path.write_text(text.replace("miss_fails ", "misses_fail "))
     with pytest.raises(run_block.BlockError, match="unknown keys in \\[expected\\]: misses_fail"):
         run_block.load(path)
+
+
+def test_failed_step_is_a_problem_even_where_status_1_is_expected():
+    expected = {"tool_status": 1, "judge_fails": ["tns func/SS"]}
+    failed = [{"step": "route", "round": 2, "detail": "worker layout: route: tool: check killed"}]
+    problems = run_block.verdict(dict(CLEAN, run=1, judge_compare=1), ["tns func/SS"], expected, failed)
+    assert problems == ["run: step route failed in round 2: worker layout: route: tool: check killed"]
