@@ -689,3 +689,74 @@ the start database from its own file instead of a copy written at load.
 The markers compared are the same (on the worker block, 4 start markers
 and none counted), and the 90 worker tests and CI's replay pass, but that
 commit has not run at full size.
+
+## 14 Commit d3ea1e1: two wiring rounds, the second's check killed
+
+The full-size configuration now takes the specification's two wiring
+rounds (tests/cases/fft/eco-full.toml, 20 minutes of repair a round), and
+trials read only the block's worst slew slack (runs/trial-profile-full.md,
+section 5). The run went through tests/eco/run_block.py with
+eco-check-full.toml in a clean clone whose build folder linked the frozen
+start, which is what `make fft-eco` runs once the start's stamps hold. It
+ran beside other full-size runs (section 15) and the whole sign-off of the
+result of section 13.
+
+Round 1 accepted 233 changes from 1,219 trials, against 172 from 1,065 in
+section 13. Its three routes left three nets failing, and for the first
+time at full size the settle steps mended the round: three steps dropped
+three changes in all, gave wiring back to seven nets, and the deck check
+and route check after each found the round clean at the third.
+
+    round 1 route 3: failing nets net3392 (1 markers), net3986 (1 markers), net5692 (1 markers)
+    round 1: settling after the last route, 2 changes dropped and wiring given back to 4 nets before check 4: _20299_, _27824_, net3392, net3986
+    round 1: deck check of 6 nets without a route: 0 markers in 37.5 s
+    round 1 wiring: candidates 3174, accepted 233, reverted 0, dropped 13, routes 3, settle steps 3,
+        released 7, moved 0 (clock 0), markers 0, good, 4047 s, deck checks 135.1 s (9 markers), 110.1
+        s (6 markers), 157.9 s (2 markers)
+
+After its extraction func/SS TNS read -1,126.2 ps (estimated -1,025.4 ps),
+and the estimate error at SS was 5.2 ps at the 95% quantile and 25.7 ps
+at most, over the 5 ps guard band. Round 2 then accepted 244 changes in
+its repair. Its first route was clean of errors, but the kernel killed the
+route check's session (15.3 GB) for memory, because the script that
+paused the other full-size run's route while this one routed resumed it
+when this run's route session ended, before its check began. The run
+stopped with status 1 and the failed step, and its output is the database
+of round 1, with no wire-free round:
+
+    status 1: failed step route: worker layout: route: bad_request: eco: route: check of the routed nets
+        failed, see /tmp/eco_route_1202_1798020792841480/check.log
+
+Replay repeated round 1's three routes and three settle checks with equal
+digests in 1,836 s, the first replay of settle steps at full size, and
+sign-off of the result (timing, frozen, placement, routing) passed but
+slack. The target took 2 h 10 min with a largest process of 16.5 GB.
+
+| Figure | Start | Result (round 1 only) | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -95.58 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -1,126.16 (a 49.3% cut) | at least -333.43 |
+| func/SS setup failures | 47 | 31 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,334.211 (+0.01%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,521.0 (+0.28%) | at most 110% |
+
+The run decided three things. A killed helper session read as a bad
+request, which commit bc92d94 now reports as the tool's failure. The
+target passed the failed step as the listed TNS miss, since exit status 1
+stands for both, and run_block now names a failed step as a problem. Two
+full-size runs cannot route at once on this machine: a route session
+holds about 7 GB and its check about 15 GB beside twelve scenario workers
+of about 1.5 GB each, so later runs on one machine alternate their route and check
+sessions.
+
+## 15 Buffer removal beside section 14
+
+A copy of the configuration with `setup.buffer_removal` set
+(tests/cases/fft/eco-full-buffers.toml) ran beside section 14. Its first
+run reached its first route with 208 changes accepted (7 of them buffer
+removals) and was stopped there, because both runs' route sessions were
+growing with 7 GB of memory left. A second start was stopped in its first
+round when commit 2223016 (cones kept across rewiring edits) was ready, so
+that the buffer-removal run would carry it. Neither decided anything about
+the lever.

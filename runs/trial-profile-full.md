@@ -105,7 +105,7 @@ machine.
 | Run | Trials | Median (s) | 90th percentile (s) | Cones | Delay update | Slacks | Slew |
 |---|---|---|---|---|---|---|---|
 | commit d3ea1e1 (runs/tool-full-attempts.md, section 14) | 1,219 | 0.44 | 2.01 | 456 | 19 | 273 | 226 |
-| commit 2223016, buffer removal on (section 15) | 1,203 | 0.35 | 1.64 | 183 | 129 | 338 | 208 |
+| commit 2223016, buffer removal on (section 16) | 1,203 | 0.35 | 1.64 | 183 | 129 | 338 | 208 |
 
 The median trial fell from 0.78 s to 0.44 s with the slew query alone.
 Kept cones took 273 s off the cone searches, but the delay update at the
