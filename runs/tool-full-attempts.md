@@ -748,7 +748,7 @@ stands for both, and run_block now names a failed step as a problem. Two
 full-size runs cannot route at once on this machine: a route session
 holds about 7 GB and its check about 15 GB beside twelve scenario workers
 of about 1.5 GB each, so later runs on one machine alternate their route and check
-sessions.
+sessions by a script outside the repository.
 
 ## 15 Buffer removal beside section 14
 
