@@ -341,6 +341,9 @@ Key                               Type     Default           Unit  Accepted     
                                                                                           sign-off's frozen placement
 ``setup.near_paths``              boolean  ``true``                                       credit a candidate at an endpoint only where
                                                                                           it lies on every path near its worst slack
+``setup.shifts``                  boolean  ``false``                                      let a resize shift the cell and push its
+                                                                                          neighbours along the row, which fails sign-
+                                                                                          off's frozen placement
 ``acceptance.tolerance_ps``       float    0.5               ps    0 to 0.5               loss allowed at a failing endpoint over the
                                                                                           whole run
 ``acceptance.guard_band_ps``      float    5.0               ps    0 or more              guard band of estimated slack in the first
@@ -365,6 +368,8 @@ Key                               Type     Default           Unit  Accepted     
 ``layout.deck_check``             boolean  deck found                                     check each ECO route's new wiring with
                                                                                           drc_deck and fail the nets that add a marker
                                                                                           the start lacks
+``layout.shift_sites``            integer  4                       1 or more              bound in sites on the distance a shift moves
+                                                                                          each start cell from its place in the start
 ``run.threads``                   integer  2                       1 or more              threads of each worker, also used by replay
 ``run.scenario_memory_gb``        float    4.0               GB    0 or more              memory limit of each scenario worker
 ``run.layout_memory_gb``          float    16.0              GB    0 or more              memory limit of the layout worker

@@ -103,6 +103,7 @@ class SetupConfig:
     """The [setup] table."""
     buffer_removal: bool = False
     near_paths:     bool = True
+    shifts:         bool = False
 
 
 @dataclass
@@ -126,6 +127,7 @@ class LayoutConfig:
     route_margin:        int = 3
     route_iterations:    int = 12
     deck_check:          bool | None = None
+    shift_sites:         int = 4
 
 
 @dataclass
@@ -332,6 +334,7 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
     "setup": {
         "buffer_removal": (BOOLEAN, False),
         "near_paths":     (BOOLEAN, True),
+        "shifts":         (BOOLEAN, False),
     },
     "acceptance": {
         "tolerance_ps":      (FLOAT, 0.5),
@@ -349,6 +352,7 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
         "route_margin":        (INTEGER, 3),
         "route_iterations":    (INTEGER, 12),
         "deck_check":          (BOOLEAN, None),
+        "shift_sites":         (INTEGER, 4),
     },
     "run": {
         "threads":            (INTEGER, 2),
@@ -367,7 +371,7 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
 FRACTIONS = ("budget.hold_share_area", "budget.hold_share_leakage",
              "acceptance.guard_quantile")
 AT_LEAST_ONE = ("rounds.route_attempts", "rounds.batch", "run.threads",
-                "acceptance.guard_samples", "layout.route_iterations")
+                "acceptance.guard_samples", "layout.route_iterations", "layout.shift_sites")
 TOLERANCE_LIMIT = 0.5
 
 
@@ -654,7 +658,7 @@ def parse_config(data: Mapping[str, Any], base: Path,
         acceptance=AcceptanceConfig(**{key: (value if key == "guard_samples" else float(value))
                                        for key, value in _table(data, "acceptance").items()}),
         layout=LayoutConfig(**{key: (value if key in ("route_layers", "route_margin", "route_iterations",
-                                                      "deck_check") else float(value))
+                                                      "deck_check", "shift_sites") else float(value))
                                for key, value in _table(data, "layout").items()}),
         run=RunConfig(**{key: (value if key == "threads" else float(value))
                          for key, value in _table(data, "run").items()}),

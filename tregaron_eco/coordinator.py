@@ -488,6 +488,15 @@ def _excess(checks: Mapping[str, Any]) -> dict[str, float]:
     return values
 
 
+def _pin_position(design: Design, pin: str,
+                  centres: Mapping[str, tuple[float, float]] | None) -> tuple[float, float] | None:
+    if centres:
+        instance, _ = design.split_pin(pin)
+        if instance in centres:
+            return centres[instance]
+    return design.position(pin)
+
+
 def inverse_edits(edits: Sequence[Edit], old_masters: Mapping[str, str],
                   placed: Mapping[str, tuple[float, float, str]],
                   removed: Mapping[str, Edit] | None = None) -> list[Edit]:
@@ -608,6 +617,8 @@ class Coordinator:
         self.pin_caps: dict[str, dict[str, dict[str, tuple[float, float]]]] = {}
         self.lever_savings: dict[int, dict[str, float]] = {}
         self.removed_cells: dict[str, Edit] = {}
+        self.start_places: dict[str, tuple[float, float, str]] = {}
+        self.shift_holds: dict[int, list[tuple[int, int, int]]] = {}
 
     # ------------------------------------------------------------------
     # Small accessors for the repair engines
@@ -788,6 +799,7 @@ class Coordinator:
             raise self._input_error(layout_error.message)
 
         self._read_layout()
+        self.start_places = {name: (item.x, item.y, item.orient) for name, item in self.design.instances.items()}
 
         # Input checks in their fixed order
         verilog = read_verilog(self.config.netlist, self.config.top)
@@ -842,6 +854,18 @@ class Coordinator:
         self.free_masters = list(free)
         self.sitemap = SiteMap.from_json(self.sites_reply, free_masters=self.free_masters)
         self.congestion = CongestionMap.from_json(congestion_map(self.pool.call_layout("congestion")))
+        self._hold_vacated()
+
+    def _hold_vacated(self) -> None:
+        """Sites that kept shifts left empty stay reserved, so that a revert can put the cells back."""
+        for cid, runs in self.shift_holds.items():
+            if self.changes[cid].status != "kept":
+                continue
+            for row, site, width in runs:
+                owner = f"shift{cid}_{row}_{site}"
+                self.sitemap.release(owner)
+                if self.sitemap.is_free(row, site, width):
+                    self.sitemap.occupy(owner, row, site, width)
 
     @staticmethod
     def _input_error(message: str) -> InputError:
@@ -1131,14 +1155,17 @@ class Coordinator:
         return sorted(plain(net) for net in reply.get("nets", [])
                       if net not in touched and self.protection.net_reason(self.design.net_name(net)) != "clock")
 
-    def net_geometry(self, nets: Iterable[str]) -> dict[str, tuple[dict[str, tuple[float, float]], str]]:
-        """Pin positions of existing nets as the model has them, for an estimate."""
+    def net_geometry(self, nets: Iterable[str], centres: Mapping[str, tuple[float, float]] | None = None
+                     ) -> dict[str, tuple[dict[str, tuple[float, float]], str]]:
+        """Pin positions of existing nets as the model has them, for an estimate.
+
+        centres holds the new centre of each cell that a candidate moves."""
         geometry = {}
         for net in nets:
             item = self.design.nets.get(net)
             if item is None or item.driver is None or self.protection.net_reason(net) == "clock":
                 continue
-            points = {pin: self.design.position(pin) for pin in [item.driver] + list(item.loads)}
+            points = {pin: _pin_position(self.design, pin, centres) for pin in [item.driver] + list(item.loads)}
             if len(points) >= 2 and all(point is not None for point in points.values()):
                 geometry[net] = (points, item.driver)
         return geometry
@@ -1305,6 +1332,11 @@ class Coordinator:
         candidate.status = "accepted"
         change = Change.from_candidate(candidate, self.round_number)
         removed = {}
+        placed = {}
+        for edit in candidate.edits:
+            if edit.op == "move":
+                item = self.design.instances[self.design.instance_name(edit.instance)]
+                placed.setdefault(edit.instance, (item.x, item.y, item.orient))
         for edit in candidate.edits:
             if edit.op == "remove" and edit.instance not in self.design_inserted:
                 removed[edit.instance] = self.design.reinsertion(edit.instance)
@@ -1313,7 +1345,7 @@ class Coordinator:
             self.design.apply(edit)
             if edit.op in ("insert", "clone"):
                 self.design_inserted[edit.instance] = edit
-        self.undo_edits[change.id] = inverse_edits(candidate.edits, old_masters, {}, removed)
+        self.undo_edits[change.id] = inverse_edits(candidate.edits, old_masters, placed, removed)
         self.changes[change.id] = change
         self.change_repair[change.id] = repair
         self.round_changes.setdefault(self.round_number, []).append(change.id)
@@ -1324,7 +1356,13 @@ class Coordinator:
         for name, values in outcome.values.items():
             cones[name] = set(values.endpoints) | set(values.neighbours) | set(values.electrical)
         self.cones[change.id] = cones
+        # The shifted cells take their own new sites, and a hold delay that
+        # a setup change carries takes its site as any new cell does
+        if placed:
+            self._shift_sites(change.id, candidate.edits)
         for site in candidate.sites:
+            if placed and not self.sitemap.is_free(site.row, site.site, site.width):
+                continue
             owner = f"change{change.id}_{site.row}_{site.site}"
             self.sitemap.occupy(owner, site.row, site.site, site.width)
             self.occupied.setdefault(change.id, []).append((site.row, site.site, site.width))
@@ -1443,6 +1481,10 @@ class Coordinator:
         self.table.remove_fixed_by(target.id)
         for row, site, width in self.occupied.pop(target.id, []):
             self.sitemap.release(f"change{target.id}_{row}_{site}")
+        for row, site, width in self.shift_holds.pop(target.id, []):
+            self.sitemap.release(f"shift{target.id}_{row}_{site}")
+        if any(edit.op == "move" for edit in edits):
+            self._shift_sites(None, edits)
         for edit in edits:
             if edit.op == "remove":
                 self.sitemap.release(edit.instance)
@@ -1451,6 +1493,53 @@ class Coordinator:
         self.changelist.change(change, kind=target.kind)
         self._log(f"round {self.round_number}: {cause} revert {change.id} of {target.id}")
         return change
+
+    def _shift_sites(self, change_id: int | None, edits: Sequence[Edit]) -> None:
+        """Puts the cells that move edits shift on their new sites in the site map.
+
+        The design model already holds the edits. The sites that a shift of
+        change_id leaves empty are reserved for as long as it is kept."""
+        places = []
+        before: set[tuple[int, int]] = set()
+        for name in dict.fromkeys(self.design.instance_name(edit.instance) for edit in edits if edit.op == "move"):
+            old = self.sitemap.cell(name)
+            if old is not None:
+                before.update((old[0], site) for site in range(old[1], old[1] + old[2]))
+            item = self.design.instances[name]
+            row = self.sitemap.row_at(item.y)
+            if row is None:
+                raise StepFailure("shift", self.round_number, f"{name}: no row at y {item.y}")
+            width = max(1, round(item.width / self.sitemap.site_width))
+            places.append((name, row, self.sitemap.site_of(row, item.x), width))
+        self.sitemap.place_cells(places)
+        if change_id is None:
+            return
+        after = {(row, site) for _, row, first, width in places for site in range(first, first + width)}
+        runs: list[tuple[int, int, int]] = []
+        for row, site in sorted(before - after):
+            if runs and runs[-1][0] == row and runs[-1][1] + runs[-1][2] == site:
+                runs[-1] = (row, runs[-1][1], runs[-1][2] + 1)
+            else:
+                runs.append((row, site, 1))
+        self.shift_holds[change_id] = runs
+        for row, site, width in runs:
+            self.sitemap.occupy(f"shift{change_id}_{row}_{site}", row, site, width)
+
+    def _landing_boxes(self, change: Change) -> list[list[float]]:
+        """Boxes of the sites on which the change's move edits put cells, whose fill must go first."""
+        masters = {self.design.instance_name(edit.instance): edit.master for edit in change.edits
+                   if edit.op == "swap"}
+        boxes = []
+        for edit in change.edits:
+            if edit.op != "move":
+                continue
+            name = self.design.instance_name(edit.instance)
+            item = self.design.instances.get(name)
+            master = self.design.masters.get(masters.get(name) or (item.master if item else ""))
+            if master is None:
+                continue
+            boxes.append([float(edit.x), float(edit.y), float(edit.x) + master.width, float(edit.y) + master.height])
+        return boxes
 
     def _revert_nets(self, edits: Sequence[Edit]) -> set[str]:
         """Nets that a revert connects anew, whose extracted parasitics no longer hold."""
@@ -1768,6 +1857,10 @@ class Coordinator:
             for row, site, width in self.occupied.get(change.id, []):
                 boxes.append(list(self.sitemap.box(row, site, width)))
             new_cells += [edit.instance for edit in change.edits if edit.op in ("insert", "clone")]
+        # Cells that a shift or its revert moves land on fill
+        for cid in change_ids:
+            if self.changes[cid].status == "kept":
+                boxes += self._landing_boxes(self.changes[cid])
         if boxes:
             self.changelist.remove_fill(boxes)
             self.pool.call_layout("remove_fill", {"boxes": boxes}, number)
@@ -2365,7 +2458,8 @@ class Coordinator:
             "paths": {"final.odb": str(output / "final.odb"), "final.v": str(output / "final.v"),
                       "changes.tcl": str(output / "changes.tcl"), "report.json": str(output / "report.json"),
                       "report.txt": str(output / "report.txt")},
-            "digests": {"netlist": written["netlist"], "wiring": written["wiring"]}}
+            "digests": {"netlist": written["netlist"], "wiring": written["wiring"]},
+            "moved": self._moved_figures()}
         return self._bars(area, leakage, final.good)
 
     def _set_now(self, records: Mapping[str, Sequence[Mapping[str, Any]]],
@@ -2464,7 +2558,21 @@ class Coordinator:
                               "good": target.good,
                               "paths": {"final.odb": str(output / "final.odb"), "final.v": str(output / "final.v"),
                                         "changes.tcl": str(output / "changes.tcl")},
-                              "digests": {"netlist": target.netlist, "wiring": target.wiring}}
+                              "digests": {"netlist": target.netlist, "wiring": target.wiring},
+                              "moved": self._moved_figures()}
+
+    def _moved_figures(self) -> dict[str, Any]:
+        """Start cells that the output holds elsewhere, the largest displacement and the bound."""
+        from tregaron_eco.repair.shifts import moved_cells
+        changes = [self.changes[cid] for cid in self._applied() if self.changes[cid].status != "discarded"]
+        moved = moved_cells(self.start_places, changes)
+        site = self.sitemap.site_width if self.sitemap is not None else 0.0
+        largest = max((entry["um"] for entry in moved.values()), default=0.0)
+        bound = self.config.layout.shift_sites
+        return {"cells": len(moved), "largest_um": round(largest, 4),
+                "largest_sites": round(largest / site, 2) if site else None,
+                "bound_sites": bound, "bound_um": round(bound * site, 4),
+                "instances": {plain(name): entry for name, entry in sorted(moved.items())}}
 
     def _end(self, status: int, message: str) -> int:
         try:

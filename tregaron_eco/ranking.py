@@ -51,6 +51,12 @@ def _site_overlap(first: Site, second: Site) -> bool:
             and second.site < first.site + first.width)
 
 
+def sites_overlap(first: Iterable[Site], second: Iterable[Site]) -> bool:
+    """True if any run of sites of first overlaps one of second."""
+    second = list(second)
+    return any(_site_overlap(item, other) for item in first for other in second)
+
+
 def independent(first: Candidate, second: Candidate) -> bool:
     """True if two candidates share no instance, net, site or GCell."""
     if first.instances & second.instances:

@@ -277,6 +277,15 @@ def _output_lines(report: dict[str, Any]) -> list[str]:
         lines.append(f"  round {output.get('round')}, fall-back "
                      f"{_number(bool(output.get('fallback')))}, discarded rounds "
                      f"{' '.join(str(item) for item in output.get('discarded') or []) or 'none'}")
+    moved = output.get("moved")
+    if moved:
+        lines.append(f"  start cells moved {moved.get('cells', 0)}, largest displacement "
+                     f"{_number(moved.get('largest_um'), 3)} um ({_number(moved.get('largest_sites'), 0)} sites) "
+                     f"against a bound of {moved.get('bound_sites')} sites "
+                     f"({_number(moved.get('bound_um'), 3)} um)")
+        for name, entry in (moved.get("instances") or {}).items():
+            lines += _wrap(f"    {name} from {entry['from'][0]:.3f} {entry['from'][1]:.3f} "
+                           f"to {entry['to'][0]:.3f} {entry['to'][1]:.3f}, {entry['um']:.3f} um")
     for name, path in (output.get("paths") or {}).items():
         lines += _wrap(f"  {name} {path}")
     for name, digest in (output.get("digests") or {}).items():

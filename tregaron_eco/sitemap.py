@@ -7,7 +7,7 @@ from __future__ import annotations
 import bisect
 import math
 from dataclasses import dataclass
-from typing import Any, Iterable, Mapping
+from typing import Any, Callable, Iterable, Mapping
 
 from tregaron_eco.config import master_matches
 
@@ -34,6 +34,16 @@ class SiteRun:
     distance: float
 
 
+@dataclass
+class Shift:
+    """A placed cell's move along its row: row index, first site now and after, width after, in sites."""
+    name:  str
+    row:   int
+    site:  int
+    to:    int
+    width: int
+
+
 EPSILON  = 1e-6
 KINDS    = ("hard", "soft", "halo")
 FREE_CLASS = "CORE SPACER"
@@ -54,6 +64,7 @@ class SiteMap:
         self._free: list[dict[str, tuple[int, int]]] = [{} for _ in self._rows]
         self._owners: dict[str, list[tuple[int, int, int]]] = {}
         self._cells: dict[str, list[tuple[int, int, int]]] = {}
+        self._row_cells: list[dict[str, tuple[int, int]]] = [{} for _ in self._rows]
 
     @classmethod
     def from_json(cls, data: Mapping[str, Any],
@@ -143,6 +154,9 @@ class SiteMap:
             return
         self._take(spans, 1)
         self._cells[name] = spans
+        if len(spans) == 1:
+            row, first, end = spans[0]
+            self._row_cells[row][name] = (first, end)
 
     def add_blockage(self, xlo: float, ylo: float, xhi: float, yhi: float,
                      kind: str = "hard") -> None:
@@ -245,7 +259,10 @@ class SiteMap:
     def release(self, owner: str) -> None:
         """Free every site that occupy gave to owner."""
         self._take(self._owners.pop(owner, []), -1)
-        self._take(self._cells.pop(owner, []), -1)
+        spans = self._cells.pop(owner, [])
+        self._take(spans, -1)
+        for row, _, _ in spans:
+            self._row_cells[row].pop(owner, None)
 
     def cell(self, name: str) -> tuple[int, int, int] | None:
         """(row, site, width) of a placed cell, None if unknown."""
@@ -278,3 +295,111 @@ class SiteMap:
             self._take([(row, site + width, site + old)], -1)
         table = self._cells if name in self._cells else self._owners
         table[name] = [(row, site, site + width)]
+        if table is self._cells:
+            self._row_cells[row][name] = (site, site + width)
+
+    # ------------------------------------------------------------------
+    # Shifts
+    # ------------------------------------------------------------------
+
+    def _static(self, row: int) -> bytearray:
+        """Sites of a row taken by anything but the row's own cells: blockages, halos,
+        reservations and cells of more than one row."""
+        static = bytearray(self._occupied[row])
+        for first, end in self._row_cells[row].values():
+            for site in range(first, end):
+                static[site] = max(0, static[site] - 1)
+        return static
+
+    def shift_plan(self, name: str, width: int,
+                   reach: Callable[[str], tuple[int, int] | None]) -> list[Shift] | None:
+        """The least displacement that gives a placed cell width sites in its own row, or None.
+
+        The cell may move, and the cells beside it may be pushed along the
+        row, each to a first site within the range that reach gives it.
+        reach returns None for a cell that never moves, and a cell on a
+        blockage or halo never moves either. Every site that a moved cell
+        lands on must hold no blockage, halo or reservation. The plan with
+        the least total displacement wins, then the one that moves fewer
+        cells and the cell itself less. The cell comes first in the plan,
+        followed by the cells it pushes."""
+        placed = self.cell(name)
+        if placed is None or name not in self._row_cells[placed[0]]:
+            return None
+        row, site, old = placed
+        sites = self._rows[row].sites
+        static = self._static(row)
+
+        def clear(first: int, size: int) -> bool:
+            return 0 <= first and first + size <= sites and not any(static[first:first + size])
+
+        def limits(cell: str, first: int, size: int) -> tuple[int, int] | None:
+            if any(static[first:first + size]):
+                return None
+            return reach(cell)
+
+        own = limits(name, site, old) or (site, site)
+        others = sorted((first, end, cell) for cell, (first, end) in self._row_cells[row].items()
+                        if cell != name)
+        left = [item for item in others if item[1] <= site]
+        right = [item for item in others if item[0] >= site + old]
+        best = None
+        for to in range(max(0, own[0]), min(sites - width, own[1]) + 1):
+            if not clear(to, width):
+                continue
+            plan = [Shift(name, row, site, to, width)]
+            cost = abs(to - site)
+            edge = to
+            for first, end, cell in reversed(left):
+                if end <= edge:
+                    break
+                size = end - first
+                target = edge - size
+                allowed = limits(cell, first, size)
+                if allowed is None or not allowed[0] <= target <= allowed[1] or not clear(target, size):
+                    plan = None
+                    break
+                plan.append(Shift(cell, row, first, target, size))
+                cost += first - target
+                edge = target
+            if plan is None:
+                continue
+            edge = to + width
+            for first, end, cell in right:
+                if first >= edge:
+                    break
+                size = end - first
+                allowed = limits(cell, first, size)
+                if allowed is None or not allowed[0] <= edge <= allowed[1] or not clear(edge, size):
+                    plan = None
+                    break
+                plan.append(Shift(cell, row, first, edge, size))
+                cost += edge - first
+                edge += size
+            if plan is None:
+                continue
+            moved = sum(1 for item in plan if item.to != item.site)
+            key = (cost, moved, abs(to - site), to)
+            if best is None or key < best[0]:
+                best = (key, plan)
+        return None if best is None else best[1]
+
+    def place_cells(self, places: Iterable[tuple[str, int, int, int]]) -> None:
+        """Put placed cells of one row each on new sites: (name, row, first site, width).
+
+        Every cell leaves its sites first, so that cells pushed along a row
+        may land where another of them stood. Fill under the new sites is
+        taken out."""
+        places = list(places)
+        for name, _, _, _ in places:
+            for row, _, _ in self._cells.get(name, []):
+                self._row_cells[row].pop(name, None)
+            self._take(self._cells.pop(name, []), -1)
+        for name, row, site, width in places:
+            if not self.is_free(row, site, width):
+                raise ValueError(f"{name}: sites {site} to {site + width - 1} of row {row} are not free")
+            self._take([(row, site, site + width)], 1)
+            self._cells[name] = [(row, site, site + width)]
+            self._row_cells[row][name] = (site, site + width)
+            for fill in self.free_cells(row, site, width):
+                del self._free[row][fill]

@@ -8,11 +8,11 @@ import math
 from typing import Any, Iterable
 
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
-from tregaron_eco.ranking import SetupQueue, independent
+from tregaron_eco.ranking import SetupQueue, independent, sites_overlap
 from tregaron_eco.reasons import Reason, make_reason
 from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, with_flavour)
 from tregaron_eco.repair import hold as hold_repair
-from tregaron_eco.repair import levers
+from tregaron_eco.repair import levers, shifts
 
 PATHS_PER_ENDPOINT = 3
 COMBINED_SIZES     = 4
@@ -92,6 +92,14 @@ def resize_master(run, instance: str) -> tuple[str, Site] | None:
     return None
 
 
+def shift_fits(run, instance: str, reach=None) -> bool:
+    """True where shifts are on and a stronger master fits once the cell or its neighbours shift."""
+    if not getattr(run.config.setup, "shifts", False) or run.design.is_register(instance):
+        return False
+    reach = reach or shifts.reach_of(run, shifts.round_frozen(run))
+    return shifts.shifted_resize(run, instance, reach) is not None
+
+
 def editable(run, instance: str) -> bool:
     item = run.design.instances.get(instance)
     if item is None or block_class(item.cls):
@@ -109,7 +117,8 @@ def cell_states(run, path: dict[str, Any]) -> dict[str, list[str]]:
             rejected.append({"cell": plain(instance), **entry})
         if not editable(run, instance):
             states["protected"].append(plain(instance))
-        elif vt_swap_master(run, instance) is None and resize_master(run, instance) is None:
+        elif vt_swap_master(run, instance) is None and resize_master(run, instance) is None \
+                and not shift_fits(run, instance):
             item = run.design.instances[instance]
             if stronger_masters(run.design, item.master, run.config.cells):
                 states["no_room"].append(plain(instance))
@@ -208,6 +217,11 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
                     run.setup_stages.setdefault(instance, (stage, before, scenario))
     run.setup_paths = paths_seen
 
+    # Resizing with shifts, where a stronger master does not fit at the origin
+    reach = None
+    if getattr(run.config.setup, "shifts", False) and not run.wire_free:
+        reach = shifts.reach_of(run, shifts.round_frozen(run))
+
     candidates = []
     for instance in sorted(by_instance):
         targets = by_instance[instance]
@@ -229,6 +243,10 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
             # The resized cell's nets are routed again, so they are estimated.
             run.set_geometry(candidate, run.net_geometry(candidate.nets))
             candidates.append(candidate)
+        elif reach is not None and not run.design.is_register(instance):
+            shifted = shifts.candidate(run, instance, targets, reach, _candidate)
+            if shifted is not None:
+                candidates.append(shifted)
         stage, load = stages[instance]
         buffered = _off_path_buffer(run, stage, load, targets)
         if buffered is not None:
@@ -457,6 +475,9 @@ def _speeds_up(run, candidate: Candidate) -> list[str]:
     """The cells on the path that the candidate makes faster, in database spelling."""
     cells = []
     for edit in candidate.edits:
+        # Cells that a shift pushes aside are not on the path
+        if edit.op == "move":
+            continue
         cell = edit.source or edit.instance
         if edit.op == "insert":
             cell = _driver_instance(run, candidate) or edit.instance
@@ -624,6 +645,8 @@ def _tried(run, candidate: Candidate, reason: dict[str, Any]) -> None:
     if tried is None:
         return
     for edit in candidate.edits:
+        if edit.op == "move":
+            continue
         cell = edit.source if getattr(edit, "source", None) else edit.instance
         if edit.op == "insert":
             cell = _driver_instance(run, candidate) or edit.instance
@@ -712,11 +735,14 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
         # the next draw builds it again from the cell as it now stands.
         # A candidate that rewires a net is stale too once an accepted
         # change has rewired that net or moved one of its loads.
+        # So is one whose sites an accepted change has taken.
         changed = {edit.instance for candidate in accepted for edit in candidate.edits}
         rewired = set().union(*(rewired_of[candidate.id] for candidate in accepted)) if accepted else set()
+        taken_sites = [site for candidate in accepted for site in candidate.sites]
         pool = [candidate for candidate in pool
                 if not any(edit.instance in changed for edit in candidate.edits)
-                and not (_rewired_nets(run, candidate) & rewired)]
+                and not (_rewired_nets(run, candidate) & rewired)
+                and not sites_overlap(candidate.sites, taken_sites)]
         for candidate, failures in rejected:
             real = [failure for failure in failures if failure.scenario]
             if real and all(failure.check == "min" for failure in real):
