@@ -26,12 +26,14 @@ ROLES = ("slow", "typical", "fast")
 SETUP_KINDS = ("setup", "max_delay", "recovery")
 HOLD_KINDS = ("hold", "min_delay", "removal")
 PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
+FILL_PREFIXES = ("FILLER", "DECAP")
 VT_SUFFIXES = {"_R": "RVT", "_L": "LVT", "_SL": "SLVT"}
 
 TNS_SHARE = 0.15
 AREA_SHARE = 1.03
 LEAKAGE_SHARE = 1.10
 LISTED_ENDPOINTS = 50
+SHIFT_SITES = 4
 
 USAGE = """\
 commands:
@@ -50,8 +52,11 @@ expanded in Liberty globs):
   [[pointer_bus]]  name, launch = [register patterns],
                    capture = [register patterns], budget_ps
   [unfixable]      "instance/pin" = "reason"   (endpoints allowed to fail hold)
---signoff-out DIR takes the netlist from DIR/layout/final.v and each
-corner's SPEF from DIR/parasitics/<corner>.spef. SDC files are sourced
+  def = "final.def"                placement of the cells (optional)
+  shift_sites = 4                  bound on a start cell's shift, in sites
+--signoff-out DIR takes the netlist from DIR/layout/final.v, the
+placement from DIR/layout/final.def where it exists, and each corner's
+SPEF from DIR/parasitics/<corner>.spef. SDC files are sourced
 from the configuration's folder, after set ::clock_tree_built 1 and the
 SIGNOFF_MODE, SIGNOFF_CORNER and SIGNOFF_ROLE variables. Every clock that
 is not virtual is propagated after the SDC, and recovery and removal
@@ -69,7 +74,9 @@ figures (ps, fF, nW, um2), for each scenario MODE/CORNER:
 and once, from the netlist and the fast corner's Liberty: standard-cell
 area (fill, decap, tap cells and macros excluded), leakage (Liberty
 cell_leakage_power, else the leakage_power group without a when
-condition; macros excluded), the Vt mix by cell name suffix, cell count.
+condition; macros excluded), the Vt mix by cell name suffix, cell count,
+and from the DEF the place and orientation of every cell but fill and
+decap.
 
 result keys: format, top, config, netlist, spef, sta_version, units,
   scenarios (by MODE/CORNER), block, pointer_buses, unfixable, run_seconds.
@@ -80,7 +87,11 @@ bars of compare, in each scenario:
   tns          at most 15% of the baseline's TNS (0 stays 0)
   wns          no worse than the baseline's
   pointer_bus  every bus within its budget
-and for the block: area at most 103%, leakage at most 110% of the baseline.
+and for the block: area at most 103%, leakage at most 110% of the baseline,
+and, where both results hold a placement, shift: every start cell that
+moved stays in its row and orientation and within shift_sites of its
+place. Where either lacks one, the report says that placement was not
+judged.
 
 exit status: 0 pass, 1 a bar failed, 2 bad input or a check that could not
 run (missing file or SPEF, sta crash or time-out, unexpected sta output,
@@ -127,6 +138,8 @@ class Config:
     corners: list
     pointer_buses: list
     unfixable: dict
+    placement: Path | None = None
+    shift_sites: int = SHIFT_SITES
 
     @property
     def folder(self):
@@ -201,15 +214,23 @@ def load_config(path, signoff_out=None):
         raise JudgeError(f"cannot read the configuration: {error}")
     except tomllib.TOMLDecodeError as error:
         raise JudgeError(f"{path.name}: {error}")
-    _keys(table, path.name, ("top", "netlist", "mode", "corner"), ("pointer_bus", "unfixable"))
+    _keys(table, path.name, ("top", "netlist", "mode", "corner"), ("pointer_bus", "unfixable", "def", "shift_sites"))
     folder = path.parent
+    placement = None
     if signoff_out:
         out = Path(signoff_out).resolve()
         if not out.is_dir():
             raise JudgeError(f"--signoff-out: no such folder {out}")
         netlist = _existing(out, "layout/final.v", "signoff netlist")
+        if (out / "layout" / "final.def").is_file():
+            placement = out / "layout" / "final.def"
     else:
         netlist = _existing(folder, _text(table["netlist"], "netlist"), "netlist")
+        if "def" in table:
+            placement = _existing(folder, _text(table["def"], "def"), "def")
+    shift_sites = table.get("shift_sites", SHIFT_SITES)
+    if isinstance(shift_sites, bool) or not isinstance(shift_sites, int) or shift_sites < 0:
+        raise JudgeError("shift_sites is a whole number of sites, 0 or more")
 
     # modes
     modes = []
@@ -262,7 +283,8 @@ def load_config(path, signoff_out=None):
     for pin, reason in unfixable.items():
         _text(reason, f"unfixable {pin}")
 
-    return Config(path, _text(table["top"], "top"), netlist, modes, corners, buses, dict(unfixable))
+    return Config(path, _text(table["top"], "top"), netlist, modes, corners, buses, dict(unfixable),
+                  placement, shift_sites)
 
 
 # ------------------------------------------------------------------
@@ -853,6 +875,72 @@ def block_figures(cells, liberty, corner):
 
 
 # ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+DEF_UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", re.M)
+DEF_ROW = re.compile(r"^\s*ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\w+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)\s+\d+", re.M)
+DEF_COMPONENTS = re.compile(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", re.M | re.S)
+DEF_COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.S)
+DEF_PLACE = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+
+def read_placement(path):
+    """Place (um) and orientation of every placed cell of a DEF but fill and decap, and the site width."""
+    try:
+        text = Path(path).read_text(errors="replace")
+    except OSError as error:
+        raise JudgeError(f"cannot read {path}: {error}")
+    units, row, section = DEF_UNITS.search(text), DEF_ROW.search(text), DEF_COMPONENTS.search(text)
+    if not units or not row or not section:
+        raise JudgeError(f"{path}: no UNITS, ROW or COMPONENTS section")
+    scale = int(units.group(1))
+    statements = [item.strip() for item in section.group(2).split(";") if item.strip()]
+    if len(statements) != int(section.group(1)):
+        raise JudgeError(f"{path}: {len(statements)} components read of {section.group(1)}")
+    cells = {}
+    for statement in statements:
+        component = DEF_COMPONENT.match(statement)
+        if not component:
+            raise JudgeError(f"{path}: unreadable component {statement[:80]!r}")
+        name, master, rest = component.groups()
+        if master.startswith(FILL_PREFIXES):
+            continue
+        place = DEF_PLACE.search(rest)
+        if place:
+            cells[name.replace("\\", "")] = [int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3)]
+    return {"def": str(path), "site_um": int(row.group(1)) / scale, "cells": cells}
+
+
+def shift_figures(baseline, result):
+    """Start cells that moved or went, the largest displacement and the cells beyond the bound;
+    None where either result holds no placement."""
+    start, end = baseline.get("placement"), result.get("placement")
+    if not start or not end:
+        return None
+    site = float(start["site_um"])
+    bound = int(result.get("shift_sites", SHIFT_SITES))
+    moved, removed, beyond = {}, [], []
+    for name, (x0, y0, orient0) in start["cells"].items():
+        now = end["cells"].get(name)
+        if now is None:
+            removed.append(name)
+            continue
+        x, y, orient = now
+        distance = abs(x - x0) + abs(y - y0)
+        if distance < 1e-6 and orient == orient0:
+            continue
+        moved[name] = {"from": [x0, y0, orient0], "to": [x, y, orient], "um": round(distance, 4),
+                       "sites": round(distance / site, 2)}
+        if abs(y - y0) > 1e-6 or orient != orient0 or distance > bound * site + 1e-6:
+            beyond.append(name)
+    largest = max((entry["um"] for entry in moved.values()), default=0.0)
+    return {"moved": len(moved), "removed": len(removed), "largest_um": largest,
+            "largest_sites": round(largest / site, 2), "bound_sites": bound, "bound_um": round(bound * site, 4),
+            "beyond": sorted(beyond), "cells": moved}
+
+
+# ------------------------------------------------------------------
 # measure
 # ------------------------------------------------------------------
 
@@ -915,6 +1003,8 @@ def measure(config, out, sta="sta", jobs=None, timeout=3600.0, work=None):
         "block": block,
         "pointer_buses": [dataclasses.asdict(bus) for bus in config.pointer_buses],
         "unfixable": config.unfixable,
+        "placement": read_placement(config.placement) if config.placement else None,
+        "shift_sites": config.shift_sites,
         "run_seconds": round(time.monotonic() - started, 1),
     }
     Path(out).write_text(json.dumps(result, indent=1) + "\n")
@@ -1057,8 +1147,28 @@ def compare(baseline, result, listed=None):
         old, new = old_block.get("vt_mix", {}).get(vt, {}), new_block.get("vt_mix", {}).get(vt, {})
         rows.append(f"| {vt} cells, leakage (nW) | {old.get('count', '-')}, {_number(old.get('leakage_nw'))} | "
                     f"{new.get('count', '-')}, {_number(new.get('leakage_nw'))} | | |")
+    shifts = shift_figures(baseline, result)
+    if shifts is not None:
+        passed = not shifts["beyond"]
+        rows.append(f"| Start cells moved, removed | | {shifts['moved']}, {shifts['removed']} | | |")
+        rows.append(f"| Largest displacement (um) | | {_number(shifts['largest_um'], 3)} "
+                    f"({_number(shifts['largest_sites'], 2)} sites) | at most {shifts['bound_sites']} sites "
+                    f"({_number(shifts['bound_um'], 3)}) in its row | {'pass' if passed else 'FAIL'} |")
+        if not passed:
+            failed.append("shift")
     lines += ["## Block", "", "Figures of the whole block, before and after.", "",
               "| Figure | Before | After | Limit | Result |", "|---|---:|---:|---|---|", *rows, ""]
+    if shifts is None:
+        missing = "the baseline" if not baseline.get("placement") else "the result"
+        lines += [f"Placement was not judged: {missing} holds no DEF.", ""]
+    elif shifts["moved"]:
+        lines += [f"Start cells moved ({shifts['moved']}):", "", "| Cell | From | To | um | Sites |",
+                  "|---|---|---|---:|---:|"]
+        for name, entry in sorted(shifts["cells"].items())[:listed]:
+            lines.append(f"| {name} | {entry['from'][0]:.3f} {entry['from'][1]:.3f} {entry['from'][2]} | "
+                         f"{entry['to'][0]:.3f} {entry['to'][1]:.3f} {entry['to'][2]} | {entry['um']:.3f} | "
+                         f"{entry['sites']:g} |")
+        lines.append("")
     return lines, failed
 
 

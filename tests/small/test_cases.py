@@ -227,6 +227,7 @@ class Case:
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file {KIT_RULES}
 write_spef {folder / 'final.spef'}
+write_def {folder / 'final.def'}
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {{
   if {{[$net getSigType] in {{POWER GROUND}}}} continue
@@ -246,7 +247,7 @@ if {{[catch {{check_placement -verbose}} message]}} {{
             unrouted = re.search(r"^UNROUTED (\d+)$", finished.stdout, re.M)
             placement = re.search(r"^PLACEMENT (OK|FAIL.*)$", finished.stdout, re.M)
             assert unrouted and placement, f"layout check printed no result:\n{finished.stdout[-3000:]}"
-            return {"spef": folder / "final.spef", "unrouted": int(unrouted.group(1)),
+            return {"spef": folder / "final.spef", "def": folder / "final.def", "unrouted": int(unrouted.group(1)),
                     "placement": placement.group(1)}
         return self.step("layout", action)
 
@@ -257,6 +258,11 @@ if {{[catch {{check_placement -verbose}} message]}} {{
             judge = tomllib.loads((self.folder / "judge.toml").read_text())
             lines = [f"top = {toml_value(judge['top'])}",
                      f"netlist = {toml_value(str(self.output / 'final.v'))}"]
+            # The result's placement is judged where the case gives the start's
+            if "def" in judge:
+                lines.append(f"def = {toml_value(str(layout['def']))}")
+            if "shift_sites" in judge:
+                lines.append(f"shift_sites = {toml_value(judge['shift_sites'])}")
             for mode in judge["mode"]:
                 sdc = [str((self.folder / path).resolve()) for path in mode["sdc"]]
                 lines += ["[[mode]]", f"name = {toml_value(mode['name'])}", f"sdc = {toml_value(sdc)}"]
