@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import threading
@@ -15,6 +16,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 JUDGE = ROOT / "tests" / "judge" / "judge.py"
+sys.path.insert(0, str(JUDGE.parent))
+
+import judge as judge_script  # noqa: E402
 
 STEPS = ("check", "run", "replay", "signoff_start", "signoff_result",
          "judge_start", "judge_result", "judge_compare")
@@ -133,13 +137,69 @@ def removed_start_cells(report):
     return sorted(names)
 
 
-def result_config(config, removed, folder):
-    """The result's sign-off configuration, with removed start buffers excepted from frozen placement.
+def shifted_cells(report):
+    """Start cells that the tool's report gives as moved by kept shifts; none where it gives no figure."""
+    data = json.loads(report.read_text())
+    moved = (data.get("output") or {}).get("moved") or {}
+    return int(moved.get("cells", 0))
+
+
+def toml_value(value):
+    if isinstance(value, bool):
+        return "true" if value else "false"
+    if isinstance(value, (int, float)):
+        return repr(value)
+    if isinstance(value, str):
+        return json.dumps(value)
+    if isinstance(value, list):
+        return "[" + ", ".join(toml_value(item) for item in value) + "]"
+    raise BlockError(f"cannot write {value!r} in TOML")
+
+
+def toml_text(data, prefix=""):
+    """TOML of a parsed sign-off configuration: keys, then tables, then arrays of tables."""
+    lines, tables, arrays = [], [], []
+    for key, value in data.items():
+        name = f"{prefix}{key}"
+        if isinstance(value, dict):
+            tables.append((name, value))
+        elif isinstance(value, list) and value and all(isinstance(item, dict) for item in value):
+            arrays.append((name, value))
+        else:
+            bare = re.fullmatch(r"[A-Za-z0-9_-]+", key)
+            lines.append(f"{key if bare else json.dumps(key)} = {toml_value(value)}")
+    for name, value in tables:
+        lines += ["", f"[{name}]"] + toml_text(value, f"{name}.").splitlines()
+    for name, items in arrays:
+        for item in items:
+            lines += ["", f"[[{name}]]"] + toml_text(item, f"{name}.").splitlines()
+    return "\n".join(lines) + ("\n" if lines else "")
+
+
+def result_config(config, removed, folder, shifted=0):
+    """The result's sign-off configuration, with removed start buffers excepted from frozen placement,
+    and without frozen placement where the result holds a shift.
 
     Sign-off's frozen placement fails every start cell that is gone, and
     its [frozen] except list is the way to name the ones removed on
-    purpose. Every other start cell is still held in place."""
+    purpose. Every other start cell is still held in place. A shift
+    moves start cells by design, so the result is then judged with every
+    other frozen item kept, and sign-off's placement check still judges
+    legality. Included files cannot override one another, so that
+    configuration is a whole copy of the block's."""
     path = folder / f"{Path(config).stem}.toml"
+    if shifted:
+        data = tomllib.loads((ROOT / config).read_text())
+        frozen = data.setdefault("frozen", {})
+        frozen["keep"] = [item for item in frozen.get("keep", []) if item != "placement"]
+        if removed:
+            frozen["except"] = list(removed)
+        frozen["reason"] = (f"{shifted} start cells shifted by the tool's resizing with shifts"
+                            + (", and start buffers taken off failing paths by its buffer removal" if removed else ""))
+        data["name"] = Path(config).stem
+        path.write_text(f"# Written by tests/eco/run_block.py from {config} and the tool's report\n"
+                        + toml_text(data))
+        return path.relative_to(ROOT)
     if not removed:
         path.unlink(missing_ok=True)
         return config
@@ -151,6 +211,29 @@ def result_config(config, removed, folder):
                     f"reason = \"start buffers taken off failing paths by the tool's buffer removal\"\n"
                     f"except = [\n{names}\n]\n")
     return path.relative_to(ROOT)
+
+
+def moved_agreement(report, judge_start, judge_result, signoff_report):
+    """The start cells moved as the tool, the judge and sign-off give them, and a problem where they differ."""
+    figures, problems = {}, []
+    try:
+        figures["tool"] = shifted_cells(report)
+        shifts = judge_script.shift_figures(judge_script.load_result(judge_start),
+                                            judge_script.load_result(judge_result))
+        if shifts is None:
+            problems.append("moved cells: the judge's results hold no placement")
+        else:
+            figures["judge"] = shifts["moved"]
+        signoff = json.loads(Path(signoff_report).read_text()).get("figures", {})
+        if "cells_moved" not in signoff:
+            problems.append("moved cells: sign-off of the result gives no cells_moved (frozen not run)")
+        else:
+            figures["signoff"] = int(signoff["cells_moved"])
+    except (OSError, ValueError, KeyError, judge_script.JudgeError) as error:
+        problems.append(f"moved cells: {error}")
+    if len(set(figures.values())) > 1:
+        problems.append("moved cells differ: " + ", ".join(f"{name} {value}" for name, value in figures.items()))
+    return figures, problems
 
 
 def main(argv=None):
@@ -204,7 +287,8 @@ def main(argv=None):
     if (output / "final.odb").is_file():
         config = signoff["result"]
         if (output / "report.json").is_file():
-            config = result_config(signoff["result"], removed_start_cells(output / "report.json"), logs)
+            config = result_config(signoff["result"], removed_start_cells(output / "report.json"), logs,
+                                   shifted_cells(output / "report.json"))
         step("signoff_result", ["signoff", "run", config, "--only", signoff["checks"],
                                 "--out", signoff_result], limits["signoff_s"])
     if statuses.get("signoff_result") == 0:
@@ -219,8 +303,16 @@ def main(argv=None):
             statuses["judge_compare"] = 2
             bars = []
 
+    # Start cells moved, as the tool, the judge and sign-off count them
+    moved_problems = []
+    if statuses.get("judge_compare") in (0, 1) and statuses.get("signoff_result") in (0, 1):
+        figures, moved_problems = moved_agreement(output / "report.json", judge_start, judge_result,
+                                                  signoff_result / "report.json")
+        print("run_block: start cells moved: " + ", ".join(f"{name} {value}" for name, value in figures.items()),
+              flush=True)
+
     # Verdict
-    problems = verdict(statuses, bars, block["expected"])
+    problems = verdict(statuses, bars, block["expected"]) + moved_problems
     summary = {"block": options.block, "statuses": statuses, "seconds": {k: round(v, 1) for k, v in seconds.items()},
                "failed_bars": bars, "expected": block["expected"], "problems": problems}
     (logs / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
