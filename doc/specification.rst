@@ -20,8 +20,9 @@ and recovery checks, and hold with the min-delay and removal checks. It does
 so in every scenario at once, where a scenario is one mode timed at one
 corner. Its edits are Vt swaps, resizing in place, buffer insertion, delay
 insertion, load splitting, swaps of logically equivalent input pins, driver
-clones and the downsizing of off-path loads. Start cells never move, and are
-never removed unless ``setup.buffer_removal`` is set (section 11.4.4). The
+clones and the downsizing of off-path loads. Start cells never move unless
+``setup.shifts`` is set (section 11.4.6), and are never removed unless
+``setup.buffer_removal`` is set (section 11.4.4). The
 clock network and the synchronizer chains are never edited, and a change is
 kept only if it creates or worsens no violation in any scenario.
 
@@ -204,6 +205,10 @@ Key                               Type     Default           Meaning
                                                              placement must except (section 11.4.4)
 ``setup.near_paths``              boolean  true              credit a candidate at an endpoint only where
                                                              it lies on every near path (section 11.2)
+``setup.shifts``                  boolean  false             let a ``resize`` shift the cell and push the
+                                                             cells beside it along the row, which
+                                                             sign-off's frozen placement fails (section
+                                                             11.4.6)
 ``acceptance.tolerance_ps``       float    0.5               run tolerance, at most 0.5
 ``acceptance.guard_band_ps``      float    5.0               guard band of the first round
 ``acceptance.coupling_guard_ps``  float    1.0               coupling guard of the first round
@@ -224,6 +229,9 @@ Key                               Type     Default           Meaning
 ``layout.deck_check``             boolean  deck found        check the new wiring of every ECO route
                                                              with ``drc_deck`` (section 12.1); on
                                                              when unset and ``drc_deck`` exists
+``layout.shift_sites``            integer  4                 farthest a shift moves a start cell from
+                                                             its place in the start, in sites (section
+                                                             11.4.6)
 ``run.threads``                   integer  2                 threads of each worker
 ``run.scenario_memory_gb``        float    4.0               memory limit of each scenario worker
 ``run.layout_memory_gb``          float    16.0              memory limit of the layout worker
@@ -338,7 +346,9 @@ remove     instance                                       removes a cell of one 
                                                           input net, a clone's to its
                                                           source's output net
 move       instance, x, y, orient                         moves a cell the tool
-                                                          inserted
+                                                          inserted, or a start cell
+                                                          along its row for a
+                                                          resize with shifts
 swap_pins  instance, pins                                 exchanges the nets of two
                                                           input pins of the instance
 clone      instance, master, source, net, from_net,       new copy of the cell source,
@@ -350,7 +360,8 @@ clone      instance, master, source, net, from_net,       new copy of the cell s
 =========  =============================================  ==========================
 
 A remove edit acts on a cell that the tool inserted or cloned, and on a
-start buffer or inverter only for ``buffer_removal`` (section 11.4.4). The
+start buffer or inverter only for ``buffer_removal`` (section 11.4.4). A move
+edit of a start cell keeps its row and orientation (section 11.4.6). The
 ``pins`` of a swap_pins edit are two input pins of one instance, and the edit
 is its own inverse. For a clone, ``from_net`` must be the net on an output
 pin of ``source``, and the clone's pin of the same name drives ``net``. Any
@@ -460,7 +471,11 @@ rounds       for each round its number, kind, candidates, accepted, reverted
              (good or not), run time, and for each deck check (section 12.1)
              its attempt, seconds, new markers, tiles and start tiles checked
 output       round of the output database, fall-back taken or not, discarded
-             rounds, output paths and digests
+             rounds, output paths and digests, and under ``moved`` the start
+             cells that the output holds elsewhere than the start (count,
+             largest displacement in um and in sites, the bound of section
+             11.4.6 in sites and in um, and each cell's start and final
+             place)
 resources    peak memory of each worker, number of routes, run time by step
 ===========  ===================================================================
 
@@ -468,8 +483,9 @@ report.txt holds the same figures in plain text, at most 100 columns wide. It
 begins with the status line, then gives one table of the scenarios with start
 and end WNS, TNS, hold-type count and electrical count, the ledger, and one
 line a round. The violations left follow, grouped by reason with their
-figures, then the change counts by kind and round, and last the output paths
-and digests.
+figures, then the change counts by kind and round, and last the output
+round, the start cells moved with their largest displacement against the
+bound, and the output paths and digests.
 
 
 5  Worker protocol
@@ -678,7 +694,8 @@ round's changes. A difference is a failed step of the tool's own.
 6  Protected objects
 ====================
 
-Protected objects are found at load and never edited. They are listed below.
+Protected objects are found at load and never edited or moved. They are
+listed below.
 
 ==========================  ====================================================
 Object                      How it is found
@@ -739,8 +756,9 @@ round skips steps 5 and 6.
 3. Setup repair (section 11.2), after the hold reserve is set (section 10).
 4. Hold repair (section 11.3).
 5. Place and route. The layout worker applies the round's changes, removes
-   fill where new and resized cells go, legalizes them with every other cell
-   locked, routes, checks and fills (section 12).
+   fill where new, resized and shifted cells go, legalizes the new cells with
+   every other cell locked, shifted ones included, routes, checks and fills
+   (section 12).
 6. Extract and compare. The layout worker extracts every corner, the scenario
    workers read the new SPEF, and every endpoint and pin is compared with the
    start by the rule of section 8. The guard bands and the estimate are
@@ -801,7 +819,8 @@ Because every value is compared with the start and not with the state before
 the change, t holds for the whole run and small losses cannot add up.
 
 A trial checks two sets of endpoints. Set A is the fanout cone of every net
-whose driver, loads or wiring the candidates change. A swap of a cell with a
+whose driver, loads or wiring the candidates change, every net of a cell
+that a shift moves among them. A swap of a cell with a
 clock pin (a register, latch or macro) changes the load on the clock net at
 that pin, so set A also holds every endpoint launched or captured by a cell
 whose clock pin is on that net: the fanout cone of the cell's outputs and the
@@ -830,7 +849,8 @@ the reason ``would_worsen``.
 
 The parasitics of a changed net are estimated until the next extraction. The
 layout worker builds the net's rectilinear Steiner tree over its pin positions
-(pin-shape centres, or the chosen site for a new cell). Each tree edge of
+(pin-shape centres, the chosen site for a new cell, or the new place of a
+cell that a shift moves). Each tree edge of
 length l is a lumped RC with R = k_r · r · l and C = k_c · c · l, half of C at
 each end, where r and c are the signal wire R and C per um from ``wire_rc``,
 and k_r and k_c are factors fitted for each corner. Each load pin adds its
@@ -1009,9 +1029,11 @@ vt_swap       one flavour step along ``vt_order`` (RVT to LVT, LVT to SLVT),
               ``dont_use`` master. A path's
               launch register is a candidate like any other cell, its
               clock-to-output arc estimated at a clock slew of 25 ps
-resize        a stronger master of the same function, only if it fits at the
-              cell's own origin and orientation, with the extra width on free
-              sites beside it in the row, since start cells never move
+resize        a stronger master of the same function that fits at the cell's
+              own origin and orientation, with the extra width on free sites
+              beside it in the row, or, where none fits there and
+              ``setup.shifts`` is set, once the cell and the cells beside it
+              shift along the row (section 11.4.6)
 buffer        off-path loads of a critical net moved behind a buffer, or a long
               wire cut by a buffer, on free sites within the search radius
 ============  ==================================================================
@@ -1081,6 +1103,8 @@ downsize        swap          every net of the downsized cell
 buffer_removal  remove, swap  the input net of each removed cell, and every net
                               of a swapped buffer
 flop_resize     swap          every net of the register but those of section 6
+resize          swap, move    with shifts (section 11.4.6), every net of the
+                              resized cell and of each cell that the shift moves
 ==============  ============  ==================================================
 
 11.4.1  Pin swap
@@ -1206,13 +1230,104 @@ trial's set A every endpoint launched or captured by the cells on that clock
 net. The saving is estimated as for ``resize`` in section 11.2.
 
 
+11.4.6  Resizing with shifts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``resize`` needs the extra width of its stronger master on free sites
+beside the cell. With ``setup.shifts`` set, a cell for which no stronger
+master fits at its own origin may instead shift along its row, and push the
+start cells beside it, inside the free span between the cells that never
+move. The tool computes every new place itself. Each is a move edit of the
+candidate, recorded in changes.tcl after the swap and replayed from it,
+while the legalization of new cells still locks every other cell, shifted
+ones included, so that replay gives the same digests. On the full-size FFT
+result of one wiring round, 12.7% of the negative slack lay in cells whose
+stronger size is blocked by room, 65.6 ps of it needing a shift of one site
+and most of the rest a push of one to four sites (runs/setup-causes-full.md,
+section 2).
+
+Each moved start cell keeps its row and orientation, and its first site
+stays within ``layout.shift_sites`` sites of its place in the start for the
+whole run, so that a later round cannot carry a cell further. The default
+of 4 sites (0.216 um in ASAP7) follows from the kit. Of the 59 steps from a
+master to the next stronger master of its function that is wider (RVT LEF,
+the kit's ``dont_use`` list), 52 add one to four sites (32 one, 14 two, one
+three and five four) and seven add six to twelve. The bound is also well
+inside the 2 um that legalization may move a new cell
+(``max_displacement_um``).
+
+The cells that a shift may move and those it never moves are listed below.
+
+=================================================  ==========================
+Cell                                               In a shift
+=================================================  ==========================
+the resized cell, where it may move                shifts along its row
+start cells of the same row: standard cells of     are pushed along the row
+status PLACED, no register or latch, not
+protected (section 6), with no pin on a protected
+net, on no blockage or halo, and not moved or
+given another width by a change of the round
+clock-network cells, registers and latches,        never move
+synchronizer chains, macros, configured objects,
+cells with a pin on a protected net, cells under
+a macro halo or blockage, fixed cells (FIRM,
+LOCKED or COVER), tap and end cells, cells that
+the tool inserted
+fill and decap on the sites that a moved cell      are taken out, as for a
+lands on                                           new cell
+=================================================  ==========================
+
+A resized cell that may not move keeps its origin, and only the cells
+beside it are pushed. The tool tries the stronger masters of section 11.2
+from the weakest, and for each master every first site of the resized cell
+within its bound. The cells left of its new span are pushed left, the
+nearest first, each to end where the one before it begins, until a cell
+is clear, and the cells right of it likewise to the right. A plan holds
+only where every moved cell stays within its own bound and lands on sites
+with no blockage, halo, reservation or unmoved cell. Of the plans that
+hold, the one of least total displacement is taken, then the one that
+moves fewer cells, then the smaller shift of the resized cell, then the
+leftmost. The first master with such a plan gives the candidate.
+
+A shift moves wiring, so it is drawn in wiring rounds only. Every net of
+every moved cell is a changed net of the round. It is estimated in the
+trial at the cells' new places (section 9), its fanout cone is in set A
+(section 8), and it is routed, checked and counted by the route check and
+the deck check like any other changed net (sections 12 and 12.1). The
+stage saving is that of the ``resize`` (section 11.2). The sites that the
+moved cells newly cover are the candidate's sites, so no other member of
+its batch takes them, and a setup candidate whose sites an accepted change
+has taken is dropped as stale. Once accepted, the moved cells hold their
+new sites in the site map, and the sites they leave stay reserved for as
+long as the change is kept, so that a revert or a drop can put the cells
+back. A revert moves every cell back and restores the master, and its
+landing sites lose their fill like those of the shift.
+
+Sign-off's frozen placement fails every start cell that has moved. A
+result whose report.json gives any start cell moved is therefore signed
+off with every other frozen item kept (ports, logic, clock tree, pins and
+outline), and sign-off's placement check still judges its legality. The
+start cells moved and the largest displacement against the bound are given
+by report.json (section 4.7) and by the judge (section 16), and both must
+equal sign-off's cells_moved figure of the result.
+
+The key is off by default. A result that holds a shift loses frozen
+placement on the whole block, so a start cell moved by mistake anywhere
+would pass sign-off as long as its placement is legal, which is the cost
+that buffer removal also asks a run to choose (section 11.4.4). No
+full-size run has measured the lever, whose estimate of 143.6 ps overlaps
+those of the others (runs/setup-causes-full.md, section 4). With the key
+off, no start cell moves and the result is signed off with frozen
+placement.
+
 12  Layout
 ==========
 
 The site map holds the rows and sites, every placed cell, placement
 blockages, macro halos and tap cells. Sites under cells of ``cells.free`` count
 as free. A new or resized cell may use only free sites outside every blockage
-and halo, hard or soft.
+and halo, hard or soft. A cell that a shift moves may land only on such
+sites or on those that cells of the same shift leave (section 11.4.6).
 
 The congestion map holds, for every GCell of the global router's grid and
 every routing layer, the usage (tracks taken by existing wires, special nets
@@ -1445,7 +1560,10 @@ eco::finish          -netlist, -wiring                                compares t
 ===================  ===============================================  ==========================
 
 The swaps of ``downsize`` and ``flop_resize`` changes are written as
-``eco::resize``, and a revert of ``buffer_removal`` inserts its cells again
+``eco::resize``. A resize with shifts is written as ``eco::resize`` followed
+by one ``eco::move`` for each moved cell, and the fill on their landing
+sites is removed by the round's ``eco::remove_fill`` lines, ahead of its
+legalization. A revert of ``buffer_removal`` inserts its cells again
 with ``eco::insert`` of kind ``buffer``. The hold delay that a setup change
 of any kind carries (section 11.2) is written with kind ``delay``.
 
@@ -1559,7 +1677,10 @@ database as the frozen reference, and extracts the final layout. The judge of
 the test suite then times signoff's final netlist with signoff's SPEF in
 OpenSTA, in one process for each scenario, with the mode's SDC at the
 corner's Liberty, and compares every endpoint and pin with the baseline. The
-baseline is the start measured the same way. Timing is after extraction at
+baseline is the start measured the same way. The judge also reads the place
+and orientation of every cell but fill and decap from the DEF that signoff
+exports of start and output, and gives the start cells moved and removed
+and the largest displacement. Timing is after extraction at
 the slow, typical and fast corners. The SDC holds derates of 5% early and late
 on cells and nets, and 10% on the SRAM instances, whose Liberty has only a
 typical view.
@@ -1590,7 +1711,15 @@ Leakage      each cell's leakage in the fast corner's        at most 110% of the
              condition), summed over the same instances
              (SRAMs excluded)
 Legality     signoff's placement, routing, equiv and         pass
-             frozen checks
+             frozen checks, frozen placement left out where
+             report.json gives a moved start cell (section
+             11.4.6)
+Shift        start cells moved and the largest               every moved start cell in its own
+             displacement, from the placement of start and   row and orientation and within
+             output                                          ``layout.shift_sites`` sites of
+                                                             its start place; the count equal
+                                                             to report.json's and to
+                                                             sign-off's cells_moved
 ===========  ==============================================  ==================================
 
 
