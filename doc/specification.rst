@@ -1263,10 +1263,11 @@ Cell                                               In a shift
 =================================================  ==========================
 the resized cell, where it may move                shifts along its row
 start cells of the same row: standard cells of     are pushed along the row
-status PLACED, no register or latch, not
-protected (section 6), with no pin on a protected
-net, on no blockage or halo, and not moved or
-given another width by a change of the round
+status PLACED or SUGGESTED, no register or
+latch, not protected (section 6), with no pin on
+a protected net, on no blockage or halo, and not
+moved or given another width by a change of the
+round
 clock-network cells, registers and latches,        never move
 synchronizer chains, macros, configured objects,
 cells with a pin on a protected net, cells under
