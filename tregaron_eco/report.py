@@ -280,7 +280,7 @@ def _output_lines(report: dict[str, Any]) -> list[str]:
     moved = output.get("moved")
     if moved:
         lines.append(f"  start cells moved {moved.get('cells', 0)}, largest displacement "
-                     f"{_number(moved.get('largest_um'), 3)} um ({_number(moved.get('largest_sites'), 0)} sites) "
+                     f"{_number(moved.get('largest_um'), 3)} um or {_number(moved.get('largest_sites'), 2)} sites, "
                      f"against a bound of {moved.get('bound_sites')} sites "
                      f"({_number(moved.get('bound_um'), 3)} um)")
         for name, entry in (moved.get("instances") or {}).items():
