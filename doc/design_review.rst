@@ -321,14 +321,24 @@ new to both.
        placement fails, and a legalization that locks every start cell
        cannot repeat the shift on replay.
      - high
-     - A shift is built only where the cause analysis shows that room blocks
-       a material share of the slack, as an explicit placement edit recorded
-       in changes.tcl, with registers never moved and the result signed off
-       without frozen placement. The analysis put room at 12.7% of the
-       negative slack and the lever fifth of six, so it is not built.
-     - runs/setup-causes-full.md, section 5 (the ranking); no test, since no
-       shift is built
-     - planned
+     - A shift is an explicit placement edit that the tool computes: move
+       edits after the resize's swap, recorded in changes.tcl and replayed,
+       while the legalization of new cells still locks every other cell.
+       Each moved start cell stays in its row, within ``layout.shift_sites``
+       (4) sites of its start place. Registers, clock and protected cells,
+       fixed cells and cells under a halo or blockage never move. A result
+       that holds a shift is signed off with every frozen item but
+       placement, and the start cells moved by report.json, the judge and
+       sign-off's cells_moved must agree (specification, section 11.4.6).
+       The lever is off unless ``setup.shifts`` is set.
+     - small case tests/cases/resize_shift/, outside CI
+       (runs/resize-shift-case.md): the driver's upsize is kept with a
+       shift of itself and its neighbour by one site, replay gives equal
+       digests, sign-off's placement, routing and frozen checks without
+       placement pass, and report.json, the judge and sign-off each give
+       2 cells moved. No independent test reads the case yet, and no
+       full-size run has had the key set
+     - partly
    * - Cloning or resizing a flop rewires a clock net
      - A register that drives many partial-product gates is cloned, and its
        copy's clock pin must join a clock net that is never edited; or a

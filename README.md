@@ -75,7 +75,7 @@ and their state follow.
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
 | Tool on the full-size start | release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
 | Stock repair steps run late (a reference, not the tool) | on the reduced start at 1,450 ps, OpenROAD's repair_design and repair_timing, legalized, routed and extracted, closed setup and hold but raised FF leakage by 58.7% and moved 655 start cells, so the judge failed leakage and sign-off failed frozen placement, where the tool met every bar at +0.96% leakage (runs/stock-reference-reduced.md, commit 9dd8e38); on the full-size start they cut func/SS TNS by 53.0% (-2,222.8 to -1,045.5 ps) at +10.06% leakage, over the bar, and sign-off failed the result on slack, frozen placement (1,665 cells moved) and one M3 spacing violation; the tool's best run cut 79.2% at +1.08% (runs/stock-reference-full.md) |
-| Setup levers (specification, section 11.4) | pin swap, driver clone, downsizing of off-path loads, buffer removal (off by default) and launch-flop sizing written and tested with stand-in workers; pin swaps, resizes, clones, downsizing and buffers were kept in wiring rounds on the CI, reduced and full-size starts, and the full-size wiring rounds of attempts 4 and 5 reached the output, the latter with 32 stock buffers removed (runs/tool-full-attempts.md) |
+| Setup levers (specification, section 11.4) | pin swap, driver clone, downsizing of off-path loads, buffer removal (off by default) and launch-flop sizing written and tested with stand-in workers; resizing with shifts (off by default, `setup.shifts`) written and run on the small case resize_shift, where the upsize was kept with a shift of the driver and its neighbour by one site, replayed with equal digests and signed off without frozen placement (runs/resize-shift-case.md); pin swaps, resizes, clones, downsizing and buffers were kept in wiring rounds on the CI, reduced and full-size starts, and the full-size wiring rounds of attempts 4 and 5 reached the output, the latter with 32 stock buffers removed (runs/tool-full-attempts.md) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
 
 ## Commands
@@ -104,7 +104,11 @@ CI start with one wiring round and the wire-free round, replays its change
 list and compares the digests, signs off the start and the result (the
 result with frozen placement, logic and clock tree), times both with the
 judge and compares them, and fails on any outcome that the block's
-description does not expect. A bar that the description lists as missed is
+description does not expect. Where the tool's report gives a start cell
+moved by a shift, the result is signed off with a copy of its
+configuration that keeps every frozen item but placement, whose legality
+sign-off's placement check still judges, and the start cells moved by the
+report, the judge and sign-off's cells_moved must agree. A bar that the description lists as missed is
 printed with its reason and fails the target, unless the description sets
 miss_fails = false, as the CI start's does for its listed misses (known
 issues), which then pass like tests marked as expected failures. The start's sign-off
@@ -373,10 +377,27 @@ Each item is open, with its reason.
   every case.
 - Worker logs are written when a run ends, so a running tool cannot be
   followed from them.
-- Resizing with shifts is not built. The cause analysis put room at
-  12.7% of the negative slack left by the earlier full-size run and ranked
-  the lever fifth of six (runs/setup-causes-full.md, section 5), so the
-  result is still signed off with frozen placement.
+- Resizing with shifts is off unless `setup.shifts` is set, because a
+  result that holds a shift is signed off without frozen placement on the
+  whole block. It has run on the small case resize_shift alone
+  (runs/resize-shift-case.md). No full-size or CI run has had it set, so
+  its gain on the FFT engine, estimated at 143.6 ps of TNS and
+  overlapping the other levers (runs/setup-causes-full.md, section 4), is
+  not measured. No test written apart from the code reads the case yet,
+  so the review table gives its row as partly covered.
+- At commit d3ea1e1, tests/small fails seven tests outside the lever
+  cases: held_wiring's exit status, outcomes and route markers (its
+  wiring round keeps two markers and falls back), one hold endpoint of
+  hold_sram left, the bad-input runs netlist_differs and sdc_no_match,
+  which leave work/deck in the output folder because the layout worker
+  makes the deck check's folder at load, before the input checks end, and
+  test_replay's list of surviving changes, which stops at route attempt 3
+  on the deck count instead of at round 1's digest (runs/resize-shift-case.md,
+  last section). Their causes were not looked into further.
+- The judge gives the start cells moved only where both results hold a
+  DEF: every block that tests/eco/run_block.py signs off, and the small
+  case resize_shift. For the other small cases its report says that
+  placement was not judged.
 - Buffer removal is off unless `setup.buffer_removal` is set. Sign-off's
   frozen placement fails a removed start cell unless its except list names
   it (runs/levers-frozen.md), and tests/eco/run_block.py writes that list
