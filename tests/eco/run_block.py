@@ -70,6 +70,9 @@ def verdict(statuses, failed_bars, expected, failed_steps=()):
     listed = set(expected.get("judge_fails", []))
     if statuses.get("judge_compare") not in (None, 0, 1):
         problems.append(f"judge_compare: exit status {statuses['judge_compare']}")
+    # Bars are known only from a comparison that ran
+    if statuses.get("judge_compare") not in (0, 1):
+        return problems
     for bar in sorted(set(failed_bars) - listed):
         problems.append(f"judge: bar {bar} failed and is not listed")
     for bar in sorted(listed - set(failed_bars)):
