@@ -760,3 +760,60 @@ growing with 7 GB of memory left. A second start was stopped in its first
 round when commit 2223016 (cones kept across rewiring edits) was ready, so
 that the buffer-removal run would carry it. Neither decided anything about
 the lever.
+
+## 16 Commit 2223016: two wiring rounds with buffer removal
+
+The buffer-removal configuration (tests/cases/fft/eco-full-buffers.toml:
+two wiring rounds, 20 minutes of repair a round, `setup.buffer_removal`
+set) ran in a clean clone of commit 2223016, which keeps the endpoint
+cones across rewiring edits, beside section 14's run, its replay, and the
+whole sign-off of section 13's result. Both wiring rounds were good after
+three routes each, and the wire-free round followed.
+
+    round 1 wiring: candidates 3339, accepted 201, reverted 0, dropped 6, routes 3, released 4, moved
+        0 (clock 0), markers 0, good, 3083 s, deck checks 130.0 s (4 markers), 128.4 s (3 markers),
+        97.5 s (0 markers)
+    round 2 wiring: candidates 4624, accepted 239, reverted 0, dropped 10, routes 3, released 5, moved
+        0 (clock 0), markers 0, good, 2836 s, deck checks 128.3 s (6 markers), 123.1 s (4 markers),
+        132.6 s (0 markers)
+    round 3 wire_free: candidates 2171, accepted 109, reverted 0, dropped 0, routes 0, released 0,
+        moved 0 (clock 0), markers 0, good, 254 s
+
+func/SS TNS read -1,208.5 ps after round 1's extraction and -740.9 ps
+after round 2's. The estimate error at SS was 5.5 ps at the 95% quantile
+in round 1 and 4.6 ps in round 2, whose guard band the first round had
+raised to 5.5 ps. After the drops the predictions read again moved 808 and
+701 values (scenario, endpoint and side), against 5,303 before the
+rounding fix of commit 9a61b73; that these are the drops' cones alone was
+not checked. The result keeps 279 pin swaps, 191 Vt swaps, 35 resizes, 25
+buffer removals, 2 downsizes and a clone, and the 17 endpoints left have
+the reason path_exhausted. The run took 6,275 s, and replay repeated the
+six routes with equal digests in 2,281 s.
+
+The target's sign-off of the result stopped at once, because the
+configuration wrote its output to build/eco/fft-full-buffers while the
+result's sign-off configuration names build/eco/fft-full. Commit 884aca4
+makes both configurations write to build/eco/fft-full. Sign-off (timing,
+frozen with the 25 removed buffers excepted, placement, routing), the
+judge and the comparison were then run by hand with run_block's own
+commands on that output: every check passed but slack.
+
+| Figure | Start | Result | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -76.38 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -510.76 (a 77.0% cut) | at least -333.43 (85%) |
+| func/SS setup failures | 47 | 17 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,331.980 (-0.04%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,624.1 (+0.42%) | at most 110% |
+| Standard cells | 38,495 | 38,471 | |
+
+This is the best full-size result whose wiring rounds both stood with the
+deck check on, and its WNS is the best of any run; its TNS cut is second
+to the 79.2% of section 5, whose result added DRC markers. The largest
+process held 16.8 GB and the target took 2 h 24 min before the sign-off
+fault. The picture shows the placement with the cells that the change list
+edits in red (465 of 492 changed cells; the removed buffers are gone),
+drawn by tests/analysis/change_map.py.
+
+![Cells changed by the run of commit 2223016](pictures/fft-full-attempt-2223016-changes.png)
