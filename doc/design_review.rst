@@ -233,16 +233,17 @@ new to both.
        run with status 1 and the start written. The full-size run with one
        wiring round took 2,960 s, with peaks of 1.53 to 1.65 GB a scenario
        worker and 0.89 GB the layout worker (runs/tool-full-start.md). Not
-       complete: make fft-eco runs one wiring round and the wire-free round
+       complete: make fft-eco ran one wiring round until commit d3ea1e1
        (3,224 s for the tool, 80 minutes for the target, 18.0 GB in its
-       largest process, runs/tool-full-attempts.md, section 6), and time
-       and memory at full size with the default two wiring rounds need a
-       full-size run of that configuration, which has not been made. With
-       supply nets never released, make fft-eco with one wiring round and
-       the deck check took 67.7 and 84.6 minutes with 16.3 and 15.3 GB in
-       its largest process, the route check (runs/tool-full-attempts.md,
-       sections 12 and 13)
-     - partly
+       largest process, runs/tool-full-attempts.md, section 6; with supply
+       nets never released and the deck check, 67.7 and 84.6 minutes with
+       16.3 and 15.3 GB, sections 12 and 13). With the default two wiring
+       rounds and buffer removal the tool took 6,275 s and the target
+       2 h 24 min with 16.8 GB in its largest process, the route check
+       (section 16), within the 32 GB restated but over the hour that the
+       run aims at; a second full-size run on the same 47 GB machine had
+       its route check killed for memory (section 14)
+     - covered
    * - Banks are no frame ping-pong, and CI ran another bank schedule
      - Each pass reads one single-port bank and writes the other, so both are
        busy for 1,280 cycles a frame, and a frame takes at least 3,328 core
@@ -434,9 +435,12 @@ new to both.
        release run failed on a marker of the start itself, which no drop
        can remove; with the route check compared with the start, the next
        run routed clean without a settle step (runs/tool-full-attempts.md,
-       sections 12 and 13), so no full-size run has yet shown a settle step
-       that mends a round
-     - partly
+       sections 12 and 13). The two-round run of commit d3ea1e1 then left
+       three nets failing after its third route, and three settle steps
+       dropped three changes and gave back wiring to seven nets, after
+       which the round was good and its replay repeated the settle checks
+       with equal digests (section 14)
+     - covered
    * - Restored wiring is not checked with the deck
      - Round 1 keeps a pin swap on net N and a change on net M, whose new
        V1 via lands beside the track of N's start wiring. Round 2 reverts
