@@ -353,30 +353,17 @@ SOURCE_INSERT = insert("eco_r2_4_0", "_482_", ["_795_/A1"])
 CLONE_REMOVAL = remove("eco_r1_2_0")
 
 
-CLONE_SUPERSET_REASON = (
-    "the worker keeps the source net's endpoint cone from before the clone, so sets A and B of a later trial that "
-    "names the net also hold the endpoints of the loads that the clone took")
-
-
-@pytest.mark.xfail(strict=True, reason=CLONE_SUPERSET_REASON)
 def test_set_b_of_a_clone_source_net_after_the_clone(worker, states):
     check_trials(worker, states([]), [SOURCE_PROBE], [], "start")
     close_trial(worker, states, [], [CLONE], keep=True)
     check_trials(worker, states([CLONE]), [SOURCE_PROBE], [], "clone committed")
 
 
-@pytest.mark.xfail(strict=True, reason=CLONE_SUPERSET_REASON)
 def test_set_a_of_an_insert_on_a_clone_source_net(worker, states):
     close_trial(worker, states, [], [CLONE], keep=True)
     close_trial(worker, states, [CLONE], [SOURCE_INSERT], keep=False)
 
 
-CLONE_SUBSET_REASON = (
-    "the worker keeps each net's endpoint cone from its first search, and a clone's removal returns loads to the "
-    "source net, so a cone first searched while the clone stood misses their endpoints in sets A and B")
-
-
-@pytest.mark.xfail(strict=True, reason=CLONE_SUBSET_REASON)
 @pytest.mark.parametrize("arrival", ["applied", "refused_trial"])
 def test_cones_of_a_source_net_after_its_clone_is_removed(worker, states, arrival):
     # The clone reaches the worker by apply, as the coordinator applies

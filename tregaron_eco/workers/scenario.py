@@ -1666,6 +1666,9 @@ class Worker:
             self._save_parasitics(trial, nets)
             record = self.tcl.run(f"join [eco::edit_remove {tcl_word(instance)}] \\n")
             trial.undo.append(("remove", record))
+            # A removed clone hands its loads back to its source's net
+            fields = record.split("\n")
+            nets |= {fields[5] if fields[0] == "clone" else fields[4]}
             trial.nets |= nets
             trial.rewired |= {plain(net) for net in nets}
             trial.area -= self._area(master)
@@ -1919,14 +1922,15 @@ class Worker:
         """Drops the cached cones that rewiring on the nets can change.
 
         Rewiring that keeps the logic (pin swap, buffer insert or removal,
-        clone) leaves the endpoints that each remaining net reaches as they
-        were, so endpoint cones stay. A clone's source net keeps a cone that
-        may now be larger than its own, which only adds endpoints to check.
-        Pin and net cones miss the pins of new cells, and an instance whose
-        loads or inputs moved has other nets, so those are dropped."""
+        clone) leaves the endpoints that each net upstream of the edit
+        reaches as they were, so their endpoint cones stay. The edited nets
+        themselves lose or regain loads (a clone's source net hands loads to
+        the copy), and pin and net cones miss the pins of new cells, so those
+        are dropped, with every instance on an edited net."""
         nets = set(nets)
         self.cones = {key: value for key, value in self.cones.items()
-                      if key[0] == "endpoints" or (key[0] == "instance" and not value[0] & nets)}
+                      if (key[0] == "endpoints" and key[1] not in nets)
+                      or (key[0] == "instance" and not value[0] & nets)}
 
     def _settle_requireds(self, removing):
         """Brings every required time up to date before edits that destroy cells.

@@ -457,15 +457,3 @@ Each item is open, with its reason.
   round by its edits, which hold a clone's new name. A rejected clone is
   therefore tried again in the next draw, and two pin swaps on one cell
   count as the same candidate.
-- The scenario worker keeps each net's endpoint cone across rewiring
-  edits, which is right for pin swaps, buffer inserts and removals but
-  not for a clone, whose source net loses the endpoints of the loads the
-  clone takes and gets them back when the clone is removed. After a clone
-  of _774_ on the worker test block, a trial that names _482_ has
-  acc_q[15] and acc_q[18] in set A (an insert on the net) or set B (the
-  net as neighbour) beyond the net's cone. Where the cone was first
-  searched while the clone stood (the clone applied by apply, or all
-  cones dropped by a refused trial) and the clone is then removed, an
-  insert on _482_ leaves those two endpoints out of set A. Four tests in
-  tests/workers/test_trial_cones.py are marked as expected failures for
-  this.

@@ -817,3 +817,16 @@ edits in red (465 of 492 changed cells; the removed buffers are gone),
 drawn by tests/analysis/change_map.py.
 
 ![Cells changed by the run of commit 2223016](pictures/fft-full-attempt-2223016-changes.png)
+
+Every sign-off group then ran on this result (tests/signoff/run_groups.py
+at two jobs, the start's groups of runs/release-1.0.md, section 3, and the
+result's configuration that run_block wrote with the 25 removed buffers
+excepted from frozen placement). It ended with RUN_GROUPS PASS after
+50 minutes: function, logic (frozen included), layout (power 34.254 mW
+against 34.252 at the start, IR drop) and decks pass, and timing is open
+on slack alone.
+
+    PASS  eco-fft                      drc_whole      1482.5 s
+            drc_whole: 32920 markers in 16 rules over 169 windows of /work/run-d/build/gds/eco-fft.gds
+            drc_whole: 0 markers that the start lacks
+    RUN_GROUPS PASS
