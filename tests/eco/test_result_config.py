@@ -250,3 +250,101 @@ def test_signoff_of_the_result_reads_the_block_configuration_where_nothing_was_r
     left.write_text('include = ["signoff/eco-fft.toml"]\n')
     assert _signoff_config(_main(monkeypatch, description)) == RESULT
     assert not left.exists()
+
+
+# ------------------------------------------------------------------
+# Start cells moved by resizing with shifts
+# ------------------------------------------------------------------
+
+def _moved_report(tmp_path, cells, changes=()):
+    path = tmp_path / "report.json"
+    moved = {"cells": cells, "largest_um": 0.054 if cells else 0.0, "largest_sites": 1.0 if cells else 0.0,
+             "bound_sites": 4, "bound_um": 0.216, "instances": {}}
+    path.write_text(json.dumps({"status": {"status": 0, "message": "", "failed": []}, "changes": list(changes),
+                                "output": {"round": 3, "moved": moved}}))
+    return path
+
+
+def _shift(number, status):
+    return _change(number, "resize", status, [{"op": "swap", "instance": "u_core/U12", "master": "INVx2_ASAP7_75t_SL"},
+                                              {"op": "move", "instance": "u_core/U12", "x": 5.454, "y": 4.32,
+                                               "orient": "R0"},
+                                              {"op": "move", "instance": "u_core/U11", "x": 5.13, "y": 4.32,
+                                               "orient": "R0"}])
+
+
+def test_shifted_cells_come_from_the_reports_moved_count(tmp_path):
+    assert run_block.shifted_cells(_moved_report(tmp_path, 2, [_shift(4, "kept")])) == 2
+    assert run_block.shifted_cells(_moved_report(tmp_path, 0, [_shift(4, "reverted")])) == 0
+    assert run_block.shifted_cells(_report(tmp_path, [])) == 0
+
+
+def test_shift_leaves_placement_out_and_keeps_every_other_item(folder):
+    block = tomllib.loads((ROOT / RESULT).read_text())
+    returned = run_block.result_config(RESULT, [], folder, 2)
+    path = folder / "eco-fft.toml"
+    assert _written(returned).resolve() == path.resolve()
+
+    data = tomllib.loads(path.read_text())
+    assert "placement" in block["frozen"]["keep"]
+    assert data["frozen"]["keep"] == [item for item in block["frozen"]["keep"] if item != "placement"]
+    assert data["frozen"]["start"] == block["frozen"]["start"]
+    assert "except" not in data["frozen"]
+    assert isinstance(data["frozen"]["reason"], str) and data["frozen"]["reason"].strip()
+    assert {key: value for key, value in data.items() if key not in ("frozen", "name")} == (
+        {key: value for key, value in block.items() if key not in ("frozen", "name")})
+    assert data["name"] == "eco-fft"
+
+
+def test_shift_beside_removals_keeps_their_except_list(folder):
+    run_block.result_config(RESULT, ["rebuffer3545"], folder, 3)
+    data = tomllib.loads((folder / "eco-fft.toml").read_text())
+    assert "placement" not in data["frozen"]["keep"] and data["frozen"]["except"] == ["rebuffer3545"]
+
+
+@pytest.mark.parametrize("cells, status", [(2, "kept"), (0, "reverted"), (0, "dropped")])
+def test_signoff_leaves_frozen_placement_out_only_where_the_report_gives_a_shift(folder, monkeypatch, cells, status):
+    # A shift that was reverted or dropped leaves no start cell moved, and frozen placement stays
+    description, output = _block(folder)
+    _moved_report(output, cells, [_shift(4, status)])
+    config = _signoff_config(_main(monkeypatch, description))
+    if cells:
+        written = folder / "eco-out-check" / "eco-fft.toml"
+        assert _written(config).resolve() == written.resolve()
+        assert "placement" not in tomllib.loads(written.read_text())["frozen"]["keep"]
+    else:
+        assert config == RESULT
+
+
+def test_signoff_validate_accepts_the_shift_file(folder):
+    if shutil.which("signoff") is None:
+        pytest.fail("signoff is not on PATH, so the written configuration cannot be validated")
+    returned = run_block.result_config(RESULT, [], folder, 2)
+    done = subprocess.run(["signoff", "validate", str(returned)], cwd=ROOT, capture_output=True, text=True,
+                          timeout=120)
+    assert done.returncode == 0, done.stdout + done.stderr
+
+
+def _judged(path, cells):
+    scenario = {"tns_ps": 0.0, "wns_ps": 0.0, "setup_failures": 0, "hold_failures": 0, "hold_wns_ps": 0.0,
+                "unconstrained_endpoints": 0, "endpoints": {}, "electrical": [], "pointer_buses": {}}
+    path.write_text(json.dumps({"format": run_block.judge_script.FORMAT, "scenarios": {"func/SS": scenario},
+                                "block": {"area_um2": 1.0, "leakage_nw": 1.0}, "unfixable": {}, "shift_sites": 4,
+                                "placement": {"def": "x.def", "site_um": 0.054, "cells": cells}}))
+    return path
+
+
+@pytest.mark.parametrize("signoff_moved, problem", [(2, None), (3, "moved cells differ"), (None, "cells_moved")])
+def test_moved_cells_must_agree(tmp_path, signoff_moved, problem):
+    start = {"u1": [5.508, 4.32, "N"], "u2": [5.184, 4.32, "N"], "u3": [1.0, 4.32, "N"]}
+    result = dict(start, u1=[5.454, 4.32, "N"], u2=[5.13, 4.32, "N"])
+    signoff_report = tmp_path / "signoff.json"
+    figures = {} if signoff_moved is None else {"cells_moved": signoff_moved}
+    signoff_report.write_text(json.dumps({"figures": figures}))
+    found, problems = run_block.moved_agreement(_moved_report(tmp_path, 2), _judged(tmp_path / "start.json", start),
+                                                _judged(tmp_path / "result.json", result), signoff_report)
+    assert found["tool"] == 2 and found["judge"] == 2
+    if problem is None:
+        assert not problems
+    else:
+        assert len(problems) == 1 and problem in problems[0], problems

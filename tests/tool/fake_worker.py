@@ -667,12 +667,14 @@ class Layout:
     def sites(self, args):
         rows = self.world.get("rows", [{"name": "row0", "x": 0.0, "y": 0.0, "sites": 200, "orient": "R0"}])
         cells = []
+        statuses = self.world.get("status", {})
         for name, item in self.design.instances.items():
             master = self.design.masters[item["master"]]
             cells.append({"name": name, "master": item["master"], "x": item["x"], "y": item["y"],
-                          "width": master["width"], "height": master["height"], "status": "PLACED"})
-        return {"site": {"width": 0.054, "height": 0.27}, "rows": rows, "cells": cells, "blockages": [],
-                "halos": []}
+                          "width": master["width"], "height": master["height"],
+                          "status": statuses.get(name, "PLACED")})
+        return {"site": {"width": 0.054, "height": 0.27}, "rows": rows, "cells": cells,
+                "blockages": self.world.get("blockages", []), "halos": self.world.get("halos", [])}
 
     def congestion(self, args):
         usage = self.world.get("usage", 1.0)
