@@ -331,13 +331,23 @@ new to both.
        placement, and the start cells moved by report.json, the judge and
        sign-off's cells_moved must agree (specification, section 11.4.6).
        The lever is off unless ``setup.shifts`` is set.
-     - small case tests/cases/resize_shift/, outside CI
-       (runs/resize-shift-case.md): the driver's upsize is kept with a
-       shift of itself and its neighbour by one site, replay gives equal
-       digests, sign-off's placement, routing and frozen checks without
-       placement pass, and report.json, the judge and sign-off each give
-       2 cells moved. No independent test reads the case yet, and no
-       full-size run has had the key set
+     - tests/small/test_shifts.py on the small case resize_shift, outside
+       CI (runs/resize-shift-case.md): the resize and its move edits in
+       changes.tcl, replay with equal digests and a move one site off
+       refused, each moved cell in its row and orientation within 4 sites
+       and of a kind that may move, the moved cells' nets routed, checked
+       and deck-checked, report.json, the judge and sign-off each giving 2
+       cells moved, sign-off passing without frozen placement and failing
+       with it, and no cell moved with ``setup.shifts`` unset.
+       tests/tool/test_shifts_run.py with stand-in workers: the plan of
+       least displacement, twelve kinds of neighbour that never move, the
+       bound, the key, and revert and drop putting the cells back.
+       tests/eco/test_result_config.py: run_block leaves frozen placement
+       out only where report.json gives a moved start cell. A moved cell's
+       nets that reach a port are not estimated in the trial, which both
+       test files keep as an expected failure. The cone of a moved cell's
+       nets in set A, the reservation of vacated sites and a full-size run
+       with the key set are not covered
      - partly
    * - Cloning or resizing a flop rewires a clock net
      - A register that drives many partial-product gates is cloned, and its

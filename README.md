@@ -391,8 +391,18 @@ Each item is open, with its reason.
   (runs/resize-shift-case.md). No full-size or CI run has had it set, so
   its gain on the FFT engine, estimated at 143.6 ps of TNS and
   overlapping the other levers (runs/setup-causes-full.md, section 4), is
-  not measured. No test written apart from the code reads the case yet,
-  so the review table gives its row as partly covered.
+  not measured. The tests written from the specification
+  (tests/small/test_shifts.py, tests/tool/test_shifts_run.py and the shift
+  tests of tests/eco/test_result_config.py) pass but for the estimate of
+  port nets below, so the review table gives its row as partly covered.
+- A changed net that reaches a top-level port is never estimated in a
+  trial, although the specification (section 9) estimates every changed
+  net. The layout worker's netlist gives no port positions, so such a net
+  is timed on the parasitics of the last extraction until the round's own
+  extraction. A shift shows it: side_gate's input nets enable and side_in
+  in the case resize_shift, and the pushed cell's port nets in the
+  stand-in test, are left out of the trial's estimate. Both tests are
+  kept as expected failures.
 - At commit d3ea1e1, tests/small fails seven tests outside the lever
   cases: held_wiring's exit status, outcomes and route markers (its
   wiring round keeps two markers and falls back), one hold endpoint of
