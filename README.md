@@ -51,8 +51,20 @@ func/SS TNS by 72.0% (judge: -622.6 ps, every other bar met, replayed with
 equal digests), and the flow's DRC deck on every window of its result
 finds no marker that the start lacks. In a later session every sign-off
 group ran on that result and passes but slack (runs/release-1.0.md,
-section 8), so it is the best full-size result signed off in full. The best full-size cut of any run is still the 79.2% of commit f73aebb,
-whose result added DRC markers (Status, below).
+section 8).
+
+## Since release 1.0
+
+With the specification's two wiring rounds, `make fft-eco`'s
+configuration cut func/SS TNS by 84.4% at commit f16dbb6 (judge: -346.70
+ps against the bar of -333.43 ps, WNS -72.15 ps, 11 endpoints left, every
+other bar met, area +0.02%, leakage +0.77%, replayed with equal digests;
+runs/tool-full-attempts.md, section 17). The TNS bar is missed by 13.3 ps,
+and the 11 endpoints left have the reason buffer_removal_off. The same
+tool with buffer removal set cut 77.0% (judge: -510.76 ps, WNS -76.38
+ps), and every sign-off group passes on that result but slack, with no
+DRC marker that the start lacks on the whole die (section 16). The whole
+sign-off was not run on the 84.4% result.
 
 ## Status
 
@@ -68,12 +80,12 @@ and their state follow.
 | FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md); rebuilt again by the release run from a clean clone of commit fd4a560 in 41 minutes, with the same netlist, DEF and SPEF, and every group passing but slack (runs/release-1.0.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
-| Tool, workers | written, 90 tests on a small routed block (tests/workers), all passing at commit 14fcbd6 in 462 s, windowed ECO route |
+| Tool, workers | written, 118 tests on a small routed block (tests/workers), all passing at commit 8193ce3 in 700 s, windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 6 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
 | Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit 28ce024); the 3 tests of tests/small/test_replay.py pass, a replay of held_wiring with two changes dropped after routing (tool code of commit 7e3883d) |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
-| Tool on the full-size start | release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
+| Tool on the full-size start | best run, two wiring rounds at commit f16dbb6 (runs/tool-full-attempts.md, section 17): func/SS TNS -2,222.8 to -346.7 ps, an 84.4% cut, 13.3 ps short of the bar, WNS -72.15 ps, every other bar met, replayed with equal digests, sign-off's timing, frozen, placement and routing checks passing but slack; with buffer removal, 77.0% and every sign-off group passing but slack, no new DRC marker on the whole die (section 16); a two-round run at commit d3ea1e1 had its second round's route check killed for memory beside another run (section 14); release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
 | Stock repair steps run late (a reference, not the tool) | on the reduced start at 1,450 ps, OpenROAD's repair_design and repair_timing, legalized, routed and extracted, closed setup and hold but raised FF leakage by 58.7% and moved 655 start cells, so the judge failed leakage and sign-off failed frozen placement, where the tool met every bar at +0.96% leakage (runs/stock-reference-reduced.md, commit 9dd8e38); on the full-size start they cut func/SS TNS by 53.0% (-2,222.8 to -1,045.5 ps) at +10.06% leakage, over the bar, and sign-off failed the result on slack, frozen placement (1,665 cells moved) and one M3 spacing violation; the tool's best run cut 79.2% at +1.08% (runs/stock-reference-full.md) |
 | Setup levers (specification, section 11.4) | pin swap, driver clone, downsizing of off-path loads, buffer removal (off by default) and launch-flop sizing written and tested with stand-in workers; resizing with shifts (off by default, `setup.shifts`) written and run on the small case resize_shift, where the upsize was kept with a shift of the driver and its neighbour by one site, replayed with equal digests and signed off without frozen placement (runs/resize-shift-case.md); pin swaps, resizes, clones, downsizing and buffers were kept in wiring rounds on the CI, reduced and full-size starts, and the full-size wiring rounds of attempts 4 and 5 reached the output, the latter with 32 stock buffers removed (runs/tool-full-attempts.md) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
@@ -148,6 +160,28 @@ tool's run on it times it at 1,450 ps. Sources, SDC, flow settings and
 period are frozen before the tool is tuned on the block.
 
 ## Known issues
+
+- The TNS bar of func/SS is missed on the full-size start. The best cut is
+  84.4% (-346.70 ps against -333.43 ps, commit f16dbb6,
+  runs/tool-full-attempts.md, section 17), after seventeen recorded runs
+  that differ in kind (sections 1 to 17). Its 11 endpoints left are the
+  top bits of the butterfly's multiplier outputs, and the tool gives each
+  the reason buffer_removal_off: every other lever has been tried on its
+  paths. With buffer removal set the same tool reached 77.0%, and in that
+  run the cells left on the 17 endpoints' paths were at their fastest
+  flavour and size, had no room for a stronger size (resizing with shifts
+  was off), or gave no gain (section 16). Shifts and buffer removal have
+  not been run together at full size.
+- The estimate error at SS of the two-round run of commit f16dbb6 was
+  9.4 ps and 11.2 ps at the 95% quantile, about twice that of earlier
+  runs, and raised the second round's guard band to 9.4 ps; its cause was
+  not examined.
+- Two full-size runs cannot route at once on the 47 GB machine: a route
+  session holds about 7 GB and its check about 15 GB beside each run's
+  six scenario workers. A second run's check was killed for memory, and
+  the later runs took turns through a script outside the repository.
+- The full-size run with two wiring rounds takes about 2 h 25 min for the
+  target (100 minutes for the tool), over the hour that the run aims at.
 
 Each item is open, with its reason.
 
@@ -422,8 +456,10 @@ Each item is open, with its reason.
   into the result's sign-off configuration from the tool's report. The
   full-size attempt with it set cut TNS by 74.7%, less than the 79.2%
   without it, because the wiring round's estimate of the merged nets'
-  wiring fell further short (runs/tool-full-attempts.md, section 6), so the
-  full-size run leaves it off.
+  wiring fell further short (runs/tool-full-attempts.md, section 6). With
+  two wiring rounds it cut 77.0% against 84.4% without it (sections 16 and
+  17), so the full-size run still leaves it off, although the 11 endpoints
+  that the better run leaves name it as their reason.
 - tests/eco/run_block.py names the result's sign-off configuration
   relative to the repository's root, so a block whose output folder lies
   outside the repository stops it with an error after the file is written.

@@ -830,3 +830,57 @@ on slack alone.
             drc_whole: 32920 markers in 16 rules over 169 windows of /work/run-d/build/gds/eco-fft.gds
             drc_whole: 0 markers that the start lacks
     RUN_GROUPS PASS
+
+## 17 Commit f16dbb6: two wiring rounds, the release configuration
+
+The release configuration (tests/cases/fft/eco-full.toml, two wiring
+rounds, buffer removal off) ran in a clean clone of commit f16dbb6, whose
+tool differs from section 16's commit 2223016 only in the error code of a
+failed helper session, through tests/eco/run_block.py with
+eco-check-full.toml, beside section 16's run; the two runs' route and
+check sessions took the machine by turns. Its first round drew 10,873
+candidates, against 3,174 in section 14 (commit d3ea1e1, before the
+load-relief fix of commit dee554b) and 3,339 in section 16; why the
+count differs this much from section 16's was not examined.
+
+    round 1 wiring: candidates 10873, accepted 337, reverted 0, dropped 16, routes 3, released 5,
+        moved 0 (clock 0), markers 0, good, 2902 s, deck checks 135.8 s (10 markers), 124.0 s (8
+        markers), 140.2 s (0 markers)
+    round 2 wiring: candidates 6120, accepted 276, reverted 0, dropped 6, routes 3, released 2, moved
+        0 (clock 0), markers 0, good, 2586 s, deck checks 96.8 s (7 markers), 103.9 s (6 markers),
+        96.4 s (0 markers)
+    round 3 wire_free: candidates 1263, accepted 107, reverted 0, dropped 0, routes 0, released 0,
+        moved 0 (clock 0), markers 0, good, 243 s
+
+func/SS TNS read -1,051.6 ps after round 1's extraction (-816.4 ps
+estimated) and -562.5 ps after round 2's (-414.9 ps estimated). The
+estimate error at SS was 9.4 ps at the 95% quantile in round 1 and
+11.2 ps in round 2, about twice that of the earlier runs, so round 2's
+guard band rose to 9.4 ps; its cause was not examined. The result keeps
+378 pin swaps, 276 Vt swaps, 32 resizes, 8 downsizes, 3 clones and a
+buffer. The 11 endpoints left have the reason buffer_removal_off. Replay
+repeated the six routes with equal digests in 2,764 s, and sign-off of the
+result (timing, frozen, placement, routing) passed but slack. The target
+took 2 h 27 min with a largest process of 17.1 GB.
+
+| Figure | Start | Result | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -72.15 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -346.70 (an 84.4% cut) | at least -333.43 (85%) |
+| func/SS setup failures | 47 | 11 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,334.634 (+0.02%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,888.7 (+0.77%) | at most 110% |
+
+The bar is missed by 13.3 ps. This is the best full-size cut of any run.
+The whole sign-off (function, logic, layout, decks, DRC on every window)
+was not run on it. The run's trials used a worker
+which kept a clone's source-net cone after the clone (commit 8193ce3
+mends it); the judge reads the result in full in a fresh process, so the
+figures above do not rest on the trials. The next attempt that the report
+points to is this configuration with buffer removal set; section 16 ran
+that on the same tool and reached 77.0%, so the two levers do not simply
+add, and the difference between the two runs' candidate counts and
+estimate errors is the first thing to read.
+
+![Cells changed by the release configuration at commit f16dbb6](pictures/fft-full-attempt-f16dbb6-changes.png)
