@@ -415,7 +415,7 @@ Each item is open, with its reason.
 - The settings tests have no documented figure for the macro halos and the
   flow's hold margin, so a planted fault there would not be caught.
 - The small cases repeat their flow settings (config.mk and place_fixed.tcl
-  in three cases); a shared fragment would serve, at the cost of rebuilding
+  in five cases, with the newer lever cases repeating parts of them); a shared fragment would serve, at the cost of rebuilding
   every case.
 - Worker logs are written when a run ends, so a running tool cannot be
   followed from them.
