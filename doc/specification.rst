@@ -666,7 +666,8 @@ module (``$PYTHON_EXE``), the work folder (``work/deck`` in the output
 folder), the start database and the number of cores. Load fails with a
 ``tool`` error when KLayout or the module does not run. When the database
 loaded is the start, load writes the start's shapes to the work folder (section
-12.1), and any later load finds them there.
+12.1), and any later load finds them there. A run whose input checks then
+fail removes every folder that this load made.
 
 5.3  Digests
 ------------

@@ -687,11 +687,17 @@ class Coordinator:
         logs = Path(tempfile.mkdtemp(prefix="tregaron_logs_"))
         self.log_folder = logs
         status = 1
+        # Load writes the start's shapes for the deck check before the input
+        # checks end, so bad input removes the folders that load made.
+        made = next((folder for folder in (self.config.output, self.config.output / "work", self.deck_folder)
+                     if not folder.exists()), None)
         try:
             try:
                 with self.step("load"):
                     self._load(logs)
             except InputError:
+                if made is not None:
+                    shutil.rmtree(made, ignore_errors=True)
                 raise
             except StepFailure as failure:
                 self._record_failure(failure)
