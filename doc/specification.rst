@@ -97,8 +97,8 @@ tool's own.
        extraction). The outputs and the report are written from the last good
        database.
      - A worker failed for a reason other than the inputs.
-     - A step failed or a digest differs. The message names the first round
-       whose digests differ.
+     - A step failed or a digest differs. The message names the round of
+       the failed step, or the first round whose digests differ.
    * - 2
      - Bad or unsupported input (section 15), found before any edit. One
        message goes to standard error, and nothing is written.

@@ -22,7 +22,11 @@ namespace eval eco {
 # Lookups
 # ------------------------------------------------------------------
 
+# Replay names the open round in a step's failure, as it does in a digest's
 proc eco::fail {message} {
+    variable replay
+    variable round
+    if {$replay && $round > 0 && ![string match "round *" $message]} { set message "round $round: $message" }
     return -code error "eco: $message"
 }
 
@@ -1890,6 +1894,7 @@ proc eco::end_round {number args} {
     set netlist [eco::option args -netlist ""]
     set wiring [eco::option args -wiring ""]
     eco::check_digests "round $number" $netlist $wiring
+    set round 0
 }
 
 proc eco::finish {args} {
