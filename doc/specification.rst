@@ -219,7 +219,7 @@ Key                               Type     Default           Meaning
                                                              cluster
 ``layout.congestion_limit``       float    0.90              largest usage over capacity of a GCell and
                                                              layer after a change
-``layout.route_layers``           list     ["M2", "M7"]      lowest and highest routing layer
+``layout.route_layers``           list     ["M2", "M5"]      lowest and highest routing layer
 ``layout.max_displacement_um``    float    2.0               how far legalization may move a new or
                                                              resized cell
 ``layout.route_margin``           integer  3                 GCells kept round the changed nets in an
@@ -1414,6 +1414,12 @@ markers join those of the router's check. A net with a deck marker that the
 start lacks fails its route like a net with a router marker: it is routed
 again with the nets whose shapes the marker touches released, and in the
 attempt before the last its change is dropped.
+
+The router's V5 vias on M6 signal wires break the deck's V5.M6.AUX.2 (V5
+as wide as M6 across the wire), and such a marker touches no other net, so
+routing it again gives the same wiring. New wiring that climbs to M6
+therefore fails wherever it goes, and ``layout.route_layers`` stops at M5
+unless it is set.
 
 The check cuts the die into square tiles and takes the tiles within the halo
 of every shape of the routed and released nets. From the database it writes

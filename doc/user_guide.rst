@@ -359,7 +359,7 @@ Key                               Type     Default           Unit  Accepted     
                                                                                           cluster
 ``layout.congestion_limit``       float    0.9                     0 or more              largest usage over capacity of a GCell and
                                                                                           layer after a change
-``layout.route_layers``           list     ``["M2", "M7"]``        two layers             lowest and highest routing layer
+``layout.route_layers``           list     ``["M2", "M5"]``        two layers             lowest and highest routing layer
 ``layout.max_displacement_um``    float    2.0               um    0 or more              how far legalization may move a new or resized
                                                                                           cell
 ``layout.route_margin``           integer  3                       0 or more              GCells kept round the changed nets in an ECO

@@ -122,7 +122,7 @@ class LayoutConfig:
     """The [layout] table."""
     search_radius_um:    float = 10.0
     congestion_limit:    float = 0.90
-    route_layers:        list[str] = field(default_factory=lambda: ["M2", "M7"])
+    route_layers:        list[str] = field(default_factory=lambda: ["M2", "M5"])
     max_displacement_um: float = 2.0
     route_margin:        int = 3
     route_iterations:    int = 12
@@ -347,7 +347,7 @@ TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
     "layout": {
         "search_radius_um":    (FLOAT, 10.0),
         "congestion_limit":    (FLOAT, 0.90),
-        "route_layers":        (STRINGS, ["M2", "M7"]),
+        "route_layers":        (STRINGS, ["M2", "M5"]),
         "max_displacement_um": (FLOAT, 2.0),
         "route_margin":        (INTEGER, 3),
         "route_iterations":    (INTEGER, 12),

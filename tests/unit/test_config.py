@@ -163,7 +163,7 @@ def test_defaults_of_the_specification(block):
         0.5, 5.0, 1.0, 1.0, 0.95, 30)
     layout = loaded.layout
     assert (layout.search_radius_um, layout.congestion_limit, list(layout.route_layers),
-            layout.max_displacement_um) == (10.0, 0.90, ["M2", "M7"], 2.0)
+            layout.max_displacement_um) == (10.0, 0.90, ["M2", "M5"], 2.0)
     assert (loaded.run.threads, loaded.run.scenario_memory_gb, loaded.run.layout_memory_gb) == (2, 4.0, 16.0)
     limits = loaded.limits
     assert (limits.load_s, limits.command_s, limits.route_s, limits.extract_s, limits.repair_s) == (
