@@ -70,7 +70,7 @@ and their state follow.
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
 | Tool, workers | written, 90 tests on a small routed block (tests/workers), all passing at commit 14fcbd6 in 462 s, windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 6 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
-| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit 28ce024); the 3 tests of tests/small/test_replay.py pass, a replay of held_wiring with two changes dropped after routing (tool code of commit 7e3883d) |
+| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); of tests/small at commit 63e6880, 192 tests over fifteen small cases pass, 62 are skipped as not applicable and the 6 of the flop_resize case fail (known issues, runs/small-failures.md); the 3 tests of tests/small/test_replay.py are among those passing, a replay of held_wiring with seven changes dropped after routing in two rounds |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
 | Tool on the full-size start | release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
@@ -393,15 +393,31 @@ Each item is open, with its reason.
   overlapping the other levers (runs/setup-causes-full.md, section 4), is
   not measured. No test written apart from the code reads the case yet,
   so the review table gives its row as partly covered.
-- At commit d3ea1e1, tests/small fails seven tests outside the lever
-  cases: held_wiring's exit status, outcomes and route markers (its
-  wiring round keeps two markers and falls back), one hold endpoint of
-  hold_sram left, the bad-input runs netlist_differs and sdc_no_match,
-  which leave work/deck in the output folder because the layout worker
-  makes the deck check's folder at load, before the input checks end, and
-  test_replay's list of surviving changes, which stops at route attempt 3
-  on the deck count instead of at round 1's digest (runs/resize-shift-case.md,
-  last section). Their causes were not looked into further.
+- New wiring stays on M2 to M5 unless `layout.route_layers` says
+  otherwise (commit 63e6880), because every V5 via that the router puts on
+  an M6 signal wire breaks the deck's V5.M6.AUX.2, which the deck check
+  (on by default since commit fccb76f) then fails wherever it lies. A
+  block that sets M6 or M7 loses the changes whose new nets climb there, as
+  held_wiring and hold_sram did until that commit. With it, and with a bad
+  input that no longer leaves work/deck behind and a replay that names the
+  round of a failed step, the seven tests of tests/small that failed at
+  commit d3ea1e1 outside the lever cases pass (runs/small-failures.md).
+- Changes dropped before the last route attempt leave their source nets
+  with no kept change, but such a net gets its kept wiring back before the
+  last attempt only if it failed itself, and is otherwise routed again.
+  Where its new route then fails, settling gives it the kept wiring, which
+  can short the new nets that the last attempt laid in its place. On
+  held_wiring routed up to M7 (commit 48d2dc2) each of three settle steps
+  found such shorts on M2 or M3, and the round fell back. On M2 to M5 the
+  case routes clean in one attempt, so no test reaches this now.
+- A deck marker that touches no other net, such as V5.M6.AUX.2 on the
+  router's own via, releases no neighbour, so the next attempt routes the
+  same wiring and finds the same marker.
+- The layout worker reuses a start.shapes that it finds in work/deck. A
+  run that ends, or stops on bad input, removes the file, but a run that
+  is killed leaves it, and the next run into the same output folder would
+  compare its deck markers with those shapes, whatever its start. This was
+  read in the code and not run.
 - The judge gives the start cells moved only where both results hold a
   DEF: every block that tests/eco/run_block.py signs off, and the small
   case resize_shift. For the other small cases its report says that

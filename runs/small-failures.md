@@ -1,0 +1,122 @@
+# Seven small-suite failures of the deck-check era
+
+tests/small passed 103 tests at commit 28ce024. At commit d3ea1e1 and on
+main at commit 48d2dc2 it failed seven tests outside the lever cases:
+three of held_wiring (exit status, outcomes, route markers), one of
+hold_sram (outcomes), the bad-input runs netlist_differs and sdc_no_match,
+and test_replay's replay of the surviving changes alone. No case's rtl/ or
+flow/ folder changed between those commits, so every run below used the
+same built starts, copied from an earlier build and accepted by the stage
+stamps of tests/cases/build_case.sh. Every run used three cores.
+
+## How it was run
+
+The failing tests were run with `python -m pytest tests/small/... -k`, and
+the tool by hand on copies of the cases' run configurations with their
+output in a scratch folder. To see the markers, one scratch run of each
+case used a copy of the coordinator that logged every failing net's
+markers (not committed). The commit that brought the held_wiring and
+hold_sram failures was found by running the tool of commits 9fc0cd3 and
+fccb76f on both cases, the two sides of the commit that turned the deck
+check on by default.
+
+## Bad input left work/deck
+
+The layout worker writes the start's shapes for the deck check to
+work/deck in the output folder when it loads (specification, section 5),
+and the coordinator runs the netlist and SDC checks after every worker has
+loaded. A bad netlist or SDC therefore ended with status 2 and the right
+message, but left the output folder with work/deck in it, while a bad
+input must write nothing. This came with commit fccb76f, which gave the
+layout worker that folder. Since commit 3a265d9 a run that stops on bad
+input removes the first of the output folder, work/ and work/deck that
+did not exist before its load. A check against an output folder that
+already held a file left that file and nothing else.
+
+## Replay did not name the round of a failed step
+
+The run of run_drop.toml records route attempt 3 of round 1 with three
+router markers, and a list of the surviving changes alone routes that
+attempt with none, so replay stops at the route check:
+
+    before  tregaron-eco: replay failed: changes: eco: route attempt 3: found markers 0 opens 0, recorded markers 3 opens 0 deck 10
+    after   tregaron-eco: replay failed: changes: eco: round 1: route attempt 3: found markers 0 opens 0, recorded markers 3 opens 0 deck 10
+
+Before the deck check, that attempt had no marker in the run, replay
+passed it and stopped at round 1's digest, whose message names the round.
+Since commit d76a6ee the Tcl library names the open round in every
+failure of a step during replay, and section 2 of the specification says
+so.
+
+## Routes up to M7 broke V5.M6.AUX.2
+
+held_wiring and hold_sram route their delay cells next to SRAM pins,
+where the router climbs to M5 and M6. Every V5 via that it puts on an M6
+signal wire breaks the deck's V5.M6.AUX.2, a rule that the start breaks
+elsewhere but never at the same box. The marker touches only its own net,
+so no neighbour is released and the second attempt routes the same
+wiring. Two lines of the scratch log of held_wiring:
+
+    DEBUG 1 eco_r1_147_0_n {'markers': [{'rule': 'V5.M6.AUX.2', 'layer': 'V5', 'box': [13.008, 12.992, 13.032, 13.024], 'source': 'deck'}, {'rule': 'V5.M6.AUX.2', 'layer': 'V5', 'box': [13.824, 12.992, 13.848, 13.024], 'source': 'deck'}], 'open': False, 'blocking': []}
+    DEBUG 2 eco_r1_147_0_n {'markers': [{'rule': 'V5.M6.AUX.2', 'layer': 'V5', 'box': [13.008, 12.992, 13.032, 13.024], 'source': 'deck'}, {'rule': 'V5.M6.AUX.2', 'layer': 'V5', 'box': [13.824, 12.992, 13.848, 13.024], 'source': 'deck'}], 'open': False, 'blocking': []}
+
+In held_wiring five changes were dropped before the last attempt, whose
+route of their source nets hit the same rule. Settling then gave those
+nets their start wiring back, which shorted new nets that the last
+attempt had laid where that wiring had been (M2 and M3 Short markers), and
+after three settle steps two markers were left, so the run fell back to
+the start with status 1. In hold_sram the read nets of seven delay cells
+failed on V5.M6.AUX.2, M4.S.5 and M5.S.5 in round 1 and six again in
+round 2, whose database then held read_q[15]/D 0.50 ps worse at SS than
+the start (-22.49 to -22.99 ps), so the run fell back to round 1 and left
+seven read paths.
+
+The full-size configuration had set route_layers to M2 and M5 for this
+reason since commit 8608b6e. The tool's default of M2 to M7 was left as it
+was when commit fccb76f turned the deck check on by default. At commit
+9fc0cd3 both cases routed clean in one attempt (held_wiring left 4
+violations with no_free_site, hold_sram none), and at commit fccb76f both
+fell back. Since commit 63e6880 the default is M2 to M5 (specification,
+sections 3 and 12.1). run_drop.toml now names M7, because on M2 to M5 its
+window of no margin and one router iteration also routes clean, and the
+replay tests need changes dropped after routing.
+
+The figures below are the tool's own, from the report of each run.
+
+| Run | Routes | Deck markers | Dropped | Result | Left |
+|---|---|---|---|---|---|
+| held_wiring, main (M2 to M7) | 3 and 3 settle steps | 10, 10, 8 | 9 | fall-back to the start, status 1 | 116 (112 fallback, 4 no_free_site) |
+| held_wiring, M2 to M5 | 1 | 0 | 0 | good, status 0 | 4 (no_free_site) |
+| hold_sram, main (M2 to M7) | 3, then 3 in round 2 | 10, 10, 2, then 11, 11, 0 | 7, then 6 | fall-back to round 1 | 7 (fallback) |
+| hold_sram, M2 to M5 | 1 | 0 | 0 | good, status 0 | 0 |
+| held_wiring run_drop.toml, M2 to M5 | 1 | 0 | 0 | good | 4 |
+| held_wiring run_drop.toml, M2 to M7 (commit 63e6880) | 3, then 3 | 12, 10, 10, then 8, 2, 0 | 6, then 1 | both rounds good, status 0 | 4 |
+
+The CI start (tests/cases/fft/eco-ci.toml) was run by the tool alone with
+both layer ranges. Both accepted 7 of 99 candidates in the wiring round,
+routed them clean in one attempt with no deck marker, kept the round and
+left 2 hold failures in every scenario and status 1 with func/SS TNS
+-173.4 ps (M2 to M7) and -173.3 ps (M2 to M5) against -173.2 ps at the
+start, as eco-check-ci.toml expects.
+
+## Tests
+
+The counts of both commits follow, from runs of the whole suites on the
+same built starts.
+
+| Suite | Commit 48d2dc2 | Commit 63e6880 |
+|---|---|---|
+| tests/unit and tests/tool | 707 passed, 1 xfailed | 707 passed, 1 xfailed |
+| tests/small | 185 passed, 13 failed, 62 skipped | 192 passed, 6 failed, 62 skipped |
+
+At commit 48d2dc2 the thirteen failures were the seven above and the six
+of the flop_resize case, which the README's known issues give and which
+are all that fail at commit 63e6880. The downsize case passed at both.
+
+## Not run or not checked
+
+`make eco-ci` (sign-off, replay and judge of the CI start's result) and
+the worker tests were not run, and no full-size run was made, since the
+full-size configuration sets M2 to M5 already. The settling weakness that
+held_wiring showed on M2 to M7 is not fixed, and on M2 to M5 no test
+reaches it (README, known issues).
