@@ -4,7 +4,7 @@
 
 namespace eval eco {
     variable version 1
-    variable settings [dict create lef {} route_layers {M2 M7} threads 1 route_iterations {} route_margin 3]
+    variable settings [dict create lef {} route_layers {M2 M5} threads 1 route_iterations {} route_margin 3]
     variable library [file normalize [info script]]
     variable round 0
     variable round_kind ""

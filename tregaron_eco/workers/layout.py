@@ -325,7 +325,7 @@ class Worker:
         database = argument(args, "database", "string")
         lef = string_list(args, "lef", required=False, default=[])
         rcx_rules = argument(args, "rcx_rules", "string")
-        route_layers = string_list(args, "route_layers", required=False, default=["M2", "M7"])
+        route_layers = string_list(args, "route_layers", required=False, default=["M2", "M5"])
         threads = argument(args, "threads", "integer", default=1, required=False)
         iterations = argument(args, "route_iterations", "integer", default=None, required=False)
         margin = argument(args, "route_margin", "integer", default=None, required=False)
