@@ -148,3 +148,12 @@ guard bands and estimates ran in it.
 1.0, the route check compared with the start) beside the end of the last
 full-size tool run of the release record, and ended with exit status 0 in
 831 s (13.9 minutes); the tool's CI run took 99 s and its replay 20 s.
+
+## Eighth and ninth runs, two wiring rounds at full size beside them
+
+`.ci/run` ran in the same way, with an empty HOME, on fresh clones of
+commit 4808f14 (trial and cone changes, resizing with shifts) and of
+commit 00571ea (bad input, replay messages and the M2 to M5 default), the
+first beside a full-size replay and sign-off. Both ended with exit status 0,
+in 658 s and 697 s. The CI block's result kept its listed misses (hold in
+every scenario and func/SS TNS).
