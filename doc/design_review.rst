@@ -233,16 +233,17 @@ new to both.
        run with status 1 and the start written. The full-size run with one
        wiring round took 2,960 s, with peaks of 1.53 to 1.65 GB a scenario
        worker and 0.89 GB the layout worker (runs/tool-full-start.md). Not
-       complete: make fft-eco runs one wiring round and the wire-free round
+       complete: make fft-eco ran one wiring round until commit d3ea1e1
        (3,224 s for the tool, 80 minutes for the target, 18.0 GB in its
-       largest process, runs/tool-full-attempts.md, section 6), and time
-       and memory at full size with the default two wiring rounds need a
-       full-size run of that configuration, which has not been made. With
-       supply nets never released, make fft-eco with one wiring round and
-       the deck check took 67.7 and 84.6 minutes with 16.3 and 15.3 GB in
-       its largest process, the route check (runs/tool-full-attempts.md,
-       sections 12 and 13)
-     - partly
+       largest process, runs/tool-full-attempts.md, section 6; with supply
+       nets never released and the deck check, 67.7 and 84.6 minutes with
+       16.3 and 15.3 GB, sections 12 and 13). With the default two wiring
+       rounds and buffer removal the tool took 6,275 s and the target
+       2 h 24 min with 16.8 GB in its largest process, the route check
+       (section 16), within the 32 GB restated but over the hour that the
+       run aims at; a second full-size run on the same 47 GB machine had
+       its route check killed for memory (section 14)
+     - covered
    * - Banks are no frame ping-pong, and CI ran another bank schedule
      - Each pass reads one single-port bank and writes the other, so both are
        busy for 1,280 cycles a frame, and a frame takes at least 3,328 core
@@ -321,14 +322,34 @@ new to both.
        placement fails, and a legalization that locks every start cell
        cannot repeat the shift on replay.
      - high
-     - A shift is built only where the cause analysis shows that room blocks
-       a material share of the slack, as an explicit placement edit recorded
-       in changes.tcl, with registers never moved and the result signed off
-       without frozen placement. The analysis put room at 12.7% of the
-       negative slack and the lever fifth of six, so it is not built.
-     - runs/setup-causes-full.md, section 5 (the ranking); no test, since no
-       shift is built
-     - planned
+     - A shift is an explicit placement edit that the tool computes: move
+       edits after the resize's swap, recorded in changes.tcl and replayed,
+       while the legalization of new cells still locks every other cell.
+       Each moved start cell stays in its row, within ``layout.shift_sites``
+       (4) sites of its start place. Registers, clock and protected cells,
+       fixed cells and cells under a halo or blockage never move. A result
+       that holds a shift is signed off with every frozen item but
+       placement, and the start cells moved by report.json, the judge and
+       sign-off's cells_moved must agree (specification, section 11.4.6).
+       The lever is off unless ``setup.shifts`` is set.
+     - tests/small/test_shifts.py on the small case resize_shift, outside
+       CI (runs/resize-shift-case.md): the resize and its move edits in
+       changes.tcl, replay with equal digests and a move one site off
+       refused, each moved cell in its row and orientation within 4 sites
+       and of a kind that may move, the moved cells' nets routed, checked
+       and deck-checked, report.json, the judge and sign-off each giving 2
+       cells moved, sign-off passing without frozen placement and failing
+       with it, and no cell moved with ``setup.shifts`` unset.
+       tests/tool/test_shifts_run.py with stand-in workers: the plan of
+       least displacement, twelve kinds of neighbour that never move, the
+       bound, the key, and revert and drop putting the cells back.
+       tests/eco/test_result_config.py: run_block leaves frozen placement
+       out only where report.json gives a moved start cell. A moved cell's
+       nets that reach a port are not estimated in the trial, which both
+       test files keep as an expected failure. The cone of a moved cell's
+       nets in set A, the reservation of vacated sites and a full-size run
+       with the key set are not covered
+     - partly
    * - Cloning or resizing a flop rewires a clock net
      - A register that drives many partial-product gates is cloned, and its
        copy's clock pin must join a clock net that is never edited; or a
@@ -351,10 +372,12 @@ new to both.
        launched or captured by the flops on that net to the checked set.
      - tests/workers/test_levers.py outside CI
        (test_clock_load_change_checks_the_sibling_registers);
-       tests/small/test_levers.py's flop_resize case, whose clock-load test
-       cannot run because no flop_resize candidate carries a saving (README,
-       known issues). In this kit the sized flop's clock pin has about the
-       capacitance of the smaller one, so the case's sibling keeps its hold.
+       tests/small/test_levers.py's flop_resize case, whose trial checks
+       the leaf's endpoints but rejects the swap, because the first round's
+       guard band of 5 ps exceeds the sibling's hold of 0.40 ps at FF, so
+       the test of the round's samples fails (README, known issues). In
+       this kit the sized flop's clock pin has about the capacitance of the
+       smaller one, so the case's sibling keeps its hold.
      - partly
    * - Bisection keeps members that fail only together
      - A pin swap and a buffer removal on one path each take about 2 ps from
@@ -422,9 +445,12 @@ new to both.
        release run failed on a marker of the start itself, which no drop
        can remove; with the route check compared with the start, the next
        run routed clean without a settle step (runs/tool-full-attempts.md,
-       sections 12 and 13), so no full-size run has yet shown a settle step
-       that mends a round
-     - partly
+       sections 12 and 13). The two-round run of commit d3ea1e1 then left
+       three nets failing after its third route, and three settle steps
+       dropped three changes and gave back wiring to seven nets, after
+       which the round was good and its replay repeated the settle checks
+       with equal digests (section 14)
+     - covered
    * - Restored wiring is not checked with the deck
      - Round 1 keeps a pin swap on net N and a change on net M, whose new
        V1 via lands beside the track of N's start wiring. Round 2 reverts

@@ -4,7 +4,7 @@
 
 namespace eval eco {
     variable version 1
-    variable settings [dict create lef {} route_layers {M2 M7} threads 1 route_iterations {} route_margin 3]
+    variable settings [dict create lef {} route_layers {M2 M5} threads 1 route_iterations {} route_margin 3]
     variable library [file normalize [info script]]
     variable round 0
     variable round_kind ""
@@ -22,8 +22,18 @@ namespace eval eco {
 # Lookups
 # ------------------------------------------------------------------
 
+# Replay names the open round in a step's failure, as it does in a digest's
 proc eco::fail {message} {
+    variable replay
+    variable round
+    if {$replay && $round > 0 && ![string match "round *" $message]} { set message "round $round: $message" }
     return -code error "eco: $message"
+}
+
+# A helper session that failed or was killed is the tool's failure, not
+# the request's
+proc eco::tool_fail {message} {
+    return -code error "eco: tool: $message"
 }
 
 proc eco::block {} {
@@ -1470,7 +1480,7 @@ proc eco::route_nets {nets} {
             if {[$net getName] ni $nets && [$net getName] ni $extra} { lappend extra [$net getName] }
         }
         if {$released ne {} || $extra eq {}} {
-            eco::fail "route: scratch session failed, see [file join $folder route.log]"
+            eco::tool_fail "route: scratch session failed, see [file join $folder route.log]"
         }
         set released [lsort $extra]
         set nets [concat $nets $released]
@@ -1567,7 +1577,7 @@ proc eco::check_database {folder stem database nets {existing 0}} {
     lappend lines "drt::check_drc -box \$box -marker_name eco_check -output_file [list [file join $folder $stem.rpt]]"
     lappend lines [list eco::write_markers [file join $folder $stem.txt] eco_check]
     lassign [eco::run_script $folder $stem $lines] code log
-    if {$code} { eco::fail "route: check of the routed nets failed, see [file join $folder $stem.log]" }
+    if {$code} { eco::tool_fail "route: check of the routed nets failed, see [file join $folder $stem.log]" }
     set stream [open [file join $folder $stem.txt] r]
     set markers [read $stream]
     close $stream
@@ -1884,6 +1894,7 @@ proc eco::end_round {number args} {
     set netlist [eco::option args -netlist ""]
     set wiring [eco::option args -wiring ""]
     eco::check_digests "round $number" $netlist $wiring
+    set round 0
 }
 
 proc eco::finish {args} {

@@ -5,6 +5,7 @@
 import bisect
 import gzip
 import hashlib
+import math
 import os
 import re
 import time
@@ -972,6 +973,7 @@ class Trial:
         self.area = 0.0
         self.leakage = 0.0
         self.swapped = set()
+        self.rewiring = False
 
 
 class Worker:
@@ -1282,10 +1284,15 @@ class Worker:
             return result
         for line in self.tcl.run(f"tregaron::worst_slacks {{{tcl_list(names)}}}").splitlines():
             pin, unit, worst_max, worst_min = line.split("\t")
+            # The timer holds its unit scale in single precision (1 ps reads
+            # as 9.99999996e-13 s), which moved every slack over 250 ps by a
+            # few 1e-6 ps against pin_slacks. Liberty time units are powers
+            # of ten, so the scale is rounded to one.
+            scale = 10.0 ** round(math.log10(float(unit) * PS))
             entry = {}
             for side, text in (("max", worst_max), ("min", worst_min)):
                 value = _float(text)
-                entry[side] = None if value is None or abs(value) >= NEVER else [value * float(unit) * PS, ""]
+                entry[side] = None if value is None or abs(value) >= NEVER else [value * scale, ""]
             result[pin] = entry
         return result
 
@@ -1612,7 +1619,7 @@ class Worker:
             raise WorkerError("bad_request", "an edit must be an object")
         op = edit.get("op")
         if op != "swap":
-            self.cones = {}
+            trial.rewiring = True
         if op == "swap":
             instance = argument(edit, "instance", "string")
             master = argument(edit, "master", "string")
@@ -1659,6 +1666,9 @@ class Worker:
             self._save_parasitics(trial, nets)
             record = self.tcl.run(f"join [eco::edit_remove {tcl_word(instance)}] \\n")
             trial.undo.append(("remove", record))
+            # A removed clone hands its loads back to its source's net
+            fields = record.split("\n")
+            nets |= {fields[5] if fields[0] == "clone" else fields[4]}
             trial.nets |= nets
             trial.rewired |= {plain(net) for net in nets}
             trial.area -= self._area(master)
@@ -1742,8 +1752,6 @@ class Worker:
             duties[first], duties[second] = duties.get(second, 0.5), duties.get(first, 0.5)
 
     def _undo_edit(self, entry):
-        if entry[0] != "swap":
-            self.cones = {}
         self.power_stale = True
         if entry[0] == "swap":
             self.touched.add(("I", entry[1]))
@@ -1905,7 +1913,24 @@ class Worker:
             for entry in reversed(trial.undo):
                 self._undo_edit(entry)
             self._restore(trial)
+            self.cones = {}
             raise
+        if trial.rewiring:
+            self._forget_cones(trial.nets)
+
+    def _forget_cones(self, nets):
+        """Drops the cached cones that rewiring on the nets can change.
+
+        Rewiring that keeps the logic (pin swap, buffer insert or removal,
+        clone) leaves the endpoints that each net upstream of the edit
+        reaches as they were, so their endpoint cones stay. The edited nets
+        themselves lose or regain loads (a clone's source net hands loads to
+        the copy), and pin and net cones miss the pins of new cells, so those
+        are dropped, with every instance on an edited net."""
+        nets = set(nets)
+        self.cones = {key: value for key, value in self.cones.items()
+                      if (key[0] == "endpoints" and key[1] not in nets)
+                      or (key[0] == "instance" and not value[0] & nets)}
 
     def _settle_requireds(self, removing):
         """Brings every required time up to date before edits that destroy cells.
@@ -2100,6 +2125,8 @@ class Worker:
         self._settle_requireds(any(entry[0] == "insert" for entry in trial.undo))
         for entry in reversed(trial.undo):
             self._undo_edit(entry)
+        if trial.rewiring:
+            self._forget_cones(trial.nets)
         lap = self._lap("undo", lap)
         self._restore(trial)
         lap = self._lap("restore", lap)

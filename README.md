@@ -49,10 +49,22 @@ start wiring (runs/tool-full-attempts.md, section 12), which commit
 `make fft-eco` kept its wiring round with the deck check on and cut
 func/SS TNS by 72.0% (judge: -622.6 ps, every other bar met, replayed with
 equal digests), and the flow's DRC deck on every window of its result
-finds no marker that the start lacks; the rest of the
-sign-off groups were not run on that result (runs/release-1.0.md, section
-7). The best full-size cut of any run is still the 79.2% of commit f73aebb,
-whose result added DRC markers (Status, below).
+finds no marker that the start lacks. In a later session every sign-off
+group ran on that result and passes but slack (runs/release-1.0.md,
+section 8).
+
+## Since release 1.0
+
+With the specification's two wiring rounds, `make fft-eco`'s
+configuration cut func/SS TNS by 84.4% at commit f16dbb6 (judge: -346.70
+ps against the bar of -333.43 ps, WNS -72.15 ps, 11 endpoints left, every
+other bar met, area +0.02%, leakage +0.77%, replayed with equal digests;
+runs/tool-full-attempts.md, section 17). The TNS bar is missed by 13.3 ps,
+and the 11 endpoints left have the reason buffer_removal_off. The same
+tool with buffer removal set cut 77.0% (judge: -510.76 ps, WNS -76.38
+ps), and every sign-off group passes on that result but slack, with no
+DRC marker that the start lacks on the whole die (section 16). The whole
+sign-off was not run on the 84.4% result.
 
 ## Status
 
@@ -68,14 +80,14 @@ and their state follow.
 | FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md); rebuilt again by the release run from a clean clone of commit fd4a560 in 41 minutes, with the same netlist, DEF and SPEF, and every group passing but slack (runs/release-1.0.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
-| Tool, workers | written, 90 tests on a small routed block (tests/workers), all passing at commit 14fcbd6 in 462 s, windowed ECO route |
+| Tool, workers | written, 118 tests on a small routed block (tests/workers), all passing at commit 8193ce3 in 700 s, windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 6 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
-| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); 103 tests over ten small cases pass, 37 skipped as not applicable (tests/small, commit 28ce024); the 3 tests of tests/small/test_replay.py pass, a replay of held_wiring with two changes dropped after routing (tool code of commit 7e3883d) |
+| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); of tests/small at commit 63e6880, 192 tests over fifteen small cases pass, 62 are skipped as not applicable and the 6 of the flop_resize case fail (known issues, runs/small-failures.md); the 3 tests of tests/small/test_replay.py are among those passing, a replay of held_wiring with seven changes dropped after routing in two rounds |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
-| Tool on the full-size start | release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
+| Tool on the full-size start | best run, two wiring rounds at commit f16dbb6 (runs/tool-full-attempts.md, section 17): func/SS TNS -2,222.8 to -346.7 ps, an 84.4% cut, 13.3 ps short of the bar, WNS -72.15 ps, every other bar met, replayed with equal digests, sign-off's timing, frozen, placement and routing checks passing but slack; with buffer removal, 77.0% and every sign-off group passing but slack, no new DRC marker on the whole die (section 16); a two-round run at commit d3ea1e1 had its second round's route check killed for memory beside another run (section 14); release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
 | Stock repair steps run late (a reference, not the tool) | on the reduced start at 1,450 ps, OpenROAD's repair_design and repair_timing, legalized, routed and extracted, closed setup and hold but raised FF leakage by 58.7% and moved 655 start cells, so the judge failed leakage and sign-off failed frozen placement, where the tool met every bar at +0.96% leakage (runs/stock-reference-reduced.md, commit 9dd8e38); on the full-size start they cut func/SS TNS by 53.0% (-2,222.8 to -1,045.5 ps) at +10.06% leakage, over the bar, and sign-off failed the result on slack, frozen placement (1,665 cells moved) and one M3 spacing violation; the tool's best run cut 79.2% at +1.08% (runs/stock-reference-full.md) |
-| Setup levers (specification, section 11.4) | pin swap, driver clone, downsizing of off-path loads, buffer removal (off by default) and launch-flop sizing written and tested with stand-in workers; pin swaps, resizes, clones, downsizing and buffers were kept in wiring rounds on the CI, reduced and full-size starts, and the full-size wiring rounds of attempts 4 and 5 reached the output, the latter with 32 stock buffers removed (runs/tool-full-attempts.md) |
+| Setup levers (specification, section 11.4) | pin swap, driver clone, downsizing of off-path loads, buffer removal (off by default) and launch-flop sizing written and tested with stand-in workers; resizing with shifts (off by default, `setup.shifts`) written and run on the small case resize_shift, where the upsize was kept with a shift of the driver and its neighbour by one site, replayed with equal digests and signed off without frozen placement (runs/resize-shift-case.md); pin swaps, resizes, clones, downsizing and buffers were kept in wiring rounds on the CI, reduced and full-size starts, and the full-size wiring rounds of attempts 4 and 5 reached the output, the latter with 32 stock buffers removed (runs/tool-full-attempts.md) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |
 
 ## Commands
@@ -104,7 +116,11 @@ CI start with one wiring round and the wire-free round, replays its change
 list and compares the digests, signs off the start and the result (the
 result with frozen placement, logic and clock tree), times both with the
 judge and compares them, and fails on any outcome that the block's
-description does not expect. A bar that the description lists as missed is
+description does not expect. Where the tool's report gives a start cell
+moved by a shift, the result is signed off with a copy of its
+configuration that keeps every frozen item but placement, whose legality
+sign-off's placement check still judges, and the start cells moved by the
+report, the judge and sign-off's cells_moved must agree. A bar that the description lists as missed is
 printed with its reason and fails the target, unless the description sets
 miss_fails = false, as the CI start's does for its listed misses (known
 issues), which then pass like tests marked as expected failures. The start's sign-off
@@ -145,6 +161,28 @@ tool's run on it times it at 1,450 ps. Sources, SDC, flow settings and
 period are frozen before the tool is tuned on the block.
 
 ## Known issues
+
+- The TNS bar of func/SS is missed on the full-size start. The best cut is
+  84.4% (-346.70 ps against -333.43 ps, commit f16dbb6,
+  runs/tool-full-attempts.md, section 17), after seventeen recorded runs
+  that differ in kind (sections 1 to 17). Its 11 endpoints left are the
+  top bits of the butterfly's multiplier outputs, and the tool gives each
+  the reason buffer_removal_off: every other lever has been tried on its
+  paths. With buffer removal set the same tool reached 77.0%, and in that
+  run the cells left on the 17 endpoints' paths were at their fastest
+  flavour and size, had no room for a stronger size (resizing with shifts
+  was off), or gave no gain (section 16). Shifts and buffer removal have
+  not been run together at full size.
+- The estimate error at SS of the two-round run of commit f16dbb6 was
+  9.4 ps and 11.2 ps at the 95% quantile, about twice that of earlier
+  runs, and raised the second round's guard band to 9.4 ps; its cause was
+  not examined.
+- Two full-size runs cannot route at once on the 47 GB machine: a route
+  session holds about 7 GB and its check about 15 GB beside each run's
+  six scenario workers. A second run's check was killed for memory, and
+  the later runs took turns through a script outside the repository.
+- The full-size run with two wiring rounds takes about 2 h 25 min for the
+  target (100 minutes for the tool), over the hour that the run aims at.
 
 Each item is open, with its reason.
 
@@ -315,11 +353,19 @@ Each item is open, with its reason.
   box the new wiring changes counts as new, and a marker that only the
   removal of old wiring makes, touching no new shape, is not seen.
 - After a round drops changes the tool reads its predicted slacks again,
-  and at full size it reported about 5,300 of them changed after five
-  pin-swap drops (runs/tool-full-attempts.md, section 13), far more than
-  the drops' cones would explain. Whether the values that the trials
-  predict and those read back differ in rounding or in what they time was
-  not examined, and the guard bands of a later round rest on them.
+  and at full size it reported 5,303 of them changed after five pin-swap
+  drops (runs/tool-full-attempts.md, section 13), far more than the drops'
+  cones would explain. The two reads differed in units. A trial scaled the
+  timer's slack by its time unit, which the timer keeps in single precision
+  (1 ps as 9.99999996e-13 s), while the read-back takes the same figure as
+  ps, so every value beyond 250 ps differed by a few 1e-6 ps and counted as
+  moved. The run logged no entries, so the share of the 5,303 that this
+  explains was not counted. Since commit 9a61b73 the trial rounds the unit
+  to a power of ten, and on the worker block a trial's slacks read back
+  unchanged (tests/workers). The error was 4 parts in 10^9 (about 1e-5 ps
+  at the largest slacks of that run), far below the guard bands built on
+  the predictions. No full-size run has read the predictions again since,
+  so how many move after drops at full size is not yet known.
 - Since commit 226f3be the route check reads the start database from its
   file for its comparison; the full-size run of section 13 used a copy
   written at load (commit 14fcbd6).
@@ -350,6 +396,12 @@ Each item is open, with its reason.
   was run, but L and SL pairs rest on the screen. A cell that legalization
   moves after placement is not checked again, and sign-off has not yet
   judged a result made with the refusal in place.
+- A resize with shifts (`setup.shifts`) is not yet put through the
+  front-end refusal. Its stronger master, the cells that it pushes and the
+  junctions that they make at their new sites are placed without the checks
+  of the specification's section 12.2, although the site map marks every
+  shifted cell at its new sites for the checks of later changes. A pushed
+  cell with markers of its own moves them, which counts as new markers.
 - A change dropped after a failed route, like one reverted after
   extraction, takes along every kept change made after it on the same
   cells, including those that would commute with it, such as a Vt swap
@@ -378,22 +430,67 @@ Each item is open, with its reason.
 - The settings tests have no documented figure for the macro halos and the
   flow's hold margin, so a planted fault there would not be caught.
 - The small cases repeat their flow settings (config.mk and place_fixed.tcl
-  in three cases); a shared fragment would serve, at the cost of rebuilding
+  in five cases, with the newer lever cases repeating parts of them); a shared fragment would serve, at the cost of rebuilding
   every case.
 - Worker logs are written when a run ends, so a running tool cannot be
   followed from them.
-- Resizing with shifts is not built. The cause analysis put room at
-  12.7% of the negative slack left by the earlier full-size run and ranked
-  the lever fifth of six (runs/setup-causes-full.md, section 5), so the
-  result is still signed off with frozen placement.
+- Resizing with shifts is off unless `setup.shifts` is set, because a
+  result that holds a shift is signed off without frozen placement on the
+  whole block. It has run on the small case resize_shift alone
+  (runs/resize-shift-case.md). No full-size or CI run has had it set, so
+  its gain on the FFT engine, estimated at 143.6 ps of TNS and
+  overlapping the other levers (runs/setup-causes-full.md, section 4), is
+  not measured. The tests written from the specification
+  (tests/small/test_shifts.py, tests/tool/test_shifts_run.py and the shift
+  tests of tests/eco/test_result_config.py) pass but for the estimate of
+  port nets below, so the review table gives its row as partly covered.
+- A changed net that reaches a top-level port is never estimated in a
+  trial, although the specification (section 9) estimates every changed
+  net. The layout worker's netlist gives no port positions, so such a net
+  is timed on the parasitics of the last extraction until the round's own
+  extraction. A shift shows it: side_gate's input nets enable and side_in
+  in the case resize_shift, and the pushed cell's port nets in the
+  stand-in test, are left out of the trial's estimate. Both tests are
+  kept as expected failures.
+- New wiring stays on M2 to M5 unless `layout.route_layers` says
+  otherwise (commit 63e6880), because every V5 via that the router puts on
+  an M6 signal wire breaks the deck's V5.M6.AUX.2, which the deck check
+  (on by default since commit fccb76f) then fails wherever it lies. A
+  block that sets M6 or M7 loses the changes whose new nets climb there, as
+  held_wiring and hold_sram did until that commit. With it, and with a bad
+  input that no longer leaves work/deck behind and a replay that names the
+  round of a failed step, the seven tests of tests/small that failed at
+  commit d3ea1e1 outside the lever cases pass (runs/small-failures.md).
+- Changes dropped before the last route attempt leave their source nets
+  with no kept change, but such a net gets its kept wiring back before the
+  last attempt only if it failed itself, and is otherwise routed again.
+  Where its new route then fails, settling gives it the kept wiring, which
+  can short the new nets that the last attempt laid in its place. On
+  held_wiring routed up to M7 (commit 48d2dc2) each of three settle steps
+  found such shorts on M2 or M3, and the round fell back. On M2 to M5 the
+  case routes clean in one attempt, so no test reaches this now.
+- A deck marker that touches no other net, such as V5.M6.AUX.2 on the
+  router's own via, releases no neighbour, so the next attempt routes the
+  same wiring and finds the same marker.
+- The layout worker reuses a start.shapes that it finds in work/deck. A
+  run that ends, or stops on bad input, removes the file, but a run that
+  is killed leaves it, and the next run into the same output folder would
+  compare its deck markers with those shapes, whatever its start. This was
+  read in the code and not run.
+- The judge gives the start cells moved only where both results hold a
+  DEF: every block that tests/eco/run_block.py signs off, and the small
+  case resize_shift. For the other small cases its report says that
+  placement was not judged.
 - Buffer removal is off unless `setup.buffer_removal` is set. Sign-off's
   frozen placement fails a removed start cell unless its except list names
   it (runs/levers-frozen.md), and tests/eco/run_block.py writes that list
   into the result's sign-off configuration from the tool's report. The
   full-size attempt with it set cut TNS by 74.7%, less than the 79.2%
   without it, because the wiring round's estimate of the merged nets'
-  wiring fell further short (runs/tool-full-attempts.md, section 6), so the
-  full-size run leaves it off.
+  wiring fell further short (runs/tool-full-attempts.md, section 6). With
+  two wiring rounds it cut 77.0% against 84.4% without it (sections 16 and
+  17), so the full-size run still leaves it off, although the 11 endpoints
+  that the better run leaves name it as their reason.
 - tests/eco/run_block.py names the result's sign-off configuration
   relative to the repository's root, so a block whose output folder lies
   outside the repository stops it with an error after the file is written.
@@ -412,20 +509,27 @@ Each item is open, with its reason.
   downsizing and load relief by a buffer have been kept on the reduced and
   full-size starts (runs/tool-full-attempts.md); buffer removal is off and
   launch-flop sizing finds no candidate there. Each lever has a small case
-  in tests/cases, checked by tests/small/test_levers.py. At commit 8012b41
-  the pin_swap, clone and buffer_removal cases pass (one swap of adder_2,
-  two clones, removal only with the key set), and 11 tests of the downsize
-  and flop_resize cases fail, for the two reasons below.
-- No downsize is kept. The four downsizes on gate_driver's net are tried,
-  but the trial returns no value for their own target, gate_capture/D, so
-  each measures no gain and is rejected. The loads on the launch
-  register's net are not drawn at all, because a path's first stage, the
-  register's output, has no stage before it from which the lever reads the
-  driver's arc.
-- No launch register is sized. The flop_resize candidate of the
-  flop_resize case is drawn but carries no saving estimate, so it is
-  dropped before its trial, and the test of the leaf's clock-load
-  endpoints cannot run.
+  in tests/cases, checked by tests/small/test_levers.py. With the tool of
+  commit dee554b the pin_swap, clone, buffer_removal and downsize cases
+  pass (one swap of adder_2, two clones, removal only with the key set,
+  three downsizes), and 6 tests of the flop_resize case fail, for the
+  reason below.
+- No launch register is sized in the flop_resize case, because the case
+  expects what the acceptance rule refuses (specification, sections 8 and
+  9). The swap of launch_q is drawn and tried, and its trial checks the
+  endpoints of the leaf clock net. The swap's data nets are estimated, so
+  every endpoint of set A is reduced by the round's guard band, 5 ps in
+  the first round. The sibling's hold of 0.40 ps at FF and 0.95 ps at SS
+  is then predicted at -4.60 and -4.05 ps, eight ring registers on the
+  leaf with 3.3 to 4.9 ps of hold at FF fail the same way, and the swap is
+  rejected as would_worsen. A round that keeps no change measures no guard
+  band, so the next wiring round uses 5 ps again. The swap could pass only
+  with a guard band of at most 0.40 ps, so the case's tests are left as
+  written. In a scratch run with the guard band set to 0.3 ps (not
+  committed) the swap was kept, but the kit's deck found an M1.S.2 and a
+  V1.S.4 marker on launch_net after both route attempts. The change was
+  dropped, and the round fell back to the start because func/SS WNS ended
+  0.0012 ps worse than at the start.
 - A setup draw knows a rejected candidate again in a later draw of the
   round by its edits, which hold a clone's new name. A rejected clone is
   therefore tried again in the next draw, and two pin swaps on one cell

@@ -634,6 +634,19 @@ samples) and 20.4 ps at most. The tool's own figures were func/SS WNS
 414 cells. The 18 endpoints left have the reason buffer_removal_off. The
 run took 3,578 s.
 
+After the five drops the coordinator read its predicted slacks again:
+
+    round 1: predicted slacks read again after 5 drops, 5303 moved
+
+The count is of entries by scenario, endpoint and side, of which 3,038
+for each corner were compared after extraction. A trial scaled the
+timer's slack by its single-precision time unit (1 ps as
+9.99999996e-13 s) and the read-back did not, so every entry beyond
+250 ps differed by a few 1e-6 ps, over the 1e-6 ps that counts as a
+move. Commit 9a61b73 rounds the unit to a power of ten. The entries were
+not logged, so how much of the 5,303 this explains was not counted, and
+no full-size run has repeated the read since.
+
 ![Cells changed by the run of commit 14fcbd6](pictures/fft-full-attempt-14fcbd6-changes.png)
 
 The flow's DRC deck on every window of the result's GDS
@@ -645,7 +658,8 @@ release run's start markers) finds no marker that the start lacks:
 
 This is the first full-size result with new wiring that adds no DRC
 marker. The other sign-off groups (function, logic, layout with power and
-IR drop, decks) were not run on it.
+IR drop, decks) were not run on it in that session; a later session ran
+them, and every group passes but slack (runs/release-1.0.md, section 8).
 
 Replay repeated the three routes with equal digests, and sign-off of the
 result (timing, frozen, placement, routing) and the judge ran as listed.
@@ -675,3 +689,198 @@ the start database from its own file instead of a copy written at load.
 The markers compared are the same (on the worker block, 4 start markers
 and none counted), and the 90 worker tests and CI's replay pass, but that
 commit has not run at full size.
+
+## 14 Commit d3ea1e1: two wiring rounds, the second's check killed
+
+The full-size configuration now takes the specification's two wiring
+rounds (tests/cases/fft/eco-full.toml, 20 minutes of repair a round), and
+trials read only the block's worst slew slack (runs/trial-profile-full.md,
+section 5). The run went through tests/eco/run_block.py with
+eco-check-full.toml in a clean clone whose build folder linked the frozen
+start, which is what `make fft-eco` runs once the start's stamps hold. It
+ran beside other full-size runs (section 15) and the whole sign-off of the
+result of section 13.
+
+Round 1 accepted 233 changes from 1,219 trials, against 172 from 1,065 in
+section 13. Its three routes left three nets failing, and for the first
+time at full size the settle steps mended the round: three steps dropped
+three changes in all, gave wiring back to seven nets, and the deck check
+and route check after each found the round clean at the third.
+
+    round 1 route 3: failing nets net3392 (1 markers), net3986 (1 markers), net5692 (1 markers)
+    round 1: settling after the last route, 2 changes dropped and wiring given back to 4 nets before check 4: _20299_, _27824_, net3392, net3986
+    round 1: deck check of 6 nets without a route: 0 markers in 37.5 s
+    round 1 wiring: candidates 3174, accepted 233, reverted 0, dropped 13, routes 3, settle steps 3,
+        released 7, moved 0 (clock 0), markers 0, good, 4047 s, deck checks 135.1 s (9 markers), 110.1
+        s (6 markers), 157.9 s (2 markers)
+
+After its extraction func/SS TNS read -1,126.2 ps (estimated -1,025.4 ps),
+and the estimate error at SS was 5.2 ps at the 95% quantile and 25.7 ps
+at most, over the 5 ps guard band. Round 2 then accepted 244 changes in
+its repair. Its first route was clean of errors, but the kernel killed the
+route check's session (15.3 GB) for memory, because the script that
+paused the other full-size run's route while this one routed resumed it
+when this run's route session ended, before its check began. The run
+stopped with status 1 and the failed step, and its output is the database
+of round 1, with no wire-free round:
+
+    status 1: failed step route: worker layout: route: bad_request: eco: route: check of the routed nets
+        failed, see /tmp/eco_route_1202_1798020792841480/check.log
+
+Replay repeated round 1's three routes and three settle checks with equal
+digests in 1,836 s, the first replay of settle steps at full size, and
+sign-off of the result (timing, frozen, placement, routing) passed but
+slack. The target took 2 h 10 min with a largest process of 16.5 GB.
+
+| Figure | Start | Result (round 1 only) | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -95.58 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -1,126.16 (a 49.3% cut) | at least -333.43 |
+| func/SS setup failures | 47 | 31 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,334.211 (+0.01%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,521.0 (+0.28%) | at most 110% |
+
+The run decided three things. A killed helper session read as a bad
+request, which commit bc92d94 now reports as the tool's failure. The
+target passed the failed step as the listed TNS miss, since exit status 1
+stands for both, and run_block now names a failed step as a problem. Two
+full-size runs cannot route at once on this machine: a route session
+holds about 7 GB and its check about 15 GB beside twelve scenario workers
+of about 1.5 GB each, so later runs on one machine alternate their route and check
+sessions by a script outside the repository.
+
+## 15 Buffer removal beside section 14
+
+A copy of the configuration with `setup.buffer_removal` set
+(tests/cases/fft/eco-full-buffers.toml) ran beside section 14. Its first
+run reached its first route with 208 changes accepted (7 of them buffer
+removals) and was stopped there, because both runs' route sessions were
+growing with 7 GB of memory left. A second start was stopped in its first
+round when commit 2223016 (cones kept across rewiring edits) was ready, so
+that the buffer-removal run would carry it. Neither decided anything about
+the lever.
+
+## 16 Commit 2223016: two wiring rounds with buffer removal
+
+The buffer-removal configuration (tests/cases/fft/eco-full-buffers.toml:
+two wiring rounds, 20 minutes of repair a round, `setup.buffer_removal`
+set) ran in a clean clone of commit 2223016, which keeps the endpoint
+cones across rewiring edits, beside section 14's run, its replay, and the
+whole sign-off of section 13's result. Both wiring rounds were good after
+three routes each, and the wire-free round followed.
+
+    round 1 wiring: candidates 3339, accepted 201, reverted 0, dropped 6, routes 3, released 4, moved
+        0 (clock 0), markers 0, good, 3083 s, deck checks 130.0 s (4 markers), 128.4 s (3 markers),
+        97.5 s (0 markers)
+    round 2 wiring: candidates 4624, accepted 239, reverted 0, dropped 10, routes 3, released 5, moved
+        0 (clock 0), markers 0, good, 2836 s, deck checks 128.3 s (6 markers), 123.1 s (4 markers),
+        132.6 s (0 markers)
+    round 3 wire_free: candidates 2171, accepted 109, reverted 0, dropped 0, routes 0, released 0,
+        moved 0 (clock 0), markers 0, good, 254 s
+
+func/SS TNS read -1,208.5 ps after round 1's extraction and -740.9 ps
+after round 2's. The estimate error at SS was 5.5 ps at the 95% quantile
+in round 1 and 4.6 ps in round 2, whose guard band the first round had
+raised to 5.5 ps. After the drops the predictions read again moved 808 and
+701 values (scenario, endpoint and side), against 5,303 before the
+rounding fix of commit 9a61b73; that these are the drops' cones alone was
+not checked. The result keeps 279 pin swaps, 191 Vt swaps, 35 resizes, 25
+buffer removals, 2 downsizes and a clone, and the 17 endpoints left have
+the reason path_exhausted. The run took 6,275 s, and replay repeated the
+six routes with equal digests in 2,281 s.
+
+The target's sign-off of the result stopped at once, because the
+configuration wrote its output to build/eco/fft-full-buffers while the
+result's sign-off configuration names build/eco/fft-full. Commit 884aca4
+makes both configurations write to build/eco/fft-full. Sign-off (timing,
+frozen with the 25 removed buffers excepted, placement, routing), the
+judge and the comparison were then run by hand with run_block's own
+commands on that output: every check passed but slack.
+
+| Figure | Start | Result | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -76.38 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -510.76 (a 77.0% cut) | at least -333.43 (85%) |
+| func/SS setup failures | 47 | 17 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,331.980 (-0.04%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,624.1 (+0.42%) | at most 110% |
+| Standard cells | 38,495 | 38,471 | |
+
+This is the best full-size result whose wiring rounds both stood with the
+deck check on, and its WNS is the best of any run; its TNS cut is second
+to the 79.2% of section 5, whose result added DRC markers. The largest
+process held 16.8 GB and the target took 2 h 24 min before the sign-off
+fault. The picture shows the placement with the cells that the change list
+edits in red (465 of 492 changed cells; the removed buffers are gone),
+drawn by tests/analysis/change_map.py.
+
+![Cells changed by the run of commit 2223016](pictures/fft-full-attempt-2223016-changes.png)
+
+Every sign-off group then ran on this result (tests/signoff/run_groups.py
+at two jobs, the start's groups of runs/release-1.0.md, section 3, and the
+result's configuration that run_block wrote with the 25 removed buffers
+excepted from frozen placement). It ended with RUN_GROUPS PASS after
+50 minutes: function, logic (frozen included), layout (power 34.254 mW
+against 34.252 at the start, IR drop) and decks pass, and timing is open
+on slack alone.
+
+    PASS  eco-fft                      drc_whole      1482.5 s
+            drc_whole: 32920 markers in 16 rules over 169 windows of /work/run-d/build/gds/eco-fft.gds
+            drc_whole: 0 markers that the start lacks
+    RUN_GROUPS PASS
+
+## 17 Commit f16dbb6: two wiring rounds, the release configuration
+
+The release configuration (tests/cases/fft/eco-full.toml, two wiring
+rounds, buffer removal off) ran in a clean clone of commit f16dbb6, whose
+tool differs from section 16's commit 2223016 only in the error code of a
+failed helper session, through tests/eco/run_block.py with
+eco-check-full.toml, beside section 16's run; the two runs' route and
+check sessions took the machine by turns. Its first round drew 10,873
+candidates, against 3,174 in section 14 (commit d3ea1e1, before the
+load-relief fix of commit dee554b) and 3,339 in section 16; why the
+count differs this much from section 16's was not examined.
+
+    round 1 wiring: candidates 10873, accepted 337, reverted 0, dropped 16, routes 3, released 5,
+        moved 0 (clock 0), markers 0, good, 2902 s, deck checks 135.8 s (10 markers), 124.0 s (8
+        markers), 140.2 s (0 markers)
+    round 2 wiring: candidates 6120, accepted 276, reverted 0, dropped 6, routes 3, released 2, moved
+        0 (clock 0), markers 0, good, 2586 s, deck checks 96.8 s (7 markers), 103.9 s (6 markers),
+        96.4 s (0 markers)
+    round 3 wire_free: candidates 1263, accepted 107, reverted 0, dropped 0, routes 0, released 0,
+        moved 0 (clock 0), markers 0, good, 243 s
+
+func/SS TNS read -1,051.6 ps after round 1's extraction (-816.4 ps
+estimated) and -562.5 ps after round 2's (-414.9 ps estimated). The
+estimate error at SS was 9.4 ps at the 95% quantile in round 1 and
+11.2 ps in round 2, about twice that of the earlier runs, so round 2's
+guard band rose to 9.4 ps; its cause was not examined. The result keeps
+378 pin swaps, 276 Vt swaps, 32 resizes, 8 downsizes, 3 clones and a
+buffer. The 11 endpoints left have the reason buffer_removal_off. Replay
+repeated the six routes with equal digests in 2,764 s, and sign-off of the
+result (timing, frozen, placement, routing) passed but slack. The target
+took 2 h 27 min with a largest process of 17.1 GB.
+
+| Figure | Start | Result | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -115.89 | -72.15 | not worse |
+| func/SS TNS (ps) | -2,222.84 | -346.70 (an 84.4% cut) | at least -333.43 (85%) |
+| func/SS setup failures | 47 | 11 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | 0, 0 |
+| Standard-cell area (um2) | 4,333.643 | 4,334.634 (+0.02%) | at most 103% |
+| Leakage at FF (nW) | 74,313.6 | 74,888.7 (+0.77%) | at most 110% |
+
+The bar is missed by 13.3 ps. This is the best full-size cut of any run.
+The whole sign-off (function, logic, layout, decks, DRC on every window)
+was not run on it. The run's trials used a worker
+which kept a clone's source-net cone after the clone (commit 8193ce3
+mends it); the judge reads the result in full in a fresh process, so the
+figures above do not rest on the trials. The next attempt that the report
+points to is this configuration with buffer removal set; section 16 ran
+that on the same tool and reached 77.0%, so the two levers do not simply
+add, and the difference between the two runs' candidate counts and
+estimate errors is the first thing to read.
+
+![Cells changed by the release configuration at commit f16dbb6](pictures/fft-full-attempt-f16dbb6-changes.png)
