@@ -1003,7 +1003,7 @@ class Worker:
         self.ordered = []
         self.digest_value = None
         self.touched = set()
-        self.reduced = set()
+        self.reduced = {}
         self.timing = {}
         self.cones = {}
         self.endpoint_pins = None
@@ -1176,7 +1176,7 @@ class Worker:
     def _clear_estimates(self):
         # A driver's pi model outlives a new SPEF, so every estimated net is
         # cut from its driver and joined again, which drops the model.
-        for net in sorted(set(self.estimates) | self.reduced):
+        for net in sorted(set(self.estimates) | set(self.reduced)):
             self.tcl.run(r"""
                 set net [get_nets -quiet %s]
                 if {$net ne ""} {
@@ -1187,7 +1187,7 @@ class Worker:
                 }
             """ % tcl_word(net))
         self.estimates = {}
-        self.reduced = set()
+        self.reduced = {}
 
     # ------------------------------------------------------------------
     # Timing
@@ -1739,11 +1739,15 @@ class Worker:
 
     def _keep_estimates(self, nets):
         # Replacing a cell drops the pi model and Elmore delays set on the
-        # driver of every net it loads, so estimated nets get them again.
+        # driver of every net it loads, so estimated nets get them again,
+        # and so do nets whose reduced models an undo gave back. Without
+        # them such a net would be timed with no wire at all.
         for net in sorted(nets):
             kept = self.estimates.get(plain(net))
             if kept is not None:
                 self._set_estimate(net, kept, strict=False)
+            elif plain(net) in self.reduced:
+                self.tcl.run(self.reduced[plain(net)])
 
     def _swap_duties(self, instance, pins):
         duties = (self.duties or {}).get(instance)
@@ -1756,7 +1760,7 @@ class Worker:
         if entry[0] == "swap":
             self.touched.add(("I", entry[1]))
             self.tcl.run(f"eco::edit_swap {tcl_word(entry[1])} {tcl_word(entry[2])}")
-            if self.estimates:
+            if self.estimates or self.reduced:
                 self._keep_estimates(self._instance_nets(entry[1]))
         elif entry[0] == "insert":
             self._touch_nets(self._instance_nets(entry[1]))
@@ -1867,13 +1871,15 @@ class Worker:
             elif net in trial.saved:
                 self.estimates.pop(net, None)
                 self.tcl.run(trial.saved[net])
-                self.reduced.add(net)
+                self.reduced[net] = trial.saved[net]
             else:
                 self.estimates.pop(net, None)
+                self.reduced.pop(net, None)
                 if net in self.spef:
                     from_spef.append(net)
         for net in nets - existing:
             self.estimates.pop(net, None)
+            self.reduced.pop(net, None)
         self.timing["spef_nets"] = self.timing.get("spef_nets", 0) + len(from_spef)
         self.timing["saved_nets"] = self.timing.get("saved_nets", 0) + len(set(trial.saved) & existing)
         if from_spef:
