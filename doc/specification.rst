@@ -1196,7 +1196,12 @@ is removed, and its loads return to its input net. Two inverters in series,
 the first driving only the second, are removed together. A chain of two or
 more buffers in series, each but the last driving only the next, is replaced
 by its first buffer, swapped for the strongest master of ``cells.buffers``
-that fits at its own origin, with the others removed. A removal is reverted
+that fits at its own origin, with the others removed. Within a draw,
+removals are tried after every other candidate of the draw, scored again on
+the slacks that those leave, because a removal's trial searches endpoint
+cones again. On the full-size FFT start the first draw of a round took
+541 s with removals ranked among the others, against 354 s without the
+lever (runs/tool-full-attempts.md, sections 16 and 17). A removal is reverted
 by inserting the cells again with their own names, masters, places and
 loads.
 

@@ -702,10 +702,17 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
             continue
         pool.append(candidate)
 
+    # A removal's trial searches the cones again, so removals wait until the
+    # draw's other candidates are spent and go to the endpoints still failing
+    removals = [candidate for candidate in pool if candidate.kind == "buffer_removal"]
+    pool = [candidate for candidate in pool if candidate.kind != "buffer_removal"]
+
     # Batches in the order of the estimate, scored again from the slacks
     # that the committed batches leave
     count = 0
-    while pool and run.time_left() > 0:
+    while (pool or removals) and run.time_left() > 0:
+        if not pool:
+            pool, removals = removals, []
         queue = SetupQueue(area_allowance, leakage_allowance)
         for candidate in pool:
             candidate.gain = estimate(run, candidate, savings[candidate.id])
@@ -715,13 +722,13 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
                 candidate.status = "rejected"
         pool = queue.ordered()
         if not pool:
-            break
+            continue
         batch, refused = _batch(run, pool, savings)
         taken = {candidate.id for candidate in batch + refused}
         pool = [candidate for candidate in pool if candidate.id not in taken]
         if not batch:
             if not refused:
-                break
+                pool = []
             continue
         # A removal's nets are read before it is applied, while its cell exists
         rewired_of = {candidate.id: _rewired_nets(run, candidate) for candidate in batch}
@@ -739,10 +746,11 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
         changed = {edit.instance for candidate in accepted for edit in candidate.edits}
         rewired = set().union(*(rewired_of[candidate.id] for candidate in accepted)) if accepted else set()
         taken_sites = [site for candidate in accepted for site in candidate.sites]
-        pool = [candidate for candidate in pool
-                if not any(edit.instance in changed for edit in candidate.edits)
-                and not (_rewired_nets(run, candidate) & rewired)
-                and not sites_overlap(candidate.sites, taken_sites)]
+        pool, removals = ([candidate for candidate in group
+                           if not any(edit.instance in changed for edit in candidate.edits)
+                           and not (_rewired_nets(run, candidate) & rewired)
+                           and not sites_overlap(candidate.sites, taken_sites)]
+                          for group in (pool, removals))
         for candidate, failures in rejected:
             real = [failure for failure in failures if failure.scenario]
             if real and all(failure.check == "min" for failure in real):
@@ -762,6 +770,7 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
         for candidate in refused:
             if candidate.reason is not None:
                 _tried(run, candidate, candidate.reason.to_json())
+    pool += removals
     if pool:
         queue = SetupQueue(area_allowance, leakage_allowance)
         for candidate in pool:
