@@ -589,14 +589,19 @@ new to both.
        an AO332x1 moves a box), and sites within reach of a start cell's
        own markers other than as its abutting neighbour (the rows above and
        below). A flavour swap keeps the markers of all 78 masters that have
-       them. Built, with no covering test written apart from the code, so
-       the row stays open.
-     - To be written apart from the code, with stand-in workers and the
-       committed file: no clone of an AO332x1 drawn; no resize or downsize
-       to it; a buffer placed on the nearest free run that does not abut an
-       AO332x1's left side with an AO22x1, nor lie within 3 sites of its
-       left edge or in the row above or below over it; a BUFx8 abutting
-       that side allowed; a Vt swap of an AO332x1 and of a DFFHQNx1 to its
-       left allowed; a removal of that DFFHQNx1 refused; each refusal in
-       the round's front_end_refused and under path_exhausted
+       them. Built, and covered by tests written apart from the code, two
+       of which are listed misses (README, known issues), so the row stays
+       open.
+     - tests/tool/test_front_end.py, with stand-in workers and the
+       committed file: no clone of an AO332x1 or OA332x1 drawn, no
+       downsize to an AO332x1, a resize passing over it; a hold buffer
+       that neither ends 1 to 3 sites short of an AO332x1's left edge nor
+       sits in the row above or below within reach, a clone of an AO22x1
+       kept from its left side, a BUFx8 abutting it; Vt swaps of it and of
+       the flop on its left kept; a BUFx8 removal there refused; refusals
+       counted and listed under path_exhausted (two strict xfails: counts
+       by lever, and the state after a wire-free last round).
+       tests/unit/test_neighbours.py: the removal of that flop refused.
+       Each was seen to fail with the refusal or its reach changed in a
+       scratch copy
      - open

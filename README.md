@@ -341,8 +341,22 @@ Each item is open, with its reason.
   released neighbour given back its wiring is fixed by settling and
   covered with stand-in workers only. The front-end markers that the deck
   check leaves out (a clone of an AO332x1 or OA332x1 adds 11) are now
-  refused at placement (specification, section 12.2), but no test written
-  apart from the code covers the refusal yet, so its review row is open.
+  refused at placement (specification, section 12.2). Tests written apart
+  from the code cover the refusal with stand-in workers and the committed
+  file (tests/tool/test_front_end.py, tests/unit/test_neighbours.py), and
+  two of them are listed misses, so its review row is open.
+- Two tests of the front-end refusal fail and are kept as strict xfails.
+  A refused run of sites is counted in the round's front_end_refused under
+  the key site, whichever lever placed the cell, instead of under that
+  lever. In a run that ends with the usual wire-free round, the violation
+  left shows no front_end state under path_exhausted, because the
+  refusals are cleared as each round opens and that round draws no clone,
+  resize or removal, while its rejected state keeps the wiring rounds'
+  candidates. Two further effects follow from the rule as specified. A
+  refused run is held back whole, so a new cell can pass over an allowed
+  run closer to its pin (the run that abuts the AO332x1 one site further
+  on). A resize of an AO332x1 to AO332x2 is refused where its left
+  neighbour takes its markers away, although AO332x2 has none.
 - The front-end refusal rests on tools/neighbour_markers.py, which took
   2,907 s on two cores for the committed file. It checks the rows above
   and below at one offset only, so the tool keeps new cells out of the
