@@ -726,6 +726,18 @@ class Worker:
                 raise WorkerError("tool", f"deck check: {label} does not run")
         os.makedirs(settings["folder"], exist_ok=True)
         shapes = os.path.join(settings["folder"], "start.shapes")
+
+        # Shapes left by a killed run are kept only when they are of this start
+        stamp = shapes + ".start"
+        with open(settings["start"], "rb") as stream:
+            start_digest = hashlib.file_digest(stream, "sha256").hexdigest()
+        if os.path.isfile(shapes):
+            kept = ""
+            if os.path.isfile(stamp):
+                with open(stamp) as stream:
+                    kept = stream.read().strip()
+            if kept != start_digest:
+                os.remove(shapes)
         if not os.path.isfile(shapes):
             if os.path.realpath(database) != os.path.realpath(settings["start"]):
                 raise WorkerError("state", f"deck check: no shapes of the start in {settings['folder']}")
@@ -733,6 +745,8 @@ class Worker:
             from tregaron_eco.workers import deck_shapes
             deck_shapes.write_shapes(odb, self.design.getBlock(), shapes + ".part")
             os.replace(shapes + ".part", shapes)
+            with open(stamp, "w") as stream:
+                stream.write(start_digest + "\n")
         self.deck = settings
 
     def _deck_check(self, nets):
