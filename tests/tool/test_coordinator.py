@@ -54,6 +54,21 @@ def test_run_repairs_setup_and_hold(setup):
                                                                       "func_SS.log", "layout.log"]
 
 
+@pytest.mark.parametrize("crash", [None, "func/SS"], ids=["clean", "failed_load"])
+def test_run_end_removes_the_start_shapes_and_their_stamp(setup, crash):
+    # The stand-in layout worker writes no shapes, so they are placed before the run
+    setup.deck = True
+    if crash:
+        setup.world["crash_on_load"] = crash
+    deck = setup.folder / "out" / "work" / "deck"
+    deck.mkdir(parents=True)
+    (deck / "start.shapes").write_text("shapes\n")
+    (deck / "start.shapes.start").write_text("0" * 64 + "\n")
+
+    assert setup.coordinator().run() == (1 if crash else 0)
+    assert [path.name for path in deck.iterdir()] == []
+
+
 def test_change_list_records_every_step(setup):
     assert setup.coordinator().run() == 0
     report = setup.report()

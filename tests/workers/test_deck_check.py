@@ -2,6 +2,7 @@
 # test_deck_check.py  KLayout deck check of changed nets
 # ------------------------------------------------------------------
 
+import hashlib
 import os
 import shutil
 import subprocess
@@ -184,6 +185,55 @@ def test_load_fails_when_klayout_cannot_run(block, tmp_path):
     finally:
         worker.stop()
     assert "deck check" in str(caught.value) and "does not run" in str(caught.value)
+
+
+def load_start(block, folder, name):
+    worker = start(name, "layout", folder, memory_gb=8.0)
+    try:
+        worker.call("load", deck_args(block, folder / "work"))
+    finally:
+        worker.stop()
+
+
+# Text that no write of shapes gives, so that a rewrite shows
+STALE = "shapes of another start\n"
+
+
+@pytest.mark.parametrize("stamp", [None, hashlib.sha256(b"another start").hexdigest()],
+                         ids=["no_stamp", "other_start"])
+def test_shapes_left_without_this_start_stamp_are_written_again(block, checks, tmp_path, stamp):
+    # A killed run leaves start.shapes in work/deck, and the next run into
+    # that folder may load another start.
+    work = tmp_path / "work"
+    work.mkdir()
+    (work / "start.shapes").write_text(STALE)
+    if stamp is not None:
+        (work / "start.shapes.start").write_text(stamp + "\n")
+
+    load_start(block, tmp_path, "layout-stale")
+
+    written = (work / "start.shapes").read_bytes()
+    assert written != STALE.encode()
+    assert written == (Path(checks["folder"]) / "start.shapes").read_bytes()
+    digest = hashlib.sha256(block.database.read_bytes()).hexdigest()
+    assert (work / "start.shapes.start").read_text().strip() == digest
+
+
+def test_shapes_stamped_with_this_start_are_kept(block, tmp_path):
+    work = tmp_path / "work"
+    work.mkdir()
+    shapes = work / "start.shapes"
+    shapes.write_text(STALE)
+    stamp = hashlib.sha256(block.database.read_bytes()).hexdigest() + "\n"
+    (work / "start.shapes.start").write_text(stamp)
+    before = shapes.stat()
+
+    load_start(block, tmp_path, "layout-kept")
+
+    after = shapes.stat()
+    assert shapes.read_text() == STALE
+    assert (after.st_ino, after.st_mtime_ns) == (before.st_ino, before.st_mtime_ns)
+    assert (work / "start.shapes.start").read_text() == stamp
 
 
 # Runs in KLayout's Python: the deck on the whole die, once on the routing

@@ -81,7 +81,7 @@ and their state follow.
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
 | Tool, workers | written, 118 tests on a small routed block (tests/workers), all passing at commit 8193ce3 in 700 s, windowed ECO route |
-| Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 6 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
+| Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 13 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
 | Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); of tests/small at commit 63e6880, 192 tests over fifteen small cases pass, 62 are skipped as not applicable and the 6 of the flop_resize case fail (known issues, runs/small-failures.md); the 3 tests of tests/small/test_replay.py are among those passing, a replay of held_wiring with seven changes dropped after routing in two rounds |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
@@ -457,11 +457,14 @@ Each item is open, with its reason.
 - A deck marker that touches no other net, such as V5.M6.AUX.2 on the
   router's own via, releases no neighbour, so the next attempt routes the
   same wiring and finds the same marker.
-- The layout worker reuses a start.shapes that it finds in work/deck. A
-  run that ends, or stops on bad input, removes the file, but a run that
-  is killed leaves it, and the next run into the same output folder would
-  compare its deck markers with those shapes, whatever its start. This was
-  read in the code and not run.
+- A killed run leaves start.shapes in work/deck. This is fixed since
+  commit c1d38e5, and the layout worker reuses the file only where its
+  stamp (start.shapes.start) holds the SHA-256 of the start being loaded.
+  A run's end removes both. tests/workers/test_deck_check.py covers the reuse
+  (its tests of stale shapes fail on the worker before that commit), and
+  tests/tool/test_coordinator.py the removal, with stand-in workers only.
+  The item stays open because section 12.1 of the specification does not
+  yet describe the stamp.
 - The judge gives the start cells moved only where both results hold a
   DEF: every block that tests/eco/run_block.py signs off, and the small
   case resize_shift. For the other small cases its report says that
