@@ -666,7 +666,10 @@ module (``$PYTHON_EXE``), the work folder (``work/deck`` in the output
 folder), the start database and the number of cores. Load fails with a
 ``tool`` error when KLayout or the module does not run. When the database
 loaded is the start, load writes the start's shapes to the work folder (section
-12.1), and any later load finds them there. A run whose input checks then
+12.1), with a stamp file that holds the SHA-256 of the start database, and
+any later load finds them there. Shapes whose stamp is missing or holds
+another digest, as a killed run can leave, are written again. The run's
+end removes the shapes and the stamp. A run whose input checks then
 fail removes every folder that this load made.
 
 5.3  Digests

@@ -457,14 +457,6 @@ Each item is open, with its reason.
 - A deck marker that touches no other net, such as V5.M6.AUX.2 on the
   router's own via, releases no neighbour, so the next attempt routes the
   same wiring and finds the same marker.
-- A killed run leaves start.shapes in work/deck. This is fixed since
-  commit c1d38e5, and the layout worker reuses the file only where its
-  stamp (start.shapes.start) holds the SHA-256 of the start being loaded.
-  A run's end removes both. tests/workers/test_deck_check.py covers the reuse
-  (its tests of stale shapes fail on the worker before that commit), and
-  tests/tool/test_coordinator.py the removal, with stand-in workers only.
-  The item stays open because section 12.1 of the specification does not
-  yet describe the stamp.
 - The judge gives the start cells moved only where both results hold a
   DEF: every block that tests/eco/run_block.py signs off, and the small
   case resize_shift. For the other small cases its report says that
