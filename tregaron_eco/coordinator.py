@@ -556,6 +556,8 @@ class Coordinator:
         self.sitemap: SiteMap | None = None
         self.front_end: FrontEnd | None = None
         self.front_end_refused: dict[tuple[str, str], Any] = {}
+        # Refusals of earlier rounds, which the reasons of violations left still name
+        self.front_end_earlier: dict[tuple[str, str], Any] = {}
         self.congestion: CongestionMap | None = None
         self.changelist: ChangeList | None = None
         self.changes: dict[int, Change] = {}
@@ -1744,6 +1746,8 @@ class Coordinator:
         self.changelist.begin_round(number, kind)
         self.round_changes.setdefault(number, [])
         self.round_candidates[number] = {"candidates": 0, "accepted": 0}
+        for key, refusal in self.front_end_refused.items():
+            self.front_end_earlier.setdefault(key, refusal)
         self.front_end_refused = {}
         self.predicted = {}
         self.round_set_a = set()

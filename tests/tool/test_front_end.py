@@ -411,10 +411,7 @@ def exhausted_world(setup):
     return world
 
 
-@pytest.mark.parametrize("rounds", ["single", pytest.param("default", marks=pytest.mark.xfail(strict=True, reason=(
-    "front_end_refused is cleared as each round opens, and the last round is wire-free and draws no clone or "
-    "removal, so the reason given after it has no front_end state, while its rejected state keeps the "
-    "wiring rounds' candidates")))])
+@pytest.mark.parametrize("rounds", ["single", "default"])
 def test_each_refusal_is_counted_and_given_under_path_exhausted(setup, rounds):
     exhausted_world(setup)
     if rounds == "single":
@@ -443,9 +440,6 @@ def test_each_refusal_is_counted_and_given_under_path_exhausted(setup, rounds):
     assert removal["rules"] == {"GATE.S.1": 11}
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "a refused run of sites is counted under the key site for every lever that places a cell, not under the "
-    "lever (delay here), so front_end_refused is not by lever as the specification, section 12.2, gives it"))
 def test_refused_site_is_counted_under_its_lever(setup):
     world = hold_world(setup)
     add_cell(world, "a1", "AO332x1", 175)

@@ -76,7 +76,7 @@ def split_candidate(run, net: str, groups: Sequence[Sequence[str]], kind: str,
         if master is None:
             return None
         centre = places[index] if places else _centroid(points, group)
-        found = hold_repair.site_for(run, centre, master, taken)
+        found = hold_repair.site_for(run, centre, master, taken, kind)
         if found is None or found[0] is None:
             run.last_block = ("no_site", group[0], None)
             return None

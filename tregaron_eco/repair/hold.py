@@ -102,7 +102,8 @@ def ladder(run) -> list[list[str]]:
 # Placement of a new cell
 # ------------------------------------------------------------------
 
-def site_for(run, point: tuple[float, float], master: str, taken: Sequence[tuple[int, int, int]] = ()):
+def site_for(run, point: tuple[float, float], master: str, taken: Sequence[tuple[int, int, int]] = (),
+             kind: str = "delay"):
     """Nearest free run for a master within the search radius, skipping runs already taken
     and runs where the cell would change front-end markers."""
     item = run.design.masters.get(master)
@@ -123,7 +124,7 @@ def site_for(run, point: tuple[float, float], master: str, taken: Sequence[tuple
             refusal = neighbours.placement_refusal(run, master, found.row, found.site, found.site + width)
             if refusal is None:
                 return found, width
-            neighbours.keep(run, "site", f"{master} {found.row} {found.site}", refusal)
+            neighbours.keep(run, kind, f"{master} {found.row} {found.site}", refusal)
             if refusal.side == "own":
                 return None, width
 
@@ -174,7 +175,7 @@ def delay_candidate(run, pin: str, masters: list[str], targets: Sequence[int],
     current_load = load
     point = position
     for index, master in enumerate(masters):
-        found = site_for(run, point, master, taken)
+        found = site_for(run, point, master, taken, kind)
         if found is None or found[0] is None:
             distance = run.sitemap.nearest_free_distance(point[0], point[1], found[1] if found else 1) \
                 if run.sitemap is not None else None

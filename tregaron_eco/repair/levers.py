@@ -418,7 +418,7 @@ def clones(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> list[Cand
 
         points = {load: design.position(load) for load in off}
         centre = (sum(x for x, _ in points.values()) / len(off), sum(y for _, y in points.values()) / len(off))
-        found = hold_repair.site_for(run, centre, item.master)
+        found = hold_repair.site_for(run, centre, item.master, kind="clone")
         if found is None or found[0] is None:
             continue
         place, width = found

@@ -141,7 +141,9 @@ def _refused(run, cells: list[str]) -> list[dict[str, Any]]:
     """Levers refused on the cells for front-end markers this round, with the cell whose markers would change."""
     wanted = set(cells)
     found = []
-    for (kind, subject), refusal in sorted((getattr(run, "front_end_refused", None) or {}).items()):
+    refusals = dict(getattr(run, "front_end_earlier", None) or {})
+    refusals.update(getattr(run, "front_end_refused", None) or {})
+    for (kind, subject), refusal in sorted(refusals.items()):
         if subject in wanted:
             found.append({"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
                           "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,

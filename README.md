@@ -389,16 +389,12 @@ Each item is open, with its reason.
   check leaves out (a clone of an AO332x1 or OA332x1 adds 11) are now
   refused at placement (specification, section 12.2). Tests written apart
   from the code cover the refusal with stand-in workers and the committed
-  file (tests/tool/test_front_end.py, tests/unit/test_neighbours.py), and
-  two of them are listed misses, so its review row is open.
-- Two tests of the front-end refusal fail and are kept as strict xfails.
-  A refused run of sites is counted in the round's front_end_refused under
-  the key site, whichever lever placed the cell, instead of under that
-  lever. In a run that ends with the usual wire-free round, the violation
-  left shows no front_end state under path_exhausted, because the
-  refusals are cleared as each round opens and that round draws no clone,
-  resize or removal, while its rejected state keeps the wiring rounds'
-  candidates. Two further effects follow from the rule as specified. A
+  file (tests/tool/test_front_end.py, tests/unit/test_neighbours.py). All
+  pass. Two failed at first and were then fixed in the code: refused sites
+  were counted under the key site instead of the lever, and a wire-free
+  last round cleared the refusals that the reasons name. Sign-off has not
+  judged a result made with the refusal, so its review row stays open.
+- Two effects follow from the front-end rule as specified. A
   refused run is held back whole, so a new cell can pass over an allowed
   run closer to its pin (the run that abuts the AO332x1 one site further
   on). A resize of an AO332x1 to AO332x2 is refused where its left
