@@ -615,9 +615,10 @@ new to both.
        an AO332x1 moves a box), and sites within reach of a start cell's
        own markers other than as its abutting neighbour (the rows above and
        below). A flavour swap keeps the markers of all 78 masters that have
-       them. Built, and covered by tests written apart from the code, two
-       of which are listed misses (README, known issues), so the row stays
-       open.
+       them. Built, and covered by tests written apart from the code. Two
+       of them failed at first (counts by lever, and the refusals named
+       after a wire-free last round) and pass since the code was fixed. No
+       full-size result made with the refusal has been signed off yet.
      - tests/tool/test_front_end.py, with stand-in workers and the
        committed file: no clone of an AO332x1 or OA332x1 drawn, no
        downsize to an AO332x1, a resize passing over it; a hold buffer
@@ -625,9 +626,9 @@ new to both.
        sits in the row above or below within reach, a clone of an AO22x1
        kept from its left side, a BUFx8 abutting it; Vt swaps of it and of
        the flop on its left kept; a BUFx8 removal there refused; refusals
-       counted and listed under path_exhausted (two strict xfails: counts
-       by lever, and the state after a wire-free last round).
+       counted by lever and listed under path_exhausted, after a
+       wire-free last round too.
        tests/unit/test_neighbours.py: the removal of that flop refused.
        Each was seen to fail with the refusal or its reach changed in a
        scratch copy
-     - open
+     - covered
