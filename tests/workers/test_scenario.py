@@ -524,3 +524,36 @@ def test_estimate_trial_checks_the_endpoint_behind_every_load(scenario):
     scenario.call("undo")
     assert slack < start_slack - 5.0
     assert ESTIMATED_END in result["set_a"]
+
+
+# ------------------------------------------------------------------
+# Port nets
+# ------------------------------------------------------------------
+
+def test_load_gives_the_sdcs_port_loads(scenario, block, tmp_path):
+    assert scenario.loaded["port_loads"] == {}
+    sdc = tmp_path / "loads.sdc"
+    sdc.write_text((CASE / "sdc" / "func.sdc").read_text()
+                   + "set_load 3.0 [get_ports {acc_out[*]}]\nset_load -min 1.0 [get_ports {acc_out[0]}]\n")
+    worker = start("loads/SS", "scenario", tmp_path)
+    try:
+        loads = worker.call("load", block.scenario_load("SS", sdc=sdc))["port_loads"]
+    finally:
+        worker.stop()
+    assert loads["acc_out[0]"] == pytest.approx([1.0, 3.0])
+    assert loads["acc_out[5]"] == pytest.approx([3.0, 3.0])
+    assert len(loads) == 20 and not any(name.startswith("slow_out") for name in loads)
+
+
+def test_estimates_of_port_nets(scenario):
+    # acc_out[0] ends at its output port and a[0] starts at its input port
+    before = scenario.call("slacks", {"pins": "all"})["slacks"]
+    heavy = {"acc_out[0]": {"pi": [8.0, 0.5, 8.0], "elmore": {"acc_out[0]": 20.0}},
+             "a[0]": {"pi": [8.0, 0.5, 8.0], "elmore": {"hold291/A": 20.0}}}
+    result = scenario.call("trial", {"edits": [], "parasitics": heavy})
+    scenario.call("undo")
+    assert result["set_a"]["acc_out[0]"]["max"][0] < before["acc_out[0]"]["max"][0] - 10.0
+    moved = [pin for pin, slacks in result["set_a"].items()
+             if pin != "acc_out[0]" and slacks["max"][0] < before[pin]["max"][0] - 10.0]
+    assert moved, "no endpoint behind a[0] moved"
+    assert scenario.call("slacks", {"pins": "all"})["slacks"] == before

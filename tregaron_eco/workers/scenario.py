@@ -245,7 +245,10 @@ proc tregaron::reduced_save {name} {
     if {$net eq ""} { return "" }
     set driver ""
     set loads {}
-    foreach pin [get_pins -quiet -of_objects $net] {
+    # get_pins leaves out the net's top-level ports, whose models and delays must be kept too
+    set pins [get_pins -quiet -of_objects $net]
+    foreach port [get_ports -quiet -of_objects $net] { lappend pins [sta::get_port_pin $port] }
+    foreach pin $pins {
         if {[$pin is_driver]} { set driver $pin } elseif {[$pin is_load]} { lappend loads $pin }
     }
     if {$driver eq ""} { return "" }
@@ -366,6 +369,20 @@ proc tregaron::clock_pins {} {
             if {[$source is_top_level_port]} {
                 lappend lines [join [list [get_full_name $source] [get_name $clock]] "\t"]
             }
+        }
+    }
+    join $lines "\n"
+}
+
+# The SDC's set_load on each output port, min and max, in the command units
+proc tregaron::port_loads {} {
+    set lines {}
+    foreach port [all_outputs] {
+        set values [lmap side {min max} {
+            sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port $side] + [sta::port_ext_wire_cap $port $side]}]
+        }]
+        if {[lindex $values 0] > 0 || [lindex $values 1] > 0} {
+            lappend lines [join [list [get_full_name $port] {*}$values] "\t"]
         }
     }
     join $lines "\n"
@@ -1119,7 +1136,14 @@ class Worker:
                               " [llength [sta::endpoints]]").split()
         self.net_count = int(counts[1])
         return {"instances": int(counts[0]), "nets": int(counts[1]), "endpoints": int(counts[2]),
-                "clocks": self._clocks(), "annotated": annotation["annotated"]}
+                "clocks": self._clocks(), "annotated": annotation["annotated"], "port_loads": self._port_loads()}
+
+    def _port_loads(self):
+        loads = {}
+        for line in self.tcl.run("tregaron::port_loads").splitlines():
+            name, low, high = line.split("\t")
+            loads[plain(name)] = [float(low), float(high)]
+        return loads
 
     def _read_spef(self, path):
         mark = self.tcl.log_mark()
