@@ -17,6 +17,7 @@ FIGURES: dict[str, dict[str, str]] = {
     "protected_synchronizer": {"first": "str", "last": "str", "kind": "str",
                                "origin": "str"},
     "clock_net":              {"net": "str", "clocks": "list", "modes": "list"},
+    "port_only":              {"port": "str"},
     "false_path":             {"mode": "str", "sdc": "str", "line": "int"},
     "no_setup_margin":        {"pin": "str", "setup_slack": "dict",
                                "delay_needed": "dict"},

@@ -21,6 +21,7 @@ EXAMPLES = {
                                "kind": "data", "origin": "listed"},
     "clock_net": {"net": "u_clkmux/core_clk", "clocks": ["core_clk", "sample_clk"], "modes": ["func", "bringup"]},
     "false_path": {"mode": "func", "sdc": "constraints/func.sdc", "line": 41},
+    "port_only": {"port": "out_valid"},
     "no_setup_margin": {"pin": "u_core/U77/A", "setup_slack": {"func/SS": 3.1, "func/FF": 20.4},
                         "delay_needed": {"func/SS": 6.0, "func/FF": 9.5}},
     "no_free_site": {"pin": "u_ram3/A[2]", "radius_um": 10.0, "distance_um": 14.2},

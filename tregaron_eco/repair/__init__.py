@@ -199,13 +199,32 @@ class Design:
             return port.net if port else None
         return self.instances[instance].pins.get(name)
 
+    def port(self, name: str) -> Port | None:
+        return self.ports.get(name) or self.ports.get(plain(name))
+
+    def is_port(self, pin: str) -> bool:
+        """True for a top-level port, which the netlist names without an instance."""
+        return self.split_pin(pin)[0] is None and self.port(pin) is not None
+
+    def unpinned_ports(self) -> list[str]:
+        """Ports without a placed pin on any net but a power or ground net, by name."""
+        found = []
+        for name, port in sorted(self.ports.items()):
+            net = self.nets.get(port.net or "")
+            if net is None or net.sig_type in SUPPLY_USES:
+                continue
+            if port.x is None or port.y is None:
+                found.append(name)
+        return found
+
     def position(self, pin: str) -> tuple[float, float] | None:
+        """A cell's centre, a macro pin's edge point, or the centre of a port's placed pin."""
         instance = self.instance_of(pin)
         if instance is not None and block_class(instance.cls):
             return self._macro_pin(instance, pin)
         if instance is not None:
             return instance.centre
-        port = self.ports.get(pin)
+        port = self.port(pin)
         if port is not None and port.x is not None and port.y is not None:
             return (float(port.x), float(port.y))
         return None

@@ -118,6 +118,9 @@ def wire_cut_candidates(run, net: str, kind: str, targets: Sequence[int]) -> lis
     source = design.nets.get(net)
     if source is None or source.driver is None or not source.loads:
         return []
+    # A port load stays on its own net, so a net that ends at a port is not cut
+    if any(design.is_port(pin) for pin in source.loads):
+        return []
     driver_point = design.position(source.driver)
     points = {pin: design.position(pin) for pin in source.loads}
     if driver_point is None or any(point is None for point in points.values()):
@@ -202,7 +205,7 @@ def _options(run, net: str, violations) -> list:
             run.set_geometry(candidate, run.net_geometry(candidate.nets))
             run.count_candidate()
             found.append(candidate)
-    loads = [pin for pin in source.loads if design.position(pin) is not None]
+    loads = [pin for pin in source.loads if not design.is_port(pin) and design.position(pin) is not None]
     if source.driver is not None and len(loads) >= 2:
         points = {pin: design.position(pin) for pin in loads}
         driver_point = design.position(source.driver)

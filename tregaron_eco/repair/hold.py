@@ -292,7 +292,14 @@ def repair(run) -> None:
         best_setup: dict[str, Any] = {}
         fixed = False
         worsened = None
-        for load in walk:
+        # A delay in front of a port would move the port onto the new net, and
+        # write_verilog then drives the port from both nets, so only cell pins take one.
+        cells = [load for load in walk if not run.design.is_port(load)]
+        if not cells:
+            for violation in violations:
+                run.table.set_reason(violation.id, make_reason("port_only", port=plain(walk[0])))
+            continue
+        for load in cells:
             setup = {name: (slacks[name].get(load) or {}).get("max") for name in run.scenario_names}
             largest = max(needed.values())
             margin_ok = all(setup[name] is None or setup[name] > needed.get(name, largest) + guard[name]

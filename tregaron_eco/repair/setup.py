@@ -150,7 +150,8 @@ def _off_path_buffer(run, stage: dict[str, Any], on_path: str | None, targets: l
     if item is None or not run.protection.net_free(net) or len(item.loads) < 3:
         return None
     on = run.design.pin_name(on_path) if on_path else None
-    off = [load for load in item.loads if load != on and run.design.position(load) is not None]
+    off = [load for load in item.loads if load != on and not run.design.is_port(load)
+           and run.design.position(load) is not None]
     if len(off) < 2 or on is None:
         return None
     return electrical.split_candidate(run, net, [off], "buffer", targets)
