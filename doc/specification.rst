@@ -547,7 +547,9 @@ Command           Arguments                               Result
 ================  ======================================  =======================================
 load              database, liberty, sdc, spef, mode,     counts of instances, nets and
                   corner, threads                         endpoints; clocks with period,
-                                                          sources and master
+                                                          sources and master; min and max
+                                                          set_load (fF) of each output port
+                                                          that the SDC gives one
 read_spef         spef                                    annotated net count; unknown and
                                                           unannotated nets (a ``tool`` error if
                                                           either is not empty)
@@ -593,12 +595,12 @@ In ``trial``, ``parasitics`` gives for each estimated net a driver pi model
 ``[c2, rpi, c1]`` (``pi``) and the Elmore delay to each load pin
 (``elmore``) for max analysis, the same for min analysis (``pi_min`` and
 ``elmore_min``), and the wire's own capacitance (``wire``), all computed for
-this worker's corner (section 9). Without ``pi_min`` the max model serves
-both analyses. ``neighbours`` lists the untouched nets whose
-wiring shares GCells with the new wiring, whose fanout endpoints are reported
-apart. The edits of ``trial`` and ``apply`` may use every op of section 4.3,
-and ``undo`` gives each net that an edit connected the parasitics it had
-before the trial.
+this worker's corner and, at a port load, its mode's SDC (section 9).
+Without ``pi_min`` the max model serves both analyses. ``neighbours`` lists
+the untouched nets whose wiring shares GCells with the new wiring, whose
+fanout endpoints are reported apart. The edits of ``trial`` and ``apply``
+may use every op of section 4.3, and ``undo`` gives each net that an edit
+connected the parasitics it had before the trial, its ports' delays included.
 
 5.2  Layout worker
 ------------------
@@ -614,6 +616,8 @@ load              database, lef, rcx_rules,               counts of instances, n
                   route_iterations, threads, deck
 netlist           none                                    instances (name, master, class, pin to
                                                           net), nets (driver, loads), ports
+                                                          (direction, net, and the centre of
+                                                          the first placed pin, or null)
 masters           none                                    each master's LEF class, size in sites,
                                                           pins with direction, use and SHA-256
                                                           of the pin's own shapes, and SHA-256
@@ -659,6 +663,11 @@ digest            none                                    netlist and wiring dig
 write             database, verilog                       paths; netlist and wiring digests
 quit              none                                    empty; the worker exits with status 0
 ================  ======================================  =======================================
+
+A port's position is the centre of the bounding box of its first placed pin
+(a BTerm pin whose placement status is neither NONE nor UNPLACED) in um. A
+port without one on any net but a power or ground net is bad input
+(section 15).
 
 The ``deck`` argument of load is given when ``layout.deck_check`` is on. It
 names the deck, the technology file, a Python interpreter with KLayout's
@@ -851,12 +860,20 @@ the reason ``would_worsen``.
 The parasitics of a changed net are estimated until the next extraction. The
 layout worker builds the net's rectilinear Steiner tree over its pin positions
 (pin-shape centres, the chosen site for a new cell, or the new place of a
-cell that a shift moves). Each tree edge of
-length l is a lumped RC with R = k_r · r · l and C = k_c · c · l, half of C at
-each end, where r and c are the signal wire R and C per um from ``wire_rc``,
-and k_r and k_c are factors fitted for each corner. Each load pin adds its
-capacitance from the corner's Liberty at its node, with the master that the
-candidate gives a new or swapped cell. The Elmore delay to each load and a
+cell that a shift moves). A top-level port is a pin of its net at the centre
+of its placed pin (section 5.2), as the driver of an input port's net and as
+a load of an output port's net. Each tree edge of length l is a lumped RC with
+R = k_r · r · l and C = k_c · c · l, half of C at each end, where r and c are
+the signal wire R and C per um from ``wire_rc``, and k_r and k_c are factors
+fitted for each corner. Each load pin adds its capacitance from the corner's
+Liberty at its node, with the master that the candidate gives a new or
+swapped cell. A port load adds the min and max set_load of the scenario's
+SDC, and nothing where the SDC sets none, so a net that ends at a port is
+reduced once for each load that the scenarios give it. A split, wire cut or
+hold delay moves only cell pins, because a port moved onto a new net is
+written to Verilog as driven by both nets. A net that ends at a port is
+therefore not cut, and a hold violation whose only free pin is a port is
+left as ``port_only``. The Elmore delay to each load and a
 driver pi model, reduced from the same tree by the method of O'Brien and
 Savarino, go to the scenario workers with the trial.
 
@@ -871,12 +888,15 @@ capacitance guard compares the wire's own capacitance, k_c · c · L, with
 the extracted one.
 
 At load the fit set is every signal net of the start outside the clock
-network with 2 to 16 pins and a Steiner length L of at least 2 um. For each
-corner, k_c is the sum over the fit set of each net's total capacitance in
-that corner's SPEF divided by the sum of c · L, and k_r is the sum of each
-net's total resistance divided by the sum of r · L. After each extraction the
-factors are fitted again on the nets that the round changed, when there are
-at least 50 of them, and are kept otherwise.
+network with 2 to 16 pins, no port and a Steiner length L of at least 2 um.
+For each corner, k_c is the sum over the fit set of each net's total
+capacitance in that corner's SPEF divided by the sum of c · L, and k_r is the
+sum of each net's total resistance divided by the sum of r · L. After each
+extraction the factors are fitted again on the nets of the fit set that the
+round changed, when there are at least 50 of them, and are kept otherwise. A
+net to a port runs straight to the die edge and fits far lower factors than
+the rest, so it is left out of the fit and estimated with the factors of the
+other nets, which tend to overstate its R and C.
 
 The guard bands come from the measured error of the estimate. After a
 wiring round's extraction, for every endpoint e of that round's set A and
@@ -1592,6 +1612,8 @@ Code                    Meaning                                           Figure
 protected_synchronizer  the only pins where a fix could act lie in a      chain first and last, kind, listed or
                         synchronizer chain                                found
 clock_net               the pin or net is in a clock network              net, clocks, modes
+port_only               the only pin of the hold path where a fix could   port
+                        act is a top-level port (section 9)
 false_path              the check's failing path is false in this mode    mode, SDC file and line
 no_setup_margin         no pin of the hold path has setup slack for the   best pin, its setup slack and the
                         delay in every scenario                           delay needed, in each scenario
@@ -1666,6 +1688,8 @@ order in which they run.
      - ``corner TT: no Liberty for master XOR2x1_ASAP7_75t_SL``
    * - unrouted database (a signal net of two or more pins without wiring)
      - ``database: 14 nets without wiring (first: n_77)``
+   * - port without a placed pin, on any net but power and ground
+     - ``database: 2 ports without a placed pin (first: din[3])``
    * - SPEF naming a net that the database lacks, or leaving out a routed net
      - ``corner SS: spef names 3 nets the database lacks (first: n_9)``
    * - SDC object that matches nothing, or any other SDC error

@@ -551,6 +551,7 @@ class Coordinator:
         self.start_records: dict[str, list[dict[str, Any]]] = {}
         self.start_electrical: dict[str, dict[str, dict[str, float]]] = {}
         self.clocks: dict[str, list[dict[str, Any]]] = {}
+        self.port_loads: dict[str, dict[str, tuple[float, float]]] = {}
         self.ledger: Ledger | None = None
         self.sitemap: SiteMap | None = None
         self.congestion: CongestionMap | None = None
@@ -820,6 +821,9 @@ class Coordinator:
         unrouted = list(results["layout"].get("unrouted") or [])
         if unrouted:
             raise InputError("database", f"{len(unrouted)} nets without wiring (first: {plain(unrouted[0])})")
+        unpinned = self.design.unpinned_ports()
+        if unpinned:
+            raise InputError("database", f"{len(unpinned)} ports without a placed pin (first: {plain(unpinned[0])})")
         for message in scenario_errors:
             if "spef" in message.lower():
                 raise self._input_error(message)
@@ -828,6 +832,8 @@ class Coordinator:
 
         for name in self.scenario_names:
             self.clocks[self.mode_of(name)] = results[name].get("clocks") or []
+            self.port_loads[name] = {plain(port): (float(low), float(high))
+                                     for port, (low, high) in (results[name].get("port_loads") or {}).items()}
         networks = {}
         for mode in self.config.modes:
             first = next(name for name in self.scenario_names if self.mode_of(name) == mode.name)
@@ -1044,8 +1050,10 @@ class Coordinator:
         for name, net in self.design.nets.items():
             if self.protection.net_reason(name) == "clock" or net.special or net.sig_type not in ("SIGNAL",):
                 continue
+            # A net to a port runs straight to the die edge and fits far lower
+            # factors, so it stays out of the fit to keep the other nets' estimate.
             pins = ([net.driver] if net.driver else []) + list(net.loads)
-            if not 2 <= len(pins) <= 16:
+            if not 2 <= len(pins) <= 16 or any(self.design.is_port(pin) for pin in pins):
                 continue
             points = {pin: self.design.position(pin) for pin in pins}
             if any(point is None for point in points.values()):
@@ -1096,12 +1104,20 @@ class Coordinator:
         return self.pin_caps[corner]
 
     def load_caps(self, points: Mapping[str, tuple[float, float]], driver: str, corner: str,
-                  masters: Mapping[str, str]) -> dict[str, tuple[float, float]]:
-        """Min and max pin capacitance of each load of an estimated net, with the masters that edits give."""
+                  masters: Mapping[str, str], scenario: str | None = None) -> dict[str, tuple[float, float]]:
+        """Min and max capacitance of each load of an estimated net, with the masters that edits give.
+
+        A port load takes the set_load of the scenario's SDC, and none without it."""
         table = self.pin_capacitance(corner)
+        ports = self.port_loads.get(scenario or "", {})
         caps = {}
         for pin in points:
-            if pin == driver or "/" not in pin:
+            if pin == driver:
+                continue
+            if self.design.is_port(pin):
+                caps[pin] = ports.get(plain(pin), (0.0, 0.0))
+                continue
+            if "/" not in pin:
                 continue
             head, name = pin.rsplit("/", 1)
             instance = self.design.instance_name(head)
@@ -1116,30 +1132,36 @@ class Coordinator:
         return caps
 
     def _parasitics(self, candidates: Sequence[Candidate]) -> dict[str, dict[str, Any]]:
-        """Estimates of the candidates' nets for each corner, one pi model each for max and min analysis.
+        """Estimates of the candidates' nets for each scenario, one pi model each for max and min analysis.
 
-        The timer takes a pi model as the driver's whole load, pins
-        included, and its min analysis reads the lower end of a pin's
-        capacitance range, so each analysis gets its own tree."""
-        by_corner: dict[str, dict[str, Any]] = {corner.name: {} for corner in self.config.corners}
+        The timer takes a pi model as the driver's whole load, pins and
+        port loads included, and its min analysis reads the lower end of a
+        pin's capacitance range, so each analysis gets its own tree. A net
+        is estimated once for each corner and port load that it meets."""
+        by_scenario: dict[str, dict[str, Any]] = {name: {} for name in self.scenario_names}
         masters = {self.design.instance_name(edit.instance): edit.master for candidate in candidates
                    for edit in candidate.edits if edit.op in ("swap", "insert", "clone") and edit.master}
         for candidate in candidates:
             for net, (points, driver) in self.geometry.get(candidate.id, {}).items():
-                for corner in by_corner:
-                    factors = self.factors.get(corner, Factors())
-                    caps = self.load_caps(points, driver, corner, masters)
-                    late = net_estimate(points, driver, self.r_per_um, self.c_per_um, factors,
-                                        {pin: value[1] for pin, value in caps.items()})
-                    early = net_estimate(points, driver, self.r_per_um, self.c_per_um, factors,
-                                         {pin: value[0] for pin, value in caps.items()})
-                    by_corner[corner][net] = {
-                        "pi": late["pi"],
-                        "elmore": {plain(pin): delay for pin, delay in late["elmore"].items()},
-                        "pi_min": early["pi"],
-                        "elmore_min": {plain(pin): delay for pin, delay in early["elmore"].items()},
-                        "wire": late["wire"]}
-        return by_corner
+                made: dict[tuple, dict[str, Any]] = {}
+                for name in self.scenario_names:
+                    corner = self.corner_of(name)
+                    caps = self.load_caps(points, driver, corner, masters, name)
+                    key = (corner, tuple(sorted(caps.items())))
+                    if key not in made:
+                        factors = self.factors.get(corner, Factors())
+                        late = net_estimate(points, driver, self.r_per_um, self.c_per_um, factors,
+                                            {pin: value[1] for pin, value in caps.items()})
+                        early = net_estimate(points, driver, self.r_per_um, self.c_per_um, factors,
+                                             {pin: value[0] for pin, value in caps.items()})
+                        made[key] = {
+                            "pi": late["pi"],
+                            "elmore": {plain(pin): delay for pin, delay in late["elmore"].items()},
+                            "pi_min": early["pi"],
+                            "elmore_min": {plain(pin): delay for pin, delay in early["elmore"].items()},
+                            "wire": late["wire"]}
+                    by_scenario[name][net] = made[key]
+        return by_scenario
 
     def candidate_gcells(self, edges: Iterable[tuple[tuple[float, float], tuple[float, float]]]) -> list:
         if self.congestion is None:
@@ -1211,7 +1233,7 @@ class Coordinator:
         self._estimate_swapped_loads(candidates)
         parasitics = self._parasitics(candidates)
         neighbours = self._neighbours(candidates)
-        args = {name: {"edits": edits, "parasitics": parasitics[self.corner_of(name)],
+        args = {name: {"edits": edits, "parasitics": parasitics[name],
                        "neighbours": neighbours} for name in self.scenario_names}
         results, errors = self.pool.gather(self.pool.scenario, "trial", args, self.round_number, strict=False)
         if errors:
@@ -1604,7 +1626,7 @@ class Coordinator:
             parasitics = self._parasitics([holder])
             self.geometry.pop(-1, None)
             args = {name: {"edits": [edit.to_json() for edit in edits],
-                           "parasitics": parasitics[self.corner_of(name)]} for name in self.scenario_names}
+                           "parasitics": parasitics[name]} for name in self.scenario_names}
             self.pool.scenarios("trial", args, self.round_number)
             results = self.pool.scenarios("commit", None, self.round_number)
         else:
@@ -2342,10 +2364,13 @@ class Coordinator:
             record["factors"][corner] = self.factors[corner].to_json()
 
     def _net_geometry(self, net: str) -> tuple[int, float] | None:
+        """Pin count and Steiner length of a net of the fit set, None for any other."""
         item = self.design.nets.get(net)
         if item is None:
             return None
         pins = ([item.driver] if item.driver else []) + list(item.loads)
+        if any(self.design.is_port(pin) for pin in pins):
+            return None
         points = {pin: self.design.position(pin) for pin in pins}
         if len(pins) < 2 or any(point is None for point in points.values()):
             return None

@@ -316,9 +316,6 @@ def test_nets_of_moved_cells_are_estimated():
         assert wanted and wanted <= estimated, f"{corner}: not estimated {sorted(wanted - estimated)}"
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "side_gate's input nets enable and side_in reach input ports, and the tool estimates no net with a "
-    "port, so they are timed on the start's SPEF at the cell's old place (see tests/tool/test_shifts_run.py)"))
 def test_port_nets_of_moved_cells_are_estimated():
     for corner, wanted, estimated in _estimated(shift_case(), ports=True):
         assert wanted and wanted <= estimated, f"{corner}: not estimated {sorted(wanted - estimated)}"

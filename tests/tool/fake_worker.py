@@ -262,7 +262,8 @@ class Scenario:
         clocks = self.world.get("clocks", [{"name": "clk", "period": 500.0, "generated": False,
                                             "virtual": False, "master": None, "sources": ["clk"]}])
         return {"instances": len(self.design.instances), "nets": len(self.design.nets()),
-                "endpoints": len(self.world["endpoints"]), "clocks": clocks, "annotated": 0}
+                "endpoints": len(self.world["endpoints"]), "clocks": clocks, "annotated": 0,
+                "port_loads": self.world.get("port_loads", {}).get(self.scenario, {})}
 
     def read_spef(self, args):
         note(self.world, role="scenario", scenario=self.scenario, cmd="read_spef", spef=args["spef"])
@@ -475,6 +476,7 @@ class Scenario:
         return {"total": sum(values.values()), "instances": listed}
 
     def net_rc(self, args):
+        note(self.world, role="scenario", scenario=self.scenario, cmd="net_rc", nets=args["nets"])
         return {"nets": {net: {"capacitance": 1.0, "resistance": 0.05, "source": "spef"} for net in args["nets"]}}
 
     def logic_delay(self, master):
@@ -655,8 +657,10 @@ class Layout:
         # Supply nets of the world, without pins, since no stand-in master has supply pins
         nets += [{"name": item["name"], "type": item["type"], "special": item["special"], "driver": None,
                   "loads": []} for item in self.world.get("supply_nets", [])]
-        ports = [{"name": name, "direction": port["direction"], "net": port["net"]}
-                 for name, port in self.design.ports.items()]
+        # A port's pin sits at the core's origin unless the world places it, or
+        # gives None for a port without a placed pin
+        ports = [{"name": name, "direction": port["direction"], "net": port["net"],
+                  "x": port.get("x", 0.0), "y": port.get("y", 0.0)} for name, port in self.design.ports.items()]
         return {"instances": instances, "nets": nets, "ports": ports}
 
     def masters(self, args):

@@ -101,6 +101,7 @@ BAD_INPUTS = [
     ("netlist", "netlist: differs from the database (first: instance u1)"),
     ("liberty", "corner FF: no Liberty for master XOR2x1_ASAP7_75t_SL"),
     ("unrouted", "database: 1 nets without wiring (first: n1)"),
+    ("unpinned", "database: 1 ports without a placed pin (first: out3)"),
     ("spef", "corner SS: spef names 3 nets the database lacks (first: n_9)"),
     ("sdc", "mode func: func.sdc line 41: get_pins matches nothing"),
     ("synchronizer", "synchronizer 1: first stage nothing_here matches nothing"),
@@ -118,6 +119,9 @@ def test_bad_input_stops_with_status_2(setup, monkeypatch, capsys, case, message
         setup.world["load_errors"] = {"func/FF": message}
     elif case == "unrouted":
         setup.world["unrouted"] = ["n1"]
+    elif case == "unpinned":
+        port = next(item for item in setup.world["ports"] if item["name"] == "out3")
+        port["x"] = port["y"] = None
     elif case == "spef":
         setup.world["load_errors"] = {"func/SS": message}
     elif case == "sdc":

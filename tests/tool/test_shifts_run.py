@@ -268,10 +268,6 @@ def test_nets_of_moved_cells_are_estimated_routed_and_checked(setup):
         assert (U2_NETS | G1_NETS) <= named[0], f"{command} leaves out {sorted((U2_NETS | G1_NETS) - named[0])}"
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "the trial estimates no net that a port is on (n_in and g_y of the pushed gate g1 here, and enable "
-    "and side_in of side_gate in the small case resize_shift), though the specification asks every net "
-    "of every moved cell to be estimated at the cells' new places"))
 def test_port_nets_of_moved_cells_are_estimated(setup):
     _shift_world(setup)
     assert setup.coordinator().run() == 0

@@ -112,6 +112,37 @@ def test_load_and_queries(layout):
     assert any(cell["class"] == "CORE_WELLTAP" for cell in sites["cells"])
 
 
+def def_pin_centres(path):
+    """Centre (um) of every signal pin in a DEF's PINS section, placed without rotation."""
+    text = path.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    centres = {}
+    for entry in section.split("\n    - ")[1:]:
+        if "USE SIGNAL" not in entry and "USE CLOCK" not in entry:
+            continue
+        name = entry.split()[0]
+        box = re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        assert box and place and place.group(3) == "N", entry
+        x0, y0, x1, y1 = (int(value) for value in box.groups())
+        x, y = int(place.group(1)), int(place.group(2))
+        centres[name] = ((x + (x0 + x1) / 2) / units, (y + (y0 + y1) / 2) / units)
+    return centres
+
+
+def test_netlist_gives_each_ports_pin_centre(layout, block):
+    expected = def_pin_centres(block.database.with_name("6_final.def"))
+    ports = {port["name"]: port for port in layout.call("netlist")["ports"]}
+    assert len(expected) == 49 and set(expected) < set(ports)
+    for name, (x, y) in expected.items():
+        assert (ports[name]["x"], ports[name]["y"]) == (pytest.approx(x), pytest.approx(y)), name
+
+    # The clock input sits on the left edge and an output on the top edge
+    assert (ports["clk"]["x"], ports["clk"]["y"]) == (pytest.approx(0.042), pytest.approx(12.012))
+    assert (ports["acc_out[12]"]["x"], ports["acc_out[12]"]["y"]) == (pytest.approx(9.132), pytest.approx(14.682))
+
+
 def test_congestion(layout):
     congestion = layout.call("congestion")
     assert set(congestion["layers"]) == {"M2", "M3", "M4", "M5", "M6", "M7"}

@@ -46,10 +46,20 @@ proc tregaron::netlist {} {
     }
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        lappend lines [join [list P [$bterm getName] [$bterm getIoType] \
-                                 [expr {$net eq "NULL" ? "" : [$net getName]}]] "\t"]
+        set fields [list P [$bterm getName] [$bterm getIoType] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+        lappend lines [join [concat $fields [tregaron::pin_centre $bterm]] "\t"]
     }
     join $lines "\n"
+}
+
+# Twice the centre of the port's first placed pin, in DBU, or nothing
+proc tregaron::pin_centre {bterm} {
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] in {NONE UNPLACED} || [llength [$bpin getBoxes]] == 0} continue
+        set box [$bpin getBBox]
+        return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+    }
+    return {}
 }
 
 proc tregaron::masters {} {
@@ -381,7 +391,10 @@ class Worker:
                 nets.append({"name": fields[1], "type": fields[2], "special": fields[3] == "1",
                              "driver": driver, "loads": sorted(loads)})
             elif fields[0] == "P":
-                ports.append({"name": fields[1], "direction": fields[2], "net": fields[3] or None})
+                placed = len(fields) == 6
+                ports.append({"name": fields[1], "direction": fields[2], "net": fields[3] or None,
+                              "x": self.um(fields[4]) / 2.0 if placed else None,
+                              "y": self.um(fields[5]) / 2.0 if placed else None})
         return {"instances": instances, "nets": nets, "ports": ports}
 
     def masters(self, args):
