@@ -345,10 +345,10 @@ new to both.
        bound, the key, and revert and drop putting the cells back.
        tests/eco/test_result_config.py: run_block leaves frozen placement
        out only where report.json gives a moved start cell. A moved cell's
-       nets that reach a port are not estimated in the trial, which both
-       test files keep as an expected failure. The cone of a moved cell's
-       nets in set A, the reservation of vacated sites and a full-size run
-       with the key set are not covered
+       nets that reach a port are estimated in the trial, as both test
+       files check. The cone of a moved cell's nets in set A, the
+       reservation of vacated sites and a full-size run with the key set
+       are not covered
      - partly
    * - Cloning or resizing a flop rewires a clock net
      - A register that drives many partial-product gates is cloned, and its

@@ -80,7 +80,7 @@ and their state follow.
 | FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md); rebuilt again by the release run from a clean clone of commit fd4a560 in 41 minutes, with the same netlist, DEF and SPEF, and every group passing but slack (runs/release-1.0.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
-| Tool, workers | written, 118 tests on a small routed block (tests/workers), all passing at commit 8193ce3 in 700 s, windowed ECO route |
+| Tool, workers | written, 121 tests on a small routed block (tests/workers), all passing at commit 80bf9cc in 630 s on two cores, windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 6 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
 | Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); of tests/small at commit 63e6880, 192 tests over fifteen small cases pass, 62 are skipped as not applicable and the 6 of the flop_resize case fail (known issues, runs/small-failures.md); the 3 tests of tests/small/test_replay.py are among those passing, a replay of held_wiring with seven changes dropped after routing in two rounds |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
@@ -427,16 +427,29 @@ Each item is open, with its reason.
   overlapping the other levers (runs/setup-causes-full.md, section 4), is
   not measured. The tests written from the specification
   (tests/small/test_shifts.py, tests/tool/test_shifts_run.py and the shift
-  tests of tests/eco/test_result_config.py) pass but for the estimate of
-  port nets below, so the review table gives its row as partly covered.
-- A changed net that reaches a top-level port is never estimated in a
-  trial, although the specification (section 9) estimates every changed
-  net. The layout worker's netlist gives no port positions, so such a net
-  is timed on the parasitics of the last extraction until the round's own
-  extraction. A shift shows it: side_gate's input nets enable and side_in
-  in the case resize_shift, and the pushed cell's port nets in the
-  stand-in test, are left out of the trial's estimate. Both tests are
-  kept as expected failures.
+  tests of tests/eco/test_result_config.py) pass, and the review table
+  gives its row as partly covered for the items that it names.
+- Since commit 80bf9cc a changed net that reaches a top-level port is
+  estimated like any other, with the port at the centre of its placed pin
+  and an output port's set_load from each scenario's SDC (specification,
+  section 9). Such nets stay out of the fit. On the worker block (SS
+  SPEF, measured at commit 80bf9cc by a script that is not kept) the 48
+  nets to a port that meet the fit set's other conditions fit k_c 0.50 and
+  k_r 1.41, against 0.74 and 2.53 for its 65 other nets. A port net is
+  therefore estimated with factors that overstate its C by about half and
+  its R by about four fifths, as side_in of resize_shift shows (0.55 fF
+  estimated, 0.38 fF extracted). Only
+  tests/small/test_shifts.py of the small suite, tests/unit, tests/tool,
+  tests/eco and tests/workers have run with the change; the other small
+  cases, the CI start and the full-size start have not.
+- The repairs keep every top-level port on its own net, because a port
+  moved onto a new net is written by write_verilog as driven from both
+  nets. A net that ends at a port therefore gets no wire cut, and a hold
+  violation whose only free pin is a port, such as an output port driven
+  straight from a register, is left as port_only. A delay that keeps the
+  port on its net and moves its driver instead is not built. The FFT
+  engine's CI and full-size starts have no hold failure at a port
+  (runs/fft-ci-start.md, runs/fft-start.md).
 - New wiring stays on M2 to M5 unless `layout.route_layers` says
   otherwise (commit 63e6880), because every V5 via that the router puts on
   an M6 signal wire breaks the deck's V5.M6.AUX.2, which the deck check
