@@ -209,13 +209,7 @@ def check_restored_net(worker, case, reference):
     assert not failed, "\n".join(failed)
 
 
-# An upsized load keeps its old pin capacitance in the restored model.
-LOAD_RESIZE = pytest.param("setup_load_resize", marks=pytest.mark.xfail(
-    strict=True, reason="a restored model keeps the old pin capacitance, so upsizing _819_ from AND2x2 to AND2x4 "
-                        "times acc_q[0] about 2.1 ps optimistic"))
-
-
-@pytest.mark.parametrize("name", ["setup_load", LOAD_RESIZE])
+@pytest.mark.parametrize("name", ["setup_load", "setup_load_resize"])
 def test_load_swap_after_an_undone_insert_keeps_the_wire(worker_of, references, name):
     case = CASES[name]
     check_restored_net(worker_of(case.corner), case, references[name])

@@ -266,13 +266,28 @@ proc tregaron::reduced_save {name} {
             }
         }
     }
-    list tregaron::reduced_apply [tregaron::pin_name $driver] $models $delays
+    list tregaron::reduced_apply [tregaron::pin_name $driver] $models $delays [tregaron::pin_caps $net] $name
 }
 
-proc tregaron::reduced_apply {driver_name models delays} {
+proc tregaron::pin_caps {net} {
+    set scene [sta::cmd_scene]
+    list max [$net pin_capacitance $scene max] min [$net pin_capacitance $scene min]
+}
+
+# The models hold the loads' pins, so a load that has since taken another
+# master moves the far capacitance by its change
+proc tregaron::reduced_apply {driver_name models delays {saved_caps {}} {net_name {}}} {
     set driver [sta::find_pin $driver_name]
+    set change [dict create max 0.0 min 0.0]
+    if {$saved_caps ne {}} {
+        set now [tregaron::pin_caps [get_nets $net_name]]
+        foreach min_max {max min} {
+            dict set change $min_max [expr {[dict get $now $min_max] - [dict get $saved_caps $min_max]}]
+        }
+    }
     foreach model $models {
         lassign $model rise_fall min_max c2 rpi c1
+        set c1 [expr {max($c1 + [dict get $change $min_max], 1e-18)}]
         sta::set_pi_model_cmd $driver $rise_fall $min_max $c2 $rpi $c1
     }
     foreach entry $delays {
