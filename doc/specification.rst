@@ -580,6 +580,8 @@ net_rc            nets                                    wire capacitance and t
                                                           of each net in the current SPEF
 trial             edits, parasitics, neighbours           opens a trial, and gives the slacks of the
                                                           endpoints in the cones of section 8,
+                                                          the endpoints of set A reached through
+                                                          a clock net alone (``clock_only``),
                                                           electrical values of the pins in them,
                                                           and area and leakage change
 undo              none                                    closes the trial, undoing it; digest
@@ -831,7 +833,12 @@ crosses, less set A. In set A, where any candidate of the trial
 estimates a net, the predicted value of every endpoint is reduced by the
 guard band of the scenario's corner before the rule is applied, so that an
 endpoint of a Vt swap in the same batch, which lies behind no estimated
-net, still gets a margin for the coupling of the new wiring. In set B, the current value of an endpoint that
+net, still gets a margin for the coupling of the new wiring. An endpoint
+that is in set A only through a clock net is the exception. Its change comes
+from the clock pin's capacitance in Liberty, on a clock net that keeps its
+wiring, so it is exact but for coupling. It gets no guard band, and where it
+lies in the cone that defines set B, each side that met its limit at the
+start is reduced by the coupling guard. In set B, the current value of an endpoint that
 met its limit at the start is reduced by the coupling guard, while one that
 failed at the start is checked after extraction only. Electrical pins of
 estimated nets are checked with slew raised by the guard band and
@@ -1228,7 +1235,9 @@ the clock-pin load.
 The swap changes the capacitance of the register's clock pin, and with it
 the delay of the clock buffer that drives the net, so section 8 adds to the
 trial's set A every endpoint launched or captured by the cells on that clock
-net. The saving is estimated as for ``resize`` in section 11.2.
+net. Those that lie behind no changed net get no guard band, only the
+coupling guard where the new wiring passes their fanin (section 8). The
+saving is estimated as for ``resize`` in section 11.2.
 
 
 11.4.6  Resizing with shifts

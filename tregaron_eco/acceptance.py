@@ -39,6 +39,7 @@ class TrialValues:
     electrical:     dict[str, dict[str, float]] = field(default_factory=dict)
     estimated:      set[str] = field(default_factory=set)
     estimated_pins: set[str] = field(default_factory=set)
+    clock_only:     set[str] = field(default_factory=set)
 
 
 SIDES  = ("max", "min")
@@ -178,13 +179,17 @@ class AcceptanceRule:
         failures: list[Failure] = []
         checked_max: dict[str, float] = {}
 
-        # Set A
+        # Set A. An endpoint there through its clock net alone is exact but
+        # for coupling, so it takes the coupling guard where set B holds it.
         for pin, sides in trial.endpoints.items():
             reduction = guards.guard_band_ps if pin in trial.estimated else 0.0
+            coupled = pin in trial.clock_only and pin in trial.neighbours and pin not in trial.estimated
             for side in SIDES:
                 if sides.get(side) is None:
                     continue
                 value = float(sides[side]) - reduction
+                if coupled and (self.start_value(scenario, pin, side) or 0.0) >= 0.0:
+                    value -= guards.coupling_guard_ps
                 start = self.reference(scenario, pin, side)
                 rule = endpoint_ok(start, value, self.tolerance)
                 if rule:

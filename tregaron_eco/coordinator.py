@@ -1235,9 +1235,12 @@ class Coordinator:
             endpoints = {pin: _sides(entry) for pin, entry in (reply.get("set_a") or {}).items()}
             nearby = {pin: _sides(entry) for pin, entry in (reply.get("set_b") or {}).items()}
             electrical = {pin: _excess(checks) for pin, checks in (reply.get("electrical") or {}).items()}
+            # The clock pin's load comes from Liberty and the clock net keeps
+            # its wiring, so an endpoint reached through it alone gets no guard band.
+            clock_only = set(reply.get("clock_only") or []) & set(endpoints)
             values[name] = TrialValues(name, endpoints, nearby, electrical,
-                                       set(endpoints) if estimated else set(),
-                                       estimated_pins & set(electrical))
+                                       set(endpoints) - clock_only if estimated else set(),
+                                       estimated_pins & set(electrical), clock_only)
         failures = self.rule.check_all(list(values.values()),
                                        {name: self.guards_for(name) for name in self.scenario_names})
         leakage_reply = results[self.leakage_scenario()]

@@ -567,8 +567,16 @@ class Scenario:
             for load in nets.get(net, {}).get("loads", []):
                 nearby |= self.endpoints_of_load(load)
         nearby = sorted(pin for pin in nearby if pin not in cone)
-        return {"set_a": self.slacks_of(cone), "set_b": self.slacks_of(nearby), "electrical": electrical,
-                "area": area, "leakage": leakage, "nets": []}
+        # Endpoints of the cells on a swapped register's clock net, outside its data cone
+        clock_only = set()
+        for edit in args["edits"]:
+            if edit["op"] == "swap":
+                clock_only |= set(self.world.get("clock_load", {}).get(edit["instance"], []))
+        clock_only = sorted(clock_only - set(cone))
+        nearby += [pin for pin in clock_only if pin in self.world.get("neighbour_endpoints", [])]
+        return {"set_a": self.slacks_of(sorted(set(cone) | set(clock_only))), "set_b": self.slacks_of(nearby),
+                "clock_only": clock_only, "electrical": electrical, "area": area, "leakage": leakage,
+                "nets": []}
 
     def refuse(self, edit):
         """Raises the error that the world gives an edit, in the scenarios it names."""
@@ -660,9 +668,16 @@ class Layout:
         return {"instances": instances, "nets": nets, "ports": ports}
 
     def masters(self, args):
-        return {"masters": {name: {"class": item["class"].replace(" ", "_"), "width": item["width"],
-                                   "height": item["height"], "sites": item["sites"], "pins": item["shapes"]}
-                            for name, item in self.design.masters.items()}}
+        found = {}
+        for name, item in self.design.masters.items():
+            found[name] = {"class": item["class"].replace(" ", "_"), "width": item["width"],
+                           "height": item["height"], "sites": item["sites"], "pins": item["shapes"]}
+            # Pin shapes of each pin, for masters that a test gives them
+            if item.get("pin_shapes"):
+                found[name]["shapes"] = item["shapes"]
+                found[name]["pins"] = {pin: dict(entry, shapes=item["pin_shapes"][pin])
+                                       for pin, entry in item["pins"].items() if pin in item["pin_shapes"]}
+        return {"masters": found}
 
     def sites(self, args):
         rows = self.world.get("rows", [{"name": "row0", "x": 0.0, "y": 0.0, "sites": 200, "orient": "R0"}])

@@ -303,6 +303,20 @@ def test_set_a_endpoint_is_not_checked_again_as_a_neighbour():
     assert rule.check(trial, Guards(coupling_guard_ps=1.0)) == []
 
 
+def test_clock_load_endpoint_takes_the_coupling_guard_only_beside_new_wiring():
+    # s1/D and s2/D are in set A through a swapped register's clock net alone.
+    # s1/D's fanin runs beside the new wiring, s2/D's does not, and f/D failed at the start.
+    rule = start_rule({WORST_PIN: {"max": -50.0}, "s1/D": {"max": 40.0, "min": 0.4},
+                       "s2/D": {"max": 40.0, "min": 0.4}, "f/D": {"max": -6.0, "min": 3.0}})
+    sides = {"max": 40.0, "min": 0.4}
+    trial = TrialValues(SCENARIO, endpoints={"s1/D": sides, "s2/D": sides, "f/D": {"max": -6.2, "min": 3.0}},
+                        neighbours={"s1/D": sides, "f/D": {"max": -6.2, "min": 3.0}},
+                        clock_only={"s1/D", "s2/D", "f/D"})
+    failures = rule.check(trial, Guards(guard_band_ps=5.0, coupling_guard_ps=1.0))
+    assert failure_keys(failures) == [("s1/D", "min", "met")]
+    assert failures[0].value == pytest.approx(0.4 - 1.0)
+
+
 def test_guards_are_taken_by_scenario():
     rule = start_rule({"a/D": {"max": 3.0}})
     rule.set_start("func/FF", {"a/D": {"max": 3.0}}, {})

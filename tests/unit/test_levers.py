@@ -591,6 +591,15 @@ def test_launch_flop_is_sized_keeping_its_clock_pin():
     assert levers.flop_resizes(run, paths) == []
 
 
+def test_launch_flop_takes_the_gcells_of_its_estimated_wiring():
+    # The GCells let the trial find the untouched nets beside the new wiring (set B)
+    run, paths = adder_world()
+    crossed = []
+    run.candidate_gcells = lambda edges: crossed.extend(edges) or [(7, 13, "M2")]
+    [candidate] = levers.flop_resizes(run, paths)
+    assert crossed and candidate.gcells == [(7, 13, "M2")]
+
+
 # ------------------------------------------------------------------
 # Model, inverse edits and change list
 # ------------------------------------------------------------------

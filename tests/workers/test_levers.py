@@ -132,14 +132,20 @@ def test_clock_load_change_checks_the_sibling_registers(scenario, layout):
     own_cone = scenario.call("trial", {"edits": [], "parasitics": {
         register["pins"]["QN"]: {"pi": [1.0, 0.1, 1.0]}}})["set_a"]
     scenario.call("undo")
-    swapped = scenario.call("trial", {"edits": [{"op": "swap", "instance": REGISTER,
-                                                 "master": "DFFASRHQNx1_ASAP7_75t_L"}]})["set_a"]
+    reply = scenario.call("trial", {"edits": [{"op": "swap", "instance": REGISTER,
+                                               "master": "DFFASRHQNx1_ASAP7_75t_L"}]})
     scenario.call("undo")
+    swapped = reply["set_a"]
 
     captured = {f"{name}/D" for name in siblings}
     assert captured <= set(swapped)
     assert captured - set(own_cone), "every sibling lies in the register's own cone, so the test shows nothing"
     assert f"{REGISTER}/D" in swapped
+
+    # The endpoints reached through the clock net alone are named, those of the register's own nets are not
+    assert set(reply["clock_only"]) <= set(swapped)
+    assert captured - set(own_cone) <= set(reply["clock_only"])
+    assert not set(reply["clock_only"]) & set(own_cone)
 
 
 def replay(database, folder, lines):

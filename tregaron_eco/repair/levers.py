@@ -749,7 +749,13 @@ def flop_resizes(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> lis
         candidate.edits = [Edit.swap(instance, name)]
         candidate.nets = nets
         candidate.sites = [site] if site.width else []
-        run.set_geometry(candidate, run.net_geometry(nets))
+        geometry = run.net_geometry(nets)
+        gcells = []
+        for points, driver in geometry.values():
+            gcells += run.candidate_gcells([(points[first], points[second])
+                                            for first, second, _ in spanning_tree(points, driver)])
+        candidate.gcells = sorted(set(gcells))
+        run.set_geometry(candidate, geometry)
         candidates.append(candidate)
     return candidates
 

@@ -2059,9 +2059,13 @@ class Worker:
         self.trial = trial
         lap = self._lap("edit", lap)
 
+        # An endpoint reached through the clock net alone lies behind no
+        # changed net, so it may also stand in set B
         nets = sorted(trial.nets)
-        cone_a = swap_cone | rewired_cone | clock_load
-        cone_b = neighbour_cone - cone_a
+        data_cone = swap_cone | rewired_cone
+        clock_only = clock_load - data_cone
+        cone_a = data_cone | clock_load
+        cone_b = neighbour_cone - data_cone
         slacks = self._trial_slacks(sorted(cone_a | cone_b))
         lap = self._lap("slacks", lap)
 
@@ -2095,6 +2099,7 @@ class Worker:
 
         return {"set_a": {pin: slacks[pin] for pin in sorted(cone_a)},
                 "set_b": {pin: slacks[pin] for pin in sorted(cone_b)},
+                "clock_only": sorted(clock_only),
                 "electrical": electrical, "area": trial.area, "leakage": trial.leakage, "nets": nets,
                 "timing": {**self.timing, "endpoints": len(cone_a | cone_b)}}
 
