@@ -71,6 +71,18 @@ def test_sibling_near_the_new_wiring_takes_the_coupling_guard(setup):
     assert change["edits"][1]["loads"] == ["r4/D"]
 
 
+def test_no_hold_delay_goes_on_a_protected_net(setup):
+    # With r4's input net protected, the swap cannot take a delay with it and is refused
+    _flop_world(setup)
+    setup.world["neighbour_endpoints"] = ["r4/D"]
+    setup.extra += '\n[protect]\nnets = ["n_sib"]\n'
+    assert setup.coordinator().run() == 1
+    report = setup.report()
+    assert not _kept(report)
+    inserted = [edit for change in report["changes"] for edit in change["edits"] if edit["op"] == "insert"]
+    assert not [edit for edit in inserted if edit["from_net"] == "n_sib"], inserted
+
+
 def test_sibling_with_margin_for_the_coupling_guard_needs_no_delay(setup):
     _flop_world(setup, sibling_hold=1.2)
     setup.world["neighbour_endpoints"] = ["r4/D"]

@@ -276,6 +276,8 @@ def combined(run, candidate: Candidate, failures: list) -> tuple[Candidate, Any]
     if len(pins) != 1:
         return None
     endpoint = pins[0]
+    if not hold_repair._pin_free(run, endpoint):
+        return None
     for master in hold_repair.delay_masters(run)[:COMBINED_SIZES]:
         delay = hold_repair.delay_candidate(run, endpoint, [master], candidate.targets)
         if delay is None:
