@@ -1110,7 +1110,8 @@ clone           clone         the driver's output net, the new net and every
 downsize        swap          every net of the downsized cell
 buffer_removal  remove, swap  the input net of each removed cell, and every net
                               of a swapped buffer
-flop_resize     swap          every net of the register but those of section 6
+flop_resize     swap          every net at a pin of the register whose shapes
+                              differ between the two masters
 resize          swap, move    with shifts (section 11.4.6), every net of the
                               resized cell and of each cell that the shift moves
 ==============  ============  ==================================================
@@ -1221,13 +1222,18 @@ A register that launches a failing path is swapped in place for the weakest
 stronger master of the same function, flavour and pins whose pins on
 protected nets (its clock pin among them) have the same shapes as its own
 (the SHA-256 of each pin's shapes from ``masters``), and that fits at its own
-origin with free sites beside it. Its clock net therefore keeps its wiring
-and is never among the round's routed nets, while its data nets are routed
-again, and the register never moves. The kit's flops keep the shapes of
-their clock and data pins across drive strengths (DFFHQNx1 to DFFHQNx3) but
-not those of the output pin, so no two drive strengths have every pin shape
-equal. The rule therefore asks equal shapes only of the pins whose nets are
-never rerouted. The registers of the FFT engine's full-size start are
+origin with free sites beside it. The register never moves, and a net at a
+pin whose shapes are the same in both masters keeps its wiring, as in a Vt
+swap, and is neither routed nor estimated. Its clock net is therefore never
+among the round's routed nets. Only the nets at pins whose shapes differ are
+routed again and estimated. The kit's flops keep the shapes of their clock
+and data pins across drive strengths (DFFHQNx1 to DFFHQNx3) but not those of
+the output pin, so no two drive strengths have every pin shape equal, and
+the output net is the one net routed. The two output pins overlap only in
+part, so the old wiring need not reach the new pin. A data net whose pin is
+unchanged is left alone, because routing it again gains nothing and can move
+the router's access at its other pins. The rule asks equal shapes only of
+the pins on protected nets. The registers of the FFT engine's full-size start are
 DFFHQx4 and DFFASRHQNx1, each the one drive strength of its function in the
 kit, so the lever has no candidate there, while their Vt swaps still change
 the clock-pin load.

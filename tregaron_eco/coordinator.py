@@ -1826,12 +1826,27 @@ class Coordinator:
                 item = self.design.instances.get(self.design.instance_name(edit.instance))
                 if item is not None:
                     found = {net for net in item.pins.values() if net}
-                    # A register keeps the shapes of its pins on protected
-                    # nets, so its clock net keeps its wiring.
+                    # A sized register keeps the wiring of every net at a pin
+                    # whose shapes stay, its clock net among them.
                     if kind == "flop_resize":
-                        found = {net for net in found if self.protection.net_free(net)}
+                        found = self._reshaped_nets(change, edit, item)
                     nets |= found
         return {net for net in nets if net in self.design.nets}
+
+    def _reshaped_nets(self, change: Change, edit: Edit, item) -> set[str]:
+        """Free nets at the pins whose shapes differ between a swap's two masters."""
+        other = next((undo.master for undo in self.undo_edits.get(change.id, [])
+                      if undo.op == "swap" and undo.instance == edit.instance), None)
+        new = self.design.masters.get(edit.master or "")
+        old = self.design.masters.get(other or "")
+        nets = set()
+        for pin, net in item.pins.items():
+            if not net or not self.protection.net_free(net):
+                continue
+            if new is None or old is None or not new.pin_shapes.get(pin) \
+                    or new.pin_shapes.get(pin) != old.pin_shapes.get(pin):
+                nets.add(net)
+        return nets
 
     def _fill_masters(self) -> list[str]:
         # Fill takes every flavour, because the placer fills a gap only with

@@ -2,6 +2,8 @@
 # test_flop_resize_run.py  Launch-flop sizing through a wiring round
 # ------------------------------------------------------------------
 
+import json
+
 X1 = "DFFHQNx1_ASAP7_75t_R"
 X2 = "DFFHQNx2_ASAP7_75t_R"
 
@@ -89,3 +91,17 @@ def test_sibling_with_margin_for_the_coupling_guard_needs_no_delay(setup):
     assert setup.coordinator().run() == 0
     [change] = _kept(setup.report())
     assert change["edits"] == [{"op": "swap", "instance": "r1", "master": X2}]
+
+
+def test_only_the_net_of_the_reshaped_pin_is_estimated_and_routed(setup):
+    # r1's D net (n_in) and clock net keep their wiring; QN's net q1 is routed again
+    _flop_world(setup)
+    log = _trials(setup)
+    assert setup.coordinator().run() == 0
+    lines = (setup.folder / "out" / "changes.tcl").read_text().splitlines()
+    assert [line for line in lines if line.startswith("eco::route ")] == ["eco::route 1 {q1}"]
+
+    trials = [json.loads(line) for line in log.read_text().splitlines()]
+    sized = [entry for entry in trials if entry["cmd"] == "trial"
+             and any(edit.get("master") == X2 for edit in entry["edits"])]
+    assert sized and all(set(entry["parasitics"]) == {"q1"} for entry in sized)

@@ -591,6 +591,16 @@ def test_launch_flop_is_sized_keeping_its_clock_pin():
     assert levers.flop_resizes(run, paths) == []
 
 
+def test_launch_flop_estimates_only_the_net_of_its_reshaped_pin():
+    # D has the same shapes in both masters, so its net keeps its wiring and is not estimated
+    run, paths = adder_world()
+    run.design.apply(Edit.insert("u0", full("INVx1"), "n_r", "n_d", ["r1/D"], 0.0, 0.27, "R0"))
+    assert run.design.nets["n_r"].driver == "u0/Y" and run.design.nets["n_r"].loads == ["r1/D"]
+    [candidate] = levers.flop_resizes(run, paths)
+    assert candidate.nets == ["n_r", "q1"]
+    assert candidate.estimated == ["q1"] and list(run.geometry[candidate.id]) == ["q1"]
+
+
 def test_launch_flop_takes_the_gcells_of_its_estimated_wiring():
     # The GCells let the trial find the untouched nets beside the new wiring (set B)
     run, paths = adder_world()

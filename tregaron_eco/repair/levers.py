@@ -744,12 +744,16 @@ def flop_resizes(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> lis
         if sized is None:
             continue
         name, site = sized
-        nets = sorted(net for net in run.design.instances[instance].pins.values() if _free_net(run, net))
+        item = run.design.instances[instance]
+        own, stronger = run.design.masters[item.master], run.design.masters[name]
+        nets = sorted(net for net in item.pins.values() if _free_net(run, net))
+        reshaped = sorted(net for pin, net in item.pins.items() if _free_net(run, net)
+                          and (not own.pin_shapes.get(pin) or stronger.pin_shapes.get(pin) != own.pin_shapes[pin]))
         candidate = _candidate(run, "flop_resize", ids)
         candidate.edits = [Edit.swap(instance, name)]
         candidate.nets = nets
         candidate.sites = [site] if site.width else []
-        geometry = run.net_geometry(nets)
+        geometry = run.net_geometry(reshaped)
         gcells = []
         for points, driver in geometry.values():
             gcells += run.candidate_gcells([(points[first], points[second])
