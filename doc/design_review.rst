@@ -370,15 +370,21 @@ new to both.
      - medium
      - A change that alters the load on a clock net adds every endpoint
        launched or captured by the flops on that net to the checked set.
+       Those that lie behind no changed net take no guard band, only the
+       coupling guard where new wiring passes their fanin.
      - tests/workers/test_levers.py outside CI
-       (test_clock_load_change_checks_the_sibling_registers);
-       tests/small/test_levers.py's flop_resize case, whose trial checks
-       the leaf's endpoints but rejects the swap, because the first round's
-       guard band of 5 ps exceeds the sibling's hold of 0.40 ps at FF, so
-       the test of the round's samples fails (README, known issues). In
-       this kit the sized flop's clock pin has about the capacitance of the
-       smaller one, so the case's sibling keeps its hold.
-     - partly
+       (test_clock_load_change_checks_the_sibling_registers, which also
+       checks the endpoints reached through the clock net alone);
+       tests/tool/test_flop_resize_run.py in CI, with stand-in workers, a
+       sibling with 0.4 ps of hold kept alone, beside the new wiring kept
+       only with a hold delay, and never with a delay on a protected net;
+       tests/small/test_levers.py's flop_resize case outside CI, whose
+       trial checks the leaf's endpoints (40 estimate samples at FF in round
+       1) and keeps the swap, with the sibling's hold at FF 0.3980 ps before
+       and 0.3979 ps after (commit 99f003c). In this kit the sized flop's
+       clock pin has about the capacitance of the smaller one, so the case's
+       sibling keeps its hold.
+     - covered
    * - Bisection keeps members that fail only together
      - A pin swap and a buffer removal on one path each take about 2 ps from
        a short path with +3 ps of hold at FF. Each half of the failed batch

@@ -82,7 +82,7 @@ and their state follow.
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
 | Tool, workers | written, 118 tests on a small routed block (tests/workers), all passing at commit 8193ce3 in 700 s, windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 6 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
-| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); of tests/small at commit 63e6880, 192 tests over fifteen small cases pass, 62 are skipped as not applicable and the 6 of the flop_resize case fail (known issues, runs/small-failures.md); the 3 tests of tests/small/test_replay.py are among those passing, a replay of held_wiring with seven changes dropped after routing in two rounds |
+| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code, two of them strict xfails); of tests/small at commit 99f003c, 208 tests over fifteen small cases pass, 62 are skipped as not applicable, 1 is a strict expected failure (resize_shift's port nets) and 1 of the flop_resize case fails (known issues, runs/small-failures.md); the 3 tests of tests/small/test_replay.py are among those passing, a replay of held_wiring with seven changes dropped after routing in two rounds |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
 | Tool on the full-size start | best run, two wiring rounds at commit f16dbb6 (runs/tool-full-attempts.md, section 17): func/SS TNS -2,222.8 to -346.7 ps, an 84.4% cut, 13.3 ps short of the bar, WNS -72.15 ps, every other bar met, replayed with equal digests, sign-off's timing, frozen, placement and routing checks passing but slack; with buffer removal, 77.0% and every sign-off group passing but slack, no new DRC marker on the whole die (section 16); a two-round run at commit d3ea1e1 had its second round's route check killed for memory beside another run (section 14); release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
@@ -456,7 +456,12 @@ Each item is open, with its reason.
   case routes clean in one attempt, so no test reaches this now.
 - A deck marker that touches no other net, such as V5.M6.AUX.2 on the
   router's own via, releases no neighbour, so the next attempt routes the
-  same wiring and finds the same marker.
+  same wiring and finds the same marker. A net routed again can also get
+  two of its own vias too close where it reaches two pins of one cell: in
+  the flop_resize case, with launch_d routed beside it, launch_net reached
+  A and B of a NAND2x2 through V1 vias 25 nm apart corner to corner, which
+  the deck flags as V1.S.4 and M1.S.2 and the LEF router does not
+  (runs/small-failures.md).
 - The layout worker reuses a start.shapes that it finds in work/deck. A
   run that ends, or stops on bad input, removes the file, but a run that
   is killed leaves it, and the next run into the same output folder would
@@ -488,7 +493,8 @@ Each item is open, with its reason.
   are DFFHQx4 and DFFASRHQNx1, the one drive strength of each function in
   the kit. The rule asks equal shapes only of the pins on protected nets,
   since the kit's flops of other functions differ in their output pin
-  shapes between drive strengths; no sized register has been judged by
+  shapes between drive strengths, and a sized register keeps the wiring of
+  the nets at its other pins; no sized register has been judged by
   sign-off's frozen clock-tree check.
 - Of the setup levers of section 11.4, pin swaps, resizes, clones,
   downsizing and load relief by a buffer have been kept on the reduced and
@@ -497,24 +503,29 @@ Each item is open, with its reason.
   in tests/cases, checked by tests/small/test_levers.py. With the tool of
   commit dee554b the pin_swap, clone, buffer_removal and downsize cases
   pass (one swap of adder_2, two clones, removal only with the key set,
-  three downsizes), and 6 tests of the flop_resize case fail, for the
-  reason below.
-- No launch register is sized in the flop_resize case, because the case
-  expects what the acceptance rule refuses (specification, sections 8 and
-  9). The swap of launch_q is drawn and tried, and its trial checks the
-  endpoints of the leaf clock net. The swap's data nets are estimated, so
-  every endpoint of set A is reduced by the round's guard band, 5 ps in
-  the first round. The sibling's hold of 0.40 ps at FF and 0.95 ps at SS
-  is then predicted at -4.60 and -4.05 ps, eight ring registers on the
-  leaf with 3.3 to 4.9 ps of hold at FF fail the same way, and the swap is
-  rejected as would_worsen. A round that keeps no change measures no guard
-  band, so the next wiring round uses 5 ps again. The swap could pass only
-  with a guard band of at most 0.40 ps, so the case's tests are left as
-  written. In a scratch run with the guard band set to 0.3 ps (not
-  committed) the swap was kept, but the kit's deck found an M1.S.2 and a
-  V1.S.4 marker on launch_net after both route attempts. The change was
-  dropped, and the round fell back to the start because func/SS WNS ended
-  0.0012 ps worse than at the start.
+  three downsizes). With the tool of commit 99f003c the flop_resize case
+  keeps its swap of launch_q to DFFHQNx2, and one of its tests fails, for
+  the reason below.
+- One test of the flop_resize case fails,
+  test_flop_resize_keeps_clock_wiring_and_place. It asks that launch_q's D
+  net be routed again, as the specification's table of levers said before
+  commit 99f003c. Since that commit a sized register keeps the wiring of
+  every net at a pin whose shapes do not change, and DFFHQNx1 and DFFHQNx2
+  differ in QN alone, so only launch_net is routed. The test is left as
+  written, and not marked as an expected failure, because its later checks
+  (clock_a and launch_q's place unchanged) would then go unseen. It stops
+  at the routing check, so those were made by hand on the result and hold
+  (runs/small-failures.md).
+- Endpoints that a swap puts in set A only through a register's clock net
+  take no guard band, only the coupling guard where new wiring passes their
+  fanin (specification, section 8, since commit d927bef). An endpoint of a
+  Vt swap's own cone in a batch that estimates a net also lies behind no
+  estimated net but still takes the whole guard band, the more cautious
+  rule, which tests/tool/test_trial_guards.py asks. At full size the new
+  rule also reaches Vt swaps of registers in wiring rounds, whose leaf
+  endpoints lost the guard band before, and no full-size run has been made
+  with it. The changed rules of sections 8 and 11.4.5 have not been
+  through a design review.
 - A setup draw knows a rejected candidate again in a later draw of the
   round by its edits, which hold a clone's new name. A rejected clone is
   therefore tried again in the next draw, and two pin swaps on one cell

@@ -120,3 +120,92 @@ the worker tests were not run, and no full-size run was made, since the
 full-size configuration sets M2 to M5 already. The settling weakness that
 held_wiring showed on M2 to M7 is not fixed, and on M2 to M5 no test
 reaches it (README, known issues).
+
+# Launch-flop sizing in the flop_resize case
+
+At commit 836ad85 the six tests of the flop_resize case failed for the
+reason that the README gave: no register was sized. The case's files and
+tests were not changed. Its start was built afresh from them, and every
+run below used three cores and the case's own run.toml unless it says
+otherwise.
+
+## Guard band on the leaf's endpoints
+
+The swap of launch_q to DFFHQNx2 estimated its data nets, so every
+endpoint of set A lost round 1's guard band of 5 ps. The twenty registers
+on the leaf clock_a are in set A only because the swap changes the load of
+their clock net. Their change comes from the clock pin's capacitance in
+Liberty (0.5565 fF in both masters at FF) on held wiring, so only coupling
+can make it inexact, and sibling_q/D's hold of 0.40 ps at FF was predicted
+at -4.60 ps. Since commit d927bef such endpoints take no guard band, and
+take the coupling guard only where the new wiring passes their fanin
+(specification, section 8). With that commit alone the sibling still lay
+beside the estimate of launch_d, failed on the coupling guard (0.40 - 1.0
+ps) and was kept only with an HB1xp67 on source_q, a net that the case
+protects. Commit dcaefe2 builds no such combined hold delay on a protected
+net.
+
+## Deck markers on launch_net
+
+A scratch run with the guard band set to 0.3 ps, and a copy of the
+coordinator that logged the failing net's markers (neither committed),
+showed the same two markers after both route attempts:
+
+    DEBUG 1 launch_net {'markers': [{'rule': 'M1.S.2', 'layer': 'M1', 'box': [6.06325, 5.83075, 6.08675, 5.85125], 'source': 'deck'}, {'rule': 'V1.S.4', 'layer': 'V1', 'box': [6.066, 5.83, 6.084, 5.852], 'source': 'deck'}], 'open': False, 'blocking': []}
+
+The box lies on launch_load_0, a NAND2x2 whose A and B are both on
+launch_net, about 2 um from launch_q, so the wider master's own M1 and V1
+play no part. Routed together with launch_d, which moved from the M2 track
+at y = 7.173 um to 7.137 um, launch_net reached B at (6.057, 5.859) and A at
+(6.093, 5.823), two V1 vias 25 nm apart corner to corner against the 27 nm
+of V1.S.4. The start reaches the two pins 180 nm apart. DFFHQNx1 and
+DFFHQNx2 have the same CLK and D shapes, so launch_d need not be routed,
+while the start's access via on QN, at (1.053, 0.117) um in the cell, lies
+off every QN shape of DFFHQNx2, so launch_net must be. Since commit 99f003c
+a sized register routes and estimates only the nets at pins whose shapes
+change, and launch_net alone routed clean in one attempt.
+
+## Results
+
+The figures below come from the tool's reports and from the judge of the
+test suite, for each commit in turn.
+
+| Commit | Trial of the swap | Route | Run | flop_resize tests |
+|---|---|---|---|---|
+| 836ad85 | refused, sibling_q/D hold at FF 0.40 - 5.0 ps | none | status 1 | 11 passed, 6 failed, 4 skipped |
+| d927bef | kept with a hold delay on source_q | 2 deck markers in attempts 1 and 2, change dropped | status 1, fall-back to the start | 11 passed, 6 failed, 4 skipped |
+| dcaefe2 | refused, sibling_q/D at func/SS 0.954 - 1.0 ps | none | status 1 | 11 passed, 6 failed, 4 skipped |
+| 99f003c | kept alone | launch_net, 1 attempt, no marker | status 0 | 16 passed, 1 failed, 4 skipped |
+
+At commit 99f003c the judge gives capture_q/D setup at SS from -8.005 to
++11.007 ps and sibling_q/D hold at FF from 0.3980 to 0.3979 ps (the trial
+predicted 0.3980 ps) and at SS from 0.9535 to 0.9497 ps, with area
++0.015 um² and FF leakage +3.3 nW. Round 1 sampled its estimate error on
+40 endpoint sides at each corner, the leaf's registers among them, with
+0.55 ps at FF and 0.87 ps at SS at the 95% quantile.
+
+The test left failing, test_flop_resize_keeps_clock_wiring_and_place,
+asks that launch_d be routed, as the table of levers said before commit
+99f003c. It stops at that check, so its later checks were made by hand on
+the same result: clock_a's and launch_d's wiring equal the start's, and
+launch_q stands at (3.996, 7.560) um, R0, with its pins unchanged.
+
+The suites gave the counts below. Those of tests/small at commit 836ad85
+were not taken beyond the flop_resize case.
+
+| Suite | Commit 836ad85 | Commit 99f003c |
+|---|---|---|
+| tests/unit, tests/tool and tests/eco | 784 passed, 2 xfailed | 792 passed, 2 xfailed |
+| tests/small, flop_resize case | 11 passed, 6 failed, 4 skipped | 16 passed, 1 failed, 4 skipped |
+| tests/small, whole (33.5 min) | not run | 208 passed, 1 failed, 62 skipped, 1 xfailed |
+
+tests/judge, tests/faults and tests/signoff (68 passed) and the worker
+tests of tests/workers/test_levers.py and test_trial_cones.py (22 passed)
+ran at commit 99f003c only.
+
+## Not run or not checked
+
+`make eco-ci`, the rest of tests/workers, sign-off of the case's result and
+any full-size run were not run. The FFT engine's start has no launch-flop
+candidate, but the new rule of section 8 also reaches Vt swaps of its
+registers in wiring rounds, and its effect there is not measured.
