@@ -584,6 +584,8 @@ net_rc            nets                                    wire capacitance and t
                                                           of each net in the current SPEF
 trial             edits, parasitics, neighbours           opens a trial, and gives the slacks of the
                                                           endpoints in the cones of section 8,
+                                                          the endpoints of set A reached through
+                                                          a clock net alone (``clock_only``),
                                                           electrical values of the pins in them,
                                                           and area and leakage change
 undo              none                                    closes the trial, undoing it; digest
@@ -845,7 +847,12 @@ crosses, less set A. In set A, where any candidate of the trial
 estimates a net, the predicted value of every endpoint is reduced by the
 guard band of the scenario's corner before the rule is applied, so that an
 endpoint of a Vt swap in the same batch, which lies behind no estimated
-net, still gets a margin for the coupling of the new wiring. In set B, the current value of an endpoint that
+net, still gets a margin for the coupling of the new wiring. An endpoint
+that is in set A only through a clock net is the exception. Its change comes
+from the clock pin's capacitance in Liberty, on a clock net that keeps its
+wiring, so it is exact but for coupling. It gets no guard band, and where it
+lies in the cone that defines set B, each side that met its limit at the
+start is reduced by the coupling guard. In set B, the current value of an endpoint that
 met its limit at the start is reduced by the coupling guard, while one that
 failed at the start is checked after extraction only. Electrical pins of
 estimated nets are checked with slew raised by the guard band and
@@ -1129,7 +1136,8 @@ clone           clone         the driver's output net, the new net and every
 downsize        swap          every net of the downsized cell
 buffer_removal  remove, swap  the input net of each removed cell, and every net
                               of a swapped buffer
-flop_resize     swap          every net of the register but those of section 6
+flop_resize     swap          every net at a pin of the register whose shapes
+                              differ between the two masters
 resize          swap, move    with shifts (section 11.4.6), every net of the
                               resized cell and of each cell that the shift moves
 ==============  ============  ==================================================
@@ -1245,13 +1253,18 @@ A register that launches a failing path is swapped in place for the weakest
 stronger master of the same function, flavour and pins whose pins on
 protected nets (its clock pin among them) have the same shapes as its own
 (the SHA-256 of each pin's shapes from ``masters``), and that fits at its own
-origin with free sites beside it. Its clock net therefore keeps its wiring
-and is never among the round's routed nets, while its data nets are routed
-again, and the register never moves. The kit's flops keep the shapes of
-their clock and data pins across drive strengths (DFFHQNx1 to DFFHQNx3) but
-not those of the output pin, so no two drive strengths have every pin shape
-equal. The rule therefore asks equal shapes only of the pins whose nets are
-never rerouted. The registers of the FFT engine's full-size start are
+origin with free sites beside it. The register never moves, and a net at a
+pin whose shapes are the same in both masters keeps its wiring, as in a Vt
+swap, and is neither routed nor estimated. Its clock net is therefore never
+among the round's routed nets. Only the nets at pins whose shapes differ are
+routed again and estimated. The kit's flops keep the shapes of their clock
+and data pins across drive strengths (DFFHQNx1 to DFFHQNx3) but not those of
+the output pin, so no two drive strengths have every pin shape equal, and
+the output net is the one net routed. The two output pins overlap only in
+part, so the old wiring need not reach the new pin. A data net whose pin is
+unchanged is left alone, because routing it again gains nothing and can move
+the router's access at its other pins. The rule asks equal shapes only of
+the pins on protected nets. The registers of the FFT engine's full-size start are
 DFFHQx4 and DFFASRHQNx1, each the one drive strength of its function in the
 kit, so the lever has no candidate there, while their Vt swaps still change
 the clock-pin load.
@@ -1259,7 +1272,9 @@ the clock-pin load.
 The swap changes the capacitance of the register's clock pin, and with it
 the delay of the clock buffer that drives the net, so section 8 adds to the
 trial's set A every endpoint launched or captured by the cells on that clock
-net. The saving is estimated as for ``resize`` in section 11.2.
+net. Those that lie behind no changed net get no guard band, only the
+coupling guard where the new wiring passes their fanin (section 8). The
+saving is estimated as for ``resize`` in section 11.2.
 
 
 11.4.6  Resizing with shifts
