@@ -1469,7 +1469,8 @@ therefore fails wherever it goes, and ``layout.route_layers`` stops at M5
 unless it is set.
 
 The check cuts the die into square tiles and takes the tiles within the halo
-of every shape of the routed and released nets. From the database it writes
+of every shape of the routed and released nets, and of every shape that the
+routed nets held before the route. From the database it writes
 every wire, via, patch, special wire and port shape, and the pin and
 obstruction shapes of every placed master (the pins alone of a block, as
 sign-off takes the SRAMs as black boxes), on the layers M1 to M7 and V1 to V6,
@@ -1502,7 +1503,12 @@ removed, which section 12.2 rules. M8, M9 and V7 lie above the routing
 layers. Each run is flat and on one core.
 
 The rules run on the tiles in the round's database, and the markers that
-touch a shape of a routed or released net are kept. The start's markers are
+touch a shape of a routed or released net are kept. So is a marker that lies
+within 0.1 um of a shape that a routed net held before the route, under that
+net, because the tip-to-tip rules grow a wire by 48 nm along its track
+before they measure 40 nm. A wire taken away can thus uncover the tip of an
+untouched neighbour (on the result of commit f16dbb6, net5220 left M4 above
+the tip of net5671, which then made M4.S.3 against a supply wire). The start's markers are
 needed only at the tiles of those markers. They are found in the start's
 shapes, written once a run, and kept for each tile in the work folder, so
 that each tile of the start is checked at most once a run. A marker of the

@@ -19,6 +19,8 @@ LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 FINISHED = "DECK FINISHED"
 TILE_UM = 0.5
 HALO_UM = 0.2
+# Reach of the tip-to-tip rules, which grow a wire 48 nm along the track and ask 40 nm
+VACATED_REACH_UM = 0.1
 MARGIN_UM = 0.3
 BLOCK_TILES = 20
 RUN_TILES = 600
@@ -421,14 +423,19 @@ def check(arguments) -> dict:
     results = markers_of(db, arguments, script, shapes, grid, tiles, dbu, numbers, "round")
     seconds["round"] = time.monotonic() - mark
 
-    # Markers of the round on changed nets
+    # Markers of the round on changed nets, or within reach of the wiring that
+    # a changed net left, since a line end can need a neighbour it has lost
     mark = time.monotonic()
+    reach = round(VACATED_REACH_UM * shapes.units)
+    vacated = [(item[0], tuple(item[1:5])) for item in request.get("vacated", [])]
     candidates = []
     round_count = 0
     for layout, scale, found in results:
         round_count += len(found)
         for marker in found:
             nets = {shapes.nets[index] for index in _nets_at(db, layout, numbers, marker, scale)}
+            if not nets & changed:
+                nets |= {net for net, box in vacated if _within(marker.box, box, reach)}
             if nets & changed:
                 candidates.append((marker, sorted(nets)))
     seconds["nets"] = time.monotonic() - mark
@@ -467,6 +474,11 @@ def check(arguments) -> dict:
     return {"markers": [reported[key] for key in sorted(reported)], "round_markers": round_count,
             "candidates": len(candidates), "tiles": len(tiles), "start_tiles": len(missing),
             "blocks": len(results), "rules": len(kept), "dropped_rules": len(dropped), "seconds": seconds}
+
+
+def _within(box, other, reach) -> bool:
+    return (box[0] <= other[2] + reach and other[0] <= box[2] + reach
+            and box[1] <= other[3] + reach and other[1] <= box[3] + reach)
 
 
 def _nets_at(db, layout, numbers, marker, scale):

@@ -762,8 +762,21 @@ class Worker:
                 stream.write(start_digest + "\n")
         self.deck = settings
 
-    def _deck_check(self, nets):
-        """Markers of the deck on the nets' new wiring that the start lacks."""
+    def _vacated(self, nets):
+        """The nets' wiring before a route, whose removal can leave a marker between other nets."""
+        import odb
+        from tregaron_eco.workers import deck_shapes
+        block = self.design.getBlock()
+        found = []
+        for name in nets:
+            net = block.findNet(name)
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            found += [[name, *box[1:]] for box in deck_shapes.net_shapes(odb, net)]
+        return found
+
+    def _deck_check(self, nets, vacated=()):
+        """Markers of the deck on the nets' new wiring, or where their old wiring was, that the start lacks."""
         import odb
         from tregaron_eco.workers import deck_shapes
         folder = self.deck["folder"]
@@ -771,6 +784,9 @@ class Worker:
         grid = deck_shapes.grid_of(block)
         started = time.monotonic()
         tiles = deck_shapes.request_tiles(odb, block, nets, grid)
+        halo = round(deck_shapes.HALO_UM * block.getDbUnitsPerMicron())
+        for _, x0, y0, x1, y1 in vacated:
+            tiles.update(grid.tiles((x0, y0, x1, y1), halo))
         if not tiles:
             return [], {"markers": 0, "tiles": 0, "seconds": 0.0}
         shapes = os.path.join(folder, "round.shapes")
@@ -779,7 +795,8 @@ class Worker:
         deck_shapes.write_shapes(odb, block, shapes, tiles, grid)
         with open(request, "w") as stream:
             json.dump({"nets": sorted(nets), "tiles": sorted(tiles), "origin": list(grid.origin),
-                       "tile": grid.tile, "margin": grid.margin}, stream)
+                       "tile": grid.tile, "margin": grid.margin, "vacated": [list(box) for box in vacated]},
+                      stream)
         written = time.monotonic() - started
         if os.path.exists(out):
             os.remove(out)
@@ -843,6 +860,7 @@ class Worker:
         restored = string_list(args, "restored", required=False, default=[])
         started = time.monotonic()
         window, released, steps, counts = [], [], {}, {}
+        vacated = self._vacated(nets) if self.deck is not None else []
         for line in self.tcl.run(f"tregaron::route {{{tcl_list(nets)}}}").splitlines():
             fields = line.split("\t")
             if fields[0] == "window":
@@ -859,7 +877,7 @@ class Worker:
         deck = None
         self.deck_markers = []
         if self.deck is not None:
-            self.deck_markers, deck = self._deck_check(sorted(set(nets + released + restored)))
+            self.deck_markers, deck = self._deck_check(sorted(set(nets + released + restored)), vacated)
             steps["deck"] = deck["seconds"]
         seconds = time.monotonic() - started
         checks = self._check(nets + released)
