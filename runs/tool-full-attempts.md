@@ -884,3 +884,32 @@ add, and the difference between the two runs' candidate counts and
 estimate errors is the first thing to read.
 
 ![Cells changed by the release configuration at commit f16dbb6](pictures/fft-full-attempt-f16dbb6-changes.png)
+
+### 17.1 Whole sign-off of this result
+
+tests/signoff/run_groups.py ran every group on this result at two jobs
+(clean clone of commit f16dbb6, the start's groups of runs/release-1.0.md
+section 3 copied into its output folder, `--start-done`), beside two
+full-size tool runs, from 16:01 to 17:02. Every group passes but slack,
+except the whole-die DRC, which finds one marker that the start lacks.
+
+    open  slack           221.0 s
+          setup/func/SS: -0.072145 ns (at least 0), ... 11 of 3216 endpoints
+    FAIL  eco-fft                      drc_whole      1480.3 s
+            drc_whole: 32915 markers in 16 rules over 169 windows of .../eco-fft.gds
+            drc_whole: 1 markers that the start lacks
+      M4.S.3 105.185 72.144 105.185 72.15
+    PASS  eco-fft                      new_markers       0.0 s
+    RUN_GROUPS FAIL
+
+The marker is the tip of net5671's M4 wire, 42 nm below net5220's start M4
+wire and 42 nm above a VDD strap. Neither net5671 nor VDD changed, so the
+tool's deck check, which kept only markers touching a routed or released
+net, could not see it. net5220 was routed in round 1 and left that track.
+The deck's tip-to-tip rule grows each M4 wire by 48 nm along its track
+before it measures 40 nm, so net5220's wire had merged with net5671's tip,
+and its removal uncovered the tip. Commit 453f277 makes the deck check take
+the tiles of the wiring that routed nets held before the route, and keep a
+marker within 0.1 um of such a shape under the net that left it
+(specification, section 12.1). That commit had not run at full size when
+this was written.
