@@ -2,11 +2,13 @@
 # test_levers.py  Setup levers checked on their own small cases
 # ------------------------------------------------------------------
 
+import os
 import re
 import shutil
 import subprocess
 import sys
 import tomllib
+from pathlib import Path
 
 import pytest
 
@@ -461,6 +463,33 @@ def clock_net(instances, name):
     return instances[name][1]["CLK"]
 
 
+def lef_pin_shapes(paths, master):
+    """Each pin of a LEF macro with its shapes, as a sorted tuple of (layer, geometry)."""
+    for path in paths:
+        lines = iter(Path(path).read_text().splitlines())
+        for line in lines:
+            if line.split()[:2] != ["MACRO", master]:
+                continue
+            pins, pin, layer = {}, None, None
+            for line in lines:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[:2] == ["END", master]:
+                    return {name: tuple(sorted(shapes)) for name, shapes in pins.items()}
+                if words[0] == "PIN":
+                    pin, layer = words[1], None
+                    pins[pin] = []
+                elif words[0] == "END" and words[1:] == [pin]:
+                    pin = None
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and words[0] in ("RECT", "POLYGON", "VIA"):
+                    pins[pin].append((layer, " ".join(words)))
+            raise AssertionError(f"MACRO {master} in {path} has no END line")
+    raise AssertionError(f"no MACRO {master} in {[str(path) for path in paths]}")
+
+
 @pytest.mark.xfail(strict=True, reason=(
     "written when section 11.4.5 routed every data net of a sized register; since the rule routes only the nets "
     "at pins whose shapes change, launch_d keeps its wiring, and its later checks (clock wiring, place) are not reached"))
@@ -487,6 +516,52 @@ def test_flop_resize_keeps_clock_wiring_and_place():
     assert before[("NET", plain(clock))] == after[("NET", plain(clock))], f"clock net {clock} was rewired"
     assert before[("INST", register)].split()[1:4] == after[("INST", register)].split()[1:4], (
         f"{register} moved: {before[('INST', register)]} to {after[('INST', register)]}")
+
+
+def test_flop_resize_routes_only_changed_pin_nets():
+    case = case_named("flop_resize")
+    register = case.expected["clock_load"]["register"]
+    start = netlist_instances(case.build() / "6_final.v")
+    case.run()
+    final = netlist_instances(case.output / "final.v")
+    swaps = [edit for _, edit in edits_of(kept(case.report(), "flop_resize"), "swap")
+             if plain(edit["instance"]) == register]
+    assert swaps, f"no kept flop_resize swaps {register}"
+    old_master, pins = start[register]
+    new_master = swaps[-1]["master"]
+    assert final[register] == (new_master, pins), f"{register}: {start[register]} became {final[register]}"
+
+    # Pins whose shapes differ between the two masters, from the kit's LEF
+    config = tomllib.loads(case.config.read_text())
+    lefs = [Path(os.path.expandvars(name)) for name in config["lef"]]
+    old_shapes = lef_pin_shapes(lefs, old_master)
+    new_shapes = lef_pin_shapes(lefs, new_master)
+    missing = sorted(pin for pin in pins if pin not in old_shapes or pin not in new_shapes)
+    assert not missing, f"pins {missing} of {register} lack shapes in {old_master} or {new_master}"
+    changed = {pin for pin in pins if old_shapes[pin] != new_shapes[pin]}
+    assert changed, f"{old_master} and {new_master} have equal shapes at every pin of {register}"
+    clock = plain(clock_net(start, register))
+    assert "CLK" not in changed, f"the clock pin of {old_master} and {new_master} differs in shape"
+
+    # Routed nets
+    routed = routed_nets(change_list(case))
+    assert clock not in routed, f"clock net {clock} is among the routed nets {sorted(routed)}"
+    for pin in sorted(pins):
+        net = plain(pins[pin])
+        if pin in changed:
+            assert net in routed, f"{register}/{pin} changes shape but its net {net} is never routed"
+        else:
+            assert net not in routed, f"{register}/{pin} keeps its shapes but its net {net} is routed"
+
+    # Wiring of the unchanged pins' nets, and the register's place
+    kept_nets = sorted({plain(pins[pin]) for pin in pins if pin not in changed} | {clock})
+    folder = case.work / "judge" / "flop_resize_pins"
+    before = database_records(case.build() / "6_final.odb", [register], kept_nets, folder)
+    after = database_records(case.output / "final.odb", [register], kept_nets, folder)
+    rewired = [net for net in kept_nets if before[("NET", net)] != after[("NET", net)]]
+    assert not rewired, f"nets at pins of {register} with unchanged shapes were rewired: {rewired}"
+    assert before[("INST", register)].split()[1:4] == after[("INST", register)].split()[1:4], (
+        f"{register} moved or turned: {before[('INST', register)]} to {after[('INST', register)]}")
 
 
 def test_flop_resize_checks_the_clock_leaf():
