@@ -94,7 +94,59 @@ sign-off did not find, touches the new wiring of a routed net. In a run
 with the check on, the 20 nets would have been routed again with their
 neighbours released, and their changes dropped if they still failed.
 
-## 5 Not run
+## 5 Wiring that a route took away
+
+Sign-off's whole-die DRC of the two-round result of commit f16dbb6
+(runs/tool-full-attempts.md, section 17.1) found one marker that the start
+lacks, M4.S.3 at 105.185 72.144 105.185 72.15 um. It marks the line end of
+net5671's M4 wire (x 104.361 to 105.185 um, y 72.144 to 72.168 um), 15 nm
+left of an M4 pad of VDD (105.2 72.078 105.304 72.102 um). In the start,
+net5220's M4 wire (103.569 72.192 105.681 72.216 um) lies on the next track
+up and runs over that end. The rule sizes every M4 shape by 48 nm across
+its track before it measures 40 nm between line ends, so net5220's sized
+wire merged with net5671's end and left no edge there. Round 1 routed
+net5220 off that track and uncovered the end. Neither net5671 nor VDD
+changed, so the check of commit f16dbb6 did not keep the marker. Commit
+453f277 passes the routed nets' start wiring to the check as vacated
+wiring (specification, section 12.1).
+
+`openroad -python tests/analysis/deck_vacated.py` (tool code of commit
+453f277) read the start and that result (build/eco/fft-full/final.odb of a
+clean clone of commit f16dbb6, read only). It took the tiles that the
+layout worker takes when it routes net5220 alone, those of net5220's
+wiring in the result and in the start, and wrote the result's shapes in
+them and the whole start's shapes. It then ran the check twice on two
+cores with net5220 as the routed net, first with net5220's 510 start
+shapes (41 on M4) as vacated wiring and then with none. The machine ran
+other jobs beside it (load average about 4).
+
+    with: 22.0 s, tiles 303, start tiles 5, round markers 121, candidates 13, new markers 1
+      M4.S.3 105.185 72.144 105.185 72.15 net5220 net5671
+    without: 14.2 s, tiles 303, start tiles 0, round markers 121, candidates 0, new markers 0
+
+The two checks are compared below.
+
+| Vacated wiring | Round markers | Kept as candidates | In the start too | New |
+|---|---|---|---|---|
+| net5220's start shapes | 121 | 13 | 12 | 1 (M4.S.3, on net5220 and net5671) |
+| none | 121 | 0 | 0 | 0 |
+
+The check with net5220's old wiring finds sign-off's marker with the same
+rule and box, under net5220. By section 12.1 of the specification, a run
+with commit 453f277 would therefore route net5220 again with net5671
+released; no such run has been made. Without vacated wiring the marker is
+not kept, as in the check of commit f16dbb6. The other 12 markers near
+net5220's old wiring are in the start at the same places.
+tests/unit/test_deck_vacated.py checks the same rule in CI on shapes that
+the test writes, and it fails on the check of commit 836ad85.
+
+Only net5220 was given as routed, not every net of that round's routes, so
+the time and the candidates of a whole round with vacated wiring are not
+measured. The old wiring of released nets is not vacated wiring
+(specification, section 12.1), and its removal can uncover a line end in
+the same way; no case of that has been looked for.
+
+## 6 Not run
 
 The check has not yet run inside a tool run on the full-size start, so
 its effect on a round's kept changes and time is not measured. The check
