@@ -1505,9 +1505,9 @@ layers. Each run is flat and on one core.
 The rules run on the tiles in the round's database, and the markers that
 touch a shape of a routed or released net are kept. So is a marker that lies
 within 0.1 um of a shape that a routed net held before the route, under that
-net, because the tip-to-tip rules grow a wire by 48 nm along its track
-before they measure 40 nm. A wire taken away can thus uncover the tip of an
-untouched neighbour (on the result of commit f16dbb6, net5220 left M4 above
+net, because the tip-to-tip rules grow a wire by 48 nm toward the adjacent
+tracks before they measure 40 nm. A wire taken away can thus uncover the tip
+of an untouched neighbour (on the result of commit f16dbb6, net5220 left M4 above
 the tip of net5671, which then made M4.S.3 against a supply wire). The start's markers are
 needed only at the tiles of those markers. They are found in the start's
 shapes, written once a run, and kept for each tile in the work folder, so

@@ -19,7 +19,7 @@ LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 FINISHED = "DECK FINISHED"
 TILE_UM = 0.5
 HALO_UM = 0.2
-# Reach of the tip-to-tip rules, which grow a wire 48 nm along the track and ask 40 nm
+# Reach of the tip-to-tip rules, which grow a wire 48 nm toward the adjacent tracks and ask 40 nm
 VACATED_REACH_UM = 0.1
 MARGIN_UM = 0.3
 BLOCK_TILES = 20

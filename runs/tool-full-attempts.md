@@ -906,8 +906,8 @@ The marker is the tip of net5671's M4 wire, 42 nm below net5220's start M4
 wire and 42 nm above a VDD strap. Neither net5671 nor VDD changed, so the
 tool's deck check, which kept only markers touching a routed or released
 net, could not see it. net5220 was routed in round 1 and left that track.
-The deck's tip-to-tip rule grows each M4 wire by 48 nm along its track
-before it measures 40 nm, so net5220's wire had merged with net5671's tip,
+The deck's tip-to-tip rule grows each M4 wire by 48 nm toward the adjacent
+tracks before it measures 40 nm, so net5220's wire had merged with net5671's tip,
 and its removal uncovered the tip. Commit 453f277 makes the deck check take
 the tiles of the wiring that routed nets held before the route, and keep a
 marker within 0.1 um of such a shape under the net that left it
