@@ -913,3 +913,80 @@ the tiles of the wiring that routed nets held before the route, and keep a
 marker within 0.1 um of such a shape under the net that left it
 (specification, section 12.1). That commit had not run at full size when
 this was written.
+
+## 18 Commit 836ad85: trials that keep restored wires
+
+Section 17's round estimates were optimistic by up to 48 ps at an endpoint
+(g_multiply[2].im_re_q[21], predicted +279.4 ps, extracted +231.6 ps at
+func/SS), on a path where only one cell had changed, a Vt swap of
+_41604_. That cell loads net5218, whose extracted wire gives 36 ps of
+delay and 116 ps of slew at _41604_/A. An OpenSTA script on the start
+(read the SPEF, save the driver's reduced pi model and Elmore delays, cut
+and join the driver, set them again, then replace a load's master) showed
+the cause: the slack was 215.20 ps with the SPEF and with the models set
+again, and 242.64 ps once the load was replaced, because replacing a cell
+drops the models set on the driver of every net it touches. The scenario
+worker gave back such models after every undone trial that had rewired
+the net, and set again after a swap only the models of estimated nets, so
+from then on the net was timed with no wire. Commit 836ad85 sets the
+restored models again after a swap and its undo, and commit 4d05012 moves
+their far capacitance by the change in the loads' pins (a resize of a load
+had left acc_q[0] of the worker block 2.1 ps optimistic). Tests written
+apart from the code (tests/workers/test_trial_restored_nets.py) fail on
+the worker before the first of these commits.
+
+The release configuration then ran in a clean clone of commit 836ad85
+through tests/eco/run_block.py, beside section 19's run, four helper
+sessions and a whole sign-off, so the machine's load stood at about 26 on
+15 cores during round 1, whose repair time is wall-clock. Round 1 made 7
+draws in its 1,200 s, against 16 in section 17.
+
+| Round | Candidates | Kept | Dropped | func/SS TNS estimated | extracted | Estimate error at SS, 95% / largest |
+|---|---|---|---|---|---|---|
+| 1 wiring | 5,274 | 250 | 13 | -1,100.1 ps | -1,072.8 ps | 3.4 / 7.9 ps |
+| 2 wiring | 8,116 | 236 | 10 | -623.1 ps | -618.0 ps | 2.2 / 10.2 ps |
+| 3 wire-free | 1,506 | 130 | 0 | | -440.7 ps (tool) | |
+
+The estimate error is back to the size of the earlier runs, and each
+round's predicted TNS is within 27 ps of its extraction, where section 17
+predicted -414.9 ps for a round that extracted at -562.5 ps. The cut is
+smaller all the same: the tool reads func/SS TNS -440.7 ps (80.2%), WNS
+-76.5 ps, with area +0.04% and leakage +0.71%. Round 2 stopped when a draw
+kept nothing, not on time. The 15 endpoints left are again the top
+multiplier bits, each with the reason buffer_removal_off. Why the timer
+with wires kept finds less to keep than the timer of section 17 was not
+examined beyond this: section 17's optimistic nets let candidates show a
+gain at endpoints whose real gain was smaller, and some of those were
+real gains all the same.
+
+![Cells changed at commit 836ad85](pictures/fft-full-attempt-836ad85-changes.png)
+
+## 19 Commit 944f847: buffer removals after the other candidates
+
+Section 16 ranked removals among the other candidates, and its rounds'
+first draws took 541 s against 354 s without the lever, so its round 1
+made four draws. Commit 944f847 tries removals only after every other
+candidate of a draw, on the slacks those leave (specification, section
+11.4.4; tests/tool/test_removal_order.py, written apart from the code).
+eco-full-buffers.toml ran in a clean clone of that commit beside section
+18's run, with the same load on the machine.
+
+| Round | Candidates | Kept | Dropped | func/SS TNS estimated | extracted | Estimate error at SS, 95% / largest |
+|---|---|---|---|---|---|---|
+| 1 wiring | 4,819 | 239 | 12 | -1,066.0 ps | -1,053.9 ps | 3.2 / 7.8 ps |
+| 2 wiring | 5,858 | 249 | 7 | -645.4 ps | -643.7 ps | 3.3 / 6.8 ps |
+| 3 wire-free | 1,873 | 133 | 0 | | -431.1 ps (tool) | |
+
+Two removals were kept, both in round 1. The tool reads func/SS TNS
+-431.1 ps (80.6%) and WNS -69.9 ps. The 15 endpoints left are the same top
+multiplier bits, now with the reason path_exhausted. Over their paths the
+report names 330 cells at their fastest master, 147 whose stronger master
+has no room at its origin, and 612 rejected candidates: 384 pin swaps (234
+without gain, 150 that would worsen another endpoint), 86 resizes, 68 Vt
+swaps, 38 buffers, 18 clones and 18 removals (16 without gain). The
+stock buffers on these paths drive the multiplier's partial-product
+fanout, so removing one loads its register with every sink and saves
+nothing. Room is the largest share that a lever not yet run at full size
+addresses, and section 20 runs resizing with shifts.
+
+![Cells changed at commit 944f847](pictures/fft-full-attempt-944f847-changes.png)
