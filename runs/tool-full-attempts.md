@@ -948,7 +948,7 @@ draws in its 1,200 s, against 16 in section 17.
 | 3 wire-free | 1,506 | 130 | 0 | | -440.7 ps (tool) | |
 
 The estimate error is back to the size of the earlier runs, and each
-round's predicted TNS is within 27 ps of its extraction, where section 17
+round's predicted TNS is within 28 ps of its extraction, where section 17
 predicted -414.9 ps for a round that extracted at -562.5 ps. The cut is
 smaller all the same: the tool reads func/SS TNS -440.7 ps (80.2%), WNS
 -76.5 ps, with area +0.04% and leakage +0.71%. Round 2 stopped when a draw
@@ -984,9 +984,9 @@ report names 330 cells at their fastest master, 147 whose stronger master
 has no room at its origin, and 612 rejected candidates: 384 pin swaps (234
 without gain, 150 that would worsen another endpoint), 86 resizes, 68 Vt
 swaps, 38 buffers, 18 clones and 18 removals (16 without gain). The
-stock buffers on these paths drive the multiplier's partial-product
-fanout, so removing one loads its register with every sink and saves
-nothing. Room is the largest share that a lever not yet run at full size
+stock buffers on these paths split the fanout of a multiplier operand
+register (place5269 serves u_im[18] on the paths to im_im_q[34] and [35],
+for example), so a removal hands every sink back to the register. Room is the largest share that a lever not yet run at full size
 addresses, and section 20 runs resizing with shifts.
 
 ![Cells changed at commit 944f847](pictures/fft-full-attempt-944f847-changes.png)
