@@ -977,8 +977,14 @@ eco-full-buffers.toml ran in a clean clone of that commit beside section
 | 2 wiring | 5,858 | 249 | 7 | -645.4 ps | -643.7 ps | 3.3 / 6.8 ps |
 | 3 wire-free | 1,873 | 133 | 0 | | -431.1 ps (tool) | |
 
-Two removals were kept, both in round 1. The tool reads func/SS TNS
--431.1 ps (80.6%) and WNS -69.9 ps. The 15 endpoints left are the same top
+Two removals were kept, both in round 1. The judge, in a fresh process,
+reads func/SS TNS -431.07 ps (80.6%) and WNS -69.86 ps, as the tool does,
+with area +0.02% and leakage +0.68%, no start cell moved, and JUDGE FAIL
+on that TNS alone. Sign-off's timing, frozen, placement and routing
+checks pass on the result but slack. Its replay did not finish: its route
+check was killed after 790 s to keep the machine's memory for section
+18's replay and two tool runs, so this run's change list was not
+replayed. The 15 endpoints left are the same top
 multiplier bits, now with the reason path_exhausted. Over their paths the
 report names 330 cells at their fastest master, 147 whose stronger master
 has no room at its origin, and 612 rejected candidates: 384 pin swaps (234
