@@ -173,14 +173,29 @@ period are frozen before the tool is tuned on the block.
   flavour and size, had no room for a stronger size (resizing with shifts
   was off), or gave no gain (section 16). Shifts and buffer removal have
   not been run together at full size.
-- The estimate error at SS of the two-round run of commit f16dbb6 was
-  9.4 ps and 11.2 ps at the 95% quantile, about twice that of earlier
-  runs, and raised the second round's guard band to 9.4 ps; its cause was
-  not examined.
+- The estimate error at SS of the two-round run of commit f16dbb6 (9.4
+  and 11.2 ps at the 95% quantile) came from the scenario worker, which
+  dropped the wire of a net restored after an undone trial once a cell on
+  it was swapped (runs/tool-full-attempts.md, section 18). Since commits
+  836ad85 and 4d05012 the error is 2.2 to 3.4 ps again, and each round's
+  predicted TNS lies within 28 ps of its extraction. The repair's time is
+  wall-clock, so a loaded machine makes fewer draws: round 1 of section 18
+  made 7 draws in its 1,200 s beside another run and four helper sessions,
+  against 16 in section 17.
+- Sign-off's whole-die DRC found one marker on the result of commit
+  f16dbb6 that the start lacks (M4.S.3, runs/tool-full-attempts.md,
+  section 17.1): a routed net's old wire had covered the line end of an
+  untouched neighbour. Since commit 453f277 the deck check also takes the
+  wiring that routed nets held before the route. The old wiring of a
+  released net is not given to it, so a released net that leaves a track
+  could still uncover a line end the same way.
 - Two full-size runs cannot route at once on the 47 GB machine: a route
-  session holds about 7 GB and its check about 15 GB beside each run's
-  six scenario workers. A second run's check was killed for memory, and
-  the later runs took turns through a script outside the repository.
+  session holds about 7 GB and its check 15 to 17 GB beside each run's six
+  scenario workers, and a replay's checks are as large. Runs on one
+  machine take turns through a script outside the repository, which stops
+  every route or check session but one. In the session of sections 18 to
+  20 a replay's check was killed to keep memory, so section 19's change
+  list was not replayed.
 - The full-size run with two wiring rounds takes about 2 h 25 min for the
   target (100 minutes for the tool), over the hour that the run aims at.
 
