@@ -959,6 +959,13 @@ examined beyond this: section 17's optimistic nets let candidates show a
 gain at endpoints whose real gain was smaller, and some of those were
 real gains all the same.
 
+The judge, in a fresh process, reads func/SS TNS -440.71 ps and WNS
+-76.46 ps, as the tool does, with JUDGE FAIL on that TNS alone and no start
+cell moved. Sign-off's timing, frozen, placement and routing checks pass
+on the result but slack. The replay timed out at run_block's 3,600 s,
+because its route and check sessions took turns with those of two other
+full-size runs, so this run's change list was not replayed in full.
+
 ![Cells changed at commit 836ad85](pictures/fft-full-attempt-836ad85-changes.png)
 
 ## 19 Commit 944f847: buffer removals after the other candidates
