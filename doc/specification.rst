@@ -681,8 +681,12 @@ folder), the start database and the number of cores. Load fails with a
 loaded is the start, load writes the start's shapes to the work folder (section
 12.1), with a stamp file that holds the SHA-256 of the start database, and
 any later load finds them there. Shapes whose stamp is missing or holds
-another digest, as a killed run can leave, are written again. The run's
-end removes the shapes and the stamp. A run whose input checks then
+another digest, as a killed run can leave, are written again. The start's
+markers that the checks find (section 12.1) are kept in the work folder
+beside a stamp of the start's, the deck's and the technology file's
+SHA-256, and are thrown away when that stamp differs or the shapes are
+written again. The run's end removes the shapes, the markers and both
+stamps. A run whose input checks then
 fail removes every folder that this load made.
 
 5.3  Digests

@@ -786,7 +786,7 @@ class Coordinator:
     def _clear_deck_folder(self) -> None:
         """The start's shapes and the windows' layouts are large and of no use after the run."""
         if self.config.layout.deck_check and self.deck_folder.is_dir():
-            for pattern in ("*.shapes", "*.shapes.start", "*.gds", "*.lyrdb"):
+            for pattern in ("*.shapes", "*.shapes.start", "start_markers.*", "*.gds", "*.lyrdb"):
                 for path in self.deck_folder.glob(pattern):
                     path.unlink(missing_ok=True)
 

@@ -751,6 +751,24 @@ class Worker:
                     kept = stream.read().strip()
             if kept != start_digest:
                 os.remove(shapes)
+
+        # The start's markers found by earlier checks are kept only for the same start, deck and technology
+        markers = os.path.join(settings["folder"], "start_markers.json")
+        digests = [start_digest]
+        for key in ("deck", "technology"):
+            with open(settings[key], "rb") as stream:
+                digests.append(hashlib.file_digest(stream, "sha256").hexdigest())
+        marker_stamp = os.path.join(settings["folder"], "start_markers.stamp")
+        kept = ""
+        if os.path.isfile(marker_stamp):
+            with open(marker_stamp) as stream:
+                kept = stream.read().strip()
+        if kept != " ".join(digests) or not os.path.isfile(shapes):
+            if os.path.isfile(markers):
+                os.remove(markers)
+            with open(marker_stamp, "w") as stream:
+                stream.write(" ".join(digests) + "\n")
+
         if not os.path.isfile(shapes):
             if os.path.realpath(database) != os.path.realpath(settings["start"]):
                 raise WorkerError("state", f"deck check: no shapes of the start in {settings['folder']}")
