@@ -1050,7 +1050,7 @@ inserted buffer or removal) when an accepted change has rewired the same
 net, because its list of loads may no longer hold. An edit that no longer
 fits the netlist when it is tried is undone by the workers and the
 candidate is rejected, and the run goes on. A time limit therefore cuts the candidates with the lowest
-score. When no candidate is left and the draw accepted any, candidates are
+score, and the removals of section 11.4.4 before any other. When no candidate is left and the draw accepted any, candidates are
 drawn again from the failing paths as they then stand, for as long as a
 draw accepts a change and the round has repair time left, so that a cell
 swapped in one draw can go a flavour further in the next. A candidate
@@ -1782,7 +1782,8 @@ its own, on a path with no cell at its fastest or without room, is given
 would_worsen with the first of them instead. A cell appears there even when it also has a state of its
 own, so that the reason shows what was tried on every cell of the path.
 The state front_end lists each cell of the path on which a lever was
-refused in the round for front-end markers (section 12.2), one entry for
+refused for front-end markers in any round of the run (section 12.2),
+discarded rounds included, one entry for
 each lever, with the cell whose markers would change, its master, the new
 neighbour, the side and the rules.
 
