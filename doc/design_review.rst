@@ -12,7 +12,10 @@ of partly means that the row names what its cover leaves out. A status of
 open means that the fault is not yet fixed, so that its row gives the fix
 proposed and the test that would show it.
 
-The last seven rows come from the check of three later changes to the
+The last seven rows come from a check, by a helper session with no part
+in them, of the rule changes of commits 836ad85 to 1aa2cd4 (sections 5.2,
+8, 9, 11.4.4, 11.4.5, 12.1, 12.2, 14 and 15); four of its cases were run
+and three reasoned. The seven rows before them come from the check of three later changes to the
 tregaron-eco specification: the deck check of new wiring (section 12.1),
 the loads' pin capacitance in the estimate (sections 5.1 and 9), and the
 coupling guard measured over set B endpoints outside every set A of the
@@ -637,4 +640,83 @@ new to both.
        tests/unit/test_neighbours.py: the removal of that flop refused.
        Each was seen to fail with the refusal or its reach changed in a
        scratch copy
+     - covered
+   * - Cached start markers outlive their start
+     - The deck check keeps the start's markers by tile in
+       work/deck/start_markers.json. A later run into the same output
+       folder with another start (a new netlist drop) judged its round
+       against the old start's markers: with the tip-to-tip shapes of
+       tests/unit/test_deck_vacated.py, a fresh folder reports the new
+       M4.S.3 marker and a folder used by a first start reports none.
+     - high
+     - Section 5.2: the markers carry a stamp of the start's, the deck's
+       and the technology file's SHA-256 and are thrown away when it
+       differs or the start's shapes are written again, and the run's end
+       removes them.
+     - tests/workers/test_deck_check.py (the stamp tests)
+     - partly
+   * - Old wiring of released and removed nets not taken
+     - The deck check takes the wiring that routed nets held before the
+       route (section 12.1), but a neighbour released before or during the
+       route, or the output net of a removed buffer, has lost its wiring
+       by then. On the worker block, net216 released and then routed with
+       _063_ gave old wiring for _063_ only, so a line end that such a net
+       uncovers is not seen.
+     - high
+     - None yet. The fix is to read the old wiring of every net that the
+       round's edits or the route take up before any is removed.
+     - the release-then-route case on the worker block would show it
+     - open
+   * - Shifts bypass the front-end refusal
+     - Resizing with shifts never calls the front-end check for the
+       resized cell or the cells that it pushes. The full-size start holds
+       174 TIEHIx1 and 3 AO211x2, both with markers of their own, and
+       pushing one a site moves its markers, which the deck check cannot
+       see below M1 and only sign-off's whole-die DRC finds.
+     - high with setup.shifts
+     - None yet; shifts stay off by default. The fix is to put the
+       stronger master and every pushed cell at its new sites through
+       section 12.2.
+     - a push of a TIEHIx1 in tests/tool/test_front_end.py would show it
+     - open
+   * - Port-net factors are not conservative for hold
+     - Nets to ports take the other nets' factors, which overstate R and C.
+       That errs safe for setup only: a 20 um output net estimated at
+       5.4 ps against an Elmore delay of 2.6 ps makes a min path at a port
+       look slower than it is, so a resize of its driver can break hold by
+       more than the guard band (reasoned).
+     - medium
+     - None yet. The fix is a fit of the port nets' own factors, or a
+       min analysis that takes the wire at its smallest.
+     - a resize on a long output net, predicted against extracted min slack
+     - open
+   * - Mirrored cell grows to the left
+     - In OpenDB a master swap keeps the origin, so a DFFHQNx1 in MY or
+       R180 sized to DFFHQNx2 grows left (xMin 10,000 to 9,946 in a scratch
+       run), while the site map keeps the extra width free on the right.
+       The test blocks hold R0 and MX cells only.
+     - medium
+     - None yet. The fix is to take the extra sites on the side that the
+       orientation gives.
+     - a resize of a mirrored cell in a small case would show it
+     - open
+   * - Clock-only endpoints in the guard sample
+     - Endpoints in set A only through a sized register's clock net take no
+       guard band, but they stay in the sample that the next round's guard
+       band is measured from, with errors near zero, so they pull the
+       quantile down for the guarded endpoints. Their coupling guard cannot
+       apply through their own clock net, whose neighbours are never in
+       set B (reasoned).
+     - low
+     - None yet. The fix is to leave them out of the sample.
+     - a round with one register swap on a leaf of twenty sinks
+     - open
+   * - Sections that disagreed with the code
+     - Section 14 named only the round's front-end refusals, while the
+       reasons keep those of every round, and section 11.2 said that a time
+       limit cuts the lowest-scoring candidates, while removals now wait
+       until the other candidates of a draw are spent.
+     - low
+     - Sections 11.2 and 14 now say what the code does.
+     - text only
      - covered
