@@ -189,6 +189,15 @@ period are frozen before the tool is tuned on the block.
   wiring that routed nets held before the route. The old wiring of a
   released net is not given to it, so a released net that leaves a track
   could still uncover a line end the same way.
+- The check of the rule changes of commits 836ad85 to 1aa2cd4 left five
+  rows of the design review open: the old wiring of released nets and of
+  a removed buffer's output net is not given to the deck check; resizing
+  with shifts bypasses the front-end refusal, so a pushed TIEHIx1 or
+  AO211x2 moves its markers where only sign-off's whole-die DRC sees them;
+  nets to ports take factors that overstate R and C, which errs unsafe
+  for hold; a mirrored cell that takes a wider master grows to the left
+  while the site map frees the right; and endpoints in set A only through
+  a clock net stay in the guard band's sample.
 - Two full-size runs cannot route at once on the 47 GB machine: a route
   session holds about 7 GB and its check 15 to 17 GB beside each run's six
   scenario workers, and a replay's checks are as large. Runs on one
