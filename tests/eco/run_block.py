@@ -7,6 +7,7 @@ import argparse
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import threading
@@ -110,10 +111,15 @@ def run_step(name, command, log_folder, timeout, env=None):
     with open(log, "w") as stream:
         stream.write("$ " + " ".join(str(word) for word in command) + "\n")
         stream.flush()
+        # A step runs in a session of its own, so that a time-out stops the
+        # openroad sessions it started too and not the step's process alone
+        process = subprocess.Popen([str(word) for word in command], cwd=ROOT, stdout=stream,
+                                   stderr=subprocess.STDOUT, env=env, start_new_session=True)
         try:
-            status = subprocess.run([str(word) for word in command], cwd=ROOT, stdout=stream,
-                                    stderr=subprocess.STDOUT, timeout=timeout, env=env).returncode
+            status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             stream.write(f"\nrun_block: time-out after {timeout} s\n")
             status = -1
     seconds = time.monotonic() - started
