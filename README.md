@@ -59,12 +59,23 @@ With the specification's two wiring rounds, `make fft-eco`'s
 configuration cut func/SS TNS by 84.4% at commit f16dbb6 (judge: -346.70
 ps against the bar of -333.43 ps, WNS -72.15 ps, 11 endpoints left, every
 other bar met, area +0.02%, leakage +0.77%, replayed with equal digests;
-runs/tool-full-attempts.md, section 17). The TNS bar is missed by 13.3 ps,
-and the 11 endpoints left have the reason buffer_removal_off. The same
-tool with buffer removal set cut 77.0% (judge: -510.76 ps, WNS -76.38
-ps), and every sign-off group passes on that result but slack, with no
-DRC marker that the start lacks on the whole die (section 16). The whole
-sign-off was not run on the 84.4% result.
+runs/tool-full-attempts.md, section 17). That is still the best cut, and
+the TNS bar is missed by 13.3 ps. Every sign-off group passes on that
+result but slack, except the whole-die DRC, which finds one M4.S.3 marker
+that the start lacks (section 17.1); commit 453f277 makes the deck check
+see such a marker.
+
+That run's round estimates were optimistic by up to 48 ps, because the
+scenario worker timed a net restored after an undone trial with no wire
+once a cell on it was swapped. With that fixed (commit 836ad85) the same
+configuration's estimate error fell to 3.4 ps and each round's predicted
+TNS lay within 28 ps of its extraction, but the cut was 80.2% (judge:
+-440.71 ps, section 18), on a machine loaded by other runs, so that round
+1 made 7 draws instead of 16. Buffer removal tried after the draw's other
+candidates (commit 944f847) cut 80.6% (judge: -431.07 ps, section 19),
+keeping two removals. The reasons left point to room: over the 15
+endpoints left, 147 path cells have a stronger master that does not fit
+at its origin.
 
 ## Status
 
