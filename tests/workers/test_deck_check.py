@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -12,6 +13,7 @@ import pytest
 
 from conftest import start
 from test_route_window import ECO_TCL, openroad
+from tregaron_eco.deck import TILE_UM, Grid, Shapes
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 DECK = PLATFORM / "drc" / "asap7.lydrc"
@@ -234,6 +236,126 @@ def test_shapes_stamped_with_this_start_are_kept(block, tmp_path):
     assert shapes.read_text() == STALE
     assert (after.st_ino, after.st_mtime_ns) == (before.st_ino, before.st_mtime_ns)
     assert (work / "start.shapes.start").read_text() == stamp
+
+
+# Start markers kept between runs
+OTHER = hashlib.sha256(b"another file").hexdigest()
+PLANTED_MARKERS = json.dumps({"0 0": [["V1.S.4", 0.0, 0.0, 18.0, 18.0]]})
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def marker_stamp(start, deck=None, technology=None):
+    return f"{digest(start)} {deck or digest(DECK)} {technology or digest(TECHNOLOGY)}\n"
+
+
+def block_shapes(checks, work):
+    """The block's shapes and their stamp, as the first load of the checks wrote them."""
+    work.mkdir(exist_ok=True)
+    for name in ("start.shapes", "start.shapes.start"):
+        shutil.copy(Path(checks["folder"]) / name, work / name)
+
+
+@pytest.mark.parametrize("stale", ["no_stamp", "start", "deck", "technology", "shapes"],
+                         ids=["no_stamp", "other_start", "other_deck", "other_technology", "shapes_written_again"])
+def test_start_markers_without_this_stamp_are_thrown_away(block, checks, tmp_path, stale):
+    work = tmp_path / "work"
+    block_shapes(checks, work)
+    stamps = {"no_stamp": None, "start": f"{OTHER} {digest(DECK)} {digest(TECHNOLOGY)}\n",
+              "deck": marker_stamp(block.database, deck=OTHER),
+              "technology": marker_stamp(block.database, technology=OTHER),
+              "shapes": marker_stamp(block.database)}
+    (work / "start_markers.json").write_text(PLANTED_MARKERS)
+    if stamps[stale] is not None:
+        (work / "start_markers.stamp").write_text(stamps[stale])
+    if stale == "shapes":
+        (work / "start.shapes.start").write_text(OTHER + "\n")
+
+    load_start(block, tmp_path, "layout-stale-markers")
+
+    assert not (work / "start_markers.json").exists()
+    assert (work / "start_markers.stamp").read_text() == marker_stamp(block.database)
+    assert (work / "start.shapes.start").read_text().strip() == digest(block.database)
+
+
+def test_start_markers_stamped_with_this_start_deck_and_technology_are_kept(block, checks, tmp_path):
+    work = tmp_path / "work"
+    block_shapes(checks, work)
+    markers = work / "start_markers.json"
+    markers.write_text(PLANTED_MARKERS)
+    stamp = marker_stamp(block.database)
+    (work / "start_markers.stamp").write_text(stamp)
+    before = markers.stat()
+
+    load_start(block, tmp_path, "layout-kept-markers")
+
+    after = markers.stat()
+    assert markers.read_text() == PLANTED_MARKERS
+    assert (after.st_ino, after.st_mtime_ns) == (before.st_ino, before.st_mtime_ns)
+    assert (work / "start_markers.stamp").read_text() == stamp
+
+
+@pytest.fixture(scope="module")
+def other_start(block, checks, tmp_path_factory):
+    """One work folder taken by the planted copy as its start and then by
+    the block, with start markers left by the other start each time."""
+    folder = tmp_path_factory.mktemp("other_start")
+    work = folder / "work"
+    bad = planted(block, folder)
+    result = {}
+
+    def checked(name, database, start_database):
+        args = dict(deck_args(block, work), database=str(database))
+        args["deck"]["start"] = str(start_database)
+        worker = start(name, "layout", folder, memory_gb=8.0)
+        try:
+            worker.call("load", args)
+            return worker.call("check_deck", {"nets": [NET]})
+        finally:
+            worker.stop()
+
+    # The planted copy against itself, which leaves its own markers
+    result["itself"] = checked("layout-planted-start", bad, bad)
+    result["planted_markers"] = json.loads((work / "start_markers.json").read_text())
+    result["stamp_after_check"] = (work / "start_markers.stamp").is_file()
+
+    # Markers that claim none at any tile of the die, stamped for the block
+    shapes = Shapes(work / "start.shapes")
+    grid = Grid(shapes.die[:2], round(TILE_UM * shapes.units), 0)
+    empty = {f"{column} {row}": [] for column, row in grid.tiles(shapes.die)}
+    (work / "start_markers.json").write_text(json.dumps(empty))
+    (work / "start_markers.stamp").write_text(marker_stamp(block.database))
+    result["empty"] = checked("layout-planted-empty", bad, bad)
+
+    # The block as the start, over the planted copy's own markers and stamp
+    block_shapes(checks, work)
+    (work / "start_markers.json").write_text(json.dumps(result["planted_markers"]))
+    (work / "start_markers.stamp").write_text(marker_stamp(bad))
+    result["block"] = checked("layout-block-start", bad, block.database)
+    return result
+
+
+def test_markers_claiming_none_do_not_make_the_start_marker_new(other_start):
+    # Kept, the empty markers would make the planted via new against its own start
+    assert other_start["itself"]["found"] == []
+    empty = other_start["empty"]
+    assert empty["start_tiles"] > 0 and empty["found"] == [], empty
+
+
+def test_markers_of_another_start_do_not_hide_a_new_marker(checks, other_start):
+    boxes = [item for items in other_start["planted_markers"].values() for item in items]
+    assert any(item[0].startswith("V1.") for item in boxes), other_start["planted_markers"]
+    found = other_start["block"]["found"]
+    assert any(marker["rule"].startswith("V1.") and NET in marker["nets"] for marker in found), found
+    assert found == checks["planted"]["found"]
+
+
+@pytest.mark.xfail(strict=True, reason="the deck check removes its start layouts by start_*.*, which also takes "
+                                       "start_markers.stamp, so the next load throws the markers away")
+def test_stamp_stays_beside_markers_that_a_check_writes(other_start):
+    assert other_start["stamp_after_check"]
 
 
 # Runs in KLayout's Python: the deck on the whole die, once on the routing
