@@ -458,7 +458,7 @@ def check(arguments) -> dict:
                         cache.setdefault(f"{tile[0]} {tile[1]}", []).append([marker.rule, *marker.box])
         for tile in missing:
             cache.setdefault(f"{tile[0]} {tile[1]}", [])
-        for old in folder.glob("start_*.*"):
+        for old in folder.glob("start_[0-9]*.*"):
             old.unlink()
         cache_path.write_text(json.dumps(cache))
     seconds["start"] = time.monotonic() - mark

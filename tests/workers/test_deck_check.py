@@ -352,8 +352,6 @@ def test_markers_of_another_start_do_not_hide_a_new_marker(checks, other_start):
     assert found == checks["planted"]["found"]
 
 
-@pytest.mark.xfail(strict=True, reason="the deck check removes its start layouts by start_*.*, which also takes "
-                                       "start_markers.stamp, so the next load throws the markers away")
 def test_stamp_stays_beside_markers_that_a_check_writes(other_start):
     assert other_start["stamp_after_check"]
 

@@ -385,16 +385,10 @@ Each item is open, with its reason.
   and replay runs no deck check. The SRAMs give their LEF pins and no
   obstruction, as in sign-off's windows. Markers are matched by rule and
   box, as tests/signoff/drc_whole.py matches them, so a start marker whose
-  box the new wiring changes counts as new, and a marker that only the
-  removal of old wiring makes, touching no new shape, is not seen.
-- The deck check removes its layouts of the start by the pattern
-  `start_*.*`, which also matches start_markers.stamp. Once a check has
-  written the start's markers, they lie in work/deck without their stamp,
-  and the next load throws them away (specification, section 5.2). This
-  costs a check of the start's tiles again after a killed run, never a
-  marker judged against another start. The test
-  `test_stamp_stays_beside_markers_that_a_check_writes` in
-  tests/workers/test_deck_check.py is marked as an expected failure for it.
+  box the new wiring changes counts as new. A marker that only the
+  removal of old wiring makes, touching no new shape, is seen since commit
+  453f277 where the routed nets held that wiring (section 12.1), not yet
+  where a released net did.
 - After a round drops changes the tool reads its predicted slacks again,
   and at full size it reported 5,303 of them changed after five pin-swap
   drops (runs/tool-full-attempts.md, section 13), far more than the drops'
