@@ -157,3 +157,13 @@ commit 00571ea (bad input, replay messages and the M2 to M5 default), the
 first beside a full-size replay and sign-off. Both ended with exit status 0,
 in 658 s and 697 s. The CI block's result kept its listed misses (hold in
 every scenario and func/SS TNS).
+
+## Tenth run, beside a full-size tool run
+
+`.ci/run` ran with an empty HOME and `env -i` on a fresh clone of commit
+4c4fbe3 (trials that keep restored wires, removals last in a draw, port
+nets estimated, the flop_resize fixes, the front-end refusal merged, the
+deck check of vacated wiring and the run_block time-out), beside the
+rounds of one full-size tool run, and ended with exit status 0 in 799 s
+(13.3 minutes). Later commits of that session change the deck check's
+start window clean-up, tests and documents.
