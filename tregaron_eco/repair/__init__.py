@@ -463,6 +463,15 @@ def _flavour_tail(ending: str) -> str:
 # Wiring estimate
 # ------------------------------------------------------------------
 
+def wiring_gcells(run, geometry) -> list:
+    """GCells that the spanning trees of the nets' estimated wiring cross."""
+    gcells = []
+    for points, driver in geometry.values():
+        gcells += run.candidate_gcells([(points[first], points[second])
+                                        for first, second, _ in spanning_tree(points, driver)])
+    return sorted(set(gcells))
+
+
 def spanning_tree(points: Mapping[str, tuple[float, float]], root: str) -> list[tuple[str, str, float]]:
     """Rectilinear minimum spanning tree from the root, as edges (a, b, length)."""
     names = [root] + sorted(name for name in points if name != root)

@@ -14,7 +14,7 @@ from tregaron_eco import neighbours
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MAX_KINDS, Candidate, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import allowed, plain, spanning_tree, split_master, stronger_masters
+from tregaron_eco.repair import allowed, plain, spanning_tree, split_master, stronger_masters, wiring_gcells
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import setup as setup_repair
 from tregaron_eco.workers.scenario import parse_function
@@ -260,11 +260,7 @@ def _finish(run, candidate: Candidate, edits: list[Edit],
             savings: Mapping[str, float], nets: Iterable[str] = ()) -> Candidate:
     candidate.edits = edits
     candidate.nets = sorted(set(geometry) | set(nets))
-    gcells = []
-    for points, driver in geometry.values():
-        gcells += run.candidate_gcells([(points[first], points[second])
-                                        for first, second, _ in spanning_tree(points, driver)])
-    candidate.gcells = sorted(set(gcells))
+    candidate.gcells = wiring_gcells(run, geometry)
     run.set_geometry(candidate, geometry)
     run.lever_savings[candidate.id] = dict(savings)
     return candidate
@@ -762,11 +758,7 @@ def flop_resizes(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> lis
         candidate.nets = nets
         candidate.sites = [site] if site.width else []
         geometry = run.net_geometry(reshaped)
-        gcells = []
-        for points, driver in geometry.values():
-            gcells += run.candidate_gcells([(points[first], points[second])
-                                            for first, second, _ in spanning_tree(points, driver)])
-        candidate.gcells = sorted(set(gcells))
+        candidate.gcells = wiring_gcells(run, geometry)
         run.set_geometry(candidate, geometry)
         candidates.append(candidate)
     return candidates

@@ -7,7 +7,7 @@ from __future__ import annotations
 from typing import Any, Callable, Mapping
 
 from tregaron_eco.model import Candidate, Edit, Site
-from tregaron_eco.repair import block_class, physical_class, spanning_tree, stronger_masters
+from tregaron_eco.repair import block_class, physical_class, stronger_masters, wiring_gcells
 
 MOVABLE_STATES = ("PLACED", "SUGGESTED")
 
@@ -143,11 +143,7 @@ def candidate(run, instance: str, targets: list[int], reach: Callable[[str], tup
         cell = run.design.instances[instance]
         centres[instance] = (cell.x + run.design.masters[master].width / 2.0, cell.y + cell.height / 2.0)
     geometry = run.net_geometry(nets, centres)
-    gcells = []
-    for points, driver in geometry.values():
-        gcells += run.candidate_gcells([(points[first], points[second])
-                                        for first, second, _ in spanning_tree(points, driver)])
-    result.gcells = sorted(set(gcells))
+    result.gcells = wiring_gcells(run, geometry)
     run.set_geometry(result, geometry)
     return result
 
