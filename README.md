@@ -91,7 +91,7 @@ and their state follow.
 | FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md); rebuilt again by the release run from a clean clone of commit fd4a560 in 41 minutes, with the same netlist, DEF and SPEF, and every group passing but slack (runs/release-1.0.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
-| Tool, workers | written, tests on a small routed block (tests/workers), all passing at commit 9becf69 (count in the release notes below), windowed ECO route |
+| Tool, workers | written, 139 tests on a small routed block (tests/workers), all passing at commit 9becf69 in 739 s, windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 13 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
 | Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code); unit, tool, eco, judge, sign-off and fault tests: 923 passed and 1 strict expected failure at commit 9becf69; of tests/small at commit a9dfec7 (the tool as at 1aa2cd4), 210 tests over the small cases pass, 62 are skipped as not applicable, and 1 is a strict expected failure (the flop_resize test written for the rule that routed every data net of a sized register, which section 11.4.5 no longer asks; its successor passes) |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
