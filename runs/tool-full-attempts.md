@@ -1015,7 +1015,7 @@ of commit a9dfec7, whose tool is that of commit 1aa2cd4: sections 18 and
 the front-end refusal and the deck check of vacated wiring. A run of the
 release configuration on the same tool started beside it and was stopped
 in its first route, to give this run the machine; it decided nothing.
-Section 18's replay then held the route turn for about twenty minutes
+Section 18's replay then held the route turn for about fifteen minutes
 after its own time-out (commit 7ef15ff mends that), so round 1 took
 5,313 s, of which the repair made 7 draws.
 
@@ -1029,10 +1029,8 @@ The result keeps 301 pin swaps, 258 Vt swaps, 39 resizes, 7 clones, 6
 downsizes and a buffer, and 26 move edits of kept shifts. The tool reads
 func/SS TNS -393.1 ps (82.3%) and WNS -76.2 ps, and 18 start cells moved,
 the largest by 4 sites (0.216 um), the bound. Of the 13 endpoints left, 12
-have the reason buffer_removal_off and one path_exhausted. Round 1 ended
-67 ps better than its estimate, because a shift's pushed cells were
-estimated at their new places while the router reached them more
-directly; this was read from the figures and not examined further.
+have the reason buffer_removal_off and one path_exhausted. Round 1 extracted
+67 ps better than its estimate; the cause was not examined.
 
 The replay was stopped after 1 minute to leave time for sign-off and the
 judge before the session's end, which also stopped run_block, so the
