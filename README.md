@@ -73,9 +73,10 @@ TNS lay within 28 ps of its extraction, but the cut was 80.2% (judge:
 -440.71 ps, section 18), on a machine loaded by other runs, so that round
 1 made 7 draws instead of 16. Buffer removal tried after the draw's other
 candidates (commit 944f847) cut 80.6% (judge: -431.07 ps, section 19),
-keeping two removals. The reasons left point to room: over the 15
-endpoints left, 147 path cells have a stronger master that does not fit
-at its origin.
+keeping two removals. The reasons left pointed to room (147 path cells
+whose stronger master did not fit at its origin), and resizing with
+shifts (`setup.shifts`) then cut 82.3% in the tool's figures (section
+20), moving 18 start cells by at most the bound of 4 sites.
 
 ## Status
 
@@ -175,15 +176,21 @@ period are frozen before the tool is tuned on the block.
 
 - The TNS bar of func/SS is missed on the full-size start. The best cut is
   84.4% (-346.70 ps against -333.43 ps, commit f16dbb6,
-  runs/tool-full-attempts.md, section 17), after seventeen recorded runs
-  that differ in kind (sections 1 to 17). Its 11 endpoints left are the
-  top bits of the butterfly's multiplier outputs, and the tool gives each
-  the reason buffer_removal_off: every other lever has been tried on its
-  paths. With buffer removal set the same tool reached 77.0%, and in that
-  run the cells left on the 17 endpoints' paths were at their fastest
-  flavour and size, had no room for a stronger size (resizing with shifts
-  was off), or gave no gain (section 16). Shifts and buffer removal have
-  not been run together at full size.
+  runs/tool-full-attempts.md, section 17), after twenty recorded runs
+  that differ in kind (sections 1 to 20). The three runs since differ
+  from it in kind and cut less: trials that keep restored wires, whose
+  estimates now match extraction to 3.4 ps (80.2%, section 18); buffer
+  removals tried after the other candidates (80.6%, section 19); and
+  resizing with shifts, 26 moves of 18 start cells (82.3% in the tool's
+  figures, section 20). The cause is the same in each: the 11 to 15
+  endpoints left are the top bits of the butterfly's multiplier outputs,
+  and on their paths every cell is at its fastest master, has no room for
+  a stronger one within the shift bound, or gave no gain or worsened a
+  neighbouring endpoint in its trial; the stock buffers on them split the
+  fanout of an operand register, and 16 of the 18 removals tried there
+  gained nothing. The three runs shared the machine with other runs, and
+  the repair's time is wall-clock, so their first rounds made 7 or 8 draws
+  against 16 in section 17.
 - The estimate error at SS of the two-round run of commit f16dbb6 (9.4
   and 11.2 ps at the 95% quantile) came from the scenario worker, which
   dropped the wire of a net restored after an undone trial once a cell on
