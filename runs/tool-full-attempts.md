@@ -1039,4 +1039,11 @@ tests/eco/run_block.py from a short script outside the repository. Shifts
 bypass the front-end refusal (README, known issues), and the whole-die
 DRC, which would show such markers, was not run on this result.
 
+The judge, in a fresh process, reads func/SS TNS -393.05 ps (82.3%) and
+WNS -76.24 ps, as the tool does, with area +0.04%, leakage +0.74%, 18 start
+cells moved and a largest displacement of 4 sites against the bound of 4,
+and JUDGE FAIL on that TNS alone. The tool, the judge and sign-off each
+count 18 moved cells. Sign-off's timing, placement and routing checks,
+and frozen placement without the shifted cells, pass but slack.
+
 ![Cells changed at commit a9dfec7](pictures/fft-full-attempt-a9dfec7-changes.png)
