@@ -1044,6 +1044,7 @@ WNS -76.24 ps, as the tool does, with area +0.04%, leakage +0.74%, 18 start
 cells moved and a largest displacement of 4 sites against the bound of 4,
 and JUDGE FAIL on that TNS alone. The tool, the judge and sign-off each
 count 18 moved cells. Sign-off's timing, placement and routing checks,
-and frozen placement without the shifted cells, pass but slack.
+and its frozen checks with frozen placement left out, as the
+specification sets for a result with shifts, pass but slack.
 
 ![Cells changed at commit a9dfec7](pictures/fft-full-attempt-a9dfec7-changes.png)
