@@ -222,8 +222,10 @@ period are frozen before the tool is tuned on the block.
   scenario workers, and a replay's checks are as large. Runs on one
   machine take turns through a script outside the repository, which stops
   every route or check session but one. In the session of sections 18 to
-  20 a replay's check was killed to keep memory, so section 19's change
-  list was not replayed.
+  20 none of the three change lists was replayed in full: section 19's
+  replay check was killed to keep memory, section 18's replay timed out
+  while it waited its turn, and section 20's replay was stopped to leave
+  time for its sign-off and judge.
 - The full-size run with two wiring rounds takes about 2 h 25 min for the
   target (100 minutes for the tool), over the hour that the run aims at.
 
