@@ -349,9 +349,11 @@ new to both.
        tests/eco/test_result_config.py: run_block leaves frozen placement
        out only where report.json gives a moved start cell. A moved cell's
        nets that reach a port are estimated in the trial, as both test
-       files check. The cone of a moved cell's nets in set A, the
-       reservation of vacated sites and a full-size run with the key set
-       are not covered
+       files check. A full-size run with the key set moved 18 start cells
+       by at most 4 sites, counted alike by the tool, the judge and
+       sign-off (runs/tool-full-attempts.md, section 20), but its replay
+       was stopped. The cone of a moved cell's nets in set A and the
+       reservation of vacated sites are not covered
      - partly
    * - Cloning or resizing a flop rewires a clock net
      - A register that drives many partial-product gates is cloned, and its
