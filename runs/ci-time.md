@@ -167,3 +167,7 @@ deck check of vacated wiring and the run_block time-out), beside the
 rounds of one full-size tool run, and ended with exit status 0 in 799 s
 (13.3 minutes). Later commits of that session change the deck check's
 start window clean-up, tests and documents.
+
+A second clean clone, of commit af7f1bf (the deck check's start window
+clean-up, the GCell helper, tests and records), passed in the same way in
+716 s (11.9 minutes) with the machine otherwise idle.
