@@ -1913,8 +1913,7 @@ class Coordinator:
         for pin, net in item.pins.items():
             if not net or not self.protection.net_free(net):
                 continue
-            if new is None or old is None or not new.pin_shapes.get(pin) \
-                    or new.pin_shapes.get(pin) != old.pin_shapes.get(pin):
+            if new is None or old is None or not new.same_pin_shapes(old, pin):
                 nets.add(net)
         return nets
 

@@ -50,6 +50,11 @@ class Master:
         return sorted(pin for pin, (way, use) in self.pins.items()
                       if use not in SUPPLY_USES and (direction is None or way == direction))
 
+    def same_pin_shapes(self, other: "Master", pin: str) -> bool:
+        """True when the pin has shapes here and the other master gives it exactly these."""
+        shapes = self.pin_shapes.get(pin)
+        return bool(shapes) and other.pin_shapes.get(pin) == shapes
+
 
 @dataclass
 class Instance:

@@ -722,7 +722,7 @@ def flop_master(run, instance: str) -> tuple[str, Site] | None:
     row, site, width = placed
     for name in stronger_masters(design, item.master, run.config.cells):
         master = design.masters[name]
-        if any(not own.pin_shapes.get(pin) or master.pin_shapes.get(pin) != own.pin_shapes[pin] for pin in held):
+        if not all(own.same_pin_shapes(master, pin) for pin in held):
             continue
         sites = master.sites or max(1, round(master.width / run.sitemap.site_width))
         if sites > width and not run.sitemap.resize_fits(instance, sites):
@@ -752,7 +752,7 @@ def flop_resizes(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> lis
         own, stronger = run.design.masters[item.master], run.design.masters[name]
         nets = sorted(net for net in item.pins.values() if _free_net(run, net))
         reshaped = sorted(net for pin, net in item.pins.items() if _free_net(run, net)
-                          and (not own.pin_shapes.get(pin) or stronger.pin_shapes.get(pin) != own.pin_shapes[pin]))
+                          and not own.same_pin_shapes(stronger, pin))
         candidate = _candidate(run, "flop_resize", ids)
         candidate.edits = [Edit.swap(instance, name)]
         candidate.nets = nets

@@ -278,6 +278,14 @@ def steiner_tree(builder, tcl, logger, points, loads, units):
             "paths": {load: distance.get(position + 1, 0) / units for position, load in enumerate(loads)}}
 
 
+def _stamp(path):
+    """The digests that a stamp file holds, empty where it is missing."""
+    if not os.path.isfile(path):
+        return ""
+    with open(path) as stream:
+        return stream.read().strip()
+
+
 def _sha256(lines):
     return hashlib.sha256("".join(line + "\n" for line in sorted(lines)).encode("utf-8")).hexdigest()
 
@@ -744,13 +752,8 @@ class Worker:
         stamp = shapes + ".start"
         with open(settings["start"], "rb") as stream:
             start_digest = hashlib.file_digest(stream, "sha256").hexdigest()
-        if os.path.isfile(shapes):
-            kept = ""
-            if os.path.isfile(stamp):
-                with open(stamp) as stream:
-                    kept = stream.read().strip()
-            if kept != start_digest:
-                os.remove(shapes)
+        if os.path.isfile(shapes) and _stamp(stamp) != start_digest:
+            os.remove(shapes)
 
         # The start's markers found by earlier checks are kept only for the same start, deck and technology
         markers = os.path.join(settings["folder"], "start_markers.json")
@@ -759,11 +762,7 @@ class Worker:
             with open(settings[key], "rb") as stream:
                 digests.append(hashlib.file_digest(stream, "sha256").hexdigest())
         marker_stamp = os.path.join(settings["folder"], "start_markers.stamp")
-        kept = ""
-        if os.path.isfile(marker_stamp):
-            with open(marker_stamp) as stream:
-                kept = stream.read().strip()
-        if kept != " ".join(digests) or not os.path.isfile(shapes):
+        if _stamp(marker_stamp) != " ".join(digests) or not os.path.isfile(shapes):
             if os.path.isfile(markers):
                 os.remove(markers)
             with open(marker_stamp, "w") as stream:
