@@ -911,24 +911,30 @@ sum of each net's total resistance divided by the sum of r · L. After each
 extraction the factors are fitted again on the nets of the fit set that the
 round changed, when there are at least 50 of them, and are kept otherwise. A
 net to a port runs straight to the die edge and fits far lower factors than
-the rest, so it is left out of the fit and estimated with the factors of the
-other nets, which tend to overstate its R and C.
+the rest, so it is left out of that fit. At load, the start's nets outside the
+clock network with 2 to 16 pins, a port and a Steiner length of at least 2 um
+are fitted apart in the same way for each corner, and those factors are kept
+for the run. A net to a port is reduced for the max analysis with the larger
+of the two values of k_r and of k_c, and for the min analysis with the
+smaller, so that its estimate errs late for setup and early for hold. Where
+fewer than 10 nets are in the port fit set, the min analysis of a net to a
+port takes no wire (its pins and port loads alone).
 
-The guard bands come from the measured error of the estimate. After a
-wiring round's extraction, for every endpoint e of that round's set A and
-every scenario s, the error is \|R(e, s) − P(e, s)\|, where P is the slack
-predicted at the end of the round's repair and R the slack after extraction.
-The guard band of a corner for the next round is the nearest-rank quantile
-``guard_quantile`` (q) of the errors of all scenarios at that corner. With the
-n errors sorted from the smallest, it is the one of rank ⌈q · n⌉. When n is
-below ``guard_samples`` the previous value is kept. The coupling guard is
-measured the same way over the endpoints of the round's set B that lie in no
-set A of the round, with P the slack before the round's repairs (after the
-reverts that open it, whose estimated timing P then holds), because the
-round's own edits move the others. The capacitance guard is measured over the
-changed nets, with the estimated and extracted wire capacitance. Round 1
-uses the configured values at every corner, and the wire-free round uses
-zero, because its timing is exact.
+The guard bands come from the measured error of the estimate. After a wiring
+round's extraction, for every endpoint e of that round's set A that some trial
+of the round gave the guard band and every scenario s, the error is \|R(e, s)
+− P(e, s)\|, where P is the slack predicted at the end of the round's repair
+and R the slack after extraction. The guard band of a corner for the next
+round is the nearest-rank quantile ``guard_quantile`` (q) of the errors of all
+scenarios at that corner. With the n errors sorted from the smallest, it is
+the one of rank ⌈q · n⌉. When n is below ``guard_samples`` the previous value
+is kept. The coupling guard is measured the same way over the endpoints of the
+round's set B that lie in no set A of the round, with P the slack before the
+round's repairs (after the reverts that open it, whose estimated timing P then
+holds), because the round's own edits move the others. The capacitance guard
+is measured over the changed nets, with the estimated and extracted wire
+capacitance. Round 1 uses the configured values at every corner, and the
+wire-free round uses zero, because its timing is exact.
 
 
 10  Budget ledger
@@ -1329,17 +1335,22 @@ fill and decap on the sites that a moved cell      are taken out, as for a
 lands on                                           new cell
 =================================================  ==========================
 
-A resized cell that may not move keeps its origin, and only the cells
-beside it are pushed. The tool tries the stronger masters of section 11.2
-from the weakest, and for each master every first site of the resized cell
-within its bound. The cells left of its new span are pushed left, the
-nearest first, each to end where the one before it begins, until a cell
-is clear, and the cells right of it likewise to the right. A plan holds
-only where every moved cell stays within its own bound and lands on sites
-with no blockage, halo, reservation or unmoved cell. Of the plans that
-hold, the one of least total displacement is taken, then the one that
-moves fewer cells, then the smaller shift of the resized cell, then the
-leftmost. The first master with such a plan gives the candidate.
+A resized cell that may not move keeps its origin, and only the cells beside
+it are pushed. The tool tries the stronger masters of section 11.2 from the
+weakest, and for each master every first site of the resized cell within its
+bound. The cells left of its new span are pushed left, the nearest first, each
+to end where the one before it begins, until a cell is clear, and the cells
+right of it likewise to the right. A plan holds only where every moved cell
+stays within its own bound and lands on sites with no blockage, halo,
+reservation or unmoved cell, and where section 12.2 allows every moved cell at
+its new sites: the resized cell with its stronger master and each pushed cell
+with its own, next to its neighbours as the plan leaves them. A pushed cell
+whose master has markers of its own is therefore never moved, since each of
+its markers would lie at a new box. The refusals of a plan are counted under
+the lever ``shift``. Of the plans that hold, the one of least total
+displacement is taken, then the one that moves fewer cells, then the smaller
+shift of the resized cell, then the leftmost. The first master with such a
+plan gives the candidate.
 
 A shift moves wiring, so it is drawn in wiring rounds only. Every net of
 every moved cell is a changed net of the round. It is estimated in the
@@ -1375,12 +1386,17 @@ placement.
 12  Layout
 ==========
 
-The site map holds the rows and sites, every placed cell, placement
-blockages, macro halos and tap cells. Sites under cells of ``cells.free`` count
-as free. A new or resized cell may use only free sites outside every blockage
-and halo, hard or soft, where section 12.2 allows it. A cell that a shift
-moves may land only on such sites or on those that cells of the same shift
-leave (section 11.4.6).
+The site map holds the rows and sites, every placed cell, placement blockages,
+macro halos and tap cells. A master swap keeps the cell's origin, so a cell
+whose orientation mirrors it about the y axis (MY or R180) keeps its right
+edge and grows or shrinks at its left end, and one in R0 or MX keeps its left
+edge. The site map, the front-end check (section 12.2), the shift plans
+(section 11.4.6) and the pin positions of the estimate (section 9) take the
+sites on the side that the orientation gives. Sites under cells of
+``cells.free`` count as free. A new or resized cell may use only free sites
+outside every blockage and halo, hard or soft, where section 12.2 allows it. A
+cell that a shift moves may land only on such sites or on those that cells of
+the same shift leave (section 11.4.6).
 
 The congestion map holds, for every GCell of the global router's grid and
 every routing layer, the usage (tracks taken by existing wires, special nets
@@ -1473,8 +1489,13 @@ therefore fails wherever it goes, and ``layout.route_layers`` stops at M5
 unless it is set.
 
 The check cuts the die into square tiles and takes the tiles within the halo
-of every shape of the routed and released nets, and of every shape that the
-routed nets held before the route. From the database it writes
+of every shape of the routed and released nets, and of every shape that a
+net of the round held before the round's edits or routes took it away. The
+layout worker notes a net's shapes the first time in a round that an edit
+removes or reconnects its wiring, that it is released (before a route or by
+the router during one), or that it is routed. The shapes of a net that an
+edit deletes (the output net of a removed buffer) are noted under the net
+that takes its loads. From the database it writes
 every wire, via, patch, special wire and port shape, and the pin and
 obstruction shapes of every placed master (the pins alone of a block, as
 sign-off takes the SRAMs as black boxes), on the layers M1 to M7 and V1 to V6,
@@ -1506,20 +1527,19 @@ their markers change only where a cell is placed, resized, swapped or
 removed, which section 12.2 rules. M8, M9 and V7 lie above the routing
 layers. Each run is flat and on one core.
 
-The rules run on the tiles in the round's database, and the markers that
-touch a shape of a routed or released net are kept. So is a marker that lies
-within 0.1 um of a shape that a routed net held before the route, under that
-net, because the tip-to-tip rules grow a wire by 48 nm toward the adjacent
-tracks before they measure 40 nm. A wire taken away can thus uncover the tip
-of an untouched neighbour (on the result of commit f16dbb6, net5220 left M4 above
-the tip of net5671, which then made M4.S.3 against a supply wire). The start's markers are
-needed only at the tiles of those markers. They are found in the start's
-shapes, written once a run, and kept for each tile in the work folder, so
-that each tile of the start is checked at most once a run. A marker of the
-round is new unless the start has one of the same rule with the same box,
-in KLayout's unit. A check that cannot run, a run of KLayout that stops
-early and a report that cannot be read are failures of the route step, never
-a check passed.
+The rules run on the tiles in the round's database, and the markers that touch
+a shape of a routed or released net are kept. So is a marker that lies within
+0.1 um of a shape noted for a net of the round, under that net, because the
+tip-to-tip rules grow a wire by 48 nm toward the adjacent tracks before they
+measure 40 nm. A wire taken away can thus uncover the tip of an untouched
+neighbour (on the result of commit f16dbb6, net5220 left M4 above the tip of
+net5671, which then made M4.S.3 against a supply wire). The start's markers
+are needed only at the tiles of those markers. They are found in the start's
+shapes, written once a run, and kept for each tile in the work folder, so that
+each tile of the start is checked at most once a run. A marker of the round is
+new unless the start has one of the same rule with the same box, in KLayout's
+unit. A check that cannot run, a run of KLayout that stops early and a report
+that cannot be read are failures of the route step, never a check passed.
 
 Replay runs no deck check. The change list gives the deck's markers of each
 check apart (``deck`` in the expected counts of ``eco::check_routes``), and
@@ -1591,7 +1611,8 @@ fill and decap cells                   no junction that changes markers
 
 Every lever that places a cell (a clone, buffer, delay cell or load split),
 resizes one (a resize, downsize, launch-flop sizing or the buffer kept of a
-chain), swaps its flavour or removes it is refused where one of the
+chain), moves one (a shift, section 11.4.6), swaps its flavour or removes
+it is refused where one of the
 following holds.
 
 1. The new master has markers of its own, unless the cell it replaces has
