@@ -918,7 +918,8 @@ for the run. A net to a port is reduced for the max analysis with the larger
 of the two values of k_r and of k_c, and for the min analysis with the
 smaller, so that its estimate errs late for setup and early for hold. Where
 fewer than 10 nets are in the port fit set, the min analysis of a net to a
-port takes no wire (its pins and port loads alone).
+port takes no wire (its pins and port loads alone) and the max analysis takes
+the main factors, since so few nets fit no factor of their own.
 
 The guard bands come from the measured error of the estimate. After a wiring
 round's extraction, for every endpoint e of that round's set A that some trial
@@ -1260,24 +1261,26 @@ by the kept buffer's change of input capacitance alone.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register that launches a failing path is swapped in place for the weakest
-stronger master of the same function, flavour and pins whose pins on
-protected nets (its clock pin among them) have the same shapes as its own
-(the SHA-256 of each pin's shapes from ``masters``), and that fits at its own
-origin with free sites beside it. The register never moves, and a net at a
-pin whose shapes are the same in both masters keeps its wiring, as in a Vt
-swap, and is neither routed nor estimated. Its clock net is therefore never
-among the round's routed nets. Only the nets at pins whose shapes differ are
-routed again and estimated. The kit's flops keep the shapes of their clock
-and data pins across drive strengths (DFFHQNx1 to DFFHQNx3) but not those of
-the output pin, so no two drive strengths have every pin shape equal, and
-the output net is the one net routed. The two output pins overlap only in
-part, so the old wiring need not reach the new pin. A data net whose pin is
-unchanged is left alone, because routing it again gains nothing and can move
-the router's access at its other pins. The rule asks equal shapes only of
-the pins on protected nets. The registers of the FFT engine's full-size start are
-DFFHQx4 and DFFASRHQNx1, each the one drive strength of its function in the
-kit, so the lever has no candidate there, while their Vt swaps still change
-the clock-pin load.
+stronger master of the same function, flavour and pins whose pins on protected
+nets (its clock pin among them) have the same shapes as its own (the SHA-256
+of each pin's shapes from ``masters``), and that fits at its own origin with
+free sites beside it. A register in MY or R180 is sized only to a master of
+its own width, because a wider one, kept at its lower-left corner (section
+12), would move its clock pin off the clock net's wiring. The register never
+moves, and a net at a pin whose shapes are the same in both masters keeps its
+wiring, as in a Vt swap, and is neither routed nor estimated. Its clock net is
+therefore never among the round's routed nets. Only the nets at pins whose
+shapes differ are routed again and estimated. The kit's flops keep the shapes
+of their clock and data pins across drive strengths (DFFHQNx1 to DFFHQNx3) but
+not those of the output pin, so no two drive strengths have every pin shape
+equal, and the output net is the one net routed. The two output pins overlap
+only in part, so the old wiring need not reach the new pin. A data net whose
+pin is unchanged is left alone, because routing it again gains nothing and can
+move the router's access at its other pins. The rule asks equal shapes only of
+the pins on protected nets. The registers of the FFT engine's full-size start
+are DFFHQx4 and DFFASRHQNx1, each the one drive strength of its function in
+the kit, so the lever has no candidate there, while their Vt swaps still
+change the clock-pin load.
 
 The swap changes the capacitance of the register's clock pin, and with it
 the delay of the clock buffer that drives the net, so section 8 adds to the
@@ -1346,11 +1349,15 @@ reservation or unmoved cell, and where section 12.2 allows every moved cell at
 its new sites: the resized cell with its stronger master and each pushed cell
 with its own, next to its neighbours as the plan leaves them. A pushed cell
 whose master has markers of its own is therefore never moved, since each of
-its markers would lie at a new box. The refusals of a plan are counted under
-the lever ``shift``. Of the plans that hold, the one of least total
-displacement is taken, then the one that moves fewer cells, then the smaller
-shift of the resized cell, then the leftmost. The first master with such a
-plan gives the candidate.
+its markers would lie at a new box. A run of sites that the plan leaves empty
+next to an unmoved cell is judged like the sites of a removal: fill takes it
+after routing, and the plan is refused where the junction of that fill with
+the unmoved cell adds a marker or gives back one taken away (an AO332x1 whose
+left neighbour is pushed away from it gets its 11 GATE.S.1 markers back). The
+refusals of a plan are counted under the lever ``shift``. Of the plans that
+hold, the one of least total displacement is taken, then the one that moves
+fewer cells, then the smaller shift of the resized cell, then the leftmost.
+The first master with such a plan gives the candidate.
 
 A shift moves wiring, so it is drawn in wiring rounds only. Every net of
 every moved cell is a changed net of the round. It is estimated in the
@@ -1387,16 +1394,18 @@ placement.
 ==========
 
 The site map holds the rows and sites, every placed cell, placement blockages,
-macro halos and tap cells. A master swap keeps the cell's origin, so a cell
-whose orientation mirrors it about the y axis (MY or R180) keeps its right
-edge and grows or shrinks at its left end, and one in R0 or MX keeps its left
-edge. The site map, the front-end check (section 12.2), the shift plans
-(section 11.4.6) and the pin positions of the estimate (section 9) take the
-sites on the side that the orientation gives. Sites under cells of
-``cells.free`` count as free. A new or resized cell may use only free sites
-outside every blockage and halo, hard or soft, where section 12.2 allows it. A
-cell that a shift moves may land only on such sites or on those that cells of
-the same shift leave (section 11.4.6).
+macro halos and tap cells. A resize keeps the cell's lower-left corner and
+orientation, so the cell grows and shrinks at its right end whatever its
+orientation, and sign-off's frozen placement, which compares that corner, sees
+no move. OpenDB's master swap keeps the cell's origin instead, which for a
+cell mirrored about the y axis (MY or R180) moves the lower-left corner by the
+change in width, so the layout worker sets the corner back after each swap of
+such a cell, in the run and in replay. The new master's pins then lie where
+its orientation puts them from that corner, and the estimate takes them there
+(section 9). Sites under cells of ``cells.free`` count as free. A new or
+resized cell may use only free sites outside every blockage and halo, hard or
+soft, where section 12.2 allows it. A cell that a shift moves may land only on
+such sites or on those that cells of the same shift leave (section 11.4.6).
 
 The congestion map holds, for every GCell of the global router's grid and
 every routing layer, the usage (tracks taken by existing wires, special nets
@@ -1628,6 +1637,11 @@ following holds.
    box grown by its rule's reach and the largest overhang (22 nm), other
    than as that cell's abutting neighbour in the same row. This covers the
    rows above and below, which the generator checks at one offset only.
+4. A junction at either end of the cell's sites has a cell in MY or R180
+   whose master the file lists with markers of its own or in a junction
+   that changes markers. The generator draws every cell unmirrored, so a
+   mirrored AO332x1 has its marker edge on the right, where the file
+   knows no junction.
 
 A new cell whose nearest run of free sites is refused looks for the next
 one, up to 16 runs. A refused junction holds back the end site that makes
