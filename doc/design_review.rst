@@ -710,9 +710,13 @@ new to both.
        apply through their own clock net, whose neighbours are never in
        set B (reasoned).
      - low
-     - None yet. The fix is to leave them out of the sample.
+     - Section 9: an endpoint that every kept trial of the round reached
+       through a clock net alone is left out of the sample, and the
+       round's estimate error gives their endpoint sides by corner under
+       clock_only. On the small case flop_resize, 26 of the 40 samples at
+       each corner are left out.
      - a round with one register swap on a leaf of twenty sinks
-     - open
+     - planned
    * - Sections that disagreed with the code
      - Section 14 named only the round's front-end refusals, while the
        reasons keep those of every round, and section 11.2 said that a time

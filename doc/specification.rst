@@ -464,14 +464,15 @@ ledger       Ledger
 rounds       for each round its number, kind, candidates, accepted, reverted
              and dropped counts, route attempts, released nets, moved nets,
              moved clock nets, DRC markers left, guard bands used, estimate
-             error by corner (count, quantile, largest, and the ten endpoint
-             sides and the ten changed nets of largest error with their
-             predicted and measured values), coupling error by corner
-             (count, quantile, largest), fitted factors by corner, result
-             (good or not), run time, the levers refused for front-end
-             markers by kind (section 12.2), and for each deck check
-             (section 12.1) its attempt, seconds, new markers, tiles and
-             start tiles checked
+             error by corner (count, the endpoint sides left out as reached
+             through a clock net alone under ``clock_only``, quantile,
+             largest, and the ten endpoint sides and the ten changed nets of
+             largest error with their predicted and measured values),
+             coupling error by corner (count, quantile, largest), fitted
+             factors by corner, result (good or not), run time, the levers
+             refused for front-end markers by kind (section 12.2), and for
+             each deck check (section 12.1) its attempt, seconds, new
+             markers, tiles and start tiles checked
 output       round of the output database, fall-back taken or not, discarded
              rounds, output paths and digests, and under ``moved`` the start
              cells that the output holds elsewhere than the start (count,
@@ -920,21 +921,25 @@ smaller, so that its estimate errs late for setup and early for hold. Where
 fewer than 10 nets are in the port fit set, the min analysis of a net to a
 port takes no wire (its pins and port loads alone).
 
-The guard bands come from the measured error of the estimate. After a wiring
-round's extraction, for every endpoint e of that round's set A that some trial
-of the round gave the guard band and every scenario s, the error is \|R(e, s)
-− P(e, s)\|, where P is the slack predicted at the end of the round's repair
-and R the slack after extraction. The guard band of a corner for the next
-round is the nearest-rank quantile ``guard_quantile`` (q) of the errors of all
-scenarios at that corner. With the n errors sorted from the smallest, it is
-the one of rank ⌈q · n⌉. When n is below ``guard_samples`` the previous value
-is kept. The coupling guard is measured the same way over the endpoints of the
-round's set B that lie in no set A of the round, with P the slack before the
-round's repairs (after the reverts that open it, whose estimated timing P then
-holds), because the round's own edits move the others. The capacitance guard
-is measured over the changed nets, with the estimated and extracted wire
-capacitance. Round 1 uses the configured values at every corner, and the
-wire-free round uses zero, because its timing is exact.
+The guard bands come from the measured error of the estimate. The round's set
+A is the union of the set A of every trial that the round kept. After a wiring
+round's extraction, for every endpoint e of that set and every scenario s, the
+error is \|R(e, s) − P(e, s)\|, where P is the slack predicted at the end of
+the round's repair and R the slack after extraction. In each scenario s, an
+endpoint that every kept trial holding it reached only through a clock net
+(section 8) is left out, because it never takes the guard band and its error,
+near zero, would lower the quantile for the endpoints that do. The guard band
+of a corner for the next round is the nearest-rank quantile ``guard_quantile``
+(q) of the errors of all scenarios at that corner. With the n errors sorted
+from the smallest, it is the one of rank ⌈q · n⌉. When n is below
+``guard_samples`` the previous value is kept. The coupling guard is measured
+the same way over the endpoints of the round's set B that lie in no set A of
+the round, with P the slack before the round's repairs (after the reverts that
+open it, whose estimated timing P then holds), because the round's own edits
+move the others. The capacitance guard is measured over the changed nets, with
+the estimated and extracted wire capacitance. Round 1 uses the configured
+values at every corner, and the wire-free round uses zero, because its timing
+is exact.
 
 
 10  Budget ledger

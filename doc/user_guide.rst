@@ -688,8 +688,9 @@ violations    every violation of the start (section 7.3)
 changes       every change (section 7.4)
 ledger        area and leakage records, spent by repair and by change kind
 rounds        the figures of each round, with its guard bands, estimate error
-              (with the endpoints and nets that the estimate missed most),
-              coupling error and fitted factors
+              (with the endpoints and nets that the estimate missed most, and
+              the clock-only endpoints left out of it), coupling error and
+              fitted factors
 output        round of the output, fall-back, discarded rounds, paths, digests
 resources     peak memory of each worker, number of routes, run time by step
 ============  ==================================================================

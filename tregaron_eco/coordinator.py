@@ -576,6 +576,7 @@ class Coordinator:
         self.predicted: dict[tuple[str, str], float] = {}
         self.estimated_nets: dict[str, dict[str, float]] = {}
         self.round_set_a: set[tuple[str, str]] = set()
+        self.round_data_endpoints: set[tuple[str, str]] = set()
         self.round_set_b: set[tuple[str, str]] = set()
         self.round_start_state: dict[str, dict[str, dict[str, float]]] = {}
         self.factors: dict[str, Factors] = {}
@@ -1361,6 +1362,8 @@ class Coordinator:
                     if side == "max" or side == "min":
                         self.predicted[(name, f"{pin}\t{side}")] = value
                 self.round_set_a.add((name, pin))
+                if pin not in values.clock_only:
+                    self.round_data_endpoints.add((name, pin))
             for pin in values.neighbours:
                 self.round_set_b.add((name, pin))
         changes = []
@@ -1776,6 +1779,7 @@ class Coordinator:
         self.front_end_refused = {}
         self.predicted = {}
         self.round_set_a = set()
+        self.round_data_endpoints = set()
         self.round_set_b = set()
         self.estimated_nets = {}
         self.round_start_state = {name: {pin: dict(sides) for pin, sides in pins.items()}
@@ -2363,14 +2367,24 @@ class Coordinator:
         band: dict[str, list[float]] = {}
         coupling: dict[str, list[float]] = {}
         worst: dict[str, list[dict[str, Any]]] = {}
+        clock_only: dict[str, int] = {}
         for (name, key), predicted in self.predicted.items():
             pin, side = key.split("\t")
             measured = slacks[name].get(pin, {}).get(side)
-            if measured is not None:
-                band.setdefault(self.corner_of(name), []).append(abs(measured - predicted))
-                worst.setdefault(self.corner_of(name), []).append(
-                    {"scenario": name, "pin": pin, "side": side, "predicted": float(predicted),
-                     "measured": float(measured), "error": float(measured - predicted)})
+            if measured is None:
+                continue
+
+            # An endpoint that every kept trial reached through a clock net
+            # alone never took the guard band, and its error of about zero
+            # would pull the quantile down for those that did.
+            corner = self.corner_of(name)
+            if (name, pin) not in self.round_data_endpoints:
+                clock_only[corner] = clock_only.get(corner, 0) + 1
+                continue
+            band.setdefault(corner, []).append(abs(measured - predicted))
+            worst.setdefault(corner, []).append(
+                {"scenario": name, "pin": pin, "side": side, "predicted": float(predicted),
+                 "measured": float(measured), "error": float(measured - predicted)})
         # An endpoint of set B in one trial and of set A in another moves
         # by the round's own edits, which are no coupling.
         for name, pin in self.round_set_b - self.round_set_a:
@@ -2409,6 +2423,7 @@ class Coordinator:
                                                 capacitance.get(corner, []), acceptance.guard_quantile,
                                                 acceptance.guard_samples)
             record["estimate_error"][corner] = error_summary(band.get(corner, []), acceptance.guard_quantile)
+            record["estimate_error"][corner]["clock_only"] = clock_only.get(corner, 0)
             record["estimate_error"][corner]["worst"] = sorted(
                 worst.get(corner, []), key=lambda item: -abs(item["error"]))[:WORST_ERRORS]
             record["estimate_error"][corner]["worst_nets"] = sorted(
