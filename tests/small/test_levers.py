@@ -564,6 +564,9 @@ def test_flop_resize_routes_only_changed_pin_nets():
         f"{register} moved or turned: {before[('INST', register)]} to {after[('INST', register)]}")
 
 
+@pytest.mark.xfail(strict=True, reason=(
+    "written for the guard sample that held every endpoint of set A; section 9 now leaves out the "
+    "endpoints reached through a clock net alone, so the sample no longer counts the leaf's registers"))
 def test_flop_resize_checks_the_clock_leaf():
     case = case_named("flop_resize")
     settings = case.expected["clock_load"]
@@ -615,3 +618,28 @@ def test_flop_resize_sibling_keeps_hold():
     after = slack(case.result(), scenario, pin, "hold")
     assert before is not None and 0 <= before <= settings["start_hold_ps"][1], f"{pin}: {before} ps at the start"
     assert after is not None and after >= 0, f"{scenario} {pin}: hold {before} ps at the start, now {after} ps"
+
+
+def test_flop_resize_checks_the_clock_leaf_outside_the_sample():
+    case = case_named("flop_resize")
+    settings = case.expected["clock_load"]
+    register = settings["register"]
+    start = netlist_instances(case.build() / "6_final.v")
+    clock = clock_net(start, register)
+    leaf = [name for name, (master, pins) in start.items() if is_register(master) and pins.get("CLK") == clock]
+    assert len(leaf) >= settings["least_sinks"], f"{register}'s clock net {clock} has {len(leaf)} registers"
+
+    # The leaf's endpoints are checked, so they appear in the round's set A,
+    # and since they lie behind no changed net they leave the sample as
+    # reached through the clock net alone
+    report = case.report()
+    rounds = [entry for entry in report["rounds"]
+              if any(change["round"] == entry.get("number", entry.get("round"))
+                     for change in kept(report, "flop_resize"))]
+    assert rounds, f"no round record holds the flop_resize change: {report['rounds']}"
+    errors = field(rounds[0], "estimate", "error")[settings["corner"]]
+    assert "clock_only" in errors, f"round {rounds[0]['number']}: no clock_only count in {sorted(errors)}"
+    siblings = len(leaf) - 1
+    assert errors["clock_only"] >= siblings, (
+        f"{errors['clock_only']} endpoint sides at {settings['corner']} left out as reached through the "
+        f"clock net alone, fewer than the {siblings} other registers of the leaf")
