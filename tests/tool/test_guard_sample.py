@@ -87,9 +87,9 @@ def test_clock_only_endpoints_leave_the_guard_sample(setup):
     # guard band behind q1, and the D pins of the eighteen other registers
     # on clk, reached through the clock net alone. The guarded sides miss
     # their prediction by 1 to 8 ps, the clock-only ones by 0.1 to 0.2 ps.
-    # Four samples at each corner give round 2 the largest guarded error;
-    # with the 36 clock-only samples the rank would fall to the fourth
-    # largest of all.
+    # Four samples at each corner give round 2 the largest guarded error
+    # (8 ps at SS). With the 36 clock-only samples the rank would fall to
+    # the third largest of all (4 ps).
     sinks = _leaf_world(setup)
     clock_only = [f"{name}/D" for name in sinks if name not in ("r2", "r3")]
     _extraction(setup.world, GUARDED, clock_only)
