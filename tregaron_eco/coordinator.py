@@ -1552,10 +1552,17 @@ class Coordinator:
         """Puts the cells that move edits shift on their new sites in the site map.
 
         The design model already holds the edits. The sites that a shift of
-        change_id leaves empty are reserved for as long as it is kept."""
+        change_id leaves empty are reserved for as long as it is kept. A
+        revert (change_id None) also gives a resized cell that kept its
+        origin its old sites back, since the site map of a later round holds
+        it at its new width and the cells pushed beside it return there."""
         places = []
         before: set[tuple[int, int]] = set()
-        for name in dict.fromkeys(self.design.instance_name(edit.instance) for edit in edits if edit.op == "move"):
+        names = [self.design.instance_name(edit.instance) for edit in edits if edit.op == "move"]
+        if change_id is None:
+            names += [self.design.instance_name(edit.instance) for edit in edits
+                      if edit.op == "swap" and self.sitemap.cell(self.design.instance_name(edit.instance))]
+        for name in dict.fromkeys(names):
             old = self.sitemap.cell(name)
             if old is not None:
                 before.update((old[0], site) for site in range(old[1], old[1] + old[2]))
