@@ -1352,17 +1352,18 @@ right of it likewise to the right. A plan holds only where every moved cell
 stays within its own bound and lands on sites with no blockage, halo,
 reservation or unmoved cell, and where section 12.2 allows every moved cell at
 its new sites: the resized cell with its stronger master and each pushed cell
-with its own, next to its neighbours as the plan leaves them. A pushed cell
-whose master has markers of its own is therefore never moved, since each of
-its markers would lie at a new box. A run of sites that the plan leaves empty
-next to an unmoved cell is judged like the sites of a removal: fill takes it
-after routing, and the plan is refused where the junction of that fill with
-the unmoved cell adds a marker or gives back one taken away (an AO332x1 whose
-left neighbour is pushed away from it gets its 11 GATE.S.1 markers back). The
-refusals of a plan are counted under the lever ``shift``. Of the plans that
-hold, the one of least total displacement is taken, then the one that moves
-fewer cells, then the smaller shift of the resized cell, then the leftmost.
-The first master with such a plan gives the candidate.
+with its own, next to its neighbours as the plan leaves them. Every junction
+that the plan changes is checked. A pushed cell whose master has markers of
+its own is therefore never moved, since each of its markers would lie at a new
+box. A run of sites that the plan leaves empty next to an unmoved cell is
+judged like the sites of a removal: fill takes it after routing, and the plan
+is refused where the junction of that fill with the unmoved cell adds a marker
+or gives back one taken away (an AO332x1 whose left neighbour is pushed away
+from it gets its 11 GATE.S.1 markers back). The refusals of a plan are counted
+under the lever ``shift``, and a refused plan gives way to the next. Of the
+plans that hold, the one of least total displacement is taken, then the one
+that moves fewer cells, then the smaller shift of the resized cell, then the
+leftmost. The first master with such a plan gives the candidate.
 
 A shift moves wiring, so it is drawn in wiring rounds only. Every net of
 every moved cell is a changed net of the round. It is estimated in the

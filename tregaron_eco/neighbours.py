@@ -261,6 +261,100 @@ def in_place(run, kind: str, instance: str, master: str | None) -> bool:
     return allowed(run, kind, instance, master, row, site, site + sites, instance, site + width)
 
 
+def _placed_at(run, row: int, site: int) -> tuple[str | None, str | None]:
+    """(name, master) of the placed cell on a site as the round stands, (None, None) for fill or a free site."""
+    sitemap = run.sitemap
+    if not 0 <= site < sitemap.rows[row].sites:
+        return (None, None)
+    name = sitemap.occupant(row, site, free=False)
+    item = run.design.instances.get(run.design.instance_name(name)) if name else None
+    if item is None:
+        return (None, None)
+    x = sitemap.rows[row].x + (site + 0.5) * sitemap.site_width
+    if not item.x - EPSILON <= x <= item.x + item.width + EPSILON:
+        return (None, None)
+    return (item.name, item.master)
+
+
+def _pair(cells: Mapping[int, tuple[str | None, str | None]], site: int) -> tuple | None:
+    """Masters of the junction left of site, None inside a cell or between free sites."""
+    left, right = cells[site - 1], cells[site]
+    if left[0] == right[0]:
+        return None
+    return (left[1], right[1])
+
+
+def shift_refusal(run, master: str, plan) -> Refusal | None:
+    """Why a shift plan may not stand, or None.
+
+    plan gives the resized cell first, which takes master, and then the
+    cells that it pushes (sitemap.Shift). Every moved cell is checked at its
+    new sites next to its neighbours as the plan leaves them. Sites that a
+    moved cell leaves count as the fill that takes them after routing."""
+    front = getattr(run, "front_end", None)
+    if front is None or run.sitemap is None or not plan:
+        return None
+    sitemap, design = run.sitemap, run.design
+    resized = plan[0].name
+    row = plan[0].row
+    masters = {shift.name: design.instances[design.instance_name(shift.name)].master for shift in plan}
+    old_master = masters[resized]
+    masters[resized] = master
+    moved = {shift.name for shift in plan if shift.to != shift.site}
+
+    # Markers of its own, each of which lies at a new box once the origin moves
+    for shift in plan:
+        digest = front.own_digest(masters[shift.name])
+        if not digest:
+            continue
+        before = old_master if shift.name == resized else masters[shift.name]
+        if shift.name in moved or digest != front.own_digest(before):
+            return Refusal(shift.name, masters[shift.name], "", "own", front.own_rules(masters[shift.name]))
+
+    # Junctions that the plan changes, between the sites as they stand and as it leaves them
+    spans = {shift.name: sitemap.cell(shift.name) for shift in plan}
+    low = min(min(shift.site, shift.to) for shift in plan)
+    high = max(max(spans[shift.name][1] + spans[shift.name][2], shift.to + shift.width) for shift in plan)
+    before = {site: _placed_at(run, row, site) for site in range(low - 1, high + 1)}
+    after = dict(before)
+    for shift in plan:
+        _, first, width = spans[shift.name]
+        for site in range(first, first + width):
+            after[site] = (None, None)
+    for shift in plan:
+        for site in range(shift.to, shift.to + shift.width):
+            after[site] = (shift.name, masters[shift.name])
+    for site in range(low, high + 1):
+        old_pair, new_pair = _pair(before, site), _pair(after, site)
+        if old_pair == new_pair:
+            continue
+        new = NEUTRAL if new_pair is None else front.junction(*new_pair)
+        old = NEUTRAL if old_pair is None else front.junction(*old_pair)
+        rules: dict[str, int] = {}
+        if new is not None and old is not None:
+            fresh = (new[0] - old[0]) | (old[1] - new[1])
+            if not fresh:
+                continue
+            for (rule, *_), count in fresh:
+                rules[rule] = rules.get(rule, 0) + count
+
+        # The cell named is one that keeps its place where there is one
+        (left, left_master), (right, right_master) = after[site - 1], after[site]
+        if right is not None and right not in moved and (left is None or left in moved):
+            return Refusal(right, right_master or "", left_master or "", "left", rules)
+        if left is not None:
+            return Refusal(left, left_master or "", right_master or "", "right", rules)
+        (left, left_master), (right, right_master) = before[site - 1], before[site]
+        return Refusal(left or right or "", left_master or right_master or "", "", "right", rules)
+
+    # Reach of the start cells' own markers
+    for shift in plan:
+        refusal = _near(run, front, row, shift.to, shift.to + shift.width, masters[shift.name], shift.name)
+        if refusal is not None:
+            return refusal
+    return None
+
+
 def new_cell_allowed(run, kind: str, subject: str, master: str) -> bool:
     """False, keeping the refusal, for a new cell of a master with markers of its own."""
     front = getattr(run, "front_end", None)

@@ -193,13 +193,15 @@ class SiteMap:
             return False
         return self._occupied[row][site:site + width].count(0) == width
 
-    def occupant(self, row: int, site: int) -> str | None:
-        """Name of the cell on a site: a placed or new cell first, else a free cell, else None."""
+    def occupant(self, row: int, site: int, free: bool = True) -> str | None:
+        """Name of the cell on a site: a placed or new cell first, else a free cell where free is set, else None."""
         placed = self._placed[row]
         index = bisect.bisect_right(placed, (site, math.inf, ""))
         for first, end, name in reversed(placed[max(0, index - 4):index]):
             if first <= site < end:
                 return name
+        if not free:
+            return None
         for name, (first, end) in self._free[row].items():
             if first <= site < end:
                 return name
@@ -353,19 +355,25 @@ class SiteMap:
 
     def shift_plan(self, name: str, width: int,
                    reach: Callable[[str], tuple[int, int] | None]) -> list[Shift] | None:
-        """The least displacement that gives a placed cell width sites in its own row, or None.
+        """The first of shift_plans, or None."""
+        plans = self.shift_plans(name, width, reach)
+        return plans[0] if plans else None
+
+    def shift_plans(self, name: str, width: int,
+                    reach: Callable[[str], tuple[int, int] | None]) -> list[list[Shift]]:
+        """Every way to give a placed cell width sites in its own row, best first.
 
         The cell may move, and the cells beside it may be pushed along the
         row, each to a first site within the range that reach gives it.
         reach returns None for a cell that never moves, and a cell on a
         blockage or halo never moves either. Every site that a moved cell
-        lands on must hold no blockage, halo or reservation. The plan with
-        the least total displacement wins, then the one that moves fewer
-        cells and the cell itself less. The cell comes first in the plan,
-        followed by the cells it pushes."""
+        lands on must hold no blockage, halo or reservation. A plan with
+        less total displacement comes first, then one that moves fewer
+        cells, then one that moves the cell itself less, then the leftmost.
+        Each plan gives the cell first, followed by the cells it pushes."""
         placed = self.cell(name)
         if placed is None or name not in self._row_cells[placed[0]]:
-            return None
+            return []
         row, site, old = placed
         sites = self._rows[row].sites
         static = self._static(row)
@@ -383,7 +391,7 @@ class SiteMap:
                         if cell != name)
         left = [item for item in others if item[1] <= site]
         right = [item for item in others if item[0] >= site + old]
-        best = None
+        found = []
         for to in range(max(0, own[0]), min(sites - width, own[1]) + 1):
             if not clear(to, width):
                 continue
@@ -419,10 +427,9 @@ class SiteMap:
             if plan is None:
                 continue
             moved = sum(1 for item in plan if item.to != item.site)
-            key = (cost, moved, abs(to - site), to)
-            if best is None or key < best[0]:
-                best = (key, plan)
-        return None if best is None else best[1]
+            found.append(((cost, moved, abs(to - site), to), plan))
+        found.sort(key=lambda item: item[0])
+        return [plan for _, plan in found]
 
     def place_cells(self, places: Iterable[tuple[str, int, int, int]]) -> None:
         """Put placed cells of one row each on new sites: (name, row, first site, width).

@@ -6,6 +6,7 @@ from __future__ import annotations
 
 from typing import Any, Callable, Mapping
 
+from tregaron_eco import neighbours
 from tregaron_eco.model import Candidate, Edit, Site
 from tregaron_eco.repair import block_class, physical_class, stronger_masters, wiring_gcells
 
@@ -80,31 +81,36 @@ def _width(run, master_name: str) -> int:
 
 def shifted_resize(run, instance: str, reach: Callable[[str], tuple[int, int] | None]
                    ) -> tuple[str, list[Edit], list[Site]] | None:
-    """The weakest stronger master that fits with a shift, its move edits and the sites it newly covers."""
+    """The weakest stronger master that fits with a shift, its move edits and the sites it newly covers.
+
+    A plan that the front-end check refuses is counted under the lever
+    shift and passed over for the next."""
     item = run.design.instances.get(instance)
     if item is None or run.sitemap is None or run.sitemap.cell(instance) is None:
         return None
     if not all(run.protection.net_free(net) for net in item.pins.values() if net):
         return None
     for name in stronger_masters(run.design, item.master, run.config.cells):
-        plan = run.sitemap.shift_plan(instance, _width(run, name), reach)
-        if plan is None:
-            continue
-        moves = []
-        before: set[tuple[int, int]] = set()
-        after: set[tuple[int, int]] = set()
-        for shift in plan:
-            old = run.sitemap.cell(shift.name)
-            before.update((old[0], site) for site in range(old[1], old[1] + old[2]))
-            after.update((shift.row, site) for site in range(shift.to, shift.to + shift.width))
-            if shift.to == shift.site:
+        for plan in run.sitemap.shift_plans(instance, _width(run, name), reach):
+            moving = [shift for shift in plan if shift.to != shift.site]
+            if not moving:
                 continue
-            cell = run.design.instances[shift.name]
-            x, _, _, _ = run.sitemap.box(shift.row, shift.to, shift.width)
-            moves.append(Edit.move(shift.name, round(x, 6), cell.y, cell.orient))
-        if not moves:
-            continue
-        return name, moves, _runs(sorted(after - before))
+            refusal = neighbours.shift_refusal(run, name, plan)
+            if refusal is not None:
+                neighbours.keep(run, "shift", instance, refusal)
+                continue
+            moves = []
+            for shift in moving:
+                cell = run.design.instances[shift.name]
+                x, _, _, _ = run.sitemap.box(shift.row, shift.to, shift.width)
+                moves.append(Edit.move(shift.name, round(x, 6), cell.y, cell.orient))
+            before: set[tuple[int, int]] = set()
+            after: set[tuple[int, int]] = set()
+            for shift in plan:
+                old = run.sitemap.cell(shift.name)
+                before.update((old[0], site) for site in range(old[1], old[1] + old[2]))
+                after.update((shift.row, site) for site in range(shift.to, shift.to + shift.width))
+            return name, moves, _runs(sorted(after - before))
     return None
 
 
