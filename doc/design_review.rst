@@ -665,10 +665,19 @@ new to both.
        _063_ gave old wiring for _063_ only, so a line end that such a net
        uncovers is not seen.
      - high
-     - None yet. The fix is to read the old wiring of every net that the
-       round's edits or the route take up before any is removed.
-     - the release-then-route case on the worker block would show it
-     - open
+     - Section 12.1. The layout worker notes a net's shapes the first time
+       in a round that an edit reconnects it, a release takes it up or a
+       route takes or releases it, and a deleted output net's shapes go
+       under the net that takes its loads. The route reads the nets that
+       the router releases from the scratch session before it loads the
+       new wiring. Every deck check of the round takes the tiles of the
+       notes and keeps a marker within 0.1 um of one under its net. On the
+       worker block the release-then-route case now notes 19 shapes of
+       net216 beside the 43 of _063_, a net released by the router notes
+       its 43 old shapes, and removing place216 notes the 91 shapes of its
+       output net net215 under _063_.
+     - tests written apart from the code, on the worker block
+     - planned
    * - Shifts bypass the front-end refusal
      - Resizing with shifts never calls the front-end check for the
        resized cell or the cells that it pushes. The full-size start holds

@@ -645,7 +645,9 @@ route             attempt, nets, restored (optional)      routed and released ne
                                                           markers, seconds of each step, the
                                                           window (boxes, share of the core, held,
                                                           removed and flattened nets and cells),
-                                                          and the deck check's counts and seconds
+                                                          and the deck check's counts, seconds
+                                                          and ``noted``, the count of shapes
+                                                          noted for each net (section 12.1)
 restore           nets                                    nets given back the wiring kept for them
                                                           before their first route or release,
                                                           those with the pins it was made for
@@ -657,8 +659,9 @@ check_routes      nets                                    for each net its marke
                                                           the deck check), open flag and
                                                           blocking nets
 check_deck        nets                                    the deck check of the nets' wiring as
-                                                          it stands: its markers with their nets,
-                                                          counts and seconds
+                                                          it stands and of the shapes noted in
+                                                          the round: its markers with their
+                                                          nets, counts, ``noted`` and seconds
 fill              masters                                 fillers placed
 moved_nets        none                                    nets outside the round's changed and
                                                           released sets whose wiring differs from
@@ -1508,9 +1511,17 @@ of every shape of the routed and released nets, and of every shape that a
 net of the round held before the round's edits or routes took it away. The
 layout worker notes a net's shapes the first time in a round that an edit
 removes or reconnects its wiring, that it is released (before a route or by
-the router during one), or that it is routed. The shapes of a net that an
-edit deletes (the output net of a removed buffer) are noted under the net
-that takes its loads. From the database it writes
+the router during one), or that it is routed. The edits that reconnect
+wiring are a buffer insertion (the net that gives up its loads), a removal
+(the nets of the cell and the net that takes its loads), a clone (the
+source's nets) and a pin swap (the two nets). A swapped, resized or moved
+cell keeps the wiring on its pins until the route, which notes its nets.
+The shapes of a net that an edit deletes (the output net of a removed
+buffer) are noted under the net that takes its loads. A round begins for the
+layout worker at load and after each extraction, which clear the notes.
+Every deck check of the round takes them, that of each route attempt, of
+each settling step and of restored nets checked alone. From the database it
+writes
 every wire, via, patch, special wire and port shape, and the pin and
 obstruction shapes of every placed master (the pins alone of a block, as
 sign-off takes the SRAMs as black boxes), on the layers M1 to M7 and V1 to V6,
@@ -1543,8 +1554,9 @@ removed, which section 12.2 rules. M8, M9 and V7 lie above the routing
 layers. Each run is flat and on one core.
 
 The rules run on the tiles in the round's database, and the markers that touch
-a shape of a routed or released net are kept. So is a marker that lies within
-0.1 um of a shape noted for a net of the round, under that net, because the
+a shape of a routed, released or restored net are kept. So is a marker that
+touches none of them but lies within 0.1 um of a shape noted for a net of the
+round, under that net, because the
 tip-to-tip rules grow a wire by 48 nm toward the adjacent tracks before they
 measure 40 nm. A wire taken away can thus uncover the tip of an untouched
 neighbour (on the result of commit f16dbb6, net5220 left M4 above the tip of

@@ -423,11 +423,16 @@ def check(arguments) -> dict:
     results = markers_of(db, arguments, script, shapes, grid, tiles, dbu, numbers, "round")
     seconds["round"] = time.monotonic() - mark
 
-    # Markers of the round on changed nets, or within reach of the wiring that
-    # a changed net left, since a line end can need a neighbour it has lost
+    # Markers of the round on changed nets, or within reach of the wiring
+    # noted for a net of the round, since a line end can need a neighbour
+    # it has lost. Such a marker is kept under the noted net.
     mark = time.monotonic()
     reach = round(VACATED_REACH_UM * shapes.units)
-    vacated = [(item[0], tuple(item[1:5])) for item in request.get("vacated", [])]
+    vacated: dict[tuple[int, int], list] = {}
+    for item in request.get("vacated", []):
+        box = tuple(item[1:5])
+        for tile in grid.tiles(box, reach):
+            vacated.setdefault(tile, []).append((item[0], box))
     candidates = []
     round_count = 0
     for layout, scale, found in results:
@@ -435,9 +440,12 @@ def check(arguments) -> dict:
         for marker in found:
             nets = {shapes.nets[index] for index in _nets_at(db, layout, numbers, marker, scale)}
             if not nets & changed:
-                nets |= {net for net, box in vacated if _within(marker.box, box, reach)}
-            if nets & changed:
-                candidates.append((marker, sorted(nets)))
+                noted = {net for tile in grid.tiles(marker.box) for net, box in vacated.get(tile, ())
+                         if _within(marker.box, box, reach)}
+                if not noted:
+                    continue
+                nets |= noted
+            candidates.append((marker, sorted(nets)))
     seconds["nets"] = time.monotonic() - mark
 
     # The start is checked only at the tiles of those markers, and each tile

@@ -11,6 +11,7 @@ namespace eval eco {
     variable replay 1
     variable note_pins 1
     variable last_markers {}
+    variable pending_route {}
     # The start database's file, which the route checks read again to
     # compare markers. The layout worker and replay set it when they load.
     variable start_database
@@ -1454,8 +1455,17 @@ proc eco::scratch_header {} {
 # window's rectangles and counts, the nets released on the way and the
 # seconds of each step.
 proc eco::route_nets {nets} {
+    eco::route_scratch $nets
+    return [eco::route_load]
+}
+
+# The scratch route leaves this database as it is, so that the layout
+# worker can read the wiring that eco::route_load will replace, that of
+# the nets released on the way included. Returns those nets.
+proc eco::route_scratch {nets} {
     variable settings
-    variable last_markers
+    variable pending_route
+    set pending_route {}
     set lef [dict get $settings lef]
     if {$lef eq {}} { eco::fail "route: no LEF files given" }
     eco::refuse_supply route $nets
@@ -1486,6 +1496,16 @@ proc eco::route_nets {nets} {
         set nets [concat $nets $released]
     }
     dict set seconds scratch [expr {([clock milliseconds] - $started) / 1000.0}]
+    set pending_route [dict create folder $folder nets $nets released $released seconds $seconds]
+    return $released
+}
+
+proc eco::route_load {} {
+    variable pending_route
+    variable last_markers
+    if {$pending_route eq {}} { eco::fail "route: no scratch route to load" }
+    dict with pending_route {}
+    set pending_route {}
 
     set started [clock milliseconds]
     eco::keep_wires $nets

@@ -198,9 +198,13 @@ proc tregaron::clock_nets {} {
     join $lines "\n"
 }
 
-proc tregaron::route {nets} {
+proc tregaron::route_scratch {nets} {
+    join [eco::route_scratch $nets] "\n"
+}
+
+proc tregaron::route_load {} {
     set lines {}
-    dict for {key value} [eco::route_nets $nets] {
+    dict for {key value} [eco::route_load] {
         switch -- $key {
             window {
                 foreach rect $value { lappend lines [join [concat window $rect] "\t"] }
@@ -312,6 +316,8 @@ class Worker:
         self.routes = 0
         self.deck = None
         self.deck_markers = []
+        self.noted = set()
+        self.notes = {}
 
     def version(self):
         return self.openroad.openroad_version()
@@ -608,6 +614,8 @@ class Worker:
         self.snapshot = self._net_digests()
         self.changed = set()
         self.released = set()
+        self.noted = set()
+        self.notes = {}
 
     def _net_digests(self):
         lines = {}
@@ -627,6 +635,20 @@ class Worker:
         """ % tcl_word(instance))
         return set(text.splitlines())
 
+    def _pin_nets(self, instance, pins):
+        text = self.tcl.run(r"""
+            set lines {}
+            set inst [[eco::block] findInst %s]
+            foreach pin [expr {$inst eq "NULL" ? {} : {%s}}] {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} continue
+                set net [$iterm getNet]
+                if {$net ne "NULL"} { lappend lines [$net getName] }
+            }
+            join $lines "\n"
+        """ % (tcl_word(instance), tcl_list(pins)))
+        return set(text.splitlines())
+
     def apply(self, args):
         self.require_loaded()
         edits = argument(args, "edits", "list")
@@ -642,6 +664,7 @@ class Worker:
                 net = argument(edit, "net", "string")
                 from_net = argument(edit, "from_net", "string")
                 loads = string_list(edit, "loads")
+                self._note([from_net])
                 self.tcl.run(f"eco::edit_insert {tcl_word(argument(edit, 'master', 'string'))} "
                              f"{tcl_word(argument(edit, 'instance', 'string'))} {tcl_word(net)} {tcl_word(from_net)} "
                              f"{{{tcl_list(loads)}}} {argument(edit, 'x', 'number')} {argument(edit, 'y', 'number')} "
@@ -649,8 +672,18 @@ class Worker:
                 self.changed |= {net, from_net}
             elif op == "remove":
                 instance = argument(edit, "instance", "string")
-                self.changed |= self._instance_nets(instance)
-                self.tcl.run(f"eco::edit_remove {tcl_word(instance)}")
+                nets = self._instance_nets(instance)
+                self.changed |= nets
+                self._note(nets)
+                net, from_net = self.tcl.run(
+                    f"set record [eco::edit_remove {tcl_word(instance)}]; "
+                    "set at [expr {[lindex $record 0] eq \"clone\" ? 4 : 3}]; "
+                    "join [lrange $record $at [expr {$at + 1}]] \\t").split("\t")
+                self._note([from_net])
+                # The removed cell's output net is gone, and its loads now
+                # hang on the net whose wiring the next route replaces
+                if net != from_net and self.design.getBlock().findNet(net) is None and net in self.notes:
+                    self.notes.setdefault(from_net, []).extend(self.notes.pop(net))
             elif op == "move":
                 instance = argument(edit, "instance", "string")
                 self.tcl.run(f"eco::edit_move {tcl_word(instance)} {argument(edit, 'x', 'number')} "
@@ -662,12 +695,14 @@ class Worker:
                 pins = string_list(edit, "pins")
                 if len(pins) != 2:
                     raise WorkerError("bad_request", "swap_pins needs two pins")
+                self._note(self._pin_nets(instance, pins))
                 self.tcl.run(f"eco::edit_swap_pins {tcl_word(instance)} {tcl_word(pins[0])} {tcl_word(pins[1])}")
                 self.changed |= self._instance_nets(instance)
             elif op == "clone":
                 source = argument(edit, "source", "string")
                 net = argument(edit, "net", "string")
                 loads = string_list(edit, "loads")
+                self._note(self._instance_nets(source) | {argument(edit, "from_net", "string")})
                 self.tcl.run(f"eco::edit_clone {tcl_word(argument(edit, 'master', 'string'))} "
                              f"{tcl_word(argument(edit, 'instance', 'string'))} {tcl_word(source)} {tcl_word(net)} "
                              f"{tcl_word(argument(edit, 'from_net', 'string'))} {{{tcl_list(loads)}}} "
@@ -779,21 +814,28 @@ class Worker:
                 stream.write(start_digest + "\n")
         self.deck = settings
 
-    def _vacated(self, nets):
-        """The nets' wiring before a route, whose removal can leave a marker between other nets."""
+    def _note(self, nets):
+        """Notes the wiring of the nets not noted yet in this round, before an
+        edit, a release or a route takes it up, since its removal can leave a
+        marker between other nets."""
+        if self.deck is None:
+            return
         import odb
         from tregaron_eco.workers import deck_shapes
         block = self.design.getBlock()
-        found = []
         for name in nets:
-            net = block.findNet(name)
-            if net is None or net.getSigType() in ("POWER", "GROUND"):
+            if name in self.noted:
                 continue
-            found += [[name, *box[1:]] for box in deck_shapes.net_shapes(odb, net)]
-        return found
+            self.noted.add(name)
+            net = block.findNet(name)
+            if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            shapes = [box[1:] for box in deck_shapes.net_shapes(odb, net)]
+            if shapes:
+                self.notes.setdefault(name, []).extend(shapes)
 
-    def _deck_check(self, nets, vacated=()):
-        """Markers of the deck on the nets' new wiring, or where their old wiring was, that the start lacks."""
+    def _deck_check(self, nets):
+        """Markers of the deck on the nets' new wiring, or where noted wiring was, that the start lacks."""
         import odb
         from tregaron_eco.workers import deck_shapes
         folder = self.deck["folder"]
@@ -802,18 +844,19 @@ class Worker:
         started = time.monotonic()
         tiles = deck_shapes.request_tiles(odb, block, nets, grid)
         halo = round(deck_shapes.HALO_UM * block.getDbUnitsPerMicron())
+        vacated = [[name, *box] for name, boxes in sorted(self.notes.items()) for box in boxes]
         for _, x0, y0, x1, y1 in vacated:
             tiles.update(grid.tiles((x0, y0, x1, y1), halo))
+        noted = {name: len(boxes) for name, boxes in sorted(self.notes.items())}
         if not tiles:
-            return [], {"markers": 0, "tiles": 0, "seconds": 0.0}
+            return [], {"markers": 0, "tiles": 0, "seconds": 0.0, "noted": noted}
         shapes = os.path.join(folder, "round.shapes")
         request = os.path.join(folder, "request.json")
         out = os.path.join(folder, "result.json")
         deck_shapes.write_shapes(odb, block, shapes, tiles, grid)
         with open(request, "w") as stream:
             json.dump({"nets": sorted(nets), "tiles": sorted(tiles), "origin": list(grid.origin),
-                       "tile": grid.tile, "margin": grid.margin, "vacated": [list(box) for box in vacated]},
-                      stream)
+                       "tile": grid.tile, "margin": grid.margin, "vacated": vacated}, stream)
         written = time.monotonic() - started
         if os.path.exists(out):
             os.remove(out)
@@ -837,7 +880,7 @@ class Worker:
             markers.append({"rule": item["rule"], "layer": layers[0] if layers else "-", "box": item["box"],
                             "nets": item["nets"]})
         summary = {"markers": len(markers), "tiles": result["tiles"], "start_tiles": result["start_tiles"],
-                   "candidates": result["candidates"], "rules": result["rules"],
+                   "candidates": result["candidates"], "rules": result["rules"], "noted": noted,
                    "seconds": round(time.monotonic() - started, 1), "write_s": round(written, 1),
                    "steps": {key: round(value, 1) for key, value in result["seconds"].items()}}
         return markers, summary
@@ -845,6 +888,8 @@ class Worker:
     def release(self, args):
         self.require_loaded()
         nets = string_list(args, "nets")
+        self.tcl.run(f"eco::refuse_supply release {{{tcl_list(nets)}}}")
+        self._note(nets)
         self.tcl.run(f"eco::release_nets {{{tcl_list(nets)}}}")
         self.released |= set(nets)
         return {"released": nets}
@@ -877,8 +922,11 @@ class Worker:
         restored = string_list(args, "restored", required=False, default=[])
         started = time.monotonic()
         window, released, steps, counts = [], [], {}, {}
-        vacated = self._vacated(nets) if self.deck is not None else []
-        for line in self.tcl.run(f"tregaron::route {{{tcl_list(nets)}}}").splitlines():
+        # The database keeps its wiring until the scratch route is loaded,
+        # and the nets released on the way are known by then
+        extra = self.tcl.run(f"tregaron::route_scratch {{{tcl_list(nets)}}}").splitlines()
+        self._note(nets + extra)
+        for line in self.tcl.run("tregaron::route_load").splitlines():
             fields = line.split("\t")
             if fields[0] == "window":
                 window.append([self.um(value) for value in fields[1:5]])
@@ -894,7 +942,7 @@ class Worker:
         deck = None
         self.deck_markers = []
         if self.deck is not None:
-            self.deck_markers, deck = self._deck_check(sorted(set(nets + released + restored)), vacated)
+            self.deck_markers, deck = self._deck_check(sorted(set(nets + released + restored)))
             steps["deck"] = deck["seconds"]
         seconds = time.monotonic() - started
         checks = self._check(nets + released)

@@ -204,13 +204,14 @@ period are frozen before the tool is tuned on the block.
 - Sign-off's whole-die DRC found one marker on the result of commit
   f16dbb6 that the start lacks (M4.S.3, runs/tool-full-attempts.md,
   section 17.1): a routed net's old wire had covered the line end of an
-  untouched neighbour. Since commit 453f277 the deck check also takes the
-  wiring that routed nets held before the route. The old wiring of a
-  released net is not given to it, so a released net that leaves a track
-  could still uncover a line end the same way.
+  untouched neighbour. The deck check now also takes the wiring that
+  every routed, released or reconnected net of the round held before the
+  round took it up, and that of a removed buffer's output net
+  (specification, section 12.1). No full-size run has been made with it.
 - The check of the rule changes of commits 836ad85 to 1aa2cd4 left five
-  rows of the design review open: the old wiring of released nets and of
-  a removed buffer's output net is not given to the deck check; resizing
+  rows of the design review open. The old wiring of released nets and of
+  a removed buffer's output net now goes to the deck check, and four rows
+  stay open: resizing
   with shifts bypasses the front-end refusal, so a pushed TIEHIx1 or
   AO211x2 moves its markers where only sign-off's whole-die DRC sees them;
   nets to ports take factors that overstate R and C, which errs unsafe
