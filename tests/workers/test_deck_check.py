@@ -129,9 +129,9 @@ def test_route_runs_the_deck_check(checks):
 
 @pytest.fixture(scope="module")
 def restored(block, checks, tmp_path_factory):
-    """NET released and given its start wiring back beside a V1 via of
-    NEIGHBOUR placed after the start, then FAR_NET routed twice, without and
-    with NET named as restored."""
+    """FAR_NET routed beside an untouched NET, which has a V1 via of
+    NEIGHBOUR placed after the start, then NET released, given its start
+    wiring back, and FAR_NET routed again with NET named as restored."""
     folder = tmp_path_factory.mktemp("restored")
 
     # 36 nm leaves 18 nm in each axis between the cuts, 25 nm corner to
@@ -141,13 +141,19 @@ def restored(block, checks, tmp_path_factory):
     worker = start("layout-restored", "layout", folder, memory_gb=8.0)
     try:
         worker.call("load", dict(deck_args(block, checks["folder"]), database=str(bad)))
+
+        # A release notes NET's wiring for the rest of the round, so the
+        # route without it comes first
+        def routed(**extra):
+            route = worker.call("route", {"attempt": 1, "nets": [FAR_NET], **extra})
+            route["checked"] = worker.call("check_routes", {"nets": [NET]})["nets"][NET]
+            return route
+
+        result["without"] = routed()
         worker.call("release", {"nets": [NET]})
         result["restore"] = worker.call("restore", {"nets": [NET]})
         result["alone"] = worker.call("check_deck", {"nets": [NET]})
-        for key, extra in (("without", {}), ("with", {"restored": [NET]})):
-            route = worker.call("route", {"attempt": 1, "nets": [FAR_NET], **extra})
-            route["checked"] = worker.call("check_routes", {"nets": [NET]})["nets"][NET]
-            result[key] = route
+        result["with"] = routed(restored=[NET])
     finally:
         worker.stop()
     return result
@@ -164,7 +170,7 @@ def test_restored_net_joins_the_deck_check_of_a_route(restored):
 
 def test_route_without_restored_does_not_see_the_marker(restored):
     # FAR_NET lies about 6 um from NET, well past the halo, so the tiles of
-    # the second route differ by NET's alone.
+    # the two routes differ by NET's alone.
     route = restored["without"]
     assert route["deck"]["tiles"] > 0 and route["deck"]["markers"] == 0, route["deck"]
     assert route["checked"]["markers"] == [] and not route["checked"]["open"], route["checked"]
