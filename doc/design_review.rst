@@ -673,11 +673,16 @@ new to both.
        new wiring. Every deck check of the round takes the tiles of the
        notes and keeps a marker within 0.1 um of one under its net. On the
        worker block the release-then-route case now notes 19 shapes of
-       net216 beside the 43 of _063_, a net released by the router notes
-       its 43 old shapes, and removing place216 notes the 91 shapes of its
-       output net net215 under _063_.
-     - tests written apart from the code, on the worker block
-     - planned
+       net216 beside the 43 of _063_, and removing place216 notes the 91
+       shapes of its output net net215 under _063_.
+     - tests/workers/test_deck_noted.py, written apart from the code: the
+       released net's tiles and shapes in the route's request, a removed
+       buffer's output wiring under its input net, and an M4.S.3 line end
+       uncovered by a released net reported under it. Four of its eight
+       tests failed on the code before the fix. A net that the router
+       releases (DRT-1231) was seen noted with its 43 old shapes in a
+       scratch run only
+     - partly
    * - Shifts bypass the front-end refusal
      - Resizing with shifts never calls the front-end check for the
        resized cell or the cells that it pushes. The full-size start holds
