@@ -153,6 +153,7 @@ def restored(block, checks, tmp_path_factory):
         worker.call("release", {"nets": [NET]})
         result["restore"] = worker.call("restore", {"nets": [NET]})
         result["alone"] = worker.call("check_deck", {"nets": [NET]})
+        result["after_release"] = routed()
         result["with"] = routed(restored=[NET])
     finally:
         worker.stop()
@@ -166,6 +167,15 @@ def test_restored_net_joins_the_deck_check_of_a_route(restored):
     assert {marker.get("source") for marker in markers} == {"deck"}, markers
     assert "V1.S.4" in {marker["rule"] for marker in markers}, markers
     assert NEIGHBOUR in route["checked"]["blocking"]
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "written when a released net's wiring reached the deck check only where the route named it as "
+    "restored; section 12.1 now notes that wiring at the release for every deck check of the round"))
+def test_route_after_the_release_without_restored_does_not_see_the_marker(restored):
+    route = restored["after_release"]
+    assert route["deck"]["tiles"] > 0 and route["deck"]["markers"] == 0, route["deck"]
+    assert route["checked"]["markers"] == [] and not route["checked"]["open"], route["checked"]
 
 
 def test_route_without_restored_does_not_see_the_marker(restored):
