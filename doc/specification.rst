@@ -467,11 +467,12 @@ rounds       for each round its number, kind, candidates, accepted, reverted
              error by corner (count, quantile, largest, and the ten endpoint
              sides and the ten changed nets of largest error with their
              predicted and measured values), coupling error by corner
-             (count, quantile, largest), fitted factors by corner, result
-             (good or not), run time, the levers refused for front-end
-             markers by kind (section 12.2), and for each deck check
-             (section 12.1) its attempt, seconds, new markers, tiles and
-             start tiles checked
+             (count, quantile, largest), fitted factors by corner, the port
+             factors by corner (``port_factors``, k_r, k_c and the count of
+             the port fit set), result (good or not), run time, the levers
+             refused for front-end markers by kind (section 12.2), and for
+             each deck check (section 12.1) its attempt, seconds, new
+             markers, tiles and start tiles checked
 output       round of the output database, fall-back taken or not, discarded
              rounds, output paths and digests, and under ``moved`` the start
              cells that the output holds elsewhere than the start (count,
@@ -598,8 +599,9 @@ quit              none                                    empty; the worker exit
 In ``trial``, ``parasitics`` gives for each estimated net a driver pi model
 ``[c2, rpi, c1]`` (``pi``) and the Elmore delay to each load pin
 (``elmore``) for max analysis, the same for min analysis (``pi_min`` and
-``elmore_min``), and the wire's own capacitance (``wire``), all computed for
-this worker's corner and, at a port load, its mode's SDC (section 9).
+``elmore_min``), and the wire's own capacitance in each analysis (``wire``
+and ``wire_min``), all computed for this worker's corner and, at a port load,
+its mode's SDC (section 9).
 Without ``pi_min`` the max model serves both analyses. ``neighbours`` lists
 the untouched nets whose wiring shares GCells with the new wiring, whose
 fanout endpoints are reported apart. The edits of ``trial`` and ``apply``
@@ -900,8 +902,8 @@ pins, and every small net its wire. The timer's min analysis reads the
 lower end of a pin's capacitance range and its max analysis the upper end
 (0.39 and 0.68 fF for the input of HB4xp67 at SS), so each net is reduced
 twice, once with each end, and each analysis gets its own model. The
-capacitance guard compares the wire's own capacitance, k_c · c · L, with
-the extracted one.
+capacitance guard compares the wire's own capacitance, k_c · c · L with the
+k_c of the max analysis, with the extracted one.
 
 At load the fit set is every signal net of the start outside the clock
 network with 2 to 16 pins, no port and a Steiner length L of at least 2 um.
@@ -911,14 +913,17 @@ sum of each net's total resistance divided by the sum of r · L. After each
 extraction the factors are fitted again on the nets of the fit set that the
 round changed, when there are at least 50 of them, and are kept otherwise. A
 net to a port runs straight to the die edge and fits far lower factors than
-the rest, so it is left out of that fit. At load, the start's nets outside the
-clock network with 2 to 16 pins, a port and a Steiner length of at least 2 um
-are fitted apart in the same way for each corner, and those factors are kept
-for the run. A net to a port is reduced for the max analysis with the larger
-of the two values of k_r and of k_c, and for the min analysis with the
-smaller, so that its estimate errs late for setup and early for hold. Where
-fewer than 10 nets are in the port fit set, the min analysis of a net to a
-port takes no wire (its pins and port loads alone).
+the rest, so it is left out of that fit. At load, the start's signal nets
+outside the clock network with 2 to 16 pins, a port and a Steiner length of
+at least 2 um (the port fit set) are fitted apart in the same way for each
+corner, and those port factors are kept for the run. An empty port fit set
+takes the factors of the main fit. A net to a port, whatever its pin count
+and length, is reduced for the max analysis with the larger of the two values
+of k_r (port fit and main fit) and, apart, the larger of the two values of
+k_c, and for the min analysis with the smaller of each, so that its estimate
+errs late for setup and early for hold. Where fewer than 10 nets are in the
+port fit set, the min analysis of a net to a port takes no wire (its pins and
+port loads alone).
 
 The guard bands come from the measured error of the estimate. After a wiring
 round's extraction, for every endpoint e of that round's set A that some trial

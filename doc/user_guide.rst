@@ -689,7 +689,8 @@ changes       every change (section 7.4)
 ledger        area and leakage records, spent by repair and by change kind
 rounds        the figures of each round, with its guard bands, estimate error
               (with the endpoints and nets that the estimate missed most),
-              coupling error and fitted factors
+              coupling error, fitted factors, and the factors fitted apart
+              on the nets to a port
 output        round of the output, fall-back, discarded rounds, paths, digests
 resources     peak memory of each worker, number of routes, run time by step
 ============  ==================================================================

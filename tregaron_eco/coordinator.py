@@ -23,8 +23,9 @@ from tregaron_eco.acceptance import AcceptanceRule, Failure, TrialValues, split_
 from tregaron_eco.changelist import ChangeList, recorded_digests
 from tregaron_eco.config import Config, InputError
 from tregaron_eco.congestion import CongestionMap
-from tregaron_eco.estimate import (Factors, Guards, NetSample, error_summary, fit_factors, parse_wire_rc,
-                                   read_pin_capacitance, refit_factors, update_guards)
+from tregaron_eco.estimate import (Factors, Guards, NetSample, error_summary, fit_factors, fit_port_factors,
+                                   parse_wire_rc, port_net_factors, read_pin_capacitance, refit_factors,
+                                   update_guards)
 from tregaron_eco.ledger import Ledger
 from tregaron_eco.model import MIN_KINDS, Candidate, Change, Cost, Edit, IdSource, Scenario
 from tregaron_eco.neighbours import FrontEnd, FrontEndError
@@ -579,6 +580,7 @@ class Coordinator:
         self.round_set_b: set[tuple[str, str]] = set()
         self.round_start_state: dict[str, dict[str, dict[str, float]]] = {}
         self.factors: dict[str, Factors] = {}
+        self.port_factors: dict[str, Factors] = {}
         self.fit_counts: dict[str, int] = {}
         self.guards: dict[str, Guards] = {}
         self.r_per_um = 0.0
@@ -1057,44 +1059,68 @@ class Coordinator:
                 "slacks": {name: dict(slacks[name]) for name in slacks}}
 
     def _fit_estimate(self) -> None:
-        lengths = {}
+        lengths, port_lengths = {}, {}
         for name, net in self.design.nets.items():
             if self.protection.net_reason(name) == "clock" or net.special or net.sig_type not in ("SIGNAL",):
                 continue
-            # A net to a port runs straight to the die edge and fits far lower
-            # factors, so it stays out of the fit to keep the other nets' estimate.
             pins = ([net.driver] if net.driver else []) + list(net.loads)
-            if not 2 <= len(pins) <= 16 or any(self.design.is_port(pin) for pin in pins):
+            if not 2 <= len(pins) <= 16:
                 continue
             points = {pin: self.design.position(pin) for pin in pins}
             if any(point is None for point in points.values()):
                 continue
             edges = spanning_tree(points, pins[0])
             length = sum(edge[2] for edge in edges)
-            if length >= 2.0:
+            if length < 2.0:
+                continue
+            # A net to a port runs straight to the die edge and fits far lower
+            # factors, so it is fitted apart to keep the other nets' estimate.
+            if any(self.design.is_port(pin) for pin in pins):
+                port_lengths[name] = (len(pins), length)
+            else:
                 lengths[name] = (len(pins), length)
-        nets = sorted(lengths)
+
+        acceptance = self.config.acceptance
         for corner in self.config.corners:
             scenario = next(name for name in self.scenario_names if self.corner_of(name) == corner.name)
-            samples = []
-            if nets:
-                values = self.call(scenario, "net_rc", {"nets": [plain(net) for net in nets]}).get("nets", {})
-                for net in nets:
-                    item = values.get(plain(net))
-                    if item is None:
-                        continue
-                    pins, length = lengths[net]
-                    samples.append(NetSample(net, pins, length, float(item["capacitance"]),
-                                             float(item["resistance"])))
+            samples = self._fit_samples(scenario, lengths, False)
             try:
                 self.factors[corner.name] = fit_factors(samples, self.r_per_um, self.c_per_um)
             except ValueError:
                 self.factors[corner.name] = Factors()
-            self._log(f"start fit {corner.name}: {self.factors[corner.name].to_json()}")
-            acceptance = self.config.acceptance
+            port_samples = self._fit_samples(scenario, port_lengths, True)
+            self.port_factors[corner.name] = fit_port_factors(port_samples, self.r_per_um, self.c_per_um,
+                                                              self.factors[corner.name])
+            self._log(f"start fit {corner.name}: {self.factors[corner.name].to_json()}, "
+                      f"nets to a port {self.port_factors[corner.name].to_json()}")
             self.guards[corner.name] = Guards(acceptance.guard_band_ps, acceptance.coupling_guard_ps,
                                               acceptance.cap_guard_ff)
         self.fit_lengths = lengths
+
+    def _fit_samples(self, scenario: str, lengths: Mapping[str, tuple[int, float]],
+                     port: bool) -> list[NetSample]:
+        nets = sorted(lengths)
+        if not nets:
+            return []
+        values = self.call(scenario, "net_rc", {"nets": [plain(net) for net in nets]}).get("nets", {})
+        samples = []
+        for net in nets:
+            item = values.get(plain(net))
+            if item is None:
+                continue
+            pins, length = lengths[net]
+            samples.append(NetSample(net, pins, length, float(item["capacitance"]),
+                                     float(item["resistance"]), port=port))
+        return samples
+
+    def net_factors(self, points: Iterable[str], corner: str) -> tuple[Factors, Factors]:
+        """Factors of a net's min and max analyses at a corner, from the pins it connects.
+
+        A net to a port takes the bounds of its own fit and the main fit."""
+        main = self.factors.get(corner, Factors())
+        if not any(self.design.is_port(pin) for pin in points):
+            return main, main
+        return port_net_factors(main, self.port_factors.get(corner, Factors(main.k_r, main.k_c, 0)))
 
     # ------------------------------------------------------------------
     # Trials
@@ -1160,17 +1186,18 @@ class Coordinator:
                     caps = self.load_caps(points, driver, corner, masters, name)
                     key = (corner, tuple(sorted(caps.items())))
                     if key not in made:
-                        factors = self.factors.get(corner, Factors())
-                        late = net_estimate(points, driver, self.r_per_um, self.c_per_um, factors,
+                        early_factors, late_factors = self.net_factors(points, corner)
+                        late = net_estimate(points, driver, self.r_per_um, self.c_per_um, late_factors,
                                             {pin: value[1] for pin, value in caps.items()})
-                        early = net_estimate(points, driver, self.r_per_um, self.c_per_um, factors,
+                        early = net_estimate(points, driver, self.r_per_um, self.c_per_um, early_factors,
                                              {pin: value[0] for pin, value in caps.items()})
                         made[key] = {
                             "pi": late["pi"],
                             "elmore": {plain(pin): delay for pin, delay in late["elmore"].items()},
                             "pi_min": early["pi"],
                             "elmore_min": {plain(pin): delay for pin, delay in early["elmore"].items()},
-                            "wire": late["wire"]}
+                            "wire": late["wire"],
+                            "wire_min": early["wire"]}
                     by_scenario[name][net] = made[key]
         return by_scenario
 
@@ -1413,7 +1440,7 @@ class Coordinator:
         for net, (points, driver) in self.geometry.get(candidate.id, {}).items():
             self.estimated_nets[net] = {
                 corner: wire_capacitance(net_estimate(points, driver, self.r_per_um, self.c_per_um,
-                                                      self.factors.get(corner, Factors())))
+                                                      self.net_factors(points, corner)[1]))
                 for corner in self._corners()}
         self.changelist.change(change)
         self._log(f"round {self.round_number}: accepted {change.kind} {change.id} "
@@ -1785,7 +1812,8 @@ class Coordinator:
                   "moved_clock": 0,
                   "markers": 0, "guard_bands": {corner: self.guards_for_corner(corner).to_json()
                                                 for corner in self._corners()},
-                  "estimate_error": {}, "coupling_error": {}, "factors": {}, "result": None, "run_time_s": 0.0}
+                  "estimate_error": {}, "coupling_error": {}, "factors": {}, "port_factors": {}, "result": None,
+                  "run_time_s": 0.0}
         self._log(f"round {number} {kind} opens")
         return record
 
@@ -2427,6 +2455,7 @@ class Coordinator:
             self.factors[corner] = refit_factors(self.factors.get(corner, Factors()), samples,
                                                  self.r_per_um, self.c_per_um)
             record["factors"][corner] = self.factors[corner].to_json()
+            record["port_factors"][corner] = self.port_factors.get(corner, Factors(count=0)).to_json()
 
     def _net_geometry(self, net: str) -> tuple[int, float] | None:
         """Pin count and Steiner length of a net of the fit set, None for any other."""

@@ -13,6 +13,7 @@ from typing import Any, Callable, Hashable, Iterable, Mapping, Sequence
 
 MINIMUM_LENGTH_UM = 2.0
 FIT_PINS          = (2, 16)
+PORT_FIT_MINIMUM  = 10
 
 
 @dataclass
@@ -43,6 +44,7 @@ class NetSample:
     capacitance_ff:  float
     resistance_kohm: float
     clock:           bool = False
+    port:            bool = False
 
 
 @dataclass
@@ -88,22 +90,59 @@ def parse_wire_rc(text: str) -> tuple[float, float]:
     raise ValueError("no set_wire_rc -signal line with resistance and capacitance")
 
 
-def in_fit_set(net: NetSample) -> bool:
-    """True for a non-clock net of 2 to 16 pins and Steiner length of 2 um or more."""
+def _fit_shape(net: NetSample) -> bool:
     return (not net.clock and FIT_PINS[0] <= net.pins <= FIT_PINS[1]
             and net.length_um >= MINIMUM_LENGTH_UM)
 
 
-def fit_factors(nets: Iterable[NetSample], r_per_um: float,
-                c_per_um: float) -> Factors:
-    """Fit k_r and k_c of one corner over the nets of the fit set."""
-    used = [net for net in nets if in_fit_set(net)]
+def in_fit_set(net: NetSample) -> bool:
+    """True for a non-clock net of 2 to 16 pins, no port and Steiner length of 2 um or more."""
+    return not net.port and _fit_shape(net)
+
+
+def in_port_fit_set(net: NetSample) -> bool:
+    """True for a non-clock net of 2 to 16 pins, a port and Steiner length of 2 um or more."""
+    return net.port and _fit_shape(net)
+
+
+def _fit(used: Sequence[NetSample], r_per_um: float, c_per_um: float) -> Factors:
     length = sum(net.length_um for net in used)
     if not used or length <= 0.0:
         raise ValueError("no net of the fit set")
     return Factors(k_r=sum(net.resistance_kohm for net in used) / (r_per_um * length),
                    k_c=sum(net.capacitance_ff for net in used) / (c_per_um * length),
                    count=len(used))
+
+
+def fit_factors(nets: Iterable[NetSample], r_per_um: float,
+                c_per_um: float) -> Factors:
+    """Fit k_r and k_c of one corner over the nets of the fit set."""
+    return _fit([net for net in nets if in_fit_set(net)], r_per_um, c_per_um)
+
+
+def fit_port_factors(nets: Iterable[NetSample], r_per_um: float, c_per_um: float,
+                     main: Factors) -> Factors:
+    """Fit k_r and k_c of one corner over the nets of the port fit set.
+
+    An empty port fit set takes the main factors with a count of zero."""
+    used = [net for net in nets if in_port_fit_set(net)]
+    if not used:
+        return Factors(k_r=main.k_r, k_c=main.k_c, count=0)
+    return _fit(used, r_per_um, c_per_um)
+
+
+def port_net_factors(main: Factors, port: Factors,
+                     minimum: int = PORT_FIT_MINIMUM) -> tuple[Factors, Factors]:
+    """Factors of a net to a port for its min and its max analysis.
+
+    The max analysis takes the larger k_r and the larger k_c of the two
+    fits and the min analysis the smaller, so the estimate errs late for
+    setup and early for hold. Below minimum nets in the port fit the min
+    analysis gets zero factors, which leave the pins and port loads alone."""
+    late = Factors(k_r=max(main.k_r, port.k_r), k_c=max(main.k_c, port.k_c), count=port.count)
+    if port.count < minimum:
+        return Factors(k_r=0.0, k_c=0.0, count=port.count), late
+    return Factors(k_r=min(main.k_r, port.k_r), k_c=min(main.k_c, port.k_c), count=port.count), late
 
 
 def refit_factors(previous: Factors, changed: Iterable[NetSample],

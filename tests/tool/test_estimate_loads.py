@@ -17,8 +17,8 @@ def _trials(setup):
 
 
 def _loads(estimate):
-    """Capacitance of the pins in a pi model: its total less the wire's own."""
-    return (sum(estimate["pi_min"][0::2]) - estimate["wire"], sum(estimate["pi"][0::2]) - estimate["wire"])
+    """Capacitance of the pins in each pi model: its total less the wire's own in that analysis."""
+    return (sum(estimate["pi_min"][0::2]) - estimate["wire_min"], sum(estimate["pi"][0::2]) - estimate["wire"])
 
 
 def test_hold_buffer_estimates_hold_their_loads_pins(setup):

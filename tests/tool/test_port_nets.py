@@ -15,8 +15,8 @@ def _trials(setup):
 
 
 def _loads(estimate):
-    """Capacitance of the loads in a pi model: its total less the wire's own."""
-    return (sum(estimate["pi_min"][0::2]) - estimate["wire"], sum(estimate["pi"][0::2]) - estimate["wire"])
+    """Capacitance of the loads in each pi model: its total less the wire's own in that analysis."""
+    return (sum(estimate["pi_min"][0::2]) - estimate["wire_min"], sum(estimate["pi"][0::2]) - estimate["wire"])
 
 
 def _placed(world, **places):
