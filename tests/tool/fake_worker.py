@@ -477,7 +477,14 @@ class Scenario:
 
     def net_rc(self, args):
         note(self.world, role="scenario", scenario=self.scenario, cmd="net_rc", nets=args["nets"])
-        return {"nets": {net: {"capacitance": 1.0, "resistance": 0.05, "source": "spef"} for net in args["nets"]}}
+        # Wire C (fF) and R (kohm) that the world gives a net, for every corner or by corner
+        found = {}
+        for net in args["nets"]:
+            value = self.world.get("net_rc", {}).get(net, [1.0, 0.05])
+            if isinstance(value, dict):
+                value = value[self.corner]
+            found[net] = {"capacitance": value[0], "resistance": value[1], "source": "spef"}
+        return {"nets": found}
 
     def logic_delay(self, master):
         """A logic cell's delay: faster in a faster flavour and at a larger drive."""
