@@ -25,6 +25,9 @@ PORT_MIXED = (2.0, 0.5)
 # Min and max set_load of the estimated output port o0, fF
 PORT_LOAD = {"func/SS": (0.3, 0.6), "func/FF": (0.2, 0.4)}
 
+# Min and max ends of a buffer input's capacitance range, fF
+BUFFER_INPUT = (0.39, 0.68)
+
 
 # ------------------------------------------------------------------
 # World
@@ -58,12 +61,16 @@ def _points(world, net):
 
 
 def _length(points):
-    """Steiner length of two points, or of points on one row."""
-    if len(points) == 2:
-        (x0, y0), (x1, y1) = points
-        return abs(x1 - x0) + abs(y1 - y0)
-    assert len({round(y, 6) for _, y in points}) == 1, points
-    return max(x for x, _ in points) - min(x for x, _ in points)
+    """Rectilinear spanning length, which is the Steiner length of the nets laid out here."""
+    if not points:
+        return 0.0
+    inside, left, total = [points[0]], list(points[1:]), 0.0
+    while left:
+        distance, point = min((abs(x - a) + abs(y - b), (x, y)) for x, y in left for a, b in inside)
+        total += distance
+        inside.append(point)
+        left.remove(point)
+    return total
 
 
 def _wire(factors, length):
@@ -72,10 +79,12 @@ def _wire(factors, length):
     return [k_c * WIRE_C * length, k_r * WIRE_R * length]
 
 
-def _port_world(setup, lengths, port_factors, main_factors=MAIN):
+def _port_world(setup, lengths, port_factors, main_factors=MAIN, input_length=None):
     """Drivers d0.. of ports at the given lengths (um), with the SPEF R and C that the factors fit.
 
-    A factor pair may be given for each corner as {corner: (k_r, k_c)}."""
+    A factor pair may be given for each corner as {corner: (k_r, k_c)}.
+    With input_length, d0's input comes from the input port i0 at that
+    distance to its right, not from src."""
     world = setup.world
     world["trial_log"] = str(setup.folder / "trials.jsonl")
     # big0 stays for the leakage budget that it gives, without its nets
@@ -97,6 +106,10 @@ def _port_world(setup, lengths, port_factors, main_factors=MAIN):
         x, y = _centre(world, name)
         world["ports"].append({"name": f"o{index}", "direction": "OUTPUT", "net": f"po{index}",
                                "x": x, "y": y + length})
+    if input_length is not None:
+        next(item for item in world["instances"] if item["name"] == "d0")["pins"]["A"] = "pi0"
+        x, y = _centre(world, "d0")
+        world["ports"].append({"name": "i0", "direction": "INPUT", "net": "pi0", "x": x + input_length, "y": y})
 
     # Ports of the base world on their own cells
     at = {"in_a": "r1", "out": "r2", "out3": "r3", "in_s": "s0"}
@@ -113,7 +126,7 @@ def _port_world(setup, lengths, port_factors, main_factors=MAIN):
     ports = {port["net"] for port in world["ports"]}
     world["net_rc"] = {}
     nets = {name for item in world["instances"] for name in item["pins"].values()} - {"clk"}
-    for net in sorted(nets):
+    for net in sorted(nets | ports - {"clk"}):
         length = _length(_points(world, net))
         world["net_rc"][net] = by_corner(port_factors if net in ports else main_factors, length)
 
@@ -155,15 +168,18 @@ def _found(estimate, side, pin):
     return pi[0] + pi[2], elmore.get(pin, 0.0)
 
 
-def _check(trial, scenario, length, factors, side, label):
-    """The port net's model of one analysis against the model of the given factors."""
-    load = PORT_LOAD[scenario][0 if side == "min" else 1]
-    total, delay = _found(trial["parasitics"]["po0"], side, "o0")
+def _check(trial, scenario, length, factors, side, label, net="po0", pin="o0", load=None):
+    """A port net's model of one analysis against the model of the given factors.
+
+    The far end's load is the port load of o0 unless given."""
+    if load is None:
+        load = PORT_LOAD[scenario][0 if side == "min" else 1]
+    total, delay = _found(trial["parasitics"][net], side, pin)
     expected_total, expected_delay = _model(factors, length, load)
     assert total == pytest.approx(expected_total, rel=1e-3, abs=1e-6), \
-        f"{scenario} {side} model of po0: {total:.4f} fF, {label} give {expected_total:.4f} fF"
+        f"{scenario} {side} model of {net}: {total:.4f} fF, {label} give {expected_total:.4f} fF"
     assert delay == pytest.approx(expected_delay, rel=1e-3, abs=1e-6), \
-        f"{scenario} {side} Elmore delay to o0: {delay:.5f} ps, {label} give {expected_delay:.5f} ps"
+        f"{scenario} {side} Elmore delay to {pin}: {delay:.5f} ps, {label} give {expected_delay:.5f} ps"
 
 
 def _smaller(first, second):
@@ -205,6 +221,15 @@ def test_port_factors_are_fitted_for_each_corner(setup):
         own = port[scenario.split("/")[1]]
         _check(trial, scenario, PORT_FIT[0], _larger(MAIN, own), "max", f"the larger factors at {scenario}")
         _check(trial, scenario, PORT_FIT[0], _smaller(MAIN, own), "min", f"the smaller factors at {scenario}")
+
+
+def test_input_port_net_takes_the_same_factors(setup):
+    # d0's input comes from the input port i0, 5 um away
+    _port_world(setup, PORT_FIT, PORT_LOW, input_length=5.0)
+    assert setup.coordinator().run() == 0
+    for scenario, trial in _resize_trials(setup).items():
+        for side, factors in (("max", MAIN), ("min", PORT_LOW)):
+            _check(trial, scenario, 5.0, factors, side, f"the factors {factors}", net="pi0", pin="d0/A", load=0.0)
 
 
 def test_net_without_a_port_keeps_the_main_factors(setup):
@@ -282,3 +307,20 @@ def test_port_net_alone_and_short_takes_no_wire_early_and_the_main_factors_late(
     for scenario, trial in _resize_trials(setup).items():
         _check(trial, scenario, 1.5, None, "min", "pins and port loads alone")
         _check(trial, scenario, 1.5, MAIN, "max", "the main factors")
+
+
+def test_min_model_without_wire_keeps_the_pins_of_its_net(setup):
+    # po0 also loads l0, a BUFx2 beside d0 with a pin capacitance range
+    world = _port_world(setup, [4.0 + 0.25 * index for index in range(4)], PORT_LOW)
+    world["masters"]["BUFx2_ASAP7_75t_R"]["pin_caps"] = {"A": list(BUFFER_INPUT)}
+    world["instances"].append({"name": "l0", "master": "BUFx2_ASAP7_75t_R", "x": round(10 * SITE, 6), "y": ROW_Y,
+                               "pins": {"A": "po0"}})
+    length = _length(_points(world, "po0"))
+    world["net_rc"]["po0"] = _wire(PORT_LOW, length)
+    assert setup.coordinator().run() == 0
+    for scenario, trial in _resize_trials(setup).items():
+        estimate = trial["parasitics"]["po0"]
+        pins = PORT_LOAD[scenario][0] + BUFFER_INPUT[0]
+        assert estimate["pi_min"][0] + estimate["pi_min"][2] == pytest.approx(pins, rel=1e-3), \
+            f"{scenario} min model of po0 {estimate['pi_min']} against {pins:.3f} fF of pins and port load"
+        assert all(delay == 0.0 for delay in estimate["elmore_min"].values()), estimate["elmore_min"]
