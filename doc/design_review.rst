@@ -690,11 +690,20 @@ new to both.
        pushing one a site moves its markers, which the deck check cannot
        see below M1 and only sign-off's whole-die DRC finds.
      - high with setup.shifts
-     - None yet; shifts stay off by default. The fix is to put the
-       stronger master and every pushed cell at its new sites through
-       section 12.2.
-     - a push of a TIEHIx1 in tests/tool/test_front_end.py would show it
-     - open
+     - Sections 11.4.6 and 12.2. A shift plan holds only where the
+       front-end rules allow the resized cell with its stronger master and
+       each pushed cell at its new sites, with every junction that the plan
+       changes. A pushed cell with markers of its own never moves, and a
+       refused plan gives way to the next and is counted under the lever
+       shift. With stand-in workers a TIEHIx1 beside the resized cell is
+       refused with its own LIG.LISD.S.7 and V0.S.1 markers.
+     - tests/tool/test_shift_markers.py, written apart from the code: a
+       pushed TIEHIx1 never moves while an INVx1 in its place does, a
+       pushed cell lands one to three sites short of an AO332x1 or abuts it
+       as an AO22x1 is refused while a BUFx8 is allowed, and a moving
+       resize passes over AO332x1 to AO332x2. Five of its tests failed on
+       the code before the fix
+     - covered
    * - Port-net factors are not conservative for hold
      - Nets to ports take the other nets' factors, which overstate R and C.
        That errs safe for setup only: a 20 um output net estimated at
@@ -702,10 +711,23 @@ new to both.
        look slower than it is, so a resize of its driver can break hold by
        more than the guard band (reasoned).
      - medium
-     - None yet. The fix is a fit of the port nets' own factors, or a
-       min analysis that takes the wire at its smallest.
-     - a resize on a long output net, predicted against extracted min slack
-     - open
+     - Section 9. The port nets of the start are fitted apart at load,
+       and a net to a port takes the larger of each factor for its max
+       analysis and the smaller for its min analysis, or no wire for its
+       min analysis below ten fitted port nets. On the worker block the port
+       fit holds 48 nets (k_r 1.41, k_c 0.50) against 64 of the main fit
+       (2.54, 0.75), and on the CI start 35 against 1,652.
+     - tests/tool/test_port_factors.py, written apart from the code: the
+       models of a net to an output or input port against factors planted
+       in the SPEF, per corner, and with ten, nine and no fitted port nets;
+       eleven of its tests failed on the code before the fix.
+       tests/workers/test_port_hold_estimate.py: a resize of the driver of
+       acc_out[11], whose predicted hold slack at the port must not lie
+       later than the extracted one by more than 0.5 ps. The block's port
+       nets are at most 3.5 um, so that test passed before the fix too
+       (by 0.47 ps at SS), and its stricter companion, the min model
+       against the extracted wire capacitance, failed before it
+     - covered
    * - Mirrored cell grows to the left
      - In OpenDB a master swap keeps the origin, so a DFFHQNx1 in MY or
        R180 sized to DFFHQNx2 grows left (xMin 10,000 to 9,946 in a scratch
@@ -729,8 +751,14 @@ new to both.
        round's estimate error gives their endpoint sides by corner under
        clock_only. On the small case flop_resize, 26 of the 40 samples at
        each corner are left out.
-     - a round with one register swap on a leaf of twenty sinks
-     - planned
+     - tests/tool/test_guard_sample.py, written apart from the code: a
+       register swap on a clock net of twenty registers, whose next guard
+       band is the quantile of the guarded endpoints alone, and an endpoint
+       clock-only in one kept trial and guarded in another, which stays in
+       the sample; both failed on the code before the fix. The small
+       case's test of the leaf reads the clock_only count
+       (tests/small/test_levers.py)
+     - covered
    * - Sections that disagreed with the code
      - Section 14 named only the round's front-end refusals, while the
        reasons keep those of every round, and section 11.2 said that a time
