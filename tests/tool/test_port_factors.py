@@ -291,6 +291,9 @@ def test_min_model_takes_no_wire_below_ten_port_nets(setup, lengths, wired):
             assert trial["parasitics"]["po0"]["pi_min"][1] == 0.0
 
 
+@pytest.mark.xfail(strict=True, reason=(
+    "written when section 9 gave a net to a port the larger of the main and port fits for its max analysis "
+    "below ten fitted port nets; the section now gives it the main factors there"))
 def test_max_model_below_ten_port_nets_keeps_the_larger_factors(setup):
     lengths = [4.0 + 0.25 * index for index in range(4)]
     _port_world(setup, lengths, PORT_HIGH)
@@ -298,6 +301,33 @@ def test_max_model_below_ten_port_nets_keeps_the_larger_factors(setup):
     for scenario, trial in _resize_trials(setup).items():
         _check(trial, scenario, lengths[0], None, "min", "pins and port loads alone")
         _check(trial, scenario, lengths[0], _larger(MAIN, PORT_HIGH), "max", "the larger factors of four port nets")
+
+
+@pytest.mark.parametrize("lengths, fitted", [
+    ([4.0 + 0.25 * index for index in range(4)], 4),
+    ([4.0 + 0.25 * index for index in range(9)], 9),
+    ([4.0 + 0.25 * index for index in range(9)] + [1.5], 9),
+    ([4.0 + 0.25 * index for index in range(10)], 10),
+], ids=["four", "nine", "nine-and-a-short-one", "ten"])
+def test_max_model_takes_the_main_factors_below_ten_port_nets(setup, lengths, fitted):
+    # The port nets fit factors above the main ones, so only from ten
+    # fitted nets on does the max model take them.
+    _port_world(setup, lengths, PORT_HIGH)
+    assert setup.coordinator().run() == 0
+
+    # Port fit as reported
+    for corner, found in setup.report()["rounds"][0]["port_factors"].items():
+        assert found["count"] == fitted, f"{corner} port fit set of {found['count']} nets, {fitted} expected"
+        assert (found["k_r"], found["k_c"]) == pytest.approx(PORT_HIGH, rel=1e-6), f"{corner} port fit {found}"
+
+    for scenario, trial in _resize_trials(setup).items():
+        if fitted < 10:
+            _check(trial, scenario, lengths[0], MAIN, "max", f"the main factors of {fitted} fitted port nets")
+            _check(trial, scenario, lengths[0], None, "min", "pins and port loads alone")
+            assert trial["parasitics"]["po0"]["pi_min"][1] == 0.0
+        else:
+            _check(trial, scenario, lengths[0], _larger(MAIN, PORT_HIGH), "max", "the larger factors of ten")
+            _check(trial, scenario, lengths[0], _smaller(MAIN, PORT_HIGH), "min", "the smaller factors of ten")
 
 
 def test_port_net_alone_and_short_takes_no_wire_early_and_the_main_factors_late(setup):
