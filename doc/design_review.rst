@@ -725,8 +725,12 @@ new to both.
        acc_out[11], whose predicted hold slack at the port must not lie
        later than the extracted one by more than 0.5 ps. The block's port
        nets are at most 3.5 um, so that test passed before the fix too
-       (by 0.47 ps at SS), and its stricter companion, the min model
-       against the extracted wire capacitance, failed before it
+       (0.47 ps late at SS), and its stricter companion, the min model
+       against the extracted wire capacitance, failed before it. With the
+       fix the hold prediction is still 0.12 ps late at SS and 0.05 ps at
+       FF, from the error outside the wire, which the guard band covers.
+       The case of fewer than ten port nets is tested with stand-in
+       workers alone
      - covered
    * - Mirrored cell grows to the left
      - In OpenDB a master swap keeps the origin, so a DFFHQNx1 in MY or
