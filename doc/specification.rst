@@ -635,7 +635,9 @@ congestion        none                                    GCell grid, and usage 
 steiner           nets with driver and load positions     Steiner length, tree edges and path
                                                           length to each load
 gcell_nets        gcells                                  nets with wiring in those GCells
-apply             edits                                   applies edits; digest
+apply             edits                                   applies edits; digest, and the lower-left
+                                                          corner and orientation of every cell
+                                                          that a swap or move edit named
 remove_fill       boxes                                   free cells removed from the boxes
 legalize          instances, max_displacement             final place of each listed instance;
                                                           those that found none
@@ -1403,13 +1405,15 @@ The site map holds the rows and sites, every placed cell, placement blockages,
 macro halos and tap cells. A resize keeps the cell's lower-left corner and
 orientation, so the cell grows and shrinks at its right end whatever its
 orientation, and sign-off's frozen placement, which compares that corner, sees
-no move. OpenDB's master swap keeps the cell's origin instead, which for a
-cell mirrored about the y axis (MY or R180) moves the lower-left corner by the
-change in width, so the layout worker sets the corner back after each swap of
-such a cell, in the run and in replay. The new master's pins then lie where
-its orientation puts them from that corner, and the estimate takes them there
-(section 9). Sites under cells of ``cells.free`` count as free. A new or
-resized cell may use only free sites outside every blockage and halo, hard or
+no move. OpenDB's master swap keeps the cell's origin instead, which for a cell
+mirrored about the y axis (MY or R180) moves the lower-left corner by the
+change in width, so every worker sets the corner back after each swap of such a
+cell, in the run and in replay. The new master's pins then lie where its
+orientation puts them from that corner, and the estimate takes them there
+(section 9). The corners that the layout worker's ``apply`` gives are compared
+with the tool's own model of the placement, and one that differs by more than
+1 nm fails the step. Sites under cells of ``cells.free`` count as free. A new
+or resized cell may use only free sites outside every blockage and halo, hard or
 soft, where section 12.2 allows it. A cell that a shift moves may land only on
 such sites or on those that cells of the same shift leave (section 11.4.6).
 

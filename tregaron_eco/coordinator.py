@@ -45,6 +45,9 @@ MIN_GAIN_PS   = 0.1
 COLLATERAL_PS = 0.5
 WORST_ERRORS  = 10
 
+# Cell corners, layout worker against the model (um)
+PLACE_TOLERANCE_UM = 0.001
+
 
 class StepFailure(Exception):
     """A failed step of the tool's own: exit status 1, outputs from the last good database."""
@@ -1952,6 +1955,7 @@ class Coordinator:
         edits = [edit for cid in change_ids for edit in self.changes[cid].edits]
         reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
         self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)
+        self._check_layout_places(reply, number)
 
         # Fill removal and legalization of new cells
         kept = [self.changes[cid] for cid in change_ids if self.changes[cid].status == "kept"]
@@ -2252,6 +2256,19 @@ class Coordinator:
         if edits:
             reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
             self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)
+            self._check_layout_places(reply, number)
+
+    def _check_layout_places(self, reply: Any, number: int) -> None:
+        """The lower-left corner of every cell that the layout worker swapped or moved, against the model."""
+        placed = reply.get("placed") if isinstance(reply, dict) else None
+        for name, where in sorted((placed or {}).items()):
+            item = self.design.instances.get(self.design.instance_name(name))
+            if item is None:
+                continue
+            if abs(float(where["x"]) - item.x) > PLACE_TOLERANCE_UM \
+                    or abs(float(where["y"]) - item.y) > PLACE_TOLERANCE_UM:
+                raise StepFailure("apply", number, f"{plain(name)} lies at ({where['x']}, {where['y']}) in the "
+                                                   f"layout worker's database, not at ({item.x}, {item.y})")
 
     def _check_layout_digest(self, digest: Any, number: int) -> None:
         if isinstance(digest, dict):
@@ -2497,6 +2514,7 @@ class Coordinator:
         if edits:
             reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
             self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)
+            self._check_layout_places(reply, number)
         digests = self.pool.call_layout("digest", None, number)
         self.changelist.end_round(number, digests["netlist"], digests["wiring"])
 

@@ -468,6 +468,36 @@ def _flavour_tail(ending: str) -> str:
 # Wiring estimate
 # ------------------------------------------------------------------
 
+def swapped_geometry(run, geometry, edits: Iterable[Edit]):
+    """The geometry with the pins of each cell that a swap gives another width at the new master's centre.
+
+    A swap keeps the cell's lower-left corner in every orientation, so its
+    centre moves right by half the change in width. A cell that a move edit
+    places has its centre from that edit already."""
+    design = run.design
+    edits = list(edits)
+    moved = {design.instance_name(edit.instance) for edit in edits if edit.op == "move"}
+    offsets = {}
+    for edit in edits:
+        name = design.instance_name(edit.instance)
+        item = design.instances.get(name)
+        master = design.masters.get(edit.master or "")
+        if edit.op != "swap" or item is None or master is None or name in moved:
+            continue
+        if abs(master.width - item.width) > 1e-9:
+            offsets[name] = (master.width - item.width) / 2.0
+    if not offsets:
+        return geometry
+    shifted = {}
+    for net, (points, driver) in geometry.items():
+        moved_points = {}
+        for pin, point in points.items():
+            instance = design.split_pin(pin)[0]
+            moved_points[pin] = (point[0] + offsets[instance], point[1]) if instance in offsets else point
+        shifted[net] = (moved_points, driver)
+    return shifted
+
+
 def wiring_gcells(run, geometry) -> list:
     """GCells that the spanning trees of the nets' estimated wiring cross."""
     gcells = []

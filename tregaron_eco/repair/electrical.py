@@ -9,7 +9,7 @@ from typing import Sequence
 from tregaron_eco import neighbours
 from tregaron_eco.model import ELECTRICAL_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import plain, spanning_tree, stronger_masters
+from tregaron_eco.repair import plain, spanning_tree, stronger_masters, swapped_geometry
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import setup as setup_repair
 
@@ -205,7 +205,7 @@ def _options(run, net: str, violations) -> list:
             candidate = Candidate(id=run.ids.next(), kind="resize", edits=[Edit.swap(driver.name, name)],
                                   targets=targets, nets=sorted(net for net in driver.pins.values() if net))
             candidate.sites = [Site(row, site + width, sites - width)] if sites > width else []
-            run.set_geometry(candidate, run.net_geometry(candidate.nets))
+            run.set_geometry(candidate, swapped_geometry(run, run.net_geometry(candidate.nets), candidate.edits))
             run.count_candidate()
             found.append(candidate)
     loads = [pin for pin in source.loads if not design.is_port(pin) and design.position(pin) is not None]

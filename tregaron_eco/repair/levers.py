@@ -14,7 +14,8 @@ from tregaron_eco import neighbours
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MAX_KINDS, Candidate, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import allowed, plain, spanning_tree, split_master, stronger_masters, wiring_gcells
+from tregaron_eco.repair import (allowed, plain, spanning_tree, split_master, stronger_masters,
+                                  swapped_geometry, wiring_gcells)
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import setup as setup_repair
 from tregaron_eco.workers.scenario import parse_function
@@ -260,6 +261,7 @@ def _finish(run, candidate: Candidate, edits: list[Edit],
             savings: Mapping[str, float], nets: Iterable[str] = ()) -> Candidate:
     candidate.edits = edits
     candidate.nets = sorted(set(geometry) | set(nets))
+    geometry = swapped_geometry(run, geometry, edits)
     candidate.gcells = wiring_gcells(run, geometry)
     run.set_geometry(candidate, geometry)
     run.lever_savings[candidate.id] = dict(savings)
@@ -757,7 +759,7 @@ def flop_resizes(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> lis
         candidate.edits = [Edit.swap(instance, name)]
         candidate.nets = nets
         candidate.sites = [site] if site.width else []
-        geometry = run.net_geometry(reshaped)
+        geometry = swapped_geometry(run, run.net_geometry(reshaped), candidate.edits)
         candidate.gcells = wiring_gcells(run, geometry)
         run.set_geometry(candidate, geometry)
         candidates.append(candidate)

@@ -11,7 +11,8 @@ from tregaron_eco import neighbours
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.ranking import SetupQueue, independent, sites_overlap
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, with_flavour)
+from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, swapped_geometry,
+                                  with_flavour)
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import levers, shifts
 
@@ -263,7 +264,7 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
                                    _instance_nets(run, instance))
             candidate.sites = [site] if site.width else []
             # The resized cell's nets are routed again, so they are estimated.
-            run.set_geometry(candidate, run.net_geometry(candidate.nets))
+            run.set_geometry(candidate, swapped_geometry(run, run.net_geometry(candidate.nets), candidate.edits))
             candidates.append(candidate)
         elif reach is not None and not run.design.is_register(instance):
             shifted = shifts.candidate(run, instance, targets, reach, _candidate)

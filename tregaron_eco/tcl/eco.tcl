@@ -172,8 +172,22 @@ proc eco::edit_swap {instance master_name} {
         eco::fail "$instance: cannot swap $old for $master_name, whose pins differ"
     }
     eco::note_terminals [eco::inst_nets $inst]
+    lassign [$inst getLocation] x y
     if {![$inst swapMaster $master]} { eco::fail "$instance: cannot swap $old for $master_name" }
+    eco::keep_corner $inst $x $y
     return $old
+}
+
+# swapMaster keeps the origin, which for a cell in MY or R180 moves the
+# lower-left corner by the change in width, so the corner is set back. A
+# fixed cell takes PLACED for the move, since OpenDB refuses to move it.
+proc eco::keep_corner {inst x y} {
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x == $x && $now_y == $y} { return }
+    set status [$inst getPlacementStatus]
+    if {$status in {FIRM LOCKED COVER}} { $inst setPlacementStatus PLACED }
+    $inst setLocation $x $y
+    if {$status in {FIRM LOCKED COVER}} { $inst setPlacementStatus $status }
 }
 
 proc eco::connect_supply {inst} {

@@ -627,9 +627,28 @@ class Worker:
         """ % tcl_word(instance))
         return set(text.splitlines())
 
+    def _corners(self, instances):
+        """Lower-left corner (um) and orientation of each named cell that exists."""
+        text = self.tcl.run(r"""
+            set lines {}
+            foreach name {%s} {
+                set inst [[eco::block] findInst $name]
+                if {$inst eq "NULL"} continue
+                lassign [$inst getLocation] x y
+                lappend lines [join [list $name $x $y [$inst getOrient]] "\t"]
+            }
+            join $lines "\n"
+        """ % tcl_list(instances))
+        corners = {}
+        for line in text.splitlines():
+            name, x, y, orient = line.split("\t")
+            corners[name] = {"x": self.um(x), "y": self.um(y), "orient": orient}
+        return corners
+
     def apply(self, args):
         self.require_loaded()
         edits = argument(args, "edits", "list")
+        placed = []
         for edit in edits:
             if not isinstance(edit, dict):
                 raise WorkerError("bad_request", "an edit must be an object")
@@ -638,6 +657,7 @@ class Worker:
                 instance = argument(edit, "instance", "string")
                 self.tcl.run(f"eco::edit_swap {tcl_word(instance)} {tcl_word(argument(edit, 'master', 'string'))}")
                 self.changed |= self._instance_nets(instance)
+                placed.append(instance)
             elif op == "insert":
                 net = argument(edit, "net", "string")
                 from_net = argument(edit, "from_net", "string")
@@ -657,6 +677,7 @@ class Worker:
                              f"{argument(edit, 'y', 'number')} "
                              f"{tcl_word(argument(edit, 'orient', 'string', default='R0', required=False))}")
                 self.changed |= self._instance_nets(instance)
+                placed.append(instance)
             elif op == "swap_pins":
                 instance = argument(edit, "instance", "string")
                 pins = string_list(edit, "pins")
@@ -676,7 +697,7 @@ class Worker:
                 self.changed |= self._instance_nets(source) | {net}
             else:
                 raise WorkerError("bad_request", f"unknown edit op {op!r}")
-        return {"netlist": self.tcl.run("eco::netlist_digest")}
+        return {"netlist": self.tcl.run("eco::netlist_digest"), "placed": self._corners(dict.fromkeys(placed))}
 
     def _boxes(self, args, name):
         boxes = argument(args, name, "list")
