@@ -34,6 +34,14 @@ class Refusal:
 
 NEUTRAL = (frozenset(), frozenset())
 
+# Orientations mirrored about the y axis, in OpenDB and DEF spelling
+MIRRORED = ("MY", "R180", "FN", "S")
+
+
+def mirrored(orient: str | None) -> bool:
+    """True for a cell whose master is drawn mirrored about the y axis."""
+    return (orient or "R0").upper() in MIRRORED
+
 
 class FrontEnd:
     """Masters with front-end markers of their own, and the junctions between masters that change markers.
@@ -121,7 +129,7 @@ def _placed_box(box, item) -> tuple[float, float, float, float]:
     orient = (item.orient or "R0").upper()
     if orient in ("MX", "FS", "R180", "S"):
         y0, y1 = item.height - y1, item.height - y0
-    if orient in ("MY", "FN", "R180", "S"):
+    if mirrored(orient):
         x0, x1 = item.width - x1, item.width - x0
     return (item.x + x0, item.y + y0, item.x + x1, item.y + y1)
 

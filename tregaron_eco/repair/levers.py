@@ -727,6 +727,10 @@ def flop_master(run, instance: str) -> tuple[str, Site] | None:
         if not all(own.same_pin_shapes(master, pin) for pin in held):
             continue
         sites = master.sites or max(1, round(master.width / run.sitemap.site_width))
+        # A mirrored register keeps its lower-left corner, so a wider master
+        # would carry its clock pin off the held clock wiring
+        if sites != width and neighbours.mirrored(item.orient):
+            continue
         if sites > width and not run.sitemap.resize_fits(instance, sites):
             continue
         if not neighbours.in_place(run, "flop_resize", instance, name):
