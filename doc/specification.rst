@@ -1651,7 +1651,12 @@ following holds.
    whose master the file lists with markers of its own or in a junction
    that changes markers. The generator draws every cell unmirrored, so a
    mirrored AO332x1 has its marker edge on the right, where the file
-   knows no junction.
+   knows no junction. The cell itself counts with its old and its new
+   master, and so does each cell that abuts it before or after the
+   change. The tap cell at the right end of each row of the stock flow is
+   in MY or R180, and the tap masters are listed (TAPCELL_WITH_FILLER to
+   their left), so every lever is refused on a cell that abuts one, and a
+   new cell never takes the site beside one.
 
 A new cell whose nearest run of free sites is refused looks for the next
 one, up to 16 runs. A refused junction holds back the end site that makes
@@ -1830,7 +1835,9 @@ The state front_end lists each cell of the path on which a lever was
 refused for front-end markers in any round of the run (section 12.2),
 discarded rounds included, one entry for
 each lever, with the cell whose markers would change, its master, the new
-neighbour, the side and the rules.
+neighbour, the side and the rules. A refusal for a mirrored cell (section
+12.2, item 4) also gives that cell's orientation, and its side is
+``mirrored`` where the lever acts on that cell itself.
 
 
 15  Input checks

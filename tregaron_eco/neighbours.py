@@ -26,10 +26,14 @@ class Refusal:
     neighbour: str
     side:      str
     rules:     dict[str, int] = field(default_factory=dict)
+    orient:    str = ""
 
     def to_json(self) -> dict[str, Any]:
-        return {"cell": self.cell, "master": self.master, "neighbour": self.neighbour, "side": self.side,
-                "rules": dict(self.rules)}
+        found = {"cell": self.cell, "master": self.master, "neighbour": self.neighbour, "side": self.side,
+                 "rules": dict(self.rules)}
+        if self.orient:
+            found["orient"] = self.orient
+        return found
 
 
 NEUTRAL = (frozenset(), frozenset())
@@ -59,6 +63,7 @@ class FrontEnd:
                                         for part in ("added", "taken"))
                           for digest, value in data["signatures"].items()}
             self.junctions = {(left, right): signatures[digest] for left, right, _, digest in data["junctions"]}
+            self.listed = set(self.own) | {name for pair in self.junctions for name in pair}
             self.fill = list(data["fill"])
             self.reach = {rule: float(value) / 1000.0 for rule, value in data["reach_nm"].items()}
             self.overhang = float(data["overhang_um"])
@@ -84,6 +89,10 @@ class FrontEnd:
 
     def own_rules(self, master: str) -> dict[str, int]:
         return dict(self.own.get(master, {}).get("markers", {}))
+
+    def marked(self, master: str | None) -> bool:
+        """True for a master listed with markers of its own or in a junction that changes markers."""
+        return (master or "") in self.listed
 
     def junction(self, left: str | None, right: str | None) -> tuple | None:
         """Markers (added, taken) of the junction of two masters, a gap (None) standing for any fill master.
@@ -236,7 +245,25 @@ def placement_refusal(run, master: str | None, row: int, first: int, end: int,
     if refusal is not None:
         return refusal
 
+    # Mirrored cells at either end, whose edges the file knows unmirrored only
+    refusal = _mirrored(run, front, instance, (old_master, master), "", "mirrored") \
+        or _mirrored(run, front, _placed_at(run, row, first - 1)[0], (), master or "", "right") \
+        or _mirrored(run, front, _placed_at(run, row, last)[0], (), master or "", "left")
+    if refusal is not None:
+        return refusal
+
     return _near(run, front, row, first, last, master or "", instance)
+
+
+def _mirrored(run, front: FrontEnd, name: str | None, masters: tuple, neighbour: str, side: str) -> Refusal | None:
+    """A refusal where the named cell is in MY or R180 and its master, or one of masters, is listed."""
+    item = run.design.instances.get(run.design.instance_name(name)) if name else None
+    if item is None or not mirrored(item.orient):
+        return None
+    listed = [master for master in (item.master, *masters) if front.marked(master)]
+    if not listed:
+        return None
+    return Refusal(item.name, listed[0], neighbour, side, front.own_rules(listed[0]), item.orient)
 
 
 def allowed(run, kind: str, subject: str, master: str | None, row: int, first: int, end: int,
@@ -332,10 +359,9 @@ def shift_refusal(run, master: str, plan) -> Refusal | None:
     for shift in plan:
         for site in range(shift.to, shift.to + shift.width):
             after[site] = (shift.name, masters[shift.name])
-    for site in range(low, high + 1):
+    changed = [site for site in range(low, high + 1) if _pair(before, site) != _pair(after, site)]
+    for site in changed:
         old_pair, new_pair = _pair(before, site), _pair(after, site)
-        if old_pair == new_pair:
-            continue
         new = NEUTRAL if new_pair is None else front.junction(*new_pair)
         old = NEUTRAL if old_pair is None else front.junction(*old_pair)
         rules: dict[str, int] = {}
@@ -354,6 +380,20 @@ def shift_refusal(run, master: str, plan) -> Refusal | None:
             return Refusal(left, left_master or "", right_master or "", "right", rules)
         (left, left_master), (right, right_master) = before[site - 1], before[site]
         return Refusal(left or right or "", left_master or right_master or "", "", "right", rules)
+
+    # Mirrored cells that move or are resized, and those at a junction that the plan changes
+    for shift in plan:
+        if shift.name in moved or shift.name == resized:
+            refusal = _mirrored(run, front, shift.name, (masters[shift.name],), "", "mirrored")
+            if refusal is not None:
+                return refusal
+    for site in changed:
+        for cells in (before, after):
+            (left, left_master), (right, right_master) = cells[site - 1], cells[site]
+            refusal = _mirrored(run, front, left, (), right_master or "", "right") \
+                or _mirrored(run, front, right, (), left_master or "", "left")
+            if refusal is not None:
+                return refusal
 
     # Reach of the start cells' own markers
     for shift in plan:

@@ -146,9 +146,12 @@ def _refused(run, cells: list[str]) -> list[dict[str, Any]]:
     refusals.update(getattr(run, "front_end_refused", None) or {})
     for (kind, subject), refusal in sorted(refusals.items()):
         if subject in wanted:
-            found.append({"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
-                          "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,
-                          "rules": dict(refusal.rules)})
+            entry = {"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
+                     "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,
+                     "rules": dict(refusal.rules)}
+            if refusal.orient:
+                entry["orient"] = refusal.orient
+            found.append(entry)
     return found
 
 
