@@ -696,12 +696,21 @@ new to both.
      - In OpenDB a master swap keeps the origin, so a DFFHQNx1 in MY or
        R180 sized to DFFHQNx2 grows left (xMin 10,000 to 9,946 in a scratch
        run), while the site map keeps the extra width free on the right.
-       The test blocks hold R0 and MX cells only.
+       The logic cells of the test blocks are in R0 and MX, and their
+       mirrored cells are the taps at the right end of each row.
      - medium
-     - None yet. The fix is to take the extra sites on the side that the
-       orientation gives.
-     - a resize of a mirrored cell in a small case would show it
-     - open
+     - Sections 11.4.5, 12 and 12.2 of the specification. Every swap keeps
+       the lower-left corner, so a cell grows at its right end whatever its
+       orientation, the layout worker reports the corner after each apply
+       and the tool compares it with its model. A mirrored register is
+       sized only to its own width, and every lever is refused at a
+       junction with a mirrored cell whose master the neighbour file lists.
+       On the worker block with a BUFx2 set to MY and two INVx1 set to
+       R180, the swaps to BUFx4, INVx2 and INVx1 (L) and their undo left
+       every corner in place.
+     - resizes of mirrored cells, a mirrored register and a junction with a
+       mirrored AO332x1, with stand-in workers and on the worker block
+     - planned
    * - Clock-only endpoints in the guard sample
      - Endpoints in set A only through a sized register's clock net take no
        guard band, but they stay in the sample that the next round's guard

@@ -214,9 +214,11 @@ period are frozen before the tool is tuned on the block.
   with shifts bypasses the front-end refusal, so a pushed TIEHIx1 or
   AO211x2 moves its markers where only sign-off's whole-die DRC sees them;
   nets to ports take factors that overstate R and C, which errs unsafe
-  for hold; a mirrored cell that takes a wider master grows to the left
-  while the site map frees the right; and endpoints in set A only through
-  a clock net stay in the guard band's sample.
+  for hold; a mirrored cell that takes a wider master grew to the left
+  while the site map freed the right; and endpoints in set A only through
+  a clock net stay in the guard band's sample. A swap now keeps the
+  mirrored cell's lower-left corner (specification, section 12), and the
+  tests of that rule are not yet written.
 - Two full-size runs cannot route at once on the 47 GB machine: a route
   session holds about 7 GB and its check 15 to 17 GB beside each run's six
   scenario workers, and a replay's checks are as large. Runs on one
