@@ -11,7 +11,8 @@ from tregaron_eco import neighbours
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.ranking import SetupQueue, independent, sites_overlap
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, with_flavour)
+from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, swapped_geometry,
+                                  with_flavour)
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import levers, shifts
 
@@ -145,9 +146,12 @@ def _refused(run, cells: list[str]) -> list[dict[str, Any]]:
     refusals.update(getattr(run, "front_end_refused", None) or {})
     for (kind, subject), refusal in sorted(refusals.items()):
         if subject in wanted:
-            found.append({"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
-                          "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,
-                          "rules": dict(refusal.rules)})
+            entry = {"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
+                     "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,
+                     "rules": dict(refusal.rules)}
+            if refusal.orient:
+                entry["orient"] = refusal.orient
+            found.append(entry)
     return found
 
 
@@ -263,7 +267,7 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
                                    _instance_nets(run, instance))
             candidate.sites = [site] if site.width else []
             # The resized cell's nets are routed again, so they are estimated.
-            run.set_geometry(candidate, run.net_geometry(candidate.nets))
+            run.set_geometry(candidate, swapped_geometry(run, run.net_geometry(candidate.nets), candidate.edits))
             candidates.append(candidate)
         elif reach is not None and not run.design.is_register(instance):
             shifted = shifts.candidate(run, instance, targets, reach, _candidate)
