@@ -95,6 +95,7 @@ class Design:
                 raise WorkerError("not_found", f"eco: no instance {edit['instance']}")
             if edit["master"] not in self.masters:
                 raise WorkerError("not_found", f"eco: no master {edit['master']}")
+            # The swap keeps the lower-left corner in every orientation, as the layout worker does
             old = self.instances[edit["instance"]]["master"]
             self.instances[edit["instance"]]["master"] = edit["master"]
             return ("swap", edit["instance"], old)
@@ -690,7 +691,7 @@ class Layout:
         for name, item in self.design.instances.items():
             master = self.design.masters[item["master"]]
             cells.append({"name": name, "master": item["master"], "x": item["x"], "y": item["y"],
-                          "width": master["width"], "height": master["height"],
+                          "width": master["width"], "height": master["height"], "orient": item["orient"],
                           "status": statuses.get(name, "PLACED")})
         return {"site": {"width": 0.054, "height": 0.27}, "rows": rows, "cells": cells,
                 "blockages": self.world.get("blockages", []), "halos": self.world.get("halos", [])}
