@@ -19,7 +19,8 @@ from tregaron_eco.sitemap import SiteMap  # noqa: E402
 
 SITE   = 0.054
 HEIGHT = 0.27
-SITES  = {"AO332x1": 11, "BUFx8": 12, "BUFx2": 5, "NAND2x1": 4, "NAND2x2": 6, "DFFHQNx1": 20}
+SITES  = {"AO332x1": 11, "BUFx8": 12, "BUFx10": 14, "BUFx2": 5, "INVx1": 3, "NAND2x1": 4, "NAND2x2": 6,
+          "DFFHQNx1": 20}
 ROW_OF = {"R0": "R0", "MY": "R0", "MX": "MX", "R180": "MX"}
 
 # a1 takes sites 30 to 40 of a row of 100
@@ -163,3 +164,33 @@ def test_resize_abutting_the_right_of_an_ao332x1(orient, allowed):
 def test_flavour_swap_abutting_the_right_of_an_ao332x1(orient, allowed):
     run = ao332_with(orient, ("u1", "NAND2x1", A1_END))
     assert neighbours.in_place(run, "vt_swap", "u1", kit_name("NAND2x1", "L")) is allowed
+
+
+# ------------------------------------------------------------------
+# Shift plans
+# ------------------------------------------------------------------
+
+def shift_row(orient):
+    """a1 in orient on sites 0 to 10, the BUFx8 b1 on 11 to 22 and the INVx1 c1 on 23 to 25, free beyond."""
+    run = row_with(orient, [("a1", "AO332x1", 0, orient), ("b1", "BUFx8", 11, ROW_OF[orient]),
+                            ("c1", "INVx1", 23, ROW_OF[orient])])
+
+    def reach(cell):
+        return {"b1": (7, 15), "c1": (19, 27)}.get(cell)
+    return run, run.sitemap.shift_plans("b1", SITES["BUFx10"], reach)
+
+
+def test_shift_plans_beside_the_right_of_an_unmirrored_ao332x1_hold():
+    run, plans = shift_row("R0")
+    assert [(shift.name, shift.to) for shift in plans[0]] == [("b1", 11), ("c1", 25)]
+    assert neighbours.shift_refusal(run, kit_name("BUFx10"), plans[0]) is None
+
+
+@pytest.mark.parametrize("orient", ["MY", "R180"])
+def test_shift_plans_beside_a_mirrored_ao332x1_are_refused(orient):
+    # b1 either keeps its corner against a1 with another master, or moves right and leaves
+    # sites beside a1 that fill takes, which is judged like a removal
+    run, plans = shift_row(orient)
+    assert [shift.to for shift in plans[0]][:1] == [11] and len(plans) > 1
+    refused = [plan[0].to for plan in plans if neighbours.shift_refusal(run, kit_name("BUFx10"), plan) is not None]
+    assert refused == [plan[0].to for plan in plans]
