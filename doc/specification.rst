@@ -1669,8 +1669,10 @@ following holds.
    that changes markers. The generator draws every cell unmirrored, so a
    mirrored AO332x1 has its marker edge on the right, where the file
    knows no junction. The cell itself counts with its old and its new
-   master, and so does each cell that abuts it before or after the
-   change. The tap cell at the right end of each row of the stock flow is
+   master where the change alters its width or removes it, and so does
+   each cell that abuts it before or after the change. A swap that keeps
+   a mirrored cell's width (a flavour swap) leaves every edge in place,
+   and rules 1 to 3 judge it. The tap cell at the right end of each row of the stock flow is
    in MY or R180, and the tap masters are listed (TAPCELL_WITH_FILLER to
    their left), so every lever is refused on a cell that abuts one, and a
    new cell never takes the site beside one.

@@ -245,8 +245,10 @@ def placement_refusal(run, master: str | None, row: int, first: int, end: int,
     if refusal is not None:
         return refusal
 
-    # Mirrored cells at either end, whose edges the file knows unmirrored only
-    refusal = _mirrored(run, front, instance, (old_master, master), "", "mirrored") \
+    # Mirrored cells at either end, whose edges the file knows unmirrored only.
+    # A swap that keeps the width leaves every edge where it was.
+    kept_width = instance is not None and master is not None and end == old_end
+    refusal = (None if kept_width else _mirrored(run, front, instance, (old_master, master), "", "mirrored")) \
         or _mirrored(run, front, _placed_at(run, row, first - 1)[0], (), master or "", "right") \
         or _mirrored(run, front, _placed_at(run, row, last)[0], (), master or "", "left")
     if refusal is not None:
