@@ -12,7 +12,10 @@ of partly means that the row names what its cover leaves out. A status of
 open means that the fault is not yet fixed, so that its row gives the fix
 proposed and the test that would show it.
 
-The last seven rows come from a check, by a helper session with no part
+The last five rows come from a check, by a helper session with no part in
+them, of the rule changes of commit 7e17922 (sections 9, 11.4.6, 12, 12.1
+and 12.2); two of its cases were run on the worker block and three
+reasoned. The seven rows before them come from a check, by a helper session with no part
 in them, of the rule changes of commits 836ad85 to 1aa2cd4 (sections 5.2,
 8, 9, 11.4.4, 11.4.5, 12.1, 12.2, 14 and 15); four of its cases were run
 and three reasoned. The seven rows before them come from the check of three later changes to the
@@ -748,9 +751,15 @@ new to both.
        On the worker block with a BUFx2 set to MY and two INVx1 set to
        R180, the swaps to BUFx4, INVx2 and INVx1 (L) and their undo left
        every corner in place.
-     - resizes of mirrored cells, a mirrored register and a junction with a
-       mirrored AO332x1, with stand-in workers and on the worker block
-     - planned
+     - tests/workers/test_mirrored_swap.py, written apart from the code:
+       an MY and an R180 cell of a scratch copy of the worker block swapped
+       to INVx2 and back by the layout worker and by replay of the change
+       list, with the corner, the orientation, the box against the site map
+       and the model's centre checked; five of its tests failed on the code
+       before the fix. tests/unit/test_mirrored_cells.py and
+       tests/tool/test_mirrored_resize.py: the site map, shift plans and
+       resizes of cells in every orientation
+     - covered
    * - Clock-only endpoints in the guard sample
      - Endpoints in set A only through a sized register's clock net take no
        guard band, but they stay in the sample that the next round's guard
@@ -781,3 +790,72 @@ new to both.
      - Sections 11.2 and 14 now say what the code does.
      - text only
      - covered
+   * - A resized mirrored cell moves as sign-off sees it
+     - The first fix of the row on mirrored cells let a cell in MY or R180
+       grow at its left end, as OpenDB's swap does. Sign-off's frozen
+       placement and cells_moved compare the lower-left corner, so every
+       in-place resize of such a cell would fail frozen placement with
+       setup.shifts off and count as a move that report.json does not
+       give. On the worker block an INVx1 set to MY moved from 6,102 to
+       6,048 database units on its swap to INVx2. The final databases of
+       the test blocks hold no mirrored logic cell, so no run met it.
+     - medium
+     - Section 12: every swap keeps the lower-left corner. Section 11.4.5:
+       a mirrored register is sized only to a master of its own width,
+       since a wider one would move its clock pin off the clock net's
+       wiring.
+     - tests/workers/test_mirrored_swap.py and
+       tests/tool/test_mirrored_flop_resize.py, written apart from the
+       code; both failed on the code before the fix
+     - covered
+   * - A shift leaves sites empty beside an AO332x1
+     - A plan checked only at its moved cells' new ends misses the sites it
+       leaves empty. A BUFx8 on sites 10 to 21 takes the 11 GATE.S.1
+       markers of the AO332x1 on 22 to 32 away. Its shift to a BUFx10 on
+       7 to 20 leaves site 21 to fill, which gives the markers back, and
+       that plan held with the least displacement.
+     - medium with setup.shifts
+     - Section 11.4.6: the sites that a plan leaves empty are judged like
+       those of a removal, and every junction that the plan changes is
+       checked.
+     - tests/unit/test_shift_emptied_sites.py and
+       tests/tool/test_shift_emptied_sites_run.py, written apart from the
+       code; they passed on the first fix of the shift row already, which
+       checks every changed junction
+     - covered
+   * - The neighbour file cannot judge a mirrored cell
+     - The generator draws every master unmirrored, and the file looks up
+       junctions by master name alone. An AO332x1 in MY has its marker edge
+       on the right, where the file lists no junction, so a removal or a
+       new cell there would pass (reasoned).
+     - low
+     - Section 12.2, rule 4: a lever is refused at a junction with a cell
+       in MY or R180 whose master the file lists, and on such a cell
+       itself where the change alters its width. The tap at the right end
+       of each row is mirrored and listed, so no lever touches the cell
+       that abuts it; that count on the full-size start was not taken.
+     - tests/unit/test_mirrored_neighbours.py and
+       tests/tool/test_mirrored_front_end.py, written apart from the code;
+       their refusals failed on the code before the fix
+     - covered
+   * - Few port nets give no max factor
+     - With an empty port fit set the larger of the two factors is not
+       defined, and with one to nine nets it takes one odd net's factor for
+       every net to a port. The small case resize_shift has five port nets
+       in its fit set (reasoned).
+     - low
+     - Section 9: below ten fitted port nets the max analysis takes the
+       main factors and the min analysis no wire.
+     - tests/tool/test_port_factors.py, the successor test with four, nine
+       and ten fitted port nets; the test of the earlier text stays as a
+       strict expected failure
+     - covered
+   * - Rejected trials in the guard sample
+     - The first text of the clock-only fix took every endpoint that some
+       trial guarded, so an endpoint guarded only in a batch that bisection
+       rejected would enter the sample with an error near zero (reasoned).
+     - low
+     - Section 9: the round's set A is that of its kept trials.
+     - tests/tool/test_guard_sample.py uses kept trials only; no test has
+       a rejected batch
+     - partly
