@@ -171,3 +171,22 @@ rebuild gave a netlist, DEF and SPEF equal to those of this start
 (runs/release-1.0.md, section 2). Every other file keeps its digest
 above, and `signoff lock` reports that none of its four locked files is
 missing or changed.
+
+## Rebuild on a new machine
+
+The build folder did not survive a change of machine, so `make fft-start`
+ran again on commit 366dbe7 from the frozen inputs, at NUM_CORES=12 and
+beside helper sessions, in 5,631 s (detailed routing 1,176 s at a peak of
+13.3 GB). The judge and sign-off's timing group read the same figures as
+at the freeze: func/SS WNS -115.89 ps and TNS -2,222.84 ps over 47
+endpoints, every other scenario met, hold slack +3.4 ps
+(runs/tool-full-attempts.md, section 21). The SHA-256 digests of this
+build's outputs are given below, so that a later rebuild can be compared
+byte for byte; those of the earlier builds were not recorded.
+
+| File | SHA-256 |
+|---|---|
+| 6_final.v | `45fae4396e9282492fbaa6d2cc97c4b8cc0234bd64bef1c9b83ba74210b587bb` |
+| 6_final.def | `cb82f470738313d207e9b2f2fef2d0e409481c72a8e021cfbc5d5b9dc5ccf31c` |
+| 6_final.sdc | `776cc2e928ac4128df2a457a8a7ec17480e2cde3534ea1fd4319fcf9a885bab1` |
+| 6_final.spef | `e95cc189f32b09042b5e0f6041d7c292ed974987ad3abe36d76d0d049a9888ab` |
