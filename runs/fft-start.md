@@ -182,7 +182,8 @@ at the freeze: func/SS WNS -115.89 ps and TNS -2,222.84 ps over 47
 endpoints, every other scenario met, hold slack +3.4 ps
 (runs/tool-full-attempts.md, section 21). The SHA-256 digests of this
 build's outputs are given below, so that a later rebuild can be compared
-byte for byte; those of the earlier builds were not recorded.
+byte for byte, except the SPEF, whose date line differs from build to
+build; those of the earlier builds were not recorded.
 
 | File | SHA-256 |
 |---|---|
