@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# test_guard_sample.py  Guard band sample without clock-only endpoints
+# test_guard_sample.py  Guard band sample from kept trials, less clock-only endpoints
 # ------------------------------------------------------------------
 
 import math
@@ -18,6 +18,9 @@ GUARDED = {"SS": {"r2/D": [6.0, 3.0], "r3/D": [4.0, 8.0]},
 CLOCK_ONLY = {"SS": 0.2, "FF": 0.1}
 # Placement pitch (um) of the added registers, 26 sites, which leaves room for a gate after each
 PITCH = 1.404
+# Hold delay master, and the extraction error of an endpoint that only a rejected trial held
+DELAY = "HB1xp67_ASAP7_75t_R"
+REJECTED_ERROR = 40.0
 
 
 def _rank(errors, quantile=QUANTILE):
@@ -166,3 +169,79 @@ def test_endpoint_guarded_in_another_trial_stays_in_the_sample(setup):
         error = rounds[1]["estimate_error"][corner]
         assert error["count"] == len(expected), corner
         assert {item["pin"] for item in error["worst"]} == {"r2/D", "r3/D", "r5/D"}, corner
+
+
+def test_endpoint_of_a_rejected_half_leaves_the_guard_sample(setup, monkeypatch):
+    # Round 1 opens with a batch of two hold delays. The one on r3/D fixes
+    # its hold at FF. The one on r1/D takes 30 ps from its setup at SS,
+    # where it meets by 20 ps, so the batch fails and is split. The half on
+    # r3/D is kept and the half on r1/D is rejected. r1/D is guarded in both
+    # failed trials, behind the new delay's estimated nets, and lies in no
+    # kept trial. Its extraction error of 40 ps would be the largest sample
+    # at each corner and would set round 2's guard band.
+    from tregaron_eco.repair import hold
+    from tregaron_eco.repair import setup as setup_repair
+
+    world = setup.world
+    world["endpoints"]["r1/D"]["func/SS"]["max"] = 20.0
+    setup.extra += ("\n[rounds]\nwiring = 2\nwire_free = false\n"
+                    f"\n[acceptance]\nguard_samples = 4\nguard_quantile = {QUANTILE}\n")
+    _extraction(world, GUARDED, [])
+    for scenario in SCENARIOS.values():
+        world["extraction"]["1"][scenario]["r1/D"] = {"max": REJECTED_ERROR, "min": REJECTED_ERROR}
+
+    # Batch ahead of round 1's setup repair
+    found = {"trials": []}
+    repair = setup_repair.repair
+
+    def with_batch(coordinator):
+        if coordinator.round_number == 1 and "batch" not in found:
+            kept = hold.delay_candidate(coordinator, "r3/D", [DELAY], [])
+            dropped = hold.delay_candidate(coordinator, "r1/D", [DELAY], [])
+            assert kept is not None and dropped is not None
+            assert kept.estimated and dropped.estimated
+            found["batch"] = (kept.id, dropped.id)
+            found["accepted"], found["rejected"] = coordinator.accept_batch([kept, dropped], "hold")
+        repair(coordinator)
+
+    monkeypatch.setattr(setup_repair, "repair", with_batch)
+
+    # Every trial of the run
+    coordinator = setup.coordinator()
+    trial = coordinator.try_candidates
+
+    def recorded(group, keep=False):
+        outcome = trial(group, keep)
+        found["trials"].append((coordinator.round_number, [candidate.id for candidate in group], outcome))
+        return outcome
+
+    coordinator.try_candidates = recorded
+    assert coordinator.run() == 0
+
+    # Bisection of the batch
+    kept, dropped = found["batch"]
+    assert [ids for _, ids, _ in found["trials"][:3]] == [[kept, dropped], [kept], [dropped]]
+    assert [candidate.id for candidate in found["accepted"]] == [kept]
+    assert [candidate.id for candidate, _ in found["rejected"]] == [dropped]
+    for index in (0, 2):
+        outcome = found["trials"][index][2]
+        assert [(failure.scenario, failure.pin, failure.check, failure.rule) for failure in outcome.failures] == [
+            ("func/SS", "r1/D", "max", "met")]
+        for scenario in SCENARIOS.values():
+            assert "r1/D" in outcome.values[scenario].estimated, (index, scenario)
+    assert found["trials"][1][2].passed
+    for number, ids, outcome in found["trials"]:
+        if outcome.passed:
+            assert all("r1/D" not in values.endpoints for values in outcome.values.values()), (number, ids)
+
+    # Round 2's guard band from the kept trials' set A alone
+    rounds = _rounds(setup)
+    assert [rounds[number]["kind"] for number in (1, 2)] == ["wiring", "wiring"]
+    for corner in SCENARIOS:
+        expected = [error for sides in GUARDED[corner].values() for error in sides]
+        assert _rank(expected + [REJECTED_ERROR] * 2) == REJECTED_ERROR > _rank(expected)
+
+        assert rounds[2]["guard_bands"][corner]["guard_band_ps"] == pytest.approx(_rank(expected)), corner
+        error = rounds[1]["estimate_error"][corner]
+        assert error["count"] == len(expected), corner
+        assert {item["pin"] for item in error["worst"]} == {"r2/D", "r3/D"}, corner
