@@ -28,6 +28,13 @@ BUFFER_OUTPUT = "net204"
 SHIFT_X, SHIFT_Y = 10560, -2592
 TIP_NET_B, TIP_NET_C = "_001_", "_002_"
 
+# A route of ROUTER_ROUTED whose first scratch session ends with the router's
+# stop on ROUTER_PIN, a load of ROUTED, in a worker that simulates the stop
+STOP_WORKER = Path(__file__).resolve().with_name("access_stop_worker.py")
+STOP_PIN_VARIABLE = "TREGARON_ACCESS_STOP_PIN"
+ROUTER_ROUTED = "_032_"
+ROUTER_PIN = "place216/A"
+
 
 def track(index):
     return 12 + 48 * index + SHIFT_Y
@@ -122,6 +129,43 @@ def test_routed_net_keeps_its_own_old_wiring(released):
     boxes, _ = start_wiring(released["work"], ROUTED)
     for key in ("alone", "together"):
         assert {box[1:] for box in boxes} <= released[key]["request"]["noted"].get(ROUTED, set()), key
+
+
+# ------------------------------------------------------------------
+# Net released by the router
+# ------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def router_released(block, tmp_path_factory):
+    """ROUTER_ROUTED routed alone, with ROUTED released by the stop on ROUTER_PIN."""
+    folder = tmp_path_factory.mktemp("router_released")
+    work = folder / "work"
+    worker = start("layout-router-released", "layout", folder, memory_gb=8.0, script=STOP_WORKER,
+                   environment={STOP_PIN_VARIABLE: ROUTER_PIN})
+    try:
+        worker.call("load", deck_args(block, work))
+        result = routed(worker, work, 1, [ROUTER_ROUTED])
+    finally:
+        worker.stop()
+    result["work"] = work
+    return result
+
+
+def test_net_released_by_the_router_is_checked_where_its_old_wiring_was(router_released):
+    # The route's new wiring of ROUTED replaces the old before the deck check
+    assert router_released["routed"] == [ROUTER_ROUTED] and router_released["released"] == [ROUTED], router_released
+    boxes, shapes = start_wiring(router_released["work"], ROUTED)
+    assert boxes, f"{ROUTED} has no wiring in the start"
+    request = router_released["request"]
+    assert ROUTED in request["nets"]
+    assert {box[1:] for box in boxes} <= request["noted"].get(ROUTED, set()), sorted(request["noted"])
+    assert router_released["deck"]["noted"].get(ROUTED) == len(boxes), router_released["deck"]["noted"]
+    assert tiles_of(shapes, [box[1:] for box in boxes]) <= request["tiles"]
+
+
+def test_route_with_a_router_release_keeps_the_routed_net_wiring(router_released):
+    boxes, _ = start_wiring(router_released["work"], ROUTER_ROUTED)
+    assert boxes and {box[1:] for box in boxes} <= router_released["request"]["noted"].get(ROUTER_ROUTED, set())
 
 
 # ------------------------------------------------------------------
