@@ -683,9 +683,12 @@ new to both.
        buffer's output wiring under its input net, and an M4.S.3 line end
        uncovered by a released net reported under it. Four of its eight
        tests failed on the code before the fix. A net that the router
-       releases (DRT-1231) was seen noted with its 43 old shapes in a
-       scratch run only
-     - partly
+       releases (DRT-1231) is tested with a worker whose first scratch
+       route returns the router's message for place216/A, so that _063_ is
+       released and its 43 old shapes are checked; a version that noted
+       only the requested nets failed it. The real router was not brought
+       to release an untouched net (see the known issues)
+     - covered
    * - Shifts bypass the front-end refusal
      - Resizing with shifts never calls the front-end check for the
        resized cell or the cells that it pushes. The full-size start holds
@@ -856,6 +859,9 @@ new to both.
        rejected would enter the sample with an error near zero (reasoned).
      - low
      - Section 9: the round's set A is that of its kept trials.
-     - tests/tool/test_guard_sample.py uses kept trials only; no test has
-       a rejected batch
-     - partly
+     - tests/tool/test_guard_sample.py, written apart from the code: a
+       batch of two hold delays split by bisection, whose rejected half's
+       endpoint (an error of 40 ps after extraction) stays out of the next
+       guard band; with every trial's set A in the sample the band came to
+       70 ps instead of 8 ps
+     - covered
