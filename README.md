@@ -209,17 +209,31 @@ period are frozen before the tool is tuned on the block.
   round took it up, and that of a removed buffer's output net
   (specification, section 12.1). No full-size run has been made with it.
 - The check of the rule changes of commits 836ad85 to 1aa2cd4 left five
-  rows of the design review open. The old wiring of released nets and of
-  a removed buffer's output net now goes to the deck check, and four rows
-  stay open: resizing
-  with shifts bypasses the front-end refusal, so a pushed TIEHIx1 or
-  AO211x2 moves its markers where only sign-off's whole-die DRC sees them;
-  nets to ports take factors that overstate R and C, which errs unsafe
-  for hold; a mirrored cell that takes a wider master grew to the left
-  while the site map freed the right; and endpoints in set A only through
-  a clock net stay in the guard band's sample. A swap now keeps the
-  mirrored cell's lower-left corner (specification, section 12), and the
-  tests of that rule are not yet written.
+  rows of the design review open, and the check of their fixes (commit
+  7e17922) found five more faults. All ten are fixed, each covered by
+  tests written apart from the code (doc/design_review.rst). The tests
+  leave these out. The release of an untouched net by the router
+  (DRT-1231, specification section 12) is tested with a worker that
+  returns the router's message, because the scratch route session holds
+  every other signal net as special wiring or removes it, and two tries
+  on the worker block did not bring the router to stop on an untouched
+  net's pin; by a reading of the router's pin set-up it cannot, so that
+  retry may never run. The cell that abuts the mirrored tap at the right
+  end of each row takes no lever under rule 4 of section 12.2, and how
+  many such cells lie on failing paths of the full-size start was not
+  counted. On the worker block the hold slack predicted at an output port
+  still lies 0.12 ps later than extraction at SS, inside the guard band,
+  and fewer than ten fitted port nets are tested with stand-in workers
+  only.
+- A path's reason can name buffer_removal_off for a stock buffer whose
+  removal rule 2 of section 12.2 would refuse (a BUFx8 that takes an
+  AO332x1's markers away), so the lever that the reason points to is not
+  always open.
+- The electrical repair's driver resize (section 11.1) can size a
+  register with neither the pin-shape rule nor the width rule of a
+  mirrored register that launch-flop sizing applies (section 11.4.5). The
+  check of the layout worker's corners after each apply compares x and y,
+  not the orientation.
 - Two full-size runs cannot route at once on the 47 GB machine: a route
   session holds about 7 GB and its check 15 to 17 GB beside each run's six
   scenario workers, and a replay's checks are as large. Runs on one
