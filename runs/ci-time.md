@@ -171,3 +171,16 @@ start window clean-up, tests and documents.
 A second clean clone, of commit af7f1bf (the deck check's start window
 clean-up, the GCell helper, tests and records), passed in the same way in
 716 s (11.9 minutes) with the machine otherwise idle.
+
+## Eleventh run, beside a full-size run and the small cases
+
+`.ci/run` ran with an empty HOME and `env -i` on a fresh clone of commit
+570623f (the deck check's notes of old wiring, shifts through the
+front-end refusal, port-net factors, mirrored cells kept at their
+lower-left corner, and the guard sample without clock-only endpoints),
+beside the second wiring round of a full-size tool run and the whole small
+suite (tests/small), and ended with exit status 0 in 1,469 s (24.5
+minutes), over the twenty-minute aim. The unit, tool, eco, judge, sign-off
+and fault tests gave 1,076 passed and 2 strict expected failures, and the
+CI block's result kept its listed misses. The time on an idle machine was
+not measured for this commit.
