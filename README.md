@@ -93,9 +93,9 @@ and their state follow.
 | FFT engine, full-size start | frozen at a core period of 1,335 ps on commit 15d642d: func/SS WNS -115.9 ps (8.7%) and TNS -2,223 ps over 47 endpoints, every other scenario met, hold and electrical met; 38,495 standard cells, 72.8% RVT, against the plan's 80% (runs/fft-start.md); rebuilt on commit 6a14a2c, every sign-off group passes on it but slack, which is the tool's work (runs/signoff-full.md); rebuilt again by the release run from a clean clone of commit fd4a560 in 41 minutes, with the same netlist, DEF and SPEF, and every group passing but slack (runs/release-1.0.md) |
 | Judge | written, tested, and in agreement with sign-off on the reduced start |
 | Tool, pure logic | written, with the unit tests of tests/unit written apart from the code |
-| Tool, workers | written, 139 tests on a small routed block (tests/workers), all passing at commit 9becf69 in 739 s, windowed ECO route |
+| Tool, workers | written, tests on a small routed block (tests/workers): 158 passed and 1 strict expected failure at commit d3dfdba in 1,635 s (the deck-check test written for the rule before the round's notes of old wiring); the two tests of a router release added after it pass on their own; windowed ECO route |
 | Deck check of new wiring | written and on by default where the kit's deck exists (specification, section 12.1): each ECO route's new wiring is checked with the 103 rules of the kit's KLayout deck on M1 to M7 and V1 to V6, against the start at the same place, and a net that adds a marker is routed again or dropped; 13 tests on the worker block (tests/workers/test_deck_check.py), where the shapes written from the database give the same 353 markers as sign-off's stream; on the full-size start, windows of 669 nets checked against themselves give no new marker in about 3 minutes at three cores, and the round database of an earlier run routed on M2 to M7 gives 28 V5.M6.AUX.2, 3 V1.S.4, 2 M4.S.5 and 1 M1.S.6 new markers on 20 routed nets, the counts that sign-off found on the result of commit f73aebb (runs/deck-check-full.md); not yet run in a full-size tool run |
-| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code); unit, tool, eco, judge, sign-off and fault tests: 923 passed and 1 strict expected failure at commit 9becf69; of tests/small at commit a9dfec7 (the tool as at 1aa2cd4), 210 tests over the small cases pass, 62 are skipped as not applicable, and 1 is a strict expected failure (the flop_resize test written for the rule that routed every data net of a sized register, which section 11.4.5 no longer asks; its successor passes) |
+| Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code); unit, tool, eco, judge, sign-off and fault tests: 1,076 passed and 2 strict expected failures in CI at commit 570623f (the port-factor test of the earlier text for fewer than ten port nets, beside its successor, and a path_exhausted test whose stand-in world expects a resize rejected as no_gain); of tests/small at commit d3dfdba, 210 tests over the small cases pass, 62 are skipped as not applicable, and 2 are strict expected failures, each written for an earlier rule and beside its passing successor (the flop_resize test that routed every data net of a sized register, and the one that read the clock leaf from the guard sample, which section 9 now leaves clock-only endpoints out of) |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
 | Tool on the full-size start | runs of this session (runs/tool-full-attempts.md, sections 18 to 20): 80.2%, 80.6% and, with resizing by shifts, 82.3%, each judged in a fresh process and none replayed in full; best run, two wiring rounds at commit f16dbb6 (runs/tool-full-attempts.md, section 17): func/SS TNS -2,222.8 to -346.7 ps, an 84.4% cut, 13.3 ps short of the bar, WNS -72.15 ps, every other bar met, replayed with equal digests, sign-off's timing, frozen, placement and routing checks passing but slack; with buffer removal, 77.0% and every sign-off group passing but slack, no new DRC marker on the whole die (section 16); a two-round run at commit d3ea1e1 had its second round's route check killed for memory beside another run (section 14); release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
