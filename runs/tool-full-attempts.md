@@ -1048,3 +1048,52 @@ and its frozen checks with frozen placement left out, as the
 specification sets for a result with shifts, pass but slack.
 
 ![Cells changed at commit a9dfec7](pictures/fft-full-attempt-a9dfec7-changes.png)
+
+## 21 Commit b462d4f: the review fixes, with shifts, on a rebuilt start
+
+The build folder did not survive a change of machine, so the start was
+rebuilt from the frozen inputs first (runs/fft-start.md, last section). The
+judge and sign-off read the frozen figures from it (func/SS WNS -115.89
+ps, TNS -2,222.84 ps). tests/cases/fft/eco-full-shifts.toml then ran
+through tests/eco/run_block.py with eco-check-full-shifts.toml in a clean
+clone of commit b462d4f, the first full-size run with the deck check's
+notes of released and removed nets' old wiring, shift plans put through
+the front-end refusal, the port nets' own factors and the guard sample
+without clock-only endpoints. The mirrored-cell fixes came later and do
+not bear on this start, whose logic cells are all in R0 or MX. No other
+full-size run shared the machine, but helper sessions ran worker and
+small-case tests beside it (load 6 to 10 on 15 cores).
+
+| Round | Candidates | Kept | Dropped | Estimate error at SS, 95% / largest | Endpoint sides left out as clock-only (SS) |
+|---|---|---|---|---|---|
+| 1 wiring | 1,925 | 170 | 6 | 2.3 / 6.2 ps | 1,336 |
+| 2 wiring | 2,375 | 218 | 6 | 2.2 / 11.4 ps | 1,072 |
+| 3 wire-free | 1,642 | 188 | 0 | | |
+
+The result keeps 275 pin swaps, 254 Vt swaps, 33 resizes, a clone and a
+downsize, and 13 start cells moved by shifts, the largest by the bound of
+4 sites. No lever was refused for front-end markers. The port fit set
+holds 117 nets (k_r 1.12, k_c 0.76 against 1.97 and 1.00 of the main fit),
+so a port net's min analysis took the port factors. The tool read func/SS
+TNS -438.0 ps and WNS -84.2 ps, and its 13 endpoints left are the top
+multiplier bits, each with the reason buffer_removal_off. The run took
+9,994 s (setup 3,022 s, route 6,392 s, its six deck checks 167 to 254 s).
+
+The result's sign-off (timing, frozen with placement left out, placement,
+routing) and the judge ran in fresh processes from a script outside the
+repository while the replay ran, with the commands of run_block. Sign-off
+passes but slack. The judge reads func/SS TNS -438.02 ps (an 80.3% cut)
+and WNS -84.24 ps, area +0.02%, leakage +0.73%, hold and electrical met
+in every scenario, and JUDGE FAIL on that TNS alone. The tool, the judge
+and sign-off each count 13 moved cells.
+
+The cut is smaller than those of sections 17 and 20. Round 1 drew 1,925
+candidates in its 1,200 s of repair, against 5,737 in section 20 and
+10,873 in section 17, so it spent its time on fewer trials; why was not
+examined. The draws are not logged, and two changes of this commit add
+work to each draw that was not timed: every shift plan of a resize is now
+enumerated and put through the front-end check, and each estimated net
+now looks up whether it reaches a port. Timing one draw at full size with
+and without each is the next step.
+
+![Cells changed at commit b462d4f](pictures/fft-full-attempt-b462d4f-changes.png)
