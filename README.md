@@ -207,7 +207,9 @@ period are frozen before the tool is tuned on the block.
   untouched neighbour. The deck check now also takes the wiring that
   every routed, released or reconnected net of the round held before the
   round took it up, and that of a removed buffer's output net
-  (specification, section 12.1). No full-size run has been made with it.
+  (specification, section 12.1). The run of section 21 routed with it,
+  its deck checks taking 167 to 254 s; the whole-die DRC was not run on
+  that result.
 - The check of the rule changes of commits 836ad85 to 1aa2cd4 left five
   rows of the design review open, and the check of their fixes (commit
   7e17922) found five more faults. All ten are fixed, each covered by
@@ -218,10 +220,11 @@ period are frozen before the tool is tuned on the block.
   every other signal net as special wiring or removes it, and two tries
   on the worker block did not bring the router to stop on an untouched
   net's pin; by a reading of the router's pin set-up it cannot, so that
-  retry may never run. The cell that abuts the mirrored tap at the right
-  end of each row takes no lever under rule 4 of section 12.2, and how
-  many such cells lie on failing paths of the full-size start was not
-  counted. On the worker block the hold slack predicted at an output port
+  retry may never run. A cell that abuts a mirrored tap takes no lever
+  under rule 4 of section 12.2; the full-size start holds 1,412 taps in FN
+  or S (and no mirrored logic cell), and how many of their neighbours lie
+  on failing paths was not counted. The rule came after the run of
+  section 21. On the worker block the hold slack predicted at an output port
   still lies 0.12 ps later than extraction at SS, inside the guard band,
   and fewer than ten fitted port nets are tested with stand-in workers
   only.

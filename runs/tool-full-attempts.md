@@ -1060,7 +1060,8 @@ clone of commit b462d4f, the first full-size run with the deck check's
 notes of released and removed nets' old wiring, shift plans put through
 the front-end refusal, the port nets' own factors and the guard sample
 without clock-only endpoints. The mirrored-cell fixes came later and do
-not bear on this start, whose logic cells are all in R0 or MX. No other
+not bear on this start, whose DEF holds no logic cell in FN or S (only
+1,412 taps and 6 SRAMs). No other
 full-size run shared the machine, but helper sessions ran worker and
 small-case tests beside it (load 6 to 10 on 15 cores).
 
