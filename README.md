@@ -263,7 +263,8 @@ period are frozen before the tool is tuned on the block.
   while it waited its turn, and section 20's replay was stopped to leave
   time for its sign-off and judge.
 - The full-size run with two wiring rounds takes about 2 h 25 min for the
-  target (100 minutes for the tool), over the hour that the run aims at.
+  target (100 minutes for the tool), over the hour that the run aims at;
+  in section 21 the tool took 167 minutes, of which routing 107.
 
 Each item is open, with its reason.
 
