@@ -567,7 +567,13 @@ class Scenario:
             raise
         self.open_trial = undo
         self.record("trial", edits=args["edits"], parasitics=args.get("parasitics", {}))
-        cone = sorted(self.cone(args["edits"]))
+        # An estimated net's own cone is in set A, and the world may give the
+        # estimate's effect on it
+        estimated = set(args.get("parasitics", {}))
+        cone = self.cone(args["edits"])
+        for net in estimated:
+            cone |= set(self.world.get("net_cones", {}).get(net, []))
+        cone = sorted(cone)
         electrical = {pin: checks for pin, checks in self.electrical_values().items()}
         # Endpoints that the world puts near every trial's new wiring, and the fanout of the
         # untouched nets that the coordinator names as the new wiring's neighbours
@@ -584,7 +590,15 @@ class Scenario:
                 clock_only |= set(self.world.get("clock_load", {}).get(edit["instance"], []))
         clock_only = sorted(clock_only - set(cone))
         nearby += [pin for pin in clock_only if pin in self.world.get("neighbour_endpoints", [])]
-        return {"set_a": self.slacks_of(sorted(set(cone) | set(clock_only))), "set_b": self.slacks_of(nearby),
+        set_a = self.slacks_of(sorted(set(cone) | set(clock_only)))
+        for net in estimated:
+            for pin, sides in self.world.get("estimate_effects", {}).get(net, {}).get(self.scenario, {}).items():
+                for side, delta in sides.items():
+                    if set_a.get(pin, {}).get(side):
+                        set_a[pin][side][0] += delta
+        if "net_cones" in self.world:
+            self.record("set_a", pins=sorted(set_a))
+        return {"set_a": set_a, "set_b": self.slacks_of(nearby),
                 "clock_only": clock_only, "electrical": electrical, "area": area, "leakage": leakage,
                 "nets": []}
 

@@ -413,3 +413,58 @@ def test_drop_puts_the_cells_back(setup):
     drop = next(change for change in report["changes"] if change["reverts"] == dropped[0]["id"])
     assert drop["cause"] == "route"
     _restored(setup, dropped[0], drop)
+
+
+# ------------------------------------------------------------------
+# The cone of a pushed cell's nets
+# ------------------------------------------------------------------
+
+def _pushed_cone_world(setup, worsening):
+    """r5/D lies behind g1's output net alone, and g_y's estimate takes the given setup slack from it at SS."""
+    _shift_world(setup)
+    world = setup.world
+    world["instances"].append({"name": "r5", "master": FLOP, "x": x_of(160), "y": 0.0,
+                               "pins": {"D": "g_y", "CLK": "clk", "QN": "q5"}})
+    _clocked(world, "r5")
+    world["endpoints"]["r5/D"] = {"func/SS": {"max": 10.0, "min": 30.0}, "func/FF": {"max": 30.0, "min": 10.0}}
+    world["net_cones"] = {"g_y": ["r5/D"]}
+    world["estimate_effects"] = {"g_y": {"func/SS": {"r5/D": {"max": -worsening}}}}
+
+
+def _shift_trials(setup):
+    """Each trial that moves g1, with the set A that the stand-in gave it."""
+    entries = _entries(setup, "trials.jsonl")
+    found = []
+    for index, entry in enumerate(entries):
+        if entry["cmd"] == "trial" and any(edit["instance"] == "g1" for edit in _moves(entry["edits"])):
+            set_a = next(item for item in entries[index + 1:] if item["cmd"] == "set_a")
+            found.append((entry, set(set_a["pins"])))
+    return found
+
+
+def test_pushed_cells_output_cone_is_in_set_a(setup):
+    _pushed_cone_world(setup, 0.0)
+    assert setup.coordinator().run() == 0
+    trials = _shift_trials(setup)
+    assert trials, "no trial moves g1"
+    for trial, set_a in trials:
+        assert "g_y" in trial["parasitics"], sorted(trial["parasitics"])
+        assert "r5/D" in set_a, f"{trial['scenario']}: set A {sorted(set_a)}"
+    assert _shift_changes(setup.report(), "kept")
+
+
+def test_pushed_cells_output_cone_rejects_the_shift(setup):
+    # g_y's estimate takes r5/D from 10 to -15 ps at func/SS, so the shift that pushes g1 fails there
+    _pushed_cone_world(setup, 25.0)
+    assert setup.coordinator().run() in (0, 1)
+    report = setup.report()
+    assert _shift_trials(setup), "no trial moves g1"
+    assert not _shift_changes(report)
+    assert not any(line.startswith("eco::move ") for line in _lines(setup))
+    assert report["output"]["moved"]["cells"] == 0
+
+    left = _r2_setup(report)
+    assert left["status"] == "left"
+    assert left["reason"]["code"] == "would_worsen", left["reason"]
+    assert left["reason"]["figures"]["pin"] == "r5/D" and left["reason"]["figures"]["scenario"] == "func/SS"
+    assert left["reason"]["figures"]["predicted"] < 0.0
