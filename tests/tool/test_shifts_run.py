@@ -6,6 +6,8 @@ import json
 
 import pytest
 
+from tregaron_eco.repair import hold
+
 SITE = 0.054
 INV = "INVx1_ASAP7_75t_SL"
 INV_STRONG = "INVx2_ASAP7_75t_SL"
@@ -468,3 +470,49 @@ def test_pushed_cells_output_cone_rejects_the_shift(setup):
     assert left["reason"]["code"] == "would_worsen", left["reason"]
     assert left["reason"]["figures"]["pin"] == "r5/D" and left["reason"]["figures"]["scenario"] == "func/SS"
     assert left["reason"]["figures"]["predicted"] < 0.0
+
+
+# ------------------------------------------------------------------
+# Sites that a shift leaves
+# ------------------------------------------------------------------
+
+def _jump_world(setup, rounds=1):
+    """u2 jumps over a blocked site 59 to 55-58 and pushes an INVx1 g1 from 56-58 to 52-54, leaving 60-62 empty."""
+    _shift_world(setup, rounds=rounds)
+    world = setup.world
+    _replace_g1(world, {"name": "g1", "master": "INVx1_ASAP7_75t_R", "x": x_of(56), "y": 0.0,
+                        "pins": {"A": "g_a", "Y": "g_y"}})
+    world["instances"].append({"name": "g0", "master": "INVx1_ASAP7_75t_R", "x": x_of(130), "y": 0.0,
+                               "pins": {"A": "n_in", "Y": "g_a"}})
+    world["blockages"] = [{"box": [x_of(59) + 0.005, 0.0, x_of(60) - 0.005, 0.27], "kind": "hard"}]
+    setup.extra += "\n[layout]\nshift_sites = 5\n"
+
+
+def test_sites_a_kept_shift_leaves_stay_reserved(setup):
+    _jump_world(setup)
+    coordinator = setup.coordinator()
+    assert coordinator.run() == 0
+    report = setup.report()
+    moves = {edit["instance"]: edit["x"] for change in _shift_changes(report, "kept") for edit in _moves(change["edits"])}
+    assert moves == {"u2": pytest.approx(x_of(55)), "g1": pytest.approx(x_of(52))}, report["changes"]
+
+    # The moved cells hold their new sites, and the sites u2 left stay taken
+    sitemap = coordinator.sitemap
+    assert sitemap.cell("u2")[:2] == (0, 55) and sitemap.cell("g1")[:2] == (0, 52)
+    for site in range(52, 63):
+        assert not sitemap.is_free(0, site, 1), f"site {site} is free after the shift"
+
+    # A new cell of three sites, sought as a hold insertion seeks its site, lands clear of the
+    # three sites that u2 left
+    found, width = hold.site_for(coordinator, (x_of(61.5), 0.135), INV)
+    assert found is not None and found.row == 0 and width == 3
+    assert found.site + width <= 52 or found.site >= 63, f"new cell on sites {found.site} to {found.site + width - 1}"
+
+    # No new cell of the run stands on a site that the shift took or left
+    start = _start_places(setup)
+    for name, (master, x, _, _) in _final_places(setup).items():
+        if name in start:
+            continue
+        first = round(x / SITE)
+        sites = setup.world["masters"][master]["sites"]
+        assert first + sites <= 52 or first >= 63, f"{name} ({master}) stands on sites {first} to {first + sites - 1}"
