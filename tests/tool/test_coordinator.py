@@ -69,6 +69,21 @@ def test_run_end_removes_the_start_shapes_and_their_stamp(setup, crash):
     assert [path.name for path in deck.iterdir()] == []
 
 
+@pytest.mark.parametrize("crash", [None, "func/SS"], ids=["clean", "failed_load"])
+def test_run_end_removes_the_start_markers_and_their_stamp(setup, crash):
+    # A later run into the same folder may bring another start, so no cached marker outlives the run
+    setup.deck = True
+    if crash:
+        setup.world["crash_on_load"] = crash
+    deck = setup.folder / "out" / "work" / "deck"
+    deck.mkdir(parents=True)
+    (deck / "start_markers.json").write_text('{"tiles": {}}\n')
+    (deck / "start_markers.stamp").write_text("0" * 64 + "\n")
+
+    assert setup.coordinator().run() == (1 if crash else 0)
+    assert sorted(path.name for path in deck.iterdir()) == []
+
+
 def test_change_list_records_every_step(setup):
     assert setup.coordinator().run() == 0
     report = setup.report()
