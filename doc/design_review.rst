@@ -355,9 +355,15 @@ new to both.
        files check. A full-size run with the key set moved 18 start cells
        by at most 4 sites, counted alike by the tool, the judge and
        sign-off (runs/tool-full-attempts.md, section 20), but its replay
-       was stopped. The cone of a moved cell's nets in set A and the
-       reservation of vacated sites are not covered
-     - partly
+       was stopped; section 21 moved 13, counted alike by all three.
+       tests/tool/test_shifts_run.py, written apart from the code, also
+       checks that a pushed cell's output net is estimated and its cone in
+       set A, so that an endpoint behind it rejects the shift, and that the
+       sites a kept shift leaves stay reserved from a later cell; both were
+       seen to fail on versions without them. That the scenario worker
+       itself puts a moved cell's cone in set A is taken from its trial
+       rule and not tested on the worker block
+     - covered
    * - Cloning or resizing a flop rewires a clock net
      - A register that drives many partial-product gates is cloned, and its
        copy's clock pin must join a clock net that is never edited; or a
@@ -658,8 +664,11 @@ new to both.
        and the technology file's SHA-256 and are thrown away when it
        differs or the start's shapes are written again, and the run's end
        removes them.
-     - tests/workers/test_deck_check.py (the stamp tests)
-     - partly
+     - tests/workers/test_deck_check.py (the stamp tests), and
+       tests/tool/test_coordinator.py, which sees the markers and their
+       stamp removed at the end of a clean run and of a failed load, and
+       failed on a version that kept them
+     - covered
    * - Old wiring of released and removed nets not taken
      - The deck check takes the wiring that routed nets held before the
        route (section 12.1), but a neighbour released before or during the
