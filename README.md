@@ -89,7 +89,8 @@ endpoints leave the guard sample (doc/design_review.rst). With shifts on,
 commit b462d4f cut func/SS TNS by 80.3% (judge: -438.02 ps, WNS -84.24
 ps, 13 start cells moved, every other bar met; section 21). Its round 1
 drew 1,925 candidates against 5,737 in section 20, for a cause not yet
-examined, and its replay is recorded in section 21.
+examined, and its replay was stopped by run_block's time limit before it
+ended.
 
 ## Status
 
@@ -110,7 +111,7 @@ and their state follow.
 | Tool, coordinator and repairs | tests with stand-in workers in tests/tool (those of the latest rules written apart from the code); unit, tool, eco, judge, sign-off and fault tests: 1,076 passed and 2 strict expected failures in CI at commit 570623f (the port-factor test of the earlier text for fewer than ten port nets, beside its successor, and a path_exhausted test whose stand-in world expects a resize rejected as no_gain); of tests/small at commit d3dfdba, 210 tests over the small cases pass, 62 are skipped as not applicable, and 2 are strict expected failures, each written for an earlier rule and beside its passing successor (the flop_resize test that routed every data net of a sized register, and the one that read the clock leaf from the guard sample, which section 9 now leaves clock-only endpoints out of) |
 | Tool on the CI start | run by `make eco-ci` in CI with one wiring round (commit 6c2a102): the round fixes seven of the nine hold failures with delay cells, routes clean once, and its database is good after extraction (estimate error at SS 3.1 ps at most); the output keeps it, and CI's replay repeats its route with equal digests; no setup change gains, so func/SS is as at the start (WNS -34.3 ps, TNS -173.2 to -173.4 ps); the judge fails the TNS bar of func/SS and the hold bar of every scenario (out_valid and output_take_q), which eco-check-ci.toml lists as expected misses, so the target passes with RUN_BLOCK MISS (runs/tool-ci.md) |
 | Tool on the reduced start | run, replayed, signed off and judged by `make eco-reduced`, in CI until the CI start replaced it: at a core period of 1,450 ps, 175 Vt swaps took func/SS WNS from -75.3 to 0 ps and TNS from -1,395 to 0 ps, leakage +0.96%, every sign-off check run passed, JUDGE PASS (runs/tool-reduced-ci.md, commit 6a14a2c), and every sign-off group passes on that result, with no DRC marker that the start lacks (runs/signoff-full.md); with one wiring round (repair_s = 300, commit babdb9e) 172 changes of the wiring round and 53 forward Vt swaps met every bar in the tool's own figures, not signed off (runs/tool-full-attempts.md, section 3) |
-| Tool on the full-size start | on the rebuilt start at commit b462d4f with shifts (runs/tool-full-attempts.md, section 21): 80.3% (-438.02 ps), every other bar met, sign-off's timing, frozen (placement left out), placement and routing checks passing but slack; sections 18 to 20: 80.2%, 80.6% and, with resizing by shifts, 82.3%, each judged in a fresh process and none replayed in full; best run, two wiring rounds at commit f16dbb6 (runs/tool-full-attempts.md, section 17): func/SS TNS -2,222.8 to -346.7 ps, an 84.4% cut, 13.3 ps short of the bar, WNS -72.15 ps, every other bar met, replayed with equal digests, sign-off's timing, frozen, placement and routing checks passing but slack; with buffer removal, 77.0% and every sign-off group passing but slack, no new DRC marker on the whole die (section 16); a two-round run at commit d3ea1e1 had its second round's route check killed for memory beside another run (section 14); release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
+| Tool on the full-size start | on the rebuilt start at commit b462d4f with shifts (runs/tool-full-attempts.md, section 21): 80.3% (-438.02 ps), every other bar met, sign-off's timing, frozen (placement left out), placement and routing checks passing but slack, replay stopped at its 3,600 s limit; sections 18 to 20: 80.2%, 80.6% and, with resizing by shifts, 82.3%, each judged in a fresh process and none replayed in full; best run, two wiring rounds at commit f16dbb6 (runs/tool-full-attempts.md, section 17): func/SS TNS -2,222.8 to -346.7 ps, an 84.4% cut, 13.3 ps short of the bar, WNS -72.15 ps, every other bar met, replayed with equal digests, sign-off's timing, frozen, placement and routing checks passing but slack; with buffer removal, 77.0% and every sign-off group passing but slack, no new DRC marker on the whole die (section 16); a two-round run at commit d3ea1e1 had its second round's route check killed for memory beside another run (section 14); release run (commit f2aec1c, runs/release-1.0.md): the wiring round failed its routes on a start marker and the run fell back, so the wire-free round alone cut func/SS TNS by 61.7% (-851.8 ps), with every other bar met and every sign-off group passing but slack; with commit 14fcbd6 the wiring round was kept with the deck check on, 72.0% (-622.6 ps), no new DRC marker on the whole die, 84.6 minutes and 15.3 GB (runs/tool-full-attempts.md, section 13); best run, `make fft-eco` at commit f73aebb (runs/tool-full-attempts.md, section 5): a wiring round of 393 changes (297 pin swaps, 46 resizes, 43 Vt swaps, buffers, a clone, downsizing), routed clean once four nets got their earlier wiring back, then 324 Vt swaps in the wire-free round, took func/SS WNS from -115.9 to -79.5 ps and TNS from -2,222.8 to -461.4 ps, a 79.2% cut, short of the 85% bar (-333.4 ps); area +0.03%, leakage +1.08%, hold and electrical met in every scenario; replayed with equal digests and judged, JUDGE FAIL on TNS alone; its whole sign-off failed grid and added 34 DRC markers (runs/signoff-full.md). Later runs cut 74.7% with stock buffers removed (commit 8608b6e, section 6), failed in the wiring round with the deck check on (commit b586fbe, section 7), cut 70.1% with the corrected estimate (commit 480eff8, section 8), and with every fix and the deck check on fell back after one router marker on a net given back its wiring, so that the wire-free round alone cut 61.7% (commit e7ec461, section 9); the 70.1% result passes every sign-off group but slack, grid and power included, and adds 12 DRC markers that the start lacks (runs/signoff-full.md, section 7.3). Earlier runs reached 42.6%, 47.0% and 61.4% (runs/tool-full-start.md, runs/tool-full-attempts.md) |
 | Stock repair steps run late (a reference, not the tool) | on the reduced start at 1,450 ps, OpenROAD's repair_design and repair_timing, legalized, routed and extracted, closed setup and hold but raised FF leakage by 58.7% and moved 655 start cells, so the judge failed leakage and sign-off failed frozen placement, where the tool met every bar at +0.96% leakage (runs/stock-reference-reduced.md, commit 9dd8e38); on the full-size start they cut func/SS TNS by 53.0% (-2,222.8 to -1,045.5 ps) at +10.06% leakage, over the bar, and sign-off failed the result on slack, frozen placement (1,665 cells moved) and one M3 spacing violation; the tool's best run cut 79.2% at +1.08% (runs/stock-reference-full.md) |
 | Setup levers (specification, section 11.4) | pin swap, driver clone, downsizing of off-path loads, buffer removal (off by default) and launch-flop sizing written and tested with stand-in workers; resizing with shifts (off by default, `setup.shifts`) written and run on the small case resize_shift, where the upsize was kept with a shift of the driver and its neighbour by one site, replayed with equal digests and signed off without frozen placement (runs/resize-shift-case.md); pin swaps, resizes, clones, downsizing and buffers were kept in wiring rounds on the CI, reduced and full-size starts, and the full-size wiring rounds of attempts 4 and 5 reached the output, the latter with 32 stock buffers removed (runs/tool-full-attempts.md) |
 | Planted faults | five drawn and caught (tests/faults/table.csv) |

@@ -1078,12 +1078,19 @@ holds 117 nets (k_r 1.12, k_c 0.76 against 1.97 and 1.00 of the main fit),
 so a port net's min analysis took the port factors. The tool read func/SS
 TNS -438.0 ps and WNS -84.2 ps, and its 13 endpoints left are the top
 multiplier bits, each with the reason buffer_removal_off. The run took
-9,994 s (setup 3,022 s, route 6,392 s, its six deck checks 167 to 254 s).
+9,994 s (setup 3,022 s, route 6,392 s, its six deck checks 167 to 254 s),
+and the target 3 h 57 min with a largest process of 15.6 GB. run_block
+ended with RUN_BLOCK FAIL, on the replay's time-out and the listed TNS
+miss.
 
-The result's sign-off (timing, frozen with placement left out, placement,
-routing) and the judge ran in fresh processes from a script outside the
-repository while the replay ran, with the commands of run_block. Sign-off
-passes but slack. The judge reads func/SS TNS -438.02 ps (an 80.3% cut)
+The replay did not finish: run_block's limit of 3,600 s stopped it in
+round 2's route checks (section 17's replay took 2,764 s on an idle
+machine; this one shared it with CI and the small suite), so this change
+list was not replayed in full and no digest was compared. The result's
+sign-off (timing, frozen with placement left out, placement, routing) and
+the judge ran in fresh processes twice: from a script outside the
+repository while the replay ran, with the commands of run_block, and then
+by run_block itself, with the same figures. Sign-off passes but slack. The judge reads func/SS TNS -438.02 ps (an 80.3% cut)
 and WNS -84.24 ps, area +0.02%, leakage +0.73%, hold and electrical met
 in every scenario, and JUDGE FAIL on that TNS alone. The tool, the judge
 and sign-off each count 13 moved cells.
