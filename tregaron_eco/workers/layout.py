@@ -623,30 +623,20 @@ class Worker:
             lines.setdefault(line.split(" ", 2)[1], []).append(line)
         return {net: _sha256(found) for net, found in lines.items()}
 
-    def _instance_nets(self, instance):
+    def _instance_nets(self, instance, pins=None):
+        """Signal nets on the instance's pins, or on the named pins alone."""
         text = self.tcl.run(r"""
             set lines {}
+            set pins {%s}
             foreach iterm [[eco::find_inst %s] getITerms] {
-                if {[eco::is_supply [$iterm getMTerm]]} continue
+                set mterm [$iterm getMTerm]
+                if {[eco::is_supply $mterm]} continue
+                if {$pins ne {} && [lsearch -exact $pins [$mterm getName]] < 0} continue
                 set net [$iterm getNet]
                 if {$net ne "NULL"} { lappend lines [$net getName] }
             }
             join $lines "\n"
-        """ % tcl_word(instance))
-        return set(text.splitlines())
-
-    def _pin_nets(self, instance, pins):
-        text = self.tcl.run(r"""
-            set lines {}
-            set inst [[eco::block] findInst %s]
-            foreach pin [expr {$inst eq "NULL" ? {} : {%s}}] {
-                set iterm [$inst findITerm $pin]
-                if {$iterm eq "NULL"} continue
-                set net [$iterm getNet]
-                if {$net ne "NULL"} { lappend lines [$net getName] }
-            }
-            join $lines "\n"
-        """ % (tcl_word(instance), tcl_list(pins)))
+        """ % (tcl_list(pins or []), tcl_word(instance)))
         return set(text.splitlines())
 
     def _corners(self, instances):
@@ -716,7 +706,7 @@ class Worker:
                 pins = string_list(edit, "pins")
                 if len(pins) != 2:
                     raise WorkerError("bad_request", "swap_pins needs two pins")
-                self._note(self._pin_nets(instance, pins))
+                self._note(self._instance_nets(instance, pins))
                 self.tcl.run(f"eco::edit_swap_pins {tcl_word(instance)} {tcl_word(pins[0])} {tcl_word(pins[1])}")
                 self.changed |= self._instance_nets(instance)
             elif op == "clone":
