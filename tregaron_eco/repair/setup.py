@@ -146,12 +146,8 @@ def _refused(run, cells: list[str]) -> list[dict[str, Any]]:
     refusals.update(getattr(run, "front_end_refused", None) or {})
     for (kind, subject), refusal in sorted(refusals.items()):
         if subject in wanted:
-            entry = {"cell": plain(subject), "kind": kind, "marked": plain(refusal.cell or subject),
-                     "master": refusal.master, "neighbour": refusal.neighbour, "side": refusal.side,
-                     "rules": dict(refusal.rules)}
-            if refusal.orient:
-                entry["orient"] = refusal.orient
-            found.append(entry)
+            found.append(dict(refusal.to_json(), cell=plain(subject), kind=kind,
+                              marked=plain(refusal.cell or subject)))
     return found
 
 
