@@ -1105,3 +1105,45 @@ now looks up whether it reaches a port. Timing one draw at full size with
 and without each is the next step.
 
 ![Cells changed at commit b462d4f](pictures/fft-full-attempt-b462d4f-changes.png)
+
+## 22 Commit 4bfc58f: make fft-eco from a clean checkout fails on its replay
+
+A clean checkout of commit 4bfc58f with an empty build folder and an empty
+HOME ran `make fft-start` and then `make fft-eco` on a machine of 15 cores
+and 47 GB that nothing else loaded. The figures below are those of that
+run's summary. Its logs and build folder are not on the machine of the
+later sections.
+
+| Step | Outcome |
+|---|---|
+| make fft-start | 3,441 s; 6_final.v and 6_final.def equal to the digests in runs/fft-start.md |
+| tregaron-eco run | status 1 after 8,721 s, peak 17.1 GB; round 1 wiring 4,450 s with 5 setup draws in its repair time, round 2 wiring 3,722 s, round 3 wire-free 371 s |
+| replay | stopped by run_block's limit after 3,600 s |
+| sign-off of the result | timing, frozen, placement and routing pass but slack |
+| judge | func/SS TNS -2,222.84 to -528.31 ps (a 76.2% cut), WNS -115.89 to -90.01 ps, 16 endpoints failing; hold and electrical 0 in every scenario; area +0.03%; FF leakage +0.54%; no start cell moved |
+| make fft-eco | RUN_BLOCK FAIL on the replay, exit status 2, after 12,686 s |
+
+The committed full-size target therefore fails on its own replay step, as
+section 21's did, and its cut is below every figure given since release
+1.0 (80.3% to 84.4%). In round 1 the front-end rule for cells beside
+mirrored taps (rule 4 of the specification's section on front-end
+markers) refused 11 Vt swaps, 7 buffers, 2 resizes, a clone and a
+downsizing, among them Vt swaps of the launch registers of failing
+multiplier paths (u_core.twiddle_data_q[24], [78], [95] and [96]).
+
+### 22.1 Cause
+
+The change list replays every route attempt of a wiring round. Section
+21's own records show where the time goes: its route total was 6,392 s for
+six attempts (three in each wiring round), each a scratch route of the
+whole block and a route check, 650 to 1,100 s an attempt, with a deck
+check of 167 to 254 s in each. A replay of two such rounds routes six
+times, so it cannot end inside 3,600 s. In both wiring rounds the same
+pin swaps (_41076_ C/A and _42663_ C/A) failed their routes, were dropped
+after the second attempt and had their nets' wiring given back, because a
+later round drew them again.
+
+The cut depends on the machine. The repair of a round is bounded by
+wall-clock time (1,200 s in the full-size configuration), and each draw
+takes about 630 trials of about 1.2 s at full size, so a round makes two
+to five draws according to the machine's load.
