@@ -1139,9 +1139,10 @@ six attempts (three in each wiring round), each a scratch route of the
 whole block and a route check, 650 to 1,100 s an attempt, with a deck
 check of 167 to 254 s in each. A replay of two such rounds routes six
 times, so it cannot end inside 3,600 s. In both wiring rounds the same
-pin swaps (_41076_ C/A and _42663_ C/A) failed their routes, were dropped
-after the second attempt and had their nets' wiring given back, because a
-later round drew them again.
+pin swaps (_41076_ C/A and _42663_ C/A) failed their routes and were
+dropped after the second attempt. Round 2 drew them again, because
+nothing kept the first round's route failure, so it spent two more
+attempts on them.
 
 The cut depends on the machine. The repair of a round is bounded by
 wall-clock time (1,200 s in the full-size configuration), and each draw
