@@ -12,7 +12,12 @@ of partly means that the row names what its cover leaves out. A status of
 open means that the fault is not yet fixed, so that its row gives the fix
 proposed and the test that would show it.
 
-The last five rows come from a check, by a helper session with no part in
+The last eight rows come from the check of the plan of the second
+release: repeatable runs, cut candidates, the LDPC decoder and the FFT
+engine's netlist drop (architecture sections 4.2, 4.3, 10.1 and 10.2). It
+also found sound the code's rank of 4Z − 3 (for Z = 11, 13, 23, 29 and
+31), the rotations between layers and at the wrap, the 2,604-bit message
+store at Z = 31, and the decoder's rates. The five rows before them come from a check, by a helper session with no part in
 them, of the rule changes of commit 7e17922 (sections 9, 11.4.6, 12, 12.1
 and 12.2); two of its cases were run on the worker block and three
 reasoned. The seven rows before them come from a check, by a helper session with no part
@@ -874,3 +879,81 @@ new to both.
        guard band; with every trial's set A in the sample the band came to
        70 ps instead of 8 ps
      - covered
+
+   * - The first FFT start cannot be rebuilt after the drop
+     - The rounding replaces truncation in the one butterfly source, so
+       `make fft-start` builds the drop's netlist and "no worse than
+       release 1.0" compares different logic.
+     - high
+     - The rounding is a parameter of the butterfly, its model and its
+       testbench; each start's make target names its value, and stops if a
+       rebuilt start's netlist or DEF digest differs from the recorded one.
+     - `make fft-start` after the change gives the frozen digests; CI
+       simulates both rounding values
+     - planned
+   * - A cut taken from pin slack misses the target's near paths
+     - p[31] fails by 40 ps and p[30] by 25 ps through a shared compressor.
+       Its pin slack of −40 ps lies outside p[30]'s window, so the cut for
+       p[30] loses the shared cells.
+     - high
+     - The subgraph is taken from each pin's slack toward the target
+       endpoints alone.
+     - a small case with two endpoints sharing a cone at different slacks
+     - planned
+   * - Two candidates of one batch edit one cell
+     - A cut swaps NAND2 X to LVT and a single candidate swaps X to SLVT
+       in the same batch. The ledger books both, and a revert of one
+       undoes the other.
+     - medium
+     - Every candidate lists the instances and nets it edits, adds or
+       re-pins, off-path loads included, and candidates whose lists meet
+       never share a batch.
+     - a pair split across batches with stand-in workers, the ledger
+       equal to the judge's measure
+     - planned
+   * - The CI repeat cannot catch a wall-clock bound
+     - On the CI start the count limits bind long before any time limit,
+       so a repeat on an idle runner passes even with a wall-clock bound
+       left in the loop.
+     - medium
+     - The two CI runs go at the same time with different PYTHONHASHSEED
+       values and thread counts, and CI fails if the change lists differ
+       or a round stopped on its wall-clock limit.
+     - the CI repeat itself, and its comparison failing on a planted
+       wall-clock stop
+     - planned
+   * - LDPC reset leaves configuration and messages wrong
+     - The reset leaves the iteration limit unknown, the register port
+       open during reset, and the last frame's messages in the store, so
+       an LLR of +3 with an old message of −20 gives Q = +23.
+     - medium
+     - The registers reset to usable values (limit at most 15), the port
+       is refused during reset and its synchronizer, and the old message
+       is forced to zero in each decode's first iteration.
+     - LDPC testbench: a register write in the first cycle after reset, a
+       reset in mid-output, back-to-back frames against the model, and a
+       four-state run after reset
+     - planned
+   * - LDPC size estimate
+     - The plan's own terms give about 35,000 cells at Z = 31.
+     - low
+     - The specification gives lengths, rates, cycles and buffer use in
+       terms of Z, with the figures of the Z that the first synthesis
+       picks.
+     - the LDPC specification's size section
+     - planned
+   * - Flow-time figures disagree
+     - 41 minutes for 38,500 cells at ten cores against 98 minutes for
+       20,000 cells.
+     - low
+     - The LDPC budget is scaled from the full-size start; the reduced
+       configuration's time is put down to its detailed route.
+     - the LDPC start record's flow time
+     - planned
+   * - Generated names collide
+     - A candidate that adds two cells gets one name from its round and
+       candidate numbers.
+     - low
+     - The member's index within the candidate is part of the name.
+     - a unit test of a candidate adding two cells
+     - planned
