@@ -205,6 +205,21 @@ def junction(kit: Kit, kind: str, first: str, second: str):
     return padded(kit, first, low, span) + padded(kit, second, high, span)
 
 
+# DEF orientations as KLayout rotations and x-axis mirrors, about the lower-left corner
+ORIENTS = {"R0": (0, False), "MX": (0, True), "MY": (2, True), "R180": (2, False)}
+
+
+def placing(db, kit: Kit, name: str, x: int, y: int, mirrored):
+    """Transformation of a cell: mirrored True flips it about the x axis at (x, y), and an
+    orientation name (R0, MX, MY, R180) puts its lower-left corner at (x, y) as DEF does."""
+    if not isinstance(mirrored, str):
+        return db.Trans(0, bool(mirrored), x, y)
+    rotation, flip = ORIENTS[mirrored]
+    width, height = kit.size[name]
+    return db.Trans(rotation, flip, x + (width if mirrored in ("MY", "R180") else 0),
+                    y + (height if mirrored in ("MX", "R180") else 0))
+
+
 class Batch:
     """Configurations laid out in slots along lines, one GDS and deck run per share."""
 
@@ -238,7 +253,8 @@ class Batch:
                         target = layout.create_cell(name)
                         target.copy_tree(kit.layout.cell(name))
                         copies[name] = target.cell_index()
-                    top.insert(db.CellInstArray(copies[name], db.Trans(0, mirrored, origin[0] + cx, origin[1] + cy)))
+                    top.insert(db.CellInstArray(copies[name], placing(db, kit, name, origin[0] + cx, origin[1] + cy,
+                                                                      mirrored)))
                 placed.append((key, origin, (x - gap // 2, y, x + right - left + gap // 2, y + pitch)))
                 x += right - left + gap
             yield number, layout, placed
