@@ -11,6 +11,7 @@ from pathlib import Path
 from typing import Any, Mapping
 
 DATA    = Path(__file__).resolve().parent / "data" / "neighbour_markers.json"
+TAPS    = Path(__file__).resolve().parent / "data" / "mirrored_tap_junctions.json"
 EPSILON = 1e-6
 
 
@@ -40,11 +41,18 @@ NEUTRAL = (frozenset(), frozenset())
 
 # Orientations mirrored about the y axis, in OpenDB and DEF spelling
 MIRRORED = ("MY", "R180", "FN", "S")
+OPENDB   = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 
 
 def mirrored(orient: str | None) -> bool:
     """True for a cell whose master is drawn mirrored about the y axis."""
     return (orient or "R0").upper() in MIRRORED
+
+
+def spelled(orient: str | None) -> str:
+    """An orientation in OpenDB spelling."""
+    orient = (orient or "R0").upper()
+    return OPENDB.get(orient, orient)
 
 
 class FrontEnd:
@@ -54,7 +62,7 @@ class FrontEnd:
     cells beside the reference filler, relative to the right cell's origin.
     Every pair that the file does not list adds and takes none."""
 
-    def __init__(self, data: Mapping[str, Any]) -> None:
+    def __init__(self, data: Mapping[str, Any], taps: Mapping[str, Any] | None = None) -> None:
         try:
             if "generated" not in data:
                 raise KeyError("generated")
@@ -73,15 +81,41 @@ class FrontEnd:
                         raise KeyError(rule)
         except (KeyError, TypeError, ValueError) as error:
             raise FrontEndError(f"the neighbour markers file does not read: {error}") from None
+        self.taps: dict[tuple[str, str], dict] = {}
+        if taps is not None:
+            self._read_taps(taps)
         self._windows: tuple[int, dict[int, list[tuple]]] | None = None
 
-    @classmethod
-    def load(cls, path: str | Path = DATA) -> FrontEnd:
+    def _read_taps(self, data: Mapping[str, Any]) -> None:
         try:
-            data = json.loads(Path(path).read_text())
-        except (OSError, ValueError) as error:
-            raise FrontEndError(f"cannot read {path}: {error}") from None
-        return cls(data)
+            if "generated" not in data:
+                raise KeyError("generated")
+            contexts = tuple(data["contexts"])
+            masters = frozenset(data["masters"])
+            signatures = {digest: tuple(frozenset(collections.Counter(tuple(item) for item in value[part]).items())
+                                        for part in ("added", "taken"))
+                          for digest, value in data["signatures"].items()}
+            for tap, orients in data["taps"].items():
+                for orient in orients:
+                    self.taps[(tap, orient)] = {"contexts": contexts, "masters": masters, "junctions": {},
+                                                "orients": frozenset(data["neighbour_orients"][orient])}
+            for tap, orient, context, master, master_orient, _, digest in data["junctions"]:
+                self.taps[(tap, orient)]["junctions"][(master, master_orient, context)] = signatures[digest]
+        except (KeyError, TypeError, ValueError) as error:
+            raise FrontEndError(f"the mirrored tap junctions file does not read: {error}") from None
+
+    @classmethod
+    def load(cls, path: str | Path = DATA, taps: str | Path | None = TAPS) -> FrontEnd:
+        found = []
+        for item in (path, taps):
+            if item is None:
+                found.append(None)
+                continue
+            try:
+                found.append(json.loads(Path(item).read_text()))
+            except (OSError, ValueError) as error:
+                raise FrontEndError(f"cannot read {item}: {error}") from None
+        return cls(*found)
 
     # Masters
     def own_digest(self, master: str | None) -> str:
@@ -104,6 +138,38 @@ class FrontEnd:
             found = {self.junction(name, right) if left is None else self.junction(left, name) for name in self.fill}
             return found.pop() if len(found) == 1 else None
         return self.junctions.get((left, right), NEUTRAL)
+
+    def tap_junction(self, tap: str, orient: str, before: tuple | None, after: tuple | None,
+                     row_orient: str) -> dict[str, int] | None:
+        """Rules of the markers that a mirrored tap's junction on its left gains when its neighbour
+        goes from before to after, each (master, orientation) or None for fill.
+
+        None is returned where the file has no results for the tap, its orientation or a neighbour.
+        A neighbour without an orientation is taken in the row's own."""
+        entry = self.taps.get((tap, spelled(orient)))
+        if entry is None:
+            return None
+        sides = []
+        for cell in (before, after):
+            if cell is None:
+                sides.append([(name, spelled(row_orient)) for name in self.fill])
+            else:
+                sides.append([(cell[0], spelled(cell[1] or row_orient))])
+        rules: dict[str, int] = {}
+        for context in entry["contexts"]:
+            for old_master, old_orient in sides[0]:
+                for new_master, new_orient in sides[1]:
+                    if not {old_master, new_master} <= entry["masters"] or \
+                            not {old_orient, new_orient} <= entry["orients"]:
+                        return None
+                    old = entry["junctions"].get((old_master, old_orient, context), NEUTRAL)
+                    new = entry["junctions"].get((new_master, new_orient, context), NEUTRAL)
+                    found = collections.Counter()
+                    for (rule, *_), count in (new[0] - old[0]) | (old[1] - new[1]):
+                        found[rule] += count
+                    for rule, count in found.items():
+                        rules[rule] = max(rules.get(rule, 0), count)
+        return rules
 
     # Windows
     def forget(self) -> None:
@@ -246,26 +312,49 @@ def placement_refusal(run, master: str | None, row: int, first: int, end: int,
         return refusal
 
     # Mirrored cells at either end, whose edges the file knows unmirrored only.
-    # A swap that keeps the width leaves every edge where it was.
+    # A swap that keeps the width leaves every edge where it was. A mirrored
+    # tap on the right is judged by the deck's results for its left junction.
     kept_width = instance is not None and master is not None and end == old_end
+    orient = run.design.instances[instance].orient if instance else None
+    before = _placed_at(run, row, last - 1)
+    after = (master, orient) if master is not None and end == last else None
     refusal = (None if kept_width else _mirrored(run, front, instance, (old_master, master), "", "mirrored")) \
         or _mirrored(run, front, _placed_at(run, row, first - 1)[0], (), master or "", "right") \
-        or _mirrored(run, front, _placed_at(run, row, last)[0], (), master or "", "left")
+        or _mirrored(run, front, _placed_at(run, row, last)[0], (), master or "", "left",
+                     (_oriented(run, *before), after), run.sitemap.rows[row].orient)
     if refusal is not None:
         return refusal
 
     return _near(run, front, row, first, last, master or "", instance)
 
 
-def _mirrored(run, front: FrontEnd, name: str | None, masters: tuple, neighbour: str, side: str) -> Refusal | None:
-    """A refusal where the named cell is in MY or R180 and its master, or one of masters, is listed."""
+def _mirrored(run, front: FrontEnd, name: str | None, masters: tuple, neighbour: str, side: str,
+              change: tuple | None = None, row_orient: str = "R0") -> Refusal | None:
+    """A refusal where the named cell is in MY or R180 and its master, or one of masters, is listed.
+
+    change gives the cell on its left before and after, as (master, orientation) or None for
+    fill, where the cell is on the right of the change; a tap that the deck's results cover is
+    then refused only where they show a new marker."""
     item = run.design.instances.get(run.design.instance_name(name)) if name else None
     if item is None or not mirrored(item.orient):
         return None
     listed = [master for master in (item.master, *masters) if front.marked(master)]
     if not listed:
         return None
+    if change is not None and not masters:
+        rules = front.tap_junction(item.master, item.orient, *change, row_orient)
+        if rules == {}:
+            return None
+        if rules:
+            return Refusal(item.name, item.master, neighbour, side, rules, item.orient)
     return Refusal(item.name, listed[0], neighbour, side, front.own_rules(listed[0]), item.orient)
+
+
+def _oriented(run, name: str | None, master: str | None) -> tuple | None:
+    """(master, orientation) of a placed cell, None for fill or a free site."""
+    if name is None:
+        return None
+    return (master, run.design.instances[run.design.instance_name(name)].orient)
 
 
 def allowed(run, kind: str, subject: str, master: str | None, row: int, first: int, end: int,
@@ -392,8 +481,11 @@ def shift_refusal(run, master: str, plan) -> Refusal | None:
     for site in changed:
         for cells in (before, after):
             (left, left_master), (right, right_master) = cells[site - 1], cells[site]
+            change = None
+            if right is not None and right == before[site][0] == after[site][0] and right not in moved:
+                change = (_oriented(run, *before[site - 1]), _oriented(run, *after[site - 1]))
             refusal = _mirrored(run, front, left, (), right_master or "", "right") \
-                or _mirrored(run, front, right, (), left_master or "", "left")
+                or _mirrored(run, front, right, (), left_master or "", "left", change, sitemap.rows[row].orient)
             if refusal is not None:
                 return refusal
 
