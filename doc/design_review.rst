@@ -844,11 +844,16 @@ new to both.
      - Section 12.2, rule 4: a lever is refused at a junction with a cell
        in MY or R180 whose master the file lists, and on such a cell
        itself where the change alters its width. The tap at the right end
-       of each row is mirrored and listed, so no lever touches the cell
-       that abuts it; that count on the full-size start was not taken.
+       of each row is mirrored and listed. Its left junction is judged from
+       the deck's results for every kit master beside the start's tap in
+       MY and R180, in which no flavour swap adds a marker; 14 Vt swaps on
+       failing paths of the full-size start were refused before and none
+       are now.
      - tests/unit/test_mirrored_neighbours.py and
        tests/tool/test_mirrored_front_end.py, written apart from the code;
-       their refusals failed on the code before the fix
+       their refusals failed on the code before the fix.
+       tests/unit/test_mirrored_taps.py for the taps, whose allowed cases
+       fail with the tap results ignored
      - covered
    * - Few port nets give no max factor
      - With an empty port fit set the larger of the two factors is not

@@ -1672,10 +1672,58 @@ following holds.
    master where the change alters its width or removes it, and so does
    each cell that abuts it before or after the change. A swap that keeps
    a mirrored cell's width (a flavour swap) leaves every edge in place,
-   and rules 1 to 3 judge it. The tap cell at the right end of each row of the stock flow is
-   in MY or R180, and the tap masters are listed (TAPCELL_WITH_FILLER to
-   their left), so every lever is refused on a cell that abuts one, and a
-   new cell never takes the site beside one.
+   and rules 1 to 3 judge it. A mirrored tap that the tap file below
+   covers, with the change on its left, is refused only where that file
+   shows that the junction on its left, in either context, gains a marker
+   that the junction before lacked or gives back one that it took away.
+   A free site counts as each fill master in the row's orientation, and a
+   new cell takes the row's orientation. A neighbour whose master or
+   orientation the tap file does not hold, and a change on the right of a
+   mirrored tap, are refused as before.
+
+The tap cell at the right end of each row of the stock flow is in MY or
+R180, and the tap masters are listed (TAPCELL_WITH_FILLER to their left),
+so the first text of rule 4 refused every lever on a cell that abuts one.
+On the full-size FFT start those cells include launch registers of failing
+multiplier paths. The left junction of those taps is therefore checked by
+``tools/mirrored_tap_junctions.py``, which writes
+``tregaron_eco/data/mirrored_tap_junctions.json``. The tool reads that file
+at load with the neighbour file, and a file that does not read fails the
+load step. The script takes the tap masters (LEF class CORE WELLTAP) and
+their mirrored orientations from the start's DEF. It draws every master of
+the kit abutting the left of each such tap, in both orientations of the
+row, with the deck statements, reference filler and difference of the
+neighbour file's generator, and with nothing to the right of the tap, as at
+a row end. Each pair is drawn in two contexts, the row alone and the row
+between rows that hold one-site fillers and a tap in their own orientation,
+as the start has at every row end. A flavour swap is also judged directly,
+as the markers of the row after the swap less those before. The run of the
+committed file on the full-size FFT start (TAPCELL_ASAP7_75t_R, 706 taps in
+MY and 706 in R180) checked 636 masters in 7,756 configurations in 471 s
+on two cores. Its results are given below.
+
+=====================================  ==========================================
+Result                                 Masters
+=====================================  ==========================================
+flavour swaps, judged directly         none of 10,176 adds a marker
+junctions that add markers             TAPCELL_WITH_FILLER unmirrored, in three
+                                       flavours (NSELECT.W.1 and PSELECT.W.1,
+                                       as beside an unmirrored tap)
+junctions that take markers            AO332x1 and OA332x1 between filled rows,
+                                       whose 11 GATE.S.1 boxes cross the row
+                                       edge
+every other master                     no change in either context
+=====================================  ==========================================
+
+For the 41 masters that abut the MY taps of the start and the 40 that abut
+the R180 taps, the file allows every flavour swap (140 and 136 cases), every
+resize to a wider master of the same function (160 and 150) and every
+removal (70 and 68). A new cell on the free sites beside such a tap is
+allowed for 633 of the 636 masters, all but TAPCELL_WITH_FILLER. On the
+ten worst paths of each of the start's 47 failing endpoints at func/SS,
+seven cells abut a mirrored tap, and the first text of rule 4 refused their
+14 Vt swaps, which the present text allows. The file must be generated
+again for a start with another tap master or orientation.
 
 A new cell whose nearest run of free sites is refused looks for the next
 one, up to 16 runs. A refused junction holds back the end site that makes
