@@ -33,7 +33,8 @@ SIGNOFF_JOBS ?= 3
 
 .PHONY: test lint unit bench constraints faults eco-ci fft-ci-synth fft-ci-start small \
         fft-reduced-start eco-reduced fft-bench-reduced fft-start fft-bench-full fft-eco \
-        reference-reduced reference-full fft-signoff-reduced fft-signoff-full neighbour-markers
+        reference-reduced reference-full fft-signoff-reduced fft-signoff-full neighbour-markers \
+        mirrored-taps
 
 # ==================================================================
 # CI
@@ -146,3 +147,10 @@ PYTHON_EXE ?= python3
 
 neighbour-markers:
 	$(PYTHON_EXE) tools/neighbour_markers.py --out tregaron_eco/data/neighbour_markers.json --cores 2
+
+# The left junction of the start's mirrored row-end taps, from its DEF
+TAP_DEF ?= build/fft-full/results/asap7/fft_full/base/6_final.def
+
+mirrored-taps:
+	$(PYTHON_EXE) tools/mirrored_tap_junctions.py --def $(TAP_DEF) \
+	  --out tregaron_eco/data/mirrored_tap_junctions.json --cores 2
