@@ -21,6 +21,37 @@ def plain(name: str) -> str:
     return name.replace("\\", "")
 
 
+def edits_key(edits: Iterable[Edit]) -> tuple:
+    """The edits without the names of new cells and nets, to know a change again in a later round.
+
+    A swap is known by its instance and master, a pin swap by its instance
+    and pins, an insert or clone by its master, source, net and loads, and
+    a move by its instance and place."""
+    key = []
+    for edit in edits:
+        if edit.op == "insert":
+            key.append(("insert", edit.master, plain(edit.from_net or ""), tuple(sorted(map(plain, edit.loads)))))
+        elif edit.op == "clone":
+            key.append(("clone", edit.master, plain(edit.source or ""), plain(edit.from_net or ""),
+                        tuple(sorted(map(plain, edit.loads)))))
+        elif edit.op == "swap_pins":
+            key.append(("swap_pins", plain(edit.instance), tuple(sorted(edit.pins))))
+        elif edit.op == "move":
+            key.append(("move", plain(edit.instance), round(edit.x or 0.0, 3), round(edit.y or 0.0, 3),
+                        edit.orient or ""))
+        else:
+            key.append((edit.op, plain(edit.instance), edit.master or ""))
+    return tuple(key)
+
+
+def route_dropped(run, edits: Iterable[Edit]):
+    """The route_failed reason of a change with the same edits that a failed route dropped, else None.
+
+    Such a change is never drawn again, because its route would meet the
+    same held wiring in the same window."""
+    return getattr(run, "route_dropped", {}).get(edits_key(edits))
+
+
 def physical_class(cls: str) -> bool:
     """True for fill, decap, tap and end cells."""
     cls = (cls or "").replace("_", " ").upper()

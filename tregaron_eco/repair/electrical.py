@@ -9,7 +9,7 @@ from typing import Sequence
 from tregaron_eco import neighbours
 from tregaron_eco.model import ELECTRICAL_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import plain, spanning_tree, stronger_masters, swapped_geometry
+from tregaron_eco.repair import plain, route_dropped, spanning_tree, stronger_masters, swapped_geometry
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import setup as setup_repair
 
@@ -229,7 +229,9 @@ def _options(run, net: str, violations) -> list:
 
 def repair(run) -> None:
     for violation in run.table.violations(ELECTRICAL_KINDS):
-        run.table.set_reason(violation.id, None)
+        # A drop after routing keeps its reason unless this round gives another
+        if violation.reason is None or violation.reason.code != "route_failed":
+            run.table.set_reason(violation.id, None)
     by_net: dict[str, list] = {}
     for violation in run.table.violations(ELECTRICAL_KINDS):
         if violation.now is None or violation.now <= 0.0:
@@ -257,6 +259,10 @@ def repair(run) -> None:
         best = None
         reason = None
         for candidate in _options(run, net, violations):
+            dropped = route_dropped(run, candidate.edits)
+            if dropped is not None:
+                reason = dropped
+                continue
             estimate = Cost(sum(run.design.masters[edit.master].width * run.design.masters[edit.master].height
                                 for edit in candidate.edits if edit.op == "insert"), 0.0)
             code = run.ledger.check("electrical", estimate)

@@ -11,7 +11,7 @@ from tregaron_eco import neighbours
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import flavour_of, plain, split_master, spanning_tree
+from tregaron_eco.repair import flavour_of, plain, route_dropped, split_master, spanning_tree
 
 PINS_PER_PATH     = 8
 MAX_CHAIN         = 3
@@ -261,6 +261,9 @@ def _met(run, outcome, pin: str, scenarios: Sequence[str]) -> bool:
 
 def _blocked_reason(run, blocks: list[tuple[str, str, Any]], setup: dict[str, Any]) -> Reason | None:
     kinds = {kind for kind, _, _ in blocks}
+    for kind, pin, detail in blocks:
+        if kind == "route_failed":
+            return detail
     if "setup" in kinds and setup:
         return make_reason("no_setup_margin", pin=setup["pin"], setup_slack=setup["slack"],
                            delay_needed=setup["needed"])
@@ -341,6 +344,10 @@ def repair(run) -> None:
                 if candidate is None:
                     blocks.append((run.last_block[0], load, run.last_block[2]))
                     break
+                dropped = route_dropped(run, candidate.edits)
+                if dropped is not None:
+                    blocks.append(("route_failed", load, dropped))
+                    continue
                 estimate = Cost(sum(run.design.masters[name].width * run.design.masters[name].height
                                     for name in masters), 0.0)
                 code = run.ledger.check("hold", estimate)

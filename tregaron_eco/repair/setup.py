@@ -11,8 +11,8 @@ from tregaron_eco import neighbours
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.ranking import SetupQueue, independent, sites_overlap
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, stronger_masters, swapped_geometry,
-                                  with_flavour)
+from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, route_dropped, stronger_masters,
+                                  swapped_geometry, with_flavour)
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import levers, shifts
 
@@ -637,9 +637,11 @@ def _batch(run, ordered: list[Candidate],
 
 
 def repair(run) -> None:
-    # Reasons are given again by the round that leaves a violation last
+    # Reasons are given again by the round that leaves a violation last,
+    # and a drop after routing keeps its reason unless this round gives another
     for violation in run.table.violations(MAX_KINDS):
-        run.table.set_reason(violation.id, None)
+        if violation.reason is None or violation.reason.code != "route_failed":
+            run.table.set_reason(violation.id, None)
     run.setup_members = {"accepted": 0, "rejected": 0}
     # A cell swapped in one draw can go a flavour further in the next, and
     # paths change as cells speed up, so candidates are drawn again while
@@ -712,6 +714,12 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
     savings: dict[int, dict[str, float]] = {}
     pool: list[Candidate] = []
     refused_before = run.setup_refused.setdefault(run.round_number, set())
+    for candidate in candidates:
+        dropped = route_dropped(run, candidate.edits)
+        if dropped is not None:
+            refused_before.add(_signature(candidate))
+            _note(run, candidate, dropped)
+            _tried(run, candidate, dropped.to_json())
     _prefetch(run, [candidate for candidate in candidates if _signature(candidate) not in refused_before])
     for candidate in candidates:
         if run.time_left() <= 0:
