@@ -474,7 +474,12 @@ rounds       for each round its number, kind, candidates, accepted, reverted
              result (good or not), run time, the levers
              refused for front-end markers by kind (section 12.2), and for
              each deck check (section 12.1) its attempt, seconds, new
-             markers, tiles and start tiles checked
+             markers, tiles and start tiles checked, and under ``seconds``
+             the time of the round's steps: ``repair``, ``routes`` (for each
+             attempt its number, ``total`` and the steps ``def``,
+             ``scratch``, ``load``, ``check`` and, with the deck check,
+             ``deck``), ``deck``, ``recheck``, ``settle``, ``extract`` and
+             ``timing`` (reading the SPEF and timing every scenario)
 output       round of the output database, fall-back taken or not, discarded
              rounds, output paths and digests, and under ``moved`` the start
              cells that the output holds elsewhere than the start (count,
@@ -487,7 +492,7 @@ resources    peak memory of each worker, number of routes, run time by step
 report.txt holds the same figures in plain text, at most 100 columns wide. It
 begins with the status line, then gives one table of the scenarios with start
 and end WNS, TNS, hold-type count and electrical count, the ledger, and one
-line a round. The violations left follow, grouped by reason with their
+line a round followed by one line of its step times. The violations left follow, grouped by reason with their
 figures, then the change counts by kind and round, and last the output
 round, the start cells moved with their largest displacement against the
 bound, and the output paths and digests.
@@ -1453,10 +1458,17 @@ A
 failing net is routed again
 with the nets that block it released, never a clock or supply net, and each released
 net counts as moved. A change whose net still fails is moved to another
-qualifying site or dropped. The layout worker keeps the wiring that each
-net had before this run first routed or released it, and every edit notes
-the pins of the nets that it changes, with their shapes, before its first
-change to them. Before the last attempt, a failing net that no kept change
+qualifying site or dropped. A change that a failed route dropped is never
+drawn again in a later round with the same edits, and the violations that it
+targeted keep the reason ``route_failed``. Two changes have the same edits
+when each edit has the same op and instance and the same master (swap), the
+same pins (pin swap) or the same place (move), or, for an insert or a clone,
+the same master, source, driving net and loads, whatever the names of its new
+cell and net. The layout worker keeps the wiring that each
+net had when the round opened, taken before the round first routes or
+releases it, and every edit notes
+the pins of the nets that it changes, with their shapes, before the round's
+first change to them. Both are cleared when a round opens. Before the last attempt, a failing net that no kept change
 of any round touches any more gets that kept wiring back instead of a new
 route, and it is checked with the nets of that attempt (the change list
 records this as ``eco::restore``). Such a net gets its wiring back only
@@ -1484,12 +1496,22 @@ round that restores nets and routes none does the same. A step that drops
 nothing and gives no wiring back ends the settling, and is counted in the
 round's ``settled`` figure without a line in the change list. The change list records each step as
 ``eco::restore`` and ``eco::check_routes`` with the next attempt number, so
-that replay repeats it. A round whose routes
+that replay gives the same wiring back. A round whose routes
 still fail after this is not good. Its database is
 written but not extracted, since a net left open has no parasitics for the
 timer to read, and the run falls back from it (section 7). Fill after
 routing uses ``cells.fill`` alone, because decap cells placed after routing
 can break spacing to wires.
+
+The route window of every attempt is drawn from the wiring that the
+attempt's nets had when the round opened, never from the wiring of an
+earlier attempt, and a net that an earlier attempt routed or released but
+the last attempt does not route has had its kept wiring given back. Every
+input of the scratch session (the placement, the fill, the held nets, the
+vias and the window) is therefore the same as if the earlier attempts had
+never run. The round's final wiring follows from its state before the
+first route, the edits, drops and restores recorded before each attempt,
+and the last attempt alone, which is what replay relies on (section 13).
 
 After each route, every net outside the changed and released sets is
 compared with its wiring before the round. The count of those that moved is
@@ -1706,8 +1728,14 @@ work/           databases and SPEF of every round
 
 changes.tcl records, in the order executed, every edit, fill removal,
 legalization, route attempt, net release, route check, drop and revert of
-every round, including changes that a later step dropped. Replay thus meets
-the same obstacles in the same order. The file holds only calls to the
+every round, including changes that a later step dropped. Replay thus makes
+every database object in the same order as the run. Each route attempt of a
+round but the last is written as ``eco::route_tried``, a record that replay
+does not route, and the last as ``eco::route``, which replay routes (section
+12). Replay runs no route check and no deck check, because the netlist and
+wiring digests at each ``eco::end_round`` prove the result, and it prints
+the seconds of each round's route and their total. The change-list version
+is 2. The file holds only calls to the
 procedures of the tool's Tcl library (namespace ``eco``), which replay loads
 in a fresh OpenROAD session after it reads START. A round that the fall-back
 discarded follows ``eco::finish`` as comment lines, so that the record is
@@ -1715,7 +1743,7 @@ complete and replay is unaffected. An example of the block layout follows.
 
 .. code-block:: tcl
 
-   eco::begin 1 -netlist 5f0c... -wiring 9a41... -lef {...} -route_layers {M2 M7} -threads 2
+   eco::begin 2 -netlist 5f0c... -wiring 9a41... -lef {...} -route_layers {M2 M7} -threads 2
    eco::round 1 wiring
    eco::vt_swap 12 u_core/U1234 NAND2x1_ASAP7_75t_L
    eco::insert 14 delay HB2xp67_ASAP7_75t_R eco_r1_14_0 eco_r1_14_0_n n_881 {u_ram3/A[2]} 12.312 56.700 R0
@@ -1723,10 +1751,10 @@ complete and replay is unaffected. An example of the block layout follows.
    eco::clone 19 NAND2x2_ASAP7_75t_SL eco_r1_19_0 u_core/U877 eco_r1_19_0_n n_402 {u_core/U880/A u_core/U905/B} 30.240 41.310 R0
    eco::remove_fill {11.772 56.430 12.852 56.970}
    eco::legalize {eco_r1_14_0 eco_r1_19_0} 2.0
-   eco::route 1 {eco_r1_14_0_n eco_r1_19_0_n n_402 n_881 n_95 n_96 n_97}
+   eco::route_tried 1 {eco_r1_14_0_n eco_r1_19_0_n n_402 n_881 n_95 n_96 n_97}
    eco::check_routes 1 {eco_r1_14_0_n eco_r1_19_0_n n_402 n_881 n_95 n_96 n_97} {markers 2 opens 1}
    eco::release 2 {n_902}
-   eco::route 2 {eco_r1_14_0_n eco_r1_19_0_n n_402 n_881 n_902 n_95 n_96 n_97}
+   eco::route_tried 2 {eco_r1_14_0_n eco_r1_19_0_n n_402 n_881 n_902 n_95 n_96 n_97}
    eco::check_routes 2 {eco_r1_14_0_n eco_r1_19_0_n n_402 n_881 n_902 n_95 n_96 n_97} {markers 1 opens 0}
    eco::drop 31 14 route
    eco::remove 31 eco_r1_14_0
@@ -1742,7 +1770,9 @@ complete and replay is unaffected. An example of the block layout follows.
    eco::finish -netlist 1c3a... -wiring 6e05...
 
 The procedures are listed below. Every procedure stops replay with an error
-if its object is missing or its check fails.
+if its object is missing or its check fails. A record changes nothing in the
+database, and those that keep wiring hold it for a later ``eco::restore``,
+as the run did at the same point.
 
 ===================  ===============================================  ==========================
 Procedure            Arguments                                        Action
@@ -1768,19 +1798,22 @@ eco::drop            id, target, cause                                the same f
 eco::remove_fill     boxes                                            removes free cells there
 eco::legalize        instances, max_displacement                      legalizes them, every other
                                                                       cell locked
-eco::release         attempt, nets                                    removes their wiring
+eco::release         attempt, nets                                    record of a release; keeps
+                                                                      the nets' wiring
+eco::route_tried     attempt, nets                                    record of a route attempt
+                                                                      before the last; keeps the
+                                                                      nets' wiring
 eco::route           attempt, nets                                    held-net ECO route of the
-                                                                      nets and released nets
+                                                                      round's last attempt,
+                                                                      without route checks
 eco::restore         attempt, nets                                    gives the nets the wiring
-                                                                      kept before their first
-                                                                      route or release
-eco::recheck         attempt, nets                                    checks the nets' wiring
-                                                                      again where it changed
+                                                                      that they had when the
+                                                                      round opened
+eco::recheck         attempt, nets                                    record of a route check
                                                                       without a route
-eco::check_routes    attempt, nets, expected                          runs the route checks and
-                                                                      compares the markers and
-                                                                      opens with expected; a
-                                                                      ``deck`` count is a record
+eco::check_routes    attempt, nets, expected                          record of a route check
+                                                                      with its markers, opens
+                                                                      and ``deck`` count
 eco::fill            masters                                          plain fill
 eco::end_round       number, -netlist, -wiring                        compares digests
 eco::finish          -netlist, -wiring                                compares the final digests

@@ -464,9 +464,11 @@ runs its rounds, as set by ``[rounds]``.
    held, checks and fills, extracts every corner and compares every endpoint
    and pin with the start. A net that fails its route check is routed again
    with its blocking neighbours released, and before the last of
-   ``rounds.route_attempts`` routes the changes on it are dropped. Nets that
-   still fail after the last route get back the wiring they had before the
-   run, with the round's changes on them and their neighbours dropped, and
+   ``rounds.route_attempts`` routes the changes on it are dropped. A change
+   dropped this way is not drawn again in a later round with the same edits,
+   and its violations keep the reason ``route_failed``. Nets that
+   still fail after the last route get back the wiring they had when the
+   round opened, with the round's changes on them and their neighbours dropped, and
    are checked again without a route. A round whose routes still fail is not
    good. A round whose own extraction shows nothing created or worsened is
    good. The next wiring round reverts the changes that caused
@@ -497,9 +499,13 @@ hold and electrical violations of the start are not repaired.
 ``replay`` reads START in a fresh OpenROAD session, loads the tool's Tcl
 library and executes CHANGES. The change list records the netlist and wiring
 digests of the start, of every round and of the result, and replay compares
-each one as it reaches it. It also repeats every legalization, route and
-route check of the run with the thread count of the run, and compares their
-outcome with the record. OUT is written only when every comparison holds.
+each one as it reaches it. It repeats every edit, drop, legalization and
+restore of the run in the same order, with the thread count of the run, and
+compares the legalization's outcome with the record. Of the route attempts
+of a round it routes only the last, because the wiring of a round does not
+depend on its earlier attempts, and it runs no route check. It prints the
+seconds of each round's route and their total. OUT is written only when
+every comparison holds.
 START must be the database that the run started from, or replay stops with
 status 2. The folder of OUT must exist, because replay does not create it.
 Without it, replay stops at once with status 2 and
@@ -771,9 +777,9 @@ replay loads. The outline of a change list follows.
 .. code-block:: tcl
 
    # Change list written by tregaron-eco 1.0, replayed by tregaron-eco replay
-   eco::begin 1 -netlist DIGEST -wiring DIGEST -lef {...} -route_layers {M2 M7} -threads 2 -route_margin 3 -route_iterations 12
+   eco::begin 2 -netlist DIGEST -wiring DIGEST -lef {...} -route_layers {M2 M7} -threads 2 -route_margin 3 -route_iterations 12
    eco::round 1 wiring
-   ...edits, fill removal, legalization, routes and route checks, fill...
+   ...edits, fill removal, legalization, route attempts and route checks, fill...
    eco::end_round 1 -netlist DIGEST -wiring DIGEST
    eco::round 2 wire_free
    ...Vt swaps and reverts...
@@ -794,11 +800,17 @@ Procedure                                            Records
                                                      of a start buffer, move of an inserted cell
 ``eco::revert``, ``eco::drop``                       that the edits below undo an earlier change
 ``eco::remove_fill``, ``eco::legalize``,             the layout steps of a wiring round
-``eco::release``, ``eco::route``,
-``eco::restore``, ``eco::recheck``,
-``eco::check_routes``, ``eco::fill``
+``eco::release``, ``eco::route_tried``,
+``eco::route``, ``eco::restore``,
+``eco::recheck``, ``eco::check_routes``,
+``eco::fill``
 ``eco::finish``                                      the digests of the result
 ===================================================  =========================================
+
+Each route attempt of a round but the last is an ``eco::route_tried`` line.
+It stays in the record with the releases and route checks around it, and
+replay routes only the round's ``eco::route`` line. The change-list version
+in ``eco::begin`` is 2, and replay refuses another version.
 
 Discarded rounds follow ``eco::finish`` as comment lines, so the record is
 complete and replay is unaffected. The change list replays on its own start

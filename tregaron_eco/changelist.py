@@ -15,6 +15,7 @@ from tregaron_eco.model import Change, Edit
 _SPECIAL = set(' \t\n\r[]${}\\";')
 _LIST_SPECIAL = set(' \t\n\r{}\\"')
 ROUND_KINDS = ("wiring", "wire_free")
+VERSION     = 2
 
 
 def _balanced(text: str) -> bool:
@@ -122,7 +123,7 @@ class ChangeList:
     """Steps of a run, written as changes.tcl in the order executed."""
 
     def __init__(self, netlist: str, wiring: str, lef: Sequence[str],
-                 route_layers: Sequence[str], threads: int, version: int = 1,
+                 route_layers: Sequence[str], threads: int, version: int = VERSION,
                  route_margin: int | None = None, route_iterations: int | None = None) -> None:
         self._begin = (f"eco::begin {version} -netlist {tcl_word(netlist)} "
                        f"-wiring {tcl_word(wiring)} -lef {tcl_list(str(path) for path in lef)} "
@@ -272,7 +273,15 @@ class ChangeList:
         self._line("eco::recheck", str(int(attempt)), tcl_list(nets))
 
     def route(self, attempt: int, nets: Sequence[str]) -> None:
-        """One held-net ECO route attempt."""
+        """One held-net ECO route attempt; the round's earlier attempt becomes a record.
+
+        Replay routes only the last attempt of a round, whose result does
+        not depend on the attempts before it."""
+        lines = self._open().lines
+        for index in range(len(lines) - 1, -1, -1):
+            if lines[index].startswith("eco::route "):
+                lines[index] = "eco::route_tried " + lines[index][len("eco::route "):]
+                break
         self._line("eco::route", str(int(attempt)), tcl_list(nets))
 
     def check_routes(self, attempt: int, nets: Sequence[str],

@@ -30,10 +30,10 @@ from tregaron_eco.ledger import Ledger
 from tregaron_eco.model import MIN_KINDS, Candidate, Change, Cost, Edit, IdSource, Scenario
 from tregaron_eco.neighbours import FrontEnd, FrontEndError
 from tregaron_eco.protect import Protection, build as build_protection
-from tregaron_eco.reasons import make_reason
+from tregaron_eco.reasons import Reason, make_reason
 from tregaron_eco.report import Report, sha256_file, status_section, summary_entry, tool_section, utc_now
-from tregaron_eco.repair import (Design, flavour_of, net_estimate, physical_class, plain, read_lef_pins,
-                                spanning_tree, wire_capacitance)
+from tregaron_eco.repair import (Design, edits_key, flavour_of, net_estimate, physical_class, plain,
+                                read_lef_pins, spanning_tree, wire_capacitance)
 from tregaron_eco.sitemap import SiteMap
 from tregaron_eco.violations import Figures, ViolationTable, summarize
 from tregaron_eco.workers import client
@@ -613,10 +613,12 @@ class Coordinator:
         self.discarded_rounds: list[int] = []
         self.fallback_target: int | None = None
         self.route_failures: dict[str, tuple[int, int]] = {}
+        self.route_dropped: dict[tuple, Reason] = {}
         self.current_records: dict[str, list[dict[str, Any]]] = {}
         self.last_records: dict[str, list[dict[str, Any]]] = {}
         self.lef_pins: dict[str, dict[str, tuple[str, str]]] = {}
         self.round_wired = True
+        self.round_seconds: dict[str, Any] = {}
         self.sites_reply: dict[str, Any] = {}
         self.instance_leakage: dict[str, float] = {}
         self.cell_leakage: dict[str, float] = {}
@@ -1827,7 +1829,9 @@ class Coordinator:
                   "markers": 0, "guard_bands": {corner: self.guards_for_corner(corner).to_json()
                                                 for corner in self._corners()},
                   "estimate_error": {}, "coupling_error": {}, "factors": {}, "port_factors": {}, "result": None,
-                  "run_time_s": 0.0}
+                  "run_time_s": 0.0, "seconds": {"repair": 0.0, "routes": [], "deck": 0.0, "recheck": 0.0,
+                                                 "settle": 0.0, "extract": 0.0, "timing": 0.0}}
+        self.round_seconds = record["seconds"]
         self._log(f"round {number} {kind} opens")
         return record
 
@@ -1867,7 +1871,9 @@ class Coordinator:
             # endpoint behind a reverted delay would count the whole delay
             self.round_start_state = {name: {pin: dict(sides) for pin, sides in pins.items()}
                                       for name, pins in self.state.items()}
+        repair_started = time.monotonic()
         self._repairs()
+        record["seconds"]["repair"] = round(time.monotonic() - repair_started, 1)
 
         changed = [cid for cid in self.round_changes[number] if self.changes[cid].edits]
         if changed:
@@ -1902,6 +1908,9 @@ class Coordinator:
         record["front_end_refused"] = refused
         record["result"] = "good" if database.good else "not good"
         record["run_time_s"] = round(time.monotonic() - started, 1)
+        for key, value in record["seconds"].items():
+            if isinstance(value, float):
+                record["seconds"][key] = round(value, 1)
         self.round_records.append(record)
         self._log(f"round {number} closes: {record}")
 
@@ -1981,7 +1990,8 @@ class Coordinator:
     def _place_and_route(self, number: int, record: dict[str, Any]) -> bool:
         change_ids = [cid for cid in self.round_changes[number]]
         edits = [edit for cid in change_ids for edit in self.changes[cid].edits]
-        reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
+        reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits], "round": number},
+                                      number)
         self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)
         self._check_layout_places(reply, number)
 
@@ -2047,6 +2057,11 @@ class Coordinator:
             # the new wiring may now run beside their kept wiring
             routed = self.pool.call_layout("route", {"attempt": attempt, "nets": ordered,
                                                      "restored": sorted(restored)}, number)
+            steps = routed.get("steps") or {}
+            record["seconds"]["routes"].append(dict({key: round(float(value), 1) for key, value in steps.items()},
+                                                    attempt=attempt,
+                                                    total=round(float(routed.get("seconds") or 0.0), 1)))
+            record["seconds"]["deck"] += float(steps.get("deck") or 0.0)
             if routed.get("deck"):
                 deck = routed["deck"]
                 record.setdefault("deck_checks", []).append(
@@ -2071,6 +2086,7 @@ class Coordinator:
                 clean = False
                 self.route_failures = {net: (len(check[net].get("markers") or []), attempt) for net in failing}
                 break
+
             if attempt == attempts - 1:
                 owners = [self.changes[cid] for cid in self.round_changes[number]
                           if self.changes[cid].status == "kept" and self.changes[cid].kind != "revert"
@@ -2081,8 +2097,8 @@ class Coordinator:
                 for cid in self.round_changes[number]:
                     nets |= self.change_nets(self.changes[cid])
                 # A failing net that no kept change touches any more has the
-                # start's connections, so it gets back the wiring it had
-                # before this run routed it, instead of a new route.
+                # wiring it had when the round opened given back, instead of
+                # a new route.
                 kept_nets = set()
                 for change in self.changes.values():
                     if change.status == "kept" and change.kind != "revert":
@@ -2104,13 +2120,7 @@ class Coordinator:
                         restored |= given
                         nets -= given
                         failing = [net for net in failing if net not in given]
-            blockers = set()
-            for net in failing:
-                for other in check[net].get("blocking") or []:
-                    name = self.design.net_name(other)
-                    if (self.protection.net_reason(name) is None and not self._supply(name)
-                            and name not in nets and name not in restored):
-                        blockers.add(name)
+            blockers = self._blockers(check, failing, nets, restored)
             if blockers:
                 self.changelist.release(attempt + 1, sorted(blockers))
                 self.pool.call_layout("release", {"nets": sorted(blockers)}, number)
@@ -2130,8 +2140,10 @@ class Coordinator:
                                        for net in failing}
         record["route_attempts"] = routes_done
         if not clean:
+            started = time.monotonic()
             clean, attempt, markers = self._settle_routes(number, record, attempt, nets, restored,
                                                           released, check, failing)
+            self.round_seconds["settle"] += time.monotonic() - started
         record["released"] = len(released)
         record["markers"] = markers if not clean else 0
         if not clean:
@@ -2153,6 +2165,18 @@ class Coordinator:
         record["moved"] = len(moved.get("nets") or [])
         record["moved_clock"] = len(clocks)
         return clean and not clocks
+
+    def _blockers(self, check: Mapping[str, Any], failing: Sequence[str], nets: set[str],
+                  restored: set[str]) -> set[str]:
+        """Nets that block a failing net and may be released: never protected, supply, routed or restored."""
+        blockers = set()
+        for net in failing:
+            for other in check[net].get("blocking") or []:
+                name = self.design.net_name(other)
+                if (self.protection.net_reason(name) is None and not self._supply(name)
+                        and name not in nets and name not in restored):
+                    blockers.add(name)
+        return blockers
 
     def _supply(self, name: str) -> bool:
         """A supply net, whose special wiring the router must never take up."""
@@ -2191,13 +2215,17 @@ class Coordinator:
         The layout worker's check otherwise reads the markers of the last
         route, which the wiring given back since then has replaced."""
         self.changelist.recheck(attempt, nets)
+        started = time.monotonic()
         reply = self.pool.call_layout("recheck", {"nets": list(nets)}, number)
+        self.round_seconds["recheck"] += time.monotonic() - started
         self._log(f"round {number}: route check of {len(nets)} nets without a route in {reply.get('seconds')} s")
 
     def _deck_only(self, number: int, nets: Sequence[str]) -> None:
         """A deck check of nets whose wiring changed without a route, where the deck check is on."""
         if self.config.layout.deck_check and nets:
+            started = time.monotonic()
             deck = self.pool.call_layout("check_deck", {"nets": list(nets)}, number)
+            self.round_seconds["deck"] += time.monotonic() - started
             self._log(f"round {number}: deck check of {len(nets)} nets without a route: "
                       f"{deck.get('markers')} markers in {deck.get('seconds')} s")
 
@@ -2281,8 +2309,10 @@ class Coordinator:
                 reason = make_reason("route_failed", net=failed[0], markers=markers, attempts=attempts)
                 for violation_id in self.changes[cid].targets:
                     self.table.set_reason(violation_id, reason)
+                self.route_dropped[edits_key(self.changes[cid].edits)] = reason
         if edits:
-            reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
+            reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits], "round": number},
+                                      number)
             self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)
             self._check_layout_places(reply, number)
 
@@ -2367,15 +2397,20 @@ class Coordinator:
         if self.round_wired or not self.databases:
             corners = [{"name": corner.name, "index": corner.rcx_corner, "spef": str(spef[corner.name])}
                        for corner in self.config.corners]
+            started = time.monotonic()
             self.pool.call_layout("extract", {"corners": corners}, number)
+            self.round_seconds["extract"] += time.monotonic() - started
+            started = time.monotonic()
             self.pool.scenarios("read_spef", {name: {"spef": str(spef[self.corner_of(name)])}
                                               for name in self.scenario_names}, number)
         else:
             # Swaps between masters of equal pin shapes leave every wire as
             # it was, so the last extraction still holds.
             spef = dict(self.databases[-1].spef)
+            started = time.monotonic()
         records = self._collect()
         slacks = self._all_slacks()
+        self.round_seconds["timing"] += time.monotonic() - started
         failures = self._compare(records, slacks)
         offenders, unmatched = self._offenders(failures, number)
         for failure in failures[:20]:
@@ -2538,10 +2573,13 @@ class Coordinator:
             for name in self.scenario_names:
                 self.rule.commit(TrialValues(name, endpoints=slacks[name]))
 
+        repair_started = time.monotonic()
         self._repairs()
+        record["seconds"]["repair"] = round(time.monotonic() - repair_started, 1)
         edits = [edit for cid in self.round_changes[number] for edit in self.changes[cid].edits]
         if edits:
-            reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits]}, number)
+            reply = self.pool.call_layout("apply", {"edits": [edit.to_json() for edit in edits], "round": number},
+                                      number)
             self._check_layout_digest(reply.get("netlist", reply.get("digest")), number)
             self._check_layout_places(reply, number)
         digests = self.pool.call_layout("digest", None, number)
@@ -2843,6 +2881,9 @@ def replay(changes: str | Path, start: str | Path, out: str | Path, openroad: st
         text = log.read_text(errors="replace")
     lines = [line for line in text.splitlines() if line.startswith("tregaron-replay:")]
     last = lines[-1] if lines else ""
+    for line in text.splitlines():
+        if line.startswith("tregaron-route: "):
+            sys.stdout.write(f"tregaron-eco: replay {line.split(': ', 1)[1]}\n")
     if process.returncode == 2:
         if "eco: start:" in last or "change list version" in last:
             raise InputError(str(start), "is not the database that the change list starts from")

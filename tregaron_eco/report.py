@@ -207,6 +207,10 @@ def _ledger_lines(report: dict[str, Any]) -> list[str]:
     return ["Ledger"] + _table(header, rows)
 
 
+ROUTE_STEPS = ("def", "scratch", "load", "check", "deck")
+ROUND_STEPS = ("deck", "recheck", "settle", "extract", "timing")
+
+
 def _round_lines(report: dict[str, Any]) -> list[str]:
     lines = ["Rounds"]
     for item in report.get("rounds") or []:
@@ -230,6 +234,16 @@ def _round_lines(report: dict[str, Any]) -> list[str]:
             text += ", deck checks " + ", ".join(
                 f"{_number(check.get('seconds'))} s ({_number(check.get('markers'))} markers)" for check in checks)
         lines += _wrap(text)
+        seconds = item.get("seconds")
+        if seconds:
+            routes = ", ".join(
+                f"route {route.get('attempt', '-')} {_number(route.get('total'))} ("
+                + " ".join(f"{step} {_number(route[step])}" for step in ROUTE_STEPS if step in route) + ")"
+                for route in seconds.get("routes") or [])
+            text = (f"    seconds: repair {_number(seconds.get('repair'))}, "
+                    + (routes + ", " if routes else "")
+                    + ", ".join(f"{step} {_number(seconds.get(step))}" for step in ROUND_STEPS))
+            lines += _wrap(text)
     return lines
 
 

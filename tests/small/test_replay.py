@@ -56,8 +56,9 @@ def survivors_alone(lines):
     """The change list as if the dropped changes had never been made.
 
     The dropped changes' edits, their drops and every route attempt of
-    their round before the last are left out, and their cells leave the
-    legalization, so the round routes its surviving changes once."""
+    their round before the last are left out, their cells leave the
+    legalization and their new nets the last route, so the round routes
+    its surviving changes once."""
     drops = {}
     for line in lines:
         match = re.match(r"eco::drop (\d+) (\d+) route$", line)
@@ -65,6 +66,7 @@ def survivors_alone(lines):
             drops[match.group(1)] = match.group(2)
     targets = set(drops.values())
     cells = {tcl_words(line)[4] for line in lines if line.startswith("eco::insert ") and line.split()[1] in targets}
+    nets = {tcl_words(line)[5] for line in lines if line.startswith("eco::insert ") and line.split()[1] in targets}
     number, last, kept = None, {}, []
     for line in lines:
         words = line.split()
@@ -85,9 +87,14 @@ def survivors_alone(lines):
             continue
         if words and words[0] == "eco::remove" and words[1] in drops:
             continue
-        if words and words[0] in ("eco::route", "eco::check_routes", "eco::release") \
+        if words and words[0] in ("eco::route", "eco::route_tried", "eco::check_routes", "eco::release") \
                 and int(number) in dropped_rounds and words[1] != last[number]:
             continue
+        # A change dropped after the last attempt leaves its new net in that route
+        if words and words[0] in ("eco::route", "eco::check_routes", "eco::recheck", "eco::restore"):
+            for net in nets:
+                line = re.sub(rf"(?<=[{{ ]){re.escape(net)}(?=[}} ])", "", line)
+            line = re.sub(r" +", " ", re.sub(r"\{ +", "{", re.sub(r" +\}", "}", line)))
         if words and words[0] == "eco::legalize":
             instances, displacement = tcl_words(line)[1:3]
             names = [name for name in instances.split() if name not in cells]
@@ -117,7 +124,8 @@ def test_changes_are_dropped_after_routing_in_a_good_round(dropped):
     for item in rounds:
         block = blocks[item["number"]]
         assert sum(line.startswith("eco::drop ") for line in block) == item["dropped"]
-        assert sum(line.startswith("eco::route ") for line in block) == item["route_attempts"]
+        assert sum(line.startswith(("eco::route ", "eco::route_tried ")) for line in block) == item["route_attempts"]
+        assert sum(line.startswith("eco::route ") for line in block) == 1
 
 
 def test_change_list_with_drops_replays_to_the_result(dropped):
@@ -128,14 +136,37 @@ def test_change_list_with_drops_replays_to_the_result(dropped):
     assert out.is_file()
 
 
+def test_replay_routes_each_round_once_to_the_recorded_digests(dropped):
+    # Each round with drops took several attempts in the run. Replay routes its last attempt
+    # alone, with no route check, and every round's digests must still be those recorded.
+    variant, _ = dropped
+    variant.run()
+    report = variant.report()
+    finished, out = replay(variant, variant.output / "changes.tcl", "once")
+    assert finished.returncode == 0, f"replay failed:\n{finished.stderr[-3000:]}"
+    routed = [int(match.group(1)) for match in re.finditer(r"replay round (\d+) route \d+: [0-9.]+ s",
+                                                            finished.stdout)]
+    wired = [item["number"] for item in report["rounds"] if item["route_attempts"]]
+    assert any(item["route_attempts"] >= 2 for item in report["rounds"]), report["rounds"]
+    assert routed == wired, finished.stdout
+    assert "replay routes of every round: " in finished.stdout
+    for item in report["rounds"]:
+        times = item["seconds"]
+        assert len(times["routes"]) == item["route_attempts"]
+        assert all({"def", "scratch", "load", "check"} <= set(route) for route in times["routes"])
+        assert {"repair", "deck", "recheck", "settle", "extract", "timing"} <= set(times)
+
+
 def test_surviving_changes_alone_do_not_replay(dropped):
     # A list of the surviving changes alone routes without the dropped cells and the failed
-    # attempts, so replay must stop at the first round whose digests then differ.
+    # attempts, so replay must stop on the digests of a round with drops. A round whose
+    # changes were dropped after its last route may still match, where those cells lay apart
+    # from every net that the route kept.
     variant, _ = dropped
     variant.run()
     lines = (variant.output / "changes.tcl").read_text().splitlines()
-    first = min(number for number, block in round_blocks(lines).items()
-                if any(line.startswith("eco::drop ") for line in block))
+    dropped_rounds = {number for number, block in round_blocks(lines).items()
+                      if any(line.startswith("eco::drop ") for line in block)}
     changes = variant.work / "replay" / "survivors.tcl"
     changes.parent.mkdir(parents=True, exist_ok=True)
     shortened = survivors_alone(lines)
@@ -143,4 +174,5 @@ def test_surviving_changes_alone_do_not_replay(dropped):
     changes.write_text("\n".join(shortened) + "\n")
     finished, _ = replay(variant, changes, "survivors")
     assert finished.returncode == 1, f"replay of the survivors alone gave status {finished.returncode}"
-    assert f"round {first}:" in finished.stderr, finished.stderr[-3000:]
+    stopped = re.search(r"round (\d+): (netlist|wiring) digest", finished.stderr)
+    assert stopped and int(stopped.group(1)) in dropped_rounds, finished.stderr[-3000:]

@@ -89,7 +89,7 @@ def test_change_list_records_every_step(setup):
     report = setup.report()
     text = (setup.folder / "out" / "changes.tcl").read_text()
     lines = [line for line in text.splitlines() if not line.startswith("#")]
-    assert lines[0].startswith("eco::begin 1 -netlist ")
+    assert lines[0].startswith("eco::begin 2 -netlist ")
     assert lines[1] == "eco::round 1 wiring"
     order = [line.split()[0] for line in lines]
     assert order.index("eco::insert") < order.index("eco::remove_fill") < order.index("eco::legalize") \

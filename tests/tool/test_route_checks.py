@@ -87,7 +87,7 @@ def test_blocking_supply_net_is_never_released(setup, supply, sig_type, special)
 
     lines = _lines(setup)
     assert "eco::release 2 {q2}" in lines
-    named = [_words(line)[2] for line in lines if line.startswith(("eco::release ", "eco::route "))]
+    named = [_words(line)[2] for line in lines if line.startswith(("eco::release ", "eco::route ", "eco::route_tried "))]
     assert len(named) == 3 and not any(supply in nets for nets in named)
 
 
@@ -187,6 +187,7 @@ def test_violation_of_a_dropped_change_is_left_as_route_failed(setup):
 # ------------------------------------------------------------------
 
 LAYOUT_PROCEDURES = {"eco::remove_fill": "remove_fill", "eco::legalize": "legalize", "eco::route": "route",
+                     "eco::route_tried": "route",
                      "eco::check_routes": "check_routes", "eco::release": "release", "eco::fill": "fill",
                      "eco::restore": "restore", "eco::recheck": "recheck"}
 # Word of each edit procedure that names its instance
@@ -286,7 +287,7 @@ def _attempt_lines(lines, attempt, round_number=1):
     body = lines[lines.index(f"eco::round {round_number} wiring"):]
     body = body[:next(index for index, line in enumerate(body) if line.startswith("eco::end_round "))]
     return [line for line in body
-            if re.match(rf"eco::(release|restore|recheck|route|check_routes) {attempt} ", line)]
+            if re.match(rf"eco::(release|restore|recheck|route|route_tried|check_routes) {attempt} ", line)]
 
 
 def test_net_whose_change_was_dropped_gets_its_kept_wiring_back(setup):
@@ -660,3 +661,21 @@ def test_settle_step_checks_the_failing_blocking_and_restored_nets_with_the_deck
     assert [nets for command, nets in steps if command == "check_deck"] == [["n2", "n3", "q1", "q2"]]
     assert steps[-3:] == [("check_deck", ["n2", "n3", "q1", "q2"]), ("recheck", ["n3", "q1", "q2"]),
                           ("check_routes", ["n3", "q1", "q2"])]
+
+
+def test_change_that_a_failed_route_dropped_is_not_drawn_again(setup):
+    # Round 1's hold delay on n3 fails its first two routes and is dropped. Round 2 would draw
+    # the same delay cell on the same net and load again, and must take another one instead.
+    from tregaron_eco.model import Edit
+    from tregaron_eco.repair import edits_key
+
+    setup.world["route_fail"] = {"n3": 2}
+    setup.world["kept_wiring"] = []
+    assert setup.coordinator().run() == 0
+    changes = setup.report()["changes"]
+    dropped = [edits_key(Edit.from_json(edit) for edit in change["edits"])
+               for change in changes if change["status"] == "dropped"]
+    later = [edits_key(Edit.from_json(edit) for edit in change["edits"])
+             for change in changes if change["round"] >= 2 and change["kind"] != "revert"]
+    assert dropped and later
+    assert not set(dropped) & set(later)

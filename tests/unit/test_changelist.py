@@ -21,7 +21,7 @@ LEF = ["/kit/lef/asap7_tech_1x_201209.lef", "/kit/lef/asap7sc7p5t_28_R_1x_220121
 
 # Procedures of the replay library, recorded by stubs in tclsh
 PROCEDURES = ("begin", "round", "vt_swap", "resize", "insert", "remove", "move", "revert", "drop", "remove_fill",
-              "legalize", "release", "route", "check_routes", "fill", "end_round", "finish")
+              "legalize", "release", "route_tried", "route", "check_routes", "fill", "end_round", "finish")
 
 # Field separator of the stub output
 SEPARATOR = "\x1f"
@@ -33,10 +33,10 @@ ROUND_1 = [
     "eco::insert 14 delay HB2xp67_ASAP7_75t_R eco_r1_14_0 eco_r1_14_0_n n_881 {u_ram3/A[2]} 12.312 56.700 R0",
     "eco::remove_fill {11.772 56.430 12.852 56.970}",
     "eco::legalize {eco_r1_14_0} 2.0",
-    "eco::route 1 {eco_r1_14_0_n n_881}",
+    "eco::route_tried 1 {eco_r1_14_0_n n_881}",
     "eco::check_routes 1 {eco_r1_14_0_n n_881} {markers 2 opens 1}",
     "eco::release 2 {n_902}",
-    "eco::route 2 {eco_r1_14_0_n n_881 n_902}",
+    "eco::route_tried 2 {eco_r1_14_0_n n_881 n_902}",
     "eco::check_routes 2 {eco_r1_14_0_n n_881 n_902} {markers 1 opens 0}",
     "eco::drop 31 14 route",
     "eco::remove 31 eco_r1_14_0",
@@ -142,7 +142,7 @@ def test_rounds_in_executed_order():
     text = example().text()
     lines = command_lines(text)
     begin = lines[0]
-    assert begin.startswith("eco::begin 1 -netlist 5f0c -wiring 9a41 -lef {")
+    assert begin.startswith("eco::begin 2 -netlist 5f0c -wiring 9a41 -lef {")
     assert begin.endswith("-route_layers {M2 M7} -threads 2")
     for path in LEF:
         assert path in begin
@@ -163,8 +163,25 @@ def test_dropped_changes_and_route_attempts_stay_in_the_record():
     drop = lines.index("eco::drop 31 14 route")
     assert lines[drop + 1] == "eco::remove 31 eco_r1_14_0"
     routes = [line.split()[1] for line in lines if line.startswith("eco::route ")]
-    assert routes == ["1", "2", "3", "1"]
-    assert lines.index("eco::release 2 {n_902}") < lines.index("eco::route 2 {eco_r1_14_0_n n_881 n_902}")
+    assert routes == ["3", "1"]
+    tried = [line.split()[1] for line in lines if line.startswith("eco::route_tried ")]
+    assert tried == ["1", "2"]
+    assert lines.index("eco::release 2 {n_902}") < lines.index("eco::route_tried 2 {eco_r1_14_0_n n_881 n_902}")
+
+
+def test_only_the_last_attempt_of_a_round_is_a_route():
+    # Replay routes the last attempt alone, so each round holds one route line at most
+    lines = command_lines(example().text())
+    number = None
+    routes = {}
+    for line in lines:
+        words = line.split()
+        if words[0] == "eco::round":
+            number = int(words[1])
+        if words[0] == "eco::route":
+            routes[number] = routes.get(number, 0) + 1
+    assert routes == {1: 1, 2: 1}
+    assert lines[lines.index("eco::round 2 wiring") - 4] == "eco::route 3 {n_881}"
 
 
 def test_discarded_round_follows_finish_as_comments():

@@ -17,7 +17,7 @@ from tregaron_eco.config import InputError  # noqa: E402
 
 DIGEST = "0" * 64
 CHANGES = f"""\
-eco::begin 1 -netlist {DIGEST} -wiring {DIGEST} -lef {{}} -route_layers {{M2 M7}} -threads 1
+eco::begin 2 -netlist {DIGEST} -wiring {DIGEST} -lef {{}} -route_layers {{M2 M7}} -threads 1
 eco::round 1 wire_free
 eco::end_round 1 -netlist {DIGEST} -wiring {DIGEST}
 eco::finish -netlist {DIGEST} -wiring {DIGEST}

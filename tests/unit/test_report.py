@@ -174,3 +174,23 @@ def test_text_of_a_report_without_violations():
     text = empty.text()
     assert text.splitlines()[0] == "status 0: bars met"
     assert max(len(line) for line in text.splitlines()) <= WIDTH
+
+
+def test_round_step_times_follow_the_round_line():
+    data = example_report().to_json()
+    data["rounds"] = [{"number": 1, "kind": "wiring", "route_attempts": 2, "result": "good", "run_time_s": 900.0,
+                       "seconds": {"repair": 120.4, "deck": 31.0, "recheck": 0.0, "settle": 0.0, "extract": 60.2,
+                                   "timing": 44.9,
+                                   "routes": [{"attempt": 1, "total": 410.0, "def": 20.1, "scratch": 250.3,
+                                               "load": 9.5, "check": 115.0, "deck": 15.1},
+                                              {"attempt": 2, "total": 380.0, "def": 19.8, "scratch": 240.0,
+                                               "load": 9.1, "check": 95.2, "deck": 15.9}]}}]
+    lines = report.render_text(data).splitlines()
+    first = next(number for number, line in enumerate(lines) if line.startswith("  round 1 wiring:"))
+    start = next(number for number, line in enumerate(lines) if line.startswith("    seconds: "))
+    assert first < start < first + 3
+    times = " ".join(line.strip() for line in lines[start:start + 3])
+    assert lines[start].startswith("    seconds: repair 120.4, route 1 410.0 (def 20.1 scratch 250.3 ")
+    assert "route 2 380.0 (def 19.8 scratch 240.0 load 9.1 check 95.2 deck 15.9)" in times
+    assert "extract 60.2, timing 44.9" in times
+    assert max(len(line) for line in lines) <= WIDTH

@@ -55,7 +55,7 @@ def round_result(layout):
     markers = sum(len(check["markers"]) for check in result["checks"].values())
     opens = sum(check["open"] for check in result["checks"].values())
     result["changes"] = [
-        f"eco::begin 1 -netlist {result['start']['netlist']} -wiring {result['start']['wiring']} "
+        f"eco::begin 2 -netlist {result['start']['netlist']} -wiring {result['start']['wiring']} "
         f"-lef {{{tcl_list(layout.lef)}}} -route_layers {{M2 M7}} -threads 3",
         "eco::round 1 wiring",
         f"eco::remove_fill {{{' '.join(str(value) for value in box)}}}",

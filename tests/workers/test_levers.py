@@ -175,7 +175,7 @@ def test_replay_of_the_new_edits_and_of_a_clone_removal_in_a_new_session(block, 
 
     loads = " ".join(edit["loads"])
     first = replay(block.database, tmp_path / "first", [
-        f"eco::begin 1 -netlist {start_digest}",
+        f"eco::begin 2 -netlist {start_digest}",
         "eco::round 1 wiring",
         f"eco::swap_pins 4 {ADDER} A CI",
         f"eco::clone 7 INVx2_ASAP7_75t_R eco_r1_7_0 {DRIVER} eco_r1_7_0_n {DRIVER_NET} {{{loads}}} 9.720 8.640 R0",
@@ -186,7 +186,7 @@ def test_replay_of_the_new_edits_and_of_a_clone_removal_in_a_new_session(block, 
     # The database keeps what the clone was made from, so a later session
     # can remove it and return its loads to the source's net.
     second = replay(tmp_path / "first" / "replayed.odb", tmp_path / "second", [
-        f"eco::begin 1 -netlist {end_digest}",
+        f"eco::begin 2 -netlist {end_digest}",
         "eco::round 2 wiring",
         "eco::revert 9 7",
         "eco::remove 9 eco_r1_7_0",

@@ -225,7 +225,7 @@ def test_replay_of_the_swap_keeps_the_corner(mirrored, swapped, tmp_path):
     # The run's digests after the swap are recorded, so replay also fails where it puts
     # the cell elsewhere than the layout worker did
     start_digest, end_digest = swapped["digest"], swapped["wider_digest"]
-    lines = [f"eco::begin 1 -netlist {start_digest['netlist']} -wiring {start_digest['wiring']} "
+    lines = [f"eco::begin 2 -netlist {start_digest['netlist']} -wiring {start_digest['wiring']} "
              f"-lef {{{tcl_list(mirrored.lef)}}} -route_layers {{M2 M7}} -threads 1",
              "eco::round 1 wiring"]
     lines += [f"eco::resize {number} {{{edit.instance}}} {edit.master}"

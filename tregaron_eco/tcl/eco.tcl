@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 namespace eval eco {
-    variable version 1
+    variable version 2
     variable settings [dict create lef {} route_layers {M2 M5} threads 1 route_iterations {} route_margin 3]
     variable library [file normalize [info script]]
     variable round 0
@@ -12,6 +12,7 @@ namespace eval eco {
     variable note_pins 1
     variable last_markers {}
     variable pending_route {}
+    variable route_seconds [dict create]
     # The start database's file, which the route checks read again to
     # compare markers. The layout worker and replay set it when they load.
     variable start_database
@@ -634,17 +635,34 @@ proc eco::temp_path {stem} {
     return [file join $folder "${stem}_[pid]_[clock microseconds]"]
 }
 
-# The wiring a net had before its first new route or release is kept, so
-# that a net whose changes were all undone can get that wiring back where
-# routing it again inside a window leaves markers.
+# The wiring kept, its boxes and the pins noted belong to one round, so
+# each round starts without them.
+proc eco::open_round_state {} {
+    variable kept_wires
+    variable kept_boxes
+    variable noted_terminals
+    set kept_wires [dict create]
+    set kept_boxes [dict create]
+    set noted_terminals [dict create]
+}
+
+# The wiring a net had in this round before its first new route or
+# release is kept, so that a net whose changes were all undone can get
+# that wiring back where routing it again inside a window leaves markers.
+# Its boxes are kept too, for the route window.
 proc eco::keep_wires {nets} {
     variable kept_wires
+    variable kept_boxes
     if {![info exists kept_wires]} { set kept_wires [dict create] }
+    if {![info exists kept_boxes]} { set kept_boxes [dict create] }
     set missing {}
     foreach name $nets {
         if {![dict exists $kept_wires $name] && [[eco::block] findNet $name] ne "NULL"} { lappend missing $name }
     }
     if {$missing eq {}} return
+    foreach name $missing {
+        dict set kept_boxes $name [eco::wire_boxes [eco::find_net $name]]
+    }
     set path [eco::temp_path eco_wires].txt
     eco::dump_wires $missing $path
     set stream [open $path r]
@@ -900,13 +918,18 @@ proc eco::bounding_box {boxes} {
 
 # GCells within margin cells of the nets' pins and wiring. A net without
 # wiring, or with a pin that its wiring does not reach, takes its whole
-# bounding box instead.
-proc eco::window_cells {nets margin xs ys} {
+# bounding box instead. A net named in given takes the wire boxes given
+# for it in place of its present wiring.
+proc eco::window_cells {nets margin xs ys {given {}}} {
     set cells [dict create]
     foreach name $nets {
         set net [eco::find_net $name]
         set pins [eco::pin_boxes $net]
-        set wires [eco::wire_boxes $net]
+        if {[dict exists $given $name]} {
+            set wires [dict get $given $name]
+        } else {
+            set wires [eco::wire_boxes $net]
+        }
         set corridor [eco::mark_cells [dict create] $wires $margin $xs $ys]
         set boxes [concat $pins $wires]
         if {$boxes eq {}} continue
@@ -1189,15 +1212,18 @@ proc eco::share_of_core {rects} {
 
 # Prepares a scratch session so that the router works on the nets only
 # inside their window, the GCells within margin of each net's pins and
-# wiring. Nets with wiring within one GCell of the window are held as
-# special wiring, and every other signal net is destroyed. Within that
-# ring the standard cells without a pin on the nets become fixed shapes,
-# and beyond it they go. Fences keep the router inside the window. Writes
-# the window's rectangles and the counts to path.
-proc eco::prepare_window {nets margin path} {
+# of the wire boxes in boxes_path (eco::round_boxes). Nets with wiring
+# within one GCell of the window are held as special wiring, and every
+# other signal net is destroyed. Within that ring the standard cells
+# without a pin on the nets become fixed shapes, and beyond it they go.
+# Fences keep the router inside the window. Writes the window's
+# rectangles and the counts to path.
+proc eco::prepare_window {nets margin path {boxes_path ""}} {
     set block [eco::block]
     lassign [eco::gcell_edges] xs ys
-    set cells [eco::window_cells $nets $margin $xs $ys]
+    set given [dict create]
+    if {$boxes_path ne "" && [file size $boxes_path] > 0} { set given [eco::read_dict $boxes_path] }
+    set cells [eco::window_cells $nets $margin $xs $ys $given]
     set window [eco::cell_rects $cells $xs $ys]
 
     # Held nets keep only their shapes near the window, because nothing
@@ -1468,9 +1494,26 @@ proc eco::scratch_header {} {
 # checked in a copy of this database (eco::check_window). Returns the
 # window's rectangles and counts, the nets released on the way and the
 # seconds of each step.
-proc eco::route_nets {nets} {
+proc eco::route_nets {nets {check 1}} {
     eco::route_scratch $nets
-    return [eco::route_load]
+    return [eco::route_load $check]
+}
+
+# Route invariant: every net outside an attempt's nets has the wiring it
+# had when the round opened (eco::restore_wires gives back exactly that),
+# and the window is drawn from the attempt's nets' wiring as it was when
+# the round opened. The round's final wiring therefore follows from its
+# state before routing and its last attempt alone, which replay routes.
+# Writes the wire boxes of the nets as the round found them, for the
+# scratch session's window.
+proc eco::round_boxes {nets path} {
+    variable kept_boxes
+    eco::keep_wires $nets
+    set stream [open $path w]
+    foreach name $nets {
+        if {[dict exists $kept_boxes $name]} { puts $stream [list $name [dict get $kept_boxes $name]] }
+    }
+    close $stream
 }
 
 # The scratch route leaves this database as it is, so that the layout
@@ -1494,6 +1537,7 @@ proc eco::route_scratch {nets} {
     set released {}
     set started [clock milliseconds]
     while 1 {
+        eco::round_boxes $nets [file join $folder boxes.txt]
         lassign [eco::run_script $folder route [eco::route_script $folder $nets]] code log
         if {!$code} break
         set extra {}
@@ -1514,7 +1558,9 @@ proc eco::route_scratch {nets} {
     return $released
 }
 
-proc eco::route_load {} {
+# Without check, as in replay, the routed wiring is loaded and not
+# checked, because the round's digests prove the result.
+proc eco::route_load {{check 1}} {
     variable pending_route
     variable last_markers
     if {$pending_route eq {}} { eco::fail "route: no scratch route to load" }
@@ -1530,6 +1576,12 @@ proc eco::route_load {} {
     set router [read $stream]
     close $stream
     dict set result router_markers [llength $router]
+    if {!$check} {
+        if {![info exists ::env(TREGARON_KEEP_SCRATCH)]} { file delete -force $folder }
+        dict set result released $released
+        dict set result seconds $seconds
+        return $result
+    }
 
     # The check of this database sees every conflict between nets. The
     # router's own markers add those with the fences and other shapes of
@@ -1563,7 +1615,8 @@ proc eco::route_script {folder nets} {
     foreach path [dict get $settings lef] { lappend lines [list read_lef $path] }
     lappend lines [list read_def [file join $folder in.def]]
     lappend lines [list set_thread_count [dict get $settings threads]]
-    lappend lines [list eco::prepare_window $nets [dict get $settings route_margin] [file join $folder window.txt]]
+    lappend lines [list eco::prepare_window $nets [dict get $settings route_margin] [file join $folder window.txt] \
+                       [file join $folder boxes.txt]]
     lappend lines [list eco::destroy_wires $nets]
     lappend lines [list set_routing_layers -signal $bottom-$top]
     # A net that cannot be routed inside its window is left to the
@@ -1862,6 +1915,7 @@ proc eco::round {number kind} {
     if {$kind ni {wiring wire_free}} { eco::fail "round $number: unknown kind $kind" }
     set round $number
     set round_kind $kind
+    eco::open_round_state
 }
 
 proc eco::vt_swap {id instance master} { eco::edit_swap $instance $master; return }
@@ -1901,23 +1955,30 @@ proc eco::legalize {instances max_displacement {expected_failed {}}} {
     }
 }
 
-proc eco::release {attempt nets} { eco::release_nets $nets }
-proc eco::route {attempt nets} { eco::route_nets $nets }
+# Only the last route attempt of a round is routed. An earlier attempt
+# and a release keep the wiring of their nets, as the run did at that
+# point, so that a restore gives back the same wiring. Route checks are
+# records, since the round's digests prove the result.
+proc eco::route_tried {attempt nets} { eco::keep_wires $nets; return }
+proc eco::release {attempt nets} { eco::keep_wires $nets; return }
+proc eco::recheck {attempt nets} { return }
+proc eco::check_routes {attempt nets expected} { return }
 
-proc eco::recheck {attempt nets} { eco::recheck_nets $nets }
-
-proc eco::restore {attempt nets} {
-    set restored [eco::restore_wires $nets]
-    if {[lsort $restored] ne [lsort $nets]} { eco::fail "restore before attempt $attempt: no kept wiring for some of {$nets}" }
+proc eco::route {attempt nets} {
+    variable round
+    variable route_seconds
+    set started [clock milliseconds]
+    eco::route_nets $nets 0
+    set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    dict incr route_seconds $round 0
+    dict set route_seconds $round [expr {[dict get $route_seconds $round] + $seconds}]
+    puts "tregaron-route: round $round route $attempt: [format %.1f $seconds] s"
 }
 
-proc eco::check_routes {attempt nets expected} {
-    variable replay
-    set found [eco::route_counts $nets]
-    if {$replay && [dict get $found markers] != [dict get $expected markers]
-        || $replay && [dict get $found opens] != [dict get $expected opens]} {
-        eco::fail "route attempt $attempt: found $found, recorded $expected"
-    }
+proc eco::restore {attempt nets} {
+    eco::keep_wires $nets
+    set restored [eco::restore_wires $nets]
+    if {[lsort $restored] ne [lsort $nets]} { eco::fail "restore before attempt $attempt: no kept wiring for some of {$nets}" }
 }
 
 proc eco::fill {masters} { eco::fill_cells $masters; return }
@@ -1932,7 +1993,11 @@ proc eco::end_round {number args} {
 }
 
 proc eco::finish {args} {
+    variable route_seconds
     set netlist [eco::option args -netlist ""]
     set wiring [eco::option args -wiring ""]
     eco::check_digests "finish" $netlist $wiring
+    set total 0.0
+    dict for {number seconds} $route_seconds { set total [expr {$total + $seconds}] }
+    puts "tregaron-route: routes of every round: [format %.1f $total] s"
 }

@@ -318,6 +318,7 @@ class Worker:
         self.deck_markers = []
         self.noted = set()
         self.notes = {}
+        self.round = None
 
     def version(self):
         return self.openroad.openroad_version()
@@ -660,6 +661,11 @@ class Worker:
     def apply(self, args):
         self.require_loaded()
         edits = argument(args, "edits", "list")
+        # The wiring kept and the pins noted are those of the round's start
+        number = argument(args, "round", "integer", default=None, required=False)
+        if number is not None and number != self.round:
+            self.round = number
+            self.tcl.run("eco::open_round_state")
         placed = []
         for edit in edits:
             if not isinstance(edit, dict):
