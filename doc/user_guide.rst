@@ -659,7 +659,9 @@ Ledger                      area (um2) and leakage (pW): start, allowance, hold
 Rounds                      one entry a round, wrapped to fit: candidates, accepted,
                             reverted and dropped changes, routes, released nets,
                             moved nets (and moved clock nets), DRC markers left,
-                            good or not good, run time
+                            good or not good, run time, then a ``seconds`` line
+                            with the repair time, each route attempt's steps, the
+                            deck checks, rechecks, settling, extraction and timing
 Violations left             the violations of the start that still fail, grouped by
                             reason, each with its kind, pin, scenario, start and end
                             value, and the figures of its reason
@@ -696,7 +698,8 @@ ledger        area and leakage records, spent by repair and by change kind
 rounds        the figures of each round, with its guard bands, estimate error
               (with the endpoints and nets that the estimate missed most, and
               the clock-only endpoints left out of it), coupling error, fitted
-              factors, and the factors fitted apart on the nets to a port
+              factors, the factors fitted apart on the nets to a port, and the
+              seconds of its steps (``seconds``)
 output        round of the output, fall-back, discarded rounds, paths, digests
 resources     peak memory of each worker, number of routes, run time by step
 ============  ==================================================================
