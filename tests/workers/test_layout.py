@@ -357,8 +357,9 @@ def test_routed_net_gets_its_start_wiring_back(block, tmp_path):
 
 
 def test_replayed_restore_stops_without_kept_wiring(block, tmp_path):
-    # eco::restore in a change list gives back the released net's wiring, and stops replay for a
-    # net that has none kept
+    # eco::restore in a change list gives back the wiring that the net had when the round
+    # opened. Replay keeps it where the run did, at a release, and at the restore itself for a
+    # net whose wiring nothing took since, and stops for a net that it cannot give wiring back.
     script = tmp_path / "restore.tcl"
     script.write_text(f"""
 read_db {block.database}
@@ -367,12 +368,16 @@ set start [eco::net_digest _032_]
 eco::release 2 {{_032_}}
 eco::restore 3 {{_032_}}
 puts "SAME [expr {{[eco::net_digest _032_] eq $start}}]"
-puts "STOPPED [catch {{eco::restore 3 {{net215}}}} message] $message"
+set other [eco::net_digest net215]
+eco::restore 3 {{net215}}
+puts "OTHER [expr {{[eco::net_digest net215] eq $other}}]"
+puts "STOPPED [catch {{eco::restore 3 {{no_such_net}}}} message] $message"
 """)
     completed = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True,
                                text=True, timeout=300, env=dict(os.environ, TMPDIR=str(tmp_path)))
     output = completed.stdout[-2000:] + completed.stderr[-2000:]
     assert "SAME 1\n" in completed.stdout, output
+    assert "OTHER 1\n" in completed.stdout, output
     assert "STOPPED 1 eco: restore before attempt 3: no kept wiring" in completed.stdout, output
 
 
