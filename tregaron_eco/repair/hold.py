@@ -319,6 +319,19 @@ def coupled_only(outcome) -> bool:
     return True
 
 
+def _budget_refusal(run, candidate: Candidate, cost: Cost, figure: float | None = None) -> Reason | None:
+    """The budget reason where cost does not fit the hold allowance, counted as a refusal.
+    The reason gives figure, or else the part of cost that the refusing budget counts."""
+    code = run.ledger.check("hold", cost)
+    if code is None:
+        return None
+    run.ledger.refuse("hold", code)
+    budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
+    if figure is None:
+        figure = cost.area if code == "area_budget" else cost.leakage
+    return make_reason(code, candidate=candidate.id, cost=figure, left=budget.left("hold"))
+
+
 def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, float], violations,
             blocks: list[tuple[str, str, Any]], rejected: list[list[Failure]]) -> str:
     """One delay fix on a load pin, tried on the nearest free run and, while only
@@ -338,12 +351,9 @@ def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, flo
             return NEXT_STEP
         estimate = Cost(sum(run.design.masters[name].width * run.design.masters[name].height
                             for name in masters), 0.0)
-        code = run.ledger.check("hold", estimate)
-        if code is not None:
-            run.ledger.refuse("hold", code)
-            budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
-            blocks.append(("budget", load, make_reason(code, candidate=candidate.id, cost=estimate.area,
-                                                       left=budget.left("hold"))))
+        refusal = _budget_refusal(run, candidate, estimate, figure=estimate.area)
+        if refusal is not None:
+            blocks.append(("budget", load, refusal))
             return NEXT_PIN
         outcome = run.try_candidates([candidate], keep=True)
         if outcome.error:
@@ -363,15 +373,11 @@ def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, flo
                 continue
             break
         candidate.cost = outcome.cost
-        code = run.ledger.check("hold", outcome.cost)
-        if code is not None:
+        refusal = _budget_refusal(run, candidate, outcome.cost)
+        if refusal is not None:
             run.undo_open()
-            run.ledger.refuse("hold", code)
-            budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
-            cost = outcome.cost.area if code == "area_budget" else outcome.cost.leakage
-            reason = make_reason(code, candidate=candidate.id, cost=cost, left=budget.left("hold"))
             for violation in violations:
-                run.table.set_reason(violation.id, reason)
+                run.table.set_reason(violation.id, refusal)
             return FIXED
         if _met(run, outcome, pin, list(failing)):
             run.log(f"round {run.round_number}: hold {plain(pin)} at {plain(load)}: {'+'.join(masters)} "
