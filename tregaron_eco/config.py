@@ -8,7 +8,7 @@ import glob
 import os
 import re
 import tomllib
-from dataclasses import dataclass, field
+from dataclasses import MISSING, dataclass, field, fields
 from pathlib import Path
 from typing import Any, Mapping
 
@@ -37,6 +37,27 @@ class InputError(Exception):
 # Configuration records
 # ------------------------------------------------------------------
 
+KIT_DEFAULTS: dict[str, Any] = {
+    "output":         "tregaron_out",
+    "rcx_rules":      "$FLOW_HOME/platforms/asap7/rcx_patterns.rules",
+    "wire_rc":        "$FLOW_HOME/platforms/asap7/setRC.tcl",
+    "drc_deck":       "$FLOW_HOME/platforms/asap7/drc/asap7.lydrc",
+    "klayout_tech":   "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt",
+    "cells.buffers":  ["BUFx2_ASAP7_75t_*", "BUFx3_ASAP7_75t_*", "BUFx4_ASAP7_75t_*",
+                       "BUFx6f_ASAP7_75t_*", "BUFx8_ASAP7_75t_*", "BUFx12_ASAP7_75t_*"],
+    "cells.delays":   ["HB1xp67_ASAP7_75t_*", "HB2xp67_ASAP7_75t_*",
+                       "HB3xp67_ASAP7_75t_*", "HB4xp67_ASAP7_75t_*"],
+    "cells.vt_order": ["_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"],
+    "cells.dont_use": ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"],
+    "cells.fill":     ["FILLER_ASAP7_75t_*", "FILLERxp5_ASAP7_75t_*"],
+    "cells.free":     None,
+}
+
+
+def _kit(key: str) -> Any:
+    return field(default_factory=lambda: list(KIT_DEFAULTS[key]))
+
+
 @dataclass
 class ModeConfig:
     """One [[mode]] entry."""
@@ -50,7 +71,7 @@ class CornerConfig:
     name:       str
     role:       str
     liberty:    list[Path]
-    spef:       Path | None
+    spef:       Path | None = None
     rcx_corner: int = 0
 
 
@@ -73,12 +94,12 @@ class ProtectConfig:
 @dataclass
 class CellsConfig:
     """The [cells] table; free is None for every CORE SPACER master."""
-    buffers:  list[str] = field(default_factory=list)
-    delays:   list[str] = field(default_factory=list)
-    vt_order: list[str] = field(default_factory=list)
-    dont_use: list[str] = field(default_factory=list)
-    fill:     list[str] = field(default_factory=list)
-    free:     list[str] | None = None
+    buffers:  list[str] = _kit("cells.buffers")
+    delays:   list[str] = _kit("cells.delays")
+    vt_order: list[str] = _kit("cells.vt_order")
+    dont_use: list[str] = _kit("cells.dont_use")
+    fill:     list[str] = _kit("cells.fill")
+    free:     list[str] | None = KIT_DEFAULTS["cells.free"]
 
 
 @dataclass
@@ -247,22 +268,6 @@ class Config:
 # Reading and checks
 # ------------------------------------------------------------------
 
-KIT_DEFAULTS: dict[str, Any] = {
-    "output":         "tregaron_out",
-    "rcx_rules":      "$FLOW_HOME/platforms/asap7/rcx_patterns.rules",
-    "wire_rc":        "$FLOW_HOME/platforms/asap7/setRC.tcl",
-    "drc_deck":       "$FLOW_HOME/platforms/asap7/drc/asap7.lydrc",
-    "klayout_tech":   "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt",
-    "cells.buffers":  ["BUFx2_ASAP7_75t_*", "BUFx3_ASAP7_75t_*", "BUFx4_ASAP7_75t_*",
-                       "BUFx6f_ASAP7_75t_*", "BUFx8_ASAP7_75t_*", "BUFx12_ASAP7_75t_*"],
-    "cells.delays":   ["HB1xp67_ASAP7_75t_*", "HB2xp67_ASAP7_75t_*",
-                       "HB3xp67_ASAP7_75t_*", "HB4xp67_ASAP7_75t_*"],
-    "cells.vt_order": ["_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"],
-    "cells.dont_use": ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"],
-    "cells.fill":     ["FILLER_ASAP7_75t_*", "FILLERxp5_ASAP7_75t_*"],
-    "cells.free":     None,
-}
-
 VARIABLES = ("PDK_ROOT", "FLOW_HOME")
 
 # Key schema: type, default (REQUIRED when required)
@@ -301,96 +306,35 @@ TOP_KEYS: dict[str, tuple[str, Any]] = {
     "limits":       (TABLE, {}),
 }
 
-ENTRY_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
-    "mode": {
-        "name": (STRING, REQUIRED),
-        "sdc":  (STRINGS, REQUIRED),
-    },
-    "corner": {
-        "name":       (STRING, REQUIRED),
-        "role":       (STRING, REQUIRED),
-        "liberty":    (STRINGS, REQUIRED),
-        "spef":       (STRING, None),
-        "rcx_corner": (INTEGER, 0),
-    },
-    "synchronizer": {
-        "first":  (STRING, REQUIRED),
-        "last":   (STRING, REQUIRED),
-        "kind":   (STRING, REQUIRED),
-        "stages": (INTEGER, 2),
-    },
-}
+# Key type in the file for each field annotation
+KINDS = {"str": STRING, "Path": STRING, "int": INTEGER, "float": FLOAT, "bool": BOOLEAN,
+         "list[str]": STRINGS, "list[Path]": STRINGS}
 
-TABLE_KEYS: dict[str, dict[str, tuple[str, Any]]] = {
-    "protect": {
-        "instances": (STRINGS, []),
-        "nets":      (STRINGS, []),
-    },
-    "cells": {
-        "buffers":  (STRINGS, KIT_DEFAULTS["cells.buffers"]),
-        "delays":   (STRINGS, KIT_DEFAULTS["cells.delays"]),
-        "vt_order": (STRINGS, KIT_DEFAULTS["cells.vt_order"]),
-        "dont_use": (STRINGS, KIT_DEFAULTS["cells.dont_use"]),
-        "fill":     (STRINGS, KIT_DEFAULTS["cells.fill"]),
-        "free":     (STRINGS, KIT_DEFAULTS["cells.free"]),
-    },
-    "budget": {
-        "area_pct":           (FLOAT, 3.0),
-        "leakage_pct":        (FLOAT, 10.0),
-        "hold_share_area":    (FLOAT, 0.4),
-        "hold_share_leakage": (FLOAT, 0.1),
-    },
-    "rounds": {
-        "wiring":         (INTEGER, 2),
-        "wire_free":      (BOOLEAN, True),
-        "route_attempts": (INTEGER, 3),
-        "batch":          (INTEGER, 32),
-    },
-    "setup": {
-        "buffer_removal": (BOOLEAN, False),
-        "near_paths":     (BOOLEAN, True),
-        "shifts":         (BOOLEAN, False),
-        "cuts":           (BOOLEAN, False),
-        "cut_window_ps":  (FLOAT, 2.0),
-    },
-    "acceptance": {
-        "tolerance_ps":      (FLOAT, 0.5),
-        "guard_band_ps":     (FLOAT, 5.0),
-        "coupling_guard_ps": (FLOAT, 1.0),
-        "cap_guard_ff":      (FLOAT, 1.0),
-        "guard_quantile":    (FLOAT, 0.95),
-        "guard_samples":     (INTEGER, 30),
-    },
-    "layout": {
-        "search_radius_um":    (FLOAT, 10.0),
-        "congestion_limit":    (FLOAT, 0.90),
-        "route_layers":        (STRINGS, ["M2", "M5"]),
-        "max_displacement_um": (FLOAT, 2.0),
-        "route_margin":        (INTEGER, 3),
-        "route_iterations":    (INTEGER, 12),
-        "deck_check":          (BOOLEAN, None),
-        "shift_sites":         (INTEGER, 4),
-    },
-    "run": {
-        "threads":            (INTEGER, 2),
-        "timer_threads":      (INTEGER, None),
-        "scenario_memory_gb": (FLOAT, 4.0),
-        "layout_memory_gb":   (FLOAT, 16.0),
-        "turn_lock":          (STRING, None),
-    },
-    "repair": {
-        "draws":      (INTEGER, 16),
-        "trials":     (INTEGER, 4000),
-        "candidates": (INTEGER, 20000),
-    },
-    "limits": {
-        "load_s":    (INTEGER, 1800),
-        "command_s": (INTEGER, 600),
-        "route_s":   (INTEGER, 5400),
-        "extract_s": (INTEGER, 2700),
-        "repair_s":  (INTEGER, 1800),
-    },
-}
+
+def _keys(record: type) -> dict[str, tuple[str, Any]]:
+    """Type and default of every field of a record, in its order."""
+    keys = {}
+    for item in fields(record):
+        if item.default is not MISSING:
+            default = item.default
+        elif item.default_factory is not MISSING:
+            default = item.default_factory()
+        else:
+            default = REQUIRED
+        keys[item.name] = (KINDS[item.type.removesuffix(" | None")], default)
+    return keys
+
+
+# Keys, types and defaults of the records
+ENTRY_RECORDS = {"mode": ModeConfig, "corner": CornerConfig, "synchronizer": SynchronizerConfig}
+
+TABLE_RECORDS = {"protect": ProtectConfig, "cells": CellsConfig, "budget": BudgetConfig,
+                 "rounds": RoundsConfig, "setup": SetupConfig, "acceptance": AcceptanceConfig,
+                 "layout": LayoutConfig, "run": RunConfig, "repair": RepairConfig,
+                 "limits": LimitsConfig}
+
+ENTRY_KEYS = {table: _keys(record) for table, record in ENTRY_RECORDS.items()}
+TABLE_KEYS = {table: _keys(record) for table, record in TABLE_RECORDS.items()}
 
 FRACTIONS = ("budget.hold_share_area", "budget.hold_share_leakage",
              "acceptance.guard_quantile")
@@ -487,14 +431,14 @@ def _check_values(data: Mapping[str, Any]) -> None:
         if entry["role"] not in ("slow", "typical", "fast"):
             raise InputError(f"corner {entry['name']}",
                              f"role {entry['role']} is not slow, typical or fast")
-        if entry.get("rcx_corner", 0) < 0:
+        if "rcx_corner" in entry and entry["rcx_corner"] < 0:
             raise InputError("corner.rcx_corner", f"{entry['rcx_corner']} is negative")
 
     for index, entry in enumerate(_entries(data, "synchronizer"), start=1):
         if entry["kind"] not in ("data", "reset"):
             raise InputError(f"synchronizer {index}",
                              f"kind {entry['kind']} is not data or reset")
-        if entry.get("stages", 2) < 2:
+        if "stages" in entry and entry["stages"] < 2:
             raise InputError(f"synchronizer {index}", f"stages {entry['stages']} is below 2")
 
     for table, schema in TABLE_KEYS.items():
@@ -619,10 +563,12 @@ def load_config(path: str | Path, environ: Mapping[str, str] | None = None,
     return parse_config(data, absolute.parent, environ, check_files, absolute)
 
 
-def _table(data: Mapping[str, Any], table: str) -> dict[str, Any]:
+def _table(data: Mapping[str, Any], table: str) -> Any:
+    """The table's record, a key not given taking the record's default."""
+    schema = TABLE_KEYS[table]
     given = data.get(table) or {}
-    return {key: given.get(key, list(default) if isinstance(default, list) else default)
-            for key, (_, default) in TABLE_KEYS[table].items()}
+    return TABLE_RECORDS[table](**{key: float(value) if schema[key][0] == FLOAT else value
+                                   for key, value in given.items()})
 
 
 def parse_config(data: Mapping[str, Any], base: Path,
@@ -661,35 +607,17 @@ def parse_config(data: Mapping[str, Any], base: Path,
         subject = f"corner {entry['name']}"
         liberty = resolve.patterns(entry["liberty"], subject, "liberty pattern matches no file")
         spef = entry.get("spef")
-        corners.append(CornerConfig(entry["name"], entry["role"], liberty,
-                                    resolve.path(spef, subject) if spef else None,
-                                    entry.get("rcx_corner", 0)))
+        corners.append(CornerConfig(**{**entry, "liberty": liberty,
+                                       "spef": resolve.path(spef, subject) if spef else None}))
 
-    synchronizers = [SynchronizerConfig(entry["first"], entry["last"], entry["kind"],
-                                        entry.get("stages", 2))
-                     for entry in data.get("synchronizer", [])]
+    synchronizers = [SynchronizerConfig(**entry) for entry in data.get("synchronizer", [])]
 
-    budget = _table(data, "budget")
     config = Config(
         path=path,
         database=database, netlist=netlist, top=data["top"], lef=lef,
         output=output, rcx_rules=rcx_rules, wire_rc=wire_rc, drc_deck=drc_deck, klayout_tech=klayout_tech,
         modes=modes, corners=corners, synchronizers=synchronizers,
-        protect=ProtectConfig(**_table(data, "protect")),
-        cells=CellsConfig(**_table(data, "cells")),
-        budget=BudgetConfig(**{key: float(value) for key, value in budget.items()}),
-        rounds=RoundsConfig(**_table(data, "rounds")),
-        setup=SetupConfig(**{key: (float(value) if key == "cut_window_ps" else value)
-                             for key, value in _table(data, "setup").items()}),
-        acceptance=AcceptanceConfig(**{key: (value if key == "guard_samples" else float(value))
-                                       for key, value in _table(data, "acceptance").items()}),
-        layout=LayoutConfig(**{key: (value if key in ("route_layers", "route_margin", "route_iterations",
-                                                      "deck_check", "shift_sites") else float(value))
-                               for key, value in _table(data, "layout").items()}),
-        run=RunConfig(**{key: (value if key in ("threads", "timer_threads", "turn_lock") else float(value))
-                         for key, value in _table(data, "run").items()}),
-        repair=RepairConfig(**_table(data, "repair")),
-        limits=LimitsConfig(**_table(data, "limits")),
+        **{table: _table(data, table) for table in TABLE_RECORDS},
         shown=resolve.shown)
 
     # The deck check is on by default where the deck exists
