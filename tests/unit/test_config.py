@@ -455,16 +455,11 @@ def test_check_files_on_a_built_configuration(block):
 # Corner roles, tolerance, output and SPEF
 # ------------------------------------------------------------------
 
-def test_no_fast_corner(block):
+@pytest.mark.parametrize("corner, role", [("FF", "fast"), ("SS", "slow")])
+def test_no_corner_of_a_needed_role(block, corner, role):
     data = block.data()
-    corner_entry(data, "FF")["role"] = "typical"
-    assert_message(block.error(data), "config", "no corner of role fast")
-
-
-def test_no_slow_corner(block):
-    data = block.data()
-    corner_entry(data, "SS")["role"] = "typical"
-    assert_message(block.error(data), "config", "no corner of role slow")
+    corner_entry(data, corner)["role"] = "typical"
+    assert_message(block.error(data), "config", f"no corner of role {role}")
 
 
 def test_no_slow_corner_is_reported_before_no_fast_corner(block):
