@@ -12,6 +12,7 @@ from typing import Any, Iterable, Mapping, Sequence
 from tregaron_eco.config import master_matches
 from tregaron_eco.estimate import Factors, tree_parasitics
 from tregaron_eco.model import Edit
+from tregaron_eco.reasons import make_reason
 
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 SUPPLY_USES      = ("POWER", "GROUND")
@@ -68,6 +69,20 @@ def route_dropped(run, edits: Iterable[Edit]):
     Such a change is never drawn again, because its route would meet the
     same held wiring in the same window."""
     return getattr(run, "route_dropped", {}).get(edits_key(edits))
+
+
+def budget_refusal(run, repair: str, candidate, cost):
+    """The ledger's reason where cost does not fit the repair's allowance, counted as a refusal.
+    The reason gives the part of cost that the refusing budget counts."""
+    code = run.ledger.check(repair, cost)
+    if code is None:
+        return None
+    run.ledger.refuse(repair, code)
+    if code == "area_budget":
+        budget, figure = run.ledger.area, cost.area
+    else:
+        budget, figure = run.ledger.leakage, cost.leakage
+    return make_reason(code, candidate=candidate.id, cost=figure, left=budget.left(repair))
 
 
 def physical_class(cls: str) -> bool:

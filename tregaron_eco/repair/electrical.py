@@ -10,7 +10,7 @@ from typing import Sequence
 from tregaron_eco import neighbours
 from tregaron_eco.model import ELECTRICAL_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import plain, route_dropped, spanning_tree, stronger_masters, swapped_geometry
+from tregaron_eco.repair import budget_refusal, plain, route_dropped, spanning_tree, stronger_masters, swapped_geometry
 from tregaron_eco.repair import hold as hold_repair
 from tregaron_eco.repair import setup as setup_repair
 
@@ -266,12 +266,9 @@ def repair(run) -> None:
                 continue
             estimate = Cost(sum(run.design.masters[edit.master].width * run.design.masters[edit.master].height
                                 for edit in candidate.edits if edit.op == "insert"), 0.0)
-            code = run.ledger.check("electrical", estimate)
-            if code is not None:
-                run.ledger.refuse("electrical", code)
-                budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
-                reason = make_reason(code, candidate=candidate.id, cost=estimate.area,
-                                     left=budget.left("electrical"))
+            refusal = budget_refusal(run, "electrical", candidate, estimate)
+            if refusal is not None:
+                reason = refusal
                 continue
             outcome = run.try_candidates([candidate], keep=True)
             if outcome.error:

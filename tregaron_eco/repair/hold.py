@@ -12,7 +12,7 @@ from tregaron_eco.acceptance import Failure, shortfall
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import flavour_of, plain, route_dropped, split_master, spanning_tree
+from tregaron_eco.repair import budget_refusal, flavour_of, plain, route_dropped, split_master, spanning_tree
 
 PINS_PER_PATH     = 8
 MAX_CHAIN         = 3
@@ -319,19 +319,6 @@ def coupled_only(outcome) -> bool:
     return True
 
 
-def _budget_refusal(run, candidate: Candidate, cost: Cost, figure: float | None = None) -> Reason | None:
-    """The budget reason where cost does not fit the hold allowance, counted as a refusal.
-    The reason gives figure, or else the part of cost that the refusing budget counts."""
-    code = run.ledger.check("hold", cost)
-    if code is None:
-        return None
-    run.ledger.refuse("hold", code)
-    budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
-    if figure is None:
-        figure = cost.area if code == "area_budget" else cost.leakage
-    return make_reason(code, candidate=candidate.id, cost=figure, left=budget.left("hold"))
-
-
 def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, float], violations,
             blocks: list[tuple[str, str, Any]], rejected: list[list[Failure]]) -> str:
     """One delay fix on a load pin, tried on the nearest free run and, while only
@@ -351,7 +338,7 @@ def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, flo
             return NEXT_STEP
         estimate = Cost(sum(run.design.masters[name].width * run.design.masters[name].height
                             for name in masters), 0.0)
-        refusal = _budget_refusal(run, candidate, estimate, figure=estimate.area)
+        refusal = budget_refusal(run, "hold", candidate, estimate)
         if refusal is not None:
             blocks.append(("budget", load, refusal))
             return NEXT_PIN
@@ -373,7 +360,7 @@ def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, flo
                 continue
             break
         candidate.cost = outcome.cost
-        refusal = _budget_refusal(run, candidate, outcome.cost)
+        refusal = budget_refusal(run, "hold", candidate, outcome.cost)
         if refusal is not None:
             run.undo_open()
             for violation in violations:
