@@ -12,7 +12,7 @@ from tregaron_eco.acceptance import Failure, shortfall
 from tregaron_eco.config import master_matches
 from tregaron_eco.model import MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.reasons import Reason, make_reason
-from tregaron_eco.repair import flavour_of, plain, route_dropped, split_master, spanning_tree
+from tregaron_eco.repair import budget_refusal, flavour_of, plain, route_dropped, split_master, spanning_tree
 
 PINS_PER_PATH     = 8
 MAX_CHAIN         = 3
@@ -338,12 +338,9 @@ def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, flo
             return NEXT_STEP
         estimate = Cost(sum(run.design.masters[name].width * run.design.masters[name].height
                             for name in masters), 0.0)
-        code = run.ledger.check("hold", estimate)
-        if code is not None:
-            run.ledger.refuse("hold", code)
-            budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
-            blocks.append(("budget", load, make_reason(code, candidate=candidate.id, cost=estimate.area,
-                                                       left=budget.left("hold"))))
+        refusal = budget_refusal(run, "hold", candidate, estimate)
+        if refusal is not None:
+            blocks.append(("budget", load, refusal))
             return NEXT_PIN
         outcome = run.try_candidates([candidate], keep=True)
         if outcome.error:
@@ -363,15 +360,11 @@ def _fix_at(run, pin: str, load: str, masters: list[str], failing: dict[str, flo
                 continue
             break
         candidate.cost = outcome.cost
-        code = run.ledger.check("hold", outcome.cost)
-        if code is not None:
+        refusal = budget_refusal(run, "hold", candidate, outcome.cost)
+        if refusal is not None:
             run.undo_open()
-            run.ledger.refuse("hold", code)
-            budget = run.ledger.area if code == "area_budget" else run.ledger.leakage
-            cost = outcome.cost.area if code == "area_budget" else outcome.cost.leakage
-            reason = make_reason(code, candidate=candidate.id, cost=cost, left=budget.left("hold"))
             for violation in violations:
-                run.table.set_reason(violation.id, reason)
+                run.table.set_reason(violation.id, refusal)
             return FIXED
         if _met(run, outcome, pin, list(failing)):
             run.log(f"round {run.round_number}: hold {plain(pin)} at {plain(load)}: {'+'.join(masters)} "
