@@ -11,7 +11,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 FLOW = ROOT / "tests" / "cases" / "fft" / "flow"
-SCRIPT = FLOW / "check_digests.sh"
+SCRIPT = ROOT / "tests" / "cases" / "common" / "check_digests.sh"
 
 
 def check(results, digests):

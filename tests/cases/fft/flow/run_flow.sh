@@ -18,6 +18,7 @@ size=${1:?usage: run_flow.sh full|reduced|ci [CORE_PERIOD_PS]}
 period=${2:-}
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 case_dir=$root/tests/cases/fft
+source "$root/tests/cases/common/flow_stages.sh"
 
 rounding=${FFT_ROUNDING:?set FFT_ROUNDING to half_up or even}
 case $rounding in
@@ -69,15 +70,8 @@ if [[ $round_even == 1 ]]; then
   pin_inputs=("$first_pins")
 fi
 
-# Input digests
-# Each stage leaves a stamp holding the digest of the inputs it reads,
-# chained to the stamp of the stage before. A stage runs again only when
-# its stamp is missing or differs, so a fresh checkout with newer file
-# dates keeps the stages that a later session finds in the build folder.
-rtl_digest=$( (echo "ROUND_EVEN $round_even"
-               cat "$case_dir/rtl/files.txt"
-               for file in $(cat "$case_dir/rtl/files.txt"); do cat "$case_dir/rtl/$file"; done) |
-             sha256sum | cut -d' ' -f1)
+# Stage inputs
+digest=$(rtl_digest "ROUND_EVEN $round_even" "$case_dir/rtl")
 stage_inputs() {
   case $1 in
     synth)           echo "$sdc $case_dir/flow/config.mk $case_dir/flow/post_synth.tcl ${size_inputs[*]:-}" ;;
@@ -87,7 +81,6 @@ stage_inputs() {
     *)               echo "" ;;
   esac
 }
-digest=$rtl_digest
 
 # Repair effort of the full size
 # At periods the stock repair cannot close, its tree and global-route
@@ -98,6 +91,7 @@ digest=$rtl_digest
 # reduced start was built, so they are passed here, for the full size
 # alone, and enter the stamps of the stages they change.
 effort=()
+effort_stages=(cts route)
 bound_hook=()
 if [[ $size == full ]]; then
   bound_hook=("$case_dir/flow/bound_repair.tcl")
@@ -105,30 +99,6 @@ if [[ $size == full ]]; then
   effort=(TNS_END_PERCENT=10 FFT_REPAIR_ITERATIONS=500
           "PRE_CTS_TCL=${bound_hook[0]}" "PRE_GLOBAL_ROUTE_TCL=${bound_hook[0]}")
 fi
-
-start=$(date +%s)
-stale=0
-run_stage() {
-  local stage=$1; shift
-  local settings=""
-  [[ $stage == cts || $stage == route ]] && settings=${effort[*]:-}
-
-  # Paths in the settings count from the case folder, so that a checkout
-  # in another folder keeps the stamps.
-  settings=${settings//$case_dir\//}
-  digest=$( (echo "$digest $stage${settings:+ $settings}"; cat $(stage_inputs "$stage") </dev/null) |
-            sha256sum | cut -d' ' -f1)
-  if [[ $stale == 0 && -f $work/stamp.$stage && $(cat "$work/stamp.$stage") == "$digest" ]]; then
-    echo "run_flow: $stage unchanged, kept"
-    return
-  fi
-  stale=1
-  rm -f "$work/stamp.$stage"
-  local begin=$(date +%s)
-  "${flow[@]}" "$@"
-  echo "$digest" > "$work/stamp.$stage"
-  echo "run_flow: $stage took $(( $(date +%s) - begin )) s"
-}
 
 # Synthesis maps with RVT alone. The later stages name their steps
 # directly, because the stock targets would otherwise see the longer
@@ -144,9 +114,4 @@ run_stage cts       ASAP7_USE_VT="RVT LVT SLVT" "${effort[@]}" do-cts
 run_stage route     ASAP7_USE_VT="RVT LVT SLVT" "${effort[@]}" do-route
 run_stage finish    ASAP7_USE_VT="RVT LVT SLVT" do-finish
 
-echo "run_flow: fft $size $rounding ${period:+period $period ps }took $(( $(date +%s) - start )) s"
-
-# Frozen digests
-if [[ -n ${FFT_DIGESTS:-} ]]; then
-  "$case_dir/flow/check_digests.sh" "$results" "$FFT_DIGESTS"
-fi
+finish_flow "fft $size $rounding${period:+ period $period ps}" "$results" "${FFT_DIGESTS:-}"

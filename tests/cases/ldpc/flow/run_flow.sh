@@ -17,6 +17,7 @@ size=${1:?usage: run_flow.sh full|Z [CLOCK_PERIOD_PS]}
 period=${2:-}
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 case_dir=$root/tests/cases/ldpc
+source "$root/tests/cases/common/flow_stages.sh"
 
 case $size in
   full) z=11 ;;
@@ -39,14 +40,8 @@ config=$case_dir/flow/config.mk
 flow=(make -f "$FLOW_HOME/Makefile" "DESIGN_CONFIG=$config"
       "LDPC_Z=$z" "LDPC_SDC=$sdc" "WORK_HOME=$work")
 
-# Input digests
-# Each stage leaves a stamp holding the digest of the inputs it reads,
-# chained to the stamp of the stage before. A stage runs again only when
-# its stamp is missing or differs.
-digest=$( (echo "Z $z"
-           cat "$case_dir/rtl/files.txt"
-           for file in $(cat "$case_dir/rtl/files.txt"); do cat "$case_dir/rtl/$file"; done) |
-          sha256sum | cut -d' ' -f1)
+# Stage inputs
+digest=$(rtl_digest "Z $z" "$case_dir/rtl")
 stage_inputs() {
   case $1 in
     synth)     echo "$sdc $config" ;;
@@ -67,27 +62,7 @@ bound_hook=$case_dir/flow/bound_repair.tcl
 export LDPC_REPAIR_ITERATIONS=500
 effort=(TNS_END_PERCENT=10 LDPC_REPAIR_ITERATIONS=500 "PRE_FLOORPLAN_TCL=$bound_hook"
         "PRE_CTS_TCL=$bound_hook" "PRE_GLOBAL_ROUTE_TCL=$bound_hook")
-
-start=$(date +%s)
-stale=0
-run_stage() {
-  local stage=$1; shift
-  local settings=""
-  [[ $stage == floorplan || $stage == cts || $stage == route ]] && settings=${effort[*]}
-  settings=${settings//$case_dir\//}
-  digest=$( (echo "$digest $stage${settings:+ $settings}"; cat $(stage_inputs "$stage") </dev/null) |
-            sha256sum | cut -d' ' -f1)
-  if [[ $stale == 0 && -f $work/stamp.$stage && $(cat "$work/stamp.$stage") == "$digest" ]]; then
-    echo "run_flow: $stage unchanged, kept"
-    return
-  fi
-  stale=1
-  rm -f "$work/stamp.$stage"
-  local begin=$(date +%s)
-  "${flow[@]}" "$@"
-  echo "$digest" > "$work/stamp.$stage"
-  echo "run_flow: $stage took $(( $(date +%s) - begin )) s"
-}
+effort_stages=(floorplan cts route)
 
 # Synthesis maps with RVT alone. The later stages name their steps
 # directly, because the stock targets would otherwise see the longer
@@ -103,9 +78,4 @@ run_stage cts       ASAP7_USE_VT="RVT LVT SLVT" "${effort[@]}" do-cts
 run_stage route     ASAP7_USE_VT="RVT LVT SLVT" "${effort[@]}" do-route
 run_stage finish    ASAP7_USE_VT="RVT LVT SLVT" do-finish
 
-echo "run_flow: ldpc $size ${period:+period $period ps }took $(( $(date +%s) - start )) s"
-
-# Frozen digests
-if [[ -n ${LDPC_DIGESTS:-} ]]; then
-  "$root/tests/cases/fft/flow/check_digests.sh" "$work/results/asap7/ldpc_z$z/base" "$LDPC_DIGESTS"
-fi
+finish_flow "ldpc $size${period:+ period $period ps}" "$work/results/asap7/ldpc_z$z/base" "${LDPC_DIGESTS:-}"
