@@ -9,14 +9,14 @@ export TMPDIR ?= /tmp
 FFT      := tests/cases/fft
 FFT_RTL  := $(addprefix $(FFT)/rtl/,$(shell cat $(FFT)/rtl/files.txt))
 CI_RTL   := $(patsubst %/rtl/fft_ram.sv,$(FFT)/rtl/ci/fft_ram.sv,$(FFT_RTL))
-SIM_LIBS := $(FFT)/tb/asap7_cells.sv $(FFT)/tb/fakeram7_256x32.sv $(FFT)/tb/fakeram7_64x21.sv
+SIM_LIBS := $(FFT)/tb/asap7_cells.sv tests/cases/common/fakeram7.sv
 REDUCED  := -GPASSES=3 -GDATA_W=10 -GTW_W=12 -GRAM_DEPTH=64 -GRAM_W=21
 CI       := -GPASSES=3 -GDATA_W=3 -GTW_W=4 -GRAM_DEPTH=64 -GRAM_W=6
 
 LDPC      := tests/cases/ldpc
 LDPC_RTL  := $(addprefix $(LDPC)/rtl/,$(shell cat $(LDPC)/rtl/files.txt))
 LDPC_LINT := verilator --lint-only -Wall --top-module ldpc_decoder $(LDPC)/rtl/lint.vlt \
-             $(LDPC)/tb/fakeram7_64x28.sv $(LDPC_RTL)
+             tests/cases/common/fakeram7.sv $(LDPC_RTL)
 
 # The CI size is built at a core period where the stock flow leaves
 # setup failing, so the tool's CI run times it at that period

@@ -17,7 +17,7 @@ sdc  = ["tests/cases/ldpc/sdc/func.sdc"]
 # The kit ships an empty stub of this macro, so the bench's model stands in
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["tests/cases/ldpc/tb/fakeram7_64x28.sv"]
+model = ["tests/cases/common/fakeram7.sv"]
 
 # The ECO may resize, swap flavors and add buffers and delay cells. Every
 # start cell keeps its place, and the clock tree is left as it was.

@@ -17,4 +17,4 @@ sdc  = ["tests/cases/ldpc/sdc/func.sdc"]
 # The kit ships an empty stub of this macro, so the bench's model stands in
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["tests/cases/ldpc/tb/fakeram7_64x28.sv"]
+model = ["tests/cases/common/fakeram7.sv"]

@@ -103,7 +103,7 @@ rm -f "$build"/run.*.log
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
      --x-initial unique --x-assign unique -j "$(nproc)" \
      --top-module fft_tb --Mdir "$build/obj" -o fft_tb "${defines[@]}" \
-     "${rtl[@]}" "$bench/asap7_cells.sv" "$bench/fakeram7_64x21.sv" "$bench/fakeram7_256x32.sv" \
+     "${rtl[@]}" "$bench/asap7_cells.sv" tests/cases/common/fakeram7.sv \
      "$bench/fft_tb.sv" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log" >&2
   echo "run.sh: the bench does not build, see $build/build.log" >&2

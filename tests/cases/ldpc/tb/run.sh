@@ -82,7 +82,7 @@ rm -f "$build"/run.*.log
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
      --x-initial unique --x-assign unique -j "$jobs" \
      --top-module ldpc_tb --Mdir "$build/obj" -o ldpc_tb "${defines[@]}" \
-     "${rtl[@]}" "$bench/fakeram7_64x28.sv" "$bench/ldpc_tb.sv" > "$build/build.log" 2>&1; then
+     "${rtl[@]}" tests/cases/common/fakeram7.sv "$bench/ldpc_tb.sv" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log" >&2
   echo "run.sh: the bench does not build, see $build/build.log" >&2
   exit 1
@@ -142,7 +142,7 @@ if [ "$size" = ci ]; then
   log=$build/run.four_state.log
   start=$(date +%s%N)
   if iverilog -g2012 -o "$build/four_state.vvp" -DLDPC_CI -s ldpc_x_tb \
-       "${rtl[@]}" "$bench/fakeram7_64x28.sv" "$bench/ldpc_x_tb.sv" > "$log" 2>&1 &&
+       "${rtl[@]}" tests/cases/common/fakeram7.sv "$bench/ldpc_x_tb.sv" > "$log" 2>&1 &&
      timeout 300 vvp -n "$build/four_state.vvp" >> "$log" 2>&1 &&
      [ "$(verdict_of "$log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
