@@ -245,12 +245,13 @@ Each item is open. The records named hold the figures and the history.
   value is 5 (doc/ldpc.rst, section 12). The bench's mutant survivors show
   that no run sends a continuation beat after a reset in mid-input. The
   tool has not run on it.
-- **Repeated code.** The LDPC decoder's flow script repeats the FFT
-  engine's stage stamps and run_stage, its bench runner, testbench
-  scoreboard, reset synchronizer and SRAM model repeat the FFT engine's,
-  and the small cases repeat their config.mk (near_paths, buffer_removal,
-  clone, downsize and others), as a run of the duplicates check over the
-  changes since commit 055b366 lists. Both flows call one check_digests.sh.
+- **Repeated code.** The LDPC decoder's bench runner, testbench
+  scoreboard, reset synchronizer and flow settings (config.mk) repeat the
+  FFT engine's, and the small cases repeat their config.mk (near_paths,
+  buffer_removal, clone, downsize and others), as the duplicates check
+  lists them. The two blocks' flow scripts share their stage stamps and
+  digest check (tests/cases/common/flow_stages.sh), and the benches share
+  one SRAM model (tests/cases/common/fakeram7.sv).
 - **Release 2.0 was not made.** The tool has not run on the drop's start
   or the LDPC decoder, and no clean-checkout run of the three starts and
   their make targets has been made, so the version stays 1.0.
