@@ -45,11 +45,51 @@ follows.
 The slow-corner WNS is 1.5% of the period, again outside the first
 start's band of 5 to 10%, and is kept because a drop keeps the period.
 Four SRAM write-data pins miss hold at FF by at most 0.34 ps, which the
-tool must repair. The other sign-off groups, the cell and leakage figures,
-the endpoint comparison and the placement picture of sections 1 to 7 were
-not taken again on this rebuild; they describe the first build, with its
-pins placed again by the flow (func/SS WNS -8.37 ps, TNS -8.38 ps over two
-endpoints, digests ad5518eb... and 00ab6092...).
+tool must repair.
+
+### 0.1 Figures and sign-off of the frozen start
+
+The judge's measurement at FF (the run above) gives the block figures
+below, against those of the first build in section 2.
+
+| Figure | Frozen start | First build (section 2) |
+|---|---|---|
+| Cells | 38,152 (38,140 standard cells, 12 SRAMs) | 38,163 (38,151, 12) |
+| Standard-cell area | 4,310.0 um2 | 4,311.4 um2 |
+| Standard-cell leakage at FF | 73,967.1 nW | 73,731.1 nW |
+| RVT | 28,142 cells (73.8%), 2,879.7 nW (3.9%) | 28,079 (73.6%) |
+| LVT | 1,903 cells (5.0%), 1,932.6 nW (2.6%) | 1,886 (4.9%) |
+| SLVT | 8,095 cells (21.2%), 69,154.8 nW (93.5%) | 8,186 (21.5%) |
+| Utilization of the whole core (sign-off's utilisation_pct) | 62.7% | 62.7% |
+| Power (workload run), IR drop | 34.20 mW, 0.67% (4.7 mV) | 34.20 mW, 0.49% |
+
+`make fft-signoff-drop` then ran every group on the frozen start, from a
+clean clone of commit c0e5ca4 with the frozen start linked into its build
+folder (`make fft-drop-start` kept all six stages and matched both
+digests), at -j 2 beside the first start's tool run.
+
+| Group | Verdict | Wall time (s) |
+|---|---|---|
+| function | pass (design, bench, coverage 99.7% of lines and 99.3% of branches, mutants 100% and 85% in control logic, gatesim) | 588 |
+| logic | pass (size 34,214 cells, equiv, rtl, structure, crossings); frozen N/A | 805 |
+| timing | slack open on the pending row, every other check passed | 1,537 |
+| layout | pass (placement, macros, grid, routing, power 34.20 mW, IR drop 0.67%); antenna N/A | 2,381 |
+| decks | pass (DRC on 36 of 169 windows, 9,339 markers in 15 rules that stock blocks break and sign-off does not judge; LVS) | 2,444 |
+| DRC deck on every window | DRC_WHOLE | DRC_WHOLE_S |
+
+The wall times come from the groups' log files, two groups at a time on
+a machine at a load of 20 to 25. The timing group read:
+
+    OPEN  slack  setup/func/SS: -0.020671 ns (at least 0), u_core.u_butterfly.u_re[5]$_DFF_P_/Q to u_core.u_butterfly.g_multiply[3].re_re_q[34]$_DFF_P_/D; 3 of 3236 endpoints miss, by 0.03728 ns in all; hold/func/FF: -0.000341 ns (at least 0), u_core.bank_a_wdata_q[11]$_DFF_P_/Q to u_core.u_bank_a_ram0.g_macro.u_macro/wd_in[11]; 4 of 3113 endpoints miss, by 0.000696 ns in all
+
+The hold misses sit under the same slack check and the same pending row
+as the setup misses, whose text names setup alone. The mutant run left
+two survivors in control logic (fft_core.sv, handoff_first_q inverted,
+and fft_host.sv, busy_acknowledge_q stuck at 0), within its bar. The
+first run of the target was stopped during the whole-die DRC by a stop
+meant for another run in the same process group; the DRC was then run
+alone with the same command. The cell and endpoint comparison of
+section 3 and the run time of section 5 remain those of the first build.
 
 ## 1 The drop
 
