@@ -2146,45 +2146,24 @@ class Coordinator:
                 self.route_failures = {net: (len(check[net].get("markers") or []), attempt) for net in failing}
                 break
 
-            if attempt == attempts - 1:
-                owners = [self.changes[cid] for cid in self.round_changes[number]
-                          if self.changes[cid].status == "kept" and self.changes[cid].kind != "revert"
-                          and self.change_nets(self.changes[cid]) & set(failing)]
-                self.route_failures = {net: (len(check[net].get("markers") or []), attempt) for net in failing}
-                self._drop(owners, number, record)
-                nets = {net for net in nets if net in self.design.nets}
-                for cid in self.round_changes[number]:
-                    nets |= self.change_nets(self.changes[cid])
-                # A failing net that no kept change touches any more has the
-                # wiring it had when the round opened given back, instead of
-                # a new route.
-                kept_nets = set()
-                for change in self.changes.values():
-                    if change.status == "kept" and change.kind != "revert":
-                        kept_nets |= self.change_nets(change)
-                untouched = sorted(net for net in failing if net not in kept_nets and net in self.design.nets)
-                if untouched:
-                    back = self.pool.call_layout("restore", {"nets": untouched}, number).get("restored") or []
-                    # A net whose pins differ from those that its kept wiring
-                    # meets gets no wiring back, and is routed again.
-                    given = set(back)
-                    routed_again = [net for net in untouched if net not in given]
-                    if routed_again:
-                        self._log(f"round {number}: no kept wiring given back to {len(routed_again)} nets before "
-                                  f"route {attempt + 1}, routed again: " + ", ".join(routed_again[:20]))
-                    if back:
-                        self.changelist.restore(attempt + 1, back)
-                        self._log(f"round {number}: wiring given back to {len(back)} nets before route "
-                                  f"{attempt + 1}: " + ", ".join(back[:20]))
-                        restored |= given
-                        nets -= given
-                        failing = [net for net in failing if net not in given]
+            # A failing net with no blocker to release would be routed again
+            # from the same window and inputs, which gives the same wiring,
+            # so its changes are dropped at once as before the last attempt.
             blockers = self._blockers(check, failing, nets, restored)
+            undone = False
+            if attempt == attempts - 1 or not blockers:
+                undone, failing = self._drop_failing(number, record, attempt, check, failing, nets, restored)
+                blockers = self._blockers(check, failing, nets, restored)
             if blockers:
                 self.changelist.release(attempt + 1, sorted(blockers))
                 self.pool.call_layout("release", {"nets": sorted(blockers)}, number)
                 released |= blockers
                 nets |= blockers
+            elif not undone and nets == set(ordered):
+                self._log(f"round {number}: route {attempt + 1} would repeat route {attempt}, "
+                          "settled without it")
+                clean = False
+                break
         if restored and not nets and clean:
             # Every change on the failing nets was undone, so nothing is
             # routed again, and the restored wiring is checked alone, with
@@ -2236,6 +2215,52 @@ class Coordinator:
                         and name not in nets and name not in restored):
                     blockers.add(name)
         return blockers
+
+    def _drop_failing(self, number: int, record: dict[str, Any], attempt: int, check: Mapping[str, Any],
+                      failing: list[str], nets: set[str], restored: set[str]) -> tuple[bool, list[str]]:
+        """Drops the round's kept changes on failing nets before the next attempt.
+
+        A failing net that no kept change touches any more then gets the
+        wiring it had when the round opened, instead of a new route. nets
+        and restored are updated in place. Returns whether a change was
+        dropped or wiring given back, and the nets that still fail."""
+        owners = [self.changes[cid] for cid in self.round_changes[number]
+                  if self.changes[cid].status == "kept" and self.changes[cid].kind != "revert"
+                  and self.change_nets(self.changes[cid]) & set(failing)]
+        self.route_failures = {net: (len(check[net].get("markers") or []), attempt) for net in failing}
+        self._drop(owners, number, record)
+        nets.intersection_update(self.design.nets)
+        for cid in self.round_changes[number]:
+            nets |= self.change_nets(self.changes[cid])
+        nets -= restored
+
+        kept_nets = self._kept_nets()
+        untouched = sorted(net for net in failing
+                           if net not in kept_nets and net not in restored and net in self.design.nets)
+        if not untouched:
+            return bool(owners), failing
+        back = self.pool.call_layout("restore", {"nets": untouched}, number).get("restored") or []
+        # A net whose pins differ from those that its kept wiring meets
+        # gets no wiring back, and is routed again.
+        routed_again = [net for net in untouched if net not in back]
+        if routed_again:
+            self._log(f"round {number}: no kept wiring given back to {len(routed_again)} nets before "
+                      f"route {attempt + 1}, routed again: " + ", ".join(routed_again[:20]))
+        if back:
+            self.changelist.restore(attempt + 1, back)
+            self._log(f"round {number}: wiring given back to {len(back)} nets before route "
+                      f"{attempt + 1}: " + ", ".join(back[:20]))
+            restored |= set(back)
+            nets -= set(back)
+        return bool(owners or back), [net for net in failing if net not in back]
+
+    def _kept_nets(self) -> set[str]:
+        """Nets that a kept change of any round touches."""
+        nets: set[str] = set()
+        for change in self.changes.values():
+            if change.status == "kept" and change.kind != "revert":
+                nets |= self.change_nets(change)
+        return nets
 
     def _supply(self, name: str) -> bool:
         """A supply net, whose special wiring the router must never take up."""
@@ -2347,10 +2372,7 @@ class Coordinator:
                 for cid in now:
                     touched |= self.change_nets(self.changes[cid])
                 dropped += now
-            kept_nets: set[str] = set()
-            for change in self.changes.values():
-                if change.status == "kept" and change.kind != "revert":
-                    kept_nets |= self.change_nets(change)
+            kept_nets = self._kept_nets()
             candidates = sorted(net for net in touched
                                 if net in self.design.nets and net not in kept_nets and net not in restored
                                 and (net in nets or net in released))

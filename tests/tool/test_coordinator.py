@@ -329,12 +329,12 @@ def test_worker_failure_writes_outputs_from_last_good_database(setup):
 
 
 def test_route_failure_drops_the_change(setup):
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.world["kept_wiring"] = []
     assert setup.coordinator().run() == 0
     report = setup.report()
     rounds = {item["number"]: item for item in report["rounds"]}
-    assert rounds[1]["route_attempts"] == 3
+    assert rounds[1]["route_attempts"] == 2
     assert rounds[1]["dropped"] == 1
     changes = report["changes"]
     assert any(change["status"] == "dropped" and change["kind"] == "delay" for change in changes)
@@ -343,14 +343,14 @@ def test_route_failure_drops_the_change(setup):
                for change in changes)
     text = (setup.folder / "out" / "changes.tcl").read_text()
     assert "eco::drop " in text
-    assert "eco::check_routes 1 " in text and "eco::check_routes 3 " in text
+    assert "eco::check_routes 1 " in text and "eco::check_routes 2 " in text
 
 
 def test_dropped_delay_adds_no_estimate_error(setup):
     # Round 1's hold delay on n3 (12 ps at FF, 30 ps at SS) is dropped after its route fails, while
     # the Vt swaps on the r2/D path are kept and miss their prediction by 2 ps at FF and 3 ps at SS.
     # Every error is taken as a sample, so round 2's guard band is round 1's largest error.
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.world["kept_wiring"] = []
     setup.world["extraction"] = {"1": {"func/FF": {"r2/D": {"max": -2.0}},
                                        "func/SS": {"r2/D": {"max": -3.0}}}}

@@ -102,9 +102,9 @@ def _no_hold(setup):
 # ------------------------------------------------------------------
 
 def test_hold_delay_dropped_after_routing_is_not_drawn_again(setup):
-    # Round 1's delay on n3 fails its first two checks and is dropped. Round 2 must take another
+    # Round 1's delay on n3 fails its first check and is dropped. Round 2 must take another
     # master or site, never the same delay under new names.
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.world["kept_wiring"] = []
     setup.coordinator().run()
     report = setup.report()
@@ -120,8 +120,8 @@ NEW_NET_REASON = ("a change is remembered as dropped, and its violations given r
 
 
 def _new_net_fails(setup):
-    """Round 1's hold delay on n3 is eco_r1_9_0, and its own output net fails the first two checks."""
-    setup.world["route_fail"] = {"eco_r1_9_0_n": 2}
+    """Round 1's hold delay on n3 is eco_r1_9_0, and its own output net fails the first check."""
+    setup.world["route_fail"] = {"eco_r1_9_0_n": 1}
     setup.world["kept_wiring"] = []
 
 
@@ -157,7 +157,7 @@ def test_violation_of_a_delay_whose_own_net_failed_keeps_route_failed(setup):
 def _chain_world(setup):
     # r3/D needs 31 ps of hold at FF, which two HB2 cells (40 ps) give and no single cell does
     setup.world["endpoints"]["r3/D"]["func/FF"]["min"] = -30.0
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.world["kept_wiring"] = []
 
 
@@ -203,7 +203,7 @@ def _pin_swap_world(setup):
 
 def test_pin_swap_dropped_after_routing_is_not_drawn_again(setup):
     _pin_swap_world(setup)
-    setup.world["route_fail"] = {"q1": 2}
+    setup.world["route_fail"] = {"q1": 1}
     setup.world["kept_wiring"] = []
     setup.coordinator().run()
     report = setup.report()
@@ -215,7 +215,7 @@ def test_pin_swap_dropped_after_routing_is_not_drawn_again(setup):
 
 def test_setup_violation_of_a_dropped_pin_swap_keeps_route_failed(setup):
     _pin_swap_world(setup)
-    setup.world["route_fail"] = {"q1": 2}
+    setup.world["route_fail"] = {"q1": 1}
     setup.world["kept_wiring"] = []
     setup.coordinator().run()
     report = setup.report()
@@ -233,7 +233,7 @@ def _slew_world(setup):
     """Slew at u3/Y at SS, which a resize of u3 to BUFx4 repairs, and no hold work."""
     _no_hold(setup)
     setup.world["electrical"] = {"func/SS": {"u3/Y": {"slew": [60.0, 45.0]}}}
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.world["kept_wiring"] = []
 
 

@@ -176,10 +176,6 @@ def test_change_list_names_an_identical_repeat():
     assert _identical_repeats(released) == []
 
 
-@pytest.mark.xfail(strict=True, reason="a net that fails with no blocking net that may be released is routed "
-                                       "again with the same nets and nothing released, dropped or restored, "
-                                       "so the attempt repeats the last one on the same inputs and costs a "
-                                       "route for no new wiring, against the requirement to keep reroutes few")
 def test_no_route_attempt_repeats_the_one_before_it(setup):
     # n3 fails its first check with no blocking net. The second attempt has the inputs of the
     # first: the window comes from the round's opening wiring, and nothing changed between them.
@@ -190,12 +186,12 @@ def test_no_route_attempt_repeats_the_one_before_it(setup):
     assert not any(repeats.values()), repeats
 
 
-def test_failing_net_without_blocker_is_routed_again_unchanged(setup):
-    # The behaviour behind the expected failure above, shown directly: round 1 holds two attempts
-    # on the same nets with only a route check between them, and the second passes.
+def test_failing_net_without_blocker_has_its_change_dropped_at_once(setup):
+    # n3 fails its first check with no blocking net to release. Its delay is dropped at once and
+    # n3 gets its kept wiring back, so round 1 has one route and no attempt that repeats another.
     setup.world["route_fail"] = {"n3": 1}
     setup.world["route_blocking"] = {}
     assert setup.coordinator().run() == 0
     first = _rounds(setup.report())[1]
-    assert (first["route_attempts"], first["released"], first["dropped"]) == (2, 0, 0)
-    assert len(_identical_repeats(_round_blocks(setup)[1])) == 1
+    assert (first["route_attempts"], first["released"], first["dropped"]) == (1, 0, 1)
+    assert _identical_repeats(_round_blocks(setup)[1]) == []

@@ -141,7 +141,8 @@ def _failing_routes(setup):
 
 
 def test_route_that_still_fails_is_the_tools_own_failure_not_bad_input(setup):
-    # Every attempt of round 1 fails, so the round is not good. That is a failure of the tool's
+    # Both attempts of round 1 fail, the second after the delay's drop, and a third would repeat
+    # the second, so the round is not good. That is a failure of the tool's
     # own step, reported with the outputs written, and never status 2.
     _failing_routes(setup)
     coordinator = setup.coordinator()
@@ -155,10 +156,10 @@ def test_route_that_still_fails_is_the_tools_own_failure_not_bad_input(setup):
 
     first = _rounds(report)[1]
     assert first["result"] == "not good"
-    assert first["route_attempts"] == 3 and first["markers"] > 0
+    assert first["route_attempts"] == 2 and first["markers"] > 0
     assert report["output"]["fallback"] is True and 1 in report["output"]["discarded"]
     lines = [line for line in (setup.folder / "out" / "changes.tcl").read_text().splitlines()]
-    assert "# eco::check_routes 3 {n3} {markers 1 opens 0}" in lines
+    assert "# eco::check_routes 2 {n3} {markers 1 opens 0}" in lines
 
 
 def test_route_that_still_fails_ends_with_status_1(setup):
@@ -166,11 +167,26 @@ def test_route_that_still_fails_ends_with_status_1(setup):
     assert setup.coordinator().run() == 1
 
 
+def test_attempt_that_would_repeat_the_last_is_not_made(setup):
+    # Five attempts are allowed. The delay on n3 is dropped after the first, the second routes n3
+    # without it and fails too, and nothing is left to drop or give back, so the next attempt
+    # would repeat the second. The round settles after two routes.
+    _logged(setup)
+    _failing_routes(setup)
+    setup.extra += "\n[rounds]\nroute_attempts = 5\n"
+    assert setup.coordinator().run() == 1
+    first = _rounds(setup.report())[1]
+    assert (first["route_attempts"], first["dropped"], first["result"]) == (2, 1, "not good")
+    routes = [(step["args"]["attempt"], step["args"]["nets"])
+              for step in _layout_steps(setup) if step["cmd"] == "route"]
+    assert routes == [(1, ["eco_r1_9_0_n", "n3"]), (2, ["n3"])]
+
+
 def test_violation_of_a_dropped_change_is_left_as_route_failed(setup):
-    # One wiring round: the hold delay on n3 is dropped after its second failed check, and no
+    # One wiring round: the hold delay on n3 is dropped after its first failed check, and no
     # later wiring round can place it again.
     setup.extra = "\n[rounds]\nwiring = 1\n"
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.coordinator().run()
     report = setup.report()
 
@@ -179,7 +195,7 @@ def test_violation_of_a_dropped_change_is_left_as_route_failed(setup):
     assert hold["status"] == "left"
     assert hold["reason"]["code"] == "route_failed"
     figures = hold["reason"]["figures"]
-    assert figures["net"] == "n3" and figures["markers"] >= 1 and figures["attempts"] >= 2
+    assert figures["net"] == "n3" and figures["markers"] >= 1 and figures["attempts"] >= 1
 
 
 # ------------------------------------------------------------------
@@ -291,11 +307,11 @@ def _attempt_lines(lines, attempt, round_number=1):
 
 
 def test_net_whose_change_was_dropped_gets_its_kept_wiring_back(setup):
-    # n3 fails the checks of the first two routes. Its hold delay is dropped before the last
-    # attempt, so no kept change touches n3 any more: the layout worker gives it back the wiring
+    # n3 fails the check of the first route with no net to release. Its hold delay is dropped at
+    # once, so no kept change touches n3 any more: the layout worker gives it back the wiring
     # that it had before this run routed it, it is not routed again, and it is checked.
     _logged(setup)
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     assert setup.coordinator().run() == 0
     report = setup.report()
 
@@ -309,13 +325,13 @@ def test_net_whose_change_was_dropped_gets_its_kept_wiring_back(setup):
     after = first_round[first_round.index(("restore", ["n3"])) + 1:]
     assert not any(command == "route" and "n3" in nets for command, nets in after)
     assert [nets for command, nets in after if command == "check_routes"] == [["n3"]]
-    assert sum(1 for command, _ in first_round if command == "route") == 2
+    assert sum(1 for command, _ in first_round if command == "route") == 1
 
     lines = _lines(setup)
-    assert _attempt_lines(lines, 3) == ["eco::restore 3 {n3}", "eco::recheck 3 {n3}",
-                                        "eco::check_routes 3 {n3} {markers 0 opens 0}"]
+    assert _attempt_lines(lines, 2) == ["eco::restore 2 {n3}", "eco::recheck 2 {n3}",
+                                        "eco::check_routes 2 {n3} {markers 0 opens 0}"]
     drop = next(change for change in report["changes"] if change["kind"] == "revert" and change["cause"] == "route")
-    assert lines.index(f"eco::remove {drop['id']} {drop['edits'][0]['instance']}") < lines.index("eco::restore 3 {n3}")
+    assert lines.index(f"eco::remove {drop['id']} {drop['edits'][0]['instance']}") < lines.index("eco::restore 2 {n3}")
     assert _recorded_steps(lines) == steps
 
 
@@ -364,34 +380,34 @@ def test_released_neighbour_that_fails_gets_its_kept_wiring_back(setup):
 
 
 def test_restored_wiring_that_fails_its_check_leaves_the_round_not_good(setup):
-    # n3 gets its kept wiring back and still fails the check after it, so the round's routes
-    # still fail after the last attempt.
-    setup.world["route_fail"] = {"n3": 3}
+    # n3 gets its kept wiring back after its first failed check and still fails the check of
+    # that wiring, so the round's routes still fail.
+    setup.world["route_fail"] = {"n3": 2}
     setup.coordinator().run()
     report = setup.report()
 
     assert _rounds(report)[1]["result"] == "not good"
     assert 1 in report["output"]["discarded"]
     tail = (setup.folder / "out" / "changes.tcl").read_text().partition("eco::finish")[2]
-    assert "# eco::restore 3 {n3}" in tail.splitlines()
-    assert "# eco::check_routes 3 {n3} {markers 1 opens 0}" in tail.splitlines()
+    assert "# eco::restore 2 {n3}" in tail.splitlines()
+    assert "# eco::check_routes 2 {n3} {markers 1 opens 0}" in tail.splitlines()
 
 
 def test_net_that_a_kept_change_of_an_earlier_round_touches_is_routed_again(setup):
     # Round 1's hold delay on n3 is kept, and its extraction leaves r3/D short of hold again, so
     # round 2 puts a second delay on the first delay's output net. That net fails round 2's first
-    # two checks and round 2's delay is dropped, but round 1's kept delay still touches the net,
-    # so it must be routed again, never given the wiring it had before this run.
+    # check and round 2's delay is dropped, but round 1's kept delay still touches the net, so it
+    # must be routed again, never given the wiring it had before this run.
     _logged(setup)
     setup.world["extraction"] = {"1": {"func/FF": {"r3/D": {"min": -10.0}}}}
-    setup.world["route_fail_round"] = {"2": {"eco_r1_9_0_n": 2}}
+    setup.world["route_fail_round"] = {"2": {"eco_r1_9_0_n": 1}}
     assert setup.coordinator().run() == 0
     report = setup.report()
 
     first_delay = next(change for change in report["changes"] if change["kind"] == "delay" and change["round"] == 1)
     assert first_delay["status"] == "kept" and first_delay["edits"][0]["net"] == "eco_r1_9_0_n"
     second = _rounds(report)[2]
-    assert (second["route_attempts"], second["dropped"], second["result"]) == (3, 1, "good")
+    assert (second["route_attempts"], second["dropped"], second["result"]) == (2, 1, "good")
     dropped = [change for change in report["changes"] if change["status"] == "dropped"]
     assert [(change["kind"], change["round"]) for change in dropped] == [("delay", 2)]
     assert dropped[0]["edits"][0]["from_net"] == "eco_r1_9_0_n"
@@ -399,9 +415,9 @@ def test_net_that_a_kept_change_of_an_earlier_round_touches_is_routed_again(setu
     assert not any(command == "restore" for command, _ in _sent_steps(setup))
     lines = _lines(setup)
     assert not any(line.startswith("eco::restore") for line in lines)
-    third = _attempt_lines(lines, 3, round_number=2)
-    assert [_words(line)[:3] for line in third] == [["eco::route", "3", ["eco_r1_9_0_n"]],
-                                                    ["eco::check_routes", "3", ["eco_r1_9_0_n"]]]
+    second = _attempt_lines(lines, 2, round_number=2)
+    assert [_words(line)[:3] for line in second] == [["eco::route", "2", ["eco_r1_9_0_n"]],
+                                                     ["eco::check_routes", "2", ["eco_r1_9_0_n"]]]
 
 
 # ------------------------------------------------------------------
@@ -451,35 +467,35 @@ def _final_pins(setup, instance):
 
 
 def test_dropped_swaps_on_one_cell_are_undone_newest_first(setup, monkeypatch):
-    # na fails the first two checks, and both swaps now touch it, so both are dropped before the
-    # last attempt. Undone newest first they give u9 its start pins back, so na's kept wiring still
-    # ends at its own pin, and the last attempt finds no open.
+    # na fails the first check with no net to release, and both swaps now touch it, so both are
+    # dropped at once. Undone newest first they give u9 its start pins back, so na's kept wiring
+    # still ends at its own pin, and the second attempt finds no open.
     _logged(setup)
     _full_adder(setup, monkeypatch)
-    setup.world["route_fail"] = {"na": 2}
+    setup.world["route_fail"] = {"na": 1}
     assert setup.coordinator().run() == 0
     report = setup.report()
 
     first = _rounds(report)[1]
-    assert (first["route_attempts"], first["dropped"], first["result"]) == (3, 2, "good")
+    assert (first["route_attempts"], first["dropped"], first["result"]) == (2, 2, "good")
     swaps = [change for change in report["changes"] if change["kind"] == "pin_swap"]
     assert [(change["edits"][0]["pins"], change["status"]) for change in swaps] == [
         (["B", "CI"], "dropped"), (["A", "CI"], "dropped")]
     drops = [line for line in _lines(setup) if line.startswith("eco::drop ")]
     assert [int(_words(line)[2]) for line in drops] == [swaps[1]["id"], swaps[0]["id"]]
 
-    assert _attempt_lines(_lines(setup), 3)[0] == "eco::restore 3 {na}"
-    assert _attempt_lines(_lines(setup), 3)[-1].endswith("{markers 0 opens 0}")
+    assert _attempt_lines(_lines(setup), 2)[0] == "eco::restore 2 {na}"
+    assert _attempt_lines(_lines(setup), 2)[-1].endswith("{markers 0 opens 0}")
     assert _final_pins(setup, "u9") == {"A": "na", "B": "nb", "CI": "nc", "CON": "n9"}
 
 
 def test_drop_takes_the_later_changes_on_its_cell_along(setup, monkeypatch):
-    # nc fails the first two checks, and only the first swap touches it by then. Undoing that swap
+    # nc fails the first check, and only the first swap touches it by then. Undoing that swap
     # alone would rotate u9's pins once more under the second swap, which stays recorded as kept,
     # so the second swap is dropped with it, and u9 has its start pins again.
     _logged(setup)
     _full_adder(setup, monkeypatch)
-    setup.world["route_fail"] = {"nc": 2}
+    setup.world["route_fail"] = {"nc": 1}
     assert setup.coordinator().run() == 0
     report = setup.report()
 
@@ -560,25 +576,25 @@ def test_net_that_fails_after_the_last_attempt_is_settled_without_routing(setup)
 
 
 def test_settle_step_that_drops_and_gives_back_nothing_leaves_the_round_not_good(setup):
-    # n3 fails its first two checks, its delay is dropped and its kept wiring given back, and it
+    # n3 fails its first check, its delay is dropped and its kept wiring given back, and it
     # still fails the check of that wiring. Nothing on n3 is left to drop or give back, so the
     # settling ends with no further check, and the run falls back from round 1.
     _logged(setup)
     setup.deck = True
-    setup.world["route_fail"] = {"n3": 3}
+    setup.world["route_fail"] = {"n3": 2}
     assert setup.coordinator().run() == 1
     report = setup.report()
 
     first = _rounds(report)[1]
-    assert (first["route_attempts"], first["dropped"], first["result"]) == (2, 1, "not good")
+    assert (first["route_attempts"], first["dropped"], first["result"]) == (1, 1, "not good")
     assert report["output"]["fallback"] is True and 1 in report["output"]["discarded"]
 
     steps = _commands(_round_steps(setup))
     assert steps[-4:] == [("restore", ["n3"]), ("check_deck", ["n3"]), ("recheck", ["n3"]), ("check_routes", ["n3"])]
-    assert sum(1 for command, _ in steps if command == "check_routes") == 3
+    assert sum(1 for command, _ in steps if command == "check_routes") == 2
     tail = (setup.folder / "out" / "changes.tcl").read_text().partition("eco::finish")[2].splitlines()
-    assert "# eco::check_routes 3 {n3} {markers 1 opens 0}" in tail
-    assert not any(re.match(r"# eco::(restore|check_routes|route) 4 ", line) for line in tail)
+    assert "# eco::check_routes 2 {n3} {markers 1 opens 0}" in tail
+    assert not any(re.match(r"# eco::(restore|check_routes|route) 3 ", line) for line in tail)
 
 
 def test_settle_step_drops_the_changes_that_share_a_net_with_a_dropped_one(setup, monkeypatch):
@@ -627,12 +643,12 @@ def test_restored_nets_go_to_the_next_route_for_its_deck_check(setup):
 
 @pytest.mark.parametrize("deck", [True, False])
 def test_restored_nets_that_no_route_follows_get_a_deck_check(setup, deck):
-    # n3 fails its first two checks, its delay is dropped and it gets its kept wiring back, and no
+    # n3 fails its first check, its delay is dropped and it gets its kept wiring back, and no
     # net is routed again. With the deck check on, that wiring is checked with the deck before its
     # route check, and with it off, by the route check alone.
     _logged(setup)
     setup.deck = deck
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     assert setup.coordinator().run() == 0
     assert _rounds(setup.report())[1]["result"] == "good"
 
@@ -664,12 +680,12 @@ def test_settle_step_checks_the_failing_blocking_and_restored_nets_with_the_deck
 
 
 def test_change_that_a_failed_route_dropped_is_not_drawn_again(setup):
-    # Round 1's hold delay on n3 fails its first two routes and is dropped. Round 2 would draw
-    # the same delay cell on the same net and load again, and must take another one instead.
+    # Round 1's hold delay on n3 fails its first route and is dropped. Round 2 would draw the
+    # same delay cell on the same net and load again, and must take another one instead.
     from tregaron_eco.model import Edit
     from tregaron_eco.repair import edits_key
 
-    setup.world["route_fail"] = {"n3": 2}
+    setup.world["route_fail"] = {"n3": 1}
     setup.world["kept_wiring"] = []
     assert setup.coordinator().run() == 0
     changes = setup.report()["changes"]

@@ -282,10 +282,12 @@ def test_port_nets_of_moved_cells_are_estimated(setup):
 
 
 def test_deck_marker_on_a_pushed_cells_net_fails_its_route(setup):
-    # g1's output net gains a deck marker in the first attempt, and is routed again
+    # g1's output net gains a deck marker beside q2 in the first attempt, and is routed again
+    # with q2 released
     _shift_world(setup)
     setup.deck = True
     setup.world["deck_fail"] = {"g_y": 1}
+    setup.world["deck_blocking"] = {"g_y": ["q2"]}
     assert setup.coordinator().run() == 0
     report = setup.report()
     first = next(item for item in report["rounds"] if item["number"] == 1)
@@ -404,9 +406,9 @@ def test_revert_puts_the_cells_back(setup):
 
 
 def test_drop_puts_the_cells_back(setup):
-    # g1's input net fails its first two route checks, so the shift is dropped after routing
+    # g1's input net fails its first route check, so the shift is dropped after routing
     _shift_world(setup)
-    setup.world["route_fail"] = {"g_a": 2}
+    setup.world["route_fail"] = {"g_a": 1}
     setup.coordinator().run()
     report = setup.report()
 

@@ -17,8 +17,9 @@ NAND_SL = "NAND2x1_ASAP7_75t_SL"
 def _first_round_fails(setup):
     """One wiring round whose hold delay on n3 leaves a marker after every route attempt.
 
-    No wiring is kept for n3, so the last attempt routes it again and it
-    still fails. The run must fall back to the start."""
+    No wiring is kept for n3, so the attempt after the delay's drop routes
+    it again and it still fails, and a third attempt would repeat the
+    second. The run must fall back to the start."""
     setup.world["route_fail"] = {"n3": 100}
     setup.world["kept_wiring"] = []
     setup.extra += "\n[rounds]\nwiring = 1\n"
@@ -124,7 +125,7 @@ def test_round_whose_routes_still_fail_is_written_but_not_extracted(setup, world
     _, report, shape = _run(setup, world)
     failed = _round(report, shape["failed"])
     assert failed["result"] == "not good"
-    assert failed["route_attempts"] == 3 and failed["markers"] > 0
+    assert failed["route_attempts"] == 2 and failed["markers"] > 0
 
     rounds = _wiring_rounds(_events(setup))
     assert len(rounds) == shape["wiring_rounds"]
@@ -227,10 +228,10 @@ def test_run_ends_with_status_1(setup, world):
 @pytest.mark.parametrize("routes", ["clean_at_first", "clean_after_release", "clean_after_restore"])
 def test_round_whose_last_route_is_clean_is_extracted(setup, routes):
     # The hold delay's net passes its first check, passes once q2 is released for the second
-    # route, or passes on the wiring kept for it at the third attempt after its delay is dropped
+    # route, or passes on the wiring kept for it after its delay is dropped
     setup.world["event_log"] = str(setup.folder / "events.jsonl")
     setup.world["route_fail"] = {"clean_at_first": {}, "clean_after_release": {"n3": 1},
-                                 "clean_after_restore": {"n3": 2}}[routes]
+                                 "clean_after_restore": {"n3": 1}}[routes]
     setup.world["route_blocking"] = {"n3": ["q2"]} if routes == "clean_after_release" else {}
     setup.extra += "\n[rounds]\nwiring = 1\n"
     assert setup.coordinator().run() == 0
