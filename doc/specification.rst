@@ -1719,10 +1719,11 @@ names. The layout worker keeps the wiring that each
 net had when the round opened, taken before the round first routes or
 releases it, and every edit notes
 the pins of the nets that it changes, with their shapes, before the round's
-first change to them. Both are cleared when a round opens. Before the last attempt, a failing net that no kept change
-of any round touches any more gets that kept wiring back instead of a new
-route, and it is checked with the nets of that attempt (the change list
-records this as ``eco::restore``). Such a net gets its wiring back only
+first change to them. Both are cleared when a round opens. Before the last
+attempt, the round's kept changes on the failing nets are dropped. A failing
+net that no kept change of any round touches any more then gets that kept
+wiring back instead of a new route, and it is checked with the nets of that
+attempt (the change list records this as ``eco::restore``). Such a net gets its wiring back only
 where its pins and their shapes are those noted, or were never changed,
 because kept wiring on pins that the net no longer has is open and shorts
 the net that has them now. Any other such net is routed again. The deck
@@ -1767,6 +1768,17 @@ never run. The round's final wiring follows from its state before the
 first route, the edits, drops and restores recorded before each attempt,
 and the last attempt alone, which is what replay relies on (section 13).
 
+For the same reason an attempt is never made on the inputs of the attempt
+before it. Where a route check fails and no net that blocks a failing net
+may be released, the next attempt would route the same nets with nothing
+released, dropped or restored, and the router would give the same wiring.
+The drop and restore that come before the last attempt are then made at
+once, so the next attempt, if any net is left to route, has other inputs.
+Where they drop no change and give no wiring back, no further attempt is
+made, and the failing nets are settled without routing as after the last
+attempt. Nets that the router released during an attempt (DRT-1231) count
+among the nets that it routed.
+
 After each route, every net outside the changed and released sets is
 compared with its wiring before the round. The count of those that moved is
 reported. A moved clock net makes the round not good.
@@ -1782,8 +1794,9 @@ against the start at the same place. With ``layout.deck_check`` on, every
 route attempt therefore ends with a deck check of the new wiring, whose
 markers join those of the router's check. A net with a deck marker that the
 start lacks fails its route like a net with a router marker: it is routed
-again with the nets whose shapes the marker touches released, and in the
-attempt before the last its change is dropped.
+again with the nets whose shapes the marker touches released, and its
+change is dropped where no such net may be released or before the last
+attempt.
 
 The router's V5 vias on M6 signal wires break the deck's V5.M6.AUX.2 (V5
 as wide as M6 across the wire), and such a marker touches no other net, so

@@ -490,8 +490,10 @@ runs its rounds, as set by ``[rounds]``.
    every other cell locked, routes the changed nets with all other wiring
    held, checks and fills, extracts every corner and compares every endpoint
    and pin with the start. A net that fails its route check is routed again
-   with its blocking neighbours released, and before the last of
-   ``rounds.route_attempts`` routes the changes on it are dropped. A change
+   with its blocking neighbours released. The changes on it are dropped
+   before the last of ``rounds.route_attempts`` routes, or at once where no
+   neighbour may be released, since a route on the same inputs gives the
+   same wiring. A change
    dropped this way is not drawn again in a later round with the same edits,
    and its violations keep the reason ``route_failed``. Nets that
    still fail after the last route get back the wiring they had when the
