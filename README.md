@@ -176,14 +176,14 @@ Each item is open. The records named hold the figures and the history.
   mirrored tap has no unit test of its own.
 - **Replay.** A replay routes the last attempt of each wiring round
   again and relies on the router giving the same wiring at more than one
-  thread, which every replay so far has shown but nothing guarantees. The
-  tool can still repeat an identical route attempt when nothing was
-  released or dropped between two attempts, and a restore gives back the
-  wiring of the round's opening.
-  tests/tool/test_round_seconds.py keeps the repeated attempt as a strict
-  expected failure: both wiring rounds of held_wiring repeated a route of
-  about 100 s this way, and a rule that goes straight to the drops broke
-  26 tests whose stand-in worlds expect three attempts.
+  thread, which every replay so far has shown but nothing guarantees.
+  Since a failing net with no blocker to release has its changes dropped
+  at once instead of a second route on the same inputs, held_wiring's
+  run_drop.toml makes all its drops before the last attempt and needs no
+  settle step. A list of its surviving changes alone then replays to the
+  same digests, as the specification's rule for the last attempt says it
+  must, so test_surviving_changes_alone_do_not_replay in
+  tests/small/test_replay.py fails (runs/small-failures.md).
 - **Starts off the plan's figures.** The FFT engine's full-size start is
   72.8% RVT by count and its CI start 70.3%, under the plan's 80%, because
   the stock repair leaves the WNS in the band of 5% to 10% only where it

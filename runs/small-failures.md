@@ -209,3 +209,71 @@ ran at commit 99f003c only.
 any full-size run were not run. The FFT engine's start has no launch-flop
 candidate, but the new rule of section 8 also reaches Vt swaps of its
 registers in wiring rounds, and its effect there is not measured.
+
+# Route attempts on the same inputs in held_wiring
+
+Before commit 1d14e81 a net that failed its route check with no blocking
+net to release was routed again with the same nets and nothing released,
+dropped or restored. The window and every other input of an attempt come
+from the wiring of the round's opening, so the second attempt found the
+same markers as the first. Both wiring rounds of held_wiring's
+run_drop.toml did this, and the drops came only before the third attempt:
+
+    eco::check_routes 1 {...} {markers 3 opens 0 deck 12}
+    eco::check_routes 2 {...} {markers 3 opens 0 deck 12}
+    eco::drop 175 174 route
+
+Since commit 1d14e81 those drops, and the restores with them, are made
+after the first failed check, so the second attempt routes other inputs
+(specification, section 12). Where nothing is left to drop or give back,
+no further attempt is made and the round settles at once.
+
+## Results
+
+Both runs used the same start, built from the case's files at commit
+1d14e81, two cores and the configuration's one thread. The earlier tool
+ran from an export of commit c0e5ca4 with its output in a scratch folder.
+The figures are from each run's report.
+
+| Commit | Routes | Deck markers by attempt | Dropped | Settle steps | Result | Left |
+|---|---|---|---|---|---|---|
+| c0e5ca4 | 3, then 3 | 12, 12, 4, then 10, 10, 4 | 6, then 5 | 1, then 2 | both rounds good, status 0 | 14 (10 route_failed, 4 no_free_site) |
+| 1d14e81 | 3, then 3 | 12, 4, 0, then 10, 4, 0 | 6, then 3 | none | both rounds good, status 0 | 10 (6 route_failed, 4 no_free_site) |
+
+The count of routes is the same, since both rounds still needed their
+third attempt, but the second attempt of each round now routes without
+the dropped changes, the third is clean, and round 2 keeps two changes
+more. Route times are not compared, because the first route of each run
+waited up to 1,066 s for the machine-wide turn.
+
+## Tests
+
+tests/unit gave 944 passed and 2 xfailed, tests/tool 370 passed and 2
+xfailed, tests/eco 71 passed, tests/judge 27 passed and tests/faults 39
+passed. On the new rule 26 cases of tests/tool failed that were written
+for the earlier one. Most of their stand-in worlds failed a net at two
+checks so that its change was dropped before the third attempt. They now
+fail it at one, and their attempt numbers follow. The deck test of
+test_shifts_run.py gained a blocking net, so that its net is still routed
+again, and a net that fails every check now ends its round after two
+routes. test_no_route_attempt_repeats_the_one_before_it passes without its
+expected-failure mark, and it, the rewritten
+test_failing_net_without_blocker_has_its_change_dropped_at_once and the
+new test_attempt_that_would_repeat_the_last_is_not_made each failed on the
+coordinator of commit c0e5ca4.
+
+tests/small/test_replay.py and test_replay_digests.py gave 5 passed and 1
+failed. The replay of the change list with its drops, the replay of each
+round's last attempt alone and the restored nets' digests passed.
+test_surviving_changes_alone_do_not_replay failed, because with every drop
+made before the last attempt a list of the surviving changes alone routes
+the same last attempt and replays to the same digests:
+
+    tregaron-eco: replay routes of every round: 354.7 s, 284.1 s of it waiting for the turn
+
+## Not run or not checked
+
+The rest of tests/small, tests/workers, `make eco-ci` and every full-size
+run were not run. The router's wiring with more than one thread is not
+shown to repeat, so an attempt that is no longer made could have routed
+differently there.
