@@ -73,8 +73,16 @@ Both failures are the tool's work, so they stand on the pending list
 (signoff/pending, rows ldpc:slack and ldpc:electrical). The first decks
 run stopped because tests/signoff/run_groups.py streamed the GDS with
 the FFT engine's top cell; it now takes the top from the design
-description. The DRC deck on every window (drc_whole.py) was started
-after that fix and is not part of this record. `make ldpc-signoff`,
+description. The DRC deck on every window (tests/signoff/drc_whole.py on the
+stream of the frozen start, -j 3) then ran from 18:47 to 19:14 on the
+day the start was built, on all 81 windows. Its printed summary was not
+kept, and these figures were read from the markers.txt that it
+writes once every window has finished: 21,898 markers in 17 rules, every
+one of them in sign-off's list of rules that stock blocks break (the
+largest V4.M5.AUX.2 with 9,326, V2.M3.AUX.2 with 4,471 and V1.S.4 with
+1,902), so no marker lies in a rule that sign-off judges. The FFT
+engine's starts break 16 of those rules; the LDPC start adds 9 markers
+of M1.S.4-5. `make ldpc-signoff`,
 which runs the same groups one after another, was not run as one
 target. The mutant survivors that the function group printed are listed
 in section 5.
@@ -105,8 +113,18 @@ the whole make target, on five cores of a machine at a load of 25 to 33.
 `make ldpc-start` compares the rebuilt 6_final.v and 6_final.def with the
 digests below (tests/cases/ldpc/flow/start-full.sha256) and stops if
 either differs. The check passed on this build and failed, as it should,
-on a digest file with one digit changed. A rebuild from an empty folder
-was not run, so whether the flow gives the same files twice is not shown.
+on a digest file with one digit changed. A second build from an empty folder was started with `make ldpc-start`
+in a clean clone of commit 643c490 at NUM_CORES=4, beside the first FFT
+start's tool run. Synthesis, floorplan, placement and clock tree took
+187, 264, 497 and 971 s. The build was stopped in detailed routing, to
+free its 9 GB for the route check of the tool run beside it, so the
+final digests were not compared. Every result file of the four stamped
+stages is byte-equal to the frozen build's (1_synth.odb to 4_cts.odb,
+3_2_place_iop.tcl and the SDC files), as is the global route's
+route.guide. The two 5_1_grt.odb files differ, but the DEF and Verilog
+that OpenROAD writes from each are byte-equal, so placement and netlist
+agree through global routing and the difference lies in data that
+neither holds. Whether detailed routing repeats is not shown.
 
 | File | SHA-256 |
 |---|---|
