@@ -495,6 +495,8 @@ rounds       for each round its number, kind, setup draws, trials,
              coupling error by corner (count, quantile, largest), fitted
              factors by corner, the port factors by corner
              (``port_factors``, k_r, k_c and the count of the port fit set),
+             the setup candidates tried and left out by kind
+             (``setup_trials``, below),
              result (good or not), run time, the levers
              refused for front-end markers by kind (section 12.2), and for
              each deck check (section 12.1) its attempt, seconds, new
@@ -519,10 +521,38 @@ resources    peak memory of each worker, number of routes, run time by step,
              sessions that took the turn and their wait (``wait_s``)
 ===========  ===================================================================
 
+The ``setup_trials`` entry of a round holds, for each candidate kind that
+setup repair tried or left out in the round, the counts below. A candidate
+is counted once, however many trials its batch and their halves took, so
+``trialled`` is the sum of ``accepted``, ``worse``, ``met``, ``wns``,
+``no_gain`` and ``error``. The coordinator log's line for each setup draw
+gives the same counts for that draw.
+
+============  ==================================================================
+Count         Candidates of the kind
+============  ==================================================================
+trialled      that went into at least one trial of the round
+accepted      kept, alone or with a hold delay (section 11.2)
+worse         rejected with a failing endpoint or pin made worse than its start
+              by more than the tolerance (section 8)
+met           rejected with an endpoint or pin that met at the start failing,
+              and none made worse
+wns           rejected on the setup WNS of a scenario alone
+no_gain       rejected for the TNS that the trial recovered or lost (section
+              11.2)
+error         rejected because the workers could not apply an edit
+guarded       of those counted as worse or met, the ones whose trial passes the
+              rule of section 8 with the guard band, coupling guard and
+              capacitance guard taken as zero
+left_out      left out before any trial (section 11.2.2), as an object of
+              counts by reason code
+============  ==================================================================
+
 report.txt holds the same figures in plain text, at most 100 columns wide. It
 begins with the status line, then gives one table of the scenarios with start
 and end WNS, TNS, hold-type count and electrical count, the ledger, and one
-line a round followed by one line of its step times. The violations left follow, grouped by reason with their
+line a round followed by one line of its step times and, where setup
+candidates were tried or left out, one line of their counts by kind. The violations left follow, grouped by reason with their
 figures, then the change counts by kind and round, and last the output
 round, the start cells moved with their largest displacement against the
 bound, and the output paths and digests.
@@ -1109,7 +1139,8 @@ wire is cut). The gain in a scenario is the sum, over the failing endpoints
 whose paths pass through the cell, of the smaller of that saving and the
 endpoint's negative slack. A candidate with no saving is dropped. The change
 of input capacitance seen by the stage before, and any other effect, is left
-to the trial.
+to the trial, apart from the losses on side paths of section 11.2.2, which
+can leave a candidate out before it is queued.
 
 Candidates are then tried in batches in queue order (section 8). A setup
 batch holds at most ``rounds.batch`` candidates, and fewer where the
@@ -1350,6 +1381,93 @@ leakage spent therefore equals, after every committed batch, the leakage of
 the current netlist less that of the start, measured as section 10 does.
 After a batch, a candidate whose instance list holds a cell that an
 accepted change edited is stale, as in section 11.2.
+
+11.2.2  Losses on side paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate can slow paths other than its own. A pin swap moves the other
+signal onto the late pin's slower arc, and a resize or clone adds input
+capacitance to the net at the cell's input, so that the net's driver slows
+every other load of the net. Before a draw's candidates are queued, this
+loss is estimated from Liberty at each side pin in each scenario, and a
+candidate whose estimate alone shows that the rule of section 8 would refuse
+it is left out. It takes no trial and does not count against
+``repair.trials``. The side pins and the loss L at each are listed below.
+
+============  ==========================  ==================================================
+Kind          Side pins                   Loss L
+============  ==========================  ==================================================
+pin_swap      the other input Q           the arc from the late pin P to the path's output
+                                          pin less the arc from Q, as the saving s of
+                                          section 11.4.1 is read
+resize        every load of the net at    the arc of the net's driver on the path at its
+              the cell's input pin on     output load C + ΔC, less the same arc at C, where
+              the path, other than the    ΔC is the capacitance of the cell's pins on that
+              cell's own pins             net with the new master less that with the old
+clone         as for resize               as for resize, with ΔC the capacitance of the
+                                          copy's pins on that net
+buffer        every load that the path    the path cell's own arc at C + ΔC less the same
+              cell keeps on its output    arc at C, with ΔC the buffer's input capacitance
+              net                         less that of the loads it takes, tested only
+                                          where ΔC is positive
+============  ==========================  ==================================================
+
+Each arc is read from the Liberty of the scenario's corner at the input slew,
+output load and output transition of the path that drew the candidate, and
+each capacitance is the upper end of the pin's range in that Liberty. A
+driver at the start of the path, a register, is read on its clock-to-output
+arc at a clock slew of 25 ps, as for a ``vt_swap``. Where Liberty has no
+such arc, as for a net driven by an input port, the side pins of that net
+are not tested.
+
+In a scenario, let S be the worst setup slack through a side pin and R the
+candidate's own slack, the lowest of its target endpoints' slacks and, for a
+pin swap, of the slack through its late pin P. A target endpoint's slack is
+taken as the lower of its present value and the value that the rule of
+section 8 compares it with. With t the run tolerance, the floor is
+
+   F = min(S, R) − t   where min(S, R) < 0, and F = 0 otherwise,
+
+and the candidate is left out where, in any scenario and at any side pin,
+
+   S − L < F − M
+
+with the margin M given below.
+
+The endpoint at the end of a side pin's worst path is taken to have the
+pin's slack as its own and to stand at its start, as every endpoint does at
+the first draw of a run. Where that endpoint has a worse path elsewhere, or
+has gained since the start, it can take a larger loss, and a candidate left
+out might have passed its trial. A side path may instead end at one of the
+candidate's own target endpoints, or, for a pin swap, leave the cell by the
+late signal's output pin, where the endpoint already holds the late path at
+less slack. The trial judges such an endpoint by its worst path, so the
+floor takes the lower of S and R, and a candidate is never left out for
+slack that it only moves between its own paths. A pin swap with a gain in a
+scenario (section 11.4.1) therefore passes the test there, and the test
+acts on it in the modes and corners where its targets gain nothing.
+
+M is 3 ps for a pin swap and 1 ps for the other kinds. The other signal of a
+pin swap is timed at the late signal's slew, because its own is not read,
+and the difference between the arcs of two equivalent pins depends strongly
+on slew. Over the kit's RVT cells at SS, ``dont_use`` masters left out, at
+slews of 5 to 80 ps and loads of 0.5 to 4 fF, that difference changes by at
+most 2.7 ps in 95 cases of 100 when the slew changes by up to a factor of
+two. A driver's arc is read at the path's own slew, so its error lies in the
+load. The timer sees the added capacitance at the end of the wire, behind
+its resistance, so the driver slows somewhat less than ΔC at its own pin
+would make it, and its margin is twice the largest tolerance. Liberty's tables carry no
+derate, so the 5% late derate of the SDC makes every real loss larger than
+its estimate.
+
+A candidate left out gets the reason ``would_worsen`` with the side pin, the
+scenario, no start value and S − L as the predicted value. It is counted by
+kind under ``left_out`` in the round's ``setup_trials`` (section 4.7), and
+is not listed among the rejected candidates of a path (section 14), since
+it had no trial. The next draw builds it again from the slacks as they then
+stand. The drivers of a cell's other inputs, which lie off the path, and the
+kinds ``vt_swap``, ``downsize``, ``buffer_removal``, ``flop_resize`` and
+``cut`` are left to the trial.
 
 11.3  Hold
 ----------
