@@ -634,6 +634,8 @@ class Coordinator:
         self.setup_refused: dict[int | None, set[tuple]] = {}
         self.setup_tried: dict[str, list[dict[str, Any]]] = {}
         self.setup_stages: dict[str, tuple[dict[str, Any], dict[str, Any] | None, str]] = {}
+        self.setup_trials: dict[int, dict[str, dict[str, Any]]] = {}
+        self.trial_guarded: set[int] = set()
         self.liberty_pins: dict[str, dict[str, dict[str, str]]] | None = None
         self.pin_caps: dict[str, dict[str, dict[str, tuple[float, float]]]] = {}
         self.lever_savings: dict[int, dict[str, float]] = {}
@@ -1535,6 +1537,8 @@ class Coordinator:
             if outcome.failures:
                 self._log(f"round {self.round_number}: {repair} batch of {len(group)} rejected, "
                           f"{outcome.failures[0].rule} (trial {wall:.2f} s, {self._trial_profile(outcome)})")
+                if repair == "setup" and len(group) == 1:
+                    self._note_guarded(group[0], outcome)
             if outcome.failures or not require_gain:
                 return outcome.failures
             recovered, lost = self.tns_change(outcome)
@@ -1556,6 +1560,14 @@ class Coordinator:
 
         result = split_batch(list(candidates), trial, commit)
         return result.accepted, result.rejected
+
+    def _note_guarded(self, candidate: Candidate, outcome: Outcome) -> None:
+        """Marks a candidate whose failed trial would pass with every guard taken as zero."""
+        bare = {name: Guards.zero() for name in outcome.values}
+        if self.rule.check_all(list(outcome.values.values()), bare):
+            self.trial_guarded.discard(candidate.id)
+        else:
+            self.trial_guarded.add(candidate.id)
 
     @staticmethod
     def _trial_profile(outcome: Outcome) -> str:
@@ -1864,6 +1876,7 @@ class Coordinator:
         self.changelist.begin_round(number, kind)
         self.round_changes.setdefault(number, [])
         self.round_candidates[number] = {"candidates": 0, "accepted": 0, "draws": 0, "trials": 0}
+        self.setup_trials[number] = {}
         for key, refusal in self.front_end_refused.items():
             self.front_end_earlier.setdefault(key, refusal)
         self.front_end_refused = {}
@@ -1880,7 +1893,8 @@ class Coordinator:
                   "moved_clock": 0,
                   "markers": 0, "guard_bands": {corner: self.guards_for_corner(corner).to_json()
                                                 for corner in self._corners()},
-                  "estimate_error": {}, "coupling_error": {}, "factors": {}, "port_factors": {}, "result": None,
+                  "estimate_error": {}, "coupling_error": {}, "factors": {}, "port_factors": {},
+                  "setup_trials": {}, "result": None,
                   "run_time_s": 0.0, "seconds": {"repair": 0.0, "routes": [], "deck": 0.0, "recheck": 0.0,
                                                  "settle": 0.0, "extract": 0.0, "timing": 0.0, "turn": 0.0,
                                                  "turns": []}}
@@ -1962,6 +1976,8 @@ class Coordinator:
             self._log(f"round {number}: front-end refusal of {kind} {subject}: "
                       f"{self.front_end_refused[(kind, subject)].to_json()}")
         record["front_end_refused"] = refused
+        record["setup_trials"] = {kind: dict(counts, left_out=dict(sorted(counts["left_out"].items())))
+                                  for kind, counts in sorted(self.setup_trials.get(number, {}).items())}
         record["result"] = "good" if database.good else "not good"
         record["run_time_s"] = round(time.monotonic() - started, 1)
         for key, value in record["seconds"].items():

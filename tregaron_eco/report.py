@@ -21,6 +21,9 @@ WIDTH = 100
 KEYS = ("tool", "status", "inputs", "scenarios", "protected", "summary",
         "violations", "changes", "ledger", "rounds", "output", "resources")
 
+# Counts of a setup candidate kind in the order report.txt gives them
+TRIAL_COUNTS = ("accepted", "worse", "met", "wns", "no_gain", "error", "guarded")
+
 
 def sha256_file(path: str | Path) -> str:
     """SHA-256 in hex of a file's bytes."""
@@ -252,7 +255,25 @@ def _round_lines(report: dict[str, Any]) -> list[str]:
                     + (routes + ", " if routes else "")
                     + ", ".join(f"{step} {_number(seconds.get(step))}" for step in ROUND_STEPS))
             lines += _wrap(text)
+        trials = setup_trials_text(item.get("setup_trials") or {})
+        if trials:
+            lines += _wrap(f"    setup candidates: {trials}")
     return lines
+
+
+def setup_trials_text(counts: dict[str, Any]) -> str:
+    """The setup candidates tried and left out by kind, as one line of text."""
+    tried, left = [], []
+    for kind, entry in sorted(counts.items()):
+        if entry.get("trialled"):
+            outcomes = ", ".join(f"{name} {entry[name]}" for name in TRIAL_COUNTS if entry.get(name))
+            tried.append(f"{kind} {entry['trialled']} ({outcomes})")
+        refused = sum((entry.get("left_out") or {}).values())
+        if refused:
+            codes = ", ".join(f"{code} {number}" for code, number in sorted(entry["left_out"].items()))
+            left.append(f"{kind} {refused} ({codes})")
+    parts = (["tried " + ", ".join(tried)] if tried else []) + (["left out " + ", ".join(left)] if left else [])
+    return "; ".join(parts)
 
 
 def _violation_lines(report: dict[str, Any]) -> list[str]:

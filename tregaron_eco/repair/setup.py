@@ -11,6 +11,7 @@ from tregaron_eco import neighbours
 from tregaron_eco.model import MAX_KINDS, MIN_KINDS, Candidate, Cost, Edit, Site
 from tregaron_eco.ranking import SetupQueue, independent, sites_overlap
 from tregaron_eco.reasons import Reason, make_reason
+from tregaron_eco.report import setup_trials_text
 from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, route_dropped, stronger_masters,
                                   swapped_geometry, with_flavour)
 from tregaron_eco.repair import hold as hold_repair
@@ -706,9 +707,13 @@ def repair(run) -> None:
         run.queue_left.pop("setup", None)
         number += 1
         run.count_work("draws")
+        before = {kind: dict(counts, left_out=dict(counts["left_out"]))
+                  for kind, counts in run.setup_trials.get(run.round_number, {}).items()}
         accepted = _draw(run, endpoints)
+        counts = _draw_counts(before, run.setup_trials.get(run.round_number, {}))
+        trials = setup_trials_text(counts)
         run.log(f"round {run.round_number}: setup draw {number} over {len(endpoints)} failing endpoints "
-                f"accepted {accepted}")
+                f"accepted {accepted}" + (f"; {trials}" if trials else ""))
         if not accepted:
             run.stop_round("converged")
             return
@@ -833,6 +838,8 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
         rewired_of = {candidate.id: _rewired_nets(run, candidate) for candidate in batch}
         accepted, rejected = run.accept_batch(batch, "setup", require_gain=True)
         count += len(accepted)
+        for candidate in accepted:
+            count_trial(run, candidate, "accepted")
         members = getattr(run, "setup_members", None) or {"accepted": 0, "rejected": 0}
         run.setup_members = members
         members["accepted"] += len(accepted)
@@ -852,13 +859,18 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
                            and not (_rewired_nets(run, candidate) & rewired)
                            and not sites_overlap(candidate.sites, taken_sites)]
                           for group in (pool, removals))
+        guarded = run.trial_guarded
         for candidate, failures in rejected:
             real = [failure for failure in failures if failure.scenario]
+            alone = candidate.id in guarded
             if real and all(failure.check == "min" for failure in real):
                 joined = combined(run, candidate, real)
                 if joined is not None:
-                    count += len(run.accept_batch([joined[0]], "setup", require_gain=True)[0])
+                    kept = run.accept_batch([joined[0]], "setup", require_gain=True)[0]
+                    count += len(kept)
+                    count_trial(run, candidate, "accepted" if kept else rejection(failures), alone)
                     continue
+            count_trial(run, candidate, rejection(failures), alone)
             refused_before.add(_signature(candidate))
             if real:
                 _note(run, candidate, _worsen(real[0]))
@@ -884,6 +896,53 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
                     run.table.set_reason(violation_id, reason)
         run.queue_left["setup"] = {"candidates": len(queue), "best_score": best.score if best else 0.0}
     return count
+
+
+# ------------------------------------------------------------------
+# Trial counts
+# ------------------------------------------------------------------
+
+OUTCOMES = ("accepted", "worse", "met", "wns", "no_gain", "error")
+
+
+def _kind_counts(run, kind: str) -> dict[str, Any]:
+    table = run.setup_trials.setdefault(run.round_number, {})
+    return table.setdefault(kind, {"trialled": 0, **{name: 0 for name in OUTCOMES}, "guarded": 0,
+                                   "left_out": {}})
+
+
+def rejection(failures: list) -> str:
+    """The count a rejected candidate goes under, from the failures of its own trial."""
+    rules = {failure.rule for failure in failures if failure.scenario}
+    for rule in ("worse", "met", "wns"):
+        if rule in rules:
+            return rule
+    return "no_gain" if failures and failures[0].rule == "no_gain" else "error"
+
+
+def count_trial(run, candidate: Candidate, outcome: str, guarded: bool = False) -> None:
+    counts = _kind_counts(run, candidate.kind)
+    counts["trialled"] += 1
+    counts[outcome] += 1
+    if guarded and outcome in ("worse", "met"):
+        counts["guarded"] += 1
+
+
+def count_left_out(run, candidate: Candidate, code: str) -> None:
+    refused = _kind_counts(run, candidate.kind)["left_out"]
+    refused[code] = refused.get(code, 0) + 1
+
+
+def _draw_counts(before: dict[str, dict[str, Any]], after: dict[str, dict[str, Any]]) -> dict[str, dict[str, Any]]:
+    """The counts that one draw added to the round's."""
+    found = {}
+    for kind, counts in after.items():
+        old = before.get(kind, {})
+        entry = {name: value - old.get(name, 0) for name, value in counts.items() if name != "left_out"}
+        entry["left_out"] = {code: number - old.get("left_out", {}).get(code, 0)
+                             for code, number in counts["left_out"].items()}
+        found[kind] = entry
+    return found
 
 
 # ------------------------------------------------------------------
