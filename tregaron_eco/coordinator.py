@@ -634,6 +634,8 @@ class Coordinator:
         self.setup_refused: dict[int | None, set[tuple]] = {}
         self.setup_tried: dict[str, list[dict[str, Any]]] = {}
         self.setup_stages: dict[str, tuple[dict[str, Any], dict[str, Any] | None, str]] = {}
+        self.setup_drivers: dict[str, tuple[dict[str, Any], dict[str, Any] | None]] = {}
+        self.swap_sides: dict[int, dict[str, Any]] = {}
         self.setup_trials: dict[int, dict[str, dict[str, Any]]] = {}
         self.trial_guarded: set[int] = set()
         self.liberty_pins: dict[str, dict[str, dict[str, str]]] | None = None

@@ -164,3 +164,58 @@ def test_a_trial_that_fails_without_guards_is_not_marked():
     failures, guarded = _guarded(-10.0, -11.0, False)
     assert [failure.rule for failure in failures] == ["worse"]
     assert not guarded
+
+
+# ------------------------------------------------------------------
+# Candidates left out before any trial
+# ------------------------------------------------------------------
+
+NAND = "NAND2x1_ASAP7_75t_R"
+
+
+def _swap_world(setup, other_ff_slack):
+    """u1's late A and early B, whose signal reaches r1/D; A's arc is 25 ps slower at SS, 10 ps at FF."""
+    world = setup.world
+    world["masters"][NAND]["functions"] = {"Y": "(!A) + (!B)"}
+    del world["swap_effects"]
+    world["endpoints"]["r3/D"]["func/FF"]["min"] = 5.0
+    world["endpoints"]["r1/D"]["func/FF"]["max"] = other_ff_slack
+    world["arcs"] = {NAND: {"A": [30.0, 20.0], "B": [5.0, 20.0]}}
+    next(item for item in world["instances"] if item["name"] == "u1")["pins"]["B"] = "n_in"
+    world["fanout"] = {"u1/A": ["r2/D"], "u1/B": ["r1/D"]}
+    world["lever_effects"] = {"swap_pins u1": {"func/SS": {"r2/D": {"max": 25.0}},
+                                               "func/FF": {"r2/D": {"max": 5.0}}}}
+    world["trial_log"] = str(setup.folder / "trials.jsonl")
+
+
+def _pin_swap_trials(setup):
+    path = setup.folder / "trials.jsonl"
+    lines = path.read_text().splitlines() if path.exists() else []
+    return [line for line in lines if '"cmd": "trial"' in line and "swap_pins" in line]
+
+
+def test_swap_whose_side_loss_breaks_a_met_endpoint_takes_no_trial(setup):
+    # At FF the signal on B moves to A's arc, 10 ps slower, and r1/D has 0.5 ps
+    _swap_world(setup, 0.5)
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert not [change for change in report["changes"] if change["kind"] == "pin_swap"]
+    assert _pin_swap_trials(setup) == []
+    counts = report["rounds"][0]["setup_trials"]["pin_swap"]
+    assert counts["trialled"] == 0
+    assert counts["left_out"] == {"would_worsen": 1}
+    log = _log(setup)
+    assert "pin_swap" in log and "left out, would_worsen: pin u1/B, scenario func/FF" in log
+    assert "left out pin_swap 1 (would_worsen 1)" in log
+
+
+def test_swap_whose_side_loss_the_side_path_can_take_is_tried(setup):
+    _swap_world(setup, 20.0)
+    setup.coordinator().run()
+    report = setup.report()
+
+    assert [change["kind"] for change in report["changes"] if change["status"] == "kept"] == ["pin_swap"]
+    counts = report["rounds"][0]["setup_trials"]["pin_swap"]
+    assert (counts["trialled"], counts["accepted"], counts["left_out"]) == (1, 1, {})
+    assert _pin_swap_trials(setup)

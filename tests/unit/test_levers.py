@@ -128,6 +128,7 @@ class StandIn:
         self.arc_cache = {}
         self.geometry = {}
         self.lever_savings = {}
+        self.swap_sides = {}
         self.liberty_pins = liberty_pins()
         self.design_inserted = {}
         self.congestion = None

@@ -357,6 +357,11 @@ def pin_swaps(run, paths: Mapping[tuple[str, str], Mapping[str, Any]]) -> list[C
         candidate = _candidate(run, "pin_swap", entry["targets"])
         candidates.append(_finish(run, candidate, [Edit.swap_pins(instance, [pin, other])], geometry, savings,
                                   nets))
+        run.swap_sides[candidate.id] = {
+            "stage": entry["stage"], "before": entry["before"], "late_pin": pin, "other_pin": other,
+            "other": f"{instance}/{other}", "slacks": slacks,
+            "late": {name: (slacks.get(name, {}).get(f"{instance}/{pin}") or {}).get("max")
+                     for name in run.scenario_names}}
     return candidates
 
 

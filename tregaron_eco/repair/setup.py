@@ -15,7 +15,7 @@ from tregaron_eco.report import setup_trials_text
 from tregaron_eco.repair import (allowed, block_class, flavour_of, plain, route_dropped, stronger_masters,
                                   swapped_geometry, with_flavour)
 from tregaron_eco.repair import hold as hold_repair
-from tregaron_eco.repair import cut, levers, shifts
+from tregaron_eco.repair import cut, levers, shifts, side
 
 PATHS_PER_ENDPOINT = 3
 COMBINED_SIZES     = 4
@@ -192,6 +192,17 @@ def _launch_stage(run, instance: str, stage: dict[str, Any]) -> dict[str, Any] |
             "slew": LAUNCH_CLOCK_SLEW_PS, "clock": True}
 
 
+def driver_stages(run, stages: list[dict[str, Any]],
+                  position: int | None) -> tuple[dict[str, Any], dict[str, Any] | None] | None:
+    """The output stage of the cell that drives a path cell's input, with that cell's own input stage."""
+    if position is None or position < 2 or stages[position - 1].get("instance") != stages[position].get("instance"):
+        return None
+    driver = stages[position - 2]
+    if not driver.get("instance") or driver.get("load") is None or driver.get("clock"):
+        return None
+    return driver, levers._input_stage(run, stages, position - 2)
+
+
 def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
     """Candidates from the cells of every failing path in every scenario."""
     by_instance: dict[str, list[int]] = {}
@@ -199,6 +210,8 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
     paths_seen: dict[tuple[str, str], dict[str, Any]] = {}
     by_pin = run.table.by_pin(MAX_KINDS)
     run.setup_stages = {}
+    run.setup_drivers = {}
+    run.swap_sides = {}
     run.setup_near = {}
     run.setup_extra = {}
     for pin, scenarios in sorted(endpoints.items()):
@@ -237,6 +250,9 @@ def build(run, endpoints: dict[str, dict[str, float]]) -> list[Candidate]:
                     if before is None:
                         before = _launch_stage(run, instance, stage)
                     stages.setdefault(instance, (stage, load))
+                    driver = driver_stages(run, path["stages"], position)
+                    if driver is not None and instance not in run.setup_stages:
+                        run.setup_drivers[instance] = driver
                     run.setup_stages.setdefault(instance, (stage, before, scenario))
     run.setup_paths = paths_seen
 
@@ -805,6 +821,17 @@ def _draw(run, endpoints: dict[str, dict[str, float]]) -> int:
             candidate.status = "rejected"
             continue
         pool.append(candidate)
+
+    # Candidates whose estimated loss on side paths alone breaks the rule
+    # take no trial, and the next draw builds them again
+    refusals = side.left_out(run, pool)
+    for candidate in pool:
+        reason = refusals.get(candidate.id)
+        if reason is not None:
+            _note(run, candidate, reason)
+            count_left_out(run, candidate, reason.code)
+            run.log(f"round {run.round_number}: setup {candidate.kind} {candidate.id} left out, {reason.text()}")
+    pool = [candidate for candidate in pool if candidate.id not in refusals]
 
     # A removal's trial searches the cones again, so removals wait until the
     # draw's other candidates are spent and go to the endpoints still failing
