@@ -223,14 +223,19 @@ def test_measured_gain_threshold(setup, recovered, kept):
     assert (("u2", SWAP_L["u2"]) in {swap[:2] for swap in _swaps(report)}) is kept
 
 
-def test_candidate_that_breaks_another_endpoint_is_rejected(setup):
-    # u3 recovers r3/D but takes r1/D, which met at the start, to -10 ps.
+def _breaking_world(setup, loss):
+    """u3 recovers r3/D, which fails by 10 ps, and moves r1/D by loss."""
     _queue_world(setup)
     _single_round(setup)
     setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
     setup.world["cones"]["u3"] = ["r3/D", "r1/D"]
     _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
-    _effect(setup, "u3", SWAP_L["u3"], "r1/D", -70.0)
+    _effect(setup, "u3", SWAP_L["u3"], "r1/D", loss)
+
+
+def test_candidate_that_breaks_another_endpoint_is_rejected(setup):
+    # u3 recovers r3/D but takes r1/D, which met at the start, to -10 ps.
+    _breaking_world(setup, -70.0)
     setup.coordinator().run()
     report = setup.report()
 

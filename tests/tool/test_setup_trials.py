@@ -6,7 +6,7 @@ from types import SimpleNamespace
 
 import pytest
 
-from test_setup_queue import SWAP_L, _chain_world, _effect, _queue_world, _single_round, _swaps
+from test_setup_queue import _breaking_world, _chain_world, _swaps
 
 from tregaron_eco.acceptance import AcceptanceRule, Failure, TrialValues
 from tregaron_eco.coordinator import Coordinator, Outcome
@@ -33,12 +33,7 @@ def _log(setup):
 
 def test_a_swap_that_breaks_a_met_endpoint_counts_as_met(setup):
     # u3 recovers r3/D but takes r1/D, which met at the start, to -10 ps. u1 and u2 are kept.
-    _queue_world(setup)
-    _single_round(setup)
-    setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
-    setup.world["cones"]["u3"] = ["r3/D", "r1/D"]
-    _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
-    _effect(setup, "u3", SWAP_L["u3"], "r1/D", -70.0)
+    _breaking_world(setup, -70.0)
     setup.coordinator().run()
     report = setup.report()
 
@@ -59,13 +54,8 @@ def test_a_swap_that_breaks_a_met_endpoint_counts_as_met(setup):
 
 def test_a_swap_that_worsens_a_failing_endpoint_counts_as_worse(setup):
     # u3 takes r1/D, which fails by 10 ps at the start, 2 ps lower, beyond the 0.5 ps tolerance.
-    _queue_world(setup)
-    _single_round(setup)
-    setup.world["endpoints"]["r3/D"]["func/SS"]["max"] = -10.0
+    _breaking_world(setup, -2.0)
     setup.world["endpoints"]["r1/D"]["func/SS"]["max"] = -10.0
-    setup.world["cones"]["u3"] = ["r3/D", "r1/D"]
-    _effect(setup, "u3", SWAP_L["u3"], "r3/D", 12.0)
-    _effect(setup, "u3", SWAP_L["u3"], "r1/D", -2.0)
     setup.coordinator().run()
     record = setup.report()["rounds"][0]
 

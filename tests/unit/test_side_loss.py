@@ -10,8 +10,8 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).parent))
 
-from test_levers import (CAPACITANCE, INPUTS, SCENARIOS, Pool, StandIn, adder_world, base_of,  # noqa: E402
-                         fanout_world, full, masters)
+from test_levers import (CAPACITANCE, INPUTS, SCENARIOS, Pool, adder_world, base_of, fanout_world,  # noqa: E402
+                         full, masters)
 
 from tregaron_eco.acceptance import AcceptanceRule  # noqa: E402
 from tregaron_eco.model import Candidate, Edit  # noqa: E402
