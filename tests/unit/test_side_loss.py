@@ -41,6 +41,8 @@ def _ready(run):
         base = base_of(master)
         table[master] = {pin: (CAPACITANCE.get(base, 0.5),) * 2 for pin in INPUTS.get(base, ["A", "B"])}
     run.pin_capacitance = lambda corner: table
+    run.lines = []
+    run.log = run.lines.append
     return run
 
 
@@ -104,6 +106,8 @@ def test_swap_within_its_margin_stays():
     # 2 ps below zero is within the 3 ps margin of a pin swap
     run, candidate = _swap({"u1/A": 0.5, "u1/CI": 3.0})
     assert side.left_out(run, [candidate]) == {}
+    assert run.lines == ["round 1: setup side losses tested on pin_swap 1; none left out, the nearest 1.0 ps "
+                         "inside its floor at u1/CI in func/FF"]
 
 
 def test_swap_that_moves_slack_between_its_own_paths_stays():

@@ -199,6 +199,7 @@ def left_out(run, candidates: list[Candidate]) -> dict[int, Reason]:
     corners = _corners(run)
     tolerance = run.config.acceptance.tolerance_ps
     refused = {}
+    nearest = None
     for candidate in candidates:
         side = found.get(candidate.id)
         if side is None:
@@ -220,11 +221,26 @@ def left_out(run, candidates: list[Candidate]) -> dict[int, Reason]:
                 if value is None:
                     continue
                 short = shortfall(value, loss, own, tolerance, side.margin)
-                if short > 0.0 and (worst is None or short > worst[0]):
+                if worst is None or short > worst[0]:
                     worst = (short, scenario, pin, value - loss)
-        if worst is not None:
+        if worst is not None and (nearest is None or worst[0] > nearest[0]):
+            nearest = worst
+        if worst is not None and worst[0] > 0.0:
             _, scenario, pin, predicted = worst
             refused[candidate.id] = make_reason("would_worsen", pin=plain(pin), scenario=scenario, start=None,
                                                 predicted=round(predicted, 3))
+
+    # How near the test came to a refusal, which a draw that leaves nothing out shows too
+    tested: dict[str, int] = {}
+    for candidate in candidates:
+        if candidate.id in found:
+            tested[candidate.kind] = tested.get(candidate.kind, 0) + 1
+    text = ", ".join(f"{kind} {number}" for kind, number in sorted(tested.items()))
+    if refused:
+        text += f"; {len(refused)} left out"
+    elif nearest is not None:
+        text += f"; none left out, the nearest {-nearest[0]:.1f} ps inside its floor at {plain(nearest[2])} " \
+                f"in {nearest[1]}"
+    run.log(f"round {run.round_number}: setup side losses tested on {text}")
     return refused
 
