@@ -1460,8 +1460,9 @@ would make it, and its margin is twice the largest tolerance. Liberty's tables c
 derate, so the 5% late derate of the SDC makes every real loss larger than
 its estimate.
 
-A candidate left out gets the reason ``would_worsen`` with the side pin, the
-scenario, no start value and S − L as the predicted value. It is counted by
+A candidate left out gets the reason ``would_worsen`` with the side pin and
+scenario where S − L lies furthest below F − M, no start value and S − L as
+the predicted value. It is counted by
 kind under ``left_out`` in the round's ``setup_trials`` (section 4.7), and
 is not listed among the rejected candidates of a path (section 14), since
 it had no trial. The next draw builds it again from the slacks as they then

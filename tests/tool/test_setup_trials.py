@@ -74,11 +74,11 @@ def test_the_draw_line_gives_the_draws_own_counts(setup):
 
     lines = [line for line in _log(setup).splitlines() if ": setup draw " in line]
     assert len(lines) == report["rounds"][0]["draws"] == 4
-    assert lines[0].endswith("accepted 1; tried vt_swap 1 (accepted 1)")
-    assert lines[3].endswith("accepted 0; tried vt_swap 1 (no_gain 1)")
+    assert lines[0].endswith("failing endpoints, tried vt_swap 1 (accepted 1); accepted 1")
+    assert lines[3].endswith("failing endpoints, tried vt_swap 1 (no_gain 1); accepted 0")
     tried = []
     for line in lines:
-        text = line.split("; tried vt_swap ", 1)[1] if "; tried vt_swap " in line else "0"
+        text = line.split(", tried vt_swap ", 1)[1] if ", tried vt_swap " in line else "0"
         tried.append(int(text.split(" ", 1)[0]))
     assert sum(tried) == report["rounds"][0]["setup_trials"]["vt_swap"]["trialled"]
 

@@ -728,8 +728,9 @@ def repair(run) -> None:
         accepted = _draw(run, endpoints)
         counts = _draw_counts(before, run.setup_trials.get(run.round_number, {}))
         trials = setup_trials_text(counts)
-        run.log(f"round {run.round_number}: setup draw {number} over {len(endpoints)} failing endpoints "
-                f"accepted {accepted}" + (f"; {trials}" if trials else ""))
+        # The accepted count stays the line's last word, which the log's readers take
+        run.log(f"round {run.round_number}: setup draw {number} over {len(endpoints)} failing endpoints"
+                + (f", {trials};" if trials else "") + f" accepted {accepted}")
         if not accepted:
             run.stop_round("converged")
             return
