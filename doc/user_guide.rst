@@ -547,6 +547,15 @@ stop is ``wall_clock`` whatever else stopped it, since a result that depends
 on the machine's speed does not repeat. The repeat check of the test suite
 fails on such a run.
 
+Each round entry of report.json gives under ``setup_trials`` how the setup
+candidates of each kind fared: how many were tried and kept, and how many
+were rejected for making a failing endpoint worse, for breaking one that
+met, or for another cause. ``guarded`` counts the rejections that the
+guard bands alone made, and ``left_out`` the candidates that the estimate
+of their losses on side paths refused before any trial (tregaron-eco
+specification, sections 4.7 and 11.2.2). The coordinator log gives the
+same counts for each draw.
+
 5.3  replay
 -----------
 
