@@ -41,13 +41,33 @@ hand at 3,200 s, to give its memory to the LDPC rebuild beside it, and
 wrote no result.
 
 The paths share their cells heavily (runs/setup-causes-ldpc.md, section
-3): a candidate on one path slows others. Two causes follow from the
-code. A pin swap moves the other input to the slower pin, and pin_swaps
-asks only that the other pin have more slack than the late one, so where
-the other input is itself on a failing path the swap worsens it. Pin
-swaps cost nothing and rank first. A resize, clone or buffer raises the
-load of the cell's driver, which slows the driver's other loads, on
-failing paths here. The fix that followed counts each round's trials by
-kind and outcome in the report, and leaves out of the queue a candidate
-whose estimated loss on a failing path outside its targets already
-breaks the acceptance rule (section 2).
+3): a candidate on one path slows others, or stands beside them in the
+trial. Three causes follow from the code.
+
+- A pin swap moves the other input to the slower pin, and pin_swaps asks
+  only that the other pin have more slack than the late one, so where the
+  other input is itself on a failing path the swap can worsen it. Pin
+  swaps cost nothing and rank first.
+- A resize, clone or buffer raises the load of the cell's driver, which
+  slows the driver's other loads, on failing paths here.
+- In a wiring round every endpoint of a trial's set A (the fanout cone of
+  the nets that a candidate changes) is taken the round's guard band
+  (5 ps in round 1) below its predicted slack before the acceptance rule
+  is applied (specification, section 8). A failing endpoint of the cone
+  that the candidate leaves as it was then ends 5 ps below its start,
+  beyond the 0.5 ps tolerance, and the trial is refused as worse. Where
+  every endpoint of a shared cone fails, a wiring candidate is kept only
+  if it raises each of them by 4.5 ps.
+
+The fix that followed (commit 7736a5e) counts each round's setup trials
+by kind and outcome in the report, with the refusals that the guards
+alone make (`guarded`), and leaves out of the queue a candidate whose
+estimated loss on a side path already breaks the acceptance rule
+(specification, section 11.2.2). On the CI start the side-loss test left
+nothing out, and the guards alone made 27 of the 64 refusals, 16 of them
+of the 25 pin swaps (runs/side-loss-ci.md), so the third cause is
+expected to weigh most on the LDPC start as well. That is not measured:
+the counts have not been taken on this start, and the guard band's rule
+was not changed. A rule that gives the guard band only to the paths that
+cross an estimated net needs the slack of those paths at each endpoint,
+which the workers do not report.
