@@ -75,7 +75,7 @@ digests), at -j 2 beside the first start's tool run.
 | timing | slack open on the pending row, every other check passed | 1,537 |
 | layout | pass (placement, macros, grid, routing, power 34.20 mW, IR drop 0.67%); antenna N/A | 2,381 |
 | decks | pass (DRC on 36 of 169 windows, 9,339 markers in 15 rules that stock blocks break and sign-off does not judge; LVS) | 2,444 |
-| DRC deck on every window | DRC_WHOLE | DRC_WHOLE_S |
+| DRC deck on every window | 33,231 markers in 16 rules over 169 windows, all of them rules that stock blocks break | 3,038 |
 
 The wall times come from the groups' log files, two groups at a time on
 a machine at a load of 20 to 25. The timing group read:
@@ -88,7 +88,9 @@ two survivors in control logic (fft_core.sv, handoff_first_q inverted,
 and fft_host.sv, busy_acknowledge_q stuck at 0), within its bar. The
 first run of the target was stopped during the whole-die DRC by a stop
 meant for another run in the same process group; the DRC was then run
-alone with the same command. The cell and endpoint comparison of
+alone with the same command (50 min 38 s, 0.45 GB). The first build had
+33,200 markers in the same 16 rules (section 4); the markers are not
+compared one by one, because the placements differ. The cell and endpoint comparison of
 section 3 and the run time of section 5 remain those of the first build.
 
 ## 1 The drop
@@ -411,22 +413,24 @@ attributes, which the flow drops from 6_final.v.
 
 The following failed or did not run.
 
-- The slow-corner WNS (-8.37 ps, 0.63% of the period) lies far outside
-  the band of 5 to 10% that the first start was frozen in. It is kept,
-  because a drop keeps the period, but the drop's TNS of -8.38 ps leaves
-  the tool two endpoints to repair, and the 85% cut is then a cut of
-  about 7 ps.
-- The pins were not kept (section 6). The plan keeps the first start's
-  pin placement through a drop, but run_flow.sh places pins afresh in
-  every build. Keeping them needs the first start's pin placement read
-  into the drop's flow and a rebuild of this start, which was not done.
+- The slow-corner WNS lies far outside the band of 5 to 10% that the
+  first start was frozen in (-8.37 ps on the first build, -20.67 ps on
+  the frozen rebuild, 1.5% of the period). It is kept, because a drop
+  keeps the period, but the frozen start's TNS of -37.28 ps leaves the
+  tool three endpoints to repair, and the 85% cut is then a cut of about
+  32 ps.
+- The first build did not keep the pins (section 6). The flow now reads
+  the first start's pin placement, and the frozen start was rebuilt with
+  it (section 0).
 - Sign-off's record check failed: it needs the figures of a whole run and
   the project keeps no runs/signoff.csv. A whole `signoff run` without
   --only was not run on this start.
 - The DRC markers of the whole die were counted, not compared with the
   first start's, since the two layouts differ.
 - The tool has not run on this start (`make fft-drop-eco`).
-- Power (34.20 mW) and IR drop (0.49%) are estimates, because the SRAMs'
+- Whether a second build repeats the frozen start's digests was not shown
+  for the rebuild with the first start's pins.
+- Power (34.20 mW) and IR drop (0.67% on the frozen start) are estimates, because the SRAMs'
   views carry no real power data and the activity comes from a run
   without cell delays.
 
