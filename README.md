@@ -227,24 +227,38 @@ Each item is open. The records named hold the figures and the history.
 - **The netlist drop's start.** Its first build placed the pins again,
   against the plan. The flow now reads the first start's placed pins at
   the floorplan, and the start was rebuilt and frozen with them (commit
-  80faa37), but only its timing was signed off and judged again; its
-  other sign-off groups and block figures are those of the first build
-  (runs/fft-drop-start.md). The drop's rounding lies two register stages
-  after the multiplier outputs that limit the block, so the drop changes
-  the placement more than the limiting logic and leaves the tool a func/SS
-  TNS of -37.3 ps on three endpoints, well outside the band of 5% to 10%.
-  The tool has not run on it.
+  80faa37). Every sign-off group has run on the frozen start, passing but
+  slack, and its whole-die DRC found markers in stock rules alone
+  (runs/fft-drop-start.md, section 0.1). The drop's rounding lies two
+  register stages after the multiplier outputs that limit the block, so
+  the drop changes the placement more than the limiting logic and leaves
+  the tool a func/SS TNS of -37.3 ps on three endpoints, well outside the
+  band of 5% to 10%. No second build has shown its digests again, and the
+  tool has not run on it.
 - **The LDPC decoder's start.** Z = 11 is the smallest prime the code
   allows and its first synthesis gave 29,352 cells, over the plan's
   25,000, which the design neither pads nor cuts. The start is 55.0% RVT,
-  against the plan's 80%, for the FFT engine's reason. Its whole-die DRC
-  and the cause script did not finish in the session that built it, the
-  cause table comes from an OpenSTA session that is not kept, and no
-  second build from empty has shown its digests again. The plan's reset
-  iteration limit of up to 15 keeps up only from Z = 31, so the reset
-  value is 5 (doc/ldpc.rst, section 12). The bench's mutant survivors show
-  that no run sends a continuation beat after a reset in mid-input. The
-  tool has not run on it.
+  against the plan's 80%, for the FFT engine's reason. The cause table
+  comes from an OpenSTA session that is not kept. A second build from
+  empty was byte-equal to the frozen one through the clock tree, and in
+  placement and netlist through global routing, and was stopped in
+  detailed routing for memory, so its final digests were not compared
+  (runs/ldpc-start.md, section 5). The plan's reset iteration limit of up
+  to 15 keeps up only from Z = 31, so the reset value is 5 (doc/ldpc.rst,
+  section 12). The bench's mutant survivors show that no run sends a
+  continuation beat after a reset in mid-input.
+- **The tool on the LDPC decoder.** Its first run refused 459 of 487
+  setup trials in its first wiring round as worse and was stopped after
+  3,200 s, before a draw ended, since at that pace the round's counted
+  trials would take about 5 h and the safety stop would bind
+  (runs/tool-ldpc-attempts.md). Every failing endpoint of its shared
+  cones is taken the round's guard band (5 ps) below its predicted slack
+  in a wiring candidate's trial, so a candidate must raise every such
+  endpoint by 4.5 ps; on the CI start the guards alone made 27 of 64
+  refusals (runs/side-loss-ci.md). The report now counts setup trials by
+  kind and outcome, and candidates whose estimated side-path loss breaks
+  the rule are left out before the queue, but the guard band's rule is
+  unchanged and the tool has not been run on the start again.
 - **Repeated code.** The LDPC decoder's bench runner, testbench
   scoreboard, reset synchronizer and flow settings (config.mk) repeat the
   FFT engine's, and the small cases repeat their config.mk (near_paths,
