@@ -341,6 +341,23 @@ def test_pin_swap_passes_where_it_gains_though_its_side_path_fails(setup):
     assert _trials_of(report, "pin_swap")["left_out"] == {}
 
 
+@pytest.mark.parametrize("late_ff, left_out", [(-30.0, False), (40.0, True)],
+                         ids=["late-pin-lower", "late-pin-higher"])
+def test_pin_swap_floor_takes_the_slack_through_its_late_pin(setup, late_ff, left_out):
+    # At FF r2/D meets, r8/D (through B) is at -10 ps and loses 4 ps, and A also leads to r9/D.
+    # With r9/D at -30 ps the slack through A sets the floor at -30.5 ps and -14 ps passes; with
+    # r9/D at +40 ps the floor is r8/D's own -10.5 ps and -14 ps lies 0.5 ps past it.
+    block = _swap_block(setup, side_ff=-10.0)
+    block.flop("r9", "n_in", setup_ss=60.0, setup_ff=late_ff, row=2)
+    block.world["fanout"]["u1/A"] = ["r2/D", "r9/D"]
+    block.world["cones"]["u1"] = ["r2/D", "r8/D", "r9/D"]
+    _, report = block.run()
+
+    assert _ever_tried(setup, "swap_pins", "u1") is not left_out
+    expected = {"would_worsen": 1} if left_out else {}
+    assert _trials_of(report, "pin_swap")["left_out"] == expected
+
+
 # ------------------------------------------------------------------
 # Resize
 # ------------------------------------------------------------------
@@ -412,6 +429,30 @@ def test_side_path_ending_at_own_target_takes_the_lower_floor(setup, target_ss, 
     assert _trials_of(report, "resize")["left_out"] == expected
 
 
+@pytest.mark.parametrize("start_ss, left_out", [(-20.0, False), (-12.0, True)],
+                         ids=["start-below-now", "start-near-now"])
+def test_target_that_gained_keeps_its_start_as_its_floor(setup, start_ss, left_out):
+    # The first draw leaves out u2's resize, whose 0.5 fF on n1 slows u1 by 5 ps and takes r4/D
+    # from -30 ps to -35 ps, and resizes u1, which raises r4/D to -15 ps and r2/D by 8 ps. In the
+    # second draw, with r2/D from a start of -20 ps taken at the lower of now and its start, the
+    # floor is -20.5 ps and -20 ps passes. From a start of -12 ps the floor is r4/D's -15.5 ps.
+    block = _resize_block(setup, side_ss=-30.0, added=0.5, target_ss=start_ss)
+    block.arcs(NAND2, {"A": [5.0, 10.0], "B": [5.0, 10.0]})
+    block.world["swap_effects"]["u2"] = {}
+    block.effect("u1", NAND2, {"r2/D": 8.0, "r4/D": 15.0})
+    block.effect("u2", INV2, {"r2/D": 4.0, "r4/D": -5.0})
+    _, report = block.run()
+
+    masters = [edit["master"] for entry in _entries(setup)
+               if entry["cmd"] == "trial" and entry["scenario"] == "func/SS" for edit in entry["edits"]]
+    assert masters[:1] == [NAND2]
+    assert (INV2 in masters) is not left_out
+    draws = len(_draw_lines(setup))
+    assert draws >= 2
+    expected = {"would_worsen": draws if left_out else 1}
+    assert _trials_of(report, "resize")["left_out"] == expected
+
+
 @pytest.mark.parametrize("side_ss, left_out", [(-30.0, True), (60.0, False)],
                          ids=["other-load-fails", "other-load-has-slack"])
 def test_resize_driven_by_a_register_is_read_on_its_clock_arc(setup, side_ss, left_out):
@@ -429,6 +470,34 @@ def test_resize_driven_by_a_register_is_read_on_its_clock_arc(setup, side_ss, le
     block.cell("u3", BUF, {"A": "q_r1", "Y": "n3"})
     block.flop("r2", "n2", setup_ss=-20.0, setup_ff=50.0, row=1)
     block.flop("r3", "n3", setup_ss=side_ss, setup_ff=50.0, row=1)
+    block.path("r2/D", ["r1", "u1", "u2"])
+    block.world["fanout"] = {"u3/A": ["r3/D"], "u1/A": ["r2/D"]}
+    block.world["cones"] = {"u1": ["r2/D", "r3/D"], "u2": ["r2/D"]}
+    block.effect("u1", NAND2, {"r2/D": 25.0})
+    _, report = block.run()
+
+    assert _ever_tried(setup, "swap", "u1") is not left_out
+    expected = {"would_worsen": 1} if left_out else {}
+    assert _trials_of(report, "resize")["left_out"] == expected
+
+
+@pytest.mark.parametrize("pins_on_net, left_out", [(("A", "B"), True), (("A",), False)],
+                         ids=["two-pins-2-ps", "one-pin-1-ps"])
+def test_resize_adds_the_capacitance_of_every_pin_on_the_net(setup, pins_on_net, left_out):
+    # Each input of NAND2x2 takes 0.1 fF more than NAND2x1's, and r1 slows by 10 ps a fF. With
+    # both of u1's inputs on q_r1 the loss is 2 ps against t + M = 1.5 ps; with one it is 1 ps.
+    block = Block(setup)
+    block.arcs(NAND2, {"A": [5.0, 10.0], "B": [5.0, 10.0]})
+    block.caps(NAND, {"A": (0.4, 0.5), "B": (0.4, 0.5)})
+    block.caps(NAND2, {"A": (0.4, 0.6), "B": (0.4, 0.6)})
+    block.arcs(FLOP, {"CLK": [40.0, 10.0]})
+    block.world["delay"][INV2] = dict(block.world["delay"][INV])
+    block.flop("r1", "n_in")
+    block.cell("u1", NAND, {pin: ("q_r1" if pin in pins_on_net else "n_in") for pin in ("A", "B")} | {"Y": "n1"})
+    block.cell("u2", INV, {"A": "n1", "Y": "n2"})
+    block.cell("u3", BUF, {"A": "q_r1", "Y": "n3"})
+    block.flop("r2", "n2", setup_ss=-20.0, setup_ff=50.0, row=1)
+    block.flop("r3", "n3", setup_ss=-30.0, setup_ff=50.0, row=1)
     block.path("r2/D", ["r1", "u1", "u2"])
     block.world["fanout"] = {"u3/A": ["r3/D"], "u1/A": ["r2/D"]}
     block.world["cones"] = {"u1": ["r2/D", "r3/D"], "u2": ["r2/D"]}
@@ -636,6 +705,7 @@ def test_setup_trials_count_each_outcome_once(setup):
     assert {name: counts[name] for name in OUTCOMES} == {name: 1 for name in OUTCOMES}
     assert counts["trialled"] == 6 and counts["guarded"] == 0
     assert not count_faults(_round(report)["setup_trials"])
+    assert sorted(_round(report)["setup_trials"]) == ["resize"]
 
     # Every resize that went into a trial is counted once, and c8 never went into one
     tried = {instance for trial in _trialled(setup) for op, instance in trial if op == "swap"}
