@@ -481,6 +481,27 @@ def test_resize_driven_by_a_register_is_read_on_its_clock_arc(setup, side_ss, le
     assert _trials_of(report, "resize")["left_out"] == expected
 
 
+def test_vt_swap_is_left_to_its_trial_where_a_resize_is_left_out(setup):
+    # INVx1_L's input takes as much more capacitance on n1 as INVx2_R's, 1 fF or 10 ps at u1, and
+    # u7's path to r4/D is at -30 ps. The resize of u2 is left out, and its Vt swap goes to trial.
+    block = _resize_block(setup, side_ss=-30.0)
+    inv_l = "INVx1_ASAP7_75t_L"
+    block.set("cells", "vt_order", ["_ASAP7_75t_R", "_ASAP7_75t_L"])
+    block.caps(inv_l, {"A": (0.4, 1.5)})
+    block.world["delay"][inv_l] = {"SS": 16.0, "FF": 6.4}
+    block.arcs("NAND2x1_ASAP7_75t_L", {"A": [10.0, 10.0], "B": [10.0, 10.0]})
+    block.effect("u2", inv_l, {"r2/D": 25.0, "r4/D": -10.0})
+    _, report = block.run()
+
+    masters = [edit["master"] for entry in _entries(setup)
+               if entry["cmd"] == "trial" and entry["scenario"] == "func/SS"
+               for edit in entry["edits"] if edit.get("instance") == "u2"]
+    assert inv_l in masters and INV2 not in masters
+    assert _trials_of(report, "vt_swap")["trialled"] >= 1
+    assert _trials_of(report, "vt_swap")["left_out"] == {}
+    assert _trials_of(report, "resize")["left_out"] == {"would_worsen": 1}
+
+
 @pytest.mark.parametrize("pins_on_net, left_out", [(("A", "B"), True), (("A",), False)],
                          ids=["two-pins-2-ps", "one-pin-1-ps"])
 def test_resize_adds_the_capacitance_of_every_pin_on_the_net(setup, pins_on_net, left_out):
