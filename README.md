@@ -221,6 +221,12 @@ Each item is open. The records named hold the figures and the history.
   dropped because its cell found no legal place is not remembered and can
   be drawn again, and a dropped change is never tried at another site.
   Worker logs are kept in a temporary folder until the run ends.
+  With stand-in workers, a cell resized in one setup draw was not offered
+  a larger master in a later draw of the same round, though it was in the
+  next round; the cause was not found. The side-path test of section
+  11.2.2 times a pin swap's other signal at the late signal's slew, which
+  its 3 ps margin covers, and was tested with stand-in workers that ignore
+  slew.
 - **One small test fails.** test_flop_resize_keeps_clock_wiring_and_place
   asks for a reroute of the sized register's D net that the specification
   dropped, and stays in as a listed miss (runs/small-failures.md).
