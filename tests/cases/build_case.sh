@@ -5,8 +5,9 @@
 #
 # Usage: build_case.sh all | CASE...
 # Each case folder holds rtl/, flow/ (config.mk, flow SDC, hooks),
-# sdc/ and the run, judge and expectation files. The routed start
-# goes to build/cases/CASE/start.
+# sdc/ and the run, judge and expectation files. The flow settings and
+# hooks that the cases share are in common/. The routed start goes to
+# build/cases/CASE/start.
 
 set -euo pipefail
 
@@ -42,11 +43,11 @@ build_one() {
   local results=$work/flow/results/asap7/$name/base
 
   # Input digest
-  # Only rtl/ and flow/ reach the flow, so a change to a mode SDC or to
-  # the run configuration leaves the start as it is.
+  # Only rtl/, flow/ and the shared common/ reach the flow, so a change
+  # to a mode SDC or to the run configuration leaves the start as it is.
   local digest
-  digest=$( (cd "$case_dir" && find rtl flow -type f | LC_ALL=C sort | while read -r file; do
-               echo "$file"; cat "$file"; done
+  digest=$( (cd "$cases" && find "$name/rtl" "$name/flow" common -type f | LC_ALL=C sort |
+               while read -r file; do echo "$file"; cat "$file"; done
              cat "$script") | sha256sum | cut -d' ' -f1)
 
   local start=$(date +%s)

@@ -5,69 +5,18 @@
 CASE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME      = fallback
-export DESIGN_NICKNAME  = fallback
-export PLATFORM         = asap7
 
-# ------------------------------------------------------------------
-# Synthesis
-# ------------------------------------------------------------------
-
-export VERILOG_FILES    = $(CASE_HOME)/rtl/fallback.v
-export SDC_FILE         = $(CASE_HOME)/flow/flow.sdc
-export POST_SYNTH_TCL   = $(CASE_HOME)/flow/keep_cells.tcl
-
-# The flow times the slow corner with RVT Liberty alone, which keeps
-# each step short. The LVT and SLVT LEF still go into the database, so
-# that the tool can swap to them.
-export CORNER           = WC
-export ASAP7_USE_VT     = RVT
-export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+include $(CASE_HOME)/../common/config.mk
 
 # The SLVT registers that the netlist instantiates
-export ADDITIONAL_LIBS  = $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+export ADDITIONAL_LIBS  = $(SLVT_SEQ_LIB)
 
 # ------------------------------------------------------------------
-# Floorplan
+# Floorplan and placement
 # ------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 75.6 10.8
-export CORE_AREA           = 2.16 2.16 73.44 8.64
-
-# ------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------
-
-export PLACE_DENSITY      = 0.65
-
-# Fill of every flavour, since each needs fillers of its own implant
-export FILL_CELLS         = $(foreach vt,R L SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
-export GPL_TIMING_DRIVEN  = 0
-export DONT_BUFFER_PORTS  = 1
+export DIE_AREA         = 0 0 75.6 10.8
+export CORE_AREA        = 2.16 2.16 73.44 8.64
 
 # The far registers are fixed 60 um apart
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CASE_HOME)/flow/place_fixed.tcl
-
-# ------------------------------------------------------------------
-# Clock tree and repair
-# ------------------------------------------------------------------
-
-# Timing repair is left off, so that the hold miss reaches the
-# routed start, and the dont-touch marks keep electrical repair off
-# the long nets.
-export REMOVE_ABC_BUFFERS      = 1
-export SKIP_CTS_REPAIR_TIMING  = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# The tree builder stops on dont-touch cells, so the marks that kept
-# the instantiated cells are cleared ahead of it.
-export PRE_CTS_TCL             = $(CASE_HOME)/flow/release_cells.tcl
-
-# No dummy loads, whose open outputs no SPEF can annotate
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-
-# ------------------------------------------------------------------
-# Routing and reports
-# ------------------------------------------------------------------
-
-export SKIP_REPORT_METRICS  = 1

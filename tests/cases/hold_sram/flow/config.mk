@@ -5,25 +5,10 @@
 CASE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME      = hold_sram
-export DESIGN_NICKNAME  = hold_sram
-export PLATFORM         = asap7
 
-# ------------------------------------------------------------------
-# Synthesis
-# ------------------------------------------------------------------
+include $(CASE_HOME)/../common/config.mk
 
-export VERILOG_FILES    = $(CASE_HOME)/rtl/hold_sram.v
-export SDC_FILE         = $(CASE_HOME)/flow/flow.sdc
-export POST_SYNTH_TCL   = $(CASE_HOME)/flow/keep_cells.tcl
-
-# The flow times the slow corner with RVT Liberty alone, which keeps
-# each step short. The LVT and SLVT LEF still go into the database, so
-# that the tool can swap to them.
-export CORNER           = WC
-export ASAP7_USE_VT     = RVT
-export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                          $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
 
 # ------------------------------------------------------------------
@@ -38,38 +23,9 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
 # ------------------------------------------------------------------
-# Placement
+# Clock tree
 # ------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.65
-
-# Fill of every flavour, since each needs fillers of its own implant
-export FILL_CELLS         = $(foreach vt,R L SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
-export GPL_TIMING_DRIVEN  = 0
-export DONT_BUFFER_PORTS  = 1
-
-# ------------------------------------------------------------------
-# Clock tree and repair
-# ------------------------------------------------------------------
-
-# Timing repair is left off, so that the hold miss of the read path
-# reaches the routed start. Electrical repair stays on.
-export REMOVE_ABC_BUFFERS      = 1
-export SKIP_CTS_REPAIR_TIMING  = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# The tree builder stops on dont-touch cells, so the marks that kept
-# the late clock buffers are cleared ahead of it.
-export PRE_CTS_TCL             = $(CASE_HOME)/flow/release_cells.tcl
-
-# No dummy loads, whose open outputs no SPEF can annotate, and no
-# delay on the SRAM's branch, which would balance it against the late
-# register clock.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-                  -no_insertion_delay
-
-# ------------------------------------------------------------------
-# Routing and reports
-# ------------------------------------------------------------------
-
-export SKIP_REPORT_METRICS  = 1
+# No delay on the SRAM's branch, which would balance it against the
+# late register clock
+export CTS_ARGS        += -no_insertion_delay
