@@ -2,16 +2,14 @@
 # place_row.tcl  The weak driver boxed in its row, its load far away
 # ------------------------------------------------------------------
 
+source $::env(CASE_COMMON)/place_fixed.tcl
+
 # Cells go side by side from the first free row position at or right of
 # the given point, so that the run clears the tap cells. A gap is a
 # number of empty sites. Each cell is fixed until routing is done.
 proc place_run {x y items} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set row   [lindex [$block getRows] 0]
-  set site  [[$row getSite] getWidth]
-  set high  [[$row getSite] getHeight]
-  set core  [$block getCoreArea]
+  set site  [[[lindex [$block getRows] 0] getSite] getWidth]
 
   set total 0
   foreach item $items {
@@ -22,26 +20,7 @@ proc place_run {x y items} {
     }
   }
 
-  set left [expr {[$core xMin] + int(($x * $dbu - [$core xMin]) / $site) * $site}]
-  set low  [expr {[$core yMin] + int(($y * $dbu - [$core yMin]) / $high) * $high}]
-  while 1 {
-    set clear 1
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] in {NONE UNPLACED}} continue
-      set box [$other getBBox]
-      if {[$box xMin] < $left + $total && [$box xMax] > $left &&
-          [$box yMin] < $low + $high && [$box yMax] > $low} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} break
-    incr left $site
-  }
-  set orient R0
-  foreach candidate [$block getRows] {
-    if {[lindex [$candidate getOrigin] 1] == $low} { set orient [$candidate getOrient] }
-  }
+  lassign [free_origin $x $y $total] left low orient
   foreach item $items {
     if {[string is integer $item]} {
       incr left [expr {$item * $site}]
