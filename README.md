@@ -246,11 +246,11 @@ Each item is open. The records named hold the figures and the history.
   that no run sends a continuation beat after a reset in mid-input. The
   tool has not run on it.
 - **Repeated code.** The LDPC decoder's flow script repeats the FFT
-  engine's stage stamps and run_stage, its bench runner, testbench
+  engine's stage stamps and run_stage, and its bench runner, testbench
   scoreboard, reset synchronizer and SRAM model repeat the FFT engine's,
-  and the small cases repeat their config.mk (near_paths, buffer_removal,
-  clone, downsize and others), as a run of the duplicates check over the
-  changes since commit 055b366 lists. Both flows call one check_digests.sh.
+  as a run of the duplicates check over the changes since commit 055b366
+  lists. Both flows call one check_digests.sh. The small cases share
+  their flow settings and hooks in tests/cases/common.
 - **Release 2.0 was not made.** The tool has not run on the drop's start
   or the LDPC decoder, and no clean-checkout run of the three starts and
   their make targets has been made, so the version stays 1.0.
