@@ -221,9 +221,14 @@ Each item is open. The records named hold the figures and the history.
   dropped because its cell found no legal place is not remembered and can
   be drawn again, and a dropped change is never tried at another site.
   Worker logs are kept in a temporary folder until the run ends.
-- **One small test fails.** test_flop_resize_keeps_clock_wiring_and_place
-  asks for a reroute of the sized register's D net that the specification
-  dropped, and stays in as a listed miss (runs/small-failures.md).
+- **One small test fails.** test_surviving_changes_alone_do_not_replay
+  expects the replay of held_wiring's surviving changes alone to stop at a
+  round with drops. Since the merge of the dropped-change fixes (commit
+  3e9ccaa) round 2 draws other delays, whose drops leave both rounds'
+  digests as the survivors give them, so the replay ends with status 0.
+  It stays in as a listed miss (runs/small-shared-settings.md). Two
+  flop_resize tests written for earlier rules run as strict expected
+  failures (runs/small-failures.md).
 - **The netlist drop's start.** Its first build placed the pins again,
   against the plan. The flow now reads the first start's placed pins at
   the floorplan, and the start was rebuilt and frozen with them (commit
