@@ -177,13 +177,10 @@ Each item is open. The records named hold the figures and the history.
 - **Replay.** A replay routes the last attempt of each wiring round
   again and relies on the router giving the same wiring at more than one
   thread, which every replay so far has shown but nothing guarantees.
-  Since a failing net with no blocker to release has its changes dropped
-  at once instead of a second route on the same inputs, held_wiring's
-  run_drop.toml makes all its drops before the last attempt and needs no
-  settle step. A list of its surviving changes alone then replays to the
-  same digests, as the specification's rule for the last attempt says it
-  must, so test_surviving_changes_alone_do_not_replay in
-  tests/small/test_replay.py fails (runs/small-failures.md).
+  A failing net with no blocker to release has its changes dropped at
+  once instead of a second route on the same inputs, so the round's
+  final wiring follows from its opening state, the drops and the last
+  attempt alone.
 - **Starts off the plan's figures.** The FFT engine's full-size start is
   72.8% RVT by count and its CI start 70.3%, under the plan's 80%, because
   the stock repair leaves the WNS in the band of 5% to 10% only where it
@@ -227,9 +224,17 @@ Each item is open. The records named hold the figures and the history.
   11.2.2 times a pin swap's other signal at the late signal's slew, which
   its 3 ps margin covers, and was tested with stand-in workers that ignore
   slew.
-- **One small test fails.** test_flop_resize_keeps_clock_wiring_and_place
-  asks for a reroute of the sized register's D net that the specification
-  dropped, and stays in as a listed miss (runs/small-failures.md).
+- **One small test fails.** test_surviving_changes_alone_do_not_replay
+  expects the replay of held_wiring's surviving changes alone to stop at a
+  round with drops. Since the merge of the dropped-change fixes (commit
+  3e9ccaa) round 2 draws other delays, whose drops leave both rounds'
+  digests as the survivors give them, so the replay ends with status 0
+  (runs/small-shared-settings.md). Since a failing net with no blocker
+  has its changes dropped before the next attempt, every drop of that
+  case comes before a round's last attempt, which keeps the test failing
+  (runs/small-failures.md). It stays in as a listed miss. Two flop_resize
+  tests written for earlier rules run as strict expected failures
+  (runs/small-failures.md).
 - **The netlist drop's start.** Its first build placed the pins again,
   against the plan. The flow now reads the first start's placed pins at
   the floorplan, and the start was rebuilt and frozen with them (commit
@@ -267,11 +272,12 @@ Each item is open. The records named hold the figures and the history.
   unchanged and the tool has not been run on the start again.
 - **Repeated code.** The LDPC decoder's bench runner, testbench
   scoreboard, reset synchronizer and flow settings (config.mk) repeat the
-  FFT engine's, and the small cases repeat their config.mk (near_paths,
-  buffer_removal, clone, downsize and others), as the duplicates check
-  lists them. The two blocks' flow scripts share their stage stamps and
-  digest check (tests/cases/common/flow_stages.sh), and the benches share
-  one SRAM model (tests/cases/common/fakeram7.sv).
+  FFT engine's, as the duplicates check lists them. The two blocks' flow
+  scripts share their stage stamps and digest check
+  (tests/cases/common/flow_stages.sh), the benches share one SRAM model
+  (tests/cases/common/fakeram7.sv), and the small cases share their flow
+  settings and hooks in tests/cases/common. The small cases' short
+  config.mk files still look alike by shape.
 - **Release 2.0 was not made.** The tool has not run on the drop's start
   or the LDPC decoder, and no clean-checkout run of the three starts and
   their make targets has been made, so the version stays 1.0.
