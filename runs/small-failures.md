@@ -271,6 +271,12 @@ the same last attempt and replays to the same digests:
 
     tregaron-eco: replay routes of every round: 354.7 s, 284.1 s of it waiting for the turn
 
+The same test already failed at commit c0e5ca4, before this rule, from
+the merge of the dropped-change fixes (commit 3e9ccaa) on: round 2 there
+draws other delays, whose drops leave both rounds' digests as the
+survivors give them (runs/small-shared-settings.md). The rule keeps it
+failing; it did not start the failure.
+
 ## Not run or not checked
 
 The rest of tests/small, tests/workers, `make eco-ci` and every full-size
