@@ -197,3 +197,17 @@ cores. Both ended with exit status 0, in 2,632 s (43.9 minutes) and 1,618 s
 lists were byte-equal and the CI block kept its listed misses (hold at
 out_valid and output_take_q, and func/SS TNS). The time on an idle machine
 was not measured for these commits.
+
+## Fourteenth run, beside a full-size tool run
+
+`.ci/run` ran with an empty HOME and `env -i` on a fresh clone of commit
+d017ac5 (the rule against repeated route attempts, setup trial counts
+and the side-path test, the shared flow stages and SRAM model), with
+NUM_CORES=4 and its route sessions on a lock file of their own
+(TREGARON_TURN_LOCK), beside the second wiring round of the first FFT
+start's tool run. It ended with exit status 0 in 1,521 s (25.3 minutes),
+over the twenty-minute aim. The unit, tool, eco, judge, sign-off and
+fault tests gave 1,546 passed and 4 strict expected failures, and the CI
+block kept its listed misses (hold in every scenario at out_valid and
+output_take_q, and func/SS TNS). The time on an idle machine was not
+measured for this commit.
