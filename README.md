@@ -55,19 +55,21 @@ lacks.
 
 | Start | Start, func/SS | Result, func/SS | TNS cut | WNS | Hold, electrical | Area | FF leakage | Placement | Logic | DRC | Commit, record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| FFT engine, first start | WNS -115.9 ps, TNS -2,222.8 ps, 47 endpoints (runs/fft-start.md) | WNS -84.3 ps, TNS -533.3 ps, 18 endpoints | 76.0%, missed | met | 0 and 0, met | +0.01%, met | +0.50%, met | legal, no start cell moved, met | equal, met | no new marker, met | 055b366, runs/tool-full-attempts.md, section 22.2 |
+| FFT engine, first start | WNS -115.9 ps, TNS -2,222.8 ps, 47 endpoints (runs/fft-start.md) | WNS -72.8 ps, TNS -371.8 ps, 13 endpoints | 83.3%, missed | met | 0 and 0, met | +0.05%, met | +0.84%, met | legal, no start cell moved, met | not checked for this result | not checked for this result | 643c490, runs/tool-full-attempts.md, section 25 |
 | FFT engine, netlist drop | WNS -20.7 ps, TNS -37.3 ps, 3 endpoints, 4 hold misses at FF of at most 0.34 ps (runs/fft-drop-start.md, section 0) | tool not run | not run | not run | not run | not run | not run | not run | not run | not run | runs/fft-drop-start.md |
 | LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | tool not run | not run | not run | not run | not run | not run | not run | not run | not run | runs/ldpc-start.md |
 
-The first start's row is the last run of `make fft-eco` that reached its
-end, whose result then passed every sign-off group but slack in a run of
-`make fft-signoff-full` (function, logic with equivalence, timing, layout
-with power and IR drop, DRC and LVS). Its replay gave equal digests in
-920 s. The best cut on that start is 84.4% (-346.70 ps, commit f16dbb6,
-runs/tool-full-attempts.md, section 17), 13.3 ps short of the bar, and
-release 1.0 cut 61.7%. The counted repair with cut candidates, the
-present configuration, has not yet finished a full-size run
-(runs/tool-full-attempts.md, section 24).
+The first start's row is the last full-size run of the tool, at commit
+643c490 (tests/eco/run_block.py, as `make fft-eco` calls it). Its replay
+gave equal digests, and sign-off's timing, frozen, placement and routing
+checks passed on it but slack; the logic and whole-die DRC groups were
+not run on this result. The previous run of the target (commit 055b366,
+76.0%) passed every sign-off group but slack, with logic equal and no new
+DRC marker (runs/tool-full-attempts.md, section 22.3). The best cut on
+that start is 84.4% (-346.70 ps, commit f16dbb6, section 17), 13.3 ps
+short of the bar, and release 1.0 cut 61.7%. The commit 643c490 run is
+the first whose repair is counted throughout, so its figures repeat on a
+loaded machine.
 On the CI start the tool fixes seven of the nine hold failures and no
 setup path (runs/tool-ci.md, runs/ci-start-hold.md).
 
@@ -128,26 +130,26 @@ Each item is open. The records named hold the figures and the history.
 
 - **Setup TNS bar on the FFT engine's first start (missed).** The best cut
   of func/SS TNS is 84.4% (-346.70 ps against the bar of -333.43 ps,
-  commit f16dbb6, runs/tool-full-attempts.md, section 17). The last run
-  of the committed target cut 76.0% (commit 055b366, section 22.2). The
-  counted repair with cut candidates has not yet finished a full-size
-  run: its first wiring round kept 299 changes in its 16 draws, one of
-  them a cut, and its route check was then killed for memory beside three
-  stock flows (section 24.1). The endpoints left are the top bits of the
-  butterfly's multiplier outputs. Every cell on their worst paths is at its fastest
-  master, has no room for a stronger one within the shift bound, or gave
+  commit f16dbb6, runs/tool-full-attempts.md, section 17). The last run,
+  the first with counted repair and cut candidates throughout, cut 83.3%
+  (-371.77 ps, commit 643c490, section 25). Of its 13 endpoints left,
+  all top bits of the butterfly's multiplier outputs, seven lost their
+  best change to a failed route in round 1, on nets that fail their
+  routes in every run, and seven were left when the wire-free round
+  reached its 16 draws while still keeping Vt swaps. The full-size
+  configurations now allow 48 draws (commit ad54676), which was not run.
+  Before that run, every cell on the worst paths was at its fastest
+  master, had no room for a stronger one within the shift bound, or gave
   no gain or worsened a neighbouring endpoint in its trial, and each
   endpoint has many paths within a fraction of a picosecond of its worst
-  slack. Until the counted repair, each round's repair was cut by its
-  1,200 s wall-clock limit, so the cut varied with the machine's load
-  (section 23). make fft-eco lists the miss and exits non-zero on it.
-- **Run time.** The last full-size run took 9,642 s for the tool and
-  11,078 s for make fft-eco, against the aim of an hour. Three route
-  attempts took two thirds of each wiring round, each a scratch route of
-  the block (365 to 1,043 s), a route check (220 to 279 s) and a deck
-  check (122 to 263 s) (runs/tool-full-attempts.md, section 22.2). The
-  counted repair is estimated to take the tool's run to 4 to 5 h
-  (section 23).
+  slack. make fft-eco lists the miss and exits non-zero on it.
+- **Run time.** The last full-size run took 13,683 s for the tool and
+  15,358 s for run_block with replay, sign-off and the judge, against the
+  aim of an hour (runs/tool-full-attempts.md, section 25). Round 1's
+  counted repair took 3,528 s and its three route attempts, each a scratch
+  route of the block, a route check and a deck check, 5,185 s. A route
+  attempt that would repeat the one before it on the same inputs is no
+  longer made (since commit 74a06b7), which was not yet run at full size.
 - **The CI start's hold failures.** out_valid and output_take_q keep
   their hold failures in every scenario. A delay cell on either D pin
   brings readout_credit_q[1]/D, with 0.62 ps of setup slack, into the
@@ -279,8 +281,11 @@ Each item is open. The records named hold the figures and the history.
   settings and hooks in tests/cases/common. The small cases' short
   config.mk files still look alike by shape.
 - **Release 2.0 was not made.** The tool has not run on the drop's start
-  or the LDPC decoder, and no clean-checkout run of the three starts and
-  their make targets has been made, so the version stays 1.0.
+  and has not run to its end on the LDPC decoder, and no clean-checkout
+  run of the three starts and their make targets has been made, so the
+  version stays 1.0. At the present run times (about 3 h for a start's
+  build and over 4 h for the first start's tool run with its checks) such
+  a run takes longer than one working session.
 
 The state of the work through commit 4bfc58f, with every earlier known
 issue at length, is kept in runs/status-4bfc58f.md, and the history of the

@@ -1342,3 +1342,77 @@ sessions apart and knows nothing of other programs, so it cannot prevent
 this. The run fell back to the start with status 1. No full-size run of
 the counted repair has yet reached the end of a wiring round; the next
 one needs the machine to itself, or at least no stock flow beside it.
+
+## 25 Commit 643c490: the counted repair with cut candidates, to its end
+
+A clean clone of commit 643c490 ran tests/eco/run_block.py on
+tests/cases/fft/eco-check-full.toml at NUM_CORES=8, with the first start's
+files read from the shared build folder (their digests equal to
+runs/fft-start.md). It began on an idle machine; a rebuild of the LDPC
+start, sign-off of the drop start, a first LDPC tool run and several
+test runs came and went beside it, at a load of 6 to 25 on 15 cores.
+The LDPC rebuild was stopped before the first route check, so that the
+check had its memory.
+
+The tool ended with status 1 on the listed TNS bar alone, after
+13,683 s:
+
+    status 1: bars missed: func/SS TNS -375.5 of -2222.8
+
+| Round | Draws | Trials | Candidates | Kept | Dropped | Routes | Stop | Time (s) |
+|---|---:|---:|---:|---:|---:|---:|---|---:|
+| 1, wiring | 16 | 1,991 | 11,515 | 299 | 12 | 3 | converged | 8,978 |
+| 2, wiring | 16 | 1,407 | 7,953 | 195 | 0 | 2 | converged | 3,698 |
+| 3, wire-free | 16 | 562 | 1,360 | 180 | 0 | 0 | draws | 737 |
+
+Round 1's repair took 3,528 s and its three route attempts 5,185 s with
+their checks; round 2's repair took 1,672 s and its two attempts 1,781 s.
+The extraction after round 1 read a func/SS TNS of -1,012.2 ps (-996.6 ps
+estimated), after round 2 -558.7 ps (-541.1 ps estimated). The kept
+changes were 321 pin swaps, 293 Vt swaps, 35 resizes, 14 clones, 8
+downsizes, 3 cuts and 12 reverts. Area rose by 2.1 um2 and leakage by
+622 nW of the allowances of 130.0 um2 and 7,431 nW. No start cell moved.
+
+Fourteen failing endpoints were left, all at the top bits of the
+multiplier outputs. Seven name a change that a failed route dropped in
+round 1, on the nets _18815_, _24421_, net5018, net4917 and net3392
+(the first two failed their routes in section 22.2's run too), and the
+tool does not draw a dropped change again. The
+other seven name the draw count of the wire-free round: its sixteenth
+draw still kept two Vt swaps, after 3, 3 and 3 in the three before it,
+at 10 to 20 s a draw, while both wiring rounds had converged within
+their sixteen. The full-size configurations now allow 48 draws a round
+(commit ad54676), which changes only rounds that have not converged by
+their sixteenth draw; this was not run.
+
+The replay routed round 1's third attempt and round 2's second in 942 s
+and ended with status 0, which it gives only where every round's netlist
+and wiring digests equal those of the change list. Sign-off's timing,
+frozen, placement and routing checks then passed on the result but slack,
+and the judge read it in a fresh process.
+
+| Figure | Start | Section 22.2 (055b366) | This run (643c490) |
+|---|---:|---:|---:|
+| func/SS TNS (ps) | -2,222.84 | -533.28 (76.0% cut) | -371.77 (83.3% cut) |
+| func/SS WNS (ps) | -115.89 | -84.27 | -72.84 |
+| Failing endpoints at func/SS | 47 | 18 | 13 |
+| Hold and electrical, every scenario | 0 | 0 | 0 |
+| Standard-cell area (um2) | 4,333.64 | +0.01% | 4,335.74 (+0.05%) |
+| Leakage at FF (nW) | 74,313.6 | +0.50% | 74,935.8 (+0.84%) |
+| RVT, LVT, SLVT cells | 28,027, 2,345, 8,123 | | 27,767, 2,576, 8,166 |
+| Start cells moved | | 0 | 0 |
+| tregaron-eco run (s) | | 9,642 | 13,683 |
+| Replay (s) | | 920 | 1,119 |
+| make target or run_block (s) | | 11,078 | 15,358 |
+| Largest process (GB) | | 16.6 | 19.0 |
+
+The judge failed the TNS bar alone (-371.77 ps against -333.43 ps), and
+run_block ended with RUN_BLOCK MISS on that listed bar. The cut is the
+second best so far, 38.3 ps short of the bar, against 84.4% at commit
+f16dbb6 (section 17), and unlike every earlier full-size run it comes
+from counted work, so it does not depend on the machine's load.
+
+The picture below shows the 591 cells that the change list edits, in red
+(tests/analysis/change_map.py on the result's database).
+
+![Cells changed at commit 643c490](pictures/fft-full-643c490-changes.png)
