@@ -57,7 +57,7 @@ lacks.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | FFT engine, first start | WNS -115.9 ps, TNS -2,222.8 ps, 47 endpoints (runs/fft-start.md) | WNS -72.8 ps, TNS -371.8 ps, 13 endpoints | 83.3%, missed | met | 0 and 0, met | +0.05%, met | +0.84%, met | legal, no start cell moved, met | not checked for this result | not checked for this result | 643c490, runs/tool-full-attempts.md, section 25 |
 | FFT engine, netlist drop | WNS -20.7 ps, TNS -37.3 ps, 3 endpoints, 4 hold misses at FF of at most 0.34 ps (runs/fft-drop-start.md, section 0) | tool not run | not run | not run | not run | not run | not run | not run | not run | not run | runs/fft-drop-start.md |
-| LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | tool not run | not run | not run | not run | not run | not run | not run | not run | not run | runs/ldpc-start.md |
+| LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | first run stopped by hand in its first wiring round, no result | not run | not run | not run | not run | not run | not run | not run | not run | c0e5ca4, runs/tool-ldpc-attempts.md |
 
 The first start's row is the last full-size run of the tool, at commit
 643c490 (tests/eco/run_block.py, as `make fft-eco` calls it). Its replay
