@@ -12,7 +12,9 @@ of partly means that the row names what its cover leaves out. A status of
 open means that the fault is not yet fixed, so that its row gives the fix
 proposed and the test that would show it.
 
-The last eight rows come from the check of the plan of the second
+The last row comes from the first tool run on the LDPC decoder's start
+(runs/tool-ldpc-attempts.md, section 1), whose paths share their cells.
+The eight rows before it come from the check of the plan of the second
 release: repeatable runs, cut candidates, the LDPC decoder and the FFT
 engine's netlist drop (architecture sections 4.2, 4.3, 10.1 and 10.2). It
 also found sound the code's rank of 4Z − 3 (for Z = 11, 13, 23, 29 and
@@ -980,3 +982,20 @@ new to both.
        takes the next member index of its candidate, so a candidate that
        adds two cells names them apart
      - covered
+   * - A uniform guard band refuses candidates in shared cones
+     - Every set A endpoint of a trial that estimates a net took the whole
+       guard band. A pin swap on one path of a cone where every endpoint
+       fails leaves an endpoint whose worst path crosses no changed net at
+       its start slack, 5 ps below it once guarded, and the trial is
+       refused as worse. On the LDPC start 459 of 487 trials were so
+       refused.
+     - high
+     - Section 8: a trial that fails is timed again with the estimated
+       wiring slowed by the guard band (``guarded_slacks``), so only the
+       paths that cross it lose the band. The value is bounded below by the
+       uniform one, and an endpoint met at the start in the cone of set B
+       keeps the coupling guard.
+     - planned: stand-in worker tests of a shared cone and of the Vt swap
+       beside new wiring, and a real worker's guarded slacks on a small
+       case
+     - open

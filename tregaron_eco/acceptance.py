@@ -40,6 +40,11 @@ class TrialValues:
     estimated:      set[str] = field(default_factory=set)
     estimated_pins: set[str] = field(default_factory=set)
     clock_only:     set[str] = field(default_factory=set)
+    # Max slack of a set A endpoint with the trial's estimated wiring slowed
+    # by the guard band, where the coordinator asked for it, and the set A
+    # endpoints in the cone that defines set B
+    guarded:        dict[str, float] = field(default_factory=dict)
+    near:           set[str] = field(default_factory=set)
 
 
 SIDES  = ("max", "min")
@@ -203,14 +208,24 @@ class AcceptanceRule:
 
         # Set A. An endpoint there through its clock net alone is exact but
         # for coupling, so it takes the coupling guard where set B holds it.
+        # A max side with a guarded value takes the guard band on the paths
+        # that cross estimated wiring alone, and the coupling guard where
+        # the cone of set B holds it.
         for pin, sides in trial.endpoints.items():
             reduction = guards.guard_band_ps if pin in trial.estimated else 0.0
             coupled = pin in trial.clock_only and pin in trial.neighbours and pin not in trial.estimated
             for side in SIDES:
                 if sides.get(side) is None:
                     continue
-                value = float(sides[side]) - reduction
-                if coupled and (self.start_value(scenario, pin, side) or 0.0) >= 0.0:
+                met = (self.start_value(scenario, pin, side) or 0.0) >= 0.0
+                guarded = (trial.guarded.get(pin) if side == "max" and reduction > 0.0 else None)
+                if guarded is not None:
+                    value = min(float(sides[side]), max(float(guarded), float(sides[side]) - reduction))
+                    if pin in trial.near and met:
+                        value = min(value, float(sides[side]) - guards.coupling_guard_ps)
+                else:
+                    value = float(sides[side]) - reduction
+                if coupled and met:
                     value -= guards.coupling_guard_ps
                 start = self.reference(scenario, pin, side)
                 rule = endpoint_ok(start, value, self.tolerance)

@@ -638,6 +638,9 @@ class Coordinator:
         self.swap_sides: dict[int, dict[str, Any]] = {}
         self.setup_trials: dict[int, dict[str, dict[str, Any]]] = {}
         self.trial_guarded: set[int] = set()
+        # For each round, the failed trials timed again with the guard band
+        # path by path, and those of them that then passed
+        self.path_guard: dict[int, dict[str, int]] = {}
         self.liberty_pins: dict[str, dict[str, dict[str, str]]] | None = None
         self.pin_caps: dict[str, dict[str, dict[str, tuple[float, float]]]] = {}
         self.lever_savings: dict[int, dict[str, float]] = {}
@@ -1350,15 +1353,59 @@ class Coordinator:
             clock_only = set(reply.get("clock_only") or []) & set(endpoints)
             values[name] = TrialValues(name, endpoints, nearby, electrical,
                                        set(endpoints) - clock_only if estimated else set(),
-                                       estimated_pins & set(electrical), clock_only)
-        failures = self.rule.check_all(list(values.values()),
-                                       {name: self.guards_for(name) for name in self.scenario_names})
+                                       estimated_pins & set(electrical), clock_only,
+                                       near=set(reply.get("near") or []) & set(endpoints))
+        guards = {name: self.guards_for(name) for name in self.scenario_names}
+        failures = self.rule.check_all(list(values.values()), guards)
+        if failures and estimated:
+            failures = self._path_guards(values, failures, guards)
         leakage_reply = results[self.leakage_scenario()]
         cost = Cost(float(leakage_reply.get("area", 0.0)), self.leakage_change(candidates))
         outcome = Outcome(failures, values, cost, replies=results)
         if not (keep and outcome.passed):
             outcome.undone = self.pool.scenarios("undo", None, self.round_number)
         return outcome
+
+    def _path_guards(self, values: dict[str, TrialValues], failures: list[Failure],
+                     guards: Mapping[str, Guards]) -> list[Failure]:
+        """Checks a trial again with the guard band on the paths that cross its estimated wiring alone.
+
+        Every set A endpoint of a trial that estimates a net first takes the
+        whole guard band. That value is never above the one taken path by
+        path, so only a trial that fails is timed again: each scenario
+        worker gives the max slack of the endpoints that failed, or of every
+        endpoint of set A where the scenario's WNS failed, with the trial's
+        estimated wiring slowed by the guard band (section 8)."""
+        asked: dict[str, dict[str, Any]] = {}
+        for name, trial in values.items():
+            band = guards[name].guard_band_ps
+            own = [failure for failure in failures if failure.scenario == name]
+            if band <= 0.0 or not own:
+                continue
+            pins = {failure.pin for failure in own if failure.check == "max" and failure.pin in trial.estimated}
+            if any(failure.rule == "wns" for failure in own):
+                pins |= {pin for pin in trial.estimated if (trial.endpoints.get(pin) or {}).get("max") is not None}
+            if pins:
+                asked[name] = {"pins": sorted(pins), "guard_ps": band}
+        if not asked:
+            return failures
+        counts = self.path_guard.setdefault(self.round_number, {"trials": 0, "passed": 0})
+        counts["trials"] += 1
+        results, errors = self.pool.gather({name: self.pool.scenario[name] for name in asked}, "guarded_slacks",
+                                           asked, self.round_number, strict=False)
+        if errors:
+            raise StepFailure("guarded_slacks", self.round_number, str(next(iter(errors.values()))))
+        for name, reply in results.items():
+            # A worker that slowed no net found no estimated wiring, and the
+            # endpoints keep the whole guard band
+            if not reply.get("nets"):
+                continue
+            values[name].guarded = {pin: float(value) for pin, value in (reply.get("slacks") or {}).items()
+                                    if value is not None and pin in values[name].estimated}
+        again = self.rule.check_all(list(values.values()), guards)
+        if not again:
+            counts["passed"] += 1
+        return again
 
     def cell_leakage_of(self, master: str) -> float:
         return self.cell_leakage.get(master, 0.0)
@@ -1896,7 +1943,7 @@ class Coordinator:
                   "markers": 0, "guard_bands": {corner: self.guards_for_corner(corner).to_json()
                                                 for corner in self._corners()},
                   "estimate_error": {}, "coupling_error": {}, "factors": {}, "port_factors": {},
-                  "setup_trials": {}, "result": None,
+                  "setup_trials": {}, "path_guard": {"trials": 0, "passed": 0}, "result": None,
                   "run_time_s": 0.0, "seconds": {"repair": 0.0, "routes": [], "deck": 0.0, "recheck": 0.0,
                                                  "settle": 0.0, "extract": 0.0, "timing": 0.0, "turn": 0.0,
                                                  "turns": []}}
@@ -1980,6 +2027,7 @@ class Coordinator:
         record["front_end_refused"] = refused
         record["setup_trials"] = {kind: dict(counts, left_out=dict(sorted(counts["left_out"].items())))
                                   for kind, counts in sorted(self.setup_trials.get(number, {}).items())}
+        record["path_guard"] = dict(self.path_guard.get(number, {"trials": 0, "passed": 0}))
         record["result"] = "good" if database.good else "not good"
         record["run_time_s"] = round(time.monotonic() - started, 1)
         for key, value in record["seconds"].items():

@@ -256,6 +256,10 @@ def _round_lines(report: dict[str, Any]) -> list[str]:
                     + ", ".join(f"{step} {_number(seconds.get(step))}" for step in ROUND_STEPS))
             lines += _wrap(text)
         trials = setup_trials_text(item.get("setup_trials") or {})
+        again = item.get("path_guard") or {}
+        if again.get("trials"):
+            trials += ("; " if trials else "") + (f"timed again path by path {again['trials']} "
+                                                  f"(passed {again.get('passed', 0)})")
         if trials:
             lines += _wrap(f"    setup candidates: {trials}")
     return lines

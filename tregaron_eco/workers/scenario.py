@@ -1206,8 +1206,8 @@ class Worker:
                 "slacks": self.slacks, "pin_slacks": self.pin_slacks, "paths": self.paths,
                 "electrical": self.electrical, "clock_network": self.clock_network, "leakage": self.leakage,
                 "net_rc": self.net_rc, "cell_delay": self.cell_delay, "cell_delays": self.cell_delays,
-                "target_slacks": self.target_slacks, "trial": self.start_trial, "undo": self.undo,
-                "commit": self.commit, "apply": self.apply, "digest": self.digest}
+                "target_slacks": self.target_slacks, "trial": self.start_trial,
+                "guarded_slacks": self.guarded_slacks, "undo": self.undo, "commit": self.commit, "apply": self.apply, "digest": self.digest}
 
     def require_loaded(self):
         if not self.loaded:
@@ -2361,9 +2361,47 @@ class Worker:
 
         return {"set_a": {pin: slacks[pin] for pin in sorted(cone_a)},
                 "set_b": {pin: slacks[pin] for pin in sorted(cone_b)},
-                "clock_only": sorted(clock_only),
+                "clock_only": sorted(clock_only), "near": sorted(cone_a & neighbour_cone),
                 "electrical": electrical, "area": trial.area, "leakage": trial.leakage, "nets": nets,
                 "timing": {**self.timing, "endpoints": len(cone_a | cone_b)}}
+
+    def guarded_slacks(self, args):
+        """Max slack of each named endpoint with the open trial's estimated wiring slowed by the guard band.
+
+        Every load of each net that the trial estimates takes its max
+        Elmore delay raised by guard_ps, so each path that crosses such a
+        net loses the guard band and a path that crosses none keeps its
+        slack. The endpoints' max slacks are read, and the estimates are set
+        back as the trial left them."""
+        self.require_loaded()
+        if not self.trial:
+            raise WorkerError("state", "no trial is open")
+        pins = string_list(args, "pins")
+        guard = argument(args, "guard_ps", "number")
+        if guard < 0.0:
+            raise WorkerError("bad_request", "guard_ps must be 0 or more")
+        lap = time.monotonic()
+        self.timing = {}
+        raised = []
+        for net in sorted(self.trial.estimates):
+            kept = self.estimates.get(net)
+            if kept is None or not kept.get("elmore"):
+                continue
+            driver = self._driver(net)
+            raised.append((driver, kept["elmore"]))
+            for load, delay in sorted(kept["elmore"].items()):
+                self.tcl.run(f"sta::set_elmore -max {tcl_word(driver)} {tcl_word(load)} "
+                             f"{max(float(delay), 0.0) + guard}")
+        try:
+            slacks = self._trial_slacks(sorted(set(pins)))
+        finally:
+            for driver, elmore in raised:
+                for load, delay in sorted(elmore.items()):
+                    self.tcl.run(f"sta::set_elmore -max {tcl_word(driver)} {tcl_word(load)} "
+                                 f"{max(float(delay), 0.0)}")
+        self._lap("guarded", lap)
+        return {"slacks": {pin: (slacks[pin]["max"][0] if slacks[pin]["max"] else None) for pin in sorted(slacks)},
+                "nets": len(raised), "timing": dict(self.timing)}
 
     def _clock_load_endpoints(self, instances):
         """Endpoints launched or captured by the cells on the clock nets of the instances' clock pins.
