@@ -243,12 +243,13 @@ class Scenario:
         self.spef_round = 0
         self.extracted = set()
         self.open_trial = None
+        self.estimates = {}
 
     def handlers(self):
         return {name: getattr(self, name) for name in
                 ("load", "read_spef", "violations", "slacks", "pin_slacks", "paths", "electrical",
-                 "clock_network", "leakage", "net_rc", "cell_delay", "cell_delays", "trial", "undo", "commit", "apply",
-                 "digest", "target_slacks")}
+                 "clock_network", "leakage", "net_rc", "cell_delay", "cell_delays", "trial", "guarded_slacks", "undo",
+                 "commit", "apply", "digest", "target_slacks")}
 
     def load(self, args):
         self.design = Design(self.world)
@@ -662,6 +663,7 @@ class Scenario:
                 self.design.undo(entry)
             raise
         self.open_trial = undo
+        self.estimates = dict(args.get("parasitics", {}))
         self.record("trial", edits=args["edits"], parasitics=args.get("parasitics", {}))
         # An estimated net's own cone is in set A, and the world may give the
         # estimate's effect on it
@@ -678,25 +680,88 @@ class Scenario:
         for net in args.get("neighbours", []):
             for load in nets.get(net, {}).get("loads", []):
                 nearby |= self.endpoints_of_load(load)
-        nearby = sorted(pin for pin in nearby if pin not in cone)
         # Endpoints of the cells on a swapped register's clock net, outside its data cone
         clock_only = set()
         for edit in args["edits"]:
             if edit["op"] == "swap":
                 clock_only |= set(self.world.get("clock_load", {}).get(edit["instance"], []))
         clock_only = sorted(clock_only - set(cone))
-        nearby += [pin for pin in clock_only if pin in self.world.get("neighbour_endpoints", [])]
-        set_a = self.slacks_of(sorted(set(cone) | set(clock_only)))
-        for net in estimated:
-            for pin, sides in self.world.get("estimate_effects", {}).get(net, {}).get(self.scenario, {}).items():
-                for side, delta in sides.items():
-                    if set_a.get(pin, {}).get(side):
-                        set_a[pin][side][0] += delta
+        set_a = self.predicted(sorted(set(cone) | set(clock_only)))
+        # As in the scenario worker, an endpoint reached through a clock net alone may stand in set B too
+        near = sorted(pin for pin in nearby if pin in set_a)
+        nearby = sorted(pin for pin in nearby if pin not in cone)
         if "net_cones" in self.world:
             self.record("set_a", pins=sorted(set_a))
-        return {"set_a": set_a, "set_b": self.slacks_of(nearby),
-                "clock_only": clock_only, "electrical": electrical, "area": area, "leakage": leakage,
-                "nets": []}
+        return {"set_a": set_a, "set_b": self.slacks_of(nearby), "clock_only": clock_only, "near": near,
+                "electrical": electrical, "area": area, "leakage": leakage, "nets": []}
+
+    def predicted(self, pins):
+        """Slacks of the pins in the open trial, with the world's effects of its estimated nets."""
+        found = self.slacks_of(pins)
+        for net in sorted(self.estimates):
+            for pin, sides in self.world.get("estimate_effects", {}).get(net, {}).get(self.scenario, {}).items():
+                for side, delta in sides.items():
+                    if found.get(pin, {}).get(side):
+                        found[pin][side][0] += delta
+        return found
+
+    def estimated_cone(self, net):
+        """Endpoints behind an estimated net: its listed cone and what each of its loads reaches."""
+        found = set(self.world.get("net_cones", {}).get(net, []))
+        for load in self.design.nets().get(net, {}).get("loads", []):
+            reached = self.endpoints_of_load(load)
+            instance, _ = self.design.pin_split(load)
+            if not reached and instance:
+                reached = set(self.world.get("cones", {}).get(instance, []))
+            found |= reached
+        return found
+
+    def guarded(self, pin, slack, guard):
+        """Max slack of the pin with every estimated net slowed by the guard.
+
+        The world's net_paths gives, by estimated net and scenario, the worst
+        max slack in the trial of the endpoint's paths through that net, or
+        that slack with the number of guard bands such a path loses (two
+        through two estimated nets, more where the slower slew adds to it).
+        An endpoint that a table leaves out has no path through its net. A
+        net without a table takes the whole guard from every endpoint behind
+        it, as if its worst path ran through the net."""
+        losses = []
+        through = False
+        for net in sorted(self.estimates):
+            table = self.world.get("net_paths", {}).get(net)
+            if table is None:
+                if pin in self.estimated_cone(net):
+                    losses.append(slack - guard)
+                    through = True
+                continue
+            entry = table.get(self.scenario, {}).get(pin)
+            if entry is None:
+                continue
+            value, factor = entry if isinstance(entry, list) else (entry, 1.0)
+            losses.append(value - factor * guard)
+            through = through or value <= slack + 1e-9
+        return min(losses + ([] if through else [slack]))
+
+    def guarded_slacks(self, args):
+        if self.open_trial is None:
+            raise WorkerError("state", "no trial is open")
+        guard = args.get("guard_ps")
+        pins = args.get("pins")
+        if not isinstance(guard, (int, float)) or isinstance(guard, bool) or guard < 0:
+            raise WorkerError("bad_request", f"guard_ps must be a number of at least 0, not {guard!r}")
+        if not isinstance(pins, list):
+            raise WorkerError("bad_request", "pins must be a list")
+        self.record("guarded_slacks", pins=pins, guard_ps=guard)
+        failure = self.world.get("guarded_errors", {}).get(self.scenario)
+        if failure == "crash":
+            os._exit(7)
+        if failure:
+            raise WorkerError(failure["code"], failure["message"])
+        slacks = {}
+        for pin, sides in self.predicted(pins).items():
+            slacks[pin] = None if sides["max"] is None else self.guarded(pin, sides["max"][0], guard)
+        return {"slacks": slacks, "nets": len(self.estimates)}
 
     def refuse(self, edit):
         """Raises the error that the world gives an edit, in the scenarios it names."""
@@ -711,6 +776,7 @@ class Scenario:
         for entry in reversed(self.open_trial):
             self.design.undo(entry)
         self.open_trial = None
+        self.estimates = {}
         self.record("undo")
         return {"digest": digest(self.design.netlist_lines())}
 
@@ -718,6 +784,7 @@ class Scenario:
         if self.open_trial is None:
             raise WorkerError("state", "no trial is open")
         self.open_trial = None
+        self.estimates = {}
         self.record("commit")
         return {"digest": digest(self.design.netlist_lines())}
 
@@ -991,7 +1058,7 @@ class Layout:
 
 # Lists of a reply whose order carries no meaning, which a world with
 # reply_order "reversed" sends back to front
-UNORDERED_LISTS = ("violations", "instances", "nets", "loads", "ports", "pins", "clock_only")
+UNORDERED_LISTS = ("violations", "instances", "nets", "loads", "ports", "pins", "clock_only", "near")
 
 
 def reversed_reply(value, key=None):
