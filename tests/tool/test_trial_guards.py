@@ -2,6 +2,8 @@
 # test_trial_guards.py  Guard band on set A endpoints of a trial
 # ------------------------------------------------------------------
 
+import json
+
 import pytest
 
 SWAP = "NAND2x1_ASAP7_75t_L"
@@ -56,12 +58,16 @@ def _with_batch(setup, monkeypatch, found):
     monkeypatch.setattr(setup_repair, "repair", with_batch)
 
 
-def test_swap_endpoint_gets_the_guard_band_beside_an_estimated_net(setup, monkeypatch):
-    # r2/D lies in the swap's cone and behind no estimated net. Because the delay in the same
-    # trial estimates its nets, r2/D is still reduced by round 1's guard band of 5 ps, to -4.2 ps,
-    # and the batch fails. Alone, the swap passes, and the delay then fails on r2/D as a
-    # neighbour of its wiring, with the coupling guard of 1 ps.
+def test_swap_endpoint_gets_the_coupling_guard_beside_an_estimated_net(setup, monkeypatch):
+    # r2/D lies in the swap's cone and behind no estimated net. The delay in the same trial
+    # estimates its nets, so r2/D first falls by round 1's guard band of 5 ps to -4.2 ps and the
+    # batch fails. Timed again path by path, r2/D keeps its 0.8 ps, but it met at the start and
+    # lies in the cone of n2, which defines set B, so it keeps 0.8 - 1.0 ps and the batch still
+    # fails. Alone, the swap passes, and the delay then fails on r2/D as a neighbour of its
+    # wiring, with the same coupling guard.
     _batch_world(setup)
+    log = setup.folder / "trials.jsonl"
+    setup.world["trial_log"] = str(log)
     found = {"trials": []}
     _with_batch(setup, monkeypatch, found)
     assert setup.coordinator().run() == 0
@@ -75,8 +81,16 @@ def test_swap_endpoint_gets_the_guard_band_beside_an_estimated_net(setup, monkey
     assert values.endpoints["r2/D"]["max"] == pytest.approx(0.8)
     assert [(failure.scenario, failure.pin, failure.check, failure.rule) for failure in together.failures] == [
         ("func/SS", "r2/D", "max", "met")]
-    assert together.failures[0].value == pytest.approx(0.8 - 5.0)
+    assert together.failures[0].value == pytest.approx(0.8 - 1.0)
     assert {"r2/D", "r3/D"} <= values.estimated
+    assert "r2/D" in values.near
+
+    # Only the batch was timed again, at SS, for r2/D alone
+    entries = [json.loads(line) for line in log.read_text().splitlines()]
+    asked = [(entry["scenario"], entry["pins"], entry["guard_ps"]) for entry in entries
+             if entry["cmd"] == "guarded_slacks"]
+    assert asked == [("func/SS", ["r2/D"], pytest.approx(5.0))]
+    assert setup.report()["rounds"][0]["path_guard"] == {"trials": 1, "passed": 0}
 
     # Split in halves
     assert [kinds for kinds, _ in found["trials"]] == [["vt_swap", "delay"], ["vt_swap"], ["delay"]]
