@@ -165,13 +165,14 @@ def test_guarded_slack_below_the_uniform_band_is_taken_as_the_uniform_band(setup
     assert _round(report)["path_guard"] == {"trials": 1, "passed": 0}
 
 
-def test_min_side_keeps_the_whole_guard_band(setup):
-    # r6/D holds by 3 ps at FF, which the swap leaves as it is, and the band takes it to -2 ps.
-    # Its max side at SS is rescued as in the shared cone, but its min side is not, so the swap
-    # is refused for r6/D's hold at FF alone. r6/D's input net is protected, so no hold delay
-    # can be tried with the swap.
+@pytest.mark.parametrize("scenario", ["func/SS", "func/FF"])
+def test_min_side_keeps_the_whole_guard_band(setup, scenario):
+    # r6/D holds by 3 ps, which the swap leaves as it is, and the band takes it to -2 ps. Its max
+    # side at SS is rescued as in the shared cone, but its min side is not, at SS beside the max
+    # side that was timed again or at FF alone, so the swap is refused for r6/D's hold. r6/D's
+    # input net is protected, so no hold delay can be tried with the swap.
     block = _shared_cone(setup)
-    block.world["endpoints"]["r6/D"]["func/FF"]["min"] = 3.0
+    block.world["endpoints"]["r6/D"][scenario]["min"] = 3.0
     block.set("protect", "nets", ["n6"])
     _, report = block.run()
     assert report["status"]["failed"] == [], report["status"]
@@ -179,7 +180,7 @@ def test_min_side_keeps_the_whole_guard_band(setup):
     assert ("func/SS", ["r6/D"], pytest.approx(GUARD)) in _asked(setup)
     assert _kept_swaps(report) == []
     figures = _refusal(report)
-    assert (figures["pin"], figures["scenario"]) == ("r6/D", "func/FF")
+    assert (figures["pin"], figures["scenario"]) == ("r6/D", scenario)
     assert figures["predicted"] == pytest.approx(3.0 - GUARD)
     assert _round(report)["path_guard"]["passed"] == 0
 
