@@ -556,7 +556,7 @@ begins with the status line, then gives one table of the scenarios with start
 and end WNS, TNS, hold-type count and electrical count, the ledger, and one
 line a round followed by one line of its step times and, where setup
 candidates were tried or left out, one line of their counts by kind and of
-the trials timed again path by path. The violations left follow, grouped by reason with their
+the trials of every repair that were timed again path by path. The violations left follow, grouped by reason with their
 figures, then the change counts by kind and round, and last the output
 round, the start cells moved with their largest displacement against the
 bound, and the output paths and digests.
@@ -992,7 +992,9 @@ that pin, so set A also holds every endpoint launched or captured by a cell
 whose clock pin is on that net: the fanout cone of the cell's outputs and the
 cell's own input pins that are endpoints. Set B is the fanout cone of every
 untouched net with wiring in a GCell that the candidates' estimated wiring
-crosses, less set A. In set A, where any candidate of the trial
+crosses, less the endpoints that set A reaches through a data net, so that
+an endpoint of set A reached through a clock net alone may stand in set B
+as well. In set A, where any candidate of the trial
 estimates a net, the predicted value of every endpoint is first reduced by
 the guard band of the scenario's corner before the rule is applied. Where
 the trial then fails, the guard band is taken path by path on the max side:
@@ -1000,18 +1002,17 @@ the scenario worker times each failing endpoint again, or every endpoint of
 set A where the scenario's setup WNS failed, with the max Elmore delay to
 every load of each net that the trial estimates raised by the guard band
 (``guarded_slacks``, section 5.1). With S the predicted max slack, g the
-guard band and G that slack, the endpoint's max side is taken as
-min(S, max(G, S − g)). A path that crosses an estimated net so loses the
-guard band, and one that crosses none keeps its predicted slack. A path
-that crosses two estimated nets would lose the guard band twice, and a
-raised Elmore delay also slows the slew at the load, so G can lie below
-S − g, which bounds it. Because the value is never below S − g, only a
-trial that fails is timed again, and the outcome is that of timing every
-endpoint so. An endpoint of set A whose max side is so taken, met its limit at
-the start and lies in the cone that defines set B is reduced to at most its
-predicted slack less the coupling guard, so that an endpoint of a Vt swap in
-the same batch, which lies behind no estimated net, still gets a margin for
-the coupling of the new wiring. The min side keeps the whole guard band,
+guard band, c the coupling guard and G that slack, the endpoint's max side
+is taken as max(S − g, min(S, G)), or as max(S − g, min(S, G, S − c))
+where it met its limit at the start and lies in the cone that defines set
+B, so that an endpoint of a Vt swap in the same batch, which lies behind no
+estimated net, still gets a margin for the coupling of the new wiring. A
+path that crosses an estimated net so loses the guard band, and one that
+crosses none keeps its predicted slack. A path that crosses two estimated
+nets would lose the guard band twice, and a raised Elmore delay also slows
+the slew at the load, so G can lie below S − g, which bounds it. Because
+the value is never below S − g, only a trial that fails is timed again, and
+the outcome is that of timing every endpoint so. The min side keeps the whole guard band,
 because a wire delay cannot be lowered by more than it is. An endpoint
 that is in set A only through a clock net is the exception. Its change comes
 from the clock pin's capacitance in Liberty, on a clock net that keeps its

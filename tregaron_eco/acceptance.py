@@ -220,9 +220,12 @@ class AcceptanceRule:
                 met = (self.start_value(scenario, pin, side) or 0.0) >= 0.0
                 guarded = (trial.guarded.get(pin) if side == "max" and reduction > 0.0 else None)
                 if guarded is not None:
-                    value = min(float(sides[side]), max(float(guarded), float(sides[side]) - reduction))
+                    # Never below the whole band, or timing again only
+                    # the trials that fail would change the outcome
+                    value = min(float(sides[side]), float(guarded))
                     if pin in trial.near and met:
                         value = min(value, float(sides[side]) - guards.coupling_guard_ps)
+                    value = max(value, float(sides[side]) - reduction)
                 else:
                     value = float(sides[side]) - reduction
                 if coupled and met:
