@@ -242,6 +242,32 @@ def test_failed_wns_stays_failed_where_the_worst_path_crosses_the_estimated_net(
     assert _round(report)["setup_trials"]["pin_swap"]["wns"] == 1
 
 
+@pytest.mark.parametrize("r6_ss, timed_again", [(-30.0, True), (-10.0, False)], ids=["wns-failed", "wns-met"])
+def test_coupling_guard_over_the_band_gives_one_outcome_timed_again_or_not(setup, r6_ss, timed_again):
+    # A band of 0.4 ps and a coupling guard of 1.2 ps. r8/D meets by 11 ps at the start, the swap
+    # leaves it at 1.0 ps, it lies in the cone that defines set B, and none of its paths crosses an
+    # estimated net. Under the uniform band it keeps 0.6 ps and passes. Where r6/D (-30 ps) takes
+    # the scenario's setup WNS below the start, every set A endpoint is timed again, and r8/D is
+    # then bounded below by S - g at 0.6 ps rather than taken to 1.0 - 1.2 ps. Where r6/D starts
+    # at -10 ps the WNS holds and nothing is timed again. The swap is kept either way.
+    block = _shared_cone(setup, r6_ss=r6_ss, r8_ss=11.0)
+    block.world["net_paths"]["q_r1"] = {"func/SS": {"r2/D": 5.0}}
+    block.world["neighbour_endpoints"] = ["r8/D"]
+    block.set("acceptance", "guard_band_ps", 0.4)
+    block.set("acceptance", "coupling_guard_ps", 1.2)
+    _, report = block.run()
+    assert report["status"]["failed"] == [], report["status"]
+
+    if timed_again:
+        assert _asked(setup) == [("func/SS", ["r2/D", "r6/D", "r8/D"], pytest.approx(0.4))]
+        assert _round(report)["path_guard"] == {"trials": 1, "passed": 1}
+    else:
+        assert _asked(setup) == []
+        assert _round(report)["path_guard"] == {"trials": 0, "passed": 0}
+    assert _kept_swaps(report) == [[{"op": "swap_pins", "instance": "u1", "pins": ["A", "B"]}]]
+    assert _violation(report, "r2/D")["status"] == "fixed"
+
+
 # ------------------------------------------------------------------
 # Trials that are never timed again
 # ------------------------------------------------------------------
