@@ -15,13 +15,16 @@ SLACK_TOLERANCE_PS = 0.01
 
 # place215 (BUFx2) drives net214, on which the worst setup path to
 # acc_q[0] at SS enters _819_/A. Its estimate times every load.
+# The timer takes a pi model below the pins' capacitance (16.05 fF at SS)
+# as pins alone with no wire delay, so the model holds the pins and about
+# 3 fF of wire, above the 17.8 fF that extraction gives the net.
 NET = "net214"
 DRIVER = "place215/Y"
 LOADS = ["_794_/A", "_796_/A", "_798_/A", "_799_/A2", "_800_/B", "_801_/A2", "_802_/A", "_803_/A2",
          "_804_/B", "_805_/A2", "_806_/A", "_807_/A2", "_808_/B", "_809_/A2", "_810_/B", "_811_/A2",
          "_812_/A", "_813_/A2", "_814_/A", "_815_/A2", "_816_/B", "_817_/A1", "_819_/A"]
 BEHIND = "acc_q\\[0\\]$_DFF_PN0_/D"
-ESTIMATE = {NET: {"pi": [6.0, 0.05, 7.5], "elmore": {load: 0.3 for load in LOADS}}}
+ESTIMATE = {NET: {"pi": [8.0, 0.05, 11.0], "elmore": {load: 0.3 for load in LOADS}}}
 
 # The LVT swap of _596_ adds endpoints to set A that net214 does not reach
 SWAP = {"op": "swap", "instance": "_596_", "master": "INVx1_ASAP7_75t_L"}
@@ -34,6 +37,9 @@ def max_slacks(entries):
 @pytest.fixture(scope="module")
 def cone(scenario):
     """The endpoints behind net214, as an estimate of it alone gives them as set A."""
+    extracted = scenario.call("electrical", {"pins": [DRIVER]})["pins"][DRIVER]["capacitance"][0]
+    c2, _, c1 = ESTIMATE[NET]["pi"]
+    assert c2 + c1 >= extracted, f"the pi model of {NET} is below its extracted load of {extracted:.2f} fF"
     reply = scenario.call("trial", {"edits": [], "parasitics": ESTIMATE})
     scenario.call("undo")
     assert reply["nets"] == [NET]
@@ -72,8 +78,6 @@ def test_guarded_slacks_set_the_estimates_back(scenario, trial):
     assert not moved, f"{len(moved)} of {len(pins)} set A slacks moved, first {moved[:3]}"
 
 
-@pytest.mark.xfail(strict=True, reason="the timer gives the loads of an estimated net no wire delay whatever "
-                   "Elmore delay sta::set_elmore sets, so raising it by the guard band moves no slack")
 def test_endpoint_behind_the_estimated_net_loses_the_guard_band(scenario, trial):
     path = scenario.call("paths", {"endpoint": BEHIND, "side": "max", "count": 1})["paths"][0]
     assert NET in {stage["net"] for stage in path["stages"]}, "the worst path to acc_q[0] no longer crosses net214"
