@@ -995,7 +995,10 @@ new to both.
        paths that cross it lose the band. The value is bounded below by the
        uniform one, and an endpoint met at the start in the cone of set B
        keeps the coupling guard.
-     - planned: stand-in worker tests of a shared cone and of the Vt swap
-       beside new wiring, and a real worker's guarded slacks on a small
-       case
-     - open
+     - tests/tool/test_path_guard.py and test_trial_guards.py, written
+       apart from the code with stand-in workers (a shared cone kept, a
+       path through the estimated net still refused, the lower bound,
+       the coupling guard near new wiring and above the band, the min
+       side, a failed WNS, no request without an estimate, a worker
+       error); tests/workers/test_guarded_slacks.py on the small block
+     - covered with stand-in and real workers; no full-size figure yet
