@@ -191,3 +191,13 @@ build; those of the earlier builds were not recorded.
 | 6_final.def | `cb82f470738313d207e9b2f2fef2d0e409481c72a8e021cfbc5d5b9dc5ccf31c` |
 | 6_final.sdc | `776cc2e928ac4128df2a457a8a7ec17480e2cde3534ea1fd4319fcf9a885bab1` |
 | 6_final.spef | `e95cc189f32b09042b5e0f6041d7c292ed974987ad3abe36d76d0d049a9888ab` |
+
+A second change of machine emptied the build folder again, and `make
+fft-start` ran from an empty folder on commit 8b4c9d5 at NUM_CORES=6,
+beside the LDPC start's rebuild. It took 1 h 1 min 36 s with a peak
+resident size of 11.8 GB (detailed routing 1,214 s at 11.27 GB), and its
+6_final.v and 6_final.def matched the digests above
+(tests/cases/fft/flow/start-full.sha256), as did its 6_final.sdc. The
+sign-off groups were not run again on this build; the timing group ran as
+the first step of the tool run that followed it.
+

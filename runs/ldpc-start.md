@@ -124,7 +124,20 @@ stages is byte-equal to the frozen build's (1_synth.odb to 4_cts.odb,
 route.guide. The two 5_1_grt.odb files differ, but the DEF and Verilog
 that OpenROAD writes from each are byte-equal, so placement and netlist
 agree through global routing and the difference lies in data that
-neither holds. Whether detailed routing repeats is not shown.
+neither holds. Whether detailed routing repeats was not shown by that
+build.
+
+The build folder did not survive a change of machine, so `make
+ldpc-start` ran again from an empty folder on commit 8b4c9d5 at
+NUM_CORES=5, beside the first FFT start's rebuild and the drop start's. It
+took 51 min 36 s with a peak resident size of 10.9 GB (detailed routing
+1,745 s, 10.35 GB), and its 6_final.v and 6_final.def matched the digests
+below:
+
+    check_digests: 2 files of .../build/ldpc-full/results/asap7/ldpc_z11/base match tests/cases/ldpc/flow/start-full.sha256
+
+So the start rebuilds byte for byte through detailed routing on this
+machine. The sign-off groups were not run again on this build.
 
 | File | SHA-256 |
 |---|---|
