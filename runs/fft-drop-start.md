@@ -409,6 +409,23 @@ The rebuild took 3 h 5 min with a peak of 11.3 GB in detailed routing
 netlist differs from the frozen one only in the source line numbers of its
 attributes, which the flow drops from 6_final.v.
 
+### 8.1 Rebuild on a new machine
+
+The build folders did not survive a change of machine. In a clean clone of
+commit 8b4c9d5 with an empty build folder, `make fft-start` (NUM_CORES=6)
+and then `make fft-drop-start` (NUM_CORES=4), the drop started as soon as
+the first start's placed pins were written, ran beside the LDPC start's
+rebuild. The drop took 1 h 16 min 29 s with a peak resident size of
+11.1 GB (clock tree 788 s, global route 1,179 s, detailed route 1,866 s at
+10.61 GB), and both digest checks passed:
+
+    check_digests: 2 files of .../build/fft-full-even/results/asap7/fft_full/base match tests/cases/fft/flow/start-drop.sha256
+
+So the drop's start rebuilds byte for byte from committed files, with the
+first start's pins taken from a first start that was itself rebuilt. The
+sign-off groups were not run again on this build; the timing group ran as
+the first step of the tool run that followed.
+
 ## 9 Failed, not run, and weaknesses
 
 The following failed or did not run.
