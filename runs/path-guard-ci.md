@@ -40,7 +40,7 @@ candidates' own nets: a pin swap estimates both input nets of its cell,
 and every path through the cell crosses one. There the band itself, 5 ps
 in round 1 against the measured estimate error of 5.5 ps at the 95%
 quantile on the first start (runs/tool-full-attempts.md, section 16),
-exceeds what the candidate gains. The second time costs about 4 s of the
-round's 58 s. Whether the LDPC start's refusals are of the other kind,
+exceeds what the candidate gains. The round's repair took 58.0 s against
+54.4 s, on a machine whose load changed between the two runs. Whether the LDPC start's refusals are of the other kind,
 endpoints of a shared cone left where they were, is decided only by a run
 on that start.
