@@ -71,3 +71,71 @@ the counts have not been taken on this start, and the guard band's rule
 was not changed. A rule that gives the guard band only to the paths that
 cross an estimated net needs the slack of those paths at each endpoint,
 which the workers do not report.
+
+## 2 Second run, commit bb24822, stopped by a worker's memory limit
+
+The path guard of commit bb24822 takes the guard band only on the paths
+that cross a trial's estimated wiring (specification, section 8;
+runs/path-guard-ci.md). A clean clone of commit 8b4c9d5, whose build
+folder held the LDPC start rebuilt with equal digests that morning
+(runs/ldpc-start.md, section 5), was moved to bb24822 and ran `make
+ldpc-eco` at NUM_CORES=4, beside the first FFT start's tool run and a
+stock flow. The run configuration was that of the first run. The start's
+check, sign-off and judge read the figures of the start again.
+
+The first wiring round opened after 102 s and began its repair at 320 s,
+after the side-loss test had left out 124 of 2,363 candidates. At 2,773 s,
+still in its first draw, the SS scenario worker passed its memory limit
+of 4.0 GB in a trial, and the run stopped as a failed step, wrote the
+start's database as its output and exited with status 1:
+
+    status 1: failed step trial: worker func_SS: trial: peak memory 4.00 GB is over the limit of 4.0 GB
+
+Its coordinator log and the SS worker's requests give the trials up to
+then, against the first run's 3,200 s.
+
+| Figure | First run (c0e5ca4) | Second run (bb24822) |
+|---|---|---|
+| Trials | 487 | 1,876 |
+| Candidates kept | 19 | 744 (600 pin swaps, 137 Vt swaps, 4 resizes, a buffer, a clone, a load split) |
+| Trials refused as worse or met | 464 | 251 |
+| Trials refused for their gain | 4 | 938 |
+| Failed trials timed again path by path | (none) | 599, of which 153 were then kept |
+| Predicted TNS recovered by kept trials | not recorded | 31,336 ps of 67,090 ps |
+| Mean trial time | about 6.5 s | about 1.3 s |
+
+The path guard decided 153 of the 685 commits, about a fifth of the kept
+changes. The remainder of the gain over the first run has other causes
+that this run does not separate: the side-loss test of commit 7736a5e,
+which the first run lacked, and a faster, less loaded machine, which also
+explains the shorter trials. No draw ended, so nothing was routed or
+extracted, and the predicted TNS above is the coordinator's estimate, not
+a measured figure.
+
+### 2.1 The worker's memory
+
+The SS worker held 3.85 GB twelve minutes into the run, before most of
+its trials, so the limit was not reached by the trials alone. A probe on
+the same start (scratch scripts, not committed) timed the requests in a
+worker and in a bare OpenROAD session:
+
+| Requests | Resident size |
+|---|---|
+| Load | 1.17 GB |
+| 377 trials, each estimating one random net, and their undos | 1.31 GB, flat |
+| `paths` (3 paths) for each of the 684 failing endpoints at SS | from 1.31 to 3.50 GB, 3.2 MB an endpoint |
+| find_timing_paths -to one endpoint, 200 endpoints, count 1 | +0.94 GB, and +0.00 GB when the same 200 are asked again |
+| The same with count 3 | +0.8 GB more |
+| One find_timing_paths -to all 346 worst endpoints, count 3 | +0.9 GB on every repeat |
+| sta::vertex_worst_slack_path for 200 endpoints | +0.00 GB |
+
+The timer keeps the search state of each endpoint whose paths are asked
+for, so a worker's memory grows with the number of distinct failing
+endpoints, about 3.3 MB each here, and stays once each has been asked.
+The FFT engine's 47 failing endpoints cost it little; the LDPC start's 684
+took the SS worker to the limit. The LDPC run configuration now sets
+run.scenario_memory_gb to 8.0, from 1.3 GB at load, 684 endpoints at up to
+5 MB each and room for the trials. Whether the state stays bounded after
+many edits and extractions is not shown, and the run has not been
+repeated with the new limit. Asking for several endpoints in one call is
+no cure, since it grows on every repeat.
