@@ -1416,3 +1416,74 @@ The picture below shows the 591 cells that the change list edits, in red
 (tests/analysis/change_map.py on the result's database).
 
 ![Cells changed at commit 643c490](pictures/fft-full-643c490-changes.png)
+
+## 26 Commit bb24822: 48 draws and the path guard; round 1 fails to settle its routes
+
+The machine was new, so a clean clone of commit 8b4c9d5 rebuilt the first
+start from an empty folder, with equal digests (runs/fft-start.md), and
+was then moved to commit bb24822, which adds the path guard of section 8
+to the 48 draws a round of commit ad54676 and the repeat-route rule of
+commit 74a06b7. `make fft-eco` ran at NUM_CORES=6 beside a rebuild of the
+drop start, the LDPC decoder's tool run and, for its first 25 minutes,
+the drop's tool run, which was stopped to leave memory for the route
+checks.
+
+The tool ended with status 1 after 6,204 s on a failed step:
+
+    status 1: bars missed: func/SS TNS -776.8 of -2222.8
+      failed step route in round 1: 40 markers or opens left on the changed nets after 6 route attempts
+
+Round 1 converged after 19 draws in 1,772 s of repair, with 2,160 trials
+and 321 changes kept (202 pin swaps, 78 Vt swaps, 25 resizes, 11 clones,
+4 downsizes and a cut). Of 375 failed trials timed again path by path, 22
+then passed. Its routes then went as below.
+
+| Step | Failing nets | Action before the next step |
+|---|---|---|
+| Route 1 | 12, among them _24421_, net3392 and net4917 as in every run | route again |
+| Route 2 | 13 | changes dropped, wiring given back to 11 nets |
+| Route 3 | 4 (net3986, net5139, net5219, net5537) | settling: 13 changes dropped, wiring given back to 12 nets |
+| Check 4 | 20 or more, 9 of them new, and net5218 and net5258 among those given back | 24 dropped, 34 given back |
+| Check 5 | 20 or more, among them net5018 with 12 markers | 15 dropped, 19 given back |
+| Check 6 | 13 | none: the settling steps are spent |
+
+The round was not extracted, and the run fell back to the start's
+database, so all 321 changes were lost. The wire-free round 2 then kept
+380 Vt swaps in 21 draws and 482 s. Replay of that round gave equal
+digests in 36 s, and sign-off's timing, frozen, placement and routing
+checks passed but slack. make fft-eco took 1 h 49 min with a largest
+process of 17.8 GB and ended with RUN_BLOCK FAIL, on the failed route
+step.
+
+| Figure | Start | Section 25 (643c490) | This run (bb24822) |
+|---|---:|---:|---:|
+| func/SS TNS (ps) | -2,222.84 | -371.77 (83.3% cut) | -776.83 (65.1% cut) |
+| func/SS WNS (ps) | -115.89 | -72.84 | -97.77 |
+| Failing endpoints at func/SS | 47 | 13 | 24 |
+| Hold and electrical, every scenario | 0 | 0 | 0 |
+| Standard-cell area | 4,333.64 um2 | +0.05% | +0.00% |
+| Leakage at FF | 74,313.6 nW | +0.84% | +1.24% |
+| Start cells moved | | 0 | 0 |
+
+### 26.1 Cause
+
+Each settling step gives a net that no kept change touches any more the
+wiring it had when the round opened, and checks again without routing.
+Route 3 and the routes before it had laid other changed nets around the
+given-back nets' new wiring, which the old wiring does not match, so the
+old wiring comes back across them: check 4 found markers on nets that
+route 3 had left clean and on given-back nets themselves. Each further
+step drops and gives back more, and the markers spread instead of
+shrinking. Section 25's run, before commit 74a06b7, dropped 12 changes in
+round 1 and closed after its third route; here the same rule of commit
+74a06b7 also gave wiring back before route 3 (11 nets), and route 3 failed
+on four nets that had not failed before. That the give-back before route 3
+caused those four failures is likely but was not traced marker by marker.
+
+The fix that follows from this, not yet made: after the last route, a net
+that a give-back would cross is routed again instead of given back, or
+the settling ends with one route of the nets that the given-back wiring
+blocks; and a give-back before a route is checked against the wiring laid
+since the round opened. Until then a wiring round at full size can lose
+all its changes, and the 85% bar was not tried again with the 48 draws or
+the path guard in a wiring round that kept its changes.
