@@ -136,9 +136,13 @@ Each item is open. The records named hold the figures and the history.
   all top bits of the butterfly's multiplier outputs, seven lost their
   best change to a failed route in round 1, on nets that fail their
   routes in every run, and seven were left when the wire-free round
-  reached its 16 draws while still keeping Vt swaps. The full-size
-  configurations now allow 48 draws (commit ad54676), which was not run.
-  Before that run, every cell on the worst paths was at its fastest
+  reached its 16 draws while still keeping Vt swaps. The next run, at
+  commit bb24822 with 48 draws and the path guard, kept 321 changes in
+  round 1 but lost them all when settling its failed routes without
+  routing spread the markers, so it fell back to the start and its
+  wire-free round alone cut 65.1% (section 26). Commit e56f62b settles
+  with one more route instead, which has not run at full size. Before
+  section 25's run, every cell on the worst paths was at its fastest
   master, had no room for a stronger one within the shift bound, or gave
   no gain or worsened a neighbouring endpoint in its trial, and each
   endpoint has many paths within a fraction of a picosecond of its worst

@@ -1465,6 +1465,11 @@ step.
 | Leakage at FF | 74,313.6 nW | +0.84% | +1.24% |
 | Start cells moved | | 0 | 0 |
 
+The picture shows the 350 cells that the result's change list edits, all
+from the wire-free round, in red (tests/analysis/change_map.py).
+
+![Cells changed at commit bb24822](pictures/fft-full-bb24822-changes.png)
+
 ### 26.1 Cause
 
 Each settling step gives a net that no kept change touches any more the
