@@ -57,7 +57,7 @@ lacks.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | FFT engine, first start | WNS -115.9 ps, TNS -2,222.8 ps, 47 endpoints (runs/fft-start.md) | WNS -72.8 ps, TNS -371.8 ps, 13 endpoints | 83.3%, missed | met | 0 and 0, met | +0.05%, met | +0.84%, met | legal, no start cell moved, met | not checked for this result | not checked for this result | 643c490, runs/tool-full-attempts.md, section 25 |
 | FFT engine, netlist drop | WNS -20.7 ps, TNS -37.3 ps, 3 endpoints, 4 hold misses at FF of at most 0.34 ps (runs/fft-drop-start.md, section 0) | tool not run | not run | not run | not run | not run | not run | not run | not run | not run | runs/fft-drop-start.md |
-| LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | first run stopped by hand in its first wiring round, no result | not run | not run | not run | not run | not run | not run | not run | not run | c0e5ca4, runs/tool-ldpc-attempts.md |
+| LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | second run stopped in its first draw by a worker's memory limit, no result | not run | not run | not run | not run | not run | not run | not run | not run | bb24822, runs/tool-ldpc-attempts.md, section 2 |
 
 The first start's row is the last full-size run of the tool, at commit
 643c490 (tests/eco/run_block.py, as `make fft-eco` calls it). Its replay
@@ -246,32 +246,33 @@ Each item is open. The records named hold the figures and the history.
   register stages after the multiplier outputs that limit the block, so
   the drop changes the placement more than the limiting logic and leaves
   the tool a func/SS TNS of -37.3 ps on three endpoints, well outside the
-  band of 5% to 10%. No second build has shown its digests again, and the
-  tool has not run on it.
+  band of 5% to 10%. A rebuild from an empty folder on a new machine
+  matched its netlist and DEF digests (runs/fft-drop-start.md, section
+  8.1). The tool has not run on it to an end.
 - **The LDPC decoder's start.** Z = 11 is the smallest prime the code
   allows and its first synthesis gave 29,352 cells, over the plan's
   25,000, which the design neither pads nor cuts. The start is 55.0% RVT,
   against the plan's 80%, for the FFT engine's reason. The cause table
-  comes from an OpenSTA session that is not kept. A second build from
-  empty was byte-equal to the frozen one through the clock tree, and in
-  placement and netlist through global routing, and was stopped in
-  detailed routing for memory, so its final digests were not compared
+  comes from an OpenSTA session that is not kept. A rebuild from an
+  empty folder on a new machine matched its netlist and DEF digests
   (runs/ldpc-start.md, section 5). The plan's reset iteration limit of up
   to 15 keeps up only from Z = 31, so the reset value is 5 (doc/ldpc.rst,
   section 12). The bench's mutant survivors show that no run sends a
   continuation beat after a reset in mid-input.
 - **The tool on the LDPC decoder.** Its first run refused 459 of 487
-  setup trials in its first wiring round as worse and was stopped after
-  3,200 s, before a draw ended, since at that pace the round's counted
-  trials would take about 5 h and the safety stop would bind
-  (runs/tool-ldpc-attempts.md). Every failing endpoint of its shared
-  cones is taken the round's guard band (5 ps) below its predicted slack
-  in a wiring candidate's trial, so a candidate must raise every such
-  endpoint by 4.5 ps; on the CI start the guards alone made 27 of 64
-  refusals (runs/side-loss-ci.md). The report now counts setup trials by
-  kind and outcome, and candidates whose estimated side-path loss breaks
-  the rule are left out before the queue, but the guard band's rule is
-  unchanged and the tool has not been run on the start again.
+  setup trials as worse, mostly through the guard band that every
+  endpoint of a shared cone took (runs/tool-ldpc-attempts.md, section 1).
+  Since commit bb24822 a failing trial is timed again with only the
+  paths across its estimated wiring taking the band (specification,
+  section 8). The second run then kept 744 changes in 1,876 trials, 153
+  of them decided by the path guard, and recovered a predicted 31,336 ps
+  of TNS before its first draw ended, but stopped after 2,773 s when the
+  SS worker passed its 4 GB memory limit (section 2). The timer keeps
+  the search state of every endpoint whose paths are reported, about
+  3.3 MB each for the 684 failing endpoints (measured), so the LDPC
+  configuration now gives scenario workers 8 GB. No run has reached a
+  route or an extraction on this start, and whether that state stays
+  bounded through a whole run is not shown.
 - **Repeated code.** The LDPC decoder's bench runner, testbench
   scoreboard, reset synchronizer and flow settings (config.mk) repeat the
   FFT engine's, as the duplicates check lists them. The two blocks' flow

@@ -1443,7 +1443,7 @@ then passed. Its routes then went as below.
 | Route 1 | 12, among them _24421_, net3392 and net4917 as in every run | route again |
 | Route 2 | 13 | changes dropped, wiring given back to 11 nets |
 | Route 3 | 4 (net3986, net5139, net5219, net5537) | settling: 13 changes dropped, wiring given back to 12 nets |
-| Check 4 | 20 or more, 9 of them new, and net5218 and net5258 among those given back | 24 dropped, 34 given back |
+| Check 4 | 20 or more, at least 12 of them clean after route 3, and net5218 and net5258 among those given back | 24 dropped, 34 given back |
 | Check 5 | 20 or more, among them net5018 with 12 markers | 15 dropped, 19 given back |
 | Check 6 | 13 | none: the settling steps are spent |
 
