@@ -202,7 +202,7 @@ Key                               Type     Default           Meaning
 ``budget.hold_share_leakage``     float    0.1               share of the leakage allowance kept for hold
 ``rounds.wiring``                 integer  2                 wiring rounds
 ``rounds.wire_free``              boolean  true              run the last, wire-free round
-``rounds.route_attempts``         integer  3                 routes in a round before the round fails
+``rounds.route_attempts``         integer  3                 routes in a round before its settling route
 ``rounds.batch``                  integer  32                candidates tried together
 ``setup.buffer_removal``          boolean  false             draw ``buffer_removal`` candidates, whose
                                                              removed start cells sign-off's frozen
@@ -1881,8 +1881,17 @@ those of the routed and released ones, and where every failing net was
 restored and none is routed again, the restored nets get a deck check and a
 route check of their own.
 
-Nets that still fail after the last attempt are settled without routing, in
-at most ``route_attempts`` steps. Each step drops every kept change of the
+Where nets still fail after the last attempt, the drops and restores that
+come before the last attempt are made once more, and the nets left to route
+are routed in one settling attempt (attempt ``route_attempts`` + 1), with
+the same window rule. Kept wiring given back after a route without routing
+again would come back across the nets that the route laid around the
+failing nets' new wiring, which on the full-size FFT engine spread the
+markers from step to step until the round fell back. Where that drops no
+change and gives no wiring back, no settling attempt is made; where it
+leaves no net to route, the restored nets are checked alone as above.
+Nets that still fail after the settling attempt, or where none is made, are
+settled without routing, in at most ``route_attempts`` steps. Each step drops every kept change of the
 round on a failing net or on a net that blocks one, and with them every kept
 change of the round that shares a net with a dropped one, so that each net
 they leave has the pins of its kept wiring again. Every change that a step

@@ -349,7 +349,7 @@ Key                               Type     Default           Unit  Accepted     
                                                                                           repair
 ``rounds.wiring``                 integer  2                       0 or more              wiring rounds before the wire-free round
 ``rounds.wire_free``              boolean  ``true``                                       run the last, wire-free round
-``rounds.route_attempts``         integer  3                       1 or more              routes in a round before the round fails
+``rounds.route_attempts``         integer  3                       1 or more              routes in a round before its settling route
 ``rounds.batch``                  integer  32                      1 or more              most setup candidates tried together
 ``setup.buffer_removal``          boolean  ``false``                                      draw buffer_removal candidates, which fail
                                                                                           sign-off's frozen placement
@@ -496,7 +496,9 @@ runs its rounds, as set by ``[rounds]``.
    same wiring. A change
    dropped this way is not drawn again in a later round with the same edits,
    and its violations keep the reason ``route_failed``. Nets that
-   still fail after the last route get back the wiring they had when the
+   still fail after the last route have their changes dropped in the same
+   way and the nets left are routed once more, in a settling route. Nets
+   that still fail after that get back the wiring they had when the
    round opened, with the round's changes on them and their neighbours dropped, and
    are checked again without a route. A round whose routes still fail is not
    good. A round whose own extraction shows nothing created or worsened is

@@ -2208,6 +2208,20 @@ class Coordinator:
                 f"{net} ({len(check[net].get('markers') or [])} markers{', open' if check[net].get('open') else ''})"
                 for net in failing[:20]))
             if attempt >= attempts:
+                # Kept wiring given back after the last route would come
+                # back across the nets that route laid around the failing
+                # nets' new wiring, so the drops and restores of the last
+                # attempt are made once more and the nets left are routed
+                # in one settling attempt.
+                if attempt == attempts:
+                    undone, failing = self._drop_failing(number, record, attempt, check, failing, nets,
+                                                         restored)
+                    if undone:
+                        self._log(f"round {number}: route {attempt} failed, settling route {attempt + 1} "
+                                  f"of {len(nets)} nets follows")
+                        if nets:
+                            continue
+                        break
                 clean = False
                 self.route_failures = {net: (len(check[net].get("markers") or []), attempt) for net in failing}
                 break
