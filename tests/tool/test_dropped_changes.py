@@ -280,12 +280,14 @@ def _resize_in_round_1(setup, monkeypatch):
 
 
 def test_delay_dropped_with_its_neighbour_in_the_settle_step_is_not_drawn_again(setup, monkeypatch):
-    # q1 fails the first and the last check, blocked by q2 in the first. The settle step drops
-    # the resize on q1 and, sharing n3 with it, the hold delay. Both were dropped after a failed
-    # route, so round 2 must not draw the same delay on n3 again.
+    # q1 fails the first check, blocked by q2, and q2 fails its own first check and, with its
+    # kept wiring back, the last, blocked by q1. A failing q1 would lose its resize alone before
+    # a settling route, so the failing net here holds no change, and no settling route is made.
+    # The settle step drops the resize on q1 and, sharing n3 with it, the hold delay. Both were
+    # dropped after a failed route, so round 2 must not draw the same delay on n3 again.
     setup.deck = False
     _resize_in_round_1(setup, monkeypatch)
-    setup.world["route_fail_checks"] = {"q1": [1, 3], "q2": [1]}
+    setup.world["route_fail_checks"] = {"q1": [1], "q2": {"1": [], "2": ["q1"]}}
     setup.world["route_blocking"] = {"q1": ["q2"]}
     setup.coordinator().run()
     report = setup.report()

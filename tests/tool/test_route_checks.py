@@ -543,11 +543,13 @@ def _commands(steps):
 def test_net_that_fails_after_the_last_attempt_is_settled_without_routing(setup):
     # The hold delay's net n3 fails its first check, blocked by q2, which is released and fails
     # its own first check in the second attempt. q2 gets its kept wiring back before the last
-    # attempt, whose route of n3 fails again. The settle step drops the delay, gives n3 its kept
-    # wiring back and checks again, so the round is good without a fourth route.
+    # attempt, and fails again there, now blocked by n3. q2 holds no change and has its kept
+    # wiring already, so the drops of a settling route would drop and give back nothing, and no
+    # fourth route is made. The settle step drops the delay on the blocking net, gives n3 its
+    # kept wiring back and checks again, so the round is good.
     _logged(setup)
     setup.deck = True
-    setup.world["route_fail_checks"] = {"n3": [1, 3], "q2": [1]}
+    setup.world["route_fail_checks"] = {"n3": [1], "q2": {"1": [], "2": ["n3"]}}
     setup.world["route_blocking"] = {"n3": ["q2"]}
     assert setup.coordinator().run() == 0
     report = setup.report()
@@ -599,13 +601,16 @@ def test_settle_step_that_drops_and_gives_back_nothing_leaves_the_round_not_good
 
 def test_settle_step_drops_the_changes_that_share_a_net_with_a_dropped_one(setup, monkeypatch):
     # Round 1 resizes u3, the driver of n3 (nets q1 and n3), and puts a hold delay on n3. q1
-    # fails its first check, blocked by q2, which is released and fails its own first check, and
-    # q1 fails again in the last attempt. The settle step drops the resize, which alone is on q1,
-    # and with it the delay, which shares n3 with it, so both nets get their kept wiring back.
+    # fails its first check, blocked by q2, which is released, fails its own first check and gets
+    # its kept wiring back. In the last attempt q2 fails again, blocked by q1. A failing q1 would
+    # have its resize dropped before a settling route, which leaves no shared net to the settle
+    # step, so here the failing net holds no change and no settling route is made. The settle
+    # step drops the resize, which alone is on q1, and with it the delay, which shares n3 with
+    # it, so both nets get their kept wiring back.
     _logged(setup)
     setup.deck = False
     _resized_driver(setup, monkeypatch)
-    setup.world["route_fail_checks"] = {"q1": [1, 3], "q2": [1]}
+    setup.world["route_fail_checks"] = {"q1": [1], "q2": {"1": [], "2": ["q1"]}}
     setup.world["route_blocking"] = {"q1": ["q2"]}
     assert setup.coordinator().run() == 0
     report = setup.report()
@@ -661,21 +666,26 @@ def test_restored_nets_that_no_route_follows_get_a_deck_check(setup, deck):
 
 def test_settle_step_checks_the_failing_blocking_and_restored_nets_with_the_deck(setup, monkeypatch):
     # After the last attempt q2, given its kept wiring back before it, fails alone, and n3 fails
-    # blocked by n2, which no change touches. The settle step drops the resize and the delay on n3
-    # and gives n3 and q1 their kept wiring back. Its deck check takes q2 as failing, n2 as
-    # blocking and q1 as restored, with n3, which is both.
+    # too. The resize and the delay on n3 are dropped and n3 gets its kept wiring back before the
+    # settling route, which routes q1 alone. q2 fails that route as well, blocked by n2, which no
+    # change touches, and by q1, since a failure that the settling route mends would leave the
+    # settle step nothing to check. The settle step gives q1 its kept wiring back. Its deck
+    # check takes q2 as failing, n2 as blocking and q1 as blocking and restored, but not n3,
+    # whose kept wiring was in the settling route's deck check.
     _logged(setup)
     setup.deck = True
     _resized_driver(setup, monkeypatch)
-    setup.world["route_fail_checks"] = {"n3": {"1": ["q2"], "3": ["n2"]}, "q2": [1, 2]}
+    setup.world["route_fail_checks"] = {"n3": {"1": ["q2"], "3": []}, "q2": {"1": [], "2": [], "3": ["n2", "q1"]}}
     assert setup.coordinator().run() == 0
     first = _rounds(setup.report())[1]
-    assert (first["route_attempts"], first["settled"], first["dropped"], first["result"]) == (3, 1, 2, "good")
+    assert (first["route_attempts"], first["settled"], first["dropped"], first["result"]) == (4, 1, 2, "good")
 
     steps = _commands(_round_steps(setup))
-    assert [nets for command, nets in steps if command == "restore"] == [["q2"], ["n3", "q1"]]
-    assert [nets for command, nets in steps if command == "check_deck"] == [["n2", "n3", "q1", "q2"]]
-    assert steps[-3:] == [("check_deck", ["n2", "n3", "q1", "q2"]), ("recheck", ["n3", "q1", "q2"]),
+    routes = [step["args"] for step in _round_steps(setup) if step["cmd"] == "route"]
+    assert (routes[-1]["attempt"], routes[-1]["nets"], routes[-1]["restored"]) == (4, ["q1"], ["n3", "q2"])
+    assert [nets for command, nets in steps if command == "restore"] == [["q2"], ["n3"], ["q1"]]
+    assert [nets for command, nets in steps if command == "check_deck"] == [["n2", "q1", "q2"]]
+    assert steps[-3:] == [("check_deck", ["n2", "q1", "q2"]), ("recheck", ["n3", "q1", "q2"]),
                           ("check_routes", ["n3", "q1", "q2"])]
 
 
