@@ -59,7 +59,7 @@ KEYS = {
     "budget.hold_share_leakage":      ("",   "0 to 1",                "share of the leakage allowance kept for hold repair"),
     "rounds.wiring":                  ("",   "0 or more",             "wiring rounds before the wire-free round"),
     "rounds.wire_free":               ("",   "",                      "run the last, wire-free round"),
-    "rounds.route_attempts":          ("",   "1 or more",             "routes in a round before the round fails"),
+    "rounds.route_attempts":          ("",   "1 or more",             "routes in a round before its settling route"),
     "rounds.batch":                   ("",   "1 or more",             "most setup candidates tried together"),
     "setup.buffer_removal":           ("",   "",                      "draw buffer_removal candidates, which fail sign-off's frozen placement"),
     "setup.near_paths":               ("",   "",                      "credit a candidate at an endpoint only where it lies on every path near its worst slack"),
