@@ -12,9 +12,10 @@ of partly means that the row names what its cover leaves out. A status of
 open means that the fault is not yet fixed, so that its row gives the fix
 proposed and the test that would show it.
 
-The last row comes from the first tool run on the LDPC decoder's start
-(runs/tool-ldpc-attempts.md, section 1), whose paths share their cells.
-The eight rows before it come from the check of the plan of the second
+The last two rows come from full-size tool runs: the first on the LDPC
+decoder's start (runs/tool-ldpc-attempts.md, section 1), whose paths share
+their cells, and one on the FFT engine's first start
+(runs/tool-full-attempts.md, section 26). The eight rows before them come from the check of the plan of the second
 release: repeatable runs, cut candidates, the LDPC decoder and the FFT
 engine's netlist drop (architecture sections 4.2, 4.3, 10.1 and 10.2). It
 also found sound the code's rank of 4Z − 3 (for Z = 11, 13, 23, 29 and
@@ -1002,3 +1003,19 @@ new to both.
        side, a failed WNS, no request without an estimate, a worker
        error); tests/workers/test_guarded_slacks.py on the small block
      - covered with stand-in and real workers; no full-size figure yet
+   * - Wiring given back after the last route crosses new routes
+     - Settling without routing gives a net the wiring it had when the
+       round opened, but the last route laid other nets around that
+       net's new wiring. On the first FFT start, check 4 found markers on
+       at least 12 nets that route 3 had left clean, each step spread
+       them further, and the round fell back with its 321 changes lost.
+     - high
+     - Section 12: after the last attempt the drops and restores are made
+       once more and the nets left are routed in one settling attempt;
+       settling without routing follows only where that drops nothing or
+       the settling attempt fails too.
+     - tests/tool/test_settling_route.py and the settle tests of
+       test_route_checks.py and test_dropped_changes.py, written apart
+       from the code with stand-in workers; the small cases' replay tests
+       made no settling route
+     - covered with stand-in workers; no full-size run yet
