@@ -48,8 +48,33 @@ The picture shows the 26 cells that the change list edits, in red
 
 ![Cells changed on the drop's start at commit bb24822](pictures/fft-drop-bb24822-changes.png)
 
-## 2 Not yet checked
+## 2 Every sign-off group
 
-Logic equivalence, the whole-die DRC against the start and the other
-sign-off groups (function, layout with power and IR drop, decks) had not
-run on the result when this record was written.
+tests/signoff/run_groups.py then ran every group on the start
+(signoff/fft-drop.toml) and on the result (signoff/eco-fft-drop.toml),
+each in its own folder, with the whole-die DRC of both and the result's
+markers compared with the start's, in 1 h 1 min at four jobs:
+
+    PASS  fft-drop                     drc_whole       841.3 s
+            drc_whole: 33231 markers in 16 rules over 169 windows of .../build/gds/fft-drop-start.gds
+    PASS  eco-fft-drop                 drc_whole       763.7 s
+            drc_whole: 33227 markers in 16 rules over 169 windows of .../build/gds/eco-fft-drop.gds
+            drc_whole: 0 markers that the start lacks
+    PASS  eco-fft-drop                 new_markers       0.0 s
+            start 9339, result 9337, new 0
+
+| Group | Start | Result |
+|---|---|---|
+| function (design, bench, coverage, gate-level simulation, mutants) | pass | pass |
+| logic (size, structure, crossings, equivalence, RTL; frozen on the result) | pass | pass |
+| timing | slack open (45 of 48 items), the rest pass | pass, setup slack +1.3 ps, hold slack +0.4 ps |
+| layout (placement, grid, macros, routing, power 34.20 mW, IR drop) | pass | pass |
+| decks (DRC sample, LVS) | pass | pass |
+| Whole-die DRC | 33,231 markers in 16 stock rules | 33,227, none that the start lacks |
+
+run_groups counts an open check as passing its group, so the start's
+timing group, whose slack check is open on its setup and hold misses,
+reads PASS in the summary. On the result every sign-off check passes,
+slack included, so the drop's result signs off in full. The ASAP7 kit has no LVS deck, so lvs traces metal to
+the cells' pins and extracts no device, as the README says for every
+block.
