@@ -56,11 +56,14 @@ lacks.
 | Start | Start, func/SS | Result, func/SS | TNS cut | WNS | Hold, electrical | Area | FF leakage | Placement | Logic | DRC | Commit, record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | FFT engine, first start | WNS -115.9 ps, TNS -2,222.8 ps, 47 endpoints (runs/fft-start.md) | WNS -72.8 ps, TNS -371.8 ps, 13 endpoints | 83.3%, missed | met | 0 and 0, met | +0.05%, met | +0.84%, met | legal, no start cell moved, met | not checked for this result | not checked for this result | 643c490, runs/tool-full-attempts.md, section 25 |
-| FFT engine, netlist drop | WNS -20.7 ps, TNS -37.3 ps, 3 endpoints, 4 hold misses at FF of at most 0.34 ps (runs/fft-drop-start.md, section 0) | tool not run | not run | not run | not run | not run | not run | not run | not run | not run | runs/fft-drop-start.md |
+| FFT engine, netlist drop | WNS -20.7 ps, TNS -37.3 ps, 3 endpoints, 4 hold misses at FF of at most 0.34 ps (runs/fft-drop-start.md, section 0) | WNS 0.0 ps, TNS 0.0 ps, 0 endpoints, 0 hold misses | 100%, met | met | 0 and 0, met | +0.005%, met | +0.001%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | bb24822, runs/tool-drop.md |
 | LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | second run stopped in its first draw by a worker's memory limit, no result | not run | not run | not run | not run | not run | not run | not run | not run | bb24822, runs/tool-ldpc-attempts.md, section 2 |
 
-The first start's row is the last full-size run of the tool, at commit
-643c490 (tests/eco/run_block.py, as `make fft-eco` calls it). Its replay
+The first start's row is the last full-size run of the tool whose
+wiring rounds kept their changes, at commit 643c490
+(tests/eco/run_block.py, as `make fft-eco` calls it). The run after it,
+at commit bb24822, fell back from its first wiring round and cut 65.1%
+with its wire-free round alone (runs/tool-full-attempts.md, section 26). Its replay
 gave equal digests, and sign-off's timing, frozen, placement and routing
 checks passed on it but slack; the logic and whole-die DRC groups were
 not run on this result. The previous run of the target (commit 055b366,
@@ -252,7 +255,10 @@ Each item is open. The records named hold the figures and the history.
   the tool a func/SS TNS of -37.3 ps on three endpoints, well outside the
   band of 5% to 10%. A rebuild from an empty folder on a new machine
   matched its netlist and DEF digests (runs/fft-drop-start.md, section
-  8.1). The tool has not run on it to an end.
+  8.1). make fft-drop-eco at commit bb24822 met every bar, and every
+  sign-off group passed on its result, slack included
+  (runs/tool-drop.md); the settling route of commit e56f62b came later
+  and has not run on it.
 - **The LDPC decoder's start.** Z = 11 is the smallest prime the code
   allows and its first synthesis gave 29,352 cells, over the plan's
   25,000, which the design neither pads nor cuts. The start is 55.0% RVT,
@@ -285,12 +291,20 @@ Each item is open. The records named hold the figures and the history.
   (tests/cases/common/fakeram7.sv), and the small cases share their flow
   settings and hooks in tests/cases/common. The small cases' short
   config.mk files still look alike by shape.
-- **Release 2.0 was not made.** The tool has not run on the drop's start
-  and has not run to its end on the LDPC decoder, and no clean-checkout
-  run of the three starts and their make targets has been made, so the
-  version stays 1.0. At the present run times (about 3 h for a start's
-  build and over 4 h for the first start's tool run with its checks) such
-  a run takes longer than one working session.
+- **Release 2.0 was not made.** The tool has not run to its end on the
+  LDPC decoder, the first start's bar is missed, and no clean-checkout run
+  of the three starts and their make targets has been made, so the
+  version stays 1.0. On the present machine each start builds in about an
+  hour and the first start's tool run with its checks takes two to three,
+  so such a run needs a working session of its own.
+- **Settling and stand-in gaps.** The stand-in scenario worker's cone
+  adds nothing for a move edit, which the real worker puts in set A, so a
+  moved cell's endpoints reach set A in tool tests only where the test
+  lists them. Where the drops before the settling route leave no net to
+  route and restore none, the round counts as clean without a check; no
+  case of it was found. The status line counts checks as route attempts,
+  so a round of four routes that then settles reads "after 5 route
+  attempts".
 
 The state of the work through commit 4bfc58f, with every earlier known
 issue at length, is kept in runs/status-4bfc58f.md, and the history of the
