@@ -211,3 +211,19 @@ fault tests gave 1,546 passed and 4 strict expected failures, and the CI
 block kept its listed misses (hold in every scenario at out_valid and
 output_take_q, and func/SS TNS). The time on an idle machine was not
 measured for this commit.
+
+## Fifteenth to seventeenth runs, on a new machine
+
+`.ci/run` ran with an empty HOME and `env -i` on fresh clones, each with
+its route sessions on a lock file of its own, beside full-size stock
+flows and tool runs.
+
+| Commit | NUM_CORES | Beside it | Status | Time (s) |
+|---|---:|---|---|---:|
+| 8b4c9d5 | 6 | three full-size stock flows | 0 | 934 |
+| 25c8687 (path guard) | 4 | two full-size tool runs and a stock flow | 0 | 1,233 |
+| 0cff816 (settling route) | 4 | the LDPC tool run and sign-off of the drop's result | 0 | 872 |
+
+The last gave 1,567 passed and 4 strict expected failures in the unit,
+tool, eco, judge, sign-off and fault tests, and the CI block kept its
+listed misses. Two of the three are within the twenty-minute aim.
