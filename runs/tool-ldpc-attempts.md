@@ -139,3 +139,24 @@ run.scenario_memory_gb to 8.0, from 1.3 GB at load, 684 endpoints at up to
 many edits and extractions is not shown, and the run has not been
 repeated with the new limit. Asking for several endpoints in one call is
 no cure, since it grows on every repeat.
+
+## 3 Third run, commit 2308e78, with 8 GB a scenario worker
+
+The same clone, moved to commit 2308e78 (the limit of section 2.1 and the
+path guard's bound of commit af188ad, which changes nothing while the
+coupling guard is below the guard band), ran `make ldpc-eco` again at
+NUM_CORES=4. The first wiring round's repair ended at its limit of 3,000
+trials after 3,245 s, within its first draw:
+
+    round 1: setup draw 1 over 684 failing endpoints, tried buffer 186 (accepted 2, worse 43, no_gain 141, guarded 16), clone 51 (accepted 5, worse 2, no_gain 44, guarded 2), downsize 1 (worse 1), pin_swap 1349 (accepted 627, worse 142, no_gain 580, guarded 117), resize 126 (accepted 60, worse 1, no_gain 65, guarded 1), vt_swap 1213 (accepted 701, no_gain 512); left out clone 87 (would_worsen 87), resize 37 (would_worsen 37); accepted 1395
+
+The SS worker asked for guarded slacks 630 times. Its resident size,
+read once a minute, rose from 3.93 GB at 05:08 to 4.25 GB at 05:43 and
+stayed there through the rest of the repair and the first route, so the
+timer's search state did level off once each failing endpoint had been
+asked for, as section 2.1 expects; whether it stays so after an
+extraction is not yet shown.
+
+The first route took about 24 minutes and left at least 20 nets failing
+(the log lists the first 20, with one or two markers each). The run was
+still routing round 1 when the working session had to end.
