@@ -10,7 +10,7 @@ paths of its inputs (tests/cases/fft/eco-drop.toml).
 
 The drop's start was rebuilt from an empty folder on a new machine with
 equal digests (runs/fft-drop-start.md, section 8.1). A first `make
-fft-drop-eco` in the same clone was stopped by hand after 25 minutes, in
+fft-drop-eco` in the same clone was stopped by hand after about a quarter of an hour, in
 its first wiring round, to leave memory for the route checks of the first
 start's and the LDPC decoder's tool runs beside it. The second ran at
 NUM_CORES=4 beside the LDPC run and the end of the first start's run, and

@@ -1424,7 +1424,7 @@ start from an empty folder, with equal digests (runs/fft-start.md), and
 was then moved to commit bb24822, which adds the path guard of section 8
 to the 48 draws a round of commit ad54676 and the repeat-route rule of
 commit 74a06b7. `make fft-eco` ran at NUM_CORES=6 beside a rebuild of the
-drop start, the LDPC decoder's tool run and, for its first 25 minutes,
+drop start, the LDPC decoder's tool run and, for about a quarter of an hour,
 the drop's tool run, which was stopped to leave memory for the route
 checks.
 
