@@ -1421,7 +1421,7 @@ The picture below shows the 591 cells that the change list edits, in red
 
 The machine was new, so a clean clone of commit 8b4c9d5 rebuilt the first
 start from an empty folder, with equal digests (runs/fft-start.md), and
-was then moved to commit bb24822, which adds the path guard of section 8
+was then moved to commit bb24822, which adds the path guard (specification, section 8)
 to the 48 draws a round of commit ad54676 and the repeat-route rule of
 commit 74a06b7. `make fft-eco` ran at NUM_CORES=6 beside a rebuild of the
 drop start, the LDPC decoder's tool run and, for about a quarter of an hour,
