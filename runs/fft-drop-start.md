@@ -422,9 +422,10 @@ rebuild. The drop took 1 h 16 min 29 s with a peak resident size of
     check_digests: 2 files of .../build/fft-full-even/results/asap7/fft_full/base match tests/cases/fft/flow/start-drop.sha256
 
 So the drop's start rebuilds byte for byte from committed files, with the
-first start's pins taken from a first start that was itself rebuilt. The
-sign-off groups were not run again on this build; the timing group ran as
-the first step of the tool run that followed.
+first start's pins taken from a first start that was itself rebuilt.
+Every sign-off group then ran again on this build beside the tool's
+result and passed, slack open as before, with the same 33,231 stock
+markers on the whole die (runs/tool-drop.md, section 2).
 
 ## 9 Failed, not run, and weaknesses
 
