@@ -57,7 +57,7 @@ lacks.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | FFT engine, first start | WNS -115.9 ps, TNS -2,222.8 ps, 47 endpoints (runs/fft-start.md) | WNS -72.8 ps, TNS -371.8 ps, 13 endpoints | 83.3%, missed | met | 0 and 0, met | +0.05%, met | +0.84%, met | legal, no start cell moved, met | not checked for this result | not checked for this result | 643c490, runs/tool-full-attempts.md, section 25 |
 | FFT engine, netlist drop | WNS -20.7 ps, TNS -37.3 ps, 3 endpoints, 4 hold misses at FF of at most 0.34 ps (runs/fft-drop-start.md, section 0) | WNS 0.0 ps, TNS 0.0 ps, 0 endpoints, 0 hold misses | 100%, met | met | 0 and 0, met | +0.005%, met | +0.001%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | bb24822, runs/tool-drop.md |
-| LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | third run ended with the working session in its first round's routes, no result | not run | not run | not run | not run | not run | not run | not run | not run | 2308e78, runs/tool-ldpc-attempts.md, section 3 |
+| LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | third run stopped with the working session while settling its first round's routes, no result | not run | not run | not run | not run | not run | not run | not run | not run | 2308e78, runs/tool-ldpc-attempts.md, section 3 |
 
 The first start's row is the last full-size run of the tool whose
 wiring rounds kept their changes, at commit 643c490
@@ -282,9 +282,11 @@ Each item is open. The records named hold the figures and the history.
   3.3 MB each for the 684 failing endpoints (measured), so the LDPC
   configuration now gives scenario workers 8 GB. With that, the third
   run's first draw kept 1,395 changes in 3,000 trials and the SS worker
-  levelled off at 4.25 GB, but its first route left at least 20 nets
-  failing and the run was still routing when the session ended
-  (section 3). No run has reached an extraction on this start.
+  levelled off at 4.25 GB, but its routes left 20 or more nets failing
+  three times, and its settling without routing, which the settling
+  route of commit e56f62b replaces, found 17 deck markers on the wiring
+  it gave back before the session ended (section 3). No run has reached
+  an extraction on this start.
 - **Repeated code.** The LDPC decoder's bench runner, testbench
   scoreboard, reset synchronizer and flow settings (config.mk) repeat the
   FFT engine's, as the duplicates check lists them. The two blocks' flow

@@ -157,6 +157,20 @@ timer's search state did level off once each failing endpoint had been
 asked for, as section 2.1 expects; whether it stays so after an
 extraction is not yet shown.
 
-The first route took about 24 minutes and left at least 20 nets failing
-(the log lists the first 20, with one or two markers each). The run was
-still routing round 1 when the working session had to end.
+Its routes went as below, each taking about 23 minutes. The log lists
+at most 20 failing nets a step, with one or two markers each.
+
+| Step | Failing nets | Action before the next step |
+|---|---|---|
+| Route 1 | 20 or more | route again with blockers released |
+| Route 2 | 20 or more | 65 changes dropped in all by then, wiring given back to 70 nets |
+| Route 3 | 20 or more, none of those listed after route 2 | settling: 26 changes dropped, wiring given back to 60 nets |
+| Deck check of the 64 nets given back or failing | 17 markers | route check 4, not reached |
+
+This commit settles without routing, as the full-size FFT run of
+runs/tool-full-attempts.md, section 26, did, and the deck check already
+found 17 markers on wiring given back after route 3, the start of the
+spread that section records. The settling route of commit e56f62b, which
+would route those nets once more, came after this commit. The run was
+stopped there, at 7,664 s, when the working session had to end, without
+a result.
