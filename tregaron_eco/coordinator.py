@@ -2216,11 +2216,11 @@ class Coordinator:
                 if attempt == attempts:
                     undone, failing = self._drop_failing(number, record, attempt, check, failing, nets,
                                                          restored)
-                    if undone:
+                    if undone and nets:
                         self._log(f"round {number}: route {attempt} failed, settling route {attempt + 1} "
                                   f"of {len(nets)} nets follows")
-                        if nets:
-                            continue
+                        continue
+                    if undone:
                         break
                 clean = False
                 self.route_failures = {net: (len(check[net].get("markers") or []), attempt) for net in failing}
