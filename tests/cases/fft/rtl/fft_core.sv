@@ -543,4 +543,11 @@ module fft_core #(
                    !(queue_push && queue_count_q == 3'(QUEUE_DEPTH)))
     else $error("fft_core: read-out queue overflow");
 
+  // Handoff load edges
+  // The SDCs check hold on the handoff paths against the out_clk edge one core period before the
+  // launch, which holds only while the handoff keeps still at the edges where out_clk rises.
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   !output_phase_q |=> $stable({handoff_valid_q, handoff_first_q, handoff_re_q, handoff_im_q}))
+    else $error("fft_core: handoff changed at a core edge where out_clk rises");
+
 endmodule

@@ -32,11 +32,28 @@ module fft_host #(
   input  logic                   twiddle_acknowledge_q
 );
 
+  logic status_reset_n;
+  logic core_alive_seen;
   logic core_busy;
   logic twiddle_acknowledge;
   logic twiddle_pending;
+  logic ready;
   logic accept;
   logic config_select;
+
+  // ----------------------------------------------------------------
+  // Status reset
+  // ----------------------------------------------------------------
+
+  // The status flops below decide the write enable of the configuration registers, which
+  // rst_core_n leaves alone. They therefore take the core's reset through this synchronizer,
+  // so that it clears them on a sample edge and never inside a write's setup window.
+  fft_sync #(.WIDTH(1)) u_status_reset_sync (
+    .clock    (clock),
+    .reset_n  (sample_reset_n),
+    .data_in  (crossing_reset_n),
+    .data_out (status_reset_n)
+  );
 
   // ----------------------------------------------------------------
   // Status from the core
@@ -44,37 +61,42 @@ module fft_host #(
 
   fft_sync #(.WIDTH(1)) u_alive_sync (
     .clock    (clock),
-    .reset_n  (crossing_reset_n),
+    .reset_n  (status_reset_n),
     .data_in  (core_alive_q),
-    .data_out (core_alive)
+    .data_out (core_alive_seen)
   );
 
   fft_sync #(.WIDTH(1)) u_busy_sync (
     .clock    (clock),
-    .reset_n  (crossing_reset_n),
+    .reset_n  (status_reset_n),
     .data_in  (core_busy_q),
     .data_out (core_busy)
   );
 
   fft_sync #(.WIDTH(1)) u_twiddle_acknowledge_sync (
     .clock    (clock),
-    .reset_n  (crossing_reset_n),
+    .reset_n  (status_reset_n),
     .data_in  (twiddle_acknowledge_q),
     .data_out (twiddle_acknowledge)
   );
 
-  always_ff @(posedge clock or negedge crossing_reset_n) begin
-    if (!crossing_reset_n) busy_acknowledge_q <= 1'b0;
-    else                   busy_acknowledge_q <= core_busy;
+  always_ff @(posedge clock or negedge status_reset_n) begin
+    if (!status_reset_n) busy_acknowledge_q <= 1'b0;
+    else                 busy_acknowledge_q <= core_busy;
   end
 
   // ----------------------------------------------------------------
   // Write acceptance
   // ----------------------------------------------------------------
 
+  // The ports close as soon as the core's reset asserts. The registers behind them follow
+  // ready, which falls up to two sample edges later, so a write that the host offers in
+  // between can still be taken whole.
   assign twiddle_pending = twiddle_request_q ^ twiddle_acknowledge;
-  assign host_ready      = core_alive && !core_busy && !busy_acknowledge_q && !twiddle_pending;
-  assign accept          = host_valid && host_ready;
+  assign ready           = core_alive_seen && !core_busy && !busy_acknowledge_q && !twiddle_pending;
+  assign host_ready      = ready && crossing_reset_n;
+  assign core_alive      = core_alive_seen && crossing_reset_n;
+  assign accept          = host_valid && ready;
   assign config_select   = host_addr[HOST_ADDR_W-1];
 
   // ----------------------------------------------------------------
@@ -100,8 +122,8 @@ module fft_host #(
   // Qualified twiddle bus
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clock or negedge crossing_reset_n) begin
-    if (!crossing_reset_n)                 twiddle_request_q <= 1'b0;
+  always_ff @(posedge clock or negedge status_reset_n) begin
+    if (!status_reset_n)                   twiddle_request_q <= 1'b0;
     else if (accept && !config_select)     twiddle_request_q <= !twiddle_request_q;
   end
 

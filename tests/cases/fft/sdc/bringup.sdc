@@ -93,6 +93,18 @@ foreach clock $out_clocks {
 }
 
 # ==================================================================
+# Handoff into the output registers
+# ==================================================================
+
+# The core loads its handoff registers only at core edges at which
+# out_clk falls, and the output registers take them at the next rising
+# edge of out_clk, one core period later. An assertion in fft_core
+# checks the load edges. The hold check of these paths is therefore
+# against the rising edge of out_clk one core period before the launch.
+set handoff_registers [get_cells {u_core.handoff_valid_q* u_core.handoff_first_q* u_core.handoff_re_q* u_core.handoff_im_q*}]
+set_multicycle_path -hold 1 -start -from $handoff_registers -to [get_clocks {out_div_*}]
+
+# ==================================================================
 # Resets
 # ==================================================================
 
