@@ -36,7 +36,7 @@ ECO_REDUCED_PERIOD := 1450
 # Cores for each sign-off run
 SIGNOFF_JOBS ?= 3
 
-.PHONY: test lint unit bench bench-ldpc ldpc-bench-full constraints faults eco-ci fft-ci-synth fft-ci-start small \
+.PHONY: test lint unit bench bench-mutants bench-ldpc ldpc-bench-full constraints resets faults eco-ci fft-ci-synth fft-ci-start small \
         fft-reduced-start eco-reduced fft-bench-reduced fft-start fft-bench-full fft-eco \
         fft-drop-start fft-drop-eco fft-signoff-drop \
         reference-reduced reference-full fft-signoff-reduced fft-signoff-full neighbour-markers \
@@ -48,7 +48,7 @@ SIGNOFF_JOBS ?= 3
 
 # The constraint checks and the faults read the synthesized netlist alone,
 # so under make -j they run while the layout is built
-test: lint unit bench bench-ldpc fft-ci-start constraints faults eco-ci
+test: lint unit bench bench-mutants bench-ldpc fft-ci-start constraints resets faults eco-ci
 
 lint:
 	verilator --lint-only -Wall --top-module fft_engine $(FFT)/rtl/lint.vlt $(SIM_LIBS) $(FFT_RTL)
@@ -59,11 +59,16 @@ lint:
 	$(PYTHON) -m compileall -q tregaron_eco tests
 
 unit:
-	$(PYTHON) -m pytest -q tests/unit tests/judge tests/faults tests/tool tests/eco tests/signoff
+	$(PYTHON) -m pytest -q tests/unit tests/judge tests/faults tests/tool tests/eco tests/signoff \
+	  tests/constraints
 
 bench:
 	$(FFT)/tb/run.sh ci half_up
 	$(FFT)/tb/run.sh ci even
+
+# Each planted RTL fault must fail the bench with its own check's message
+bench-mutants:
+	$(FFT)/tb/mutants.sh
 
 bench-ldpc:
 	$(LDPC)/tb/run.sh ci
@@ -80,6 +85,10 @@ fft-ci-start: fft-ci-synth
 
 constraints: fft-ci-synth
 	tests/constraints/run.sh $(CI_BUILD)/results/asap7/fft_ci/base/1_2_yosys.v fakeram7_64x21
+
+# Reset domains of the RTL, read in yosys alone
+resets:
+	$(PYTHON) tests/constraints/reset_domains.py
 
 faults: fft-ci-synth
 	$(PYTHON) tests/faults/run.py --netlist $(CI_BUILD)/results/asap7/fft_ci/base/1_2_yosys.v
