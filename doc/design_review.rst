@@ -12,7 +12,9 @@ of partly means that the row names what its cover leaves out. A status of
 open means that the fault is not yet fixed, so that its row gives the fix
 proposed and the test that would show it.
 
-The last two rows come from full-size tool runs: the first on the LDPC
+The last two rows come from a check of the FFT engine's constraints and
+resets against its RTL, made after its starts were laid out. The two before
+them come from full-size tool runs: the first on the LDPC
 decoder's start (runs/tool-ldpc-attempts.md, section 1), whose paths share
 their cells, and one on the FFT engine's first start
 (runs/tool-full-attempts.md, section 26). The eight rows before them come from the check of the plan of the second
@@ -208,8 +210,10 @@ new to both.
      - medium
      - Each pointer bus is bounded on the data path alone by the smaller of
        the two periods, less the skew budgets of the later row on clock skew.
-     - FFT testbench skew case (tests/cases/fft/tb, run test=skew), and the
-       constraints check tests/constraints/check_sdc.py
+     - FFT testbench checks in every run, each pointer changing in at most
+       one bit at each edge of its clock (seen to fail on binary pointers,
+       tests/cases/fft/tb/mutants.sh), and the constraints check
+       tests/constraints/check_sdc.py
      - covered
    * - Physical cells rejected by the Liberty check
      - Tap, filler and decap masters are in the LEF and in no Liberty, so
@@ -1019,3 +1023,33 @@ new to both.
        from the code with stand-in workers; the small cases' replay tests
        made no settling route
      - covered with stand-in workers; no full-size run yet
+   * - Handoff hold checked at the out_clk edge of its own launch
+     - The core loads the handoff registers only at core edges where out_clk
+       falls, yet the SDCs checked hold against the out_clk rise of the
+       launch edge. out_clk comes through the divider, so on the CI start its
+       registers were clocked 242 ps after the handoff's against a 145 ps
+       path, all nine handoff endpoints failed hold by up to 128 ps at
+       func/SS, and the full-size stock repair added about 1,900 hold
+       buffers at the output registers.
+     - medium
+     - FFT engine section 3: hold is checked against the out_clk rise one
+       core period before the launch (set_multicycle_path -hold 1 -start),
+       and an assertion in fft_core checks the load edges.
+     - the assertion in every FFT testbench run, seen to fail with
+       handoff_load freed from output_phase_q (tests/cases/fft/tb/mutants.sh)
+     - covered
+   * - A core reset changes the configuration write enable in its window
+     - The status flops behind host_ready were cleared asynchronously by the
+       core's reset, so rst_core_n falling as a configuration write was
+       taken could switch the enable inside the configuration flops' setup
+       window, and a register that a core reset must keep could hold a mix
+       of old and new bits that nothing resets.
+     - high
+     - FFT engine section 4: the status flops take the core's reset through
+       u_host.u_status_reset_sync, which only the sample reset clears, and
+       the ports still close with the reset itself.
+     - reset-domain check tests/constraints/reset_domains.py in CI, which
+       lists exactly the three configuration registers on the earlier RTL
+       and nothing on the present, with its own bad cases in
+       tests/cases/resets
+     - covered by a structural check; no simulation can show the fault

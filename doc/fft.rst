@@ -53,7 +53,9 @@ Output interface               ``u_output`` (fft_output)                   out_c
 
 The ports are listed below, with the widths of the full, the reduced and the
 CI configuration (section 10). A transfer takes place at a rising edge of the
-port's clock at which valid and ready are both 1.
+port's clock at which valid and ready are both 1. Once out_valid is 1, it and
+out_first, out_re and out_im stay unchanged until the word is taken, a reset
+aside.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +175,8 @@ start's slow-corner WNS lies between 5% and 10% of the period negative is
 frozen and recorded in the run record. At full size P is 1,335 ps, the
 reduced configuration runs at 1,600 ps and the CI configuration at 540 ps. Every SDC holds it as
 ``core_period`` and derives the other figures from it. The sample period is
-2.5 P.
+2.5 P. Function does not depend on the ratio of the two clocks, and the
+crossing limits of section 6 hold for any sample period of P or longer.
 
 The clock mux is synthesized from ``bringup ? sample_clk : core_clk`` and
 drives the kit cell ``BUFx4_ASAP7_75t_R u_clock_mux_buffer``, whose output
@@ -206,11 +209,15 @@ one pin, so until the tree is built flow.sdc holds the select at 0 and
 defines the func clocks alone. The flow reads it again after the tree is
 built, with the select released.
 
-The core changes its handoff register only at the core edges at which
-out_clk falls, and the output registers take the word at the next rising edge
-of out_clk, one core period later. The core clock and out_clk come from one
-tree, so the paths between them are timed as ordinary synchronous paths and
-are no crossings.
+The core clock and out_clk come from one tree, so the paths between them are
+no crossings. The core changes its handoff registers only at the core edges
+at which out_clk falls, and the output registers take the word at the next
+rising edge of out_clk, one core period later, which is the setup check. The
+handoff never changes at an edge at which out_clk rises, so its hold check
+is against the rising edge of out_clk one core period before the launch. The
+SDCs set this with set_multicycle_path -hold 1 -start from the handoff
+registers to the divided clocks, and an assertion in fft_core checks the
+load edges in every simulation.
 
 All three SDCs share the same figures, in ps. Clock uncertainty is 20 for
 setup and 10 for hold. Cell and net delays are derated by 5% early and late,
@@ -229,7 +236,9 @@ out_valid, out_first, out_re, out_im   out_clk     output 0.20    output −0.05
 out_ready                              out_clk     input 0.40     input 0.05
 =====================================  ==========  =============  =============
 
-Both modes take the out_clk budgets as fractions of 2 P.
+Mode func takes the out_clk budgets as fractions of its out_clk period, 2 P,
+and mode bringup as fractions of its out_clk period, 5 P. flow.sdc takes them
+as fractions of 2 P in both modes.
 
 
 4  Resets
@@ -255,9 +264,8 @@ their AND, so either input alone asserts them.
    * - u_crossing_reset_sync
      - rst_sample_n and rst_core_n
      - sample_clk
-     - The FIFO write side (write pointers, read pointer synchronizer), the
-       twiddle request, the busy acknowledge, and the alive, busy and
-       twiddle acknowledge synchronizers.
+     - The FIFO write side (write pointers, read pointer synchronizer), and
+       through u_host.u_status_reset_sync the host's status flops (below).
    * - u_core_reset_sync
      - rst_sample_n and rst_core_n
      - core clock
@@ -271,12 +279,25 @@ their AND, so either input alone asserts them.
      - out_clk
      - out_valid and the take flag to the core.
 
+The host's status flops are the twiddle request, the busy acknowledge, and
+the alive, busy and twiddle acknowledge synchronizers. They decide the write
+enable of the configuration registers, so they take the crossing reset through
+the two-flop synchronizer u_host.u_status_reset_sync, which only the sample
+synchronizer resets. Its assertion and release reach them two rising sample
+edges after the crossing reset's, so a core reset changes the write enable
+only at a sample edge. A reset of rst_sample_n still clears them at once.
+
 Data registers (FIFO words, the twiddle bus, datapath, address and port
 registers, out_first, out_re, out_im) have no reset, and the SRAMs keep their
 contents through a reset.
 
 A reset of rst_core_n alone resets everything except the configuration
-registers, which keep their values. A reset of rst_sample_n alone resets
+registers, which keep their values. A configuration write that the host
+offers as rst_core_n falls, or in the two sample cycles after, can still be
+taken whole although host_ready has already fallen. Each configuration
+register then holds either its old value or the offered one, never a mix of
+the two, and writing it again once host_ready returns gives the offered value
+in every case. A reset of rst_sample_n alone resets
 everything, and the configuration registers return to their reset values
 (section 5). In both cases the FIFO loses its contents, because both of its
 pointers return to zero, and a frame that is being loaded, processed or read
@@ -294,12 +315,13 @@ out_valid stays 0 until the output synchronizer has seen two rising edges of
 out_clk.
 
 in_ready and host_ready are 0 while any of the sample, crossing and core
-synchronizers is asserted, because the crossing reset clears the sample-side
-copy of the core's alive flag at once. The alive flag is set one core cycle
-after the core synchronizer releases and reaches the sample domain through a
-two-flop synchronizer, so the two ready outputs rise no earlier than the
-fourth rising sample edge after the last reset input is released. No port
-therefore accepts a transfer while the logic behind it is in reset. A
+synchronizers is asserted, because both are gated by the crossing reset
+itself. The alive flag is set one core cycle after the core synchronizer
+releases and reaches the sample domain through a two-flop synchronizer that
+the status reset releases two edges after the crossing reset, so the two
+ready outputs rise no earlier than the sixth rising sample edge after the
+last reset input is released. No port therefore accepts a transfer while the
+logic behind it is in reset. A
 transfer offered in the first cycle in which its ready is 1 is accepted
 normally.
 
@@ -363,7 +385,9 @@ because of the idle rule below. It makes the configuration quasi-static.
    which it sees busy.
 4. The core drops ``core_busy_q`` only when it is idle, which means that no
    frame is being loaded, processed or read out and the FIFO is empty. It
-   raises it again only after it has seen ``busy_acknowledge_q`` low.
+   raises it again only after it has seen ``busy_acknowledge_q`` low. A frame
+   is read out once its last word has left the core for the output register,
+   and a write accepted while that word waits at the port does not change it.
 
 A frame is therefore processed and read out with the configuration held when
 the core saw the acknowledge, and no write is accepted until the core is idle
@@ -507,10 +531,14 @@ requires every crossing to keep a bound. The flow SDC sets them false on
 both sides, which left the stock flow free to ignore them.
 
 The two-flop synchronizers named in the table (stages ``stage0_q`` and
-``stage1_q``) and the four reset synchronizers are the block's synchronizer
-chains. Sign-off times only the limits in the table. Gray coding and the
-stability of the held buses are checked by the testbench, whose skew run
-lets the sample period drift against the core period, and not by sign-off.
+``stage1_q``), the four reset synchronizers and u_host.u_status_reset_sync are
+the block's synchronizer chains. Sign-off times only the limits in the table. Gray coding and the
+stability of the held buses are checked by the testbench in every run, not
+by sign-off: each pointer changes in at most one bit at each edge of its
+clock, a FIFO word stays unchanged from its write until the read pointer has
+passed it, and the twiddle bus stays unchanged from its load until the
+acknowledge returns. A zero-delay simulation cannot show a bus caught in
+mid-change, so the path limits above remain sign-off's.
 
 
 7  SRAM map

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import signal
@@ -44,9 +45,7 @@ def load(path):
             raise BlockError(f"{path}: [signoff] needs {key}")
     if "config" not in data["judge"]:
         raise BlockError(f"{path}: [judge] needs config")
-    unknown = set(data["expected"]) - {"tool_status", "judge_fails", "reason", "miss_fails"}
-    if unknown:
-        raise BlockError(f"{path}: unknown keys in [expected]: {', '.join(sorted(unknown))}")
+    check_expected(path, data["expected"])
     repeat = data.get("repeat")
     if repeat is not None:
         missing = {"output", "hash_seeds", "timer_threads"} - set(repeat)
@@ -56,6 +55,53 @@ def load(path):
         if len(seeds) != 2 or len(set(seeds)) != 2:
             raise BlockError(f"{path}: [repeat] hash_seeds must be two different seeds")
     return data
+
+
+# Keys of a listed miss beside bar and scenario, by bar; the last is its figure
+MISS_KEYS = {"hold": ("endpoint", "slack_ps"), "setup": ("endpoint", "slack_ps"),
+             "tns": ("tns_ps",), "wns": ("wns_ps",)}
+
+
+def check_expected(path, expected):
+    if "judge_fails" in expected:
+        raise BlockError(f"{path}: [expected] judge_fails is no longer read; give each miss as [[expected.miss]]")
+    unknown = set(expected) - {"tool_status", "miss_fails", "reason", "miss"}
+    if unknown:
+        raise BlockError(f"{path}: unknown keys in [expected]: {', '.join(sorted(unknown))}")
+    misses = expected.get("miss", [])
+    if not isinstance(misses, list) or not all(isinstance(miss, dict) for miss in misses):
+        raise BlockError(f"{path}: [expected] miss must be an array of tables ([[expected.miss]])")
+    reason = expected.get("reason")
+    if misses and not (isinstance(reason, str) and reason.strip()):
+        raise BlockError(f"{path}: [expected] needs a reason where a miss is listed")
+
+    listed = set()
+    for number, miss in enumerate(misses, 1):
+        where = f"{path}: miss {number}"
+        bar = miss.get("bar")
+        if not isinstance(bar, str) or bar not in MISS_KEYS:
+            raise BlockError(f"{where}: bar {bar!r} is not one of {', '.join(MISS_KEYS)}")
+        keys = {"bar", "scenario", *MISS_KEYS[bar]}
+        unknown = set(miss) - keys
+        if unknown:
+            raise BlockError(f"{where}: unknown keys in a {bar} miss: {', '.join(sorted(unknown))}")
+        missing = keys - set(miss)
+        if missing:
+            raise BlockError(f"{where}: a {bar} miss needs {', '.join(sorted(missing))}")
+        for key in ("scenario", "endpoint"):
+            if key in miss and not (isinstance(miss[key], str) and miss[key]):
+                raise BlockError(f"{where}: {key} must be a name")
+        figure_key = MISS_KEYS[bar][-1]
+        figure = miss[figure_key]
+        # TOML's booleans parse as int, and inf or nan would let any figure pass
+        if isinstance(figure, bool) or not isinstance(figure, (int, float)) or not math.isfinite(figure):
+            raise BlockError(f"{where}: {figure_key} must be a number")
+        if figure >= 0:
+            raise BlockError(f"{where}: {figure_key} must be negative")
+        key = (bar, miss["scenario"], miss.get("endpoint"))
+        if key in listed:
+            raise BlockError(f"{where}: {' '.join(part for part in key if part)} is listed twice")
+        listed.add(key)
 
 
 # ------------------------------------------------------------------
@@ -165,8 +211,133 @@ def wall_clock_rounds(report):
             for item in rounds if item.get("stop") == "wall_clock"]
 
 
-def verdict(statuses, failed_bars, expected, failed_steps=()):
-    """Unexpected outcomes of a run, given the expected tool status and listed judge misses."""
+# Listed figures are copied from the judgement, which prints hundredths of a ps
+TOLERANCE_PS = 0.005
+
+
+def miss_line(bar, scenario, endpoint, what, listed=None, found=None):
+    """One problem of the judgement, naming the bar, scenario, endpoint and both figures where known."""
+    figures = [f"{label} {value:.2f} ps" for label, value in (("listed", listed), ("result", found))
+               if value is not None]
+    place = f"{bar} {scenario}" + (f" at {endpoint}" if endpoint else "")
+    return f"judge: bar {place} {what}" + (f" ({', '.join(figures)})" if figures else "")
+
+
+def read_result(result):
+    """The judge's result, given loaded or as its path, and a problem where it cannot be read."""
+    if result is None or isinstance(result, dict):
+        return result, []
+    try:
+        return judge_script.load_result(result), []
+    except judge_script.JudgeError as error:
+        return None, [f"judge: {error}"]
+
+
+def endpoint_slack(result, scenario, endpoint, side):
+    entry = result["scenarios"][scenario]["endpoints"].get(endpoint, {}).get(side)
+    return None if entry is None else entry["slack_ps"]
+
+
+def miss_problems(failed_bars, misses, result):
+    """Failed bars and failing endpoints that the list does not cover, and listed misses
+    that did not happen or are worse than their figure."""
+    problems = []
+    listed = {}
+    for miss in misses:
+        listed.setdefault((miss["bar"], miss["scenario"]), {})[miss.get("endpoint")] = miss
+    failed = []
+    for label in failed_bars:
+        bar, _, scenario = label.partition(" ")
+        if bar in ("hold", "tns", "wns") and scenario:
+            failed.append((bar, scenario))
+        else:
+            problems.append(f"judge: bar {label} failed, and only hold, setup, tns and wns misses can be listed")
+
+    if result is None:
+        problems += [miss_line(bar, scenario, None, "failed and is not listed")
+                     for bar, scenario in failed if (bar, scenario) not in listed]
+        if misses:
+            problems.append("judge: the judge's result was not read, so the listed misses cannot be checked")
+        return problems
+    scenarios, unfixable = result["scenarios"], result["unfixable"]
+
+    # Failures outside the list
+    setup_judged = set()
+    for bar, scenario in failed:
+        if scenario not in scenarios:
+            problems.append(f"judge: bar {bar} {scenario} failed, and the judge's result holds no {scenario}")
+            continue
+        figures = scenarios[scenario]
+        if bar == "hold":
+            pins = [pin for pin, entry in figures["endpoints"].items()
+                    if "hold" in entry and entry["hold"]["slack_ps"] < 0 and pin not in unfixable]
+            if not pins:
+                problems.append(f"judge: bar hold {scenario} failed, and the judge's result holds no failing "
+                                "hold endpoint there")
+            for pin in pins:
+                if pin not in listed.get(("hold", scenario), {}):
+                    problems.append(miss_line("hold", scenario, pin, "failed and is not listed",
+                                              found=figures["endpoints"][pin]["hold"]["slack_ps"]))
+            continue
+        if (bar, scenario) not in listed:
+            problems.append(miss_line(bar, scenario, None, "failed and is not listed", found=figures[f"{bar}_ps"]))
+
+        # Failing setup endpoints need listing only where the scenario's TNS or WNS bar fails
+        if scenario in setup_judged:
+            continue
+        setup_judged.add(scenario)
+        for pin, entry in figures["endpoints"].items():
+            if "setup" in entry and entry["setup"]["slack_ps"] < 0 and pin not in listed.get(("setup", scenario), {}):
+                problems.append(miss_line("setup", scenario, pin, "failed and is not listed",
+                                          found=entry["setup"]["slack_ps"]))
+
+    # Listed misses
+    for miss in misses:
+        bar, scenario, endpoint = miss["bar"], miss["scenario"], miss.get("endpoint")
+        figure = miss[MISS_KEYS[bar][-1]]
+        if scenario not in scenarios:
+            problems.append(miss_line(bar, scenario, endpoint, "is listed, and the judge's result holds no "
+                                      f"{scenario}", figure))
+            continue
+        if endpoint is None:
+            found = scenarios[scenario][f"{bar}_ps"]
+            happened = (bar, scenario) in failed
+        else:
+            found = endpoint_slack(result, scenario, endpoint, bar)
+            if found is None:
+                problems.append(miss_line(bar, scenario, endpoint, f"is listed, and the judge's result holds no "
+                                          f"{bar} check at that endpoint", figure))
+                continue
+            if bar == "hold" and endpoint in unfixable:
+                problems.append(miss_line(bar, scenario, endpoint, "is listed, and the judge excuses it as "
+                                          "unfixable; remove it from the list", figure, found))
+                continue
+            happened = found < 0
+        if not happened:
+            problems.append(miss_line(bar, scenario, endpoint, "is listed as failing but passed; "
+                                      "remove it from the list", figure, found))
+        elif found < figure - TOLERANCE_PS:
+            problems.append(miss_line(bar, scenario, endpoint, "is worse than listed", figure, found))
+    return problems
+
+
+def missed_bars(failed_bars, misses, result):
+    """Listed misses that happened, as bar and scenario: a failed hold, tns or wns bar, or a failing setup endpoint."""
+    missed = set()
+    for miss in misses:
+        label = f"{miss['bar']} {miss['scenario']}"
+        if miss["bar"] != "setup":
+            if label in failed_bars:
+                missed.add(label)
+        elif result is not None and miss["scenario"] in result["scenarios"]:
+            slack = endpoint_slack(result, miss["scenario"], miss["endpoint"], "setup")
+            if slack is not None and slack < 0:
+                missed.add(label)
+    return sorted(missed)
+
+
+def verdict(statuses, failed_bars, expected, failed_steps=(), result=None):
+    """Unexpected outcomes of a run, given the expected tool status, the listed misses and the judge's result."""
     problems = []
     # Status 1 stands for missed bars and for failed steps alike, and
     # only missed bars may be listed
@@ -183,27 +354,23 @@ def verdict(statuses, failed_bars, expected, failed_steps=()):
             continue
         if statuses[step] != 0:
             problems.append(f"{step}: exit status {statuses[step]}")
-    listed = set(expected.get("judge_fails", []))
     if statuses.get("judge_compare") not in (None, 0, 1):
         problems.append(f"judge_compare: exit status {statuses['judge_compare']}")
     # Bars are known only from a comparison that ran
     if statuses.get("judge_compare") not in (0, 1):
         return problems
-    for bar in sorted(set(failed_bars) - listed):
-        problems.append(f"judge: bar {bar} failed and is not listed")
-    for bar in sorted(listed - set(failed_bars)):
-        problems.append(f"judge: bar {bar} is listed as failing but passed; remove it from the list")
-    return problems
+    result, unread = read_result(result)
+    return problems + unread + miss_problems(failed_bars, expected.get("miss", []), result)
 
 
-def outcome(problems, failed_bars, expected):
+def outcome(problems, failed_bars, expected, result=None):
     """Exit status and closing lines: a listed miss is expected, and fails the target unless the block says not.
 
     A block whose description sets miss_fails = false ends with status 0
     on listed misses alone, as a test marked as an expected failure does,
     and still prints RUN_BLOCK MISS with every missed bar."""
     lines = []
-    missed = sorted(set(failed_bars) & set(expected.get("judge_fails", [])))
+    missed = missed_bars(failed_bars, expected.get("miss", []), read_result(result)[0])
     for bar in missed:
         lines.append(f"run_block: bar {bar} missed, as listed ({expected.get('reason', 'no reason given')})")
     if problems:
@@ -473,7 +640,7 @@ def main(argv=None):
             failed_steps = json.loads((output / "report.json").read_text())["status"].get("failed", [])
         except (OSError, ValueError, KeyError, AttributeError) as error:
             failed_steps = [{"step": "report", "round": None, "detail": f"report.json unreadable: {error}"}]
-    problems = verdict(statuses, bars, block["expected"], failed_steps) + moved_problems
+    problems = verdict(statuses, bars, block["expected"], failed_steps, judge_result) + moved_problems
     problems += wall_clock_rounds(output / "report.json")
     if repeat is not None:
         if "repeat" not in statuses:
@@ -489,7 +656,7 @@ def main(argv=None):
     for problem in problems:
         print(f"run_block: {problem}")
 
-    status, lines = outcome(problems, bars, block["expected"])
+    status, lines = outcome(problems, bars, block["expected"], judge_result)
     for line in lines:
         print(line)
     return status

@@ -12,6 +12,12 @@ sys.path.insert(0, str(Path(__file__).parent))
 import run_block  # noqa: E402
 
 CLEAN = {step: 0 for step in run_block.STEPS}
+HOLD_MISS = {"bar": "hold", "scenario": "func/FF", "endpoint": "out_valid", "slack_ps": -12.40}
+TNS_MISS = {"bar": "tns", "scenario": "func/SS", "tns_ps": -45.00}
+RESULT = {"unfixable": {}, "scenarios": {
+    "func/FF": {"tns_ps": 0.0, "wns_ps": 0.0,
+                "endpoints": {"out_valid": {"hold": {"slack_ps": -12.40, "kind": "hold"}}}},
+    "func/SS": {"tns_ps": -45.00, "wns_ps": 0.0, "endpoints": {}}}}
 
 
 def test_clean_run_passes():
@@ -24,13 +30,14 @@ def test_unlisted_bar_fails():
 
 
 def test_listed_bar_that_passes_fails():
-    problems = run_block.verdict(CLEAN, [], {"tool_status": 0, "judge_fails": ["tns func/SS"]})
-    assert problems == ["judge: bar tns func/SS is listed as failing but passed; remove it from the list"]
+    problems = run_block.verdict(CLEAN, [], {"tool_status": 0, "miss": [TNS_MISS]}, result=RESULT)
+    assert problems == ["judge: bar tns func/SS is listed as failing but passed; remove it from the list "
+                        "(listed -45.00 ps, result -45.00 ps)"]
 
 
 def test_listed_bar_is_allowed():
-    expected = {"tool_status": 1, "judge_fails": ["tns func/SS"]}
-    assert run_block.verdict(dict(CLEAN, run=1, judge_compare=1), ["tns func/SS"], expected) == []
+    expected = {"tool_status": 1, "miss": [TNS_MISS]}
+    assert run_block.verdict(dict(CLEAN, run=1, judge_compare=1), ["tns func/SS"], expected, result=RESULT) == []
 
 
 @pytest.mark.parametrize("step", ["replay", "signoff_result", "judge_start"])
@@ -65,8 +72,9 @@ LISTED = ["hold func/FF", "tns func/SS"]
 
 
 def _outcome(failed_bars, statuses=CLEAN, **expected):
-    expected = dict({"tool_status": 0, "judge_fails": LISTED, "reason": "the run falls back"}, **expected)
-    return run_block.outcome(run_block.verdict(statuses, failed_bars, expected), failed_bars, expected)
+    expected = dict({"tool_status": 0, "miss": [HOLD_MISS, TNS_MISS], "reason": "the run falls back"}, **expected)
+    return run_block.outcome(run_block.verdict(statuses, failed_bars, expected, result=RESULT), failed_bars,
+                             expected, RESULT)
 
 
 def _miss_lines(lines):
@@ -123,7 +131,7 @@ def test_description_takes_miss_fails(tmp_path):
 
 
 def test_failed_step_is_a_problem_even_where_status_1_is_expected():
-    expected = {"tool_status": 1, "judge_fails": ["tns func/SS"]}
+    expected = {"tool_status": 1, "miss": [TNS_MISS]}
     failed = [{"step": "route", "round": 2, "detail": "worker layout: route: tool: check killed"}]
-    problems = run_block.verdict(dict(CLEAN, run=1, judge_compare=1), ["tns func/SS"], expected, failed)
+    problems = run_block.verdict(dict(CLEAN, run=1, judge_compare=1), ["tns func/SS"], expected, failed, RESULT)
     assert problems == ["run: step route failed in round 2: worker layout: route: tool: check killed"]
