@@ -264,8 +264,8 @@ new to both.
      - covered
    * - Banks are no frame ping-pong, and CI ran another bank schedule
      - Each pass reads one single-port bank and writes the other, so both are
-       busy for 1,280 cycles a frame, and a frame takes at least 3,328 core
-       cycles (0.31 samples a cycle). A reduced size of four passes would end
+       busy for 1,280 cycles a frame, and a frame takes at least 3,368 core
+       cycles (0.30 samples a cycle). A reduced size of four passes would end
        in the input bank, which the full size never does.
      - medium
      - Ping-pong is defined as alternation between passes, and the frame

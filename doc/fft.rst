@@ -605,25 +605,32 @@ frame, and they alternate between passes rather than between frames.
    step 1 for the next frame at the same time.
 
 No word is taken from the FIFO during steps 2 and 3, so the FIFO fills and
-in_ready falls, which holds the input off while the passes run. A frame thus
-occupies the core for at least PASSES · N/4 + 2 N core cycles, drains and
-synchronizer latency excluded. In mode func the sample port delivers at most
-one sample every 2.5 core cycles, and only the 16 words of the FIFO can
-arrive while the passes run, so the load of the remaining N − 16 words can
-take longer than the read-out. The frame period is then
-PASSES · N/4 + max(2 N, 2.5 (N − 16)) core cycles. The figures are listed
-below, with out_ready held at 1.
+in_ready falls, which holds the input off while the passes run. Each pass
+waits for the 8-cycle pipeline to drain, which adds 8 PASSES cycles, so a
+frame occupies the core for at least PASSES · N/4 + 8 PASSES + 2 N core
+cycles. In mode func the sample port delivers at most one sample every 2.5
+core cycles, and only the 16 words of the FIFO can arrive while the passes
+run, so the load of the remaining N − 16 words can take longer than the
+read-out. The frame period is then
+PASSES · N/4 + 8 PASSES + max(2 N, 2.5 (N − 16)) core cycles, and the FIFO's
+and the handshakes' synchronizers add up to 10 more. The figures are listed
+below, with out_ready held at 1. The measured rows are the testbench's
+``FIGURE frame period`` of its workload and bringup runs (run.sh full and ci),
+with the sample period at 2.5 P.
 
 =====================================================  ==========  ===============
 Figure                                                 Full        Reduced and CI
 =====================================================  ==========  ===============
 Butterfly cycles of the passes, PASSES · N/4           1,280       48
+Pipeline drains, 8 PASSES                              40          24
 Read-out, 2 N                                          2,048       128
-Frame bound of the core, cycles                        3,328       176
-Sustained input bound of the core, samples a cycle     0.31        0.36
+Frame bound of the core, cycles                        3,368       200
+Sustained input bound of the core, samples a cycle     0.30        0.32
 Load at one sample each 2.5 core cycles, 2.5 (N − 16)  2,520       120
-Frame in mode func, core cycles                        3,800       176
-Sustained input in mode func, samples a core cycle     0.27        0.36
+Frame in mode func, bound, core cycles                 3,840       200
+Frame in mode func, measured, core cycles              3,850       200 to 202
+Frame in mode bringup, measured, sample cycles         3,368       200
+Sustained input in mode func, samples a core cycle     0.27        0.32
 =====================================================  ==========  ===============
 
 In mode bringup the core runs from the sample clock and loads one word a

@@ -191,6 +191,9 @@ module fft_tb;
   int unsigned output_random        = 32'h1;
   real         first_input_ns       = -1.0;
   real         last_output_ns       = 0.0;
+  real         last_frame_ns        = -1.0;
+  int          frame_cycles_min     = 0;
+  int          frame_cycles_max     = 0;
   real         last_progress_ns     = 0.0;
   real         stall_limit_ns       = 0.0;
 
@@ -229,6 +232,8 @@ module fft_tb;
       $display("ERROR: a crossing check saw nothing to check");
     if (first_input_ns >= 0.0)
       $display("FIGURE cycles %0d", $rtoi((last_output_ns - first_input_ns) / core_cycle_ns + 0.5));
+    if (frame_cycles_max > 0)
+      $display("FIGURE frame period %0d to %0d cycles", frame_cycles_min, frame_cycles_max);
     if (errors == 0 && crossings_seen && frames_checked >= frames_required && expected_queue.size() == 0)
       $display("BENCH PASS");
     else
@@ -392,6 +397,7 @@ module fft_tb;
                          expected[SAMPLE_W-1:DATA_W], expected[DATA_W-1:0], out_first, out_re, out_im));
         last_output_ns = $realtime;
         last_progress_ns = $realtime;
+        if (word_index == 0) frame_period();
         word_index++;
         if (word_index == N) begin
           word_index = 0;
@@ -406,6 +412,17 @@ module fft_tb;
     if ((!rst_sample_n || !rst_core_n) && out_valid && powered_up)
       fail("out_valid 1 while a reset input is asserted");
   end
+
+  // Cycles between the first words of successive frames, in the core's own cycles
+  function automatic void frame_period();
+    int cycles;
+    if (last_frame_ns >= 0.0) begin
+      cycles = $rtoi(($realtime - last_frame_ns) / (bringup ? sample_period_ns : core_period_ns) + 0.5);
+      if (frame_cycles_max == 0 || cycles < frame_cycles_min) frame_cycles_min = cycles;
+      if (cycles > frame_cycles_max) frame_cycles_max = cycles;
+    end
+    last_frame_ns = $realtime;
+  endfunction
 
   // ------------------------------------------------------------------
   // Crossing checks
