@@ -383,6 +383,27 @@ def outcome(problems, failed_bars, expected, result=None):
     return (1 if fails else 0), lines
 
 
+def unchanged_result(changes):
+    """True where a change list's finish line gives the netlist and wiring digests of its begin line."""
+    try:
+        text = Path(changes).read_text()
+    except (OSError, ValueError):
+        return False
+
+    def digest(words, option):
+        value = words[words.index(option) + 1:][:1] if option in words else []
+        return value[0] if value and not value[0].startswith("-") else None
+
+    digests = {}
+    for line in text.splitlines():
+        words = line.split()
+        if words and words[0] in ("eco::begin", "eco::finish"):
+            pair = (digest(words, "-netlist"), digest(words, "-wiring"))
+            digests[words[0]] = pair if all(pair) else None
+    begin, finish = digests.get("eco::begin"), digests.get("eco::finish")
+    return begin is not None and begin == finish
+
+
 # ------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------
@@ -508,8 +529,11 @@ def result_config(config, removed, folder, shifted=0):
     return path.relative_to(ROOT)
 
 
-def moved_agreement(report, judge_start, judge_result, signoff_report):
-    """The start cells moved as the tool, the judge and sign-off give them, and a problem where they differ."""
+def moved_agreement(report, judge_start, judge_result, signoff_report, frozen_run=True):
+    """The start cells moved as the tool, the judge and sign-off give them, and a problem where they differ.
+
+    Where frozen was not run because the result is the start itself, sign-off gives no count and the
+    tool's and the judge's are compared alone."""
     figures, problems = {}, []
     try:
         figures["tool"] = shifted_cells(report)
@@ -519,11 +543,12 @@ def moved_agreement(report, judge_start, judge_result, signoff_report):
             problems.append("moved cells: the judge's results hold no placement")
         else:
             figures["judge"] = shifts["moved"]
-        signoff = json.loads(Path(signoff_report).read_text()).get("figures", {})
-        if "cells_moved" not in signoff:
-            problems.append("moved cells: sign-off of the result gives no cells_moved (frozen not run)")
-        else:
-            figures["signoff"] = int(signoff["cells_moved"])
+        if frozen_run:
+            signoff = json.loads(Path(signoff_report).read_text()).get("figures", {})
+            if "cells_moved" not in signoff:
+                problems.append("moved cells: sign-off of the result gives no cells_moved (frozen not run)")
+            else:
+                figures["signoff"] = int(signoff["cells_moved"])
     except (OSError, ValueError, KeyError, judge_script.JudgeError) as error:
         problems.append(f"moved cells: {error}")
     if len(set(figures.values())) > 1:
@@ -606,12 +631,19 @@ def main(argv=None):
              limits["replay_s"])
 
     # Sign-off and the judge on the result
+    frozen_skipped = False
     if (output / "final.odb").is_file():
         config = signoff["result"]
         if (output / "report.json").is_file():
             config = result_config(signoff["result"], removed_start_cells(output / "report.json"), logs,
                                    shifted_cells(output / "report.json"))
-        step("signoff_result", ["signoff", "run", config, "--only", signoff["checks"],
+        checks = signoff["checks"]
+        if unchanged_result(output / "changes.tcl") and "frozen" in checks.split(","):
+            frozen_skipped = True
+            checks = ",".join(group for group in checks.split(",") if group != "frozen")
+            print("run_block: the tool kept no change, so its result is the start itself, which sign-off's "
+                  "frozen group refuses to compare with itself; frozen is not run on the result", flush=True)
+        step("signoff_result", ["signoff", "run", config, "--only", checks,
                                 "--out", signoff_result], limits["signoff_s"])
     if statuses.get("signoff_result") == 0:
         step("judge_result", judge + ["--signoff-out", signoff_result, "--out", judge_result], limits["judge_s"])
@@ -629,7 +661,7 @@ def main(argv=None):
     moved_problems = []
     if statuses.get("judge_compare") in (0, 1) and statuses.get("signoff_result") in (0, 1):
         figures, moved_problems = moved_agreement(output / "report.json", judge_start, judge_result,
-                                                  signoff_result / "report.json")
+                                                  signoff_result / "report.json", not frozen_skipped)
         print("run_block: start cells moved: " + ", ".join(f"{name} {value}" for name, value in figures.items()),
               flush=True)
 
