@@ -84,12 +84,17 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
 It lints the RTL and Python, runs the unit, judge, settings and tool tests
 (the tool's with stand-in workers), the FFT engine's and the LDPC decoder's
-testbenches at their CI sizes, takes the FFT engine's CI size through the
-stock flow, checks its constraints, plants the drawn faults, each of which a
-check must catch, and runs `make eco-ci`. That target checks the inputs,
-runs the tool on the CI start, replays its change list and compares the
-digests, signs off and judges start and result, and fails on any outcome
-that tests/cases/fft/eco-check-ci.toml does not list. A second tool run on
+testbenches at their CI sizes, plants four RTL faults that the FFT bench's
+own checks must each catch (`make bench-mutants`), checks both blocks'
+reset domains in the RTL (`make resets`), takes the FFT engine's CI size
+through the stock flow, checks its constraints, plants the drawn faults,
+each of which a check must catch, and runs `make eco-ci`. That target
+checks the inputs, runs the tool on the CI start, replays its change list
+and compares the digests, signs off and judges start and result, and fails
+on any outcome that tests/cases/fft/eco-check-ci.toml does not list. Each
+listed miss names its scenario and its endpoint with its slack, or the
+scenario's TNS or WNS, so any other failing endpoint or a worse figure
+fails the target. A second tool run on
 the CI start runs beside the first, with another PYTHONHASHSEED and timer
 thread count, and the target fails unless the change lists are byte-equal,
 the reports are equal apart from times, and no round stopped on its
@@ -157,15 +162,40 @@ Each item is open. The records named hold the figures and the history.
   route of the block, a route check and a deck check, 5,185 s. A route
   attempt that would repeat the one before it on the same inputs is no
   longer made (since commit 74a06b7), which was not yet run at full size.
-- **The CI start's hold failures.** out_valid and output_take_q keep
-  their hold failures in every scenario. A delay cell on either D pin
-  brings readout_credit_q[1]/D, with 0.62 ps of setup slack, into the
-  trial's coupling set, where the coupling guard (1.0 ps configured in
-  round 1, 0.60 ps measured in round 2) refuses it, and further up each
-  path the delay costs other endpoints 5 to 116 ps of setup. They are
-  left by the acceptance rule, not shown unfixable, since a run with the
-  guard set to 0.5 ps by hand kept both fixes, so eco-check-ci.toml lists
-  them as expected misses (runs/ci-start-hold.md).
+- **The tool keeps no change on the CI start.** Since the handoff's
+  hold multicycle (commit fe7bcad) the CI start has no hold failure, and
+  func/SS misses setup on nine endpoints (WNS -16.2 ps, TNS -75.3 ps).
+  Round 1 keeps four changes, but its extraction leaves an endpoint worse
+  than at the start, so the run falls back to the start and the TNS bar is
+  missed; eco-check-ci.toml lists the nine endpoints and the TNS at their
+  start figures (runs/fft-starts-rebuilt.md). `make eco-ci` therefore
+  exercises the trials, an ECO route, extraction, the fall-back, the
+  replay and the repeat run, but no kept change and no hold repair. A
+  result equal to its start is refused by sign-off's frozen group, so
+  run_block leaves frozen out in that case and says so. The listed-miss
+  check's failure on unlisted hold endpoints is shown by
+  tests/eco/test_expected_misses.py, not by a CI tool run.
+- **No fanout limit on either test block.** The ASAP7 NLDM Liberty sets no
+  max_fanout, and neither the FFT engine's SDCs nor the LDPC decoder's set
+  one, so the timer reports no fanout check on either block and the fanout
+  part of the electrical bar is met trivially at full size. The tool's
+  fanout handling is exercised only by the unit and worker tests whose
+  SDC sets a limit (tests/cases/workers/sdc/func.sdc).
+- **Baselines from a bounded stock repair (missed).** The requirements ask
+  for a start and baseline that are the best the stock flow gives, never
+  weakened. For the FFT engine's full size and the LDPC decoder, the flow
+  scripts limit the stock timing repair of the tree and global-route
+  stages (and the LDPC decoder's floorplan repair) to the worst 10% of
+  failing endpoints (TNS_END_PERCENT = 10) and to 500 moves a call
+  (bound_repair.tcl). Unbounded, the tree stage's repair at the candidate
+  periods ran over three hours, the last two without moving WNS, and a
+  candidate would have taken most of a day, more than a working session,
+  whose end stops every run (runs/fft-flow-attempts.md, sections 10 and
+  11). The periods and the 5% to 10% WNS band were found on the bounded
+  flow, and every TNS cut in this README is measured against a baseline
+  from it, which leaves to the tool the TNS that the stock repair would
+  have worked on in the other nine tenths of the failing endpoints. The
+  CI and reduced sizes run the stock repair unbounded.
 - **Memory of two full-size runs.** A route session holds about 7 GB and
   its check 15 to 17 GB beside a run's six scenario workers, so two
   full-size runs cannot route at once on the 47 GB machine. The route,
