@@ -40,7 +40,9 @@ run_stage() {
   stale=1
   rm -f "$work/stamp.$stage"
   local begin=$(date +%s)
-  "${flow[@]}" "$@"
+  # A stage's goals depend on each other without saying so, so the flow runs
+  # them one at a time even under a parallel make of the caller
+  env -u MAKEFLAGS -u MFLAGS "${flow[@]}" "$@"
   echo "$digest" > "$work/stamp.$stage"
   echo "run_flow: $stage took $(( $(date +%s) - begin )) s"
 }
