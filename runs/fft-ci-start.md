@@ -1,5 +1,9 @@
 # FFT engine start at the CI size
 
+This record is of the start built before commit fe7bcad. That commit
+changed the RTL and constraints, and the CI start was built again as a new
+start with a new baseline (runs/fft-starts-rebuilt.md).
+
 This run took the FFT engine's CI configuration (N = 64, 3-bit data,
 4-bit twiddles, 6-bit words in 12 fakeram7_64x21, a 95.04 × 36.72 um die)
 through the stock flow at a core period of 540 ps, with

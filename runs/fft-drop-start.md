@@ -1,5 +1,9 @@
 # FFT engine start after the netlist drop
 
+This record is of the start built before commit fe7bcad. That commit
+changed the RTL and constraints, and the drop start was built again as a new
+start with a new baseline (runs/fft-starts-rebuilt.md).
+
 This is the second start and baseline of the full-size FFT engine, built
 after the netlist drop in which the butterfly's block scaling rounds half
 to even in place of half up (FFT engine specification, section 9.1). It

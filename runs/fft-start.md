@@ -1,5 +1,9 @@
 # Full-size FFT engine start
 
+This record is of the start built before commit fe7bcad. That commit
+changed the RTL and constraints, and the first start was built again as a new
+start with a new baseline (runs/fft-starts-rebuilt.md).
+
 This is the start and baseline of the full-size FFT engine (N = 1,024,
 16-bit data, 18-bit twiddles, 12 fakeram7_256x32), frozen at a core period
 of 1,335 ps. It was built by tests/cases/fft/flow/run_flow.sh full 1335

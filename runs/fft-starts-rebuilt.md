@@ -87,3 +87,67 @@ multicycle. The first run of the new verdict, before the frozen case was
 handled, ended RUN_BLOCK FAIL on sign-off's frozen error; the second on the
 moved-cell count that frozen gives, which run_block now takes from the tool
 and the judge alone when frozen is left out.
+
+## 3. First start
+
+`FFT_ROUNDING=half_up tests/cases/fft/flow/run_flow.sh full` at commit
+fe7bcad, from an empty build folder at NUM_CORES=6 beside the drop's
+build, took 3,193 s (detailed routing 1,194 s at a peak of 11.0 GB). The
+stock repair is bounded as before (README, known issues). The tree stage
+added 630 hold buffers and the global-route stage 506; before the change
+the tree stage alone added 1,543 at this period (runs/fft-flow-attempts.md,
+section 11). Its digests are now the frozen ones that `make fft-start`
+checks:
+
+    54724b98197fcd64aed4955412afac6f3f878fc1904be858b4ca270032f72f99  6_final.v
+    94119e65d2c7539bb9177d8eb48a75667fba3ec6cd668ada4bc9ab59f40dba39  6_final.def
+
+The judge and sign-off's timing group, as `make fft-eco` ran them on the
+start, give the figures below, beside the earlier start's
+(runs/fft-start.md).
+
+| Figure | Earlier start | fe7bcad |
+|---|---|---|
+| func/SS WNS (ps) | -115.89 (8.7% of P) | -80.56 (6.0% of P) |
+| func/SS TNS (ps), failing endpoints | -2,222.84, 47 | -1,075.69, 32 |
+| Hold failures at FF, each mode | 0 | 2: host_ready -0.43 ps, u_bank_a_ram0 ce_in -1.42 ps |
+| Other scenarios | met | met |
+| Standard cells | 38,495 | 37,725 |
+| Standard-cell area (um2) | 4,333.6 | 4,283.1 |
+| Standard-cell leakage at FF (nW) | 74,313.6 | 71,181.2 |
+| RVT, LVT, SLVT cells | 28,027 (72.8%), 2,345, 8,123 | 27,802 (73.7%), 2,286, 7,637 |
+| Pointer-bus clock spread | at most 5.86 ps | at most 9.67 ps, against 50 ps |
+
+WNS lies in the band of 5% to 10% of the period, so the period stays
+1,335 ps. Sign-off's timing group passed every check but slack, which
+holds the setup misses and the two hold misses at FF (pending list):
+
+    fail setup/func/SS: -0.080557 ns ... 32 of 3206 endpoints miss, by 1.076 ns in all
+    fail hold/func/FF: -0.001424 ns, u_core.bank_a_ce_q[0]$_DFF_PN0_/QN to u_core.u_bank_a_ram0.g_macro.u_macro/ce_in
+    fail output_hold/func/FF: -0.000427 ns, u_crossing_reset_sync.reset_n$_DFF_PN0_/QN to host_ready
+
+host_ready is now the AND of the status flops' ready and the crossing
+reset, so its fast path starts at the crossing reset synchronizer.
+
+## 4. Netlist drop's start
+
+`FFT_ROUNDING=even tests/cases/fft/flow/run_flow.sh full` at commit
+fe7bcad, started once the new first start had placed its pins, took
+3,933 s at NUM_CORES=4 (peak 10.6 GB). All 123 pins of its DEF lie where
+the new first start's do. The tree stage added 626 hold buffers and the
+global-route stage 1,849. Its digests are now the frozen ones that
+`make fft-drop-start` checks:
+
+    27c0ff4db712dc198e619b38ba66ffb497cb6918e12330583a7fcf7731f8b712  6_final.v
+    30cf53d67f2106381ebeac4cb6f509741c75447083756aa5fd57276dc7d2ef0c  6_final.def
+
+| Figure | Earlier drop start | fe7bcad |
+|---|---|---|
+| func/SS WNS (ps) | -20.67 | -34.23 (2.6% of P) |
+| func/SS TNS (ps), failing endpoints | -37.28, 3 | -164.16, 12 |
+| Hold failures at FF, each mode | 4, at most 0.34 ps | 1: host_ready -1.12 ps |
+| Standard cells | | 37,882 |
+| RVT, LVT, SLVT cells | | 28,145 (74.3%), 1,970, 7,767 |
+
+As before, the drop keeps the first start's period, and its WNS lies
+outside the band (README, known issues).
