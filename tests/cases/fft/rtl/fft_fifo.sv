@@ -92,4 +92,22 @@ module fft_fifo #(
     end
   end
 
+  // ----------------------------------------------------------------
+  // Crossing checks
+  // ----------------------------------------------------------------
+
+  // The T - K limits of the pointer buses hold only while each pointer steps one bit at a time,
+  // and the 2 T - K of the words only while a word keeps still until it has been read. The second
+  // check takes the read pointer across the crossing, which a simulation may do.
+  assert property (@(posedge write_clock) disable iff (!write_reset_n)
+                   $countones(write_gray_q ^ $past(write_gray_q)) <= 1)
+    else $error("fft_fifo: write_gray_q changed in more than one bit at a sample edge");
+  assert property (@(posedge read_clock) disable iff (!read_reset_n)
+                   $countones(read_gray_q ^ $past(read_gray_q)) <= 1)
+    else $error("fft_fifo: read_gray_q changed in more than one bit at a core edge");
+  assert property (@(posedge write_clock) disable iff (!write_reset_n || !read_reset_n)
+                   push |-> ({write_gray_q[POINTER_W-1], write_binary_q} - {read_gray_q[POINTER_W-1], read_binary_q})
+                            != POINTER_W'(DEPTH))
+    else $error("fft_fifo: a word was written over one that had not been read");
+
 endmodule

@@ -132,4 +132,9 @@ module fft_host #(
     if (accept && !config_select) twiddle_bus_q <= {host_addr[HOST_ADDR_W-2:0], host_wdata};
   end
 
+  // The core captures the bus under a 2 T - K limit that holds only while it keeps still. No
+  // request is pending in reset, which clears both toggles.
+  assert property (@(posedge clock) twiddle_pending |=> $stable(twiddle_bus_q))
+    else $error("fft_host: twiddle_bus_q changed while its request was pending");
+
 endmodule

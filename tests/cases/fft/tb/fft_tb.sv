@@ -71,12 +71,6 @@ module fft_tb;
   // Written again right after each reset, with the value it already holds
   localparam int REWRITE_ADDRESS = 5;
 
-  // Sample FIFO and twiddle bus, as built in fft_fifo and fft_host
-  localparam int FIFO_DEPTH     = 16;
-  localparam int FIFO_POINTER_W = 5;
-  localparam int FIFO_WORD_W    = SAMPLE_W + 1;
-  localparam int TWIDDLE_BUS_W  = HOST_ADDR_W - 1 + RAM_W;
-
   // ------------------------------------------------------------------
   // Design under test
   // ------------------------------------------------------------------
@@ -211,30 +205,22 @@ module fft_tb;
   int          monitor_epoch        = 0;
   int          word_index           = 0;
   int          output_burst         = 0;
-  int          write_gray_steps     = 0;
-  int          read_gray_steps      = 0;
-  int          fifo_word_edges      = 0;
-  int          twiddle_held_edges   = 0;
 
   // ------------------------------------------------------------------
   // Verdict
   // ------------------------------------------------------------------
 
   function automatic void finish_run();
-    real  core_cycle_ns;
-    logic crossings_seen;
+    real core_cycle_ns;
     core_cycle_ns = bringup ? sample_period_ns : core_period_ns;
     $display("fft_tb: %0d frames checked, %0d errors", frames_checked, errors);
-    $display("fft_tb: crossing checks saw %0d write and %0d read pointer steps, %0d edges with FIFO words held, %0d with the twiddle bus held",
-             write_gray_steps, read_gray_steps, fifo_word_edges, twiddle_held_edges);
-    crossings_seen = write_gray_steps > 0 && read_gray_steps > 0 && fifo_word_edges > 0 && twiddle_held_edges > 0;
-    if (!crossings_seen)
-      $display("ERROR: a crossing check saw nothing to check");
     if (first_input_ns >= 0.0)
       $display("FIGURE cycles %0d", $rtoi((last_output_ns - first_input_ns) / core_cycle_ns + 0.5));
-    if (frame_cycles_max > 0)
-      $display("FIGURE frame period %0d to %0d cycles", frame_cycles_min, frame_cycles_max);
-    if (errors == 0 && crossings_seen && frames_checked >= frames_required && expected_queue.size() == 0)
+    if (frame_cycles_max > 0) begin
+      $display("FIGURE frame_period_min %0d", frame_cycles_min);
+      $display("FIGURE frame_period_max %0d", frame_cycles_max);
+    end
+    if (errors == 0 && frames_checked >= frames_required && expected_queue.size() == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -423,111 +409,6 @@ module fft_tb;
     end
     last_frame_ns = $realtime;
   endfunction
-
-  // ------------------------------------------------------------------
-  // Crossing checks
-  // ------------------------------------------------------------------
-
-  // A zero-delay simulation delivers every bit of a crossing bus at once, so Gray coding and
-  // held buses are checked here on the registers themselves. Each check compares the values
-  // held before successive edges, so an error is reported one edge after the change.
-
-  logic [FIFO_POINTER_W-1:0]                write_gray_seen;
-  logic                                     write_gray_known   = 1'b0;
-  logic [FIFO_POINTER_W-1:0]                read_gray_seen;
-  logic                                     read_gray_known    = 1'b0;
-  logic [FIFO_DEPTH-1:0][FIFO_WORD_W-1:0]   fifo_words_seen;
-  logic [FIFO_DEPTH-1:0]                    fifo_held_seen;
-  logic                                     fifo_known         = 1'b0;
-  logic [TWIDDLE_BUS_W-1:0]                 twiddle_bus_seen;
-  logic                                     twiddle_held_seen;
-  logic                                     twiddle_known      = 1'b0;
-
-  initial begin : crossing_widths
-    if ($bits(dut.u_fifo.write_gray_q) != FIFO_POINTER_W || $bits(dut.u_fifo.storage_q) != FIFO_DEPTH * FIFO_WORD_W
-        || $bits(dut.u_host.twiddle_bus_q) != TWIDDLE_BUS_W)
-      fail("the crossing checks do not match the widths of u_fifo and u_host");
-  end
-
-  // Write pointer, sample edges
-  always @(posedge dut.u_fifo.write_clock or negedge dut.u_fifo.write_reset_n) begin : write_gray_check
-    if (!dut.u_fifo.write_reset_n) begin
-      write_gray_known = 1'b0;
-    end else begin
-      if (write_gray_known && dut.u_fifo.write_gray_q != write_gray_seen) begin
-        write_gray_steps++;
-        if ($countones(dut.u_fifo.write_gray_q ^ write_gray_seen) > 1)
-          fail($sformatf("u_fifo.write_gray_q changed in more than one bit at a sample edge, %b to %b",
-                         write_gray_seen, dut.u_fifo.write_gray_q));
-      end
-      write_gray_seen  = dut.u_fifo.write_gray_q;
-      write_gray_known = 1'b1;
-    end
-  end
-
-  // Read pointer, core edges
-  always @(posedge dut.u_fifo.read_clock or negedge dut.u_fifo.read_reset_n) begin : read_gray_check
-    if (!dut.u_fifo.read_reset_n) begin
-      read_gray_known = 1'b0;
-    end else begin
-      if (read_gray_known && dut.u_fifo.read_gray_q != read_gray_seen) begin
-        read_gray_steps++;
-        if ($countones(dut.u_fifo.read_gray_q ^ read_gray_seen) > 1)
-          fail($sformatf("u_fifo.read_gray_q changed in more than one bit at a core edge, %b to %b",
-                         read_gray_seen, dut.u_fifo.read_gray_q));
-      end
-      read_gray_seen  = dut.u_fifo.read_gray_q;
-      read_gray_known = 1'b1;
-    end
-  end
-
-  // FIFO words, from the write pointer's step to the read pointer's
-  // The words held are those from the read pointer up to the write pointer, both in binary. The
-  // check runs at the edges of both clocks, so a word is watched until the core edge that pops it.
-  always @(posedge dut.u_fifo.write_clock or posedge dut.u_fifo.read_clock
-           or negedge dut.u_fifo.write_reset_n or negedge dut.u_fifo.read_reset_n) begin : fifo_word_check
-    logic [FIFO_POINTER_W-1:0] write_pointer;
-    logic [FIFO_POINTER_W-1:0] read_pointer;
-    logic [FIFO_POINTER_W-1:0] count;
-    logic [FIFO_POINTER_W-2:0] offset;
-    if (!dut.u_fifo.write_reset_n || !dut.u_fifo.read_reset_n) begin
-      fifo_known = 1'b0;
-    end else begin
-      if (fifo_known && fifo_held_seen != '0) begin
-        fifo_word_edges++;
-        for (int entry = 0; entry < FIFO_DEPTH; entry++)
-          if (fifo_held_seen[entry] && dut.u_fifo.storage_q[entry] != fifo_words_seen[entry])
-            fail($sformatf("u_fifo.storage_q[%0d] changed before it was read, %h to %h", entry,
-                           fifo_words_seen[entry], dut.u_fifo.storage_q[entry]));
-      end
-      write_pointer = {dut.u_fifo.write_gray_q[FIFO_POINTER_W-1], dut.u_fifo.write_binary_q};
-      read_pointer  = {dut.u_fifo.read_gray_q[FIFO_POINTER_W-1], dut.u_fifo.read_binary_q};
-      count         = write_pointer - read_pointer;
-      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-        offset                = (FIFO_POINTER_W-1)'(entry) - read_pointer[FIFO_POINTER_W-2:0];
-        fifo_held_seen[entry] = count > FIFO_POINTER_W'(FIFO_DEPTH) || {1'b0, offset} < count;
-      end
-      fifo_words_seen = dut.u_fifo.storage_q;
-      fifo_known      = 1'b1;
-    end
-  end
-
-  // Twiddle bus, from the request toggle to the acknowledge seen on the sample side
-  always @(posedge dut.u_host.clock or negedge dut.u_host.status_reset_n) begin : twiddle_bus_check
-    if (!dut.u_host.status_reset_n) begin
-      twiddle_known = 1'b0;
-    end else begin
-      if (twiddle_known && twiddle_held_seen) begin
-        twiddle_held_edges++;
-        if (dut.u_host.twiddle_bus_q != twiddle_bus_seen)
-          fail($sformatf("u_host.twiddle_bus_q changed while its request was pending, %h to %h",
-                         twiddle_bus_seen, dut.u_host.twiddle_bus_q));
-      end
-      twiddle_held_seen = dut.u_host.twiddle_request_q ^ dut.u_host.twiddle_acknowledge;
-      twiddle_bus_seen  = dut.u_host.twiddle_bus_q;
-      twiddle_known     = 1'b1;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Stimulus

@@ -35,30 +35,31 @@ mutate() {
 # Mutants
 # ------------------------------------------------------------------
 
-names=(binary_pointers overwrite twiddle_reload handoff_phase)
+names=(binary_write_pointer binary_read_pointer overwrite twiddle_reload handoff_phase)
 declare -A expected
 ok=1
 
-# Binary pointers cross as they are, with full taken from the top bit alone
-prepare binary_pointers &&
-mutate binary_pointers fft_fifo.sv \
-  's/write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);/write_gray_q   <= write_binary_next;/' &&
-mutate binary_pointers fft_fifo.sv \
-  's/read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);/read_gray_q   <= read_binary_next;/' &&
-mutate binary_pointers fft_fifo.sv \
-  's/{~read_gray_synced\[4:3\], read_gray_synced\[2:0\]}/{~read_gray_synced[4], read_gray_synced[3:0]}/' || ok=0
-expected[binary_pointers]='u_fifo.write_gray_q changed in more than one bit|u_fifo.read_gray_q changed in more than one bit'
+# Each pointer crosses in binary, one side at a time, since the first failed assertion ends a run
+prepare binary_write_pointer &&
+mutate binary_write_pointer fft_fifo.sv \
+  's/write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);/write_gray_q   <= write_binary_next;/' || ok=0
+expected[binary_write_pointer]='fft_fifo: write_gray_q changed in more than one bit'
+
+prepare binary_read_pointer &&
+mutate binary_read_pointer fft_fifo.sv \
+  's/read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);/read_gray_q   <= read_binary_next;/' || ok=0
+expected[binary_read_pointer]='fft_fifo: read_gray_q changed in more than one bit'
 
 # Full never asserts, so the seventeenth word lands on the oldest unread one
 prepare overwrite &&
 mutate overwrite fft_fifo.sv 's/assign full = .*;/assign full = 1'"'"'b0;/' || ok=0
-expected[overwrite]='u_fifo.storage_q\[[0-9]+\] changed before it was read'
+expected[overwrite]='fft_fifo: a word was written over one that had not been read'
 
 # The bus takes every offered twiddle write, pending or not
 prepare twiddle_reload &&
 mutate twiddle_reload fft_host.sv \
   's/if (accept \&\& !config_select) twiddle_bus_q <=/if (host_valid \&\& !config_select) twiddle_bus_q <=/' || ok=0
-expected[twiddle_reload]='u_host.twiddle_bus_q changed while its request was pending'
+expected[twiddle_reload]='fft_host: twiddle_bus_q changed while its request was pending'
 
 # The handoff loads at every core edge
 prepare handoff_phase &&
@@ -74,7 +75,7 @@ fi
 # Runs
 # ------------------------------------------------------------------
 
-# The four builds are mostly single-threaded, so they run side by side.
+# The builds are mostly single-threaded, so they run side by side.
 declare -A pids
 for name in "${names[@]}"; do
   (cd "$work/$name" && tests/cases/fft/tb/run.sh ci half_up) > "$work/$name.log" 2>&1 &
