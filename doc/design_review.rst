@@ -210,9 +210,9 @@ new to both.
      - medium
      - Each pointer bus is bounded on the data path alone by the smaller of
        the two periods, less the skew budgets of the later row on clock skew.
-     - FFT testbench checks in every run, each pointer changing in at most
-       one bit at each edge of its clock (seen to fail on binary pointers,
-       tests/cases/fft/tb/mutants.sh), and the constraints check
+     - assertions in fft_fifo in every simulation, each pointer changing in
+       at most one bit at each edge of its clock (seen to fail on binary
+       pointers, tests/cases/fft/tb/mutants.sh), and the constraints check
        tests/constraints/check_sdc.py
      - covered
    * - Physical cells rejected by the Liberty check

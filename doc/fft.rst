@@ -533,12 +533,12 @@ both sides, which left the stock flow free to ignore them.
 The two-flop synchronizers named in the table (stages ``stage0_q`` and
 ``stage1_q``), the four reset synchronizers and u_host.u_status_reset_sync are
 the block's synchronizer chains. Sign-off times only the limits in the table. Gray coding and the
-stability of the held buses are checked by the testbench in every run, not
-by sign-off: each pointer changes in at most one bit at each edge of its
-clock, a FIFO word stays unchanged from its write until the read pointer has
-passed it, and the twiddle bus stays unchanged from its load until the
-acknowledge returns. A zero-delay simulation cannot show a bus caught in
-mid-change, so the path limits above remain sign-off's.
+stability of the held buses are checked by assertions in fft_fifo and
+fft_host in every simulation, not by sign-off: each pointer changes in at
+most one bit at each edge of its clock, no word is written over one that
+the read pointer has not yet passed, and the twiddle bus stays unchanged
+while its request is pending. A zero-delay simulation cannot show a bus
+caught in mid-change, so the path limits above remain sign-off's.
 
 
 7  SRAM map

@@ -84,8 +84,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
 It lints the RTL and Python, runs the unit, judge, settings and tool tests
 (the tool's with stand-in workers), the FFT engine's and the LDPC decoder's
-testbenches at their CI sizes, plants four RTL faults that the FFT bench's
-own checks must each catch (`make bench-mutants`), checks both blocks'
+testbenches at their CI sizes, plants five RTL faults that the FFT
+engine's assertions must each catch (`make bench-mutants`), checks both blocks'
 reset domains in the RTL (`make resets`), takes the FFT engine's CI size
 through the stock flow, checks its constraints, plants the drawn faults,
 each of which a check must catch, and runs `make eco-ci`. That target

@@ -41,9 +41,17 @@ taken out of handoff_load, fails all eleven CI bench runs:
     [917000] %Error: fft_core.sv:551: Assertion failed in fft_tb.dut.u_core:
         fft_core: handoff changed at a core edge where out_clk rises
 
-`make bench-mutants` repeats that fault beside three others (binary FIFO
-pointers, a FIFO word overwritten before it is read, a twiddle bus loaded
-while its request is pending), each caught by its own bench check.
+`make bench-mutants` repeats that fault beside four others (a binary write
+pointer, a binary read pointer, a FIFO word overwritten before it is read,
+a twiddle bus loaded while its request is pending), each caught by its own
+assertion. The checks of the pointers and held buses were first written in
+the bench with hierarchical names, which sign-off's design check refuses
+(38 places where the bench reaches inside the design) and which break its
+gate-level and mutant builds, so they are assertions in fft_fifo.sv and
+fft_host.sv since commit c2d2328. Synthesis removes assertions, so the RTL
+of the starts below differs from the present only in them; the starts were
+not rebuilt from the present RTL, and `make fft-start` does that, with its
+digest check, since the RTL enters the stamps.
 
 ## 2. CI start
 
@@ -151,3 +159,19 @@ global-route stage 1,849. Its digests are now the frozen ones that
 
 As before, the drop keeps the first start's period, and its WNS lies
 outside the band (README, known issues).
+
+## 5. Reduced start
+
+`make fft-reduced-start`, on the flow inputs of commit fe7bcad (unchanged
+since), took 1,571 s at NUM_CORES=3 beside the two full-size tool runs.
+Its digests, which no make target checks, are:
+
+    7679e8aa5f49a11b57811b32c140d86442c86efb5d34a804f5f1fa37690265a8  6_final.v
+    cbb9609ec224dd9001693894926c2be546c6b79480151afb91c56744973e3534  6_final.def
+
+Sign-off's timing group (`signoff run signoff/fft-reduced.toml --only
+timing`) passed every check, slack included, and the judge
+(tests/cases/fft/judge-reduced.toml) read setup, hold and the electrical
+limits met in every scenario at 1,600 ps, with 19,224 standard cells
+(18,101 RVT, 94.2%) and 2,290.9 um2. `make eco-reduced`, which times the
+start at 1,450 ps, was not run on it.
