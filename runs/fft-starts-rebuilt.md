@@ -223,7 +223,7 @@ run's figures.
 
 ## 7. The tool on the netlist drop's start
 
-`make fft-drop-eco` ran twice. The first, at commit d626895, ended
+`make fft-drop-eco` ran twice. The first, at commit 3876ad7, ended
 RUN_BLOCK FAIL, because its result left one func/SS endpoint 3.16 ps short
 and the pending list had no entry for the drop's result, so sign-off's
 slack check failed outright and the judge was not run on the result. With
