@@ -245,3 +245,28 @@ The change list keeps 72 pin swaps, 21 Vt swaps, 9 resizes, 5 downsizes,
 2 clones, a cut and a hold delay, with 2 reverts.
 
 ![Changes of the run on the drop's start](pictures/fft-drop-1fc82b6-changes.png)
+
+## 8. Sign-off groups
+
+Every sign-off group ran on the rebuilt first start and on the tool's
+result (tests/signoff/run_groups.py --start signoff/fft.toml, then
+--result signoff/eco-fft.toml --start-done, two jobs each, beside the
+drop's groups). On both, every check passed but slack, which is on the
+pending list, and antenna, which the kit does not define: function
+(design, bench, coverage, gate-level simulation, mutants), logic (size,
+structure, equivalence, RTL, crossings, and frozen on the result), layout
+(placement, macros, grid, routing, power, IR drop), decks (sampled DRC,
+LVS) and timing. The start's function and layout groups ran a second time
+after the bench's first crossing checks, which reached inside the design,
+had stopped its gate-level, mutant and power builds; their results above
+are of the second run, on the present RTL.
+
+    PASS  eco-fft                      drc_whole      1358.3 s
+        drc_whole: 32938 markers in 16 rules over 169 windows of build/gds/eco-fft.gds
+        drc_whole: 0 markers that the start lacks
+    PASS  eco-fft                      new_markers       0.0 s
+        start 9358, result 9347, new 0
+    RUN_GROUPS PASS
+
+The start's whole-die DRC gave 32,965 markers, all in the stock rules that
+earlier starts showed (runs/fft-drop-start.md, section 0.1).
