@@ -268,5 +268,6 @@ are of the second run, on the present RTL.
         start 9358, result 9347, new 0
     RUN_GROUPS PASS
 
-The start's whole-die DRC gave 32,965 markers, all in the stock rules that
-earlier starts showed (runs/fft-drop-start.md, section 0.1).
+The start's whole-die DRC gave 32,965 markers in 16 rules, against 33,231
+on the earlier drop start (runs/tool-drop.md); they were not sorted by
+cause again for this start.
