@@ -67,13 +67,13 @@ are kept in their records: an 84.4% cut at best on the first start
 | Start | Start, func/SS | Result, func/SS | TNS cut | WNS | Hold, electrical | Area | FF leakage | Placement | Logic | DRC | Commit, record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | FFT engine, first start | WNS -80.6 ps (6.0% of 1,335 ps), TNS -1,075.7 ps, 32 endpoints, 2 hold misses at FF of at most 1.4 ps | WNS -52.4 ps, TNS -206.3 ps, 8 endpoints, 0 hold misses | 80.8%, missed | met | 0 and 0, met | +0.02%, met | +0.76%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 06ce377, runs/fft-starts-rebuilt.md, section 6 |
-| FFT engine, netlist drop | WNS -34.2 ps, TNS -164.2 ps, 12 endpoints, 1 hold miss at FF of 1.1 ps | WNS -3.2 ps, TNS -3.2 ps, 1 endpoint, 0 hold misses | 98.1%, met | met | 0 and 0, met | +0.004%, met | +0.08%, met | legal, no start cell moved, met | RESULT_LOGIC_DROP | RESULT_DRC_DROP | 1fc82b6, runs/fft-starts-rebuilt.md, section 7 |
+| FFT engine, netlist drop | WNS -34.2 ps, TNS -164.2 ps, 12 endpoints, 1 hold miss at FF of 1.1 ps | WNS -3.2 ps, TNS -3.2 ps, 1 endpoint, 0 hold misses | 98.1%, met | met | 0 and 0, met | +0.004%, met | +0.08%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 1fc82b6, runs/fft-starts-rebuilt.md, section 7 |
 | LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | third run stopped with the working session while settling its first round's routes, no result | not run | not run | not run | not run | not run | not run | not run | not run | 2308e78, runs/tool-ldpc-attempts.md, section 3 |
 
 Both FFT rows come from `make fft-eco` and `make fft-drop-eco`
 (tests/eco/run_block.py), whose replays gave equal digests and whose
-results passed sign-off's timing, frozen, placement and routing checks,
-slack aside on the first start. Their starts were built from the RTL of
+results passed sign-off's timing, frozen, placement and routing checks
+but slack, which the endpoints left above miss. Their starts were built from the RTL of
 commit fe7bcad. The RTL gained simulation assertions after that (commit
 c2d2328), which synthesis removes, and the starts were not rebuilt from it.
 On the first start the tool kept 522 changes in three good rounds, among

@@ -271,3 +271,18 @@ are of the second run, on the present RTL.
 The start's whole-die DRC gave 32,965 markers in 16 rules, against 33,231
 on the earlier drop start (runs/tool-drop.md); they were not sorted by
 cause again for this start.
+
+The same groups ran on the rebuilt drop start and the tool's result on it
+(--start signoff/fft-drop.toml --result signoff/eco-fft-drop.toml, two
+jobs), after the bench's checks had moved into the RTL. On both every
+check passed but slack (pending) and antenna (not defined by the kit), and
+the result's logic is equal to the start's.
+
+    PASS  eco-fft-drop                 drc_whole
+        drc_whole: 33210 markers in 16 rules over 169 windows of build/gds/eco-fft-drop.gds
+        drc_whole: 0 markers that the start lacks
+    PASS  eco-fft-drop                 new_markers       0.0 s
+        start 9608, result 9606, new 0
+    RUN_GROUPS PASS
+
+The drop start's whole-die DRC gave 33,220 markers in 16 rules.
