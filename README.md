@@ -334,8 +334,11 @@ Each item is open. The records named hold the figures and the history.
   commit fe7bcad. Commit c2d2328 added assertions to fft_fifo.sv and
   fft_host.sv, which synthesis removes, and the RTL enters the flow's
   stage stamps, so the next `make fft-start` or `make fft-drop-start`
-  builds the start again and checks its digests; that rebuild has not
-  been run. The LDPC decoder's start is unchanged.
+  builds the start again and checks its digests. Synthesis of the present
+  RTL at full size gave a netlist byte-equal to the first start's
+  (runs/fft-starts-rebuilt.md, section 1); the later stages and the
+  drop's synthesis were not run again. The LDPC decoder's start is
+  unchanged.
 - **Settling and stand-in gaps.** The settling route has run at full size
   once, in round 1 of the first start's run (runs/fft-starts-rebuilt.md,
   section 6). The stand-in scenario worker's cone

@@ -51,7 +51,11 @@ gate-level and mutant builds, so they are assertions in fft_fifo.sv and
 fft_host.sv since commit c2d2328. Synthesis removes assertions, so the RTL
 of the starts below differs from the present only in them; the starts were
 not rebuilt from the present RTL, and `make fft-start` does that, with its
-digest check, since the RTL enters the stamps.
+digest check, since the RTL enters the stamps. Synthesis alone of the
+present RTL at full size (FFT_SYNTH_ONLY=1 run_flow.sh full 1335, commit
+eef0650) gave a 1_2_yosys.v byte-equal to the first start's
+(`71a0673ae9a134f1c1e8389714308a62f758caa3c48a0525fc239759008bb6e9`); the
+later stages and the drop's synthesis were not run again.
 
 ## 2. CI start
 
