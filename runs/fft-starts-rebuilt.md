@@ -290,3 +290,14 @@ the result's logic is equal to the start's.
     RUN_GROUPS PASS
 
 The drop start's whole-die DRC gave 33,220 markers in 16 rules.
+
+## 9. CI runs
+
+`.ci/run` on clean clones with an empty HOME (NUM_CORES=4):
+
+| Commit | Outcome | Time |
+|---|---|---|
+| db73777 | failed: under `make -j3 test` the flow's make joined the caller's job server, ran do-1_synth beside do-yosys and found no netlist | |
+| 0c879e0 | passed, after the stage's make was given no MAKEFLAGS | 1,198 s, beside two full-size flows |
+| c7397fb | passed | 1,114 s, beside the full-size runs |
+| eef0650 | passed | 999 s, beside no other run |
