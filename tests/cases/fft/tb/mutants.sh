@@ -96,16 +96,11 @@ for name in "${names[@]}"; do
     verdict=FAIL
     detail="no workload run, see $work/$name.log"
   else
-    IFS='|' read -r -a messages <<< "${expected[$name]}"
-    for message in "${messages[@]}"; do
-      line=$(grep -m 1 -E "$message" "$log")
-      if [ -z "$line" ]; then
-        verdict=FAIL
-        detail="no line matches '$message' in $log"
-        break
-      fi
-      detail="$detail${detail:+ / }$line"
-    done
+    detail=$(grep -m 1 -F "${expected[$name]}" "$log")
+    if [ -z "$detail" ]; then
+      verdict=FAIL
+      detail="no line holds '${expected[$name]}' in $log"
+    fi
   fi
   [ "$verdict" = PASS ] || failed=$((failed + 1))
   runs=$(grep -c '^FAIL ' "$work/$name.log")
