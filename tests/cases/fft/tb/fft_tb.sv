@@ -198,6 +198,7 @@ module fft_tb;
   host_word_t  current_host         = '0;
   logic        host_taken           = 1'b0;
   logic        twiddle_taken        = 1'b0;
+  logic        host_direct          = 1'b0;
   int          host_enqueued        = 0;
   int          host_transfers       = 0;
   int          host_settled         = 0;
@@ -305,35 +306,37 @@ module fft_tb;
       end
     end
 
-    // host port
+    // host port, left alone while a run drives it itself
     if (twiddle_taken && !resetting && host_ready)
       fail("host_ready 1 in the cycle after a twiddle write, before its acknowledge");
     twiddle_taken = 1'b0;
-    if (host_taken) begin
-      host_valid = 1'b0;
-      host_taken = 1'b0;
-    end
-    if (host_valid && current_host.epoch != epoch) begin
-      host_valid = 1'b0;
-      host_dropped++;
-    end
-    while (host_queue.size() > 0 && host_queue[0].epoch != epoch) begin
-      void'(host_queue.pop_front());
-      host_dropped++;
-    end
-    if (!host_valid && host_queue.size() > 0) begin
-      current_host = host_queue.pop_front();
-      host_valid = 1'b1;
-      host_addr  = current_host.address;
-      host_wdata = current_host.data;
-    end
-    if (host_valid && host_ready && !resetting) begin
-      host_taken = 1'b1;
-      twiddle_taken = !current_host.address[HOST_ADDR_W-1];
-      host_transfers++;
-      last_progress_ns = $realtime;
-    end else if (!host_valid && host_queue.size() == 0 && host_ready && !resetting) begin
-      host_settled = host_transfers;
+    if (!host_direct) begin
+      if (host_taken) begin
+        host_valid = 1'b0;
+        host_taken = 1'b0;
+      end
+      if (host_valid && current_host.epoch != epoch) begin
+        host_valid = 1'b0;
+        host_dropped++;
+      end
+      while (host_queue.size() > 0 && host_queue[0].epoch != epoch) begin
+        void'(host_queue.pop_front());
+        host_dropped++;
+      end
+      if (!host_valid && host_queue.size() > 0) begin
+        current_host = host_queue.pop_front();
+        host_valid = 1'b1;
+        host_addr  = current_host.address;
+        host_wdata = current_host.data;
+      end
+      if (host_valid && host_ready && !resetting) begin
+        host_taken = 1'b1;
+        twiddle_taken = !current_host.address[HOST_ADDR_W-1];
+        host_transfers++;
+        last_progress_ns = $realtime;
+      end else if (!host_valid && host_queue.size() == 0 && host_ready && !resetting) begin
+        host_settled = host_transfers;
+      end
     end
 
     // progress
@@ -561,6 +564,72 @@ module fft_tb;
     wait_done();
   endtask
 
+  // The host drives one write itself around a reset of rst_core_n alone. The reset falls
+  // 0.2 sample cycles after rising sample edge 0, and the write is offered half a cycle
+  // before each of the edges first to first + count - 1 and then withdrawn. From edge 1 on
+  // host_ready is 0, so no transfer takes place there, and the write must leave no trace;
+  // at edge 0 host_ready is 1, so the write is transferred and must take effect.
+  task automatic core_reset_offer(int first, int count, logic [HOST_ADDR_W-1:0] address,
+                                  logic [RAM_W-1:0] data);
+    host_direct = 1'b1;
+    for (int edge_index = 0; edge_index <= first + count; edge_index++) begin
+      @(negedge sample_clk);
+      host_valid = edge_index >= first && edge_index < first + count;
+      host_addr  = address;
+      host_wdata = data;
+      if (host_valid && edge_index == 0 && !host_ready)
+        fail("host_ready 0 before the core reset, with no frame and no write in the block");
+      @(posedge sample_clk);
+      if (edge_index == 0) begin
+        #(0.2 * sample_period_ns);
+        epoch++;
+        rst_core_n = 1'b0;
+        $display("fft_tb: core reset at %0t ps, write to %h offered at edges %0d to %0d",
+                 $realtime, address, first, first + count - 1);
+      end
+    end
+    repeat (5) @(posedge sample_clk);
+    #(0.2 * sample_period_ns);
+    rst_core_n = 1'b1;
+    host_direct = 1'b0;
+  endtask
+
+  // Configuration 1 is written and then, around core resets, writes that are never
+  // transferred: register 0 with the other inverse and offset, register 1 with another
+  // schedule, and a wrong twiddle word. Each frame after them must come out with
+  // configuration 1 and the loaded twiddles. Last, a write transferred at the edge
+  // before the reset falls must take effect.
+  task automatic run_reset_offer();
+    logic [HOST_ADDR_W-1:0] register0;
+    logic [HOST_ADDR_W-1:0] register1;
+    register0 = {1'b1, {(HOST_ADDR_W-1){1'b0}}};
+    register1 = {1'b1, {(HOST_ADDR_W-2){1'b0}}, 1'b1};
+    start_run();
+    write_config(1);
+    wait_host();
+
+    core_reset_offer(2, 1, register0, config_words[0]);
+    queue_frame(0, 1);
+    wait_done();
+    core_reset_offer(1, 1, register0, config_words[0]);
+    queue_frame(1, 1);
+    wait_done();
+    core_reset_offer(2, 2, register1, config_words[5]);
+    queue_frame(2, 1);
+    wait_done();
+    core_reset_offer(2, 1, HOST_ADDR_W'(REWRITE_ADDRESS), ~twiddle_words[REWRITE_ADDRESS]);
+    queue_frame(3, 1);
+    wait_done();
+
+    // Configuration 2: register 1 written normally, register 0 at the last open edge
+    host_write(register1, config_words[5]);
+    wait_host();
+    core_reset_offer(0, 1, register0, config_words[4]);
+    queue_frame(4, 2);
+    frames_required = 5;
+    wait_done();
+  endtask
+
   task automatic run_framing();
     start_run();
     queue_strays(3, 5);
@@ -667,6 +736,7 @@ module fft_tb;
       "config":       run_config();
       "reset_sample": run_reset(1'b1);
       "reset_core":   run_reset(1'b0);
+      "reset_offer":  run_reset_offer();
       "framing":      run_framing();
       "skew":         run_skew();
       default: fail($sformatf("unknown test %s", test_name));

@@ -59,7 +59,7 @@ expected[overwrite]='fft_fifo: a word was written over one that had not been rea
 prepare twiddle_reload &&
 mutate twiddle_reload fft_host.sv \
   's/if (accept \&\& !config_select) twiddle_bus_q <=/if (host_valid \&\& !config_select) twiddle_bus_q <=/' || ok=0
-expected[twiddle_reload]='fft_host: twiddle_bus_q changed while its request was pending'
+expected[twiddle_reload]='fft_host: twiddle_bus_q changed between a twiddle write'"'"'s transfer and its acknowledge'
 
 # The handoff loads at every core edge
 prepare handoff_phase &&
@@ -104,7 +104,8 @@ for name in "${names[@]}"; do
   fi
   [ "$verdict" = PASS ] || failed=$((failed + 1))
   runs=$(grep -c '^FAIL ' "$work/$name.log")
-  printf '%s  %-16s %2s of 11 runs failed  %s\n' "$verdict" "$name" "$runs" "$detail"
+  total=$(grep -c -E '^(PASS|FAIL) ' "$work/$name.log")
+  printf '%s  %-16s %2s of %2s runs failed  %s\n' "$verdict" "$name" "$runs" "$total" "$detail"
   rm -rf "$work/$name/build/fft/tb/ci/obj"
 done
 

@@ -36,6 +36,8 @@ runs=(
   "+test=reset_sample"
   "+test=reset_core"
   "+test=reset_core +bringup=1"
+  "+test=reset_offer"
+  "+test=reset_offer +bringup=1"
   "+test=skew"
   "+test=framing"
 )
