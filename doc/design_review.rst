@@ -1043,13 +1043,24 @@ new to both.
        core's reset, so rst_core_n falling as a configuration write was
        taken could switch the enable inside the configuration flops' setup
        window, and a register that a core reset must keep could hold a mix
-       of old and new bits that nothing resets.
+       of old and new bits that nothing resets. With the status flops
+       cleared through a synchronizer, the enable stayed open for two sample
+       edges at which host_ready was already 0, so a write that was never
+       transferred changed the configuration.
      - high
-     - FFT engine section 4: the status flops take the core's reset through
-       u_host.u_status_reset_sync, which only the sample reset clears, and
-       the ports still close with the reset itself.
+     - FFT engine sections 4 and 5: the status flops take the core's reset
+       through u_host.u_status_reset_sync, which only the sample reset
+       clears, and the ports still close with the reset itself. Each write
+       is committed two sample edges after its transfer, only if that
+       synchronizer shows the crossing reset released at the transfer's
+       edge, and the busy acknowledge waits for the staged writes.
      - reset-domain check tests/constraints/reset_domains.py in CI, which
-       lists exactly the three configuration registers on the earlier RTL
-       and nothing on the present, with its own bad cases in
-       tests/cases/resets
-     - covered by a structural check; no simulation can show the fault
+       lists exactly the three configuration registers on the RTL before
+       the synchronizer and nothing on the present, with its own bad cases
+       in tests/cases/resets; the bench run reset_offer (func and bringup,
+       every size), which offers writes to the closed port around core
+       resets, withdraws them and checks the next frame against the old
+       configuration, and which failed on the RTL before the staged commit
+     - covered; the mix of bits at the one edge left open is excluded by
+       structure (one synchronized bit gates the whole write), not shown by
+       simulation

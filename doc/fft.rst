@@ -260,7 +260,8 @@ their AND, so either input alone asserts them.
    * - u_sample_reset_sync
      - rst_sample_n
      - sample_clk
-     - The configuration registers.
+     - The configuration registers, the host's staged-write flags and
+       u_host.u_status_reset_sync.
    * - u_crossing_reset_sync
      - rst_sample_n and rst_core_n
      - sample_clk
@@ -280,24 +281,25 @@ their AND, so either input alone asserts them.
      - out_valid and the take flag to the core.
 
 The host's status flops are the twiddle request, the busy acknowledge, and
-the alive, busy and twiddle acknowledge synchronizers. They decide the write
-enable of the configuration registers, so they take the crossing reset through
-the two-flop synchronizer u_host.u_status_reset_sync, which only the sample
-synchronizer resets. Its assertion and release reach them two rising sample
-edges after the crossing reset's, so a core reset changes the write enable
-only at a sample edge. A reset of rst_sample_n still clears them at once.
+the alive, busy and twiddle acknowledge synchronizers. They decide which
+offered writes the host's staging registers take (section 5), so they take the
+crossing reset through the two-flop synchronizer u_host.u_status_reset_sync,
+which only the sample synchronizer resets. Its assertion and release reach
+them two rising sample edges after the crossing reset's, so a core reset
+changes what the host takes only at a sample edge. A reset of rst_sample_n
+still clears them at once.
 
 Data registers (FIFO words, the twiddle bus, datapath, address and port
 registers, out_first, out_re, out_im) have no reset, and the SRAMs keep their
 contents through a reset.
 
 A reset of rst_core_n alone resets everything except the configuration
-registers, which keep their values. A configuration write that the host
-offers as rst_core_n falls, or in the two sample cycles after, can still be
-taken whole although host_ready has already fallen. Each configuration
-register then holds either its old value or the offered one, never a mix of
-the two, and writing it again once host_ready returns gives the offered value
-in every case. A reset of rst_sample_n alone resets
+registers, which keep their values. A write that the host offers while
+host_ready is 0 is not transferred and changes nothing, and a configuration
+write transferred before rst_core_n falls takes effect. The one edge left
+open is the rising sample edge in whose setup and hold window rst_core_n
+falls: a configuration write offered there either takes effect whole or
+leaves the register as it was. A reset of rst_sample_n alone resets
 everything, and the configuration registers return to their reset values
 (section 5). In both cases the FIFO loses its contents, because both of its
 pointers return to zero, and a frame that is being loaded, processed or read
@@ -377,17 +379,30 @@ because of the idle rule below. It makes the configuration quasi-static.
    word is waiting in the FIFO. It loads no word until it sees
    ``busy_acknowledge_q`` through its synchronizer.
 2. The sample side sets ``busy_acknowledge_q`` one sample cycle after its
-   synchronized copy of the busy level rises, and clears it after that copy
-   falls.
+   synchronized copy of the busy level rises and no write is staged (below),
+   and clears it after that copy falls.
 3. host_ready is 1 only while the core's alive flag is seen, the
    synchronized busy level and ``busy_acknowledge_q`` are both 0 and no
-   twiddle write is pending. The port refuses writes from the sample cycle in
+   twiddle write is staged or pending. The port refuses writes from the sample cycle in
    which it sees busy.
 4. The core drops ``core_busy_q`` only when it is idle, which means that no
    frame is being loaded, processed or read out and the FIFO is empty. It
    raises it again only after it has seen ``busy_acknowledge_q`` low. A frame
    is read out once its last word has left the core for the output register,
    and a write accepted while that word waits at the port does not change it.
+
+Each transferred write passes two staging registers in u_host
+(``write_valid_q`` and the registers beside it) and is committed at the
+second rising sample edge after its transfer, and only if
+u_host.u_status_reset_sync shows that the crossing reset was released at the
+transfer's edge. Before that edge the synchronizer's output holds the
+crossing reset as the transfer's edge saw it, so a write offered while
+host_ready was 0 because of a reset is dropped, and a write transferred
+before the reset is committed. A configuration register therefore changes
+two sample edges after a transfer to it and at no other time except a sample
+reset. Because the acknowledge waits for the staged writes, every write
+transferred before the port saw busy is in its register before the core sees
+the acknowledge.
 
 A frame is therefore processed and read out with the configuration held when
 the core saw the acknowledge, and no write is accepted until the core is idle
@@ -399,11 +414,14 @@ acknowledge are both 1 it captures a shadow of the three registers, and on
 every later cycle of that state it reports an error if they differ from it.
 Synthesis removes the check.
 
-Twiddle words cross on a qualified bus. An accepted twiddle write loads
+Twiddle words cross on a qualified bus. A transferred twiddle write loads
 ``u_host.twiddle_bus_q`` with {entry, stripe, data} (42 bits full, 27
-reduced, 12 CI) and toggles ``twiddle_request_q``. host_ready is 0 from the next
-cycle until the acknowledge returns, so the bus holds its value for the whole
-transfer. The core synchronizes the toggle in two flops, loads the word into
+reduced, 12 CI), and its commit two sample edges later toggles
+``twiddle_request_q``. host_ready is 0 from the cycle after the transfer until
+the acknowledge returns, so the bus holds its value for the whole transfer,
+which an assertion in fft_host checks in every simulation. A twiddle write
+offered while the core is in reset is never committed, so no request
+reaches the core. The core synchronizes the toggle in two flops, loads the word into
 its SRAM write-data registers only on that qualified write, writes it into
 twiddle SRAM ``stripe`` at word ``entry`` while ``core_busy_q`` is 0, and
 toggles ``twiddle_acknowledge_q``, which returns through two flops in the

@@ -1,0 +1,49 @@
+# FFT engine starts rebuilt for the staged host writes
+
+Commit 687e9b9 changes the FFT engine's host interface (fft_host.sv), so
+every FFT start is a new start with a new baseline. The constraints, flow
+settings, floorplan and periods are unchanged: 1,335 ps at full size for
+the first start and the netlist drop, 1,600 ps for the reduced start and
+540 ps for the CI start.
+
+Before the change, the configuration registers' write enable followed the
+host's status flops, which the core's reset clears two sample edges after
+host_ready has fallen, so a configuration write offered to the closed port
+in those two edges was taken although no transfer took place. Now every
+transferred write passes two staging registers and is committed at the
+second sample edge after its transfer, only if u_host.u_status_reset_sync
+shows the crossing reset released at the transfer's edge, and twiddle
+requests toggle on the same commit (datasheet, sections 4 and 5). At full
+size the synthesized netlist gains 26 flops in u_host (two valid, two kind
+and two register-select flags and 20 staged data bits); Yosys reports
+34,008 cells against 33,665 before.
+
+## 1. Check seen to fail before the change
+
+The bench run reset_offer (tests/cases/fft/tb/fft_tb.sv, in run.sh for
+func and bringup at every size) writes configuration 1, offers writes to
+the port while a core reset has closed it and withdraws them, and checks
+a frame after each reset against configuration 1; last, a write
+transferred at the edge before the reset falls must take effect. On the
+RTL before the change, at the CI size, both runs failed on the first
+case, a write of configuration register 0 offered at the second sample
+edge after rst_core_n fell:
+
+    fft_tb: core reset at 686970 ps, write to 40 offered at edges 2 to 2
+    ERROR at 964550 ps: frame 0 config 1 word 0: expected out_first 1 out_re 4 out_im 4, seen 1 0 0
+    FAIL  test=reset_offer                    ... frame 0 config 1 word 0: expected ... seen 1 0 0
+    FAIL  test=reset_offer,bringup=1          ... frame 0 config 1 word 0: expected ... seen 1 0 0
+    11 passed, 2 failed
+
+With the change all thirteen runs pass at the CI, reduced and full sizes,
+for both roundings. The full-size frame periods that the bench
+prints are unchanged (3,850 core cycles in func, 3,368 in bringup).
+
+The twiddle bus assertion in fft_host now also covers the two staged
+cycles: with only the pending request covered, the bus-reload mutant of
+`make bench-mutants` reloaded the bus before its request toggled, so the
+assertion stayed silent and only frame errors showed it. With the staged
+cycles covered, all five mutants are caught by their own assertions. The
+reset-domain check (`make resets`) passes on the changed RTL for the CI,
+full and drop sizes (70 registers with an asynchronous reset, none
+listed).
