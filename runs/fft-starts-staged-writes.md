@@ -47,3 +47,43 @@ cycles covered, all five mutants are caught by their own assertions. The
 reset-domain check (`make resets`) passes on the changed RTL for the CI,
 full and drop sizes (70 registers with an asynchronous reset, none
 listed).
+
+## 2. CI start
+
+`make fft-ci-start` at commit 687e9b9 took 511 s at NUM_CORES=4 beside
+the full-size builds. The judge (as `make eco-ci` runs it, on sign-off's
+netlist and extraction) gives the figures below, beside those of the CI
+start of commit fe7bcad (runs/fft-starts-rebuilt.md, section 2).
+
+| Figure | fe7bcad | 687e9b9 |
+|---|---|---|
+| func/SS WNS, TNS (ps) | -16.17, -75.35 | -12.06 (2.2% of P), -34.80 |
+| func/SS setup failures | 9 | 6 |
+| Hold failures | 0 | 1, at bringup/FF: out_valid -5.25 ps |
+| Standard cells | 5,190 | 5,274 |
+| Standard-cell area (um2) | 698.0 | 707.3 |
+| RVT share of cells | 71.7% | 71.0% |
+
+Its digests, which no make target checks, are:
+
+    8f96d07bdf225660e44489fa09d200c7a2b2af9046bd2d9bfb22d5cd9fc5abd6  6_final.v
+    6a5533477fabecbabd4e6664838c494caf68a27ac10b5f765493defc2650a4b8  6_final.def
+
+The tool (`make eco-ci`) took 95 s. It repaired the hold failure with one
+delay cell (HB1xp67 ahead of the hold buffer on out_valid's path) and
+kept no setup change: 33 setup candidates in 44 trials were each
+predicted to worsen an endpoint (buffer 3, clone 1, downsize 1, pin swap
+14, resize 9), and of the six endpoints left five are path_exhausted and
+one ends on a stock buffer (buffer_removal_off). Area +0.008%, leakage
++0.0002%, no start cell moved, replay digests equal, and the repeat run
+with another hash seed and timer thread count gave a byte-equal change
+list.
+
+The first run of the target on this start ended RUN_BLOCK FAIL, as it
+must: eco-check-ci.toml still listed the earlier start's nine endpoints,
+so run_block named one unlisted failing endpoint, four listed ones that
+passed and two that were worse than listed. With the new start's TNS
+and six endpoints listed (this run's figures rounded down to the
+hundredth) the second run ended RUN_BLOCK MISS with exit 0. The CI start
+now shows a hold repair end to end in CI, which the CI start of fe7bcad
+did not.
