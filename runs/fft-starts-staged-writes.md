@@ -87,3 +87,27 @@ and six endpoints listed (this run's figures rounded down to the
 hundredth) the second run ended RUN_BLOCK MISS with exit 0. The CI start
 now shows a hold repair end to end in CI, which the CI start of fe7bcad
 did not.
+
+## 3. Reduced start
+
+`make fft-reduced-start` at commit 687e9b9 took 1,488 s at NUM_CORES=3
+beside the full-size builds. Its digests, which no make target checks,
+are:
+
+    fcb956c7cec32838f41bc53fa21fe98af1e5b455c9b1605ad820ae39701223d6  6_final.v
+    8a9b336faa072b248977ff83c467e3e2ef65653aa5e224dda1a38ace547cf409  6_final.def
+
+Sign-off's timing group (`signoff run signoff/fft-reduced.toml --only
+timing`) passed every check, slack included, and the judge
+(tests/cases/fft/judge-reduced.toml, pointed at that sign-off run's
+netlist and extraction) read setup, hold and the electrical limits met
+in every scenario at 1,600 ps, with 19,312 standard cells (18,147 RVT,
+94.0%), 2,302.2 um2 and 6,977.8 nW of leakage at FF.
+
+`make eco-reduced`, which times the start at 1,450 ps, ended RUN_BLOCK
+PASS. At that period the start misses setup in func/SS (WNS -83.33 ps,
+TNS -1,833.32 ps, 52 endpoints) and nothing else. The tool took 92 s and
+kept 153 Vt swaps (RVT to LVT) in one round, which met every bar: func/SS
+WNS and TNS 0, hold and electrical 0 in every scenario, area unchanged,
+leakage +1.02%, no start cell moved, replay digests equal, and sign-off's
+timing, frozen, placement and routing checks passed on the result.
