@@ -111,3 +111,41 @@ kept 153 Vt swaps (RVT to LVT) in one round, which met every bar: func/SS
 WNS and TNS 0, hold and electrical 0 in every scenario, area unchanged,
 leakage +1.02%, no start cell moved, replay digests equal, and sign-off's
 timing, frozen, placement and routing checks passed on the result.
+
+## 4. First start
+
+`FFT_ROUNDING=half_up tests/cases/fft/flow/run_flow.sh full` at commit
+687e9b9, over the stage folders of the fe7bcad start at NUM_CORES=6, took
+2,773 s: every stage ran again, since the RTL enters the synthesis stamp
+(detailed routing 920 s at a peak of 11.1 GB). The stock repair is bounded
+as before (README, known issues). The tree stage inserted 1,299 hold
+buffers for 492 endpoints and the global-route stage 1,247 for 137,
+against 630 and 506 on the fe7bcad start; where they lie was not
+analysed. Its digests are now the frozen ones that `make fft-start`
+checks (tests/cases/fft/flow/start-full.sha256):
+
+    81907e161f9149c71c4b5578157f067b7c6516c0cbc86dc2d5bfad9dfb8d3af0  6_final.v
+    e4eedd67679cdc7763ab396d1049639d8df71481b3561186b391f0d51466bf16  6_final.def
+
+The judge and sign-off's timing group, as `make fft-eco` ran them on the
+start, give the figures below, beside the fe7bcad start's
+(runs/fft-starts-rebuilt.md, section 3).
+
+| Figure | fe7bcad | 687e9b9 |
+|---|---|---|
+| func/SS WNS (ps) | -80.56 (6.0% of P) | -103.18 (7.7% of P) |
+| func/SS TNS (ps), failing endpoints | -1,075.69, 32 | -2,028.95, 43 |
+| Hold failures at FF, each mode | 2 | 0 |
+| Other scenarios | met | met |
+| Standard cells | 37,725 | 38,324 |
+| Standard-cell area (um2) | 4,283.1 | 4,335.9 |
+| Standard-cell leakage at FF (nW) | 71,181.2 | 73,093.2 |
+| RVT, LVT, SLVT cells | 27,802 (73.7%), 2,286, 7,637 | 27,877 (72.7%), 2,412, 8,035 |
+| Pointer-bus clock spread | at most 9.67 ps | at most 25.26 ps, against 50 ps |
+
+WNS lies in the band of 5% to 10% of the period, so the period stays
+1,335 ps. The 85% TNS bar on this start is -304.34 ps. The worst path
+runs from the butterfly's u_re register into a multiplier's operand
+register (u_core.u_butterfly.u_re[40] to g_multiply[1].re_im_q[34]).
+
+![Placement of the first start](pictures/fft-start-687e9b9-placement.png)
