@@ -149,3 +149,34 @@ runs from the butterfly's u_re register into a multiplier's operand
 register (u_core.u_butterfly.u_re[40] to g_multiply[1].re_im_q[34]).
 
 ![Placement of the first start](pictures/fft-start-687e9b9-placement.png)
+
+## 5. Netlist drop's start
+
+`FFT_ROUNDING=even tests/cases/fft/flow/run_flow.sh full` at commit
+687e9b9, started once the new first start had placed its pins, took
+2,854 s at NUM_CORES=6 (detailed routing 990 s at a peak of 11.3 GB). All
+123 pins of its DEF lie where the new first start's do (the drop's are
+FIXED, the first start's PLACED). The tree stage inserted 1,144 hold
+buffers and the global-route stage 107. Its digests are now the frozen
+ones that `make fft-drop-start` checks
+(tests/cases/fft/flow/start-drop.sha256):
+
+    b29a85b87c3c5826aa06acf34aabe189552b4bbf0589bbf34506333dc744006a  6_final.v
+    a87d1bb5c9b894dd2f01e1fb99e29be48722d0926c2b07dc3ad4e7f4ae76144b  6_final.def
+
+| Figure | fe7bcad | 687e9b9 |
+|---|---|---|
+| func/SS WNS (ps) | -34.23 (2.6% of P) | -106.25 (8.0% of P) |
+| func/SS TNS (ps), failing endpoints | -164.16, 12 | -2,059.63, 47 |
+| Hold failures at FF, each mode | 1 | 0 |
+| Standard cells | 37,882 | 37,812 |
+| Standard-cell area (um2) | 4,296.9 | 4,304.6 |
+| Standard-cell leakage at FF (nW) | 71,596.7 | 74,411.0 |
+| RVT, LVT, SLVT cells | 28,145 (74.3%), 1,970, 7,767 | 27,490 (72.7%), 2,150, 8,172 |
+| Pointer-bus clock spread | | at most 22.21 ps, against 50 ps |
+
+The drop keeps the first start's period, and its WNS now lies in the
+band of 5% to 10%. The 85% TNS bar on this start is -308.94 ps. Its worst
+path, like the first start's, runs from the butterfly's u_im register
+into a multiplier's operand register (u_im[38] to
+g_multiply[1].im_im_q[34]).
