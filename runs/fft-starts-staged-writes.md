@@ -120,7 +120,9 @@ timing, frozen, placement and routing checks passed on the result.
 (detailed routing 920 s at a peak of 11.1 GB). The stock repair is bounded
 as before (README, known issues). The tree stage inserted 1,299 hold
 buffers for 492 endpoints and the global-route stage 1,247 for 137,
-against 630 and 506 on the fe7bcad start; where they lie was not
+against 630 and 506 on the fe7bcad start. The count varies between builds
+of the same flow: the fe7bcad drop start had 626 and 1,849, and the new
+drop start has 1,144 and 107 (section 5). Where they lie was not
 analysed. Its digests are now the frozen ones that `make fft-start`
 checks (tests/cases/fft/flow/start-full.sha256):
 
