@@ -903,3 +903,7 @@ full size are mostly the rest of the butterfly, frame control and the FIFO.
 The design is neither padded nor cut to reach a size. The routed start is
 larger, because the stock repair steps add buffers, and its count is
 recorded in the start record.
+
+The table is of the first synthesis. The present RTL, whose host interface
+has 26 more flops for its staged writes (section 5), gives 34,008 cells at
+full size in the stock flow's synthesis report, the 12 SRAMs among them.

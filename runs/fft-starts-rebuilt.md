@@ -1,5 +1,10 @@
 # FFT engine starts rebuilt for the handoff hold and the status reset
 
+The starts of this record were replaced by those of commit 687e9b9, whose
+host port commits each write two sample edges after its transfer
+(runs/fft-starts-staged-writes.md). The figures below are of the starts of
+commit fe7bcad and the tool's runs on them.
+
 Commit fe7bcad changes the FFT engine's RTL and constraints, so every FFT
 start is a new start with a new baseline.
 
