@@ -167,19 +167,16 @@ Each item is open. The records named hold the figures and the history.
   replay, sign-off and the judge, against the aim of an hour
   (runs/fft-starts-rebuilt.md, section 6). Each route attempt is a
   scratch route of the block, a route check and a deck check.
-- **The tool keeps no change on the CI start.** Since the handoff's
-  hold multicycle (commit fe7bcad) the CI start has no hold failure, and
-  func/SS misses setup on nine endpoints (WNS -16.2 ps, TNS -75.3 ps).
-  Round 1 keeps four changes, but its extraction leaves an endpoint worse
-  than at the start, so the run falls back to the start and the TNS bar is
-  missed; eco-check-ci.toml lists the nine endpoints and the TNS at their
-  start figures (runs/fft-starts-rebuilt.md). `make eco-ci` therefore
-  exercises the trials, an ECO route, extraction, the fall-back, the
-  replay and the repeat run, but no kept change and no hold repair. A
-  result equal to its start is refused by sign-off's frozen group, so
-  run_block leaves frozen out in that case and says so. The listed-miss
-  check's failure on unlisted hold endpoints is shown by
-  tests/eco/test_expected_misses.py, not by a CI tool run.
+- **The tool keeps no setup change on the CI start.** The CI start of
+  commit 687e9b9 misses setup in func/SS on six endpoints (WNS -12.1 ps,
+  TNS -34.8 ps) and hold at bringup/FF on out_valid (-5.3 ps). The tool
+  repairs the hold miss with one delay cell, but every setup candidate on
+  the six paths is predicted to worsen an endpoint, and one path ends on a
+  stock buffer that the CI configuration does not remove, so the TNS bar
+  is missed; eco-check-ci.toml lists the TNS and the six endpoints
+  (runs/fft-starts-staged-writes.md, section 2). `make eco-ci` therefore
+  exercises the trials, an ECO route, extraction, a kept hold repair, the
+  replay and the repeat run, but no kept setup change.
 - **No fanout limit on either test block.** The ASAP7 NLDM Liberty sets no
   max_fanout, and neither the FFT engine's SDCs nor the LDPC decoder's set
   one, so the timer reports no fanout check on either block and the fanout
@@ -209,7 +206,10 @@ Each item is open. The records named hold the figures and the history.
   the make targets use by default. It has run with replays of the CI start
   side by side and with stand-in sessions, not with two full-size targets
   (runs/turn-sessions.md). The wait counts toward the route and replay time
-  limits.
+  limits. Sign-off groups and a CI run do not take that turn: with both
+  beside two full-size tool runs, the drop's route check was killed for
+  memory and the run fell back to its start
+  (runs/fft-starts-staged-writes.md, section 6).
 - **Mirrored row-end taps.** tregaron_eco/data/mirrored_tap_junctions.json
   covers the tap master and orientations of the FFT engine's start, and
   its `start` field holds the absolute path of the start it was read from.
@@ -226,13 +226,12 @@ Each item is open. The records named hold the figures and the history.
   final wiring follows from its opening state, the drops and the last
   attempt alone.
 - **Starts off the plan's figures.** The FFT engine's full-size start is
-  73.7% RVT by count and its CI start 71.7%, under the plan's 80%, because
+  72.7% RVT by count and its CI start 71.0%, under the plan's 80%, because
   the stock repair leaves the WNS in the band of 5% to 10% only where it
-  swaps that many cells (runs/fft-starts-rebuilt.md). The full-size engine
-  has about 33,600 cells after synthesis, under the plan's 45,000
-  (doc/fft.rst, section 11). The CI start's WNS is 3.0% of its period
-  since the handoff multicycle; the CI size is no block start and keeps
-  its period.
+  swaps that many cells (runs/fft-starts-staged-writes.md). The full-size
+  engine has about 34,000 cells after synthesis, under the plan's 45,000
+  (doc/fft.rst, section 11). The CI start's WNS is 2.2% of its period;
+  the CI size is no block start and keeps its period.
 - **Failed routes.** A change whose route fails is dropped and never moved
   to another site, as the specification allows.
 - **Sign-off's limits.** Sign-off's drc checks a sample of windows, so
@@ -330,15 +329,6 @@ Each item is open. The records named hold the figures and the history.
   version stays 1.0. On the present machine each start builds in about an
   hour and the first start's tool run with its checks takes about three,
   so such a run needs a working session of its own.
-- **Starts and present RTL.** The FFT starts were built from the RTL of
-  commit fe7bcad. Commit c2d2328 added assertions to fft_fifo.sv and
-  fft_host.sv, which synthesis removes, and the RTL enters the flow's
-  stage stamps, so the next `make fft-start` or `make fft-drop-start`
-  builds the start again and checks its digests. Synthesis of the present
-  RTL at full size gave a netlist byte-equal to the first start's
-  (runs/fft-starts-rebuilt.md, section 1); the later stages and the
-  drop's synthesis were not run again. The LDPC decoder's start is
-  unchanged.
 - **Settling and stand-in gaps.** The settling route has run at full size
   once, in round 1 of the first start's run (runs/fft-starts-rebuilt.md,
   section 6). The stand-in scenario worker's cone

@@ -182,3 +182,22 @@ band of 5% to 10%. The 85% TNS bar on this start is -308.94 ps. Its worst
 path, like the first start's, runs from the butterfly's u_im register
 into a multiplier's operand register (u_im[38] to
 g_multiply[1].im_im_q[34]).
+
+## 6. The tool on the netlist drop's start: first run, stopped by memory
+
+The first `make fft-drop-eco`, at commit 2cf35d1, ran beside `make
+fft-eco`, the sign-off groups of the drop's start and a clean-clone CI
+run. Round 1 accepted 258 changes in 16 setup draws over 26 failing
+endpoints; its first two routes each left nets failing (five, then
+three), and at the third route the route check's session, at 15.5 GB, was
+killed by the kernel's out-of-memory killer (21:46:58, "Out of memory:
+Killed process 25560 (openroad.bin)"). The tool stopped on the failed
+step with status 1 and fell back to the start, so the run kept no change
+and ended RUN_BLOCK MISS on func/SS setup and TNS after 3,046 s.
+
+The turn lock (README, known issues) serializes the route and check
+sessions of the tool runs that share it, but neither the sign-off groups
+nor the CI run, whose tool run takes a lock of its own, take that turn.
+The run was made again beside `make fft-eco` alone, apart from the
+whole-die DRC of the drop start's sign-off groups (KLayout, under 1 GB)
+in its first twenty minutes (section 8).
