@@ -165,6 +165,11 @@ def delay_candidate(run, pin: str, masters: list[str], targets: Sequence[int],
     width) that the chain must leave free."""
     design = run.design
     load = design.pin_name(pin)
+    # A port takes no delay, for the reason given in repair() below. The setup
+    # repair's combined candidates reach here with endpoints that may be ports.
+    if design.is_port(load):
+        run.last_block = ("port", pin, None)
+        return None
     net = design.net_of(load)
     position = design.position(load)
     if net is None or net not in design.nets or position is None:
