@@ -201,3 +201,59 @@ nor the CI run, whose tool run takes a lock of its own, take that turn.
 The run was made again beside `make fft-eco` alone, apart from the
 whole-die DRC of the drop start's sign-off groups (KLayout, under 1 GB)
 in its first twenty minutes (section 8).
+
+## 7. The tool on the first start
+
+`make fft-eco` ran at commit 4d4e6fa (the tool of 687e9b9, unchanged
+since db7b4a5) beside the drop's build and tool runs. The tool took
+7,976 s, of it 5,024 s in seven routes and 615 s waiting for the turn,
+with at most 2.6 GB in a scenario worker. Every round was good, and round
+2's third route left one net failing, which its settling route of 479
+nets cleared. The replay gave equal digests in 768 s.
+
+    round 1 wiring: draws 17, trials 2232, candidates 14927, accepted 276, dropped 12, routes 3, good
+    round 2 wiring: draws 14, trials 2157, candidates 10438, accepted 297, dropped 9, routes 4, settle steps 1, good
+    round 3 wire_free: draws 12, trials 503, candidates 1563, accepted 172, good
+    status 1: bars missed: func/SS TNS -311.0 of -2028.9
+
+| Figure | Start | Result (tool and sign-off's timing) | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -103.18 | -67.46 | met |
+| func/SS TNS (ps) | -2,028.95 | -310.96 (84.7% cut) | missed, needs -304.34 |
+| func/SS failing endpoints | 43 | 13 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | met |
+| Standard-cell area (um2) | 4,335.92 | 4,339.84 (+0.09%) | met |
+| Leakage at FF (nW) | 73,093.2 | 73,995.1 (+1.23%) | met |
+| Start cells moved | | 0 | met |
+
+The change list keeps 347 Vt swaps, 312 pin swaps, 51 resizes, 30
+clones, 2 buffers, 2 downsizes and a cut, with 21 reverts. The thirteen
+endpoints left are top bits of the butterfly's multiplier outputs: eight
+lost their best change to failed routes (route_failed) and five end on
+stock buffers (buffer_removal_off).
+
+The result is not valid. Sign-off's frozen check failed on it:
+
+    FAIL  frozen       5 of 6 items passed, 66 s
+            fail logic: 1 changes: host_ready (its cell or an input differs)
+
+and the judge stopped reading it ("annotation: ... unsupported object
+type Port"), so run_block ended RUN_BLOCK FAIL without the judge's
+figures; the figures above are the tool's, and sign-off's timing group
+read the same WNS, TNS and count. Change 15663, a pin swap tried together
+with a hold delay at the short path's endpoint (the setup repair's
+combined candidate), put a delay cell between the net named host_ready
+and the output port host_ready. The port moved onto the new net, so the
+database keeps an internal net named host_ready beside the port, and the
+written netlist drives the port both from the stock hold buffer and from
+the delay cell:
+
+    BUFx2_ASAP7_75t_R hold6806 (.A(net6805), .Y(host_ready));
+    HB1xp67_ASAP7_75t_R eco_r2_15663_0 (.A(host_ready), .Y(eco_r2_15663_0_n));
+    assign host_ready = eco_r2_15663_0_n;
+
+The hold repair already refuses a delay in front of a port (port_only),
+but the combined candidate built its delay through the same function
+without that test. The fix (section 9) makes that function refuse ports.
+The full-size run was not made again with the fix this session, since it
+takes about two and a half hours with its replay and checks.
