@@ -183,6 +183,8 @@ path, like the first start's, runs from the butterfly's u_im register
 into a multiplier's operand register (u_im[38] to
 g_multiply[1].im_im_q[34]).
 
+![Placement of the drop's start](pictures/fft-drop-start-687e9b9-placement.png)
+
 ## 6. The tool on the netlist drop's start: first run, stopped by memory
 
 The first `make fft-drop-eco`, at commit 2cf35d1, ran beside `make
@@ -257,3 +259,8 @@ but the combined candidate built its delay through the same function
 without that test. The fix (section 9) makes that function refuse ports.
 The full-size run was not made again with the fix this session, since it
 takes about two and a half hours with its replay and checks.
+
+![Changes of the run on the first start](pictures/fft-full-4d4e6fa-changes.png)
+
+The picture shows the 622 changed start cells that the start holds (new
+cells are not drawn), from tests/analysis/change_map.py.
