@@ -264,3 +264,52 @@ takes about two and a half hours with its replay and checks.
 
 The picture shows the 622 changed start cells that the start holds (new
 cells are not drawn), from tests/analysis/change_map.py.
+
+## 8. The tool on the netlist drop's start
+
+`make fft-drop-eco` ran again at commit 2f2d9a4 (the same tool) beside
+`make fft-eco`. The tool took 6,789 s, of it 4,592 s in seven routes and
+410 s waiting for the turn. Round 2's extraction left it not good, and
+the wire-free round 3 repaired forward from it, so no round was
+discarded. The replay gave equal digests in 549 s, and sign-off's
+timing, frozen, placement and routing checks passed on the result but
+slack. The run ended RUN_BLOCK FAIL only because eco-check-drop.toml
+still expected every bar met, as on the fe7bcad drop; with the run's TNS
+and seventeen endpoints listed, run_block's own verdict on this run's
+outputs is RUN_BLOCK MISS (checked by calling its verdict on the kept
+judge files, not by a new run).
+
+    round 1 wiring: draws 16, trials 1754, candidates 11849, accepted 258, dropped 2, routes 3, good
+    round 2 wiring: draws 11, trials 1010, candidates 5545, accepted 223, dropped 10, routes 4, not good
+    round 3 wire_free: draws 23, trials 264, candidates 1679, accepted 135, good
+    status 1: bars missed: func/SS TNS -566.0 of -2059.6
+
+| Figure | Start | Result (judge) | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -106.25 | -81.57 | met |
+| func/SS TNS (ps) | -2,059.63 | -565.95 (72.5% cut) | missed, needs -308.94 |
+| func/SS failing endpoints | 47 | 17 | |
+| Hold failures, electrical violations | 0, 0 | 0, 0 | met |
+| Standard-cell area (um2) | 4,304.59 | 4,306.01 (+0.03%) | met |
+| Leakage at FF (nW) | 74,411.0 | 75,007.9 (+0.80%) | met |
+| Start cells moved | | 0 | met |
+
+The change list keeps 324 pin swaps, 248 Vt swaps, 33 resizes, 7 clones,
+2 cuts, a buffer and a downsize, with 12 reverts, and no cell in front of
+a port. The endpoints left are top bits of the multiplier outputs: ten
+end on stock buffers (buffer_removal_off) and seven lost their best
+change to failed routes (route_failed). On the fe7bcad drop start, with
+-164.16 ps of TNS on twelve endpoints, the tool met every bar; this start
+fails on four times as many endpoints, mostly the same multiplier bits
+as the first start's.
+
+## 9. The fix for delays in front of a port
+
+Commit 6582cd1 makes the hold repair's delay builder refuse a top-level
+port, so the setup repair's combined candidates can no longer put a delay
+in front of one. tests/unit/test_port_delays.py, written apart from the
+fix, builds a port on a placed pin and a cell pin on the same net: the
+delay builder and the combined candidate fail on the port without the
+rule and pass with it, and the cell pin still takes a delay. `make
+eco-ci` with the fix gave a change list byte-equal to the one before it.
+Neither full-size run was made again with the fix.
