@@ -303,6 +303,8 @@ change to failed routes (route_failed). On the fe7bcad drop start, with
 fails on four times as many endpoints, mostly the same multiplier bits
 as the first start's.
 
+![Changes of the run on the drop's start](pictures/fft-drop-2f2d9a4-changes.png)
+
 ## 9. The fix for delays in front of a port
 
 Commit 6582cd1 makes the hold repair's delay builder refuse a top-level
