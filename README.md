@@ -56,30 +56,34 @@ most +3%, FF leakage at most +10%, legal placement, logic equal, and no DRC
 marker on the whole die that the start lacks. Neither test block sets a
 fanout limit, so the fanout part is met trivially.
 
-The FFT engine's starts were built again at commit fe7bcad, after its
-constraints gained the output handoff's hold multicycle and its host port
-the status reset, so they are new starts with new baselines
-(runs/fft-starts-rebuilt.md). The tool's figures on the earlier starts
-are kept in their records: an 84.4% cut at best on the first start
-(runs/tool-full-attempts.md, section 17) and every bar met on the drop
-(runs/tool-drop.md).
+The FFT engine's starts were built again at commit 687e9b9, after its
+host port came to commit each write two sample edges after its transfer,
+so they are new starts with new baselines
+(runs/fft-starts-staged-writes.md). The tool's figures on the earlier
+starts are kept in their records: on the starts of commit fe7bcad an
+80.8% cut on the first start and every bar met on the drop
+(runs/fft-starts-rebuilt.md, sections 6 and 7), and before those an 84.4%
+cut at best on the first start (runs/tool-full-attempts.md, section 17).
 
 | Start | Start, func/SS | Result, func/SS | TNS cut | WNS | Hold, electrical | Area | FF leakage | Placement | Logic | DRC | Commit, record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| FFT engine, first start | WNS -80.6 ps (6.0% of 1,335 ps), TNS -1,075.7 ps, 32 endpoints, 2 hold misses at FF of at most 1.4 ps | WNS -52.4 ps, TNS -206.3 ps, 8 endpoints, 0 hold misses | 80.8%, missed | met | 0 and 0, met | +0.02%, met | +0.76%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 06ce377, runs/fft-starts-rebuilt.md, section 6 |
-| FFT engine, netlist drop | WNS -34.2 ps, TNS -164.2 ps, 12 endpoints, 1 hold miss at FF of 1.1 ps | WNS -3.2 ps, TNS -3.2 ps, 1 endpoint, 0 hold misses | 98.1%, met | met | 0 and 0, met | +0.004%, met | +0.08%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 1fc82b6, runs/fft-starts-rebuilt.md, section 7 |
+| FFT engine, first start | WNS -103.2 ps (7.7% of 1,335 ps), TNS -2,029.0 ps, 43 endpoints, 0 hold misses | WNS -67.5 ps, TNS -311.0 ps, 13 endpoints, 0 hold misses, by the tool and sign-off's timing group; the judge could not read the result | 84.7%, missed | met | 0 and 0, met | +0.09%, met | +1.23%, met | legal, no start cell moved, met | not equal: the port host_ready is driven from two cells, missed | no new marker on the whole die, met | 4d4e6fa, runs/fft-starts-staged-writes.md, section 7 |
+| FFT engine, netlist drop | WNS -106.2 ps (8.0% of 1,335 ps), TNS -2,059.6 ps, 47 endpoints, 0 hold misses | WNS -81.6 ps, TNS -566.0 ps, 17 endpoints, 0 hold misses | 72.5%, missed | met | 0 and 0, met | +0.03%, met | +0.80%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 2f2d9a4, runs/fft-starts-staged-writes.md, section 8 |
 | LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | third run stopped with the working session while settling its first round's routes, no result | not run | not run | not run | not run | not run | not run | not run | not run | 2308e78, runs/tool-ldpc-attempts.md, section 3 |
 
 Both FFT rows come from `make fft-eco` and `make fft-drop-eco`
-(tests/eco/run_block.py), whose replays gave equal digests and whose
-results passed sign-off's timing, frozen, placement and routing checks
-but slack, which the endpoints left above miss. Their starts were built from the RTL of
-commit fe7bcad. The RTL gained simulation assertions after that (commit
-c2d2328), which synthesis removes, and the starts were not rebuilt from it.
-On the first start the tool kept 522 changes in three good rounds, among
-them the first full-size settling route, and its eight endpoints left are
-top bits of the butterfly's multiplier outputs (section 6). On the CI
-start the tool keeps no change (known issues).
+(tests/eco/run_block.py) on the starts of commit 687e9b9, whose replays
+gave equal digests. The drop's result passed sign-off's timing, frozen,
+placement and routing checks but slack, which the endpoints left above
+miss. The first start's result did not: a setup change carried a hold
+delay in front of the output port host_ready, and its netlist drives that
+port from two cells, so sign-off's frozen, structure, equivalence, RTL
+and gate-level checks fail on it and the judge cannot read it (known
+issues). The tool no longer builds such a change (commit 6582cd1), and
+neither full-size run has been made with it. On the CI start the tool
+repairs the one hold miss and keeps no setup change (known issues), and
+on the reduced start, timed at 1,450 ps, it meets every bar with 153 Vt
+swaps (runs/fft-starts-staged-writes.md, section 3).
 
 ## Tests
 
@@ -148,24 +152,35 @@ tool is run on it.
 Each item is open. The records named hold the figures and the history.
 
 - **Setup TNS bar on the FFT engine's first start (missed).** On the
-  start rebuilt at commit fe7bcad the tool cut func/SS TNS by 80.8%
-  (-1,075.69 to -206.33 ps against the bar of -161.35 ps, commit 06ce377,
-  runs/fft-starts-rebuilt.md, section 6). Of its eight endpoints left, all
-  top bits of the butterfly's multiplier outputs, four end on stock
-  buffers with buffer removal off, three lost their best change to failed
-  routes and one has no candidate left. On the earlier start the best cut
-  was 84.4% (commit f16dbb6, runs/tool-full-attempts.md, section 17) and
-  the later runs 83.3% and 65.1% (sections 25 and 26), for the same
-  causes: every cell on the worst paths at its fastest master, with no
-  room for a stronger one within the shift bound, or with no gain or a
-  loss at a neighbouring endpoint in its trial, and many paths within a
-  fraction of a picosecond of each endpoint's worst slack. make fft-eco
-  lists the miss and exits non-zero on it.
-- **Run time.** The last full-size run took 7,327 s for the tool, of it
-  4,864 s in seven route attempts and 1,122 s waiting for the machine's
-  turn beside the drop's runs, and about 2 h 50 min for run_block with
-  replay, sign-off and the judge, against the aim of an hour
-  (runs/fft-starts-rebuilt.md, section 6). Each route attempt is a
+  start of commit 687e9b9 the tool cut func/SS TNS by 84.7% (-2,028.95 to
+  -310.96 ps against the bar of -304.34 ps, commit 4d4e6fa,
+  runs/fft-starts-staged-writes.md, section 7), by its own figures and
+  sign-off's timing group's. Of the thirteen endpoints left, all top bits
+  of the butterfly's multiplier outputs, eight lost their best change to
+  failed routes and five end on stock buffers with buffer removal off. On
+  the fe7bcad start the cut was 80.8%, and on the start before it 84.4%
+  at best (runs/tool-full-attempts.md, section 17), for the same causes:
+  every cell on the worst paths at its fastest master, with no room for a
+  stronger one within the shift bound, or with no gain or a loss at a
+  neighbouring endpoint in its trial, and many paths within a fraction of
+  a picosecond of each endpoint's worst slack. make fft-eco lists the miss
+  and exits non-zero on it.
+- **The first start's result is refused by sign-off.** In that run a
+  setup change was tried together with a hold delay at its short path's
+  endpoint, the output port host_ready, and the delay went in front of the
+  port. The port moved onto the new net, the written netlist drives it
+  from two cells, and sign-off's frozen, structure, equivalence, RTL and
+  gate-level checks fail on it and the judge cannot read it
+  (runs/fft-starts-staged-writes.md, section 7). Since commit 6582cd1 the
+  delay builder refuses a port, as the hold repair already did
+  (tests/unit/test_port_delays.py), but the full-size run has not been
+  made again, so no valid result of the tool on the present first start
+  exists and its figures above are unjudged.
+- **Run time.** The last full-size run took 7,976 s for the tool, of it
+  5,024 s in seven route attempts and 615 s waiting for the machine's
+  turn beside the drop's run, and about 2 h 30 min for run_block with
+  replay and sign-off, against the aim of an hour
+  (runs/fft-starts-staged-writes.md, section 7). Each route attempt is a
   scratch route of the block, a route check and a deck check.
 - **The tool keeps no setup change on the CI start.** The CI start of
   commit 687e9b9 misses setup in func/SS on six endpoints (WNS -12.1 ps,
@@ -280,13 +295,17 @@ Each item is open. The records named hold the figures and the history.
   (runs/small-failures.md). It stays in as a listed miss. Two flop_resize
   tests written for earlier rules run as strict expected failures
   (runs/small-failures.md).
-- **The netlist drop's start.** It keeps the first start's placed pins,
-  read at the floorplan, and its period. The drop's rounding lies two
-  register stages after the multiplier outputs that limit the block, so
-  the drop changes the placement more than the limiting logic and leaves
-  the tool a func/SS TNS of -164.2 ps on twelve endpoints, WNS 2.6% of the
-  period, outside the band of 5% to 10% (runs/fft-starts-rebuilt.md,
-  section 4). The tool met every bar on it (section 7).
+- **Setup TNS bar on the netlist drop's start (missed).** The drop's
+  start of commit 687e9b9 keeps the first start's placed pins, read at
+  the floorplan, and its period, and its WNS (8.0% of the period) lies in
+  the band of 5% to 10%. The tool cut its func/SS TNS by 72.5% (-2,059.63
+  to -565.95 ps against the bar of -308.94 ps, commit 2f2d9a4,
+  runs/fft-starts-staged-writes.md, section 8), with every other bar met.
+  Of its seventeen endpoints left, ten end on stock buffers with buffer
+  removal off and seven lost their best change to failed routes. The
+  fe7bcad drop start had a TNS of -164.2 ps on twelve endpoints, on which
+  the tool met every bar. make fft-drop-eco lists the miss and exits
+  non-zero on it.
 - **The LDPC decoder's start.** Z = 11 is the smallest prime the code
   allows and its first synthesis gave 29,352 cells, over the plan's
   25,000, which the design neither pads nor cuts. The start is 55.0% RVT,
@@ -330,8 +349,9 @@ Each item is open. The records named hold the figures and the history.
   hour and the first start's tool run with its checks takes about three,
   so such a run needs a working session of its own.
 - **Settling and stand-in gaps.** The settling route has run at full size
-  once, in round 1 of the first start's run (runs/fft-starts-rebuilt.md,
-  section 6). The stand-in scenario worker's cone
+  twice, in round 1 of the run on the fe7bcad first start
+  (runs/fft-starts-rebuilt.md, section 6) and in round 2 of the run on the
+  present one (runs/fft-starts-staged-writes.md, section 7). The stand-in scenario worker's cone
   adds nothing for a move edit, which the real worker puts in set A, so a
   moved cell's endpoints reach set A in tool tests only where the test
   lists them. Where the drops before the settling route leave no net to

@@ -315,3 +315,61 @@ delay builder and the combined candidate fail on the port without the
 rule and pass with it, and the cell pin still takes a delay. `make
 eco-ci` with the fix gave a change list byte-equal to the one before it.
 Neither full-size run was made again with the fix.
+
+## 10. Sign-off groups
+
+Every sign-off group ran on the new first start (tests/signoff/run_groups.py
+--start signoff/fft.toml, two jobs, beside the tool runs). Every check
+passed but slack, which holds the setup misses (pending list), and
+antenna, which the kit does not define. The function group first failed
+its design check, because the bench list held thirteen runs against
+sign-off's limit of twelve; with reset_offer listed in func alone (commit
+e94d943) the group ran again and passed (bench, coverage 99.7% of lines,
+mutants, gate-level simulation). The whole-die DRC gave 33,039 markers in
+16 rules.
+
+The drop's start passed every group in the same way, with the twelve-run
+list from the start (33,055 markers on the whole die).
+
+On the first start's tool result (--result signoff/eco-fft.toml
+--start-done), the groups that read the netlist failed on the doubly
+driven port (section 7), and the layout groups passed:
+
+    FAIL  eco-fft   function   gatesim fails
+    FAIL  eco-fft   logic      structure: 1 combinational loops ... (eco_r2_15663_0); 1 nets with drivers that can fight ...: host_ready
+                               equiv: 1 of 37 outputs differ from the synthesised netlist: host_ready
+                               frozen: 1 changes: host_ready (its cell or an input differs)
+                               rtl: 1 of 37 outputs differ from the RTL: host_ready; 260 of 2716 registers' next states differ
+    PASS  eco-fft   timing     every check but slack (13 of 3257 endpoints miss, by 0.311 ns in all)
+    FAIL  eco-fft   layout     power, ir: the workload test fails on the final netlist (no transfer on any port for 30680 ns)
+    PASS  eco-fft   decks      drc, lvs
+    PASS  eco-fft   drc_whole  33011 markers in 16 rules, 0 markers that the start lacks
+    PASS  eco-fft   new_markers  start 9598, result 9587, new 0
+
+On the drop's tool result every group passed but slack (pending) and
+antenna: function (design, bench, coverage, mutants, gate-level
+simulation), logic (size, structure, equivalence, RTL, crossings,
+frozen), timing, layout (placement, macros, grid, routing, power, IR
+drop) and decks. Its decks ran with six jobs and its other groups in a
+folder of their own (build/signoff/groups-drop-r), to finish within the
+session.
+
+    PASS  eco-fft-drop                 drc_whole       574.2 s
+        drc_whole: 33027 markers in 16 rules over 169 windows of build/gds/eco-fft-drop.gds
+        drc_whole: 0 markers that the start lacks
+    PASS  eco-fft-drop                 new_markers       0.0 s
+        start 9334, result 9327, new 0
+    RUN_GROUPS PASS
+
+The CI start's sign-off (logic, layout and timing) is in section 2's
+commit message and the reduced start's timing group in section 3. The
+reduced start's other groups did not run.
+
+## 11. CI runs
+
+`.ci/run` on clean clones with an empty HOME (NUM_CORES=4):
+
+| Commit | Outcome | Time |
+|---|---|---|
+| 2f2d9a4 | passed | 891 s, beside two full-size tool runs and sign-off groups |
+| 01e3362 | passed, with the port fix | 779 s, beside the drop's tool run |
