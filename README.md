@@ -191,7 +191,9 @@ Each item is open. The records named hold the figures and the history.
   is missed; eco-check-ci.toml lists the TNS and the six endpoints
   (runs/fft-starts-staged-writes.md, section 2). `make eco-ci` therefore
   exercises the trials, an ECO route, extraction, a kept hold repair, the
-  replay and the repeat run, but no kept setup change.
+  replay and the repeat run, but no kept setup change. The listed-miss
+  check's failure on unlisted hold endpoints is shown by
+  tests/eco/test_expected_misses.py, not by a CI tool run.
 - **No fanout limit on either test block.** The ASAP7 NLDM Liberty sets no
   max_fanout, and neither the FFT engine's SDCs nor the LDPC decoder's set
   one, so the timer reports no fanout check on either block and the fanout
@@ -219,8 +221,9 @@ Each item is open. The records named hold the figures and the history.
   route check and extraction sessions of every run and replay take a
   machine-wide turn on one lock file (specification, section 12.3), which
   the make targets use by default. It has run with replays of the CI start
-  side by side and with stand-in sessions, not with two full-size targets
-  (runs/turn-sessions.md). The wait counts toward the route and replay time
+  side by side and with stand-in sessions (runs/turn-sessions.md), and
+  with `make fft-eco` and `make fft-drop-eco` side by side
+  (runs/fft-starts-staged-writes.md, sections 7 and 8). The wait counts toward the route and replay time
   limits. Sign-off groups and a CI run do not take that turn: with both
   beside two full-size tool runs, the drop's route check was killed for
   memory and the run fell back to its start

@@ -88,6 +88,12 @@ hundredth) the second run ended RUN_BLOCK MISS with exit 0. The CI start
 now shows a hold repair end to end in CI, which the CI start of fe7bcad
 did not.
 
+Sign-off on the start (`signoff run signoff/fft-ci.toml --only
+logic,layout,timing`) passed every check but slack, which holds the six
+setup misses and the output hold miss on out_valid (pending list), rtl
+(pending, as before), and power and IR drop, which have no workload at
+the CI size (README, known issues). Crossings passed 12 of 12.
+
 ## 3. Reduced start
 
 `make fft-reduced-start` at commit 687e9b9 took 1,488 s at NUM_CORES=3
@@ -149,6 +155,13 @@ WNS lies in the band of 5% to 10% of the period, so the period stays
 1,335 ps. The 85% TNS bar on this start is -304.34 ps. The worst path
 runs from the butterfly's u_re register into a multiplier's operand
 register (u_core.u_butterfly.u_re[40] to g_multiply[1].re_im_q[34]).
+
+`make mirrored-taps` on this start's DEF (181 s) gave the same junction
+rules, masters, contexts and signatures as the committed
+tregaron_eco/data/mirrored_tap_junctions.json; only the counts of the
+start's tap neighbours differ (for example 148 flavour swaps without a
+marker beside MY taps, against 140), which the tool does not read. The
+file now holds this start's counts (commit 2cf35d1).
 
 ![Placement of the first start](pictures/fft-start-687e9b9-placement.png)
 
@@ -361,9 +374,8 @@ session.
         start 9334, result 9327, new 0
     RUN_GROUPS PASS
 
-The CI start's sign-off (logic, layout and timing) is in section 2's
-commit message and the reduced start's timing group in section 3. The
-reduced start's other groups did not run.
+The CI start's sign-off is in section 2 and the reduced start's timing
+group in section 3. The reduced start's other groups did not run.
 
 ## 11. CI runs
 
