@@ -345,8 +345,10 @@ The drop's start passed every group in the same way, with the twelve-run
 list from the start (33,055 markers on the whole die).
 
 On the first start's tool result (--result signoff/eco-fft.toml
---start-done), the groups that read the netlist failed on the doubly
-driven port (section 7), and the layout groups passed:
+--start-done), every group that simulates or compares the netlist failed
+on the doubly driven port (section 7), power and IR drop among them,
+since their workload is a bench run on the final netlist. Timing passed
+but slack, and the decks and the whole-die DRC passed:
 
     FAIL  eco-fft   function   gatesim fails
     FAIL  eco-fft   logic      structure: 1 combinational loops ... (eco_r2_15663_0); 1 nets with drivers that can fight ...: host_ready
