@@ -351,6 +351,11 @@ Each item is open. The records named hold the figures and the history.
   version stays 1.0. On the present machine each start builds in about an
   hour and the first start's tool run with its checks takes about three,
   so such a run needs a working session of its own.
+- **Bench run times.** tests/cases/fft/tb/run.sh prints each run's
+  seconds and the total from nanosecond stamps through awk, and the
+  figures it prints are wrong (0.1 s for a full-size run that takes
+  minutes). Pass and fail are not affected. It was seen while rebuilding
+  the starts and not mended.
 - **Settling and stand-in gaps.** The settling route has run at full size
   twice, in round 1 of the run on the fe7bcad first start
   (runs/fft-starts-rebuilt.md, section 6) and in round 2 of the run on the
