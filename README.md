@@ -77,9 +77,9 @@ gave equal digests. The drop's result passed sign-off's timing, frozen,
 placement and routing checks but slack, which the endpoints left above
 miss. The first start's result did not: a setup change carried a hold
 delay in front of the output port host_ready, and its netlist drives that
-port from two cells, so sign-off's frozen, structure, equivalence, RTL
-and gate-level checks fail on it and the judge cannot read it (known
-issues). The tool no longer builds such a change (commit 6582cd1), and
+port from two cells, so sign-off's frozen, structure, equivalence, RTL,
+gate-level, power and IR drop checks fail on it and the judge cannot
+read it (known issues). The tool no longer builds such a change (commit 6582cd1), and
 neither full-size run has been made with it. On the CI start the tool
 repairs the one hold miss and keeps no setup change (known issues), and
 on the reduced start, timed at 1,450 ps, it meets every bar with 153 Vt
@@ -126,7 +126,9 @@ The analysis scripts in tests/analysis and tools (setup causes, deck
 times, mirrored taps, neighbour markers) ran on the FFT starts built
 before commit fe7bcad, at the commits that their records in runs/ give,
 and have not run on the present starts, apart from change_map.py, which
-drew the pictures of the present runs.
+drew the pictures of the present runs, and tools/mirrored_tap_junctions.py,
+which read the present first start (runs/fft-starts-staged-writes.md,
+section 4).
 
 `make fft-start` stops unless the rebuilt netlist and DEF match the digests
 recorded for the frozen start. build/ is an ordinary folder, or a link to a
@@ -169,8 +171,9 @@ Each item is open. The records named hold the figures and the history.
   setup change was tried together with a hold delay at its short path's
   endpoint, the output port host_ready, and the delay went in front of the
   port. The port moved onto the new net, the written netlist drives it
-  from two cells, and sign-off's frozen, structure, equivalence, RTL and
-  gate-level checks fail on it and the judge cannot read it
+  from two cells. Sign-off's frozen, structure, equivalence, RTL,
+  gate-level, power and IR drop checks fail on it, and the judge cannot
+  read it
   (runs/fft-starts-staged-writes.md, section 7). Since commit 6582cd1 the
   delay builder refuses a port, as the hold repair already did
   (tests/unit/test_port_delays.py), but the full-size run has not been
@@ -223,8 +226,8 @@ Each item is open. The records named hold the figures and the history.
   the make targets use by default. It has run with replays of the CI start
   side by side and with stand-in sessions (runs/turn-sessions.md), and
   with `make fft-eco` and `make fft-drop-eco` side by side
-  (runs/fft-starts-staged-writes.md, sections 7 and 8). The wait counts toward the route and replay time
-  limits. Sign-off groups and a CI run do not take that turn: with both
+  (runs/fft-starts-staged-writes.md, sections 7 and 8). The wait counts
+  toward the route and replay time limits. Sign-off groups and a CI run do not take that turn: with both
   beside two full-size tool runs, the drop's route check was killed for
   memory and the run fell back to its start
   (runs/fft-starts-staged-writes.md, section 6).
