@@ -270,8 +270,9 @@ the delay cell:
 The hold repair already refuses a delay in front of a port (port_only),
 but the combined candidate built its delay through the same function
 without that test. The fix (section 9) makes that function refuse ports.
-The full-size run was not made again with the fix this session, since it
-takes about two and a half hours with its replay and checks.
+The full-size run was not made again with the fix that session, since it
+takes about two and a half hours with its replay and checks; section 12
+is the run with the fix.
 
 ![Changes of the run on the first start](pictures/fft-full-4d4e6fa-changes.png)
 
@@ -388,3 +389,72 @@ group in section 3. The reduced start's other groups did not run.
 | 2f2d9a4 | passed | 891 s, beside two full-size tool runs and sign-off groups |
 | 01e3362 | passed, with the port fix | 779 s, beside the drop's tool run |
 | 2811f7b | passed | 860 s, beside no full-size run; the commits after it change the README and this record only |
+
+## 12. The tool on the first start, with the port fix
+
+`make fft-eco` ran again on the first start of 687e9b9 at commit 1b0796b
+(the tool of 6582cd1, with the delay builder's port rule), alone on the
+machine. The start's stages were kept from the earlier build and matched
+start-full.sha256. The tool took 6,686 s, of it 3,643 s in seven route
+attempts, with no wait for the turn and at most 2.6 GB in a scenario
+worker. Every round was good, and round 2 ran one settling route after its
+fourth route. The replay gave equal digests in
+569 s, and run_block took about 2 h 5 min in all.
+
+    round 1 wiring: draws 17, trials 2232, candidates 14927, accepted 276, dropped 12, routes 3, good
+    round 2 wiring: draws 14, trials 2001, candidates 9617, accepted 300, dropped 9, routes 4, settle steps 1, good
+    round 3 wire_free: draws 14, trials 441, candidates 1568, accepted 161, good
+    status 1: bars missed: func/SS TNS -320.0 of -2028.9
+
+| Figure | Start | Result (judge) | Bar |
+|---|---|---|---|
+| func/SS WNS (ps) | -103.18 | -67.46 | met |
+| func/SS TNS (ps) | -2,028.95 | -319.97 (84.2% cut) | missed, needs -304.34 |
+| func/SS failing endpoints | 43 | 15 | |
+| Hold failures, electrical violations (every scenario) | 0, 0 | 0, 0 | met |
+| Standard-cell area (um2) | 4,335.917 | 4,339.212 (+0.08%) | met |
+| Leakage at FF (nW) | 73,093.2 | 73,958.5 (+1.18%) | met |
+| Start cells moved | | 0 (tool, judge and sign-off) | met |
+
+By the report's counts the run kept 341 Vt swaps, 314 pin swaps, 54
+resizes, 23 clones, 2 buffers, 2 downsizes and a cut, with 21 reverts
+after failed routes. Its two inserts are buffers between cells, and no
+line of the change list names a port of the block. The fifteen endpoints
+left are top bits of the butterfly's multiplier outputs: eight lost their
+best change to failed routes (route_failed) and seven end on stock
+buffers (buffer_removal_off). The change list equals that of section 7's
+run, apart from its route lists, up to change 15663 of round 2, the
+combined candidate that section 7's run kept in front of host_ready and
+that the delay builder now refuses; from there the runs part, and this
+one keeps eight changes fewer (737 against 745) and ends with a TNS 9.0
+ps worse (-319.97 ps, against the tool's -310.96 ps in section 7).
+
+run_block ended RUN_BLOCK FAIL only because eco-check-full.toml still
+listed the endpoints of section 7's run: the judge found three failing
+endpoints that it did not list, four listed ones worse and one listed one
+passing. With this run's TNS and fifteen endpoints listed (rounded down
+to the hundredth), run_block's own verdict on this run's outputs is
+RUN_BLOCK MISS (checked by calling its verdict on the kept judge files,
+not by a new run).
+
+Every sign-off group then ran on the result (tests/signoff/run_groups.py
+--start-done, six jobs, 20 minutes), and every check passed but slack
+(pending) and antenna, which the kit does not define:
+
+    PASS  eco-fft   function   design, bench, coverage, mutants, gatesim
+    PASS  eco-fft   logic      size, equiv, rtl, structure, crossings, frozen
+    PASS  eco-fft   timing     every check but slack (15 of 3257 endpoints miss, WNS -0.067458 ns)
+    PASS  eco-fft   layout     placement, macros, grid, routing, power, ir
+    PASS  eco-fft   decks      drc, lvs
+    PASS  eco-fft   drc_whole  33013 markers in 16 rules, 0 markers that the start lacks
+    PASS  eco-fft   new_markers  start 9598, result 9589, new 0
+
+Sign-off's power at its default corner rose from 33.734 to 33.744 mW
+(leakage 1.6289 to 1.6300 mW), and the worst IR drop stayed at 3.0 mV
+(0.43%).
+
+![Changes of the run with the port fix](pictures/fft-full-1b0796b-changes.png)
+
+The picture draws the result's database with the 633 cells that the
+change list edits and that the result holds (tests/analysis/change_map.py);
+the other five are clones that drops removed.
