@@ -67,20 +67,16 @@ cut at best on the first start (runs/tool-full-attempts.md, section 17).
 
 | Start | Start, func/SS | Result, func/SS | TNS cut | WNS | Hold, electrical | Area | FF leakage | Placement | Logic | DRC | Commit, record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| FFT engine, first start | WNS -103.2 ps (7.7% of 1,335 ps), TNS -2,029.0 ps, 43 endpoints, 0 hold misses | WNS -67.5 ps, TNS -311.0 ps, 13 endpoints, 0 hold misses, by the tool and sign-off's timing group; the judge could not read the result | 84.7%, missed | met | 0 and 0, met | +0.09%, met | +1.23%, met | legal, no start cell moved, met | not equal: the port host_ready is driven from two cells, missed | no new marker on the whole die, met | 4d4e6fa, runs/fft-starts-staged-writes.md, section 7 |
+| FFT engine, first start | WNS -103.2 ps (7.7% of 1,335 ps), TNS -2,029.0 ps, 43 endpoints, 0 hold misses | WNS -67.5 ps, TNS -320.0 ps, 15 endpoints, 0 hold misses | 84.2%, missed | met | 0 and 0, met | +0.08%, met | +1.18%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 1b0796b, runs/fft-starts-staged-writes.md, section 12 |
 | FFT engine, netlist drop | WNS -106.2 ps (8.0% of 1,335 ps), TNS -2,059.6 ps, 47 endpoints, 0 hold misses | WNS -81.6 ps, TNS -566.0 ps, 17 endpoints, 0 hold misses | 72.5%, missed | met | 0 and 0, met | +0.03%, met | +0.80%, met | legal, no start cell moved, met | equal, met | no new marker on the whole die, met | 2f2d9a4, runs/fft-starts-staged-writes.md, section 8 |
 | LDPC decoder | WNS -164.1 ps (6.8% of 2,420 ps), TNS -67,090 ps, 684 endpoints, 8 slew misses (runs/ldpc-start.md) | third run stopped with the working session while settling its first round's routes, no result | not run | not run | not run | not run | not run | not run | not run | not run | 2308e78, runs/tool-ldpc-attempts.md, section 3 |
 
 Both FFT rows come from `make fft-eco` and `make fft-drop-eco`
-(tests/eco/run_block.py) on the starts of commit 687e9b9, whose replays
-gave equal digests. The drop's result passed sign-off's timing, frozen,
-placement and routing checks but slack, which the endpoints left above
-miss. The first start's result did not: a setup change carried a hold
-delay in front of the output port host_ready, and its netlist drives that
-port from two cells, so sign-off's frozen, structure, equivalence, RTL,
-gate-level, power and IR drop checks fail on it and the judge cannot
-read it (known issues). The tool no longer builds such a change (commit 6582cd1), and
-neither full-size run has been made with it. On the CI start the tool
+(tests/eco/run_block.py) on the starts of commit 687e9b9, judged by
+tests/judge/judge.py in a fresh process, and their replays gave equal
+digests. Both results passed every sign-off group but slack, which the
+endpoints left above miss, and antenna, which the kit does not define.
+On the CI start the tool
 repairs the one hold miss and keeps no setup change (known issues), and
 on the reduced start, timed at 1,450 ps, it meets every bar with 153 Vt
 swaps (runs/fft-starts-staged-writes.md, section 3).
@@ -154,37 +150,25 @@ tool is run on it.
 Each item is open. The records named hold the figures and the history.
 
 - **Setup TNS bar on the FFT engine's first start (missed).** On the
-  start of commit 687e9b9 the tool cut func/SS TNS by 84.7% (-2,028.95 to
-  -310.96 ps against the bar of -304.34 ps, commit 4d4e6fa,
-  runs/fft-starts-staged-writes.md, section 7), by its own figures and
-  sign-off's timing group's. Of the thirteen endpoints left, all top bits
-  of the butterfly's multiplier outputs, eight lost their best change to
-  failed routes and five end on stock buffers with buffer removal off. On
-  the fe7bcad start the cut was 80.8%, and on the start before it 84.4%
-  at best (runs/tool-full-attempts.md, section 17), for the same causes:
-  every cell on the worst paths at its fastest master, with no room for a
+  start of commit 687e9b9 the tool cut func/SS TNS by 84.2% (-2,028.95 to
+  -319.97 ps against the bar of -304.34 ps, commit 1b0796b,
+  runs/fft-starts-staged-writes.md, section 12), in the judge's figures.
+  Of the fifteen endpoints left, all top bits of the butterfly's
+  multiplier outputs, eight lost their best change to failed routes and
+  seven end on stock buffers with buffer removal off. On the fe7bcad
+  start the cut was 80.8%, and on the start before it 84.4% at best
+  (runs/tool-full-attempts.md, section 17), for the same causes: every
+  cell on the worst paths at its fastest master, with no room for a
   stronger one within the shift bound, or with no gain or a loss at a
   neighbouring endpoint in its trial, and many paths within a fraction of
   a picosecond of each endpoint's worst slack. make fft-eco lists the miss
   and exits non-zero on it.
-- **The first start's result is refused by sign-off.** In that run a
-  setup change was tried together with a hold delay at its short path's
-  endpoint, the output port host_ready, and the delay went in front of the
-  port. The port moved onto the new net, the written netlist drives it
-  from two cells. Sign-off's frozen, structure, equivalence, RTL,
-  gate-level, power and IR drop checks fail on it, and the judge cannot
-  read it
-  (runs/fft-starts-staged-writes.md, section 7). Since commit 6582cd1 the
-  delay builder refuses a port, as the hold repair already did
-  (tests/unit/test_port_delays.py), but the full-size run has not been
-  made again, so no valid result of the tool on the present first start
-  exists and its figures above are unjudged.
-- **Run time.** The last full-size run took 7,976 s for the tool, of it
-  5,024 s in seven route attempts and 615 s waiting for the machine's
-  turn beside the drop's run, and about 2 h 30 min for run_block with
-  replay and sign-off, against the aim of an hour
-  (runs/fft-starts-staged-writes.md, section 7). Each route attempt is a
-  scratch route of the block, a route check and a deck check.
+- **Run time.** The last full-size run on the first start took 6,686 s
+  for the tool, of it 3,643 s in seven route attempts, and about 2 h 5 min
+  for run_block with replay, sign-off's timing group and the judge,
+  against the aim of an hour (runs/fft-starts-staged-writes.md, section
+  12). Each route attempt is a scratch route of the block, a route check
+  and a deck check.
 - **The tool keeps no setup change on the CI start.** The CI start of
   commit 687e9b9 misses setup in func/SS on six endpoints (WNS -12.1 ps,
   TNS -34.8 ps) and hold at bringup/FF on out_valid (-5.3 ps). The tool
@@ -352,7 +336,7 @@ Each item is open. The records named hold the figures and the history.
   LDPC decoder, the first start's bar is missed, and no clean-checkout run
   of the three starts and their make targets has been made, so the
   version stays 1.0. On the present machine each start builds in about an
-  hour and the first start's tool run with its checks takes about three,
+  hour and the first start's tool run with its checks takes over two,
   so such a run needs a working session of its own.
 - **Bench run times.** tests/cases/fft/tb/run.sh prints each run's
   seconds and the total from nanosecond stamps through awk, and the
@@ -360,9 +344,9 @@ Each item is open. The records named hold the figures and the history.
   minutes). Pass and fail are not affected. It was seen while rebuilding
   the starts and not mended.
 - **Settling and stand-in gaps.** The settling route has run at full size
-  twice, in round 1 of the run on the fe7bcad first start
-  (runs/fft-starts-rebuilt.md, section 6) and in round 2 of the run on the
-  present one (runs/fft-starts-staged-writes.md, section 7). The stand-in scenario worker's cone
+  three times, in round 1 of the run on the fe7bcad first start
+  (runs/fft-starts-rebuilt.md, section 6) and in round 2 of both runs on
+  the present one (runs/fft-starts-staged-writes.md, sections 7 and 12). The stand-in scenario worker's cone
   adds nothing for a move edit, which the real worker puts in set A, so a
   moved cell's endpoints reach set A in tool tests only where the test
   lists them. Where the drops before the settling route leave no net to
