@@ -76,10 +76,10 @@ Both FFT rows come from `make fft-eco` and `make fft-drop-eco`
 tests/judge/judge.py in a fresh process, and their replays gave equal
 digests. Both results passed every sign-off group but slack, which the
 endpoints left above miss, and antenna, which the kit does not define.
-On the CI start the tool
-repairs the one hold miss and keeps no setup change (known issues), and
-on the reduced start, timed at 1,450 ps, it meets every bar with 153 Vt
-swaps (runs/fft-starts-staged-writes.md, section 3).
+On the CI start the tool repairs the one hold miss and keeps no setup
+change (known issues), and on the reduced start, timed at 1,450 ps, it
+meets every bar with 153 Vt swaps (runs/fft-starts-staged-writes.md,
+section 3).
 
 ## Tests
 
@@ -346,8 +346,8 @@ Each item is open. The records named hold the figures and the history.
 - **Settling and stand-in gaps.** The settling route has run at full size
   three times, in round 1 of the run on the fe7bcad first start
   (runs/fft-starts-rebuilt.md, section 6) and in round 2 of both runs on
-  the present one (runs/fft-starts-staged-writes.md, sections 7 and 12). The stand-in scenario worker's cone
-  adds nothing for a move edit, which the real worker puts in set A, so a
+  the present one (runs/fft-starts-staged-writes.md, sections 7 and 12).
+  The stand-in scenario worker's cone adds nothing for a move edit, which the real worker puts in set A, so a
   moved cell's endpoints reach set A in tool tests only where the test
   lists them. Where the drops before the settling route leave no net to
   route and restore none, the round counts as clean without a check; no
