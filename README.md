@@ -267,7 +267,10 @@ Each item is open. The records named hold the figures and the history.
   no_free_site reasons are ranked ahead of trial rejections. A change
   dropped because its cell found no legal place is not remembered and can
   be drawn again, and a dropped change is never tried at another site.
-  Worker logs are kept in a temporary folder until the run ends.
+  Worker logs are kept in a temporary folder until the run ends. The
+  rule that no inserted cell goes in front of a port is tested in each
+  builder or its caller (five places), not once where an edit is made, so
+  a new builder that left it out would be stopped only by sign-off.
   With stand-in workers, a cell resized in one setup draw was not offered
   a larger master in a later draw of the same round, though it was in the
   next round; the cause was not found. The side-path test of section
