@@ -389,6 +389,7 @@ group in section 3. The reduced start's other groups did not run.
 | 2f2d9a4 | passed | 891 s, beside two full-size tool runs and sign-off groups |
 | 01e3362 | passed, with the port fix | 779 s, beside the drop's tool run |
 | 2811f7b | passed | 860 s, beside no full-size run; the commits after it change the README and this record only |
+| 6d7aba4 | passed, with the first start's new figures listed | 790 s, beside no full-size run; the commits after it change the README and this record only |
 
 ## 12. The tool on the first start, with the port fix
 
