@@ -211,10 +211,10 @@ Each item is open. The records named hold the figures and the history.
   side by side and with stand-in sessions (runs/turn-sessions.md), and
   with `make fft-eco` and `make fft-drop-eco` side by side
   (runs/fft-starts-staged-writes.md, sections 7 and 8). The wait counts
-  toward the route and replay time limits. Sign-off groups and a CI run do not take that turn: with both
-  beside two full-size tool runs, the drop's route check was killed for
-  memory and the run fell back to its start
-  (runs/fft-starts-staged-writes.md, section 6).
+  toward the route and replay time limits. Sign-off groups and a CI run
+  do not take that turn: with both beside two full-size tool runs, the
+  drop's route check was killed for memory and the run fell back to its
+  start (runs/fft-starts-staged-writes.md, section 6).
 - **Mirrored row-end taps.** tregaron_eco/data/mirrored_tap_junctions.json
   covers the tap master and orientations of the FFT engine's start, and
   its `start` field holds the absolute path of the start it was read from.
@@ -350,9 +350,9 @@ Each item is open. The records named hold the figures and the history.
   three times, in round 1 of the run on the fe7bcad first start
   (runs/fft-starts-rebuilt.md, section 6) and in round 2 of both runs on
   the present one (runs/fft-starts-staged-writes.md, sections 7 and 12).
-  The stand-in scenario worker's cone adds nothing for a move edit, which the real worker puts in set A, so a
-  moved cell's endpoints reach set A in tool tests only where the test
-  lists them. Where the drops before the settling route leave no net to
+  The stand-in scenario worker's cone adds nothing for a move edit,
+  which the real worker puts in set A, so a moved cell's endpoints reach
+  set A in tool tests only where the test lists them. Where the drops before the settling route leave no net to
   route and restore none, the round counts as clean without a check; no
   case of it was found. The status line counts checks as route attempts,
   so a round of four routes that then settles reads "after 5 route

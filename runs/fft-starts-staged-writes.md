@@ -328,7 +328,8 @@ fix, builds a port on a placed pin and a cell pin on the same net: the
 delay builder and the combined candidate fail on the port without the
 rule and pass with it, and the cell pin still takes a delay. `make
 eco-ci` with the fix gave a change list byte-equal to the one before it.
-Neither full-size run was made again with the fix.
+Neither full-size run was made again with the fix that session; the
+first start's run with it is section 12, and the drop's has not been made.
 
 ## 10. Sign-off groups
 
